@@ -21,3 +21,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at the 52% partition utilization: the four 256x64 table RAMs
+# (372,722 um2) and the 350,090 um2 of placed cells of the partition's first
+# whole sign-off run (r06) fill 52% of a 1,390,000 um2 core, inside an outline
+# with one row and two sites around the core.
+[[goal]]
+figure = "die_area_um2"
+max = 1402000

@@ -74,3 +74,11 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline of the block with four partitions at the 52% utilization on a
+# 1,080 um pitch (channels at most 30 um) and the top's own strip of 480 um
+# for the fail-log RAMs, the vector path and the south port buffers:
+# 4,320 um by 1,814.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7840000
