@@ -1,14 +1,15 @@
 # floorplan
-# the outline comes from the first TG 5 placement: 307,499 um2 of placed cells, which
-# the tree and repair raise by up to 20% to 369,000, and four RAMs of 93,180 um2 make
-# 741,700 um2, or 1,426,400 um2 of core at 52%. The RAM is 784.48 um wide, and a logic
-# column of 265 um west of it gives a core 1048.32 um wide and 360 rows (1360.8 um) high.
-# 2188 sites by 362 rows; the width and a 29.76 um channel make the 1080 um partition pitch.
+# the first TG 5 placement had 307,499 um2 of placed cells, which the tree and repair
+# raised to 350,090 um2 at the first whole sign-off. With the four RAMs (372,722 um2) that
+# fills 52% of a 1,390,900 um2 core. The RAM is 784.48 um wide, and a logic column of
+# 265 um west of it gives a core 1048.32 um wide and 351 rows (1326.78 um) high, in an
+# outline of 1,401,400 um2. 2188 sites by 353 rows; the width and a 29.76 um channel make
+# the 1080 um partition pitch.
 # one row stays free at the north and south edges, where the grid cannot join the edge rails,
 # and two sites at the east and west edges keep rails and RAM straps off the boundary,
 # where the abstract would make them supply pins
-set die {0 0 1050.24 1368.36}
-set core {0.96 3.78 1049.28 1364.58}
+set die {0 0 1050.24 1334.34}
+set core {0.96 3.78 1049.28 1330.56}
 
 set ram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set block_views {}
@@ -16,8 +17,9 @@ set block_views {}
 # table RAMs flush with the east edge, south to north, as two back-to-back pairs.
 # table 0 faces the pin logic, tables 1 and 2 the middle band, table 3 the north band.
 # every band carries some 280 nets of each RAM that faces it west to the logic column,
-# which takes about 2.6 horizontal tracks a micron, so the middle band is 40 rows high
-set ram_column_bottom 650.16
+# which takes about 2.6 horizontal tracks a micron, so the middle band is 40 rows high.
+# the north band needs its 88 um for table 3 too: a 54 um band failed global routing
+set ram_column_bottom 616.14
 set ram_middle_band 151.2
 set ram_band_rows 6
 set ram_orients {R0 MX R0 MX}
@@ -42,7 +44,7 @@ set signal_layers Metal2-Metal5
 # placement guides: pin p's logic in the p-th sixteenth of the south edge, below this height
 set pin_count 16
 set pin_unit {g_pin\[%d\].}
-set pin_logic_top 560.0
+set pin_logic_top 526.0
 # the top of that band holds the held entries of each table, above its four pins
 set held_unit {g_table\[%d\].u_table.held_pin}
 set held_band 120.0

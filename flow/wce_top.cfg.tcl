@@ -1,9 +1,9 @@
 # floorplan
-# 9000 sites by 489 rows, one row free at the north and south edges. The width is four
+# 9000 sites by 480 rows, one row free at the north and south edges. The width is four
 # partition pitches less one channel, with 14.88 um at each end; the height is the
-# partitions' 1368.36 um, 18.9 um below them and a strip of 461.16 um above
-set die {0 0 4320 1848.42}
-set core {0 3.78 4320 1844.64}
+# partitions' 1334.34 um, 18.9 um below them and a strip of 461.16 um above
+set die {0 0 4320 1814.4}
+set core {0 3.78 4320 1810.62}
 
 set ram_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set block_views [list [dict create lef build/wce_pgroup/wce_pgroup.lef lib [dict create \
@@ -18,8 +18,8 @@ set partition_pitch 1080.0
 set partition_y 18.9
 
 # fail-log RAMs side by side at the north edge, pins facing south, west of the keep-out
-set keepout {4020 1548.42 4320 1848.42}
-set log_ram_top 1844.64
+set keepout {4020 1514.4 4320 1814.4}
+set log_ram_top 1810.62
 set log_ram_east 4000.0
 set log_ram_gap 20.0
 set ram_halo 2.0
@@ -39,7 +39,7 @@ set pin_spans [dict create \
     bottom [lmap k {0 1 2 3} {list [expr {$partition_x0 + $k * $partition_pitch}] \
         [expr {$partition_x0 + $k * $partition_pitch + 1050.24}]}] \
     top {{1300 2400}} \
-    left {{1400 1835}}]
+    left {{1366 1801}}]
 set signal_layers Metal2-TopMetal1
 
 # power grid
@@ -67,7 +67,7 @@ set chain_band 30.24
 # placement guides: the clock entry, resets and receiver at the west end of the strip,
 # each distribution bank above its partition's vector pins
 set west_units {u_clkgen u_rstgen u_rx}
-set west_box {0 1391.04 700 1844.64}
+set west_box {0 1357.02 700 1810.62}
 set bank_pattern u_bank%d
 set bank_pins {vec_*}
 set bank_depth 120.0
