@@ -3,7 +3,9 @@
 # corner is named; DRT-9890 that the technology LEF gives no current limits;
 # the flow's own endpoint check (check_endpoints in flow/common.tcl) stands
 # in for 'timed', which also counts forwarded clock ports and the reset
-# synchronizers' first stages (STA-9764)
+# synchronizers' first stages (STA-9764); LPN-0006 that a timing model leaves
+# out exceptions with -to, which at the top bound only the register-to-register
+# crossings between pclk and the clk_fast family, so no port arc changes
 switch $::env(STAGE) {
     floorplan { check_run -allow {STA-9764} {clocked} }
     scan_swap { check_run {clocked} }
@@ -11,6 +13,6 @@ switch $::env(STAGE) {
     place { check_run -allow {STA-9764} {placement clocked} }
     cts { check_run -allow {STA-1556 STA-9764} {placement clocked} }
     route { check_run -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
-    abstract { check_run {} }
+    abstract { check_run -allow {LPN-0006} {} }
     default { check_run {} }
 }
