@@ -250,20 +250,46 @@ xcheck-selftest:
 
 include ci.mk
 
-# hand-off views for chip integration, collected in build/handoff: both
-# levels' GDS, netlists and parasitics, the partition's LEF and Liberty
-# views, the constraints by mode and the pin order
+# the block's views for the chip: the abstract, one timing view a corner in a
+# session of its own, from the routed top and the partition's views
+TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib)
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+build/wce_top/wce_top_typ.lib build/wce_top/wce_top_fast.lib: build/wce_top/wce_top_%.lib: \
+  build/wce_top/6_final.odb $(PG_VIEWS) flow/abstract.tcl flow/common.tcl
+	$(call stage_env,wce_top,abstract) VIEW_CORNER=$* $(PNR) -log build/wce_top/reports/views_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_top/reports/views_$*.log; exit 1)
+build/wce_top/wce_top.lef build/wce_top/wce_top_slow.lib &: build/wce_top/6_final.odb $(PG_VIEWS) \
+  flow/abstract.tcl flow/common.tcl
+	$(call stage_env,wce_top,abstract) VIEW_CORNER=slow ABSTRACT_FOR_CHIP=1 $(PNR) \
+	  -log build/wce_top/reports/views_slow.log flow/abstract.tcl > /dev/null \
+	  || (tail -20 build/wce_top/reports/views_slow.log; exit 1)
+
+# netlists with supply pins
+SUPPLY_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/6_final_supply.v)
+$(SUPPLY_NETLISTS): build/%/6_final_supply.v: build/%/6_final.odb flow/abstract.tcl flow/common.tcl
+	$(call stage_env,$*,abstract) VIEW_CORNER=slow VIEW_NETLIST=$@ $(PNR) -log build/$*/reports/supply_netlist.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/$*/reports/supply_netlist.log; exit 1)
+
+# hand-off views for chip integration, collected in build/handoff with a
+# manifest. Each entry: file in build/handoff, its source, the target that
+# makes it
+HANDOFF := build/handoff
+define handoff_level
+$(1).odb:build/$(1)/6_final.odb:$(2)-route $(1).def:build/$(1)/6_final.def:$(2)-route \
+$(1).v:build/$(1)/6_final.v:$(2)-route $(1).supply.v:build/$(1)/6_final_supply.v:handoff \
+$(1).gds:build/$(1)/6_final.gds:$(2)-gds $(1).lef:build/$(1)/$(1).lef:$(2)-views \
+$(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:$(2)-views) \
+$(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:flat-parasitics) \
+$(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committed)
+endef
+HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
+  pin_order.tcl:flow/pin_order.tcl:flow/pin_order.tcl clock_pairs.rst:runs/clock_pairs.rst:flat-timing
+
 .PHONY: handoff
-handoff: pg-gds pg-views top-gds flat-parasitics
-	@mkdir -p build/handoff
-	cp build/wce_pgroup/6_final.gds build/handoff/wce_pgroup.gds
-	cp build/wce_top/6_final.gds build/handoff/wce_top.gds
-	cp build/wce_pgroup/6_final.v build/handoff/wce_pgroup.v
-	cp build/wce_top/6_final.v build/handoff/wce_top.v
-	cp build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib build/wce_pgroup/wce_pgroup_typ.lib \
-	  build/wce_pgroup/wce_pgroup_fast.lib build/handoff/
-	for level in wce_pgroup wce_top; do for corner in max min; do \
-	  cp build/timing/inputs/$$level/$$corner.spef build/handoff/$$level.$$corner.spef || exit 1; done; done
-	cp constraints/wce_top.func.sdc constraints/wce_top.shift.sdc constraints/wce_pgroup.func.sdc \
-	  constraints/wce_pgroup.shift.sdc flow/pin_order.tcl build/handoff/
-	@echo "handoff: views in build/handoff"
+handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics flow/pin_order.tcl scripts/manifest.py
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for entry in $(HANDOFF_FILES); do \
+	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done
+	python3 scripts/manifest.py --folder $(HANDOFF) $(addprefix --entry ,$(HANDOFF_FILES))
+
