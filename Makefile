@@ -293,3 +293,70 @@ handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasit
 	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done
 	python3 scripts/manifest.py --folder $(HANDOFF) $(addprefix --entry ,$(HANDOFF_FILES))
 
+# hand-off view check: the LEF pins of both levels against their netlists and
+# the pin order, and the block's Liberty against flat routed timing at each
+# corner, the flat design read as the views are written
+VIEWS := build/views
+# the Liberty's port figures may differ from the flat ones by this much (ns):
+# the partition's views carry their own extraction, and a view's tables are
+# read at ideal input slews
+VIEW_TOLERANCE := 0.10
+FLAT_LIBS_typ = $(call corner_view,sg13g2_stdcell,typ_1p20V_25C) \
+  $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call corner_view,$(macro),typ_1p20V_25C))
+VIEW_NETLISTS = $(BLOCK_NETLISTS)
+VIEW_TOP = $(BLOCK_TOP)
+VIEW_SDC = $(BLOCK_SDC)
+VIEW_SPEF_slow = $(BLOCK_SPEF_slow)
+VIEW_SPEF_fast = $(BLOCK_SPEF_fast)
+VIEW_SPEF_typ = - $(VIEWS)/rc/wce_top/nom.spef \
+  $(foreach instance,$(FLAT_PARTITIONS),$(instance) $(VIEWS)/rc/wce_pgroup/nom.spef)
+supply_layers = $(shell sed -n 's/^set supply_pin_layers {\(.*\)}/\1/p' flow/$(1).cfg.tcl)
+
+# the typical corner's parasitics: nominal capacitance from the same copy of the DEF
+nominal_rc = mkdir -p $(VIEWS)/rc/$(1) && RC_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_$(1))" \
+  RC_DEF=$(FLAT)/inputs/$(1)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(VIEWS)/rc/$(1) \
+  RC_CORNERS="nom 1.0" taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/extract_rc.tcl \
+  > $(VIEWS)/rc/$(1)/extract.log 2>&1
+
+$(VIEWS)/figures.done: build/wce_pgroup/6_final.odb build/wce_top/6_final.odb scripts/view_timing.tcl \
+  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC)
+	@$(call flat_inputs,check-views)
+	@rm -rf $(VIEWS)/rc $(VIEWS)/flat && mkdir -p $(VIEWS)/flat
+	@{ $(call nominal_rc,wce_pgroup) & partition=$$!; $(call nominal_rc,wce_top); top=$$?; \
+	  wait $$partition && [ $$top -eq 0 ]; } || { echo "check-views: FAIL (no nominal parasitics, $(VIEWS)/rc)"; exit 1; }
+	@( $(call flat_run,slow,view_timing,$(VIEWS)/flat/slow.tsv,VIEW) ) & slow=$$!; \
+	  ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/typ.tsv,VIEW) ) & typ=$$!; \
+	  $(call flat_run,fast,view_timing,$(VIEWS)/flat/fast.tsv,VIEW); fast=$$?; \
+	  wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
+	  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$$corner.tsv.log; done; \
+	  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
+	    echo "check-views: FAIL (flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+	@touch $@
+
+view_abstract = python3 scripts/check_views.py abstract --level $(1) --lef $(2) --netlist $(HANDOFF)/$(1).v \
+  --supply-netlist $(HANDOFF)/$(1).supply.v --order $(HANDOFF)/pin_order.tcl $(addprefix --supply-layer ,$(call supply_layers,$(1)))
+view_timing = python3 scripts/check_views.py timing --cell wce_top --lib $(2) --flat $(VIEWS)/flat/$(1).tsv \
+  --corner $(1) --tolerance $(VIEW_TOLERANCE) --report $(3)
+
+.PHONY: check-views check-views-selftest
+check-views: handoff $(VIEWS)/figures.done
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(call view_abstract,$(level),$(HANDOFF)/$(level).lef) || failed="$$failed $(level)";) \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_timing,$$corner,$(HANDOFF)/wce_top_$$corner.lib,$(VIEWS)/$$corner.txt) || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS (reports $(VIEWS)/*.txt)"
+
+# the check must reject an abstract with two pins swapped and one renamed, and
+# the slow corner's Liberty given as the fast one
+VIEW_CASE := tests/cases/views_bad
+check-views-selftest: handoff $(VIEWS)/figures.done
+	@mkdir -p $(VIEWS)/bad
+	@sed -f $(VIEW_CASE)/lef.sed $(HANDOFF)/wce_top.lef > $(VIEWS)/bad/wce_top.lef && \
+	  ! cmp -s $(VIEWS)/bad/wce_top.lef $(HANDOFF)/wce_top.lef || { echo "$@: FAIL (the LEF edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ abstract,$(call view_abstract,wce_top,$(VIEWS)/bad/wce_top.lef) > $(VIEWS)/bad/abstract.txt,\
+	  $(VIEWS)/bad/abstract.txt,$(VIEW_CASE)/expected_abstract.txt)
+	@sed -f $(VIEW_CASE)/lib.sed $(HANDOFF)/wce_top_slow.lib > $(VIEWS)/bad/wce_top_fast.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_fast.lib $(HANDOFF)/wce_top_slow.lib || { echo "$@: FAIL (the Liberty edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ timing,$(call view_timing,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
+	  > $(VIEWS)/bad/timing.txt,$(VIEWS)/bad/timing.txt,$(VIEW_CASE)/expected_timing.txt)

@@ -1,0 +1,1 @@
+s/^library (wce_top_slow) {$/library (wce_top_fast) {/
