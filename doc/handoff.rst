@@ -1,0 +1,197 @@
+Hand-off views
+==============
+
+The block is handed to chip integration as its routed top, ``wce_top``, with
+the four placements of the partition ``wce_pgroup`` inside it. ``make
+handoff`` builds both levels from a clean checkout and collects their views
+in ``build/handoff`` with a manifest. ``make check-views`` then checks the
+views against each other.
+
+Views
+-----
+
+============================  ==========================================  ===================
+File                          Content                                     Target
+============================  ==========================================  ===================
+``LEVEL.odb``, ``LEVEL.def``  routed database                             ``pg-route``,
+                                                                          ``top-route``
+``LEVEL.gds``                 layout; the top's holds the partition and   ``pg-gds``,
+                              the RAMs                                    ``top-gds``
+``LEVEL.v``                   routed netlist                              ``pg-route``,
+                                                                          ``top-route``
+``LEVEL.supply.v``            routed netlist with ``VDD`` and ``VSS``     ``handoff``
+                              pins on every cell
+``LEVEL.max.spef``,           parasitics at maximum and minimum RC, the   ``flat-parasitics``
+``LEVEL.min.spef``            partition's once for all four instances
+``LEVEL.func.sdc``,           constraints of each mode                    committed
+``LEVEL.shift.sdc``
+``wce_pgroup.lef``,           the partition's views, as the top reads     ``pg-views``
+``wce_pgroup_CORNER.lib``     them
+``wce_top.lef``,              the block's views for the chip              ``top-views``
+``wce_top_CORNER.lib``
+``pin_order.tcl``             port order on every edge of both levels     ``flow/pin_order.tcl``
+``clock_pairs.rst``           the six clock-pair directions from flat     ``flat-timing``
+                              routed timing                               (committed)
+``MANIFEST.txt``              file, target, source, size and SHA-256 of   ``handoff``
+                              each view; commit and state of the tree
+============================  ==========================================  ===================
+
+``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
+``typ`` or ``fast``. The constraints source the sign-off tool's ``sdc.tcl``,
+which places each port budget at the mean clock arrival of the port
+registers. The clock-pair report is the committed one and names the layouts
+it was measured on. ``make flat-timing`` writes it again for the current
+layouts.
+
+Block abstract
+--------------
+
+``wce_top.lef`` is written from the routed top by ``flow/abstract.tcl``. Its
+signal pins are the router's own, with their antenna figures, on the die
+edges in the order of the pin-order file. The supply pins ``VDD`` and
+``VSS`` are the vertical TopMetal1 straps of the grid, joined over the
+partitions into single straps that run the block height and stop at the
+keep-out.
+
+Every routing layer from Metal1 to TopMetal1 is blocked over the block, with
+openings of the layer's spacing around each pin and each supply strap.
+TopMetal2 and TopVia2 carry no obstruction, so the chip routes and reaches
+the straps over the whole block. The north-east keep-out carries no
+obstruction on any layer, and the overlap geometry (layer ``OVERLAP``) is
+the block's outline without the keep-out, so that the chip can place the
+process monitor there.
+
+Note that the top's Metal1 rails run to the west and east die edges. They are
+covered by the Metal1 obstruction and are not pins, so a chip row that abuts
+either edge must keep Metal1 spacing from it.
+
+Timing views
+------------
+
+Each Liberty view is written in a session of its own with one corner loaded,
+from the top's functional constraints with clocks propagated and the
+partition read as its own view at the same corner.
+
+======  ================  ================  =========================
+Corner  Cells             RAMs              RC of the top's wires
+======  ================  ================  =========================
+slow    1.08 V, 125 C     1.08 V, 125 C     the flow's rules, nominal
+typ     1.20 V, 25 C      1.20 V, 25 C      the flow's rules, nominal
+fast    1.32 V, -40 C     1.32 V, -55 C     the flow's rules, nominal
+======  ================  ================  =========================
+
+The session ignores the constraints' ``set_driving_cell`` and removes their
+derates, which the chip sets again. A driver on the clock pin would
+otherwise be counted into every arc. The clocks generated on the
+forwarded-clock ports are removed too, so that each port keeps an arc from
+``clk_fast``:
+
+=============  =============  ============================================
+Port           Arc            Origin
+=============  =============  ============================================
+``pe_clk[k]``  combinational  the top's tree and the partition's arc from
+                              ``clk`` to ``pe_clk``
+``seq_clk``    rising edge    the ``clk_half`` divider, from a second model
+                              written without generated clocks
+=============  =============  ============================================
+
+The setup, hold and clock-to-output arcs of the ports relate to ``clk_fast``
+for the ``clk_fast`` family, the divided clocks included, and to ``pclk``
+for APB. A timing group with ``sdf_cond`` holds the early times, the other
+the late times. ``rst_n`` and ``presetn`` carry setup arcs from the model,
+although the constraints bound them with ``set_max_delay``.
+
+Manifest
+--------
+
+``MANIFEST.txt`` begins with the commit (``git rev-parse HEAD``) and the
+state of the tree, which names every path that differs from the commit. Its
+table gives each file, the make target that made it, its source in the
+build and its size and SHA-256 checksum. ``scripts/manifest.py`` fails on a
+missing or empty view and on a file in ``build/handoff`` that no entry
+names.
+
+View check
+----------
+
+``make check-views`` runs ``scripts/check_views.py`` on the views in
+``build/handoff``.
+
+* At both levels, every LEF signal pin is a port of the routed netlist with
+  the same direction, and every port has a pin. The supply pins are the
+  supply ports of the netlist with supply pins and lie only on the grid's
+  pin layers.
+* Every pin lies on the edge that the pin-order file gives it, in that
+  order from west to east or south to north, and every pin is in the file.
+* The block's Liberty at each corner is compared with flat routed timing at
+  the same corner, for both ends of every bus and every single port of the
+  top.
+
+The flat figures come from ``scripts/view_timing.tcl``, which loads the
+routed netlists and parasitics of both levels as the flat timing does (the
+partition's parasitics once for every instance) and reads the functional
+constraints as the views do, without drivers, derates and the forwarded
+clocks. For an input, setup is the latest data arrival at a register from
+the port less the capture clock's latency from its clock pin, plus the
+register's setup time, and hold is the other way round. For an output, the
+figure is the arrival at the port from the launching clock edge, early and
+late. For a forwarded clock it is the clock's latency at the port. The
+Liberty tables are read at zero input and clock slew, as the flat run has
+no drivers, and at the port's own load plus the 10 fF that the constraints
+set.
+
+=======  ==========  ==========  ================
+Corner   Cells       RAMs        RC
+=======  ==========  ==========  ================
+slow     slow        slow        maximum (x1.12)
+typ      typical     typical     nominal
+fast     fast        fast        minimum (x0.88)
+=======  ==========  ==========  ================
+
+A figure may differ from the flat one by at most 0.10 ns. That covers what
+the abstraction itself costs, tables read at ideal slews and interpolated
+between their points, which stayed within 0.056 ns at the fast corner, and it
+is less than half the 0.225 ns setup uncertainty of ``clk_fast``. A port
+that only a ``set_max_delay`` bounds (``rst_n``, ``presetn``) is listed and
+not compared. An arc that only one side has is a failure.
+
+On the layouts that the committed flow made at commit 5972a95, the check
+gave these figures (66 figures of 42 ports at each corner, the difference
+being Liberty less flat):
+
+======  ===================  ==================================  ========
+Corner  Largest difference   Port and figure                     Verdict
+======  ===================  ==================================  ========
+slow    -0.445 ns            ``scan_out[0]``, clock to output    FAIL, 47
+                                                                 figures
+typ     -0.177 ns            ``scan_out[0]``, clock to output    FAIL, 14
+                                                                 figures
+fast    +0.056 ns            ``apb_paddr[15]``, setup            PASS
+======  ===================  ==================================  ========
+
+Both levels' abstracts passed (543 and 1,518 signal pins, two supply pins
+each). The slow view is optimistic. Its ``pe_*`` outputs come 0.28 to
+0.31 ns early and ``pe_clk[k]`` 0.20 ns early, because every view, the
+partition's included, is extracted at nominal capacitance, while the flat
+timing and sign-off take 1.12 times that at the slow corner. With the top's
+own wires read from the maximum-RC parasitics instead, the largest
+difference fell to 0.262 ns and the ``pe_*`` outputs to 0.17 to 0.20 ns,
+which is the partition's slow view. At the typical corner both sides are at
+nominal RC, and the differences of up to 0.177 ns lie between the router's
+extraction and the project's. These are open, and the views are handed over
+as they are.
+
+``make check-views-selftest`` shows that the check rejects bad views. It
+edits the block's LEF as ``tests/cases/views_bad/lef.sed`` says, swapping
+``pe_drv_fire[0]`` with ``pe_drv_fire[1]`` and renaming ``apb_pready``, and
+gives the slow Liberty, renamed as the fast one by
+``tests/cases/views_bad/lib.sed``, to the fast comparison. Each check must
+exit with 1 and print the lines of the case's expected file.
+
+Not covered
+-----------
+
+The view check compares port timing in ``func`` only, with 42 of the 1,518
+ports of the top. The shift mode has no block Liberty. The LEF has not been
+read by a chip's router, and the GDS, SPEF and supply netlists are checked
+only for presence by the manifest.
