@@ -250,20 +250,113 @@ xcheck-selftest:
 
 include ci.mk
 
-# hand-off views for chip integration, collected in build/handoff: both
-# levels' GDS, netlists and parasitics, the partition's LEF and Liberty
-# views, the constraints by mode and the pin order
+# the block's views for the chip: the abstract, one timing view a corner in a
+# session of its own, from the routed top and the partition's views
+TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib)
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+build/wce_top/wce_top_typ.lib build/wce_top/wce_top_fast.lib: build/wce_top/wce_top_%.lib: \
+  build/wce_top/6_final.odb $(PG_VIEWS) flow/abstract.tcl flow/common.tcl
+	$(call stage_env,wce_top,abstract) VIEW_CORNER=$* $(PNR) -log build/wce_top/reports/views_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_top/reports/views_$*.log; exit 1)
+build/wce_top/wce_top.lef build/wce_top/wce_top_slow.lib &: build/wce_top/6_final.odb $(PG_VIEWS) \
+  flow/abstract.tcl flow/common.tcl
+	$(call stage_env,wce_top,abstract) VIEW_CORNER=slow ABSTRACT_FOR_CHIP=1 $(PNR) \
+	  -log build/wce_top/reports/views_slow.log flow/abstract.tcl > /dev/null \
+	  || (tail -20 build/wce_top/reports/views_slow.log; exit 1)
+
+# netlists with supply pins
+SUPPLY_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/6_final_supply.v)
+$(SUPPLY_NETLISTS): build/%/6_final_supply.v: build/%/6_final.odb flow/abstract.tcl flow/common.tcl
+	$(call stage_env,$*,abstract) VIEW_CORNER=slow VIEW_NETLIST=$@ $(PNR) -log build/$*/reports/supply_netlist.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/$*/reports/supply_netlist.log; exit 1)
+
+# hand-off views for chip integration, collected in build/handoff with a
+# manifest. Each entry: file in build/handoff, its source, the target that
+# makes it
+HANDOFF := build/handoff
+define handoff_level
+$(1).odb:build/$(1)/6_final.odb:$(2)-route $(1).def:build/$(1)/6_final.def:$(2)-route \
+$(1).v:build/$(1)/6_final.v:$(2)-route $(1).supply.v:build/$(1)/6_final_supply.v:handoff \
+$(1).gds:build/$(1)/6_final.gds:$(2)-gds $(1).lef:build/$(1)/$(1).lef:$(2)-views \
+$(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:$(2)-views) \
+$(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:flat-parasitics) \
+$(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committed)
+endef
+HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
+  pin_order.tcl:flow/pin_order.tcl:flow/pin_order.tcl clock_pairs.rst:runs/clock_pairs.rst:flat-timing
+
 .PHONY: handoff
-handoff: pg-gds pg-views top-gds flat-parasitics
-	@mkdir -p build/handoff
-	cp build/wce_pgroup/6_final.gds build/handoff/wce_pgroup.gds
-	cp build/wce_top/6_final.gds build/handoff/wce_top.gds
-	cp build/wce_pgroup/6_final.v build/handoff/wce_pgroup.v
-	cp build/wce_top/6_final.v build/handoff/wce_top.v
-	cp build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib build/wce_pgroup/wce_pgroup_typ.lib \
-	  build/wce_pgroup/wce_pgroup_fast.lib build/handoff/
-	for level in wce_pgroup wce_top; do for corner in max min; do \
-	  cp build/timing/inputs/$$level/$$corner.spef build/handoff/$$level.$$corner.spef || exit 1; done; done
-	cp constraints/wce_top.func.sdc constraints/wce_top.shift.sdc constraints/wce_pgroup.func.sdc \
-	  constraints/wce_pgroup.shift.sdc flow/pin_order.tcl build/handoff/
-	@echo "handoff: views in build/handoff"
+handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics flow/pin_order.tcl scripts/manifest.py
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for entry in $(HANDOFF_FILES); do \
+	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done
+	python3 scripts/manifest.py --folder $(HANDOFF) $(addprefix --entry ,$(HANDOFF_FILES))
+
+# hand-off view check: the LEF pins of both levels against their netlists and
+# the pin order, and the block's Liberty against flat routed timing at each
+# corner, the flat design read as the views are written
+VIEWS := build/views
+# the Liberty's port figures may differ from the flat ones by this much (ns):
+# the partition's views carry their own extraction, and a view's tables are
+# read at ideal input slews
+VIEW_TOLERANCE := 0.10
+FLAT_LIBS_typ = $(call corner_view,sg13g2_stdcell,typ_1p20V_25C) \
+  $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call corner_view,$(macro),typ_1p20V_25C))
+VIEW_NETLISTS = $(BLOCK_NETLISTS)
+VIEW_TOP = $(BLOCK_TOP)
+VIEW_SDC = $(BLOCK_SDC)
+VIEW_SPEF_slow = $(BLOCK_SPEF_slow)
+VIEW_SPEF_fast = $(BLOCK_SPEF_fast)
+VIEW_SPEF_typ = - $(VIEWS)/rc/wce_top/nom.spef \
+  $(foreach instance,$(FLAT_PARTITIONS),$(instance) $(VIEWS)/rc/wce_pgroup/nom.spef)
+supply_layers = $(shell sed -n 's/^set supply_pin_layers {\(.*\)}/\1/p' flow/$(1).cfg.tcl)
+
+# the typical corner's parasitics: nominal capacitance from the same copy of the DEF
+nominal_rc = mkdir -p $(VIEWS)/rc/$(1) && RC_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_$(1))" \
+  RC_DEF=$(FLAT)/inputs/$(1)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(VIEWS)/rc/$(1) \
+  RC_CORNERS="nom 1.0" taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/extract_rc.tcl \
+  > $(VIEWS)/rc/$(1)/extract.log 2>&1
+
+$(VIEWS)/figures.done: build/wce_pgroup/6_final.odb build/wce_top/6_final.odb scripts/view_timing.tcl \
+  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC)
+	@$(call flat_inputs,check-views)
+	@rm -rf $(VIEWS)/rc $(VIEWS)/flat && mkdir -p $(VIEWS)/flat
+	@{ $(call nominal_rc,wce_pgroup) & partition=$$!; $(call nominal_rc,wce_top); top=$$?; \
+	  wait $$partition && [ $$top -eq 0 ]; } || { echo "check-views: FAIL (no nominal parasitics, $(VIEWS)/rc)"; exit 1; }
+	@( $(call flat_run,slow,view_timing,$(VIEWS)/flat/slow.tsv,VIEW) ) & slow=$$!; \
+	  ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/typ.tsv,VIEW) ) & typ=$$!; \
+	  $(call flat_run,fast,view_timing,$(VIEWS)/flat/fast.tsv,VIEW); fast=$$?; \
+	  wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
+	  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$$corner.tsv.log; done; \
+	  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
+	    echo "check-views: FAIL (flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+	@touch $@
+
+view_abstract = python3 scripts/check_views.py abstract --level $(1) --lef $(2) --netlist $(HANDOFF)/$(1).v \
+  --supply-netlist $(HANDOFF)/$(1).supply.v --order $(HANDOFF)/pin_order.tcl $(addprefix --supply-layer ,$(call supply_layers,$(1)))
+view_timing = python3 scripts/check_views.py timing --cell wce_top --lib $(2) --flat $(VIEWS)/flat/$(1).tsv \
+  --corner $(1) --tolerance $(VIEW_TOLERANCE) --report $(3)
+
+.PHONY: check-views check-views-selftest
+check-views: handoff $(VIEWS)/figures.done
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(call view_abstract,$(level),$(HANDOFF)/$(level).lef) || failed="$$failed $(level)";) \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_timing,$$corner,$(HANDOFF)/wce_top_$$corner.lib,$(VIEWS)/$$corner.txt) || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS (reports $(VIEWS)/*.txt)"
+
+# the check must reject an abstract with two pins swapped and one renamed, and
+# the slow corner's Liberty given as the fast one
+VIEW_CASE := tests/cases/views_bad
+check-views-selftest: handoff $(VIEWS)/figures.done
+	@mkdir -p $(VIEWS)/bad
+	@sed -f $(VIEW_CASE)/lef.sed $(HANDOFF)/wce_top.lef > $(VIEWS)/bad/wce_top.lef && \
+	  ! cmp -s $(VIEWS)/bad/wce_top.lef $(HANDOFF)/wce_top.lef || { echo "$@: FAIL (the LEF edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ abstract,$(call view_abstract,wce_top,$(VIEWS)/bad/wce_top.lef) > $(VIEWS)/bad/abstract.txt,\
+	  $(VIEWS)/bad/abstract.txt,$(VIEW_CASE)/expected_abstract.txt)
+	@sed -f $(VIEW_CASE)/lib.sed $(HANDOFF)/wce_top_slow.lib > $(VIEWS)/bad/wce_top_fast.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_fast.lib $(HANDOFF)/wce_top_slow.lib || { echo "$@: FAIL (the Liberty edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ timing,$(call view_timing,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
+	  > $(VIEWS)/bad/timing.txt,$(VIEWS)/bad/timing.txt,$(VIEW_CASE)/expected_timing.txt)
