@@ -3,7 +3,8 @@
 # corner is named; DRT-9890 that the technology LEF gives no current limits;
 # the flow's own endpoint check (check_endpoints in flow/common.tcl) stands
 # in for 'timed', which also counts forwarded clock ports and the reset
-# synchronizers' first stages (STA-9764)
+# synchronizers' first stages (STA-9764); STA-3451 that the ECO's switch to the
+# shift constraints drops the functional ones, as it must
 switch $::env(STAGE) {
     floorplan { check_run -allow {STA-9764} {clocked} }
     scan_swap { check_run {clocked} }
@@ -11,6 +12,7 @@ switch $::env(STAGE) {
     place { check_run -allow {STA-9764} {placement clocked} }
     cts { check_run -allow {STA-1556 STA-9764} {placement clocked} }
     route { check_run -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
+    eco { check_run -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     abstract { check_run {} }
     default { check_run {} }
 }
