@@ -10,16 +10,20 @@ SHORT_wce_pgroup := pg
 SHORT_wce_top := top
 
 # stage database, stage script
-STAGES := 2_floorplan:floorplan 3_scan:scan_swap 4_pdn:pdn 5_place:place 6_cts:cts 6_final:route
+STAGES := 2_floorplan:floorplan 3_scan:scan_swap 4_pdn:pdn 5_place:place 6_cts:cts 6_route:route 6_final:eco
 EXTRA_INPUTS_2_floorplan = flow/pin_order.tcl flow/$(1).macros.tcl
 EXTRA_INPUTS_4_pdn = $(wildcard flow/$(1).pdn.tcl)
 EXTRA_INPUTS_5_place = flow/scan_stitch.tcl
 EXTRA_INPUTS_6_cts = $(wildcard flow/$(1).clock.tcl flow/$(1).balance.tcl) flow/clock_arrivals.tcl
-EXTRA_INPUTS_6_final = flow/clock_arrivals.tcl
+EXTRA_INPUTS_6_route = flow/clock_arrivals.tcl
+EXTRA_INPUTS_6_final = $(call shift_sdc,$(1))
+# a stage's make target, when it is not the second word of its database's name
+TARGET_6_final := eco
 
 # the functional constraints; SDC_<level> names another file
 sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
-stage_env = $(PNR_ENV) LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call sdc,$(1)) STAGE=$(2)
+shift_sdc = constraints/$(1).shift.sdc
+stage_env = $(PNR_ENV) LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call sdc,$(1)) SHIFT_SDC_FILE=$(call shift_sdc,$(1)) STAGE=$(2)
 
 MACROS_wce_pgroup := RM_IHPSG13_1P_256x64_c2_bm_bist
 MACROS_wce_top := RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -52,7 +56,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # layout stages, each from the database of the one before
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_script = $(word 2,$(subst :, ,$(1)))
-stage_short = $(word 2,$(subst _, ,$(call stage_name,$(1))))
+stage_short = $(or $(TARGET_$(call stage_name,$(1))),$(word 2,$(subst _, ,$(call stage_name,$(1)))))
 
 define layout_rule
 .PHONY: $(SHORT_$(1))-$(call stage_short,$(2))
@@ -107,7 +111,6 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb scripts/def_to_gds.py $(filter %.
 	  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
 	  > build/$(1)/reports/gds.log 2>&1 || (tail -20 build/$(1)/reports/gds.log; exit 1)
 	@tail -1 build/$(1)/reports/gds.log
-$(SHORT_$(1))-route: build/$(1)/6_final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 

@@ -124,25 +124,23 @@ repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_m
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin]
 check_antennas -report_file $build/reports/route_antennas.rpt
 
-# the database and DEF go out before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# the database goes out before extraction, which drops the router's patches
+write_db $build/6_route.odb
 
 # reports on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/final_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $build/reports/final_hold_$corner.rpt
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/route_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $build/reports/route_hold_$corner.rpt
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 3 \
-    > $build/reports/final_paths.rpt
-report_design_area > $build/reports/final_summary.rpt
-report_worst_slack -max -digits 3 >> $build/reports/final_summary.rpt
-report_worst_slack -min -digits 3 >> $build/reports/final_summary.rpt
-report_tns -max -digits 3 >> $build/reports/final_summary.rpt
-report_tns -min -digits 3 >> $build/reports/final_summary.rpt
-report_clock_skew -digits 3 > $build/reports/final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_limits.rpt
+    > $build/reports/route_paths.rpt
+report_design_area > $build/reports/route_summary.rpt
+report_worst_slack -max -digits 3 >> $build/reports/route_summary.rpt
+report_worst_slack -min -digits 3 >> $build/reports/route_summary.rpt
+report_tns -max -digits 3 >> $build/reports/route_summary.rpt
+report_tns -min -digits 3 >> $build/reports/route_summary.rpt
+report_clock_skew -digits 3 > $build/reports/route_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_limits.rpt
 source flow/clock_arrivals.tcl
-report_clock_arrivals $arrival_clocks $build/reports/final_arrivals.rpt
+report_clock_arrivals $arrival_clocks $build/reports/route_arrivals.rpt

@@ -93,3 +93,11 @@ set band_adjustments {Metal3 0.15}
 set column_adjustments {Metal2 0.3 Metal4 0.05}
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# eco
+# the stage's extraction read slews within 1% of sign-off's on the same wires, so 3% of
+# each slew and capacitance limit is kept in hand
+set eco_slew_margin 3
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
+set eco_rounds 3

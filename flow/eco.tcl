@@ -1,0 +1,233 @@
+set corners {slow fast}
+source flow/common.tcl
+
+# the technology LEF's cut resistances, which sign-off extracts with; the platform's
+# setRC.tcl lowers them tenfold in the database
+set cut_resistances {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cut_resistances [$layer getName] [$layer getResistance]
+    }
+}
+
+set ::clock_tree_built 1
+read_stage 6_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+dict for {layer ohms} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]]
+file mkdir $build/eco
+
+# extraction as sign-off makes it: the kit's nominal rules, then the capacitance
+# scaled by the spread of its other rule sets, 1.12 for the slow corner and 0.88
+# for the fast one, with resistance unscaled
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_corners {slow {max 1.12} fast {min 0.88}}
+proc extract_as_signoff {} {
+    extract_parasitics -ext_model_file $::extraction_rules -exact
+    write_spef $::build/eco/nominal.spef
+    set handle [open $::build/eco/nominal.spef]
+    set text [read $handle]
+    close $handle
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        fail "the extracted SPEF has no capacitance unit of 1 PF"
+    }
+    dict for {corner rc} $::rc_corners {
+        lassign $rc name scale
+        set handle [open $::build/eco/$name.spef w]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $handle
+        read_spef -corner $corner $::build/eco/$name.spef
+    }
+    file delete $::build/eco/nominal.spef
+}
+
+# worst setup and hold at each corner and the limit violations of the mode loaded;
+# returns the number of items that fail
+proc report_mode {mode tag} {
+    set limits $::build/reports/eco_${tag}_${mode}_limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+    set handle [open $limits]
+    set violations [regexp -all {VIOLATED} [read $handle]]
+    close $handle
+    set failing [expr {$violations > 0}]
+    set lines {}
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+        set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+        incr failing [expr {($setup < 0) + ($hold < 0)}]
+        lappend lines [format "%s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
+    }
+    lappend lines "$mode limit violations $violations"
+    set handle [open $::build/reports/eco_${tag}_$mode.rpt w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts "eco $tag: [join $lines {, }]"
+    return $failing
+}
+
+proc repair_mode {} {
+    repair_design -case_ports -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin
+}
+
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+# legalizes the new and resized cells alone, lists the changes since the snapshot,
+# and routes again each net whose pins changed or moved
+proc route_changes {before} {
+    lassign $before cells_before nets_before
+    set fresh {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend fresh $name
+        }
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getName] ni $fresh && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    lassign [snapshot] cells_after nets_after
+
+    set touched {}
+    dict for {name cell} $cells_before {
+        if {![dict exists $cells_after $name]} {
+            lappend ::changes "removed $name [lindex $cell 0]"
+        }
+    }
+    dict for {name cell} $cells_after {
+        if {![dict exists $cells_before $name]} {
+            lappend ::changes "added $name [lindex $cell 0] at [lindex $cell 1]"
+            lappend touched $name
+            continue
+        }
+        set old [dict get $cells_before $name]
+        if {[lindex $old 0] ne [lindex $cell 0]} {
+            lappend ::changes "resized $name [lindex $old 0] to [lindex $cell 0]"
+            lappend touched $name
+        }
+        if {[lrange $old 1 2] ne [lrange $cell 1 2]} {
+            lappend ::changes "moved $name from [lindex $old 1] to [lindex $cell 1]"
+            lappend touched $name
+        }
+    }
+    set rerouted {}
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            lappend rerouted $name
+        }
+    }
+    foreach name $touched {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend rerouted [$net getName]
+            }
+        }
+    }
+    set rerouted [lsort -unique $rerouted]
+    foreach name $rerouted {
+        set net [$::block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend ::changes "rerouted $name"
+    }
+    global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
+
+    # new wires can break antenna rules again
+    if {[llength $rerouted] > 0} {
+        detailed_route -output_drc $::build/reports/eco_drc.rpt {*}$::route_layers
+        for {set pass 0} {$pass < 3} {incr pass} {
+            if {[check_antennas -report_file $::build/reports/eco_antennas.rpt] == 0} {
+                break
+            }
+            repair_antennas sg13g2_antennanp -ratio_margin $::antenna_margin
+            detailed_placement
+            detailed_route -output_drc $::build/reports/eco_drc.rpt {*}$::route_layers
+        }
+    }
+    filler_placement $::fill_cells
+    global_connect
+    return [llength $rerouted]
+}
+
+set changes {}
+
+# first round: the functional constraints, then the shift constraints, in which
+# scan_en is free, so that its tree and the scan paths are timed
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+extract_as_signoff
+report_mode func before
+repair_mode
+report_mode func repaired
+
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode shift
+set_propagated_clock [all_clocks]
+report_mode shift before
+repair_mode
+report_mode shift repaired
+route_changes $before
+extract_as_signoff
+
+# further rounds in shift mode, while items are open on the routed changes
+for {set round 2} {$round <= $eco_rounds && [report_mode shift round[expr {$round - 1}]] > 0} {incr round} {
+    remove_fillers
+    set before [snapshot]
+    global_route -start_incremental
+    repair_mode
+    route_changes $before
+    extract_as_signoff
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+set handle [open $build/reports/eco_changes.txt w]
+puts $handle [expr {[llength $changes] == 0 ? "no change" : [join $changes "\n"]}]
+close $handle
+puts "eco: [llength $changes] changes"
+
+# the database and DEF go out before the last extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+extract_as_signoff
+report_mode shift final
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/eco_setup_shift_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $build/reports/eco_hold_shift_$corner.rpt
+}
+report_design_area > $build/reports/eco_summary.rpt
