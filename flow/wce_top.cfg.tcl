@@ -54,7 +54,7 @@ set supply_pin_layers {TopMetal1}
 # placement
 set place_density 0.60
 set guide_passes 2
-# slew repair keeps 5% of the limit in hand, which extraction took back on scan_en
+# repair on estimated wires keeps 5% of each slew limit in hand
 set slew_margin 5
 set guide_net_pins 12
 set chain_count 4
