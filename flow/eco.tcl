@@ -10,8 +10,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
+# shift mode first, in which scan_en is free, so that its tree and the scan paths are
+# timed; the functional mode comes last and is checked on the final wires
 set ::clock_tree_built 1
-read_stage 6_route
+read_db $build/6_route.odb
+read_sdc $::env(SHIFT_SDC_FILE)
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 dict for {layer ohms} $cut_resistances {
@@ -51,12 +55,26 @@ proc extract_as_signoff {} {
     file delete $::build/eco/nominal.spef
 }
 
+# the functional constraints hold scan_en at 0, and the timer gives a constant net no
+# slew, while sign-off checks the slew of that tree in every mode. In functional mode
+# slew repair and its check run with those ports free
+set free_ports {}
+proc limits {script} {
+    foreach {port value} $::free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    uplevel 1 $script
+    foreach {port value} $::free_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # worst setup and hold at each corner and the limit violations of the mode loaded;
 # returns the number of items that fail
 proc report_mode {mode tag} {
-    set limits $::build/reports/eco_${tag}_${mode}_limits.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
-    set handle [open $limits]
+    set file $::build/reports/eco_${tag}_${mode}_limits.rpt
+    limits [list report_check_types -max_slew -max_capacitance -max_fanout -violators > $file]
+    set handle [open $file]
     set violations [regexp -all {VIOLATED} [read $handle]]
     close $handle
     set failing [expr {$violations > 0}]
@@ -77,7 +95,7 @@ proc report_mode {mode tag} {
 }
 
 proc repair_mode {} {
-    repair_design -case_ports -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    limits {repair_design -case_ports -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin}
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
 }
@@ -182,36 +200,31 @@ proc route_changes {before} {
     return [llength $rerouted]
 }
 
-set changes {}
-
-# first round: the functional constraints, then the shift constraints, in which
-# scan_en is free, so that its tree and the scan paths are timed
-remove_fillers
-set before [snapshot]
-global_route -start_incremental
-extract_as_signoff
-report_mode func before
-repair_mode
-report_mode func repaired
-
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-set_mode shift
-set_propagated_clock [all_clocks]
-report_mode shift before
-repair_mode
-report_mode shift repaired
-route_changes $before
-extract_as_signoff
-
-# further rounds in shift mode, while items are open on the routed changes
-for {set round 2} {$round <= $eco_rounds && [report_mode shift round[expr {$round - 1}]] > 0} {incr round} {
-    remove_fillers
-    set before [snapshot]
-    global_route -start_incremental
-    repair_mode
-    route_changes $before
+# a round repairs the mode loaded, places and routes the changes and extracts again;
+# rounds go on while items stay open
+proc close_mode {mode} {
     extract_as_signoff
+    set open [report_mode $mode before]
+    for {set round 1} {$round <= $::eco_rounds && $open > 0} {incr round} {
+        remove_fillers
+        set before [snapshot]
+        global_route -start_incremental
+        repair_mode
+        route_changes $before
+        extract_as_signoff
+        set open [report_mode $mode round$round]
+    }
+    return $open
 }
+
+set changes {}
+close_mode shift
+
+read_sdc -mode func $::env(SDC_FILE)
+set_mode func
+set_propagated_clock [all_clocks]
+set free_ports $eco_free_ports
+close_mode func
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 set handle [open $build/reports/eco_changes.txt w]
@@ -219,15 +232,14 @@ puts $handle [expr {[llength $changes] == 0 ? "no change" : [join $changes "\n"]
 close $handle
 puts "eco: [llength $changes] changes"
 
-# the database and DEF go out before the last extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 extract_as_signoff
-report_mode shift final
+report_mode func final
 foreach corner $corners {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/eco_setup_shift_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $build/reports/eco_hold_shift_$corner.rpt
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/eco_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $build/reports/eco_hold_$corner.rpt
 }
 report_design_area > $build/reports/eco_summary.rpt

@@ -95,9 +95,11 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # eco
-# the stage's extraction read slews within 1% of sign-off's on the same wires, so 3% of
+# the stage's extraction read slews within 1% of sign-off's on the same wires, so 2% of
 # each slew and capacitance limit is kept in hand
-set eco_slew_margin 3
+set eco_slew_margin 2
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 set eco_rounds 3
+# ports that the functional constraints hold constant, freed for slew repair, with their value
+set eco_free_ports {scan_en 0}
