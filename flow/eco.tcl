@@ -113,6 +113,22 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
+# only the named cells may move; the others stay where they were routed
+proc legalize {names} {
+    set movable [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # legalizes the new and resized cells alone, lists the changes since the snapshot,
 # and routes again each net whose pins changed or moved
 proc route_changes {before} {
@@ -124,17 +140,7 @@ proc route_changes {before} {
             lappend fresh $name
         }
     }
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getName] ni $fresh && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize $fresh
     lassign [snapshot] cells_after nets_after
 
     set touched {}
@@ -190,9 +196,21 @@ proc route_changes {before} {
             if {[check_antennas -report_file $::build/reports/eco_antennas.rpt] == 0} {
                 break
             }
+            set cells [dict create {*}[concat {*}[lmap inst [$::block getInsts] {list [$inst getName] 1}]]]
             repair_antennas sg13g2_antennanp -ratio_margin $::antenna_margin
-            detailed_placement
+            legalize [lmap inst [$::block getInsts] {expr {[dict exists $cells [$inst getName]] ? [continue] : [$inst getName]}}]
             detailed_route -output_drc $::build/reports/eco_drc.rpt {*}$::route_layers
+        }
+        foreach inst [$::block getInsts] {
+            if {[dict exists $cells_after [$inst getName]]} {
+                continue
+            }
+            lappend ::changes "added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation] for an antenna"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend ::changes "rerouted [[$iterm getNet] getName]"
+                }
+            }
         }
     }
     filler_placement $::fill_cells
