@@ -54,7 +54,7 @@ set supply_pin_layers {TopMetal1}
 # placement
 set place_density 0.60
 set guide_passes 2
-# slew repair keeps 5% of the limit in hand, which extraction took back on scan_en
+# repair on estimated wires keeps 5% of each slew limit in hand
 set slew_margin 5
 set guide_net_pins 12
 set chain_count 4
@@ -116,3 +116,13 @@ set column_adjustments {}
 set ram_band_rows 6
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# eco
+# the stage's extraction read slews within 1% of sign-off's on the same wires, so 2% of
+# each slew and capacitance limit is kept in hand
+set eco_slew_margin 2
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
+set eco_rounds 3
+# ports that the functional constraints hold constant, freed for slew repair, with their value
+set eco_free_ports {scan_en 0}

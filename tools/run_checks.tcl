@@ -5,7 +5,9 @@
 # in for 'timed', which also counts forwarded clock ports and the reset
 # synchronizers' first stages (STA-9764); LPN-0006 that a timing model leaves
 # out exceptions with -to, which at the top bound only the register-to-register
-# crossings between pclk and the clk_fast family, so no port arc changes
+# crossings between pclk and the clk_fast family, so no port arc changes;
+# STA-3451 that the ECO's switch to the shift constraints drops the functional
+# ones, as it must
 switch $::env(STAGE) {
     floorplan { check_run -allow {STA-9764} {clocked} }
     scan_swap { check_run {clocked} }
@@ -13,6 +15,7 @@ switch $::env(STAGE) {
     place { check_run -allow {STA-9764} {placement clocked} }
     cts { check_run -allow {STA-1556 STA-9764} {placement clocked} }
     route { check_run -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
+    eco { check_run -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     abstract { check_run -allow {LPN-0006} {} }
     default { check_run {} }
 }
