@@ -1,6 +1,10 @@
 include = "signoff/wce_top.limits.toml"
 design = "design.json"
 
+# the decks on the 7.8 mm2 die and the gate simulation of the whole block run for longer
+# than the default time-outs allow: DRC alone had not ended after 40 minutes (run r08)
+patience = 4
+
 [vars]
 partition = "build/wce_pgroup"
 
