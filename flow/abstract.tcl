@@ -37,7 +37,10 @@ foreach clock [all_clocks] {
     }
 }
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# the view's wires as sign-off extracts them at its corner, so that the top reads
+# what flat timing reads
+extract_as_signoff $build/views [list $corner $corner]
 
 proc read_text {file} {
     set handle [open $file]

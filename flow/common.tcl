@@ -9,6 +9,62 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# sign-off's extraction: the kit's nominal rules with the technology LEF's cut
+# resistances, which the platform's setRC.tcl lowers tenfold, and the capacitance
+# scaled by the spread of the kit's other rule sets, 1.12 at the slow corner and
+# 0.88 at the fast one, with resistance unscaled
+set cut_resistances {}
+set layer ""
+set handle [open $platform/lef/sg13g2_tech.lef]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line all name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line all ohms]} {
+        dict set cut_resistances $layer $ohms
+    } elseif {[regexp {^END\s} $line]} {
+        set layer ""
+    }
+}
+close $handle
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
+
+proc use_cut_resistances {} {
+    if {[dict size $::cut_resistances] == 0} {
+        fail "no cut resistances of the technology LEF were read"
+    }
+    dict for {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# extracts once and reads the parasitics of each corner loaded; spef_names maps a
+# corner to the file name written in folder
+proc extract_as_signoff {folder spef_names} {
+    use_cut_resistances
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::extraction_rules -exact
+    write_spef $folder/nominal.spef
+    set handle [open $folder/nominal.spef]
+    set text [read $handle]
+    close $handle
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        fail "the extracted SPEF has no capacitance unit of 1 PF"
+    }
+    dict for {corner name} $spef_names {
+        set scale [dict get $::capacitance_scales $corner]
+        set handle [open $folder/$name.spef w]
+        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $handle
+        set option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$option $folder/$name.spef
+    }
+    file delete $folder/nominal.spef
+}
+
 proc view {folder file} {
     if {[file exists $::platform/$folder/$file]} {
         return $::platform/$folder/$file

@@ -1,15 +1,6 @@
 set corners {slow fast}
 source flow/common.tcl
 
-# the technology LEF's cut resistances, which sign-off extracts with; the platform's
-# setRC.tcl lowers them tenfold in the database
-set cut_resistances {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-        dict set cut_resistances [$layer getName] [$layer getResistance]
-    }
-}
-
 # shift mode first, in which scan_en is free, so that its tree and the scan paths are
 # timed; the functional mode comes last and is checked on the final wires
 set ::clock_tree_built 1
@@ -18,9 +9,7 @@ read_sdc $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-dict for {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+use_cut_resistances
 
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -31,29 +20,6 @@ set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0]
     -top_routing_layer [lindex [split $signal_layers -] 1]]
 file mkdir $build/eco
 
-# extraction as sign-off makes it: the kit's nominal rules, then the capacitance
-# scaled by the spread of its other rule sets, 1.12 for the slow corner and 0.88
-# for the fast one, with resistance unscaled
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set rc_corners {slow {max 1.12} fast {min 0.88}}
-proc extract_as_signoff {} {
-    extract_parasitics -ext_model_file $::extraction_rules -exact
-    write_spef $::build/eco/nominal.spef
-    set handle [open $::build/eco/nominal.spef]
-    set text [read $handle]
-    close $handle
-    if {[string first "*C_UNIT 1 PF" $text] < 0} {
-        fail "the extracted SPEF has no capacitance unit of 1 PF"
-    }
-    dict for {corner rc} $::rc_corners {
-        lassign $rc name scale
-        set handle [open $::build/eco/$name.spef w]
-        puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-        close $handle
-        read_spef -corner $corner $::build/eco/$name.spef
-    }
-    file delete $::build/eco/nominal.spef
-}
 
 # the functional constraints hold scan_en at 0, and the timer gives a constant net no
 # slew, while sign-off checks the slew of that tree in every mode. In functional mode
@@ -221,7 +187,7 @@ proc route_changes {before} {
 # a round repairs the mode loaded, places and routes the changes and extracts again;
 # rounds go on while items stay open
 proc close_mode {mode} {
-    extract_as_signoff
+    extract_as_signoff $::build/eco {slow max fast min}
     set open [report_mode $mode before]
     for {set round 1} {$round <= $::eco_rounds && $open > 0} {incr round} {
         remove_fillers
@@ -229,7 +195,7 @@ proc close_mode {mode} {
         global_route -start_incremental
         repair_mode
         route_changes $before
-        extract_as_signoff
+        extract_as_signoff $::build/eco {slow max fast min}
         set open [report_mode $mode round$round]
     }
     return $open
@@ -254,7 +220,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-extract_as_signoff
+extract_as_signoff $build/eco {slow max fast min}
 report_mode func final
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $build/reports/eco_setup_$corner.rpt

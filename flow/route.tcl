@@ -1,15 +1,6 @@
 set corners {slow fast}
 source flow/common.tcl
 
-# the technology LEF's cut resistances, which sign-off extracts with; the platform's
-# setRC.tcl lowers them tenfold in the database
-set cut_resistances {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-        dict set cut_resistances [$layer getName] [$layer getResistance]
-    }
-}
-
 set ::clock_tree_built 1
 read_stage 6_cts
 set_propagated_clock [all_clocks]
@@ -132,9 +123,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer [l
 # slow corner and reads slews up to 1.10 times these on the same wires, so slew and
 # capacitance repair keep 12% in hand. The functional constraints hold scan_en at 0,
 # which leaves its tree untimed here: the ECO stage repairs it in shift mode
-dict for {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+use_cut_resistances
 repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin]
 check_antennas -report_file $build/reports/route_antennas.rpt
