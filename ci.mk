@@ -143,6 +143,24 @@ clock-skew:
 	  --source $(FLAT)/inputs/wce_pgroup/source.txt --source $(FLAT)/inputs/wce_top/source.txt \
 	  --report $(FLAT)/skew/clock_skew.txt
 
+# the partition's clk_fast arrivals by group and region on its routed layout, at the
+# slow corner with the maximum RC, against the tree stage's, and a picture of the sinks
+# coloured by arrival
+SPLIT := build/clock_split
+SPLIT_RUN = SPLIT_LEVEL=wce_pgroup SPLIT_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_wce_pgroup)" SPLIT_LIBS="$(FLAT_LIBS_slow)" \
+  SPLIT_DEF=$(FLAT)/inputs/wce_pgroup/6_final.def SPLIT_SPEF=$(FLAT)/inputs/wce_pgroup/$(FLAT_RC_slow).spef \
+  SPLIT_SDC=$(call sdc,wce_pgroup) SPLIT_CLOCK=clk_fast SPLIT_OUT=$(SPLIT)/routed_slow.tsv \
+  taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/clock_split.tcl
+
+.PHONY: pg-clock-split
+pg-clock-split:
+	@mkdir -p $(SPLIT)
+	@$(call flat_parasitics,wce_pgroup) || { echo "$@: FAIL (no parasitics)"; exit 1; }
+	@$(SPLIT_RUN) > $(SPLIT)/routed_slow.log 2>&1 || { tail -5 $(SPLIT)/routed_slow.log; echo "$@: FAIL"; exit 1; }
+	@python3 scripts/clock_split.py --sinks $(SPLIT)/routed_slow.tsv --before build/wce_pgroup/reports/cts_arrivals.tsv \
+	  --boxes $(SPLIT)/routed_slow.boxes --picture $(SPLIT)/clk_fast_slow.png --report $(SPLIT)/clk_fast_slow.txt \
+	  --title "clk_fast, routed, slow corner, max RC"
+
 # a two-level case with two partition instances: it passes as written, and
 # fails once one instance reads parasitics that load its clock net with 1 pF.
 # The skew check must also reject the good case under an insertion limit of

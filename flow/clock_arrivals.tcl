@@ -138,4 +138,84 @@ proc report_clock_arrivals {clocks file} {
     puts -nonewline $handle $details
     close $handle
     puts [join $summary "\n"]
+    write_clock_sinks [lindex $clocks 0] [file rootname $file].tsv
+}
+
+# where a sink stands in the partition's floorplan: each pin's logic, the held entries
+# above it, the logic column, and the RAM bands, which hold the RAM clock pins too
+proc sink_region {x y} {
+    if {![info exists ::pin_logic_top]} {
+        return "-"
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$y < $::pin_logic_top - $::held_band} {
+        lassign [lindex [dict get $::pin_spans bottom] 0] start end
+        set pin [expr {int(($x - $start) / (($end - $start) / double($::pin_count)))}]
+        return "pin [expr {max(0, min($::pin_count - 1, $pin))}]"
+    }
+    if {$y < $::pin_logic_top} {
+        return "held entries"
+    }
+    set rams $::sink_rams
+    if {[llength $rams] != 4 || $x < [lindex $rams 0 0]} {
+        return "logic column"
+    }
+    set bands [list south $::pin_logic_top [lindex $rams 0 1] middle [lindex $rams 1 2] [lindex $rams 2 1] \
+        north [lindex $rams 3 2] [lindex $::core 3]]
+    set best ""
+    foreach {band low high} $bands {
+        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $band
+            set nearest $distance
+        }
+    }
+    return "RAM $best band"
+}
+
+# one line for each sink of a clock: kind, the clock gate it sits behind, region,
+# place, arrival, and the arrival at the leaf cell that drives it
+proc write_clock_sinks {clock file} {
+    set handle [open $file w]
+    puts $handle "pin\tkind\tgate\tregion\tx_um\ty_um\tarrival_ns\tleaf_ns"
+    set dbu [[ord::get_db_block] getDefUnits]
+    set ::sink_rams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::ram_masters} {
+            set box [$inst getBBox]
+            lappend ::sink_rams [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    set ::sink_rams [lsort -real -index 1 $::sink_rams]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set kind memory
+        } elseif {[string match *lgcp* [$master getName]]} {
+            set kind gate
+        } else {
+            set kind register
+        }
+        set gate [clock_gate_of $iterm]
+        set leaf ""
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set leaf [get_property $driver arrival_max_rise]
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $handle [join [list [string map {\\ {}} [get_full_name $pin]] $kind [expr {$gate eq "" ? "-" : [string map {\\ {}} $gate]}] \
+            [sink_region $x $y] [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] \
+            [format %.4f $arrival] [expr {$leaf eq "" ? "-" : [format %.4f $leaf]}]] "\t"]
+    }
+    close $handle
 }
