@@ -14,13 +14,18 @@ estimate_parasitics -placement
 set tree_nets {}
 if {[file exists flow/$level.clock.tcl]} {
     source flow/$level.clock.tcl
-    set tree_nets [list -clk_nets $clock_nets]
+    if {[info exists clock_nets]} {
+        set tree_nets [list -clk_nets $clock_nets]
+    }
 }
 clock_tree_synthesis {*}$tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 set_propagated_clock [all_clocks]
-if {$tree_nets eq ""} {
+if {$tree_nets eq "" || [info exists clock_tree_repair]} {
     repair_clock_tree -max_skew $cts_max_skew -no_timing
+}
+if {[info procs finish_clock_plan] ne ""} {
+    finish_clock_plan
 }
 if {[file exists flow/$level.balance.tcl]} {
     source flow/$level.balance.tcl
@@ -35,6 +40,35 @@ proc driver_of {net} {
         }
     }
     return NULL
+}
+
+# reset tree
+# every buffer that rst_n passes is raised to at least the given cell. Weak ones slow down
+# past the slew limit once routed, and the slew repair at global route then strings the
+# reset into chains of buffers that miss recovery
+proc size_reset_tree {ports cell} {
+    set master [[ord::get_db] findMaster $cell]
+    set strength [regsub {^.*_} $cell {}]
+    set pending [lmap port $ports {[$::block findBTerm $port] getNet}]
+    set sized 0
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+                    continue
+                }
+                if {$size < $strength} {
+                    $inst swapMaster $master
+                    incr sized
+                }
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+        set pending $next
+    }
+    puts "reset tree: $sized buffers raised to $cell"
 }
 
 # forwarded clock taps
@@ -111,6 +145,9 @@ report_clock_latency -digits 3 >> $build/reports/cts_skew_built.rpt
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists reset_buffer]} {
+    size_reset_tree $reset_ports $reset_buffer
+}
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_check.rpt
 

@@ -1,0 +1,147 @@
+# clock gates beside their registers
+# the gate cell is weak, so its own output net is kept short
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lappend clock_gates $inst
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr count
+        }
+    }
+    $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+}
+detailed_placement
+
+# RAM clock pins
+# taken off the clock net for the tree, which would clock them early as macros, and hung
+# on a leaf of the register tree afterwards
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $ram_masters} {
+        set iterm [$inst findITerm A_CLK]
+        lappend ram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
+# gated branches first
+# built ahead of the main tree, each gate's branch is counted at its real depth there
+set gated_nets [lmap gate $clock_gates {[[$gate findITerm GCLK] getNet] getName}]
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
+set clock_nets [list [[[$block findBTerm clk] getNet] getName]]
+set clock_tree_repair 1
+
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# each RAM clock pin takes a leaf buffer of its own, on the clock net one level above the
+# leaves that has room for one more load, lies within reach of the pin, and whose leaf
+# buffers' outputs arrive nearest the mean of all registers. The leaves themselves are
+# full, because the tree builder fills every cluster to the fanout limit
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc finish_clock_plan {} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set pins [register_clock_pins]
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set target [expr {$sum / [llength $pins]}]
+    set branches {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] == 0 || [llength $loads] >= $::cts_cluster_size} {
+            continue
+        }
+        set outputs {}
+        foreach iterm $loads {
+            set output [[$iterm getInst] findITerm X]
+            if {![string match clkbuf* [[$iterm getInst] getName]] || $output eq "NULL"} {
+                break
+            }
+            lappend outputs $output
+        }
+        if {[llength $outputs] != [llength $loads]} {
+            continue
+        }
+        set sum 0.0
+        foreach output $outputs {
+            set sum [expr {$sum + [pin_arrival $output]}]
+        }
+        lappend branches [list $net $loads [expr {$sum / [llength $outputs]}]]
+    }
+    set index 0
+    foreach iterm $::ram_clock_pins {
+        set box [$iterm getBBox]
+        set best ""
+        foreach entry $branches {
+            lassign $entry net loads arrival
+            if {[llength [$net getITerms]] > $::cts_cluster_size} {
+                continue
+            }
+            set distance ""
+            foreach load $loads {
+                lassign [[$load getInst] getLocation] x y
+                set here [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($::dbu)}]
+                if {$distance eq "" || $here < $distance} {
+                    set distance $here
+                }
+            }
+            if {$distance > $::ram_clock_reach} {
+                continue
+            }
+            set error [expr {abs($arrival - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            fail "no clock branch with room within $::ram_clock_reach um of [[$iterm getInst] getName]"
+        }
+        set name clkbuf_ram_$index
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::ram_clock_buffer] $name]
+        set leaf [odb::dbNet_create $::block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $leaf
+        $iterm connect $leaf
+        $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * [[[lindex [$::block getRows] 0] getSite] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        puts "clock plan: [[$iterm getInst] getName] on $name from [$best getName], leaf level [format %+.3f $best_error] ns from the mean"
+        incr index
+    }
+}
+set ram_clock_reach 200.0
+set ram_clock_buffer sg13g2_buf_8
+
+# reset tree
+# the balanced tree no longer clocks the pin logic late, which the recovery checks of rst_n
+# had leaned on
+set reset_ports {rst_n}
+set reset_buffer sg13g2_buf_8
