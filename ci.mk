@@ -158,7 +158,7 @@ pg-clock-split:
 	@$(call flat_parasitics,wce_pgroup) || { echo "$@: FAIL (no parasitics)"; exit 1; }
 	@$(SPLIT_RUN) > $(SPLIT)/routed_slow.log 2>&1 || { tail -5 $(SPLIT)/routed_slow.log; echo "$@: FAIL"; exit 1; }
 	@python3 scripts/clock_split.py --sinks $(SPLIT)/routed_slow.tsv --before build/wce_pgroup/reports/cts_arrivals.tsv \
-	  --boxes $(SPLIT)/routed_slow.boxes --picture $(SPLIT)/clk_fast_slow.png --report $(SPLIT)/clk_fast_slow.txt \
+	  --ports $(SPLIT)/routed_slow.ports --boxes $(SPLIT)/routed_slow.boxes --picture $(SPLIT)/clk_fast_slow.png --report $(SPLIT)/clk_fast_slow.txt \
 	  --title "clk_fast, routed, slow corner, max RC"
 
 # a two-level case with two partition instances: it passes as written, and

@@ -131,7 +131,7 @@ def picture(sinks, boxes_path, path, title, bins=10, width=1200):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    view.set_config("text-font", "1")
+    view.set_config("text-font", "0")
     view.set_config("default-text-size", "24")
     view.set_config("text-color", "#000000")
     index = view.show_layout(layout, False)
@@ -146,8 +146,8 @@ def picture(sinks, boxes_path, path, title, bins=10, width=1200):
         node.frame_color = hex_colour
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    view.zoom_box(db.DBox(die[0] - 20, die[1] - 20, die[2] + 400, die[3] + 80))
-    height = int(width * (die[3] - die[1] + 100) / (die[2] - die[0] + 420))
+    view.zoom_box(db.DBox(die[0] - 20, die[1] - 20, die[2] + 480, die[3] + 80))
+    height = int(width * (die[3] - die[1] + 100) / (die[2] - die[0] + 500))
     view.save_image(path, width, height)
 
 
@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--sinks", required=True, help="the routed layout's sink table")
     parser.add_argument("--before", help="an earlier stage's sink table, to show what routing added")
     parser.add_argument("--boxes", help="die and RAM outlines, for the picture")
+    parser.add_argument("--ports", help="forwarded clock taps against their port registers")
     parser.add_argument("--picture")
     parser.add_argument("--title", default="")
     parser.add_argument("--report", required=True)
@@ -169,6 +170,16 @@ def main():
              "wire: mean delay of the leaf net; routed: mean change from the earlier stage", ""]
     lines += table(sinks, group_of, before, "by group") + [""]
     lines += table(sinks, region_of, before, "by region")
+    if args.ports:
+        lines += ["", "forwarded clocks: tap output against the registers that launch the ports beside it"]
+        with open(args.ports) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    fail(f"unparsed line in {args.ports}")
+                port, tap, count, low, high, mean = fields[0], *map(float, fields[1:])
+                lines.append(f"  {port}: tap {tap:.3f} ns, {int(count)} port registers {low:.3f} to {high:.3f} ns,"
+                             f" mean {mean:.3f} ns")
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

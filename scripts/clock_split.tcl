@@ -37,6 +37,26 @@ if {[get_clocks -quiet $clock] eq ""} {
 file mkdir [file dirname $::env(SPLIT_OUT)]
 write_clock_sinks $clock $::env(SPLIT_OUT)
 
+# each forwarded clock against the registers that launch the outputs beside it
+set handle [open [file rootname $::env(SPLIT_OUT)].ports w]
+foreach tap $forwarded_clocks {
+    set port [lindex $tap 0]
+    set driver [get_pins -quiet -of_objects [get_nets $port] -filter "direction == output"]
+    set outputs [get_ports -quiet "[string range $port 0 [string first _ $port]]*" -filter "direction == output"]
+    set arrivals {}
+    foreach start [get_fanin -to $outputs -flat -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+            lappend arrivals [get_property $start arrival_max_rise]
+        }
+    }
+    if {$driver eq "" || [llength $arrivals] == 0} {
+        fail "no tap or no port registers for the forwarded clock $port"
+    }
+    puts $handle [format "%s\t%.4f\t%d\t%.4f\t%.4f\t%.4f" $port [get_property $driver arrival_max_rise] [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+close $handle
+
 # die and RAM outlines for the picture
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
