@@ -43,6 +43,26 @@ proc driver_of {net} {
 }
 
 # reset tree
+# the buffers behind the reset ports, in the order that they are reached
+proc reset_buffers {ports} {
+    set pending [lmap port $ports {[$::block findBTerm $port] getNet}]
+    set buffers {}
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set pending $next
+    }
+    return $buffers
+}
+
 # every buffer that rst_n passes is raised to at least the given cell. Weak ones slow down
 # past the slew limit once routed, and the slew repair at global route then strings the
 # reset into chains of buffers that miss recovery
@@ -142,6 +162,16 @@ report_clock_latency -digits 3 >> $build/reports/cts_skew_built.rpt
 
 # repair, setup first, then hold at both corners; the RAM inputs need 0.85 to 1.16 ns
 # of hold at the slow corner
+# placement leaves the reset in chains of up to 34 buffers, which timing repair
+# shortens in some runs and not in others; they are taken out, and slew repair
+# buffers the reset again as a tree
+if {[info exists reset_buffer]} {
+    set chain [lmap inst [reset_buffers $reset_ports] {$inst getName}]
+    if {[llength $chain] > 0} {
+        remove_buffers {*}$chain
+        puts "reset tree: [llength $chain] buffers taken out"
+    }
+}
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -131,7 +131,14 @@ proc finish_clock_plan {} {
         [$buffer findITerm A] connect $best
         [$buffer findITerm X] connect $leaf
         $iterm connect $leaf
-        $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * [[[lindex [$::block getRows] 0] getSite] getHeight]}]
+        set ram_box [[$iterm getInst] getBBox]
+        set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+        if {[$box yMin] - [$ram_box yMin] < [$ram_box yMax] - [$box yMax]} {
+            set y [expr {[$ram_box yMin] - 2 * $row_height}]
+        } else {
+            set y [expr {[$ram_box yMax] + $row_height}]
+        }
+        $buffer setLocation [$box xMin] $y
         $buffer setPlacementStatus PLACED
         puts "clock plan: [[$iterm getInst] getName] on $name from [$best getName], leaf level [format %+.3f $best_error] ns from the mean"
         incr index
