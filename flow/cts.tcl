@@ -12,13 +12,14 @@ estimate_parasitics -placement
 # the kit's fanout limit of 8 holds on clock nets too, so no leaf drives more than 8 sinks
 # a level's own clock plan places its trunks first and names the nets that get a tree
 set tree_nets {}
+set cts_options {}
 if {[file exists flow/$level.clock.tcl]} {
     source flow/$level.clock.tcl
     if {[info exists clock_nets]} {
         set tree_nets [list -clk_nets $clock_nets]
     }
 }
-clock_tree_synthesis {*}$tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+clock_tree_synthesis {*}$tree_nets {*}$cts_options -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 set_propagated_clock [all_clocks]
 if {$tree_nets eq "" || [info exists clock_tree_repair]} {
@@ -63,32 +64,30 @@ proc reset_buffers {ports} {
     return $buffers
 }
 
-# every buffer that rst_n passes is raised to at least the given cell. Weak ones slow down
-# past the slew limit once routed, and the slew repair at global route then strings the
-# reset into chains of buffers that miss recovery
-proc size_reset_tree {ports cell} {
-    set master [[ord::get_db] findMaster $cell]
-    set strength [regsub {^.*_} $cell {}]
+# every buffer and inverter behind the given ports is raised to at least the given
+# drive. The constraints hold scan_en constant, so no repair sees its slews, and weak
+# cells there broke the slew limit in shift mode once routed (1.9 ns on 163 pins)
+proc raise_port_trees {ports strength} {
     set pending [lmap port $ports {[$::block findBTerm $port] getNet}]
-    set sized 0
+    set raised 0
     while {[llength $pending] > 0} {
         set next {}
         foreach net $pending {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
                     continue
                 }
                 if {$size < $strength} {
-                    $inst swapMaster $master
-                    incr sized
+                    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$strength]
+                    incr raised
                 }
-                lappend next [[$inst findITerm X] getNet]
+                lappend next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
             }
         }
         set pending $next
     }
-    puts "reset tree: $sized buffers raised to $cell"
+    puts "port trees: $raised buffers and inverters behind $ports raised to a drive of $strength"
 }
 
 # forwarded clock taps
@@ -160,23 +159,38 @@ estimate_parasitics -placement
 report_clock_skew -digits 3 > $build/reports/cts_skew_built.rpt
 report_clock_latency -digits 3 >> $build/reports/cts_skew_built.rpt
 
-# repair, setup first, then hold at both corners; the RAM inputs need 0.85 to 1.16 ns
-# of hold at the slow corner
+# reset tree
 # placement leaves the reset in chains of up to 34 buffers, which timing repair
-# shortens in some runs and not in others; they are taken out, and slew repair
-# buffers the reset again as a tree
-if {[info exists reset_buffer]} {
+# shortens in some runs and not in others, and the repairs after it grew a new one from
+# 700 to 1,500 buffers. The chains are taken out, the tree builder buffers the reset
+# as it does a clock, and the repairs leave that tree alone
+if {[info exists reset_ports]} {
     set chain [lmap inst [reset_buffers $reset_ports] {$inst getName}]
     if {[llength $chain] > 0} {
         remove_buffers {*}$chain
         puts "reset tree: [llength $chain] buffers taken out"
     }
+    set reset_nets [lmap port $reset_ports {[[$block findBTerm $port] getNet] getName}]
+    clock_tree_synthesis -clk_nets $reset_nets -no_timing -sink_clustering_size $cts_cluster_size \
+        -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
+    set reset_tree [reset_buffers $reset_ports]
+    foreach inst $reset_tree {
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    }
+    foreach net $reset_nets {
+        set_dont_touch [get_nets $net]
+    }
+    puts "reset tree: [llength $reset_tree] buffers, kept"
 }
+
+# repair, setup first, then hold at both corners; the RAM inputs need 0.85 to 1.16 ns
+# of hold at the slow corner
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-if {[info exists reset_buffer]} {
-    size_reset_tree $reset_ports $reset_buffer
+if {[info exists port_tree_drive]} {
+    raise_port_trees $port_tree_ports $port_tree_drive
 }
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_check.rpt

@@ -35,10 +35,14 @@ foreach inst [$block getInsts] {
 
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 
+# the skew budget goes to balance, so the tree builder spends none on data paths; left to
+# choose, it kept skew on purpose in some runs, which repair_clock_tree then refused to touch
+set cts_options {-no_timing}
+
 # gated branches first
 # built ahead of the main tree, each gate's branch is counted at its real depth there
 set gated_nets [lmap gate $clock_gates {[[$gate findITerm GCLK] getNet] getName}]
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
 set clock_nets [list [[[$block findBTerm clk] getNet] getName]]
 set clock_tree_repair 1
@@ -147,8 +151,9 @@ proc finish_clock_plan {} {
 set ram_clock_reach 200.0
 set ram_clock_buffer sg13g2_buf_8
 
-# reset tree
-# the balanced tree no longer clocks the pin logic late, which the recovery checks of rst_n
-# had leaned on
+# reset and scan enable trees
+# the balanced tree no longer clocks the pin logic late, on which the recovery checks of
+# rst_n had leaned, so the reset gets a tree of its own in place of its chains
 set reset_ports {rst_n}
-set reset_buffer sg13g2_buf_8
+set port_tree_ports {scan_en}
+set port_tree_drive 8
