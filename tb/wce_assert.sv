@@ -1,0 +1,109 @@
+`timescale 1ns/1ps
+
+// These checkers are bound into the RTL and compiled with it by
+// tb/run_assertions.sh. The netlists keep none of the names they read, and
+// the sign-off bench may not reach inside the design, so neither build of the
+// bench lists this file.
+//
+// Each checker judges from the first clock edge that finds its reset
+// asserted, so a random start is never judged before the reset has acted.
+
+package wce_assert_pkg;
+  longint phase_checks = 0;
+  longint delay_checks = 0;
+  longint access_checks = 0;
+  int failures = 0;
+endpackage
+
+module wce_clkgen_assert (
+  input logic       clk_root,
+  input logic       rst_eng_n,
+  input logic       scan_mode,
+  input logic [1:0] vec_phase,
+  input logic       half_q,
+  input logic       vec_q
+);
+
+  import wce_assert_pkg::*;
+
+  bit reset_seen = 0;
+
+  always @(posedge clk_root) begin
+    if (!rst_eng_n) reset_seen <= 1;
+  end
+
+  // vec_phase in step with the divider
+  always @(posedge clk_root) begin
+    if (reset_seen && rst_eng_n && !scan_mode) begin
+      phase_checks++;
+      assert (vec_phase == {~vec_q, ~half_q})
+      else begin
+        failures++;
+        $error("assertion vec_phase: %0d where the divider phase is %0d (%m)", vec_phase, {~vec_q, ~half_q});
+      end
+    end
+  end
+
+endmodule
+
+module wce_pg_seq_assert (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] cmp_delay,
+  input logic       access_start,
+  input logic [6:0] read_stage,
+  input logic       cap_valid
+);
+
+  import wce_assert_pkg::*;
+
+  bit reset_seen = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1;
+  end
+
+  // compare delay
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      delay_checks++;
+      assert (cmp_delay >= 4'd2 && cmp_delay <= 4'd9)
+      else begin
+        failures++;
+        $error("assertion cmp_delay: %0d is outside 2 to 9 (%m)", cmp_delay);
+      end
+    end
+  end
+
+  // table access only with the read pipeline empty
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && access_start) begin
+      access_checks++;
+      assert (read_stage == 7'd0 && !cap_valid)
+      else begin
+        failures++;
+        $error("assertion table access: starts with read_stage %b and cap_valid %0d (%m)", read_stage, cap_valid);
+      end
+    end
+  end
+
+endmodule
+
+// one verdict line for the run
+module wce_assert_report;
+
+  import wce_assert_pkg::*;
+
+  final begin
+    if (failures == 0 && phase_checks > 0 && delay_checks > 0)
+      $display("assertions: PASS (%0d phase, %0d delay and %0d table access checks)", phase_checks, delay_checks, access_checks);
+    else
+      $display("assertions: FAIL (%0d failed; %0d phase, %0d delay and %0d table access checks)", failures, phase_checks,
+               delay_checks, access_checks);
+  end
+
+endmodule
+
+bind wce_clkgen wce_clkgen_assert u_assert (.*);
+bind wce_pg_seq wce_pg_seq_assert u_assert (.*);
+bind wce_top wce_assert_report u_assert_report ();
