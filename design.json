@@ -74,7 +74,8 @@
       "+test=framing",
       "+test=config",
       "+test=sequencer_hold",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=presetn_setup"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,7 +57,8 @@
       "+test=framing",
       "+test=config",
       "+test=sequencer_hold",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=presetn_setup"
     ],
     "instance": "dut.u_pg0"
   },

@@ -2406,6 +2406,74 @@ module wce_tb;
     repeat (4) @(posedge scan_clk);
   endtask
 
+  // presetn falls in the pclk cycle that raises apb_psel, so the transfer's
+  // setup edge is the first to see presetn low and its access edge is the one
+  // where the APB side enters reset
+  task automatic presetn_with_setup(string what, bit write, bit [15:0] address, bit [31:0] wdata, output apb_result_t r);
+    @(posedge pclk);
+    #(APB_STAGE_NS);
+    fork
+      apb_access(write, address, wdata, r, 1);
+      pulse_presetn_now(5);
+    join
+    if (preset_fall_p != r.setup_p - 1)
+      error($sformatf("%s: presetn fell before pclk edge %0d, the setup edge is %0d", what, preset_fall_p + 1, r.setup_p));
+    wait_pclk(4);
+  endtask
+
+  task automatic test_presetn_setup();
+    apb_result_t r;
+    bit [31:0] value;
+    bit [31:0] data0;
+    bit [31:0] data1;
+    bit [ENTRY_BITS-1:0] entry_zero = random_entry(PROFILE_MIXED);
+    bit [ENTRY_BITS-1:0] entry_other = ~entry_zero;
+    bit [11:0] other = table_address(3, 5, 6);
+    load_table(0, 0, 0, entry_zero);
+    load_table(3, 5, 6, entry_other);
+    set_delay(6);
+
+    // register read: done at the access edge, before the reset acts
+    reg_write(A_TBL_ADDR, {20'b0, other});
+    presetn_with_setup("TBL_ADDR read", 0, A_TBL_ADDR, 0, r);
+    if (r.err || r.waits != 0 || r.data != {20'b0, other})
+      error($sformatf("TBL_ADDR read at presetn: pslverr %0d, %0d wait states, data 0x%0h, expected 0x%0h at once",
+                      r.err, r.waits, r.data, other));
+    reg_read(A_TBL_ADDR, value);
+    if (value != 0) error($sformatf("TBL_ADDR reads 0x%0h after presetn, expected 0", value));
+
+    // register write: done, then cleared by the reset
+    presetn_with_setup("TBL_DATA0 write", 1, A_TBL_DATA0, 32'h1234_5678, r);
+    if (r.err || r.waits != 0)
+      error($sformatf("TBL_DATA0 write at presetn: pslverr %0d after %0d wait states, expected none", r.err, r.waits));
+    reg_read(A_TBL_DATA0, value);
+    if (value != 0) error($sformatf("TBL_DATA0 reads 0x%0h after presetn, expected 0", value));
+
+    // table read: the handshake under way is dropped, and the transfer is
+    // served after the reset with TBL_ADDR at its reset value
+    reg_write(A_TBL_ADDR, {20'b0, other});
+    presetn_with_setup("table read", 1, A_TBL_CMD, 2, r);
+    if (r.err || r.waits < 5)
+      error($sformatf("table read at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
+    note($sformatf("presetn_setup: table read served after %0d wait states", r.waits));
+    reg_read(A_TBL_DATA0, data0);
+    reg_read(A_TBL_DATA1, data1);
+    if ({data1[ENTRY_BITS-33:0], data0} != entry_zero)
+      error($sformatf("table read at presetn gave 0x%015h, expected entry 0x000 (0x%015h), not entry 0x%03h (0x%015h)",
+                      {data1[ENTRY_BITS-33:0], data0}, entry_zero, other, entry_other));
+    shadow_data0 = data0;
+    shadow_data1 = data1;
+
+    // engine write: served after the reset
+    presetn_with_setup("CMP_DELAY write", 1, A_CMP_DELAY, 8, r);
+    if (r.err || r.waits < 5)
+      error($sformatf("CMP_DELAY write at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
+    else model.cmp_delay = 8;
+    note($sformatf("presetn_setup: CMP_DELAY write served after %0d wait states", r.waits));
+    check_cmp_delay("CMP_DELAY write at presetn");
+    check_table_entry(other, "entry after the dropped table read");
+  endtask
+
   endclass
 
   bench_tasks bench;
@@ -2450,6 +2518,7 @@ module wce_tb;
       "config": bench.test_config();
       "sequencer_hold": bench.test_sequencer_hold();
       "random": bench.test_random();
+      "presetn_setup": bench.test_presetn_setup();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_cycles(20);
