@@ -2401,6 +2401,23 @@ module wce_tb;
     join
     if (err || value != 0) error($sformatf("scan mode: TBL_ADDR read 0x%0h pslverr %0d after presetn, expected 0", value, err));
     if (waits < 4 || waits > 7) error($sformatf("scan mode: read begun in presetn took %0d wait states, expected 4 to 7", waits));
+
+    // A table read with every clock on scan_clk. The engine side then takes
+    // tbl_rdata in the cycle after the partition loads it, where in
+    // functional mode it always takes it a cycle later.
+    begin
+      bit [11:0] address = table_address(5, 6, 3);
+      bit [31:0] data0;
+      bit [31:0] data1;
+      scan_apb_access(1, A_TBL_ADDR, {20'b0, address}, 4, value, err, waits);
+      scan_apb_access(1, A_TBL_CMD, 2, 40, value, err, waits);
+      if (err || waits >= 40) error($sformatf("scan mode: table read gave pslverr %0d after %0d wait states", err, waits));
+      scan_apb_access(0, A_TBL_DATA0, 0, 4, data0, err, waits);
+      scan_apb_access(0, A_TBL_DATA1, 0, 4, data1, err, waits);
+      if ({data1[ENTRY_BITS-33:0], data0} != model.read_entry(address))
+        error($sformatf("scan mode: table read of 0x%03h gave 0x%015h, expected 0x%015h", address, {data1[ENTRY_BITS-33:0], data0},
+                        model.read_entry(address)));
+    end
     next_scan_mode = 0;
     apb_on_scan = 0;
     repeat (4) @(posedge scan_clk);
@@ -2478,6 +2495,220 @@ module wce_tb;
 
   bench_tasks bench;
 
+  // a partition of its own, driven and checked at its ports
+  // The top holds tbl_rdata, fail_valid and the vector inputs steady between
+  // uses. Here they are checked or changed in every cycle, which shows faults
+  // that the top's ports cannot.
+  logic part_clock_on = 0;
+  wire part_clk = clk_fast & part_clock_on;
+  logic part_rst_n = 0;
+  logic part_vec_valid = 0;
+  logic part_vec_first = 0;
+  logic [2:0] part_vec_ts = '0;
+  logic [47:0] part_vec_char = '0;
+  logic [1:0] part_vec_phase = 2'd3;
+  logic part_tbl_req = 0;
+  logic part_tbl_write = 0;
+  logic [9:0] part_tbl_addr = '0;
+  logic [ENTRY_BITS-1:0] part_tbl_wdata = '0;
+  wire [ENTRY_BITS-1:0] part_tbl_rdata;
+  wire part_tbl_ack;
+  wire part_fail_valid;
+  wire [15:0] part_fail_mask;
+  wire part_conflict;
+  wire part_idle;
+  wire [15:0] part_drv_fire;
+  wire [31:0] part_drv_data;
+  wire [95:0] part_drv_vern;
+  wire [15:0] part_stb_fire;
+  wire [95:0] part_stb_vern;
+  wire [3:0] part_scan_out;
+  wire part_pe_clk;
+
+  wce_pgroup part (
+    .clk(part_clk),
+    .rst_n(part_rst_n),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(part_scan_out),
+    .vec_valid(part_vec_valid),
+    .vec_first(part_vec_first),
+    .vec_ts(part_vec_ts),
+    .vec_char(part_vec_char),
+    .vec_phase(part_vec_phase),
+    .cmp_delay(4'd4),
+    .tbl_req(part_tbl_req),
+    .tbl_write(part_tbl_write),
+    .tbl_addr(part_tbl_addr),
+    .tbl_wdata(part_tbl_wdata),
+    .tbl_rdata(part_tbl_rdata),
+    .tbl_ack(part_tbl_ack),
+    .fail_valid(part_fail_valid),
+    .fail_mask(part_fail_mask),
+    .conflict(part_conflict),
+    .pg_idle(part_idle),
+    .pe_drv_fire(part_drv_fire),
+    .pe_drv_data(part_drv_data),
+    .pe_drv_vern(part_drv_vern),
+    .pe_stb_fire(part_stb_fire),
+    .pe_stb_vern(part_stb_vern),
+    .pe_cmp(64'd0),
+    .pe_clk(part_pe_clk)
+  );
+
+  // Every run resets it and clocks it briefly at the start, so that its clock
+  // and reset are seen like those of the partitions in the top.
+  initial begin
+    part_clock_on = 1;
+    repeat (20) @(posedge clk_fast);
+    #(APB_DRIVE_NS);
+    part_rst_n = 1;
+    repeat (4) @(posedge clk_fast);
+    @(negedge clk_fast);
+    part_clock_on = 0;
+  end
+
+  // inputs change APB_DRIVE_NS after an edge, outputs are read OBSERVE_NS after it
+  task automatic part_edge();
+    @(posedge clk_fast);
+    #(OBSERVE_NS);
+  endtask
+
+  task automatic part_drive();
+    #(APB_DRIVE_NS - OBSERVE_NS);
+  endtask
+
+  task automatic part_table(bit write, bit [9:0] address, bit [ENTRY_BITS-1:0] data, int hold);
+    int waited = 0;
+    part_drive();
+    part_tbl_req = 1;
+    part_tbl_write = write;
+    part_tbl_addr = address;
+    part_tbl_wdata = write ? data : {2{rnd()}};
+    do begin
+      part_edge();
+      waited++;
+    end while (!part_tbl_ack && waited < 20);
+    if (!part_tbl_ack) error($sformatf("partition: no tbl_ack for address 0x%03h", address));
+
+    // tbl_rdata must stay valid for as long as tbl_ack is held
+    for (int k = 0; k <= hold; k++) begin
+      if (k > 0) part_edge();
+      if (!write && part_tbl_rdata != data)
+        error($sformatf("partition: tbl_rdata 0x%015h in ack cycle %0d of a read of 0x%03h, expected 0x%015h", part_tbl_rdata,
+                        k, address, data));
+      if (!part_tbl_ack) error($sformatf("partition: tbl_ack fell while tbl_req was held (address 0x%03h)", address));
+    end
+    part_drive();
+    part_tbl_req = 0;
+    waited = 0;
+    do begin
+      part_edge();
+      waited++;
+    end while (part_tbl_ack && waited < 8);
+    if (part_tbl_ack) error("partition: tbl_ack held after tbl_req fell");
+  endtask
+
+  task automatic test_partition_ports();
+    localparam int PERIODS = 48;
+    localparam int FAIL_DELAY = 23;
+    localparam int SLOT0_DELAY = 8;
+    bit [ENTRY_BITS-1:0] entry [2][16][8];
+    bit [2:0] sets [2] = '{3'd2, 3'd5};
+    bit valid [PERIODS];
+    bit [1:0] set_of [PERIODS];
+    bit [2:0] char_of [PERIODS][16];
+    int fail_periods = 0;
+    int drive_checks = 0;
+
+    // entries with one drive event in slot 0 from generator 0
+    for (int t = 0; t < 2; t++)
+      for (int p = 0; p < 16; p++)
+        for (int c = 0; c < 8; c++) begin
+          entry[t][p][c] = '0;
+          entry[t][p][c][3:0] = 4'(EV_DRIVE_LOW + int'(rnd() % 2));
+          entry[t][p][c][11:6] = 6'(rnd());
+        end
+
+    // reset, with vec_phase at its reset value
+    @(negedge clk_fast);
+    part_clock_on = 1;
+    part_edge();
+    part_drive();
+    part_rst_n = 0;
+    repeat (4) part_edge();
+    part_drive();
+    part_rst_n = 1;
+    part_edge();
+
+    for (int t = 0; t < 2; t++)
+      for (int p = 0; p < 16; p++)
+        for (int c = 0; c < 8; c++)
+          part_table(1, {2'(p / 4), 2'(p % 4), sets[t], 3'(c)}, entry[t][p][c], 0);
+    for (int k = 0; k < 24; k++) begin
+      int p = rnd_range(0, 15);
+      int t = rnd_range(0, 1);
+      int c = rnd_range(0, 7);
+      part_table(0, {2'(p / 4), 2'(p % 4), sets[t], 3'(c)}, entry[t][p][c], rnd_range(1, 3));
+    end
+
+    // vectors, with idle periods, and with the vector inputs changed in every
+    // cycle but the capture edge's
+    for (int n = 0; n < PERIODS; n++) begin
+      valid[n] = (n < PERIODS - 8) && (rnd() % 4 != 0);
+      set_of[n] = 2'(rnd() % 2);
+      for (int p = 0; p < 16; p++) char_of[n][p] = 3'(rnd());
+    end
+    while (part_vec_phase != 2'd3) begin
+      part_drive();
+      part_vec_phase = part_vec_phase + 2'd1;
+      part_edge();
+    end
+    for (int k = 0; k < 4 * PERIODS; k++) begin
+      int n = k / 4;
+      int phase = k % 4;
+      part_drive();
+      part_vec_phase = 2'(phase);
+      if (phase == 0) begin
+        part_vec_valid = valid[n];
+        part_vec_first = (n == 0);
+        part_vec_ts = sets[set_of[n]];
+        for (int p = 0; p < 16; p++) part_vec_char[3*p +: 3] = char_of[n][p];
+      end else begin
+        part_vec_valid = rnd() % 2;
+        part_vec_first = rnd() % 2;
+        part_vec_ts = 3'(rnd());
+        part_vec_char = {rnd(), rnd()};
+      end
+      part_edge();
+
+      // slot 0 of the vector loaded SLOT0_DELAY edges ago
+      if (k >= SLOT0_DELAY && (k - SLOT0_DELAY) % 4 == 0) begin
+        int m = (k - SLOT0_DELAY) / 4;
+        for (int p = 0; p < 16; p++) begin
+          bit [ENTRY_BITS-1:0] e = entry[set_of[m]][p][char_of[m][p]];
+          bit fire = valid[m];
+          if (part_drv_fire[p] != fire || (fire && (part_drv_data[2*p +: 2] != 2'(e[3:0] - 1) || part_drv_vern[6*p +: 6] != e[11:6])))
+            error($sformatf("partition: pin %0d in slot 0 of period %0d fired %0d data %0d vern %0d, expected %0d %0d %0d", p, m,
+                            part_drv_fire[p], part_drv_data[2*p +: 2], part_drv_vern[6*p +: 6], fire, e[3:0] - 1, e[11:6]));
+          drive_checks++;
+        end
+      end
+
+      // fail results of the vector loaded FAIL_DELAY edges ago, held for four cycles
+      if (k >= FAIL_DELAY) begin
+        int m = (k - FAIL_DELAY) / 4;
+        if (part_fail_valid != valid[m] || part_fail_mask != 0 || part_conflict)
+          error($sformatf("partition: fail_valid %0d mask 0x%04h conflict %0d in cycle %0d of period %0d, expected %0d 0x0000 0",
+                          part_fail_valid, part_fail_mask, part_conflict, (k - FAIL_DELAY) % 4, m, valid[m]));
+        if (part_fail_valid && (k - FAIL_DELAY) % 4 == 0) fail_periods++;
+      end
+    end
+    note($sformatf("partition: %0d slot-0 checks, fail_valid in %0d periods", drive_checks, fail_periods));
+    @(negedge clk_fast);
+    part_clock_on = 0;
+  endtask
+
   // watchdog
   initial begin
     longint limit_ns = 3_000_000;
@@ -2507,7 +2738,10 @@ module wce_tb;
         bench.test_apb_reset();
         bench.test_scan_apb();
       end
-      "table_access": bench.test_table_access();
+      "table_access": begin
+        bench.test_table_access();
+        test_partition_ports();
+      end
       "underrun": bench.test_underrun();
       "log": bench.test_log();
       "compare": begin
