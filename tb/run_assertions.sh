@@ -36,7 +36,7 @@ run_clean() {
     tools/sim.sh "$out/$name.log" wce_tb "${models[@]}" "${rtl[@]}" "${bench[@]}" tb/wce_assert.sv $plusargs > /dev/null
     local status=$?
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$out/$name.log"; then
-        echo "assertions $plusargs: PASS ($(grep -o '([0-9]* phase.*)' "$out/$name.log"))"
+        echo "assertions $plusargs: PASS ($(grep -o '[0-9]* phase.*checks' "$out/$name.log"))"
     else
         echo "assertions $plusargs: FAIL (see $out/$name.log)"
         failed=1
