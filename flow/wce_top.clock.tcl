@@ -24,8 +24,10 @@ proc place_buffer {name input x y {status PLACED}} {
             break
         }
     }
-    $buffer setLocation [expr {int($x * $::dbu) / [$site getWidth] * [$site getWidth]}] $row_y
+    # orient before location: turned afterwards, a flipped cell keeps its origin and
+    # drops one row, out of step with its row's orientation
     $buffer setOrient $orient
+    $buffer setLocation [expr {int($x * $::dbu) / [$site getWidth] * [$site getWidth]}] $row_y
     $buffer setPlacementStatus $status
     lappend ::clock_plan_cells $name
     return $output
