@@ -84,7 +84,14 @@ build/wce_pgroup/wce_pgroup_typ.lib build/wce_pgroup/wce_pgroup_fast.lib: build/
 build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib &: build/wce_pgroup/6_final.odb flow/abstract.tcl flow/common.tcl
 	$(call stage_env,wce_pgroup,abstract) VIEW_CORNER=slow $(PNR) -log build/wce_pgroup/reports/views_slow.log \
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_slow.log; exit 1)
-build/wce_top/2_floorplan.odb: $(PG_VIEWS)
+build/wce_top/2_floorplan.odb: $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
+
+# the partition's clock latency, which the top's configuration reads, measured again
+# whenever the partition is rebuilt
+build/wce_pgroup/clock_latency.tcl: build/wce_pgroup/6_final.odb flow/partition_latency.tcl flow/common.tcl \
+  flow/wce_pgroup.cfg.tcl $(call sdc,wce_pgroup)
+	$(call stage_env,wce_pgroup,latency) $(PNR) -log build/wce_pgroup/reports/clock_latency.log \
+	  flow/partition_latency.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/clock_latency.log; exit 1)
 
 # GDS: the routed DEF streamed with the layouts of the cells, the RAMs and, at the top,
 # the partition

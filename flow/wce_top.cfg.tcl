@@ -100,12 +100,10 @@ set divided_clocks {
 }
 set clock_tree_roots {u_clkgen.u_pclk_mux.u_cell/X}
 
-# the partition's own tree, from its clock pin at the slow corner on extracted wires:
-# 1.42 to 1.99 ns at every register, 1.47 to 1.83 ns at those on its ports, mean 1.65
+# the partition's own tree, measured on its routed database when it is built:
+# partition_clock_latency (mean), partition_clock_latency_max and partition_port_latency
 set arrival_clocks {clk_fast clk_half clk_vec}
-set partition_clock_latency 1.65
-set partition_clock_latency_max 1.99
-set partition_port_latency {1.47 1.83}
+source build/wce_pgroup/clock_latency.tcl
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_tolerance 0.05
 
