@@ -48,7 +48,11 @@ foreach inst [$block getInsts] {
         dict lappend by_clock [flop_clock $inst] [list $row $along $inst]
     }
 }
+if {![info exists chain_inner_clocks]} {
+    set chain_inner_clocks {}
+}
 set flops {}
+set inner {}
 set last {}
 foreach clock [lsort [dict keys $by_clock]] {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {
@@ -61,6 +65,8 @@ foreach clock [lsort [dict keys $by_clock]] {
         }
         if {$at_root} {
             lappend last [list $inst $clock]
+        } elseif {$clock in $chain_inner_clocks} {
+            lappend inner [list $inst $clock]
         } else {
             lappend flops [list $inst $clock]
         }
@@ -68,8 +74,9 @@ foreach clock [lsort [dict keys $by_clock]] {
 }
 
 # registers clocked at the root, ahead of the balanced tree, end the last chain, so
-# that no register of the tree shifts from them: their clock leads by the whole tree
-lappend flops {*}$last
+# that no register of the tree shifts from them: their clock leads by the whole tree.
+# Registers of an inner clock stand just before them, where they meet no scan port
+lappend flops {*}$inner {*}$last
 
 # a synchronizer's first stage shifts only into its own second stage, so that
 # it feeds one flop of its own clock and never a lockup latch

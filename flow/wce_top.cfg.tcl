@@ -62,6 +62,10 @@ set chain_ports {scan_in[%d] scan_out[%d]}
 set chain_first_index 16
 set sync_first_stage {*sync*.stage1*}
 set chain_last {u_clkgen.half_q* u_clkgen.vec_q*}
+# the dividers at the root count in clk_fast's mean arrival and pull it about 1 ns ahead
+# of the balanced tap, so the tap's registers shift inside the last chain, clear of the
+# scan ports, whose budgets are counted from that mean
+set chain_inner_clocks {clk_fast}
 set chain_band 30.24
 
 # placement guides: the clock entry, resets and receiver at the west end of the strip,
