@@ -15,19 +15,32 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# delay cells, longest first, go in front of the branch's load pins; one that
-# overshoots is taken out again and the next shorter cell tried
-proc delay_branch {label loads pins} {
+# the pclk registers' arrival in shift mode, taken from the functional timing: behind
+# the root mux the tree is the same in both modes, and the clk_fast root that feeds its
+# scan input carries scan_clk as the family does
+proc scan_arrival {mux pins} {
+    set functional [get_property [get_pins $mux/A0] arrival_max_rise]
+    set scan [get_property [get_pins $mux/A1] arrival_max_rise]
+    if {$functional eq "" || $scan eq ""} {
+        fail "no arrival at the inputs of $mux"
+    }
+    return [expr {[mean_arrival $pins] - $functional + $scan}]
+}
+
+# delay cells, longest first, go in front of the branch's load pins until the measure
+# of its arrival meets the target; one that overshoots is taken out again and the next
+# shorter cell tried
+proc delay_branch {label loads measure} {
     set count 0
     foreach cell $::balance_cells {
-        while {[mean_arrival $pins] < $::balance_target - $::balance_tolerance} {
+        while {[{*}$measure] < $::balance_target - $::balance_tolerance} {
             set name balance_${label}_$count
             set inserted [insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
             if {$inserted eq ""} {
                 fail "no delay cell inserted on $label"
             }
             estimate_parasitics -placement
-            if {[mean_arrival $pins] > $::balance_target + $::balance_tolerance} {
+            if {[{*}$measure] > $::balance_target + $::balance_tolerance} {
                 remove_buffers [list $inserted]
                 estimate_parasitics -placement
                 break
@@ -36,7 +49,7 @@ proc delay_branch {label loads pins} {
             incr count
         }
     }
-    set mean [mean_arrival $pins]
+    set mean [{*}$measure]
     if {$mean > $::balance_target + $::balance_tolerance} {
         puts [format "balance: %s arrives at %.3f ns, late by %.3f ns" $label $mean [expr {$mean - $::balance_target}]]
     }
@@ -54,23 +67,15 @@ set balance_target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arri
 puts [format "balance: partition clock pins %.3f to %.3f ns, internal arrival %.3f ns" \
     [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $balance_target]
 
-# taps of free registers
-set taps [list clk_fast clk_fast_tap]
-foreach {clock pin} $divided_clocks {
-    lappend taps $clock ${clock}_free_tap
-}
-foreach {clock tap} $taps {
+# a tap of free registers: every load of its net, with the registers behind it
+proc tap_branch {tap} {
     set net [get_nets -of_objects [get_pins $tap/X]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set pins [register_clock_pins $tap/X]
-    set count [delay_branch $tap $loads $pins]
-    puts [format "balance: %s %d registers at %.3f ns with %d delay cells" $tap [llength $pins] [mean_arrival $pins] $count]
+    return [list $tap [get_pins -of_objects $net -filter "direction == input"] [register_clock_pins $tap/X]]
 }
 
-# clock gates, each on its own
-foreach {clock pin} $divided_clocks {
-    set cells 0
-    set gates 0
+# the clock gates on a clock's gate tap, each a branch of its own
+proc gate_branches {clock} {
+    set branches {}
     foreach gate_pin [get_fanout -from [get_pins ${clock}_gate_tap/X]] {
         if {[get_property $gate_pin lib_pin_name] ne "CLK"} {
             continue
@@ -84,9 +89,37 @@ foreach {clock pin} $divided_clocks {
         if {[llength $pins] == 0} {
             fail "clock gate $name clocks no register"
         }
-        set label [regsub -all {[^A-Za-z0-9]+} [string map {u_cell {}} $name] _]
-        incr cells [delay_branch $label [list $gate_pin] $pins]
-        incr gates
+        lappend branches [list [regsub -all {[^A-Za-z0-9]+} [string map {u_cell {}} $name] _] [list $gate_pin] $pins]
     }
-    puts "balance: $clock $gates clock gates lined up with $cells delay cells"
+    return $branches
 }
+
+proc line_up {clock branches} {
+    set cells 0
+    foreach branch $branches {
+        lassign $branch label loads pins
+        incr cells [delay_branch $label $loads [list mean_arrival $pins]]
+    }
+    puts [format "balance: %s %d branches lined up at %.3f ns with %d delay cells" $clock [llength $branches] \
+        $::balance_target $cells]
+}
+
+# the family: free taps and clock gates against the partitions' internal arrival
+line_up clk_fast [list [tap_branch clk_fast_tap]]
+foreach {clock pin} $divided_clocks {
+    line_up $clock [list [tap_branch ${clock}_free_tap] {*}[gate_branches $clock]]
+}
+set family_target $balance_target
+
+# pclk runs apart from the family in functional mode, so its branches are lined up with
+# the latest of them only. In shift mode its scan input then brings the whole tree to
+# the family's arrival
+set branches [list [tap_branch pclk_free_tap] {*}[gate_branches pclk]]
+set balance_target [tcl::mathfunc::max {*}[lmap branch $branches {mean_arrival [lindex $branch 2]}]]
+line_up pclk $branches
+
+set balance_target $family_target
+set pins [concat {*}[lmap branch $branches {lindex $branch 2}]]
+set count [delay_branch pclk_scan_tap [list [get_pins $pclk_root_mux/A1]] [list scan_arrival $pclk_root_mux $pins]]
+puts [format "balance: pclk %d registers at %.3f ns in shift mode with %d delay cells" \
+    [llength $pins] [scan_arrival $pclk_root_mux $pins] $count]

@@ -102,7 +102,8 @@ set divided_clocks {
     clk_half u_clkgen.u_half_mux.u_cell/X
     clk_vec u_clkgen.u_vec_mux.u_cell/X
 }
-set clock_tree_roots {u_clkgen.u_pclk_mux.u_cell/X}
+# pclk's root mux, whose scan input is taken from the clk_fast root
+set pclk_root_mux u_clkgen.u_pclk_mux.u_cell
 
 # the partition's own tree, measured on its routed database when it is built:
 # partition_clock_latency (mean), partition_clock_latency_max and partition_port_latency

@@ -1,9 +1,9 @@
 # clk_fast: the root mux at the west edge drives a trunk of placed buffers to a centre
 # point above the partitions, and from there an H tree whose legs are equal, so that the
 # four partition clock pins see one arrival. The top's own clk_fast registers take a tap
-# of their own at the root. Each divided clock leaves its mux on two placed buffers, one
-# for the registers that run free and one for the clock gates, so that the balance step
-# after the tree can delay each gate's branch on its own
+# of their own at the root. Each divided clock and pclk leave their mux on two placed
+# buffers, one for the registers that run free and one for the clock gates, so that the
+# balance step after the tree can delay each gate's branch on its own
 
 proc output_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
@@ -124,9 +124,18 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# divided clocks: free registers and clock gates on taps of their own beside the mux
-set divided_taps {}
-foreach {clock pin} $divided_clocks {
+# pclk's root mux takes scan_clk from a tap on the clk_fast root and not from the port.
+# The root carries scan_clk in shift mode, so the mux passes the same clock, and the
+# balance step delays the tap until the pclk registers shift with the family
+set pclk_mux [$block findInst $pclk_root_mux]
+set scan_input [$pclk_mux findITerm A1]
+$scan_input disconnect
+$scan_input connect [place_buffer pclk_scan_tap $root_net $root_x [expr {$root_y + $clock_row_step}]]
+
+# divided clocks and pclk: free registers and clock gates on taps of their own beside
+# the mux
+set branch_taps {}
+foreach {clock pin} [list {*}$divided_clocks pclk $pclk_root_mux/X] {
     lassign [split $pin /] name port
     set mux [$block findInst $name]
     set source [output_net $mux $port]
@@ -149,7 +158,7 @@ foreach {clock pin} $divided_clocks {
             $iterm connect $free
         }
     }
-    lappend divided_taps $free $gated
+    lappend branch_taps $free $gated
     puts "clock plan: $clock leaves with $gates clock gates on a tap of their own"
 }
 
@@ -157,12 +166,9 @@ foreach name $clock_plan_cells {
     set_dont_touch [get_cells $name]
 }
 
-# the nets that the tree builder takes: the taps and the APB clock, with every net behind
-# a clock gate on them, which it else leaves without a tree
-set clock_nets [list $tap {*}$divided_taps]
-foreach pin $clock_tree_roots {
-    lappend clock_nets [output_net [$block findInst [lindex [split $pin /] 0]] [lindex [split $pin /] 1]]
-}
+# the nets that the tree builder takes: the taps, with every net behind a clock gate on
+# them, which it else leaves without a tree
+set clock_nets [list $tap {*}$branch_taps]
 for {set k 0} {$k < [llength $clock_nets]} {incr k} {
     foreach iterm [[lindex $clock_nets $k] getITerms] {
         set inst [$iterm getInst]
