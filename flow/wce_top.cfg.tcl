@@ -26,8 +26,9 @@ set ram_halo 2.0
 # row pieces narrower than this are removed, so the channels between partitions stay plain
 set row_min_width 40.0
 
-# clock ports that take a port buffer by hand
-set clock_ports_unbuffered {scan_clk}
+# ports that the port buffering leaves out take a buffer by hand: scan_clk, which only the
+# other mode times, and scan_en, which case analysis holds
+set clock_ports_unbuffered {scan_clk scan_en}
 
 # first stages of the reset synchronizers, bounded by a max delay from the reset port
 set reset_first_stages {u_rstgen.u_eng_sync.*stage1*/D u_rstgen.u_eng_pclk_sync.*stage1*/D u_rstgen.u_apb_sync.*stage1*/D}
