@@ -93,7 +93,12 @@ set routed_slew_margin 12
 # clk_fast trunk and H tree of placed buffers, 15 um above the partition clock pins
 set clock_root_mux u_clkgen.u_root_mux.u_cell
 set clock_buffer sg13g2_buf_8
-set clock_buffer_step 250.0
+# the trunk and the H tree take the stronger buffer at the longer step, which brings the
+# partition clock pins from 2.70 to 2.13 ns and keeps the partitions' sinks inside the
+# 5.1 ns insertion limit; the taps at the root keep the smaller one, so that the root
+# net and the dividers' clock slew stay as they were
+set clock_line_buffer sg13g2_buf_16
+set clock_buffer_step 400.0
 set clock_tree_height 15.0
 set clock_row_step 3.78
 set partition_clock_pin clk

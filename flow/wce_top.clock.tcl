@@ -9,8 +9,11 @@ proc output_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-proc place_buffer {name input x y {status PLACED}} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] $name]
+proc place_buffer {name input x y {status PLACED} {master ""}} {
+    if {$master eq ""} {
+        set master $::clock_buffer
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -41,7 +44,7 @@ proc buffer_line {name input x1 y1 x2 y2 {status PLACED}} {
     for {set k 1} {$k <= $count} {incr k} {
         set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
         set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
-        set net [place_buffer ${name}_$k $net $x $y $status]
+        set net [place_buffer ${name}_$k $net $x $y $status $::clock_line_buffer]
     }
     return $net
 }
