@@ -52,16 +52,30 @@ foreach start [get_fanin -to $exchange_outputs -startpoints_only] {
 }
 set ports [latencies [lsort -unique $port_pins]]
 
-# settings for the top
+# settings for the top, rewritten only when they change, so that the top is not laid out
+# again for a partition whose tree came out the same
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-set handle [open $build/clock_latency.tcl w]
-puts $handle "# written by flow/partition_latency.tcl from $build/6_final.odb"
-puts $handle [format "# %d registers %.3f to %.3f ns, %d on the ports %.3f to %.3f ns" [llength $all] \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $ports] \
-    [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]]
-puts $handle [format "set partition_clock_latency %.3f" $mean]
-puts $handle [format "set partition_clock_latency_max %.3f" [tcl::mathfunc::max {*}$all]]
-puts $handle [format "set partition_port_latency {%.3f %.3f}" [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]]
-close $handle
-puts [format "partition latency: mean %.3f ns, max %.3f ns, ports %.3f to %.3f ns, %.3f ns at the first load left out" \
-    $mean [tcl::mathfunc::max {*}$all] [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] $offset]
+set settings [join [list \
+    "# written by flow/partition_latency.tcl from $build/6_final.odb" \
+    [format "# %d registers %.3f to %.3f ns, %d on the ports %.3f to %.3f ns" [llength $all] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $ports] \
+        [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]] \
+    [format "set partition_clock_latency %.3f" $mean] \
+    [format "set partition_clock_latency_max %.3f" [tcl::mathfunc::max {*}$all]] \
+    [format "set partition_port_latency {%.3f %.3f}" [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]] \
+] "\n"]
+set file $build/clock_latency.tcl
+set old ""
+if {[file exists $file]} {
+    set handle [open $file]
+    set old [string trimright [read $handle] "\n"]
+    close $handle
+}
+if {$old ne $settings} {
+    set handle [open $file w]
+    puts $handle $settings
+    close $handle
+}
+puts [format "partition latency: mean %.3f ns, max %.3f ns, ports %.3f to %.3f ns, %.3f ns at the first load left out%s" \
+    $mean [tcl::mathfunc::max {*}$all] [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] $offset \
+    [expr {$old eq $settings ? ", unchanged" : ""}]]
