@@ -63,9 +63,10 @@ foreach inst [$block getInsts] {
         lappend pin_arrivals [get_property [get_pins [$inst getName]/$partition_clock_pin] arrival_max_rise]
     }
 }
-set balance_target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_clock_latency}]
+set family_target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_clock_latency}]
+set balance_target $family_target
 puts [format "balance: partition clock pins %.3f to %.3f ns, internal arrival %.3f ns" \
-    [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $balance_target]
+    [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $family_target]
 
 # a tap of free registers: every load of its net, with the registers behind it
 proc tap_branch {tap} {
@@ -104,12 +105,28 @@ proc line_up {clock branches} {
         $::balance_target $cells]
 }
 
+# scan inputs of the divided clocks' muxes, each against its divider's output
+proc divider_arrival {mux} {
+    set arrival [get_property [get_pins $mux/A0] arrival_max_rise]
+    if {$arrival eq ""} {
+        fail "no arrival at $mux/A0"
+    }
+    return $arrival
+}
+foreach {clock pin} $divided_clocks {
+    set mux [lindex [split $pin /] 0]
+    set balance_target [divider_arrival $mux]
+    set count [delay_branch ${clock}_scan_tap [list [get_pins $mux/A1]] [list get_property [get_pins $mux/A1] arrival_max_rise]]
+    puts [format "balance: %s scan input at %.3f ns against the divider's %.3f ns with %d delay cells" $clock \
+        [get_property [get_pins $mux/A1] arrival_max_rise] $balance_target $count]
+}
+set balance_target $family_target
+
 # the family: free taps and clock gates against the partitions' internal arrival
 line_up clk_fast [list [tap_branch clk_fast_tap]]
 foreach {clock pin} $divided_clocks {
     line_up $clock [list [tap_branch ${clock}_free_tap] {*}[gate_branches $clock]]
 }
-set family_target $balance_target
 
 # pclk runs apart from the family in functional mode, so its branches are lined up with
 # the latest of them only. In shift mode its scan input then brings the whole tree to

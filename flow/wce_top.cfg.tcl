@@ -102,8 +102,8 @@ set clock_buffer_step 400.0
 set clock_tree_height 15.0
 set clock_row_step 3.78
 set partition_clock_pin clk
-# what stays on the root: the divider registers and the scan sides of the divider muxes
-set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q* u_clkgen.u_half_mux.u_cell u_clkgen.u_vec_mux.u_cell}
+# what stays on the root: the divider registers
+set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q*}
 set divided_clocks {
     clk_half u_clkgen.u_half_mux.u_cell/X
     clk_vec u_clkgen.u_vec_mux.u_cell/X

@@ -135,6 +135,18 @@ set scan_input [$pclk_mux findITerm A1]
 $scan_input disconnect
 $scan_input connect [place_buffer pclk_scan_tap $root_net $root_x [expr {$root_y + $clock_row_step}]]
 
+# the divided clocks' muxes take scan_clk from taps on the root as well, which the balance
+# step delays by the dividers' clock to output, so that in shift mode the divided trees
+# keep the place that they have against clk_fast in functional mode
+foreach {clock pin} $divided_clocks {
+    set mux [$block findInst [lindex [split $pin /] 0]]
+    lassign [$mux getLocation] mux_x mux_y
+    set scan_input [$mux findITerm A1]
+    $scan_input disconnect
+    $scan_input connect [place_buffer ${clock}_scan_tap $root_net [expr {$mux_x / double($dbu)}] \
+        [expr {$mux_y / double($dbu) - $clock_row_step}]]
+}
+
 # divided clocks and pclk: free registers and clock gates on taps of their own beside
 # the mux
 set branch_taps {}
