@@ -38,8 +38,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # muxes and the dividers drive clk_half and clk_vec
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en is low in functional use, so the clock gates follow their enables
-# and the scan flops take their data inputs
-set_case_analysis 0 [get_ports scan_en]
+# and the scan flops take their data inputs. The layout flow leaves it free
+# (scan_enable_free set), because it repairs hold against these constraints
+# alone and shift mode times the paths that scan_en opens
+if {![info exists ::scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -92,6 +96,15 @@ set_input_delay {*}[at_mean_arrival clk_fast] -max 3.0 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_fast] -max 3.0 [get_ports {scan_out[*]}]
+
+# scan_en, where the flow leaves it free, is held from the mean arrival of
+# clk_half, as shift mode holds it from scan_clk's. Its setup is not timed
+# here: the enable is static in functional use and settles within the 40 ns
+# shift period, which shift mode times
+if {[info exists ::scan_enable_free]} {
+    set_input_delay {*}[at_mean_arrival clk_half] -min 0.0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # resets
 # rst_n and presetn are asynchronous and meet two-stage synchronizers, and

@@ -67,6 +67,9 @@ set chain_last {u_clkgen.half_q* u_clkgen.vec_q*}
 # of the balanced tap, so the tap's registers shift inside the last chain, clear of the
 # scan ports, whose budgets are counted from that mean
 set chain_inner_clocks {clk_fast}
+# the functional constraints leave scan_en free in the flow, so that hold is repaired on
+# its paths and on the shift paths
+set scan_enable_free 1
 set chain_band 30.24
 
 # placement guides: the clock entry, resets and receiver at the west end of the strip,
