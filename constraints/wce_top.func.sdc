@@ -98,12 +98,14 @@ set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_out[*]}
 set_output_delay {*}[at_mean_arrival clk_fast] -max 3.0 [get_ports {scan_out[*]}]
 
 # scan_en, where the flow leaves it free, is held from the mean arrival of
-# clk_half, as shift mode holds it from scan_clk's. Its setup is not timed
-# here: the enable is static in functional use and settles within the 40 ns
-# shift period, which shift mode times
+# clk_half, as shift mode holds it from scan_clk's. Its paths are bounded to
+# 8 ns and not to a cycle: the enable is static in functional use, and shift
+# mode times it against 40 ns. Without a bound, hold repair turned the whole
+# scan_en tree into buf_1 chains of 19 ns
 if {[info exists ::scan_enable_free]} {
+    set_input_delay {*}[at_mean_arrival clk_half] -max 0.0 [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk_half] -min 0.0 [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # resets
