@@ -26,8 +26,9 @@ set ram_halo 2.0
 # row pieces narrower than this are removed, so the channels between partitions stay plain
 set row_min_width 40.0
 
-# clock ports that take a port buffer by hand
-set clock_ports_unbuffered {scan_clk}
+# ports that the port buffering leaves out take a buffer by hand: scan_clk, which only the
+# other mode times, and scan_en, which case analysis holds
+set clock_ports_unbuffered {scan_clk scan_en}
 
 # first stages of the reset synchronizers, bounded by a max delay from the reset port
 set reset_first_stages {u_rstgen.u_eng_sync.*stage1*/D u_rstgen.u_eng_pclk_sync.*stage1*/D u_rstgen.u_apb_sync.*stage1*/D}
@@ -62,6 +63,13 @@ set chain_ports {scan_in[%d] scan_out[%d]}
 set chain_first_index 16
 set sync_first_stage {*sync*.stage1*}
 set chain_last {u_clkgen.half_q* u_clkgen.vec_q*}
+# the dividers at the root count in clk_fast's mean arrival and pull it about 1 ns ahead
+# of the balanced tap, so the tap's registers shift inside the last chain, clear of the
+# scan ports, whose budgets are counted from that mean
+set chain_inner_clocks {clk_fast}
+# the functional constraints leave scan_en free in the flow, so that hold is repaired on
+# its paths and on the shift paths
+set scan_enable_free 1
 set chain_band 30.24
 
 # placement guides: the clock entry, resets and receiver at the west end of the strip,
@@ -88,24 +96,28 @@ set routed_slew_margin 12
 # clk_fast trunk and H tree of placed buffers, 15 um above the partition clock pins
 set clock_root_mux u_clkgen.u_root_mux.u_cell
 set clock_buffer sg13g2_buf_8
-set clock_buffer_step 250.0
+# the trunk and the H tree take the stronger buffer at the longer step, which brings the
+# partition clock pins from 2.70 to 2.13 ns and keeps the partitions' sinks inside the
+# 5.1 ns insertion limit; the taps at the root keep the smaller one, so that the root
+# net and the dividers' clock slew stay as they were
+set clock_line_buffer sg13g2_buf_16
+set clock_buffer_step 400.0
 set clock_tree_height 15.0
 set clock_row_step 3.78
 set partition_clock_pin clk
-# what stays on the root: the divider registers and the scan sides of the divider muxes
-set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q* u_clkgen.u_half_mux.u_cell u_clkgen.u_vec_mux.u_cell}
+# what stays on the root: the divider registers
+set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q*}
 set divided_clocks {
     clk_half u_clkgen.u_half_mux.u_cell/X
     clk_vec u_clkgen.u_vec_mux.u_cell/X
 }
-set clock_tree_roots {u_clkgen.u_pclk_mux.u_cell/X}
+# pclk's root mux, whose scan input is taken from the clk_fast root
+set pclk_root_mux u_clkgen.u_pclk_mux.u_cell
 
-# the partition's own tree, from its clock pin at the slow corner on extracted wires:
-# 1.42 to 1.99 ns at every register, 1.47 to 1.83 ns at those on its ports, mean 1.65
+# the partition's own tree, measured on its routed database when it is built:
+# partition_clock_latency (mean), partition_clock_latency_max and partition_port_latency
 set arrival_clocks {clk_fast clk_half clk_vec}
-set partition_clock_latency 1.65
-set partition_clock_latency_max 1.99
-set partition_port_latency {1.47 1.83}
+source build/wce_pgroup/clock_latency.tcl
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_tolerance 0.05
 

@@ -1,16 +1,19 @@
 # clk_fast: the root mux at the west edge drives a trunk of placed buffers to a centre
 # point above the partitions, and from there an H tree whose legs are equal, so that the
 # four partition clock pins see one arrival. The top's own clk_fast registers take a tap
-# of their own at the root. Each divided clock leaves its mux on two placed buffers, one
-# for the registers that run free and one for the clock gates, so that the balance step
-# after the tree can delay each gate's branch on its own
+# of their own at the root. Each divided clock and pclk leave their mux on two placed
+# buffers, one for the registers that run free and one for the clock gates, so that the
+# balance step after the tree can delay each gate's branch on its own
 
 proc output_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-proc place_buffer {name input x y {status PLACED}} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::clock_buffer] $name]
+proc place_buffer {name input x y {status PLACED} {master ""}} {
+    if {$master eq ""} {
+        set master $::clock_buffer
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -41,7 +44,7 @@ proc buffer_line {name input x1 y1 x2 y2 {status PLACED}} {
     for {set k 1} {$k <= $count} {incr k} {
         set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
         set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
-        set net [place_buffer ${name}_$k $net $x $y $status]
+        set net [place_buffer ${name}_$k $net $x $y $status $::clock_line_buffer]
     }
     return $net
 }
@@ -124,9 +127,30 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# divided clocks: free registers and clock gates on taps of their own beside the mux
-set divided_taps {}
+# pclk's root mux takes scan_clk from a tap on the clk_fast root and not from the port.
+# The root carries scan_clk in shift mode, so the mux passes the same clock, and the
+# balance step delays the tap until the pclk registers shift with the family
+set pclk_mux [$block findInst $pclk_root_mux]
+set scan_input [$pclk_mux findITerm A1]
+$scan_input disconnect
+$scan_input connect [place_buffer pclk_scan_tap $root_net $root_x [expr {$root_y + $clock_row_step}]]
+
+# the divided clocks' muxes take scan_clk from taps on the root as well, which the balance
+# step delays by the dividers' clock to output, so that in shift mode the divided trees
+# keep the place that they have against clk_fast in functional mode
 foreach {clock pin} $divided_clocks {
+    set mux [$block findInst [lindex [split $pin /] 0]]
+    lassign [$mux getLocation] mux_x mux_y
+    set scan_input [$mux findITerm A1]
+    $scan_input disconnect
+    $scan_input connect [place_buffer ${clock}_scan_tap $root_net [expr {$mux_x / double($dbu)}] \
+        [expr {$mux_y / double($dbu) - $clock_row_step}]]
+}
+
+# divided clocks and pclk: free registers and clock gates on taps of their own beside
+# the mux
+set branch_taps {}
+foreach {clock pin} [list {*}$divided_clocks pclk $pclk_root_mux/X] {
     lassign [split $pin /] name port
     set mux [$block findInst $name]
     set source [output_net $mux $port]
@@ -149,7 +173,7 @@ foreach {clock pin} $divided_clocks {
             $iterm connect $free
         }
     }
-    lappend divided_taps $free $gated
+    lappend branch_taps $free $gated
     puts "clock plan: $clock leaves with $gates clock gates on a tap of their own"
 }
 
@@ -157,12 +181,9 @@ foreach name $clock_plan_cells {
     set_dont_touch [get_cells $name]
 }
 
-# the nets that the tree builder takes: the taps and the APB clock, with every net behind
-# a clock gate on them, which it else leaves without a tree
-set clock_nets [list $tap {*}$divided_taps]
-foreach pin $clock_tree_roots {
-    lappend clock_nets [output_net [$block findInst [lindex [split $pin /] 0]] [lindex [split $pin /] 1]]
-}
+# the nets that the tree builder takes: the taps, with every net behind a clock gate on
+# them, which it else leaves without a tree
+set clock_nets [list $tap {*}$branch_taps]
 for {set k 0} {$k < [llength $clock_nets]} {incr k} {
     foreach iterm [[lindex $clock_nets $k] getITerms] {
         set inst [$iterm getInst]
