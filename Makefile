@@ -142,16 +142,25 @@ doc/layout.png: build/wce_top/6_final.def flow/image.tcl
 # project's own checks on the routed layouts; every step runs, and the target
 # fails if any of them failed
 .PHONY: signoff
+# SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
 signoff: all
 	@failed=""; \
-	signoff run signoff/wce_pgroup.toml --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
-	signoff run signoff/wce_top.toml --out build/signoff/wce_top || failed="$$failed wce_top"; \
+	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
+	signoff run signoff/wce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_top || failed="$$failed wce_top"; \
 	$(MAKE) verif VERIF_STAGE=6_final || failed="$$failed verif"; \
+	$(MAKE) assertions || failed="$$failed assertions"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
+	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# the bench with the assertions bound into the RTL, every run and every case
+# that the assertions must reject
+.PHONY: assertions
+assertions:
+	@bash tb/run_assertions.sh
 
 .PHONY: clean-pg clean-top
 clean-pg:

@@ -6,9 +6,9 @@ FLOORPLAN_LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg1
   --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 SIGNOFF_JOBS ?= 14
 
-.PHONY: ci ci-bench ci-flow ci-early ci-floorplan check-floorplan-pg check-floorplan-top check-floorplan-selftest check-endpoints-selftest
+.PHONY: ci ci-bench ci-assertions ci-flow ci-early ci-floorplan check-floorplan-pg check-floorplan-top check-floorplan-selftest check-endpoints-selftest
 
-ci: ci-bench ci-flow ci-early ci-floorplan
+ci: ci-bench ci-flow ci-early ci-floorplan ci-assertions
 	@echo "ci: every step passed"
 
 # the partition's flow through placement, its equivalence with the RTL, and
@@ -17,8 +17,13 @@ ci-flow: pg-place equiv-pg equiv-selftest scan-shift-pg scan-shift-selftest xche
 
 # bench, coverage and mutants on the RTL, at both levels
 ci-bench:
-	signoff run signoff/wce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/top_bench
-	signoff run signoff/wce_pgroup.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/pg_bench
+	signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top_bench
+	signoff run signoff/wce_pgroup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/pg_bench
+
+# the bound assertions on the random run, and the cases that they must reject;
+# make assertions takes every run
+ci-assertions:
+	@bash tb/run_assertions.sh "+test=random +seed=1" tests/cases/assert_*
 
 # constraints and taps of each level before routing
 ci-early: build/wce_pgroup/5_place.def build/wce_top/1_synth.v
