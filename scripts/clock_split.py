@@ -87,7 +87,7 @@ def colour(fraction):
     return stops[-1][1]
 
 
-def picture(sinks, boxes_path, path, title, bins=10, width=1200):
+def picture(sinks, boxes_path, path, title, scale=None, bins=10, width=1200):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -109,11 +109,11 @@ def picture(sinks, boxes_path, path, title, bins=10, width=1200):
         top.shapes(outline).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y1), db.DPoint(x2, y2),
                                              db.DPoint(x1, y2), db.DPoint(x1, y1)], 2.0))
     values = [row["arrival_ns"] for row in sinks.values()]
-    low, high = min(values), max(values)
+    low, high = scale if scale else (min(values), max(values))
     step = (high - low) / bins or 1.0
     layers = [layout.layer(10 + index, 0) for index in range(bins)]
     for row in sinks.values():
-        index = min(bins - 1, int((row["arrival_ns"] - low) / step))
+        index = max(0, min(bins - 1, int((row["arrival_ns"] - low) / step)))
         size = 12.0 if row["kind"] == "memory" else 5.0
         top.shapes(layers[index]).insert(to_box(row["x_um"] - size, row["y_um"] - size,
                                                 row["x_um"] + size, row["y_um"] + size))
@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--boxes", help="die and RAM outlines, for the picture")
     parser.add_argument("--ports", help="forwarded clock taps against their port registers")
     parser.add_argument("--picture")
+    parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="arrivals at the ends of the colour scale, in ns; default the sinks' own")
     parser.add_argument("--title", default="")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -187,7 +189,7 @@ def main():
     if args.picture:
         if not args.boxes:
             fail("a picture needs --boxes")
-        picture(sinks, args.boxes, args.picture, args.title)
+        picture(sinks, args.boxes, args.picture, args.title, args.scale)
         print(f"clock-split: picture {args.picture}")
 
 
