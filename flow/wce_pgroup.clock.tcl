@@ -33,11 +33,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-
 # the skew budget goes to balance, so the tree builder spends none on data paths; left to
 # choose, it kept skew on purpose in some runs, which repair_clock_tree then refused to touch
 set cts_options {-no_timing}
+
+# clock nets take the signal layers and no routing rule. Their leaf wires add about 10 ps,
+# and what routing adds comes from the loads of the tree's cells; Metal3 to Metal5 alone
+# gave no smaller spread
 
 # gated branches first
 # built ahead of the main tree, each gate's branch is counted at its real depth there
