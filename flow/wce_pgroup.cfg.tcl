@@ -77,7 +77,7 @@ set chain_band 30.24
 # skew is held to half the 0.6 ns allowed within a clock, leaving the rest to the top
 set cts_cluster_size 8
 set cts_max_skew 0.2
-# buf_2 and buf_4 on the tree's long nets were slowed by up to 0.14 ns a stage once
+# buf_2 and buf_4 on the tree's long nets were slowed by up to 0.09 ns a stage once
 # routed, against almost nothing on the short nets of the branches beside them
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16

@@ -1,5 +1,6 @@
 # clock gates beside their registers
-# the gate cell is weak, so its own output net is kept short
+# each gate moves to the middle of the registers that it clocks, away from the enable
+# logic that placement drew it to
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} {
