@@ -21,6 +21,9 @@ set block_views {}
 # the north band needs its 88 um for table 3 too: a 54 um band failed global routing
 set ram_column_bottom 616.14
 set ram_middle_band 151.2
+# the RAM's Metal2 comes within 0.1 um of its edge, so a mirrored pair that abuts
+# breaks the 0.21 um Metal2 spacing along the whole seam
+set ram_pair_gap 2.0
 set ram_band_rows 6
 set ram_orients {R0 MX R0 MX}
 set ram_halo 2.0

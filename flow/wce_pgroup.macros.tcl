@@ -10,6 +10,8 @@ foreach ram $rams orient $ram_orients {
     set ram_y [expr {$ram_y + $ram_height}]
     if {$orient eq "MX"} {
         set ram_y [expr {$ram_y + $ram_middle_band}]
+    } else {
+        set ram_y [expr {$ram_y + $ram_pair_gap}]
     }
 }
 
