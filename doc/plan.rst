@@ -46,10 +46,29 @@ TG    Partition            Block total
 5     7,758                39,409
 ====  ===================  ===========
 
-``TG`` of 5 brings the total nearest 70,000 cells. Every value gives about
-half the planned total, because a partition needs far fewer cells than the
-15,000 estimated, and the design is not padded toward it. With ``TG`` of 5
-the table RAM is the 256x64 macro.
+``TG`` of 5 brings the total nearest 70,000 cells, and with it the table RAM
+is the 256x64 macro.
+
+The planned size, corrected to the cells measured at ``TG`` of 5, is given
+below. Placed cells are sign-off's ``placed_cells`` figure of each level
+(without fill, decap and tap cells), from runs @@FIGURE run_pgroup_signoff@@
+of the partition and @@FIGURE run_top_signoff@@ of the top. The block's
+figure is sign-off's ``all_levels_cells`` of the top's run, which counts the
+top with its four partitions.
+
+==================  ==============  ====================  ==================================
+Level               Planned cells   Logic cells, r01      Placed cells
+==================  ==============  ====================  ==================================
+partition, each     15,000          7,758                 @@FIGURE placed_cells_pgroup@@
+top, its own        10,000          8,377                 @@FIGURE placed_cells_top@@
+block, all levels   70,000          39,409                @@FIGURE all_levels_cells@@
+==================  ==============  ====================  ==================================
+
+The design is not padded toward the estimate. ``TG`` is the only parameter
+that moves the size, and it stands at the top of its range, so no allowed
+value comes nearer. The estimate was made before the RTL was written, and a
+partition needs about half of the 15,000 cells it assumed. Cells added only
+to reach a size would serve no function, which the requirements rule out.
 
 Units of the top:
 
@@ -348,33 +367,73 @@ specification.
 Clock distribution
 ------------------
 
-``clk_fast`` reaches the four partition clock pins through a balanced tree
-of placed buffers from a centre point above the partitions. The top's
-``clk_fast`` registers (``vec_phase`` among them) take a tap balanced to the
-partitions' internal arrival. Each partition has a synthesized tree below
-its clock pin.
+``clk_fast`` leaves the root mux at the west edge on a trunk of placed
+buffers to a centre point above the partitions. From there an H tree with
+equal legs reaches the four partition clock pins, with its buffers 15 um
+above the pins and one every 250 um along the legs. The H-tree buffers are
+fixed in place, because legalizing had moved one by 570 um and spread the
+partition clock pins by 0.14 ns (run r07). The top's own ``clk_fast``
+registers (``vec_phase`` and the engine reset synchronizer among them) take a
+tap of their own, delayed to the partitions' internal arrival.
 
-``clk_half`` and ``clk_vec`` start at the dividers near the root. Their trees
-are balanced to the ``clk_fast`` arrival at the registers they exchange data
-with: the distribution banks against the partitions' capture registers, the
-collector and the engine side of the handshake against the partitions'
-result and table registers, and the vector register against the receiver.
-The divided clocks carry the divider and mux delay at their root, and their
-trees are built that much shorter. All trees route around the keep-out in the
-north-east corner.
+``clk_half`` and ``clk_vec`` start at the dividers near the root. Each
+divider mux drives two placed buffers, one for the registers that run free
+and one for the clock pins of the clock gates. Every tap and every net behind
+a gate gets a tree of its own, and delay cells at the root of each branch
+bring the mean arrival of its registers within 0.05 ns of the partitions'
+internal arrival (run r07). The distribution banks are thereby balanced
+against the partitions' capture registers, and the collector and the engine
+side of the handshake against the partitions' result and table registers.
+``seq_clk`` leaves from a tap beside an ungated receiver register. All trees
+route around the keep-out in the north-east corner.
 
-====================================================  ==========
-Insertion delay                                       ns
-====================================================  ==========
-top tree, ``clk_fast`` pin to partition clock pin     2.5
-partition tree, clock pin to register                 1.5
-total planned                                         4.0
-limit, ``clk_fast`` pin to every family sink          5.1
-====================================================  ==========
+The partition's tree below its clock pin is built from a plan. Each clock
+gate is moved to the middle of its registers, and the gated branches are
+built before the main tree, which then balances them at their built depth.
+The tree uses the 8 and 16 drive buffers only. The table RAM clock pins are
+taken off the tree, and each comes back on a leaf buffer of its own at the
+registers' mean level, because a RAM clock at the early end of the tree had
+set most of the partition's spread (run r09). ``pe_clk`` leaves from a buffer
+beside the leaf buffer of the partition's port registers, on the same input
+net and of the same cell.
 
-Skew is held to 0.6 ns within each clock and between ``clk_fast`` and either
-divided clock at each communicating register pair. The 1.1 ns left below
-the insertion limit is the margin for the built trees.
+The top is balanced to the partition's clock latency as built. Once the
+partition is routed, its latency from the clock pin to every register and to
+the registers on its ports is measured at the slow corner with the late
+derate, and the top's configuration reads these figures. A rebuilt partition
+is therefore measured again before the top is laid out. Typed figures had
+left the top balanced 0.55 ns early against a rebuilt partition.
+
+====================================================  ==========  =====================================  ===============================
+Insertion delay                                       Planned     Measured                               Run
+====================================================  ==========  =====================================  ===============================
+top tree, ``clk_fast`` pin to partition clock pin     2.5 ns      @@FIGURE top_tree_insertion@@          @@FIGURE run_flat_scripts@@
+partition tree, clock pin to register, mean           1.5 ns      @@FIGURE pgroup_clock_latency_mean@@   @@FIGURE run_pgroup_signoff@@
+partition tree, clock pin to register, latest                     @@FIGURE pgroup_clock_latency_max@@    @@FIGURE run_pgroup_signoff@@
+``clk_fast`` pin to every family sink, latest         4.0 ns      @@FIGURE clk_insertion_max@@           @@FIGURE run_flat_scripts@@
+====================================================  ==========  =====================================  ===============================
+
+The limit is 5.1 ns from the ``clk_fast`` pin to every sink of the three
+clocks, which leaves 1.1 ns of the plan as margin for the built trees. Skew is
+held to 0.6 ns within each clock and between ``clk_fast`` and either divided
+clock at each communicating register pair. The tree builder is bounded to
+0.2 ns in the partition and 0.3 ns in each tree of the top, which leaves the
+rest to the balance between them.
+
+=============================================  =============================  ===============================
+Skew over the whole block, slow corner         Measured                       Run
+=============================================  =============================  ===============================
+``clk_fast``                                   @@FIGURE clk_fast_skew@@       @@FIGURE run_flat_scripts@@
+``clk_fast`` inside each partition             @@FIGURE pgroup_tree_skew@@    @@FIGURE run_flat_scripts@@
+``clk_half``                                   @@FIGURE clk_half_skew@@       @@FIGURE run_flat_scripts@@
+``clk_vec``                                    @@FIGURE clk_vec_skew@@        @@FIGURE run_flat_scripts@@
+``clk_fast`` to a divided clock, pairs         @@FIGURE divided_pair_skew@@   @@FIGURE run_flat_scripts@@
+=============================================  =============================  ===============================
+
+The divider registers are clock-generator cells at the root and are left out
+of these figures. The earlier layouts missed the ``clk_fast`` limit inside
+the partition's own tree (0.698 ns over the block in run r08 and 0.720 ns in
+run r10), which the tree plan above replaced.
 
 Cross-clock timing
 ------------------
@@ -415,7 +474,7 @@ maximum delay in the constraints, with the reason written beside it.
 Floorplan
 ---------
 
-The block is 4,320 x 1,848.42 um, 9,000 sites by 489 rows. The four
+The block is 4,320 x 1,814.4 um, 9,000 sites by 480 rows. The four
 partitions stand in a row along the south edge, ``u_pg0`` at the west, with
 their origins at x = 14.88 + 1,080k um and y = 18.9 um. The five rows below
 them hold the south-edge port buffers. The top strip above them, 461.16 um
@@ -424,54 +483,68 @@ the vector register, the distribution banks above their partitions, the
 collector and APB with the APB pins on the north edge, and the two fail-log
 RAMs side by side with their pins facing south.
 
-The block's width is four partitions of 1,050.24 um, three channels of
-29.76 um and 14.88 um at each end. Its height is the 18.9 um port strip, the
-1,368.36 um partition and the 461.16 um top strip. These sizes, and those of
-the partition below, are placement figures from the first placement at
-``TG`` of 5 (partition run a3, top run a1).
-
 A 300 um square keep-out for the process monitor fills the north-east corner.
 It is a placement and routing blockage on all layers.
+
+Both outlines are set by the die-area goals of the limits, which follow from
+the 52% partition utilization and the 30 um channel limit (Santiam-WCE
+requirements, Targets). The partition's goal is 1,402,000 um² and the
+block's 7,840,000 um². The block's width is four partitions of 1,050.24 um,
+three channels of 29.76 um and 14.88 um at each end, which is four partition
+pitches of 1,080 um less one channel. Its height is the 18.9 um port strip,
+the 1,334.34 um partition and the 461.16 um top strip, so its area is
+7,838,208 um².
+
+The first outlines, taken from the first placement at ``TG`` of 5 with 20%
+added for the tree and repair (run r03), were 1,050.24 x 1,368.36 um and
+4,320 x 1,848.42 um. The routed partition then stood at 50.7% utilization
+(run r06), below the target. The partition was cut by nine rows, taken from
+the pin logic, and the block by the same height.
 
 Partition
 ~~~~~~~~~
 
-The partition's four RAMs form a column flush with its east edge, as two
-back-to-back pairs, each RAM's pin edge facing a band of logic. A logic
-column west of the RAMs carries the read data south to the pin logic, which
-fills the lower part with the registers of each pin above that pin's ports.
+The partition's four RAMs form a column flush with the east edge of its core,
+as two back-to-back pairs, each RAM's pin edge facing a band of logic. Table
+0 faces the pin logic, tables 1 and 2 a middle band of 151.2 um (40 rows),
+and table 3 a north band of 88.1 um. Each band carries some 280 nets of each
+RAM that faces it west to the logic column. The north band keeps its height,
+because a 54 um band failed global routing on table 3's nets. A logic column
+west of the RAMs carries the read data south to the pin logic, which fills the
+core below y = 526 um with the registers of each pin above that pin's ports.
 The 321 south-edge ports (``pe_*`` of 16 pins and ``pe_clk``) stand in pin
 order from west to east, and all other ports are on the north edge.
 
 The outline is sized for the 52% utilization target with the RAMs and the
-cells after the clock tree and repair. The core leaves one row free at the
-north and south edges and two sites at the east and west edges.
+cells of the partition's first whole sign-off run (r06), which include the
+clock tree and all repair. The core is 2,184 sites wide, which leaves a logic
+column of 263.84 um west of the RAMs against the 250 um it needs for the
+read-data bits of all four RAMs and the north-edge nets. The core height is
+the least whole number of rows that holds the area. One row stays free at the
+north and south edges, where the grid cannot join the edge rails, and two
+sites at the east and west edges keep rails and RAM straps off the boundary.
 
 ==============================================  ============================
 Item                                            Value
 ==============================================  ============================
 RAM size (um)                                   784.48 x 118.78
 four RAMs (um²)                                 372,722
-sites of 0.48 um by rows of 3.78 um             2,188 by 362
-outline (um)                                    1,050.24 x 1,368.36
-core (um)                                       1,048.32 x 1,360.80
-core area (um²)                                 1,426,554
-logic column west of the RAMs (um)              265.76
-standard cells at placement (um²)               309,854
-utilization at placement                        47.8%
-standard cells after tree and repair,           356,300 to 371,800
-expected 15 to 20% more (um²)
-utilization after tree and repair, expected     51.1% to 52.2%
+standard cells after tree and repair, r06       350,090
+(um²)
+core needed at 52% (um²)                        1,390,023
+core, 2,184 sites by 351 rows (um)              1,048.32 x 1,326.78
+core area (um²)                                 1,390,890
+outline, 2,188 sites by 353 rows (um)           1,050.24 x 1,334.34
+die area (um²), goal 1,402,000                  1,401,377
+utilization with the cells of r06               52.0%
+logic column west of the RAMs (um)              263.84
 channel (um)                                    29.76
 partition pitch (um)                            1,080
 ==============================================  ============================
 
-The tree and repair are expected to add 15 to 20% to the cell area, which
-brings the partition to about 51%. At the full 20% it would reach 52.2%,
-just over the target, so the utilization is measured again after the clock
-tree. The logic column is kept at least 250 um wide, because it carries the
-read-data bits of all four RAMs and the north-edge nets. The outline is
-written as a goal at RTL freeze.
+Sites are 0.48 um wide and rows 3.78 um high. The utilization of the routed
+partition at this outline is @@FIGURE pgroup_utilization@@ in run
+@@FIGURE run_pgroup_signoff@@.
 
 Power grid
 ----------
@@ -497,15 +570,49 @@ Scan
 
 All registers are scan flops. The chains are stitched by location after the
 first global placement, four in each partition and four at the top, 20 in
-all. Each chain stays on one clock tree where it can, and a lockup latch is
-placed where a chain passes from one tree to another. The trees are not
-balanced against each other in ``shift``, because the ``pclk`` tree is
-independent and the divided clocks lose the divider's delay when it is
-bypassed. No chain ends on a synchronizer's first stage, which keeps that
-stage's output on its second stage alone and off any route to a scan port.
-``scan_en`` reaches the scan flops and the test enables of the clock gates
-through a separate buffer tree. Until stitching, the scan outputs are tied
-low in the RTL.
+all. At each level the flops are grouped by functional clock, each group is
+ordered in a serpentine over bands of eight rows, and the list is cut into
+four chains of equal length. A lockup latch is placed where a chain passes
+from one clock tree to another. Every partition register is on ``clk``, so
+the partition's chains have none.
+
+At the top the divider registers, clocked at the root, end the last chain,
+so that no register of the balanced trees shifts from them. The ``clk_fast``
+registers on the balanced tap shift just before them. The dividers pull the
+mean ``clk_fast`` arrival about 1 ns ahead of that tap, and a tap register
+next to a scan port had given 0.983 ns of port skew against 0.5 ns (run
+r08).
+
+In ``shift`` the divided clocks lose the divider's delay when it is bypassed,
+and the ``pclk`` tree runs from its own root mux. The ``scan_clk`` input of
+the ``pclk`` root is therefore balanced with the ``clk_fast`` family, so that
+the ``pclk`` registers shift at the family's arrival. They arrived 1.6 ns
+early without it, which failed shift-mode hold and port skew (run r08).
+
+No chain ends on a synchronizer's first stage, and each first stage shifts
+only into its own second stage, which keeps its output off any route to a
+scan port or a lockup latch. ``scan_en`` reaches the scan flops and the test
+enables of the clock gates through a separate buffer tree. Until stitching,
+the scan outputs are tied low in the RTL.
+
+Layout closing
+--------------
+
+Each level is built in stages from its synthesized netlist: floorplan, scan
+flop swap, power grid, placement with scan stitching, clock tree, routing and
+an ECO stage on the routed database. The ECO stage extracts the routed wires
+as sign-off does, with the kit's nominal rules, the technology LEF's cut
+resistances and the capacitance scaled by 1.12 for the slow corner and 0.88
+for the fast one. It repairs slew, capacitance, setup and hold in ``func``,
+then in ``shift``, where ``scan_en`` is free and its tree is timed. Only the
+changed cells are legalized and only the touched nets routed again, and every
+change is listed with the layout.
+
+Slew is repaired with a 12% margin after routing, because sign-off's
+capacitance scale reads slews about 1.10 times the flow's on the same wires.
+The partition's first sign-off found 45 pins over the 1.0 ns limit on the
+``scan_en`` tree (run r06), which the functional constraints hold at 0 and
+leave untimed in the flow.
 
 Routing layers
 --------------
