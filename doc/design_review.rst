@@ -6,9 +6,14 @@ concrete cases through it. Rows R1 to R11 are the faults found in the plan,
 and rows S1 to S6 are those found in a second review when the interface
 specification changed it. The changed plan was then reviewed again, by
 reviewers who had no part in it, against the requirements and the plan
-only, and rows C1 to C8 are the faults found there. Bench runs are named by
-their test argument, and their results stand in the sign-off bench report. A run marked not run yet
-has no result so far.
+only, and rows C1 to C8 are the faults found there. Rows F1 to F9 come from
+the closure review of the built design against the requirements, the run
+records and sign-off's reports, before release 1.0.
+
+Bench runs are named by their test argument. They run in sign-off's bench
+check, and their results stand in its report of run
+@@FIGURE run_top_signoff@@. A row that ends in a miss is listed as open in
+Santiam-WCE release 1.0, Open items.
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +51,10 @@ has no result so far.
        Only the divider registers are clocked at the root, and they are
        left out of skew figures.
      - ``make clock-skew`` and ``make flat-timing`` (run r08; flat hold
-       is positive in all six directions at both corners). The RTL
-       assertion that ``vec_phase`` equals the divider phase was removed,
-       because it fired before reset in the gate simulation from random
-       starts; ``test=workload`` checks the equal latency of every pin,
-       which holds only with ``vec_phase`` in step with the divider.
+       is positive in all six directions at both corners). The assertion
+       that ``vec_phase`` equals the divider phase is bound from the
+       testbench (see F8), and ``test=workload`` checks the equal latency
+       of every pin.
    * - R4
      - A table write just after the engine stops meets the last vector's
        table reads, which go on for up to nine cycles, and is lost or
@@ -59,7 +63,8 @@ has no result so far.
      - Each partition reports ``pg_idle``. Table access is accepted only
        while stopped and idle, else ``apb_pslverr``, and no run is armed
        during a table access.
-     - ``test=table_access``
+     - ``test=table_access``, with the bound table-access assertion (see
+       F8)
    * - R5
      - The run stays armed after the last vector, and each clean pattern
        ends with the underrun flag set and a real stall looks the same.
@@ -85,8 +90,8 @@ has no result so far.
      - ``TG`` of 5 has its own outline of about 1,060 x 1,420 um, with the
        logic column at least 250 um wide.
      - Floorplan check script, passed on both levels (runs r03 and
-       r10); the partition routes without overflow (r04). No congestion
-       map is kept in runs/.
+       r10); the partition routes without overflow (r04). A miss: the
+       congestion map that the fix named is not kept with the runs.
    * - R8
      - The latency table left out the address and entry registers, so
        the slot 0 event leaves two cycles later than it showed.
@@ -136,8 +141,8 @@ has no result so far.
      - ``pe_clk[3:0]`` is forwarded from a tap in each partition balanced
        with its port registers, and port budgets count from the mean
        register arrival. The tap is built with the clock tree.
-     - Partition sign-off port budgets and skew at port registers (not run
-       yet, the clock tree is not built)
+     - Partition sign-off slack and clocks checks, port budgets and skew at
+       the port registers in both modes (r06)
    * - S3
      - ``seq_ready`` stays high outside a run, so a pattern sent after the
        last vector or before the arm is taken into no run and lost.
@@ -231,3 +236,117 @@ has no result so far.
      - The integration notes require the sequencer to be reset
        asynchronously or from a clock of its own.
      - None (documentation)
+   * - F1
+     - The ``clk_fast`` skew over the block is 0.698 ns on the layouts of
+       run r08 and 0.720 ns on those of run r10, against 0.6 ns, and
+       0.648 ns of it lies in the partition's own tree. Routing slows the
+       leaves in the pin logic by up to 0.25 ns, the gated entry registers
+       trail the free ones, and three table RAM clocks come first. A repair
+       of the routed tree cost setup and slew at sign-off and was reverted
+       (run r09).
+     - high
+     - The partition's tree is built from a plan. Each clock gate stands at
+       the middle of its registers, the gated branches are built first,
+       only the 8 and 16 drive buffers are used, and each RAM clock comes
+       back on a leaf buffer of its own at the registers' mean level.
+     - ``make clock-skew`` (run @@FIGURE run_flat_scripts@@): ``clk_fast``
+       skew @@FIGURE clk_fast_skew@@ over the block,
+       @@FIGURE pgroup_tree_skew@@ inside each partition
+   * - F2
+     - The top balances its registers to a partition clock latency typed
+       into its configuration (mean 1.65 ns, at most 1.99 ns). The
+       partition rebuilt at the cut outline (layout of commit c63c881)
+       measures 2.202 ns mean and 2.498 ns at most, so the top is balanced
+       0.55 ns early, and every
+       later change to the partition moves it again.
+     - high
+     - The partition's latency is measured on its routed database when it
+       is built, and the top's configuration reads the figures. The top's
+       floorplan depends on them, so a rebuilt partition is measured again
+       before the top is laid out.
+     - ``make clock-skew`` (run @@FIGURE run_flat_scripts@@): ``clk_fast``
+       to a divided clock @@FIGURE divided_pair_skew@@; top sign-off port
+       skew in ``func`` (run @@FIGURE run_top_signoff@@)
+   * - F3
+     - Sign-off finds 45 partition pins over the 1.0 ns slew limit at the
+       slow corner, worst 1.101 ns (run r06). The flow repairs slew against
+       its own extraction, which sets every cut to a tenth of the LEF's
+       resistance, and leaves the ``scan_en`` tree untimed, because the
+       functional constraints hold ``scan_en`` at 0.
+     - medium
+     - Routed slew repair takes the LEF's cut resistances and keeps a 12%
+       margin for sign-off's capacitance scale. The ECO stage also
+       repairs in ``shift``, where the ``scan_en`` tree is timed.
+     - Partition sign-off electrical check (run
+       @@FIGURE run_pgroup_signoff@@): @@FIGURE slew_over_pgroup@@ pins
+       over the limit
+   * - F4
+     - In ``shift`` the ``pclk`` registers arrive 1.6 ns before the
+       family's. Hold fails by 1.106 ns from ``request_toggle`` to its
+       synchronizer on 168 endpoints, output hold on ``apb_prdata`` by
+       0.511 ns, and ``scan_clk`` port skew is 1.586 ns against 1.2 ns (run
+       r08). The flow repaired hold against the functional constraints
+       only.
+     - high
+     - The ``scan_clk`` input of the ``pclk`` root is balanced with the
+       ``clk_fast`` family, and the ECO stage repairs hold in ``shift``.
+     - Top sign-off slack and clocks in ``shift`` (run
+       @@FIGURE run_top_signoff@@): hold @@FIGURE shift_hold_top@@, port
+       skew @@FIGURE shift_port_skew_top@@
+   * - F5
+     - ``vec_phase[1]`` stands at the scan-input end of chain 16, on the
+       balanced tap at 3.961 ns, while the divider registers at the root
+       pull the ``clk_fast`` mean at the port registers to 2.979 ns. Port
+       skew is 0.983 ns against 0.5 ns (run r08).
+     - medium
+     - The registers of the ``clk_fast`` tap shift inside the last chain,
+       just before the divider registers, so that none meets a scan port.
+     - Top sign-off port skew on ``clk_fast`` in ``func`` (run
+       @@FIGURE run_top_signoff@@): @@FIGURE port_skew_clk_fast_top@@
+   * - F6
+     - The flow ends at routing. A fault found at sign-off, such as the
+       slew of F3, needs the level rebuilt from its netlist, and the
+       requirements ask for ECO scripts on the routed database.
+     - medium
+     - An ECO stage follows routing. It extracts as sign-off does, repairs
+       in both modes, legalizes the changed cells, routes the touched nets
+       again and lists every change.
+     - The partition's ECO stage closed all 76 shift-mode slew items of
+       the ``scan_en`` tree in one round (run
+       @@FIGURE run_eco_pgroup@@); ``make signoff`` builds both levels
+       through it
+   * - F7
+     - The top's whole sign-off (run r08) was stopped after 50 minutes in
+       the kit's extra DRC rules, and DRC alone on the same GDS had not
+       ended after 40 minutes. The top has no DRC result, so the block
+       cannot be signed off.
+     - high
+     - Sign-off leaves the kit's extra rules out above 10,000 cells, as a
+       release does, and the top's DRC runs to its end in a whole run.
+     - Top sign-off DRC (run @@FIGURE run_top_signoff@@):
+       @@FIGURE drc_top@@
+   * - F8
+     - Commit f7c4330 took the RTL assertions on ``vec_phase``, the compare
+       delay and table access out, because they fired before reset in gate
+       simulation from random starts. Rows R3 and R4 then named checks that
+       no longer ran.
+     - medium
+     - The assertions are bound into ``wce_clkgen`` and ``wce_pg_seq`` from
+       the testbench and judge only from the first clock edge that finds
+       the reset asserted. Every bench run is repeated with them on the
+       RTL, and each assertion is seen to fire on a patched copy of the
+       RTL.
+     - The bound-assertion runs and their three cases in ``tests/cases``
+       (run @@FIGURE run_assertions@@)
+   * - F9
+     - The partition outline of 1,050.24 x 1,368.36 um, sized from the first
+       placement with 20% added for the tree and repair, left the routed
+       partition at 50.7% utilization (run r06) against the 52% target, and
+       the block 34 um taller than the target needs.
+     - medium
+     - Both outlines are cut to die-area goals derived from the cells of
+       run r06, the partition to 1,050.24 x 1,334.34 um and the block to
+       4,320 x 1,814.4 um.
+     - Sign-off goals and the floorplan check at both levels (run
+       @@FIGURE run_pgroup_signoff@@): utilization
+       @@FIGURE pgroup_utilization@@
