@@ -24,14 +24,13 @@ Levels and units
 The block has two levels. The partition is hardened once and placed four
 times.
 
-==========  ==============  ===========================  ==============  ===============  ==================
-Level       Module          Instances                    Planned cells   First synthesis  RAMs
-==========  ==============  ===========================  ==============  ===============  ==================
-partition   ``wce_pgroup``  ``u_pg0`` to ``u_pg3``,      15,000          7,758            4 table RAMs
+==========  ==============  ===========================  ==================
+Level       Module          Instances                    RAMs
+==========  ==============  ===========================  ==================
+partition   ``wce_pgroup``  ``u_pg0`` to ``u_pg3``,      4 table RAMs
                             pins 16k to 16k+15
-top         ``wce_top``     one                          10,000 of its   8,377 of its     2 fail-log RAMs
-                                                         own             own
-==========  ==============  ===========================  ==============  ===============  ==================
+top         ``wce_top``     one                          2 fail-log RAMs
+==========  ==============  ===========================  ==================
 
 ``TG`` is a parameter of ``wce_pgroup`` with a range of 3 to 5 and a default
 of 5. The first plan had ``TG`` of 4. The value was set after the first
@@ -392,8 +391,8 @@ gate is moved to the middle of its registers, and the gated branches are
 built before the main tree, which then balances them at their built depth.
 The tree uses the 8 and 16 drive buffers only. The table RAM clock pins are
 taken off the tree, and each comes back on a leaf buffer of its own at the
-registers' mean level, because a RAM clock at the early end of the tree had
-set most of the partition's spread (run r09). ``pe_clk`` leaves from a buffer
+registers' mean level, because three RAM clocks had come first in the tree
+and widened its spread (run r09). ``pe_clk`` leaves from a buffer
 beside the leaf buffer of the partition's port registers, on the same input
 net and of the same cell.
 
