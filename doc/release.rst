@@ -31,7 +31,7 @@ each other. They are described in Hand-off views, Views.
 ==================================  =====================================  ====================================
 View                                Content                                Target
 ==================================  =====================================  ====================================
-routed database, DEF, netlist       both levels                            ``pg-route``, ``top-route``
+final database, DEF, netlist        both levels, after the ECO stage       ``pg-eco``, ``top-eco``
 netlist with supply pins            both levels                            ``handoff``
 GDS                                 both levels, the top with the          ``pg-gds``, ``top-gds``
                                     partitions and RAMs merged
