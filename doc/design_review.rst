@@ -6,9 +6,8 @@ concrete cases through it. Rows R1 to R11 are the faults found in the plan,
 and rows S1 to S6 are those found in a second review when the interface
 specification changed it. The changed plan was then reviewed again, by
 reviewers who had no part in it, against the requirements and the plan
-only, and rows C1 to C8 are the faults found there. Rows F1 to F9 come from
-the closure review of the built design against the requirements, the run
-records and sign-off's reports, before release 1.0.
+only, and rows C1 to C8 are the faults found there. Rows F1 to F9 are the
+findings of the closure review of the built design, before release 1.0.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
