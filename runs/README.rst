@@ -21,6 +21,12 @@ r07   top (c8), sign-off slack   GDS          +0.302     0         +0.086     0 
 r08   top (c8), sign-off         sign-off     +0.302     0         -1.106     0         0      n/a
 r09   partition tree repair      sign-off     -0.499     -0.499    +0.054     0         0      50%
 r10   both levels, fee776c       GDS          +1.175     0         +0.084     0         0      50.7%
+r11   partition tree             sign-off     +0.853     0         +0.040     0         0      52%
+r12   ECO stage, partition       sign-off     +0.296     0         +0.069     0         0      52%
+r12   ECO stage, top             sign-off     +0.114     0         +0.087     0         0      n/a
+r13   top clocking (b6)          sign-off     +1.030     0         +0.038     0         0      n/a
+r14   partition, 549c9b8         sign-off     +0.431     0         +0.048     0         0      52%
+r14   top, 549c9b8               sign-off     +0.420     0         +0.091     0         n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
