@@ -4,6 +4,10 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source flow/common.tcl
 
+# the views carry the functional constraints as sign-off reads them, with scan_en
+# held at 0; only the layout flow leaves it free
+unset -nocomplain scan_enable_free
+
 # the netlist with supply pins needs no timing
 if {[info exists ::env(VIEW_NETLIST)]} {
     read_db $build/6_final.odb
