@@ -295,8 +295,8 @@ $(SUPPLY_NETLISTS): build/%/6_final_supply.v: build/%/6_final.odb flow/abstract.
 # makes it
 HANDOFF := build/handoff
 define handoff_level
-$(1).odb:build/$(1)/6_final.odb:$(2)-route $(1).def:build/$(1)/6_final.def:$(2)-route \
-$(1).v:build/$(1)/6_final.v:$(2)-route $(1).supply.v:build/$(1)/6_final_supply.v:handoff \
+$(1).odb:build/$(1)/6_final.odb:$(2)-eco $(1).def:build/$(1)/6_final.def:$(2)-eco \
+$(1).v:build/$(1)/6_final.v:$(2)-eco $(1).supply.v:build/$(1)/6_final_supply.v:handoff \
 $(1).gds:build/$(1)/6_final.gds:$(2)-gds $(1).lef:build/$(1)/$(1).lef:$(2)-views \
 $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:$(2)-views) \
 $(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:flat-parasitics) \

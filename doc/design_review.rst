@@ -11,7 +11,7 @@ findings of the closure review of the built design, before release 1.0.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
-@@FIGURE run_top_signoff@@. A row that ends in a miss is listed as open in
+r15. A row that ends in a miss is listed as open in
 Santiam-WCE release 1.0, Open items.
 
 .. list-table::
@@ -248,9 +248,9 @@ Santiam-WCE release 1.0, Open items.
        the middle of its registers, the gated branches are built first,
        only the 8 and 16 drive buffers are used, and each RAM clock comes
        back on a leaf buffer of its own at the registers' mean level.
-     - ``make clock-skew`` (run @@FIGURE run_flat_scripts@@): ``clk_fast``
-       skew @@FIGURE clk_fast_skew@@ over the block,
-       @@FIGURE pgroup_tree_skew@@ inside each partition
+     - ``make clock-skew`` (run r15): ``clk_fast``
+       skew 0.448 ns over the block,
+       0.258 ns inside each partition
    * - F2
      - The top balances its registers to a partition clock latency typed
        into its configuration (mean 1.65 ns, at most 1.99 ns). The
@@ -263,9 +263,9 @@ Santiam-WCE release 1.0, Open items.
        is built, and the top's configuration reads the figures. The top's
        floorplan depends on them, so a rebuilt partition is measured again
        before the top is laid out.
-     - ``make clock-skew`` (run @@FIGURE run_flat_scripts@@): ``clk_fast``
-       to a divided clock @@FIGURE divided_pair_skew@@; top sign-off port
-       skew in ``func`` (run @@FIGURE run_top_signoff@@)
+     - ``make clock-skew`` (run r15): ``clk_fast``
+       to a divided clock 0.363 ns; top sign-off port
+       skew in ``func`` (run r15)
    * - F3
      - Sign-off finds 45 partition pins over the 1.0 ns slew limit at the
        slow corner, worst 1.101 ns (run r06). The flow repairs slew against
@@ -277,7 +277,7 @@ Santiam-WCE release 1.0, Open items.
        margin for sign-off's capacitance scale. The ECO stage also
        repairs in ``shift``, where the ``scan_en`` tree is timed.
      - Partition sign-off electrical check (run
-       @@FIGURE run_pgroup_signoff@@): @@FIGURE slew_over_pgroup@@ pins
+       r15): 0 pins
        over the limit
    * - F4
      - In ``shift`` the ``pclk`` registers arrive 1.6 ns before the
@@ -290,8 +290,8 @@ Santiam-WCE release 1.0, Open items.
      - The ``scan_clk`` input of the ``pclk`` root is balanced with the
        ``clk_fast`` family, and the ECO stage repairs hold in ``shift``.
      - Top sign-off slack and clocks in ``shift`` (run
-       @@FIGURE run_top_signoff@@): hold @@FIGURE shift_hold_top@@, port
-       skew @@FIGURE shift_port_skew_top@@
+       r15): hold +0.236 ns (slow), +0.091 ns (fast), port
+       skew 0.304 ns against 1.2 ns
    * - F5
      - ``vec_phase[1]`` stands at the scan-input end of chain 16, on the
        balanced tap at 3.961 ns, while the divider registers at the root
@@ -301,7 +301,7 @@ Santiam-WCE release 1.0, Open items.
      - The registers of the ``clk_fast`` tap shift inside the last chain,
        just before the divider registers, so that none meets a scan port.
      - Top sign-off port skew on ``clk_fast`` in ``func`` (run
-       @@FIGURE run_top_signoff@@): @@FIGURE port_skew_clk_fast_top@@
+       r15): the top keeps no clk_fast port register, so the item is gone
    * - F6
      - The flow ends at routing. A fault found at sign-off, such as the
        slew of F3, needs the level rebuilt from its netlist, and the
@@ -312,7 +312,7 @@ Santiam-WCE release 1.0, Open items.
        again and lists every change.
      - The partition's ECO stage closed all 76 shift-mode slew items of
        the ``scan_en`` tree in one round (run
-       @@FIGURE run_eco_pgroup@@); ``make signoff`` builds both levels
+       r12); ``make signoff`` builds both levels
        through it
    * - F7
      - The top's whole sign-off (run r08) was stopped after 50 minutes in
@@ -322,8 +322,8 @@ Santiam-WCE release 1.0, Open items.
      - high
      - Sign-off leaves the kit's extra rules out above 10,000 cells, as a
        release does, and the top's DRC runs to its end in a whole run.
-     - Top sign-off DRC (run @@FIGURE run_top_signoff@@):
-       @@FIGURE drc_top@@
+     - Top sign-off DRC (run r15):
+       clean
    * - F8
      - Commit f7c4330 took the RTL assertions on ``vec_phase``, the compare
        delay and table access out, because they fired before reset in gate
@@ -336,7 +336,7 @@ Santiam-WCE release 1.0, Open items.
        RTL, and each assertion is seen to fire on a patched copy of the
        RTL.
      - The bound-assertion runs and their three cases in ``tests/cases``
-       (run @@FIGURE run_assertions@@)
+       (run r15)
    * - F9
      - The partition outline of 1,050.24 x 1,368.36 um, sized from the first
        placement with 20% added for the tree and repair, left the routed
@@ -347,5 +347,5 @@ Santiam-WCE release 1.0, Open items.
        run r06, the partition to 1,050.24 x 1,334.34 um and the block to
        4,320 x 1,814.4 um.
      - Sign-off goals and the floorplan check at both levels (run
-       @@FIGURE run_pgroup_signoff@@): utilization
-       @@FIGURE pgroup_utilization@@
+       r15): utilization
+       51.8%

@@ -13,12 +13,12 @@ Views
 ============================  ==========================================  ===================
 File                          Content                                     Target
 ============================  ==========================================  ===================
-``LEVEL.odb``, ``LEVEL.def``  routed database                             ``pg-route``,
-                                                                          ``top-route``
+``LEVEL.odb``, ``LEVEL.def``  routed database, after the ECO stage        ``pg-eco``,
+                                                                          ``top-eco``
 ``LEVEL.gds``                 layout; the top's holds the partition and   ``pg-gds``,
                               the RAMs                                    ``top-gds``
-``LEVEL.v``                   routed netlist                              ``pg-route``,
-                                                                          ``top-route``
+``LEVEL.v``                   routed netlist, after the ECO stage         ``pg-eco``,
+                                                                          ``top-eco``
 ``LEVEL.supply.v``            routed netlist with ``VDD`` and ``VSS``     ``handoff``
                               pins on every cell
 ``LEVEL.max.spef``,           parasitics at maximum and minimum RC, the   ``flat-parasitics``

@@ -50,17 +50,17 @@ is the 256x64 macro.
 
 The planned size, corrected to the cells measured at ``TG`` of 5, is given
 below. Placed cells are sign-off's ``placed_cells`` figure of each level
-(without fill, decap and tap cells), from runs @@FIGURE run_pgroup_signoff@@
-of the partition and @@FIGURE run_top_signoff@@ of the top. The block's
+(without fill, decap and tap cells), from runs r15
+of the partition and r15 of the top. The block's
 figure is sign-off's ``all_levels_cells`` of the top's run, which counts the
 top with its four partitions.
 
 ==================  ==============  ====================  ==================================
 Level               Planned cells   Logic cells, r01      Placed cells
 ==================  ==============  ====================  ==================================
-partition, each     15,000          7,758                 @@FIGURE placed_cells_pgroup@@
-top, its own        10,000          8,377                 @@FIGURE placed_cells_top@@
-block, all levels   70,000          39,409                @@FIGURE all_levels_cells@@
+partition, each     15,000          7,758                 13,866
+top, its own        10,000          8,377                 19,050
+block, all levels   70,000          39,409                39,869
 ==================  ==============  ====================  ==================================
 
 The design is not padded toward the estimate. ``TG`` is the only parameter
@@ -406,10 +406,10 @@ left the top balanced 0.55 ns early against a rebuilt partition.
 ====================================================  ==========  =====================================  ===============================
 Insertion delay                                       Planned     Measured                               Run
 ====================================================  ==========  =====================================  ===============================
-top tree, ``clk_fast`` pin to partition clock pin     2.5 ns      @@FIGURE top_tree_insertion@@          @@FIGURE run_flat_scripts@@
-partition tree, clock pin to register, mean           1.5 ns      @@FIGURE pgroup_clock_latency_mean@@   @@FIGURE run_pgroup_signoff@@
-partition tree, clock pin to register, latest                     @@FIGURE pgroup_clock_latency_max@@    @@FIGURE run_pgroup_signoff@@
-``clk_fast`` pin to every family sink, latest         4.0 ns      @@FIGURE clk_insertion_max@@           @@FIGURE run_flat_scripts@@
+top tree, ``clk_fast`` pin to partition clock pin     2.5 ns      2.02-2.09 ns                           r15
+partition tree, clock pin to register, mean           1.5 ns      1.384 ns                               r15
+partition tree, clock pin to register, latest                     1.507 ns                               r15
+``clk_fast`` pin to every family sink, latest         4.0 ns      3.630 ns                               r15
 ====================================================  ==========  =====================================  ===============================
 
 The limit is 5.1 ns from the ``clk_fast`` pin to every sink of the three
@@ -422,11 +422,11 @@ rest to the balance between them.
 =============================================  =============================  ===============================
 Skew over the whole block, slow corner         Measured                       Run
 =============================================  =============================  ===============================
-``clk_fast``                                   @@FIGURE clk_fast_skew@@       @@FIGURE run_flat_scripts@@
-``clk_fast`` inside each partition             @@FIGURE pgroup_tree_skew@@    @@FIGURE run_flat_scripts@@
-``clk_half``                                   @@FIGURE clk_half_skew@@       @@FIGURE run_flat_scripts@@
-``clk_vec``                                    @@FIGURE clk_vec_skew@@        @@FIGURE run_flat_scripts@@
-``clk_fast`` to a divided clock, pairs         @@FIGURE divided_pair_skew@@   @@FIGURE run_flat_scripts@@
+``clk_fast``                                   0.448 ns                       r15
+``clk_fast`` inside each partition             0.258 ns                       r15
+``clk_half``                                   0.413 ns                       r15
+``clk_vec``                                    0.429 ns                       r15
+``clk_fast`` to a divided clock, pairs         0.363 ns                       r15
 =============================================  =============================  ===============================
 
 The divider registers are clock-generator cells at the root and are left out
@@ -542,8 +542,8 @@ partition pitch (um)                            1,080
 ==============================================  ============================
 
 Sites are 0.48 um wide and rows 3.78 um high. The utilization of the routed
-partition at this outline is @@FIGURE pgroup_utilization@@ in run
-@@FIGURE run_pgroup_signoff@@.
+partition at this outline is 51.8% in run
+r15.
 
 Power grid
 ----------

@@ -1,18 +1,21 @@
 Santiam-WCE release 1.0
 =======================
 
-Release 1.0 is the Santiam-WCE waveform compare engine at commit
-@@FIGURE release_commit@@, built from a clean checkout by ``make signoff``
-and ``make handoff``. The RTL is frozen at commit f7c4330, with ``TG`` of 5.
+Release 1.0 is the Santiam-WCE waveform compare engine at commit 9528a7a.
+``make signoff`` built it from a clean checkout at commit aefe931 and signed
+both levels off (run r15). Commit 9528a7a changes only how the block's
+timing views are written, so that they carry ``scan_en`` held as sign-off
+does; the layouts it builds are the same, and the view check was run again
+on them. The RTL is frozen at commit f7c4330, with ``TG`` of 5.
 The partition ``wce_pgroup`` is 1,050.24 x 1,334.34 um and stands four times
 in the block ``wce_top``, which is 4,320 x 1,814.4 um.
 
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
 =========================  =====================================  ===============================
-``wce_pgroup``             @@FIGURE signoff_verdict_pgroup@@      @@FIGURE run_pgroup_signoff@@
-``wce_top``                @@FIGURE signoff_verdict_top@@         @@FIGURE run_top_signoff@@
-project scripts            @@FIGURE scripts_verdict@@             @@FIGURE run_flat_scripts@@
+``wce_pgroup``             SIGNOFF PASS                           r15
+``wce_top``                SIGNOFF PASS                           r15
+project scripts            every script passes                    r15
 =========================  =====================================  ===============================
 
 The project scripts are the scan shift and four-state simulations, the
@@ -63,13 +66,13 @@ with its figure, or is a miss of the project's own records.
 ==============================================  ======================================  ===============================
 Item                                            State at release                        Run or test
 ==============================================  ======================================  ===============================
-sign-off pending rows of the partition          @@FIGURE pending_pgroup@@               @@FIGURE run_pgroup_signoff@@
-sign-off pending rows of the top                @@FIGURE pending_top@@                  @@FIGURE run_top_signoff@@
-``clk_fast`` skew over the block, 0.6 ns        @@FIGURE clk_fast_skew@@                @@FIGURE run_flat_scripts@@
-top DRC                                         @@FIGURE drc_top@@                      @@FIGURE run_top_signoff@@
-top LVS with the partition inside               @@FIGURE lvs_top@@                      @@FIGURE run_top_signoff@@
-view check, slow and typical Liberty            @@FIGURE check_views_state@@            @@FIGURE run_check_views@@
-surviving mutants                               @@FIGURE mutants_surviving@@            @@FIGURE run_top_signoff@@
+sign-off pending rows of the partition          none                                    r15
+sign-off pending rows of the top                none                                    r15
+``clk_fast`` skew over the block, 0.6 ns        0.448 ns                                r15
+top DRC                                         clean                                   r15
+top LVS with the partition inside               clean                                   r15
+view check, Liberty of the block                passes, within 0.053 ns                 r15
+surviving mutants                               2 at the top (98, 104)                  r15
 ==============================================  ======================================  ===============================
 
 These stay open whatever the runs give:

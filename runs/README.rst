@@ -27,6 +27,8 @@ r12   ECO stage, top             sign-off     +0.114     0         +0.087     0 
 r13   top clocking (b6)          sign-off     +1.030     0         +0.038     0         0      n/a
 r14   partition, 549c9b8         sign-off     +0.431     0         +0.048     0         0      52%
 r14   top, 549c9b8               sign-off     +0.420     0         +0.091     0         n/a    n/a
+r15   partition, release run     sign-off     +0.431     0         +0.048     0         0      51.8%
+r15   top, release run           sign-off     +0.420     0         +0.091     0         0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was

@@ -45,8 +45,8 @@ technology LEF itself.
 Results
 -------
 
-Sign-off with ``--only slack,electrical`` on the engineer's build (before:
-the ECO's own extraction before its repairs, marked *).
+Sign-off with ``--only slack,electrical`` on the stage's first build. Figures
+marked with an asterisk are the ECO's own extraction before its repairs.
 
 =========================================  =====================  ==================
 Figure                                     Before                 After

@@ -45,7 +45,7 @@ Results
 -------
 
 Sign-off ``--only slack,clocks,electrical``, slow corner unless named, on
-the engineer's builds b3, b5 and b6 (b6 at 456e472, still on the
+the builds b3, b5 and b6 (b6 at 456e472, still on the
 partition's earlier tree).
 
 ==========================================  =========  =========  =========  ===========
