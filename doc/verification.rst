@@ -250,8 +250,9 @@ state ``APB_QUEUE``).
 Survivors
 ~~~~~~~~~
 
-A survivor gets a better test. Where no port can see it under the clocking
-and the access rules of the interface, it stays listed here with the reason.
+These four mutants survived the bench of commit 5972a95. Two are caught now.
+The other two can be seen at no port of the top under the clocking and the
+access rules of the interface, and stay listed with the reason.
 
 ``u_pg0.u_seq.tbl_rdata[47]`` inverted (top, ``rtl/wce_pg_seq.v``)
    The register's output bit is inverted for every reader, its own hold path
@@ -263,7 +264,7 @@ and the access rules of the interface, it stays listed here with the reason.
    mode, where every clock is ``scan_clk``, has the engine side take
    ``tbl_rdata`` in the first cycle after the load, and fails on this
    mutant. ``part`` compares ``tbl_rdata`` in every cycle of a held
-   ``tbl_ack`` and catches the same fault in the partition's draw.
+   ``tbl_ack``, and fails on the same fault put into a copy of the RTL.
 
 ``u_pg3.g_table[0].u_table.ram_ren`` stuck at 1 (top, ``rtl/wce_table.v``)
    Equivalent at every port. The read enable only matters while the RAM is
@@ -285,8 +286,8 @@ and the access rules of the interface, it stays listed here with the reason.
    at E+8, and the last table address that uses ``cap_ts`` is registered at
    E+9, from the value taken at E+8, which is still the bank's old one. The
    read addresses are therefore unchanged, and no port of the top can see the
-   mutant. ``part`` changes ``vec_ts`` in every cycle but the capture edge and
-   catches the same fault in the partition's draw.
+   mutant. ``part`` changes ``vec_ts`` in every cycle but the capture edge,
+   and fails on the same fault put into a copy of the RTL.
 
 ``u_gather.valid_delay[1]`` stuck at 1 (partition, ``rtl/wce_fail_gather.v``)
    ``fail_valid`` then rises in every vector period, taken or idle. At the
@@ -296,3 +297,23 @@ and the access rules of the interface, it stays listed here with the reason.
    anyway. ``part`` compares ``fail_valid`` with each period's ``vec_valid``
    in every cycle of the result window, and ``test=table_access`` now catches
    the mutant.
+
+Open items
+----------
+
+- The interface gives no outcome for ``presetn`` falling at the edge that
+  raises ``apb_psel``, and does not say what becomes of a transfer that is
+  in its wait states when the APB side enters reset. ``test=presetn_setup``
+  checks the outcome that the reset rules imply, given above.
+- The partition's ports state no rule against a table access while a vector
+  is in the read pipeline. The top never makes one, and the analysis of the
+  ``ram_ren`` survivor rests on that.
+- The interface does not describe engine accesses in scan mode. The table
+  read in ``test=apb_reset`` expects the same entry as in functional mode.
+- ``tb/run_assertions.sh`` is run by hand. No make target or CI step calls
+  it yet.
+- Sign-off's gate-level check has been run with the bench of commit 13d6afc
+  only on netlists taken from another build folder, all from the frozen RTL.
+  Every run passed on both netlists of each level, from all four starts. The
+  top's final netlist came from an older layout than the one the flow builds
+  now.
