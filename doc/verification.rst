@@ -310,10 +310,7 @@ Open items
   ``ram_ren`` survivor rests on that.
 - The interface does not describe engine accesses in scan mode. The table
   read in ``test=apb_reset`` expects the same entry as in functional mode.
-- ``tb/run_assertions.sh`` is run by hand. No make target or CI step calls
-  it yet.
-- Sign-off's gate-level check has been run with the bench of commit 13d6afc
-  only on netlists taken from another build folder, all from the frozen RTL.
-  Every run passed on both netlists of each level, from all four starts. The
-  top's final netlist came from an older layout than the one the flow builds
-  now.
+- ``make assertions`` runs every run with the assertions bound, and
+  ``make signoff`` calls it. CI runs the random run and the three cases.
+- Sign-off's gate-level check passed on both levels' final netlists in the
+  release sign-off (run r15): 24 of 24 items at each level.
