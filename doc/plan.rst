@@ -49,18 +49,17 @@ TG    Partition            Block total
 is the 256x64 macro.
 
 The planned size, corrected to the cells measured at ``TG`` of 5, is given
-below. Placed cells are sign-off's ``placed_cells`` figure of each level
-(without fill, decap and tap cells), from runs r15
-of the partition and r15 of the top. The block's
-figure is sign-off's ``all_levels_cells`` of the top's run, which counts the
-top with its four partitions.
+below. The partition and top rows give sign-off's ``placed_cells`` figure
+of each level (without fill, decap and tap cells) in run r15. The block's
+row gives sign-off's ``all_levels_cells`` of the top's run, the logic cells
+of the top and its four partitions, buffers and ties aside.
 
 ==================  ==============  ====================  ==================================
-Level               Planned cells   Logic cells, r01      Placed cells
+Level               Planned cells   Logic cells, r01      Sign-off, r15
 ==================  ==============  ====================  ==================================
 partition, each     15,000          7,758                 13,866
 top, its own        10,000          8,377                 19,050
-block, all levels   70,000          39,409                39,869
+block, all levels   70,000          39,409                39,869 logic cells
 ==================  ==============  ====================  ==================================
 
 The design is not padded toward the estimate. ``TG`` is the only parameter
