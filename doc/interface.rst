@@ -307,9 +307,9 @@ APB port
 --------
 
 The slave follows the APB protocol on ``pclk``. It decodes each transfer,
-and performs a write to an APB-side register, at the setup edge, where
-``apb_psel`` is first seen high, and answers in the access phase that the
-protocol guarantees to follow, so ``apb_penable`` is not read.
+and performs a write to an APB-side register, at the first ``pclk`` edge that
+samples ``apb_psel`` high, and answers in the access phase that the protocol
+guarantees to follow, so ``apb_penable`` is not read.
 ``apb_paddr[1:0]`` are ignored. Registers on the APB side complete without wait states. Accesses
 that need the engine go through a request and acknowledge handshake and
 hold ``apb_pready`` low until the engine answers. A log read takes one wait
