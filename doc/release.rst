@@ -18,6 +18,9 @@ Level                      Sign-off verdict                       Run
 project scripts            every script passes                    r15
 =========================  =====================================  ===============================
 
+``signoff run --release``, which allows no open item, then gave SIGNOFF PASS
+for both levels on the same layouts (run r15).
+
 The project scripts are the scan shift and four-state simulations, the
 equivalence proof, flat timing of the six clock-pair directions, whole-block
 skew and insertion, and the floorplan checks that ``make signoff`` runs after
