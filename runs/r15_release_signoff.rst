@@ -37,7 +37,7 @@ unchanged; the top's GDS differed only in its cell time stamps.
 With the recorded figures committed, ``signoff run --release`` was run on
 both levels in the same clone at commit b037270, on the same layouts: the
 partition gave SIGNOFF PASS (30 checks, the record among them) in 8.5
-minutes and the top SIGNOFF PASS (31 checks) in 13.5. The kit's extra
+minutes and the top SIGNOFF PASS (31 checks) in 13.5 minutes. The kit's extra
 DRC rules stay out of a release of over 10,000 cells.
 
 Sign-off figures (recorded in ``signoff.csv``):
