@@ -5,7 +5,8 @@ Santiam-WCE turns test vectors from the pattern sequencer into timed drive
 and strobe events for 64 tester pins and judges the comparator bits that the
 pin electronics return. This page specifies what is seen at the block's
 ports and registers. The testbench and the reference model are written from
-it alone.
+it alone. This is revision 1.1, which adds the fail-limit stop to revision
+1.0 (see Revisions).
 
 Cycles are ``clk_fast`` cycles (7.5 ns) unless a clock is named. ``TG`` is
 the number of timing generators per pin, 5 in this design. An entry is
@@ -56,8 +57,9 @@ Reset          Effect
 =============  ============================================================
 rst_n          Stops any run and closes the sequencer port. Clears the
                vector counter, the underrun record, all sticky flags, the
-               fail counters, the log count at both ends, the compare delay
-               (to 4) and the engine side of the handshake. Drives the
+               fail counters, ``FAIL_VECTORS``, the log count at both ends,
+               the compare delay (to 4), ``FAIL_LIMIT`` (to 0) and the
+               engine side of the handshake. Drives the
                ``pe_*`` outputs to their reset values. The table contents
                are kept. Engine-side APB accesses end with
                ``apb_pslverr``.
@@ -153,11 +155,47 @@ command. Nine ``clk_vec`` cycles
 after the last vector is taken, its results are counted and logged, and the
 engine returns to stopped.
 
+A vector taken at ``clk_vec`` edge E is counted at ``clk_vec`` edge E+8, its
+count edge. The fail counters and ``FAIL_VECTORS`` change there, and the
+vector's two log records are written at the next two ``clk_half`` edges.
+
 While running, a ``clk_vec`` edge at which no complete vector is waiting
 gives an idle vector period. No events fire in it, every pin keeps its drive
 state, and the vector counter holds. The first such period after an arm sets
 the sticky underrun flag and records the number that the next vector will
 get in ``UNDERRUN_VEC``.
+
+Fail-limit stop
+---------------
+
+``FAIL_VECTORS`` counts the vectors of the current run that fail on at least
+one pin, whether or not the log has room for their records. It stops at
+65535. An arm and the clear command set it to 0.
+
+``FAIL_LIMIT`` stops a run after a given number of failing vectors. It is 0
+after ``rst_n``, and 0 turns the stop off. When a count edge brings
+``FAIL_VECTORS`` to a non-zero ``FAIL_LIMIT`` while the engine is running
+and no stop command has been accepted, the engine takes that edge as the
+edge of an accepted stop command. The fail-limit flag in ``STATUS`` is set,
+and everything that a stop command does follows. ``seq_ready`` falls at the
+next ``clk_half`` edge, a held first beat and a complete vector not yet
+taken are dropped (a beat accepted at the count edge among them), and the
+engine drains and returns to stopped.
+
+For the vector taken at edge E that reaches the limit, no vector is taken
+from edge E+9 on. The vectors taken at edges E+1 to E+8, up to eight, are
+judged, counted and logged as usual, and ``FAIL_VECTORS`` can pass
+``FAIL_LIMIT`` through them. The engine is stopped again at edge E+18.
+
+The limit stops nothing and leaves the flag clear when a stop command was
+accepted before the count edge, or when the engine is already draining
+because the last vector was taken before edge E+8. When the last vector is
+taken at the count edge itself, that vector ends the run as usual and
+nothing is dropped, but the flag is set. A stop command accepted at the
+count edge itself ends without ``apb_pslverr``, and the flag is set. A stop
+command that reaches the engine after the count edge ends with
+``apb_pslverr``, as for a draining engine. The flag is sticky until the
+next arm or clear command.
 
 Vector timing
 -------------
@@ -298,7 +336,8 @@ cycles after it is written.
 
 The log and the fail counters are emptied by the clear command (``CTRL``
 bit 1), which is accepted only while the engine is stopped and every
-partition is idle. It also clears the overflow, conflict and framing flags. The APB side's
+partition is idle. It also clears ``FAIL_VECTORS`` and the overflow,
+conflict, framing and fail-limit flags. The APB side's
 copy of the count reads 0 from the moment the command is accepted until
 the engine's count is 0 and has passed the synchronizer, so a count that
 jumps to zero is never seen half way.
@@ -328,6 +367,21 @@ starts in between may have either outcome.
 After ``presetn`` alone, a handshake that was under way is finished by the
 engine and its reply dropped. A new engine access waits for that.
 
+When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
+setup edge is the first to see it low, and the APB side enters reset one
+edge later, at the access edge. The transfer is decoded at the setup edge
+before the reset acts:
+
+- A read of an APB-side register completes without wait states and returns
+  the value from before the reset.
+- A write to an APB-side register is done, and the reset then clears the
+  register if ``presetn`` clears it.
+- An engine access is issued. Its handshake completes on the engine side
+  and its reply is dropped. ``apb_psel`` is still high when the reset ends,
+  so the transfer is decoded again then and served with the registers at
+  their reset values. An engine write is thus done, and a table read returns
+  the entry at ``TBL_ADDR`` 0.
+
 ==========  ============  ======  ===========================================
 Address     Name          Access  Function
 ==========  ============  ======  ===========================================
@@ -339,6 +393,10 @@ Address     Name          Access  Function
 0x0010      UNDERRUN_VEC  R       number of the first vector that waited
                                   (engine)
 0x0014      LOG_COUNT     R       records in the log, as seen in ``pclk``
+0x0018      FAIL_LIMIT    RW      bits 15:0, failing vectors that stop a
+                                  run, 0 for no stop (engine)
+0x001C      FAIL_VECTORS  R       bits 15:0, failing vectors in this run
+                                  (engine)
 0x0020      TBL_ADDR      RW      bits 11:0, table address
 0x0024      TBL_DATA0     RW      entry bits 31:0
 0x0028      TBL_DATA1     RW      entry bits 12*TG-1:32, in bits 12*TG-33:0
@@ -360,6 +418,7 @@ Bits   Content
 5      conflict (sticky)
 6      engine in reset, as seen in ``pclk``
 7      every partition idle
+8      run stopped by ``FAIL_LIMIT`` (sticky)
 =====  ============================================================
 
 ``TBL_ADDR`` bits 11:10 select the partition, bits 9:8 the RAM (pins 4r to
@@ -391,6 +450,24 @@ Second beat marked last with no first beat       discarded, framing flag;
                                                  ``seq_ready`` stays high
 ``CMP_DELAY`` write while not stopped            ``apb_pslverr``, unchanged
 ``CMP_DELAY`` write of a value outside 2 to 9    ``apb_pslverr``, unchanged
+``FAIL_LIMIT`` write while not stopped           ``apb_pslverr``, unchanged
+``FAIL_LIMIT`` write with bits 31:16 not 0       ``apb_pslverr``, unchanged
+Limit reached while running                      stop at the count edge,
+                                                 fail-limit flag set
+Limit reached while draining                     no stop, flag unchanged,
+                                                 counting goes on
+Limit reached at the edge that takes the last    the run ends with that
+vector                                           vector, flag set
+Limit reached at the count edge where a stop     stop accepted without
+command is accepted                              ``apb_pslverr``, flag set
+Stop command after a limit stop, before the      ``apb_pslverr``, no effect
+engine has drained
+Limit reached with the log full                  stop as usual, nothing
+                                                 written, overflow set
+``FAIL_VECTORS`` at 65535 and a failing vector   stays 65535
+``presetn`` falls in the ``pclk`` cycle that     see APB port
+raises ``apb_psel``
+Engine access in scan mode                       see Test ports
 Log read at or above ``LOG_COUNT``               ``apb_pslverr``, reads 0
 Log read of the record being written             refused until the count
                                                  passes it
@@ -424,6 +501,16 @@ scan_out[19:0]  out        chain outputs, low until chains are stitched
 ==============  =========  ================================================
 
 In functional use ``scan_mode`` and ``scan_en`` are 0.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, every register runs on
+``scan_clk`` and the three reset synchronizers are bypassed, so ``rst_n``
+and ``presetn`` act and release at once. The APB port then works on
+``scan_clk`` as it does on ``pclk``. APB-side registers answer without wait
+states. Engine accesses go through the handshake and are served with the
+same outcomes as in functional use, with a different number of wait
+states, and a table read returns the entry. A run is not specified in scan
+mode. After ``scan_mode`` returns to 0, both resets must be asserted before
+functional use.
 
 Partition ports
 ---------------
@@ -465,3 +552,16 @@ The partition takes ``vec_*`` at the ``clk`` edge where ``vec_phase`` is 0,
 one cycle after the distribution bank loads them. ``fail_valid``,
 ``fail_mask`` and ``conflict`` for a vector change at the ``clk_vec`` edge 28
 cycles after the vector register took it, and hold for four cycles.
+
+Revisions
+---------
+
+========  ==================================================================
+Revision  Change
+========  ==================================================================
+1.0       first release
+1.1       fail-limit stop: ``FAIL_LIMIT`` at 0x0018, ``FAIL_VECTORS`` at
+          0x001C, ``STATUS`` bit 8. The count edge, the outcome of
+          ``presetn`` falling as ``apb_psel`` rises, and engine accesses in
+          scan mode are stated.
+========  ==================================================================
