@@ -25,6 +25,7 @@ module wce_apb #(
     output reg              stop_req,
     output reg              clear_pulse,
     output reg [3:0]        cmp_delay,
+    input                   vector_fails,
     input      [31:0]       vec_count,
     input      [31:0]       underrun_vec,
     input                   stat_underrun,
@@ -53,14 +54,17 @@ module wce_apb #(
     localparam ENTRY = 12 * TG;
     localparam HIGH = ENTRY - 32;
 
-    localparam [2:0] KIND_CTRL        = 3'd0;
-    localparam [2:0] KIND_DELAY_WRITE = 3'd1;
-    localparam [2:0] KIND_DELAY_READ  = 3'd2;
-    localparam [2:0] KIND_VEC_COUNT   = 3'd3;
-    localparam [2:0] KIND_UNDERRUN    = 3'd4;
-    localparam [2:0] KIND_COUNTER     = 3'd5;
-    localparam [2:0] KIND_TABLE_WRITE = 3'd6;
-    localparam [2:0] KIND_TABLE_READ  = 3'd7;
+    localparam [3:0] KIND_CTRL         = 4'd0;
+    localparam [3:0] KIND_DELAY_WRITE  = 4'd1;
+    localparam [3:0] KIND_DELAY_READ   = 4'd2;
+    localparam [3:0] KIND_VEC_COUNT    = 4'd3;
+    localparam [3:0] KIND_UNDERRUN     = 4'd4;
+    localparam [3:0] KIND_COUNTER      = 4'd5;
+    localparam [3:0] KIND_TABLE_WRITE  = 4'd6;
+    localparam [3:0] KIND_TABLE_READ   = 4'd7;
+    localparam [3:0] KIND_LIMIT_WRITE  = 4'd8;
+    localparam [3:0] KIND_LIMIT_READ   = 4'd9;
+    localparam [3:0] KIND_FAIL_VECTORS = 4'd10;
 
     localparam [2:0] APB_IDLE    = 3'd0;
     localparam [2:0] APB_QUEUE   = 3'd1;
@@ -76,7 +80,7 @@ module wce_apb #(
 
     // handshake registers
     reg              request_toggle;
-    reg  [2:0]       request_kind;
+    reg  [3:0]       request_kind;
     reg  [11:0]      request_addr;
     reg  [ENTRY-1:0] request_data;
     reg              ack_toggle;
@@ -103,6 +107,8 @@ module wce_apb #(
     wire        hit_vec_count = address == 16'h000C;
     wire        hit_underrun = address == 16'h0010;
     wire        hit_log_count = address == 16'h0014;
+    wire        hit_limit = address == 16'h0018;
+    wire        hit_fail_vectors = address == 16'h001C;
     wire        hit_table_addr = address == 16'h0020;
     wire        hit_table_data0 = address == 16'h0024;
     wire        hit_table_data1 = address == 16'h0028;
@@ -118,6 +124,8 @@ module wce_apb #(
                               | hit_delay
                               | (hit_vec_count & read)
                               | (hit_underrun & read)
+                              | hit_limit
+                              | (hit_fail_vectors & read)
                               | (hit_counter & read)
                               | (hit_table_cmd & apb_pwrite & (command_write | command_read));
     wire        local_access = (hit_status & read)
@@ -130,7 +138,7 @@ module wce_apb #(
     wire        log_read = hit_log & read;
 
     // request kind, address and data
-    reg  [2:0]      kind;
+    reg  [3:0]      kind;
     reg  [11:0]     table_addr;
     reg  [31:0]     table_data0;
     reg  [HIGH-1:0] table_data1;
@@ -144,6 +152,10 @@ module wce_apb #(
             kind = KIND_VEC_COUNT;
         else if (hit_underrun)
             kind = KIND_UNDERRUN;
+        else if (hit_limit)
+            kind = apb_pwrite ? KIND_LIMIT_WRITE : KIND_LIMIT_READ;
+        else if (hit_fail_vectors)
+            kind = KIND_FAIL_VECTORS;
         else if (hit_counter)
             kind = KIND_COUNTER;
         else if (command_write)
@@ -174,6 +186,8 @@ module wce_apb #(
     wire        reply_has_data = (request_kind == KIND_DELAY_READ)
                                | (request_kind == KIND_VEC_COUNT)
                                | (request_kind == KIND_UNDERRUN)
+                               | (request_kind == KIND_LIMIT_READ)
+                               | (request_kind == KIND_FAIL_VECTORS)
                                | (request_kind == KIND_COUNTER);
 
     always @(*) begin
@@ -204,16 +218,16 @@ module wce_apb #(
     end
 
     // status from synchronized engine levels
-    wire [6:0]  status_pclk;
+    wire [7:0]  status_pclk;
     wire [1:0]  run_state_pclk = {status_pclk[6], status_pclk[6] ^ status_pclk[5]};
-    wire [7:0]  status = {status_pclk[0], ~engine_ready, status_pclk[4:1], run_state_pclk};
+    wire [8:0]  status = {status_pclk[7], status_pclk[0], ~engine_ready, status_pclk[4:1], run_state_pclk};
 
     reg  [31:0] local_data;
 
     always @(*) begin
         local_data = 32'd0;
         if (hit_status)
-            local_data = {24'd0, status};
+            local_data = {23'd0, status};
         else if (hit_log_count)
             local_data = {21'd0, log_count_pclk};
         else if (hit_table_addr)
@@ -384,22 +398,23 @@ module wce_apb #(
     // the shown state follows the run state one step per cycle, so armed to
     // draining passes through running and every step changes one Gray bit
     reg  [1:0]  run_shown;
-    reg  [6:0]  status_engine;
+    reg  [7:0]  status_engine;
+    reg         stat_fail_limit;
 
     always @(posedge clk_half or negedge rst_eng_n) begin
         if (!rst_eng_n) begin
             run_shown <= 2'd0;
-            status_engine <= 7'd0;
+            status_engine <= 8'd0;
         end else begin
             if (run_shown != run_state)
                 run_shown <= run_shown + 2'd1;
-            status_engine <= {run_shown[1], run_shown[1] ^ run_shown[0],
+            status_engine <= {stat_fail_limit, run_shown[1], run_shown[1] ^ run_shown[0],
                               stat_conflict, stat_overflow, stat_framing, stat_underrun,
                               pg_idle_all};
         end
     end
 
-    wce_sync #(.WIDTH(7)) u_status_sync (
+    wce_sync #(.WIDTH(8)) u_status_sync (
         .clk   (pclk),
         .rst_n (rst_eng_pclk_n),
         .d     (status_engine),
@@ -428,9 +443,35 @@ module wce_apb #(
                          & (request_data[3:0] >= 4'd2)
                          & (request_data[3:0] <= 4'd9);
     wire        table_ok = stopped & pg_idle_all;
+    wire        limit_ok = stopped & (request_data[31:16] == 16'd0);
     wire        table_request = (request_kind == KIND_TABLE_WRITE) | (request_kind == KIND_TABLE_READ);
     wire        table_start = new_request & table_request & table_ok;
     wire        table_ack = tbl_ack[table_part];
+
+    // fail-limit stop
+    // the vector that brings the count to the limit stops the run at its count
+    // edge, as a stop command accepted there would
+    reg  [15:0] fail_limit;
+    reg  [15:0] fail_vectors;
+    wire [16:0] fail_vectors_next = {1'b0, fail_vectors} + 17'd1;
+    wire        limit_reach = vector_fails & (fail_limit != 16'd0) & ({1'b0, fail_limit} == fail_vectors_next);
+    wire        limit_stop = limit_reach & run_open & ~stop_req;
+
+    always @(posedge clk_half or negedge rst_eng_n) begin
+        if (!rst_eng_n) begin
+            fail_vectors <= 16'd0;
+            stat_fail_limit <= 1'b0;
+        end else begin
+            if (arm_req | clear_pulse)
+                fail_vectors <= 16'd0;
+            else if (vector_fails & ~fail_vectors_next[16])
+                fail_vectors <= fail_vectors_next[15:0];
+            if (limit_stop)
+                stat_fail_limit <= 1'b1;
+            else if (arm_req | clear_pulse)
+                stat_fail_limit <= 1'b0;
+        end
+    end
 
     always @(*) begin
         case (table_part)
@@ -447,11 +488,17 @@ module wce_apb #(
         if (new_request) begin
             reply_load = (request_kind == KIND_DELAY_READ)
                        | (request_kind == KIND_VEC_COUNT)
-                       | (request_kind == KIND_UNDERRUN);
+                       | (request_kind == KIND_UNDERRUN)
+                       | (request_kind == KIND_LIMIT_READ)
+                       | (request_kind == KIND_FAIL_VECTORS);
             if (request_kind == KIND_DELAY_READ)
                 reply_next = {{(ENTRY - 4){1'b0}}, cmp_delay};
             else if (request_kind == KIND_VEC_COUNT)
                 reply_next = {{HIGH{1'b0}}, vec_count};
+            else if (request_kind == KIND_LIMIT_READ)
+                reply_next = {{(ENTRY - 16){1'b0}}, fail_limit};
+            else if (request_kind == KIND_FAIL_VECTORS)
+                reply_next = {{(ENTRY - 16){1'b0}}, fail_vectors};
             else
                 reply_next = {{HIGH{1'b0}}, underrun_vec};
         end else if (engine_state == ENG_WAIT) begin
@@ -503,6 +550,7 @@ module wce_apb #(
             stop_req <= 1'b0;
             clear_pulse <= 1'b0;
             cmp_delay <= 4'd4;
+            fail_limit <= 16'd0;
             cnt_sel <= 6'd0;
             tbl_req <= 4'd0;
             tbl_write <= 1'b0;
@@ -514,6 +562,8 @@ module wce_apb #(
                 arm_req <= 1'b0;
             if (!run_open)
                 stop_req <= 1'b0;
+            if (limit_stop)
+                stop_req <= 1'b1;
 
             case (engine_state)
                 ENG_IDLE:
@@ -539,6 +589,11 @@ module wce_apb #(
                             KIND_DELAY_WRITE:
                                 if (delay_ok)
                                     cmp_delay <= request_data[3:0];
+                                else
+                                    reply_error <= 1'b1;
+                            KIND_LIMIT_WRITE:
+                                if (limit_ok)
+                                    fail_limit <= request_data[15:0];
                                 else
                                     reply_error <= 1'b1;
                             KIND_COUNTER: begin

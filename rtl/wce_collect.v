@@ -13,6 +13,7 @@ module wce_collect (
     input      [5:0]  cnt_sel,
     output reg [15:0] cnt_value,
     output reg        stat_conflict,
+    output            vector_fails,
     output reg        rec_valid,
     output reg [63:0] rec_data
 );
@@ -31,6 +32,8 @@ module wce_collect (
     wire [63:0] valid_mask;
     wire [1023:0] counts;
     wire       sample_fails = sample_new && sample_valid && (sample_mask != 64'd0);
+
+    assign vector_fails = sample_fails;
 
     // sample at the clk_half edge between two clk_vec edges
     always @(posedge clk_half or negedge rst_eng_n) begin

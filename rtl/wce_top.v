@@ -92,6 +92,7 @@ module wce_top (
     wire         stat_framing;
     wire         stat_overflow;
     wire         stat_conflict;
+    wire         vector_fails;
 
     wire         rec_valid;
     wire [63:0]  rec_data;
@@ -371,6 +372,7 @@ module wce_top (
         .cnt_sel(cnt_sel),
         .cnt_value(cnt_value),
         .stat_conflict(stat_conflict),
+        .vector_fails(vector_fails),
         .rec_valid(rec_valid),
         .rec_data(rec_data)
     );
@@ -413,6 +415,7 @@ module wce_top (
         .stop_req(stop_req),
         .clear_pulse(clear_pulse),
         .cmp_delay(cmp_delay),
+        .vector_fails(vector_fails),
         .vec_count(vec_count),
         .underrun_vec(underrun_vec),
         .stat_underrun(stat_underrun),
