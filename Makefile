@@ -16,7 +16,7 @@ EXTRA_INPUTS_4_pdn = $(wildcard flow/$(1).pdn.tcl)
 EXTRA_INPUTS_5_place = flow/scan_stitch.tcl
 EXTRA_INPUTS_6_cts = $(wildcard flow/$(1).clock.tcl flow/$(1).balance.tcl) flow/clock_arrivals.tcl
 EXTRA_INPUTS_6_route = flow/clock_arrivals.tcl
-EXTRA_INPUTS_6_final = $(call shift_sdc,$(1))
+EXTRA_INPUTS_6_final = $(call shift_sdc,$(1)) flow/eco_procs.tcl flow/eco_check.tcl
 # a stage's make target, when it is not the second word of its database's name
 TARGET_6_final := eco
 
@@ -65,12 +65,21 @@ build/$(1)/$(call stage_name,$(2)).odb: $(3) flow/$(call stage_script,$(2)).tcl 
   flow/$(1).cfg.tcl $(call sdc,$(1)) $(call EXTRA_INPUTS_$(call stage_name,$(2)),$(1))
 	$(call stage_env,$(1),$(call stage_script,$(2))) $(PNR) -log build/$(1)/reports/$(call stage_name,$(2)).log \
 	  flow/$(call stage_script,$(2)).tcl > /dev/null || (tail -20 build/$(1)/reports/$(call stage_name,$(2)).log; exit 1)
+	$(call CHECK_$(call stage_name,$(2)),$(1),$(call stage_name,$(2)))
 endef
+
+# the ECO stages end with both modes timed again at both corners; the database is
+# taken back when an item is open
+eco_check = $(call stage_env,$(1),eco_check) CHECK_STAGE=$(2) $(PNR) -log build/$(1)/reports/$(2)_check.log \
+  flow/eco_check.tcl > /dev/null || { tail -5 build/$(1)/reports/$(2)_check.log; rm -f build/$(1)/$(2).odb; exit 1; }
+CHECK_6_final = $(call eco_check,$(1),$(2))
 define level_rules
 previous := build/$(1)/1_synth.v
 $(foreach stage,$(STAGES),$$(eval $$(call layout_rule,$(1),$(stage),$$(previous)))$$(eval previous := build/$(1)/$(call stage_name,$(stage)).odb))
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+# the partition is built by the flow; the top of release 1.1 is the released top
+# with the ECO of release.mk
+$(eval $(call level_rules,wce_pgroup))
 
 flow/pin_order.tcl: scripts/gen_pin_order.py
 	python3 scripts/gen_pin_order.py $@
@@ -126,7 +135,7 @@ counts: build/wce_pgroup/1_synth.v build/wce_top/1_synth.v
 	@cat build/wce_pgroup/reports/cell_count.txt build/wce_top/reports/cell_count.txt
 
 # pictures of the placed levels
-pictures: build/flow/wce_pgroup_place.png build/flow/wce_top_place.png
+pictures: build/flow/wce_pgroup_place.png
 build/flow/%_place.png: build/%/5_place.odb flow/image.tcl
 	@mkdir -p build/flow
 	LEVEL=$* BUILD_DIR=build/$* IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
@@ -268,6 +277,7 @@ xcheck-selftest:
 	  $(addprefix $(VERIF)/xcheck_bad/,$(RTL)) $(TOP_MODELS),$(VERIF)/xcheck_bad/sim.log,tests/cases/xcheck_no_reset/expected.txt)
 
 include ci.mk
+include release.mk
 
 # the block's views for the chip: the abstract, one timing view a corner in a
 # session of its own, from the routed top and the partition's views
