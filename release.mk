@@ -1,0 +1,57 @@
+# release 1.0 rebuilt from its own commit: the start database of the 1.1 ECO at the
+# top, and the layout that the partition must equal
+RELEASE_1_0 := 9528a7a84b839b48160f10a7e0c216ab080d44b3
+REL10 := build/release-1.0
+# the released layouts were built on eight threads, and a rebuild must match them
+REL10_THREADS := 8
+REL10_FILES := $(addprefix $(REL10)/build/,wce_top/6_final.odb wce_top/6_final.def wce_top/6_final.v \
+  wce_top/1_synth.v wce_top/scan_chains.tsv wce_pgroup/6_final.def)
+
+.PHONY: release-1.0
+release-1.0: $(REL10)/check.txt
+
+$(REL10)/src/Makefile:
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || { echo "release-1.0: FAIL (commit $(RELEASE_1_0)" \
+	  "is not in this clone's history, which a shallow clone lacks; the 1.1 top is an ECO on its database)"; exit 1; }
+	rm -rf $(REL10)/src && mkdir -p $(REL10)/src $(REL10)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(REL10)/src
+	ln -sfn ../build $(REL10)/src/build
+
+$(REL10)/built.txt: $(REL10)/src/Makefile
+	$(MAKE) -C $(REL10)/src top-eco pg-views THREADS=$(REL10_THREADS) CPUS=$(CPUS) > $(REL10)/build.log 2>&1 \
+	  || { tail -20 $(REL10)/build.log; echo "release-1.0: FAIL (the release commit did not build, $(REL10)/build.log)"; exit 1; }
+	echo $(RELEASE_1_0) > $@
+
+# the rebuilt files against the released ones
+$(REL10)/check.txt: $(REL10)/built.txt eco/release-1.0.sha256
+	@cd $(REL10)/build && grep -v '^#' $(CURDIR)/eco/release-1.0.sha256 | sha256sum -c - > ../check.log 2>&1 \
+	  || { cat ../check.log; echo "release-1.0: FAIL (the rebuild differs from the released layout)"; exit 1; }
+	@cp $(REL10)/check.log $@
+	@echo "release-1.0: PASS ($$(grep -c ': OK' $@) files equal to the release)"
+
+$(REL10_FILES): $(REL10)/check.txt
+
+# the 1.1 top: the released top, patched by the ECO in two stages
+build/wce_top/6_final.odb: $(REL10)/check.txt
+	@mkdir -p build/wce_top/reports
+	cp $(REL10)/build/wce_top/6_final.odb $(REL10)/build/wce_top/6_final.def $(REL10)/build/wce_top/6_final.v \
+	  $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/
+
+ECO_PATCH := eco/release-1.1/wce_top.patch.tcl
+ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
+  constraints/wce_top.shift.sdc $(PG_VIEWS)
+
+.PHONY: top-apply top-eco
+top-apply: build/wce_top/7_apply.odb
+build/wce_top/7_apply.odb: build/wce_top/6_final.odb $(ECO_PATCH) flow/eco_apply.tcl $(ECO_STAGE_INPUTS)
+	$(call stage_env,wce_top,eco_apply) ECO_PATCH=$(ECO_PATCH) $(PNR) -log build/wce_top/reports/7_apply.log \
+	  flow/eco_apply.tcl > /dev/null || (tail -20 build/wce_top/reports/7_apply.log; exit 1)
+
+top-eco: build/wce_top/7_eco.odb
+build/wce_top/7_eco.odb: build/wce_top/7_apply.odb flow/eco_close.tcl flow/eco_check.tcl $(ECO_STAGE_INPUTS)
+	$(call stage_env,wce_top,eco_close) $(PNR) -log build/wce_top/reports/7_eco.log \
+	  flow/eco_close.tcl > /dev/null || (tail -20 build/wce_top/reports/7_eco.log; exit 1)
+	$(call eco_check,wce_top,7_eco)
+	cp build/wce_top/eco/scan_chains.tsv build/wce_top/7_eco_scan_chains.tsv
+	cat build/wce_top/reports/eco_apply_changes.txt build/wce_top/reports/eco_close_changes.txt \
+	  > build/wce_top/reports/eco_changes_1.1.txt
