@@ -17,8 +17,8 @@ $(REL10)/src/Makefile:
 	git archive $(RELEASE_1_0) | tar -x -C $(REL10)/src
 	ln -sfn ../build $(REL10)/src/build
 
-$(REL10)/built.txt: $(REL10)/src/Makefile
-	$(MAKE) -C $(REL10)/src top-eco pg-views THREADS=$(REL10_THREADS) CPUS=$(CPUS) > $(REL10)/build.log 2>&1 \
+$(REL10)/built.txt: $(REL10)/src/Makefile release.mk
+	$(MAKE) -C $(REL10)/src top-eco pg-views pg-gds THREADS=$(REL10_THREADS) CPUS=$(CPUS) > $(REL10)/build.log 2>&1 \
 	  || { tail -20 $(REL10)/build.log; echo "release-1.0: FAIL (the release commit did not build, $(REL10)/build.log)"; exit 1; }
 	echo $(RELEASE_1_0) > $@
 
@@ -55,3 +55,21 @@ build/wce_top/7_eco.odb: build/wce_top/7_apply.odb flow/eco_close.tcl flow/eco_c
 	cp build/wce_top/eco/scan_chains.tsv build/wce_top/7_eco_scan_chains.tsv
 	cat build/wce_top/reports/eco_apply_changes.txt build/wce_top/reports/eco_close_changes.txt \
 	  > build/wce_top/reports/eco_changes_1.1.txt
+
+# the partition of release 1.1 is built by the same flow and must equal the released
+# one: DEF, database, netlist, GDS (time stamps aside), abstract and timing views
+PG_SAME := 6_final.def 6_final.odb 6_final.v 6_final.gds wce_pgroup.lef wce_pgroup_slow.lib wce_pgroup_typ.lib \
+  wce_pgroup_fast.lib
+.PHONY: pg-unchanged pg-unchanged-selftest
+pg-unchanged: $(REL10)/check.txt build/wce_pgroup/6_final.gds $(PG_VIEWS)
+	@python3 scripts/same_layout.py --reference $(REL10)/build/wce_pgroup --candidate build/wce_pgroup $(PG_SAME)
+
+# the check must reject a GDS with one coordinate moved
+LAYOUT_CASE := tests/cases/layout_changed
+pg-unchanged-selftest: build/wce_pgroup/6_final.gds
+	@rm -rf build/ci/layout_changed && mkdir -p build/ci/layout_changed
+	@cp build/wce_pgroup/6_final.def build/ci/layout_changed/
+	@python3 $(LAYOUT_CASE)/shift_xy.py build/wce_pgroup/6_final.gds build/ci/layout_changed/6_final.gds \
+	  || { echo "$@: FAIL (no case GDS)"; exit 1; }
+	@$(call rejects,$@,python3 scripts/same_layout.py --reference build/wce_pgroup --candidate build/ci/layout_changed \
+	  6_final.gds 6_final.def > build/ci/layout_changed/report.txt,build/ci/layout_changed/report.txt,$(LAYOUT_CASE)/expected.txt)
