@@ -612,6 +612,58 @@ The partition's first sign-off found 45 pins over the 1.0 ns limit on the
 ``scan_en`` tree (run r06), which the functional constraints hold at 0 and
 leave untimed in the flow.
 
+Functional ECO and spare cells
+------------------------------
+
+Release 1.1 adds the fail-limit stop to the top as a functional ECO on the
+released top, so the partitions and every released cell of the top stay as
+they were. The RTL is synthesized again, and ``scripts/eco_patch.py``
+derives the change between the released routed netlist and the new one
+(ECO_PATCH_FIGURES). It writes the change as a patch of plain commands,
+``eco/release-1.1/wce_top.patch.tcl``, which the stage
+``flow/eco_apply.tcl`` sources on the released database. New cells are
+placed at the mean of the cells on their nets and legalized with every
+released cell locked. A new register's clock pin joins a leaf of its clock
+tree whose registers see the tree's median arrival within 50 ps, the
+nearest such leaf that still has room under the library's fanout limit of
+eight. Reset and scan-enable pins join the nearest leaf of their trees. New
+registers are scan flops and join a chain of their own clock between two
+flops of that clock, so that no chain changes clock. ``flow/eco_close.tcl``
+then repairs shift and functional mode with the released cells held, so
+that repairs only add cells, and ``flow/eco_check.tcl`` times both modes at
+both corners again and fails the stage on any open item.
+
+The same stage places spare cells for later metal-only changes. Each island
+holds the cells that a small logic fix needs: an inverter, the two
+two-input gates from which any function can be built, an AND-OR and an
+OR-AND gate for a gated term, a multiplexer for a select, a buffer for a
+long or loaded net, and a flip-flop with reset for a missing state bit. The
+gates are of drive strength 2 where the library has it, because a spare
+drives a longer wire than the cell it stands in for.
+
+=====================  ======  ============================
+Cell                   Count   Use
+=====================  ======  ============================
+``sg13g2_inv_2``       2       inversion
+``sg13g2_nand2_2``     2       any function, with the NOR2
+``sg13g2_nor2_2``      2       any function, with the NAND2
+``sg13g2_a21oi_2``     1       AND-OR term
+``sg13g2_o21ai_1``     1       OR-AND term
+``sg13g2_mux2_2``      1       select
+``sg13g2_buf_4``       1       long or loaded net
+``sg13g2_dfrbpq_1``    1       state bit with reset
+=====================  ======  ============================
+
+Every input of a spare is tied low through a tie cell of its own spare, and
+every output is left open. The names start with ``spare_``. Fifteen islands
+stand over the top's cell area. Twelve form a grid of six columns 450 um
+apart at 250 um row spacing in the band north of the partitions and west of
+the log RAMs, where most of the top's logic stands, so that no cell there
+is more than about 340 um from an island. Two stand in the 72 um band
+below the log RAMs and one below the keep-out in the north-east corner.
+The partitions have no spare cells in release 1.1, because they are not
+laid out again. They get islands at their next layout.
+
 Routing layers
 --------------
 

@@ -30,7 +30,17 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
+# the patch names cells and nets as the routed netlist writes them; the database
+# keeps an escaped name without its backslash and with its brackets escaped
+proc db_name {name} {
+    if {[string index $name 0] eq "\\"} {
+        return [string map {\[ \\[ \] \\]} [string trim [string range $name 1 end]]]
+    }
+    return $name
+}
+
 proc instance {name} {
+    set name [db_name $name]
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
         fail "patch: no instance $name"
@@ -73,6 +83,7 @@ set tree_requests {}
 set tie_requests {}
 
 proc eco_add_net {name} {
+    set name [db_name $name]
     if {[$::block findNet $name] ne "NULL"} {
         fail "patch: net $name exists"
     }
@@ -81,6 +92,7 @@ proc eco_add_net {name} {
 
 # new registers become scan flops of the same pins, stitched into a chain below
 proc eco_add_cell {name master} {
+    set name [db_name $name]
     if {[regexp {^sg13g2_dfrbpq_[0-9]+$} $master]} {
         set master sg13g2_sdfrbpq_1
         lappend ::new_flops $name
@@ -97,7 +109,7 @@ proc eco_add_cell {name master} {
 }
 
 proc eco_connect {name pin net} {
-    set target [$::block findNet $net]
+    set target [$::block findNet [db_name $net]]
     if {$target eq "NULL"} {
         fail "patch: no net $net"
     }
@@ -118,23 +130,23 @@ proc eco_disconnect {name pin} {
 
 proc eco_tie {name pin value} {
     pin $name $pin
-    lappend ::tie_requests [list $name $pin $value]
+    lappend ::tie_requests [list [db_name $name] $pin $value]
 }
 
 proc eco_clock {name pin root} {
     pin $name $pin
-    if {[$::block findNet $root] eq "NULL"} {
+    if {[$::block findNet [db_name $root]] eq "NULL"} {
         fail "patch: no clock root $root"
     }
-    lappend ::clock_requests [list $name $pin $root]
+    lappend ::clock_requests [list [db_name $name] $pin [db_name $root]]
 }
 
 proc eco_tree {name pin root} {
     pin $name $pin
-    if {[$::block findNet $root] eq "NULL"} {
+    if {[$::block findNet [db_name $root]] eq "NULL"} {
         fail "patch: no tree root $root"
     }
-    lappend ::tree_requests [list $name $pin $root]
+    lappend ::tree_requests [list [db_name $name] $pin [db_name $root]]
 }
 
 # clock arrivals of the released registers, on sign-off's extraction, before the
@@ -144,7 +156,7 @@ set clock_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival < 1e6} {
-        dict set clock_arrival [file dirname [get_full_name $pin]] $arrival
+        dict set clock_arrival [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
     }
 }
 estimate_parasitics -placement
@@ -168,21 +180,26 @@ set pending $new_cells
 for {set pass 0} {$pass < 50 && [llength $pending] > 0} {incr pass} {
     set left {}
     foreach name $pending {
+        # a wide net says little about where the cell belongs, unless it is all
         set points {}
-        foreach iterm [[instance $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            # a wide net says little about where the cell belongs
-            if {[llength [$net getITerms]] > 16} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [[$other getInst] getName]
-                if {$neighbour ne $name && [dict exists $placed $neighbour]} {
-                    lappend points [dict get $placed $neighbour]
+        foreach widest {16 100000} {
+            foreach iterm [[instance $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
                 }
+                if {[llength [$net getITerms]] > $widest} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [[$other getInst] getName]
+                    if {$neighbour ne $name && [dict exists $placed $neighbour]} {
+                        lappend points [dict get $placed $neighbour]
+                    }
+                }
+            }
+            if {[llength $points] > 0} {
+                break
             }
         }
         if {[llength $points] == 0} {
@@ -256,22 +273,66 @@ proc join_leaf {name pin net reason} {
     lappend ::changes "connected $name/$pin to [$net getName] ($reason)"
 }
 
-# reset and scan-enable pins: the nearest leaf with room
+# a full leaf gets a sibling: a buffer of its driver's kind beside it, on the same
+# input net, which the new pins then share
+set leaf_count 0
+set sibling_arrival [dict create]
+proc sibling_leaf {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+        fail "no buffer drives the full leaf [$net getName]"
+    }
+    set input [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {[loads $input] >= $::fanout_limit} {
+        fail "the leaf [$net getName] is full and so is the net above it"
+    }
+    set name eco_leaf_$::leaf_count
+    incr ::leaf_count
+    set cell [odb::dbInst_create $::block [$driver getMaster] $name]
+    set leaf [odb::dbNet_create $::block ${name}_net]
+    if {[$net getSigType] eq "CLOCK"} {
+        $leaf setSigType CLOCK
+    }
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $leaf
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set ::placed $name [location $cell]
+    lappend ::new_cells $name
+    lappend ::changes "added $name beside [$driver getName] as a sibling of the full leaf [$net getName]"
+    return $leaf
+}
+
+# reset and scan-enable pins: the nearest leaf with room, else a sibling of the
+# nearest leaf
 proc nearest_leaf {name pin root} {
     set here [dict get $::placed $name]
     set best ""
+    set nearest ""
     foreach leaf [tree_leaves $root] {
         set net [lindex $leaf 0]
+        set span [distance $here [driver_location $net]]
+        if {$nearest eq "" || $span < [lindex $nearest 1]} {
+            set nearest [list $net $span]
+        }
         if {[loads $net] >= $::fanout_limit} {
             continue
         }
-        set span [distance $here [driver_location $net]]
         if {$best eq "" || $span < [lindex $best 1]} {
             set best [list $net $span]
         }
     }
+    if {$best eq "" && $nearest ne ""} {
+        set best [list [sibling_leaf [lindex $nearest 0]] [lindex $nearest 1]]
+    }
     if {$best eq ""} {
-        fail "no leaf with room under $root for $name/$pin"
+        fail "no leaf under $root for $name/$pin"
     }
     join_leaf $name $pin [lindex $best 0] "leaf [format %.0f [expr {[lindex $best 1] / double($::dbu)}]] um away"
 }
@@ -282,7 +343,10 @@ foreach request $tree_requests {
 
 # clock pins: a leaf whose registers see the median arrival of the tree, within
 # 50 ps, and of those the nearest with room; else the leaf of the closest arrival
-proc leaf_arrival {sinks} {
+proc leaf_arrival {net sinks} {
+    if {[dict exists $::sibling_arrival [$net getName]]} {
+        return [dict get $::sibling_arrival [$net getName]]
+    }
     foreach iterm $sinks {
         set name [[$iterm getInst] getName]
         if {[dict exists $::clock_arrival $name]} {
@@ -297,31 +361,44 @@ foreach request $clock_requests {
     lassign $request name pin root
     set here [dict get $placed $name]
     set candidates {}
+    set full {}
     set arrivals {}
     foreach leaf [tree_leaves $root] {
         lassign $leaf net sinks
-        set arrival [leaf_arrival $sinks]
+        set arrival [leaf_arrival $net $sinks]
         if {$arrival eq ""} {
             continue
         }
         lappend arrivals $arrival
+        set entry [list $net $arrival [distance $here [driver_location $net]]]
         if {[loads $net] < $fanout_limit} {
-            lappend candidates [list $net $arrival [distance $here [driver_location $net]]]
+            lappend candidates $entry
+        } else {
+            lappend full $entry
         }
     }
-    if {[llength $candidates] == 0} {
-        fail "no clock leaf with room under $root for $name/$pin"
+    if {[llength $arrivals] == 0} {
+        fail "no timed clock leaf under $root for $name/$pin"
     }
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    # every leaf full: a sibling of the leaf nearest the median arrival
+    if {[llength $candidates] == 0} {
+        set closest [lindex [lsort -real -command [list apply {{target a b} {
+            expr {abs([lindex $a 1] - $target) < abs([lindex $b 1] - $target) ? -1 : 1}
+        }} $target] $full] 0]
+        lassign $closest net arrival span
+        set sibling [sibling_leaf $net]
+        dict set sibling_arrival [$sibling getName] $arrival
+        set candidates [list [list $sibling $arrival $span]]
+    }
     set near [lmap candidate $candidates {expr {abs([lindex $candidate 1] - $target) <= 0.05 ? $candidate : [continue]}}]
     if {[llength $near] > 0} {
         set choice [lindex [lsort -integer -index 2 $near] 0]
     } else {
-        set choice [lindex [lsort -real -command {apply {{a b} {
-            upvar 1 target target
+        set choice [lindex [lsort -real -command [list apply {{target a b} {
             expr {abs([lindex $a 1] - $target) < abs([lindex $b 1] - $target) ? -1 : 1}
-        }}} $candidates] 0]
+        }} $target] $candidates] 0]
     }
     lassign $choice net arrival span
     join_leaf $name $pin $net [format "arrival %.3f ns against the median %.3f" $arrival $target]

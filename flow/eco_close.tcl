@@ -40,6 +40,22 @@ set_mode func
 set_propagated_clock [all_clocks]
 set free_ports $eco_free_ports
 close_mode func
+
+# the new paths are taken on to the setup slack of the released top, so that the
+# change costs none of it
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+    if {$slack >= $eco_release_setup_slack} {
+        break
+    }
+    remove_fillers
+    set before [snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_release_setup_slack
+    route_changes $before
+    extract_as_signoff $build/eco {slow max fast min}
+    report_mode func slack$round
+}
 check_antennas -report_file $build/reports/eco_close_antennas.rpt
 
 foreach corner $corners {

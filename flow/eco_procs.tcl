@@ -132,6 +132,14 @@ proc route_changes {before} {
     }
     global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
 
+    # a net left with its driver alone has nothing to route, and keeps no guide
+    foreach name $rerouted {
+        set net [$::block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            $net clearGuides
+        }
+    }
+
     # new wires can break antenna rules again
     if {[llength $rerouted] > 0} {
         detailed_route -output_drc $::build/reports/eco_drc.rpt {*}$::route_layers

@@ -144,6 +144,9 @@ set eco_free_ports {scan_en 0}
 # keep-out, each with the mix that a metal fix needs
 set spare_mix {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
     sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_dfrbpq_1 1}
+# the ECO's paths are repaired to the worst setup slack of the released top at the
+# slow corner, as the flow measures it (+0.402 ns in run r15)
+set eco_release_setup_slack 0.40
 set spare_islands {
     {200 1450} {650 1450} {1100 1450} {1550 1450} {2000 1450} {2450 1450}
     {200 1700} {650 1700} {1100 1700} {1550 1700} {2000 1700} {2450 1700}
