@@ -1,7 +1,8 @@
 #!/bin/bash
 # equivalence of a layout netlist with the RTL: tools/equiv.sh FOLDER NETLIST
 # the design comes as EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_PARAMETERS,
-# EQUIV_SCAN_OUTPUTS and EQUIV_CONSTANTS (name=value); the exit code is eqcheck's
+# EQUIV_SCAN_OUTPUTS, EQUIV_CONSTANTS (name=value) and EQUIV_BLACKBOXES, modules compared at
+# their pins; the exit code is eqcheck's
 # (0 equivalent, 1 not, 2 no answer, 3 to 5 refused or not run)
 set -u
 folder=$1
@@ -27,6 +28,9 @@ for parameter in ${EQUIV_PARAMETERS:-}; do
 done
 for port in ${EQUIV_SCAN_OUTPUTS:-}; do
     ref_options+=(--remove-port "$port")
+done
+for box in ${EQUIV_BLACKBOXES:-}; do
+    ref_options+=(--blackbox "$box")
 done
 libs=()
 for lib in $EQUIV_LIBS; do
