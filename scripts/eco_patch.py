@@ -15,6 +15,7 @@ import operator
 import random
 import re
 import sys
+import textwrap
 
 sys.setrecursionlimit(20000)
 
@@ -55,6 +56,8 @@ def read_liberty_groups(path):
     while position < count:
         token = tokens[position]
         if token == "}":
+            if len(stack) == 1:
+                raise EcoError(f"{path}: unbalanced braces")
             stack.pop()
             position += 1
             continue
@@ -328,6 +331,7 @@ class Cell:
         self.inputs = []
         self.outputs = []
         self.buffer_input = None
+        self.inverter_input = None
         self.constant = None
         self.permutations = [()]
 
@@ -347,6 +351,8 @@ class Cell:
                 self.kind = "buffer"
                 self.buffer_input = tree[1]
                 return
+            if tree[0] == "not" and tree[1][0][0] == "pin" and len(self.inputs) == 1:
+                self.inverter_input = tree[1][0][1]
         patterns, mask = exhaustive_patterns(len(self.inputs))
         reference = self.table(patterns, mask)
         self.permutations = []
@@ -1048,6 +1054,11 @@ class PatchBuilder:
         self.used_names = set(final.pins) | set(final.drivers) | set(final.loads) | final.module.declared_bits()
         self.open_items = []
         self.matches = collections.Counter()
+        self.read = set()
+        self.repurposed = set()
+        self.rewired = set()
+        self.equal_memo = {}
+        self.opened = {}
         self.mapped = {}
         self.by_value = collections.defaultdict(list)
         words = Words(3 * 256)
@@ -1057,6 +1068,16 @@ class PatchBuilder:
         self.old_support = Values(self.old, self.old_signatures, Support(), lambda leaf: frozenset([leaf]))
         self.new_support = Values(self.new, self.new_signatures, Support(), lambda leaf: frozenset([leaf]))
         self.map_old_nets()
+
+    # what the routed netlist already carries
+
+    def same_cell(self, name):
+        """The routed instance of a 1.0 cell, if it is still the same cell."""
+        routed = self.final.masters.get(name)
+        cell = self.old.masters.get(name)
+        if routed is None or cell is None:
+            return False
+        return routed.base == cell.base or routed.kind == cell.kind == "register"
 
     def map_old_nets(self):
         """1.0 nets that the routed netlist still carries, by signature and by simulated value."""
@@ -1070,8 +1091,7 @@ class PatchBuilder:
                     self.by_value[self.old_key(net)].append((net, signature))
                 continue
             cell = self.old.masters[name]
-            routed = self.final.masters.get(name)
-            if routed is None or routed.base != cell.base:
+            if not self.same_cell(name):
                 continue
             routed_net = self.final.pins[name].get(pin)
             if routed_net is None or is_constant(routed_net):
@@ -1079,6 +1099,164 @@ class PatchBuilder:
             self.mapped.setdefault(signature, routed_net)
             if cell.kind == "gate":
                 self.by_value[self.old_key(net)].append((net, routed_net))
+
+    def old_key(self, net):
+        return self.old_values.of(net), self.old_support.of(net)
+
+    def input_port_net(self, port):
+        loads = self.final.loads.get(port, [])
+        if len(loads) == 1 and loads[0][0] != "port" and self.final.kind(loads[0][0]) == "buffer":
+            name = loads[0][0]
+            cell = self.final.masters[name]
+            return self.final.pins[name][cell.outputs[0]]
+        if port not in self.final.inputs:
+            raise EcoError(f"input port {port} is not in the routed netlist")
+        return port
+
+    def box_net(self, name, pin):
+        if name not in self.final.pins:
+            raise EcoError(f"{name} is not in the routed netlist")
+        net = self.final.pins[name].get(pin) or self.opened.get((name, pin))
+        if net is None:
+            net = self.add_net(self.fresh(f"eco_open_{len(self.opened) + 1}"))
+            self.emit("eco_connect", name, pin, net)
+            self.opened[(name, pin)] = net
+        return net
+
+    def leaf_net(self, leaf):
+        kind, _, rest = leaf.partition(":")
+        if kind == "in":
+            return self.input_port_net(rest)
+        if kind in ("reg", "box", "gate"):
+            name, _, pin = rest.rpartition("/")
+            if name in self.new_registers:
+                return self.new_registers[name]
+            return self.box_net(name, pin)
+        raise EcoError(f"no routed net for {leaf}")
+
+    def existing(self, net):
+        """The routed net that carries a net of the new synthesis, or None."""
+        signature = self.new_signatures.of(net)
+        if not signature.startswith("g:"):
+            if signature.startswith("const:"):
+                return "1'b" + signature[-1]
+            self.matches["leaf"] += 1
+            return self.leaf_net(signature)
+        routed = self.mapped.get(signature)
+        if routed is not None and routed not in self.repurposed:
+            self.matches["structure"] += 1
+            return routed
+        name, _ = self.new.drivers[net]
+        if self.new.kind(name) != "gate":
+            return None
+        value = self.new_values.of(net)
+        if value in (self.words.zero, self.words.one):
+            if self.constant(net, value == self.words.one):
+                self.matches["constant"] += 1
+                return "1'b1" if value == self.words.one else "1'b0"
+        for old_net, routed in self.by_value.get((value, self.new_support.of(net)), []):
+            if routed in self.repurposed:
+                continue
+            if self.equal(old_net, net):
+                self.matches["function"] += 1
+                if routed.startswith(("in:", "reg:", "box:", "gate:")):
+                    return self.leaf_net(routed)
+                return routed
+        return None
+
+    def constant(self, net, value):
+        manager = Bdd(self.bdd_limit)
+        values = Values(self.new, self.new_signatures, manager, manager.variable)
+        try:
+            return values.of(net) == (manager.one if value else manager.zero)
+        except BddLimit:
+            return False
+
+    def equal(self, old_net, new_net):
+        """Whether a 1.0 net and a 1.1 net are shown to compute one function."""
+        if old_net is None or new_net is None:
+            return False
+        if is_constant(old_net) or is_constant(new_net):
+            return old_net == new_net
+        key = (old_net, new_net)
+        if key not in self.equal_memo:
+            if self.old_signatures.of(old_net) == self.new_signatures.of(new_net):
+                self.equal_memo[key] = True
+            else:
+                self.equal_memo[key] = bool(same_function(self.old_pair, old_net, self.new_pair, new_net, self.bdd_limit))
+        return self.equal_memo[key]
+
+    # routed connectivity
+
+    def routed_source(self, net):
+        """The routed net behind buffers and inverter pairs."""
+        while net is not None and not is_constant(net):
+            driver = self.final.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return net
+            cell = self.final.masters[driver[0]]
+            if cell.kind == "buffer":
+                net = self.final.pins[driver[0]][cell.buffer_input]
+                continue
+            if cell.inverter_input is None:
+                return net
+            inner = self.final.pins[driver[0]].get(cell.inverter_input)
+            while inner is not None:
+                inner_driver = self.final.drivers.get(inner)
+                if inner_driver is None or inner_driver[0] == "port" or self.final.kind(inner_driver[0]) != "buffer":
+                    break
+                inner = self.final.pins[inner_driver[0]][self.final.masters[inner_driver[0]].buffer_input]
+            inner_driver = self.final.drivers.get(inner) if inner is not None else None
+            if inner_driver is None or inner_driver[0] == "port":
+                return net
+            inner_cell = self.final.masters[inner_driver[0]]
+            if inner_cell.inverter_input is None:
+                return net
+            net = self.final.pins[inner_driver[0]].get(inner_cell.inverter_input)
+        return net
+
+    def old_net_of(self, net):
+        """The 1.0 net that a routed net carries, where names tell."""
+        source = self.routed_source(net)
+        if source is None or is_constant(source):
+            return source
+        driver = self.final.drivers.get(source)
+        if driver is None:
+            return None
+        name, pin = driver
+        if name == "port":
+            return source if source in self.old.inputs else None
+        if self.final.kind(name) == "tie":
+            return f"1'b{self.final.masters[name].constant}"
+        if self.same_cell(name):
+            return self.old.pins[name].get(pin)
+        return None
+
+    def readers(self, net):
+        """The pins that read a routed net, through buffers."""
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in self.final.loads.get(current, []):
+                if name == "port":
+                    found.append((name, pin))
+                    continue
+                cell = self.final.masters[name]
+                if cell.kind == "buffer":
+                    stack.append(self.final.pins[name][cell.outputs[0]])
+                elif cell.kind != "physical":
+                    found.append((name, pin))
+        return found
+
+    def tree_size(self, net):
+        return len(self.readers(net))
+
+    # patch commands
 
     def fresh(self, stem):
         name = stem
@@ -1099,86 +1277,29 @@ class PatchBuilder:
             words[-1] = names[-1]
         self.commands.append(" ".join([command] + words))
 
-    def input_port_net(self, port):
-        loads = self.final.loads.get(port, [])
-        if len(loads) == 1 and loads[0][0] != "port" and self.final.kind(loads[0][0]) == "buffer":
-            name = loads[0][0]
-            cell = self.final.masters[name]
-            return self.final.pins[name][cell.outputs[0]]
-        if port not in self.final.inputs:
-            raise EcoError(f"input port {port} is not in the routed netlist")
-        return port
+    def start_group(self, label):
+        self.commands = []
+        self.groups.append((label, self.commands))
 
-    def box_net(self, name, pin):
-        if name not in self.final.pins:
-            raise EcoError(f"{name} is not in the routed netlist")
-        net = self.final.pins[name].get(pin)
-        if net is None:
-            net = self.add_net(self.fresh(f"eco_{len(self.nets) + 1}_open"))
-            self.emit("eco_connect", name, pin, net)
-            self.final.pins[name][pin] = net
-        return net
-
-    def leaf_net(self, leaf):
-        kind, _, rest = leaf.partition(":")
-        if kind == "in":
-            return self.input_port_net(rest)
-        if kind in ("reg", "box", "gate"):
-            name, _, pin = rest.rpartition("/")
-            if name in self.new_registers:
-                return self.new_registers[name]
-            return self.box_net(name, pin)
-        raise EcoError(f"no routed net for {leaf}")
-
-    def old_key(self, net):
-        return self.old_values.of(net), self.old_support.of(net)
-
-    def existing(self, net):
-        """The routed net that carries a net of the new synthesis, or None."""
-        signature = self.new_signatures.of(net)
-        if not signature.startswith("g:"):
-            if signature.startswith("const:"):
-                return "1'b" + signature[-1]
-            self.matches["leaf"] += 1
-            return self.leaf_net(signature)
-        if signature in self.mapped:
-            self.matches["structure"] += 1
-            return self.mapped[signature]
-        name, _ = self.new.drivers[net]
-        if self.new.kind(name) != "gate":
-            return None
-        value = self.new_values.of(net)
-        if value in (self.words.zero, self.words.one):
-            if self.constant(net, value == self.words.one):
-                self.matches["constant"] += 1
-                return "1'b1" if value == self.words.one else "1'b0"
-        for old_net, routed in self.by_value.get((value, self.new_support.of(net)), []):
-            if same_function(self.old_pair, old_net, self.new_pair, net, self.bdd_limit):
-                self.matches["function"] += 1
-                if routed.startswith(("in:", "reg:", "box:", "gate:")):
-                    return self.leaf_net(routed)
-                return routed
-        return None
-
-    def constant(self, net, value):
-        manager = Bdd(self.bdd_limit)
-        values = Values(self.new, self.new_signatures, manager, manager.variable)
-        try:
-            return values.of(net) == (manager.one if value else manager.zero)
-        except BddLimit:
-            return False
-
-    def build(self, net):
-        """A routed or added net, or a constant, that carries net of the new synthesis."""
-        net = self.new_signatures.source(net)
-        if net is None:
-            raise EcoError("an endpoint of the new synthesis is unconnected")
+    def lookup(self, net):
+        """A routed or added net, or a constant, that already carries net of the new synthesis."""
         signature = self.new_signatures.of(net)
         if signature in self.memo:
             return self.memo[signature]
         found = self.existing(net)
         if found is not None:
             self.memo[signature] = found
+            if not is_constant(found):
+                self.read.add(found)
+        return found
+
+    def build(self, net):
+        """A routed or added net, or a constant, that carries net of the new synthesis."""
+        net = self.new_signatures.source(net)
+        if net is None:
+            raise EcoError("an endpoint of the new synthesis is unconnected")
+        found = self.lookup(net)
+        if found is not None:
             return found
         name, pin = self.new.drivers[net]
         cell = self.new.masters[name]
@@ -1191,7 +1312,7 @@ class PatchBuilder:
         for output in cell.outputs:
             if self.new.pins[name].get(output) is not None:
                 outputs[output] = self.add_net(self.fresh(f"{copy}_{output.lower()}"))
-        self.memo[signature] = outputs[pin]
+        self.memo[self.new_signatures.of(net)] = outputs[pin]
         for input_pin in cell.inputs:
             self.connect(copy, input_pin, self.new.pins[name].get(input_pin))
         for output, output_net in outputs.items():
@@ -1207,31 +1328,63 @@ class PatchBuilder:
         else:
             self.emit("eco_connect", instance, pin, result)
 
-    def tree_size(self, net):
-        count = 0
-        stack = [net]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for name, pin in self.final.loads.get(current, []):
-                if name != "port" and self.final.kind(name) == "buffer":
-                    stack.append(self.final.pins[name][self.final.masters[name].outputs[0]])
-                else:
-                    count += 1
-        return count
+    def rewire(self, instance, pin, net):
+        if self.final.pins[instance].get(pin) is not None:
+            self.emit("eco_disconnect", instance, pin)
+        self.rewired.add((instance, pin))
+        self.connect(instance, pin, net)
+
+    def rectify(self, instance, pin, net):
+        """Make a routed pin carry net of the new synthesis, reusing the routed gate behind it where
+        that gate feeds this pin alone and is the same cell in both syntheses."""
+        net = self.new_signatures.source(net)
+        routed = self.final.pins[instance].get(pin)
+        if net is None or routed is None or is_constant(routed) or (instance, pin) in self.rewired:
+            self.rewire(instance, pin, net)
+            return
+        self.rewired.add((instance, pin))
+        available = self.lookup(net)
+        if available is not None:
+            if available != self.routed_source(routed):
+                self.rewired.discard((instance, pin))
+                self.rewire(instance, pin, net)
+            return
+        source = self.routed_source(routed)
+        driver = self.final.drivers.get(source)
+        new_driver = self.new.drivers.get(net)
+        aligned = (driver is not None and driver[0] != "port" and new_driver is not None and new_driver[0] != "port"
+                   and self.final.kind(driver[0]) == "gate" and self.same_cell(driver[0])
+                   and self.new.masters[new_driver[0]].base == self.final.masters[driver[0]].base
+                   and driver[1] == new_driver[1] and source not in self.read and source not in self.repurposed
+                   and self.readers(source) == [(instance, pin)])
+        if not aligned:
+            self.rewired.discard((instance, pin))
+            self.rewire(instance, pin, net)
+            return
+        gate, new_gate = driver[0], new_driver[0]
+        cell = self.final.masters[gate]
+        routed_inputs = [self.old_net_of(self.final.pins[gate].get(input_pin)) for input_pin in cell.inputs]
+        new_inputs = [self.new.pins[new_gate].get(input_pin) for input_pin in cell.inputs]
+        best = None
+        for permutation in cell.permutations:
+            same = [self.equal(routed_inputs[index], new_inputs[permutation[index]]) for index in range(len(cell.inputs))]
+            if best is None or sum(same) > sum(best[1]):
+                best = (permutation, same)
+        self.repurposed.add(source)
+        self.memo[self.new_signatures.of(net)] = source
+        self.matches["reused"] += 1
+        permutation, same = best
+        for index, input_pin in enumerate(cell.inputs):
+            if not same[index]:
+                self.rectify(gate, input_pin, new_inputs[permutation[index]])
+
+    # endpoints
 
     def root(self, net):
         """The routed net at the driver of net, for a clock or a buffered tree."""
-        net = self.new_signatures.source(net)
-        found = self.existing(net)
-        if found is None:
-            return None
-        return found
+        return self.lookup(self.new_signatures.source(net))
 
-    def target(self, endpoint, name, pin):
+    def target(self, name, pin):
         """The routed instance pin that stands for an endpoint."""
         if name is not None:
             return name, pin
@@ -1242,14 +1395,10 @@ class PatchBuilder:
             raise EcoError(f"output port {pin} is driven by {driver[0]}, not by a buffer")
         return driver[0], self.final.masters[driver[0]].buffer_input
 
-    def start_group(self, label):
-        self.commands = []
-        self.groups.append((label, self.commands))
-
-    def add_register(self, name, cell, q_pins):
+    def add_register(self, name, cell, pins):
         self.cells.append((name, cell.name))
         for pin in cell.outputs:
-            net = q_pins.get(pin)
+            net = pins.get(pin)
             if net is None:
                 continue
             routed_net = net if net not in self.used_names else self.fresh(f"eco_{name}")
@@ -1258,27 +1407,31 @@ class PatchBuilder:
             self.new_registers[name] = routed_net
 
     def endpoint(self, endpoint, name, pin, net, existing_instance):
-        target_name, target_pin = self.target(endpoint, name, pin)
+        target_name, target_pin = self.target(name, pin)
         cell = self.new.masters[name] if name is not None else None
-        if existing_instance and self.final.pins[target_name].get(target_pin) is not None:
-            self.emit("eco_disconnect", target_name, target_pin)
-        if net is None:
-            return
-        if cell is not None and cell.kind == "register" and pin in cell.clock_pins:
-            root = self.root(net)
-            if root is None or is_constant(root):
-                self.open_items.append(f"{endpoint}: the clock has no routed driver, connected as logic")
-            else:
-                self.emit("eco_clock", target_name, target_pin, root)
-                return
+        clock = cell is not None and cell.kind == "register" and pin in cell.clock_pins
         tree = cell is not None and cell.kind == "register" and pin in cell.reset_pins
-        source = self.root(net)
-        if source is not None and not is_constant(source) and (tree or self.tree_size(source) > self.tree_fanout):
-            self.emit("eco_tree", target_name, target_pin, source)
+        if net is None:
+            if existing_instance and self.final.pins[target_name].get(target_pin) is not None:
+                self.emit("eco_disconnect", target_name, target_pin)
             return
-        if tree:
-            self.open_items.append(f"{endpoint}: the reset has no routed driver, connected as logic")
-        self.connect(target_name, target_pin, net)
+        source = self.root(net)
+        command = None
+        if source is not None and not is_constant(source):
+            if clock:
+                command = "eco_clock"
+            elif tree or self.tree_size(source) > self.tree_fanout:
+                command = "eco_tree"
+        elif clock or tree:
+            self.open_items.append(f"{endpoint}: no routed driver for the {'clock' if clock else 'reset'}, connected as logic")
+        if command:
+            if existing_instance and self.final.pins[target_name].get(target_pin) is not None:
+                self.emit("eco_disconnect", target_name, target_pin)
+            self.emit(command, target_name, target_pin, source)
+        elif existing_instance:
+            self.rectify(target_name, target_pin, net)
+        else:
+            self.connect(target_name, target_pin, net)
 
 
 def derive(args):
@@ -1332,7 +1485,7 @@ def derive(args):
             raise EcoError(f"new endpoint {endpoint} belongs to {name}, which is neither routed nor a new register")
 
     for name in new_register_names:
-        builder.start_group(f"new register {name}")
+        builder.start_group(f"new register {display(name)}")
         cell = new.masters[name]
         for pin in cell.outputs:
             if name in builder.new_registers:
@@ -1342,7 +1495,7 @@ def derive(args):
             builder.endpoint(endpoint, name, pin, net, existing_instance=False)
     for endpoint in sorted(changed) + [endpoint for endpoint in added if new_endpoints[endpoint][0] not in new_register_names]:
         name, pin, net = new_endpoints[endpoint]
-        label = endpoint if name is not None else f"output {endpoint}"
+        label = display(endpoint) if name is not None else f"output {endpoint}"
         builder.start_group(label)
         builder.endpoint(endpoint, name, pin, net, existing_instance=True)
 
@@ -1367,7 +1520,8 @@ def patch_text(result, args):
     lines += ["", "# cells"]
     lines += [f"eco_add_cell {tcl_word(name)} {master}" for name, master in builder.cells]
     for label, commands in builder.groups:
-        lines += ["", f"# {label}"] + commands
+        if commands:
+            lines += ["", f"# {label}"] + commands
     return "\n".join(lines) + "\n"
 
 
@@ -1581,44 +1735,87 @@ class Editor:
             handle.write(text)
 
 
+def logic_cells(netlist):
+    return sum(1 for name, cell in netlist.masters.items() if cell.kind == "gate" and not name.startswith("$assign"))
+
+
+def display(name):
+    return name[1:] if name.startswith("\\") else name
+
+
 def summary_text(result, args, editor):
     builder = result["builder"]
     direct, behind = editor.unread()
     masters = collections.Counter(master for _, master in builder.cells)
+    registers = len(result["new_registers"])
+    gates = len(builder.cells) - registers
     restructured = result["restructured"]
+    changed = result["changed"]
+    growth = logic_cells(result["new"]) - logic_cells(result["old"])
+    plain = [name for name in result["new_registers"]
+             if not (result["new"].masters[name].data_pins - {"D"})]
+    undecided = len(result["undecided"])
+    unread_gates = sum(1 for name in direct + behind if editor.masters[name].kind == "gate")
+    paragraphs = [
+        f"The patch adds {len(builder.cells)} cells ({registers} registers and {gates} gates) and {len(builder.nets)} nets, "
+        f"and it rewires {len(editor.touched)} routed instances.",
+        f"{len(changed) + len(restructured)} endpoints read a different structure in the two syntheses. "
+        f"{len(restructured)} of them compute the same function of the same registers, inputs and macro outputs in "
+        "both, shown with decision diagrams, and stay as routed: synthesis only restructured their logic. "
+        f"The other {len(changed)} are patched as changed"
+        + (f" ({', '.join(display(name) for name in result['undecided'])} among them, for which the diagrams grew "
+           "past their limit)" if undecided else "")
+        + f". The {registers} new registers bring {len(result['added'])} new endpoints.",
+        f"In the cones of these endpoints {builder.matches['structure']} nets were found in the routed netlist by "
+        f"structure, {builder.matches['function']} by function and {builder.matches['leaf']} at registers, ports and "
+        f"macros. {builder.matches['reused']} routed gates that feed a changed endpoint alone were kept and rewired "
+        "at the inputs that changed. The rest is copied from the new synthesis.",
+        f"The patch leaves {len(direct) + len(behind)} routed cells unread ({unread_gates} of them gates, the rest "
+        "buffers), which stay in the layout until the layout stage removes them. Net of those gates the logic grows "
+        f"by {gates - unread_gates} cells, against {growth} in the new synthesis.",
+    ]
     lines = [
-        "ECO patch summary",
+        "wce_top ECO patch, summary",
         "",
-        f"Routed netlist sha256 {sha256(args.old_final)}",
-        f"Its synthesis sha256  {sha256(args.old_synth)}",
-        f"New synthesis sha256  {sha256(args.new_synth)}",
+        "Netlists (sha256)",
+        "",
+        f"  routed, released        {sha256(args.old_final)}",
+        f"  synthesized, released   {sha256(args.old_synth)}",
+        f"  synthesized, new        {sha256(args.new_synth)}",
         "",
         "Size",
         "",
-        f"{len(result['changed']) + len(restructured)} endpoints of both syntheses have different structural signatures.",
-        f"{len(restructured)} of them compute the same function in both and are left as routed. {len(result['changed'])} changed endpoints,",
-        f"{len(result['added'])} new endpoints ({len(result['new_registers'])} new registers) and {len(result['removed'])} removed endpoints remain.",
-        f"The patch adds {len(builder.cells)} cells and {len(builder.nets)} nets.",
+    ]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, 100) + [""]
+    lines += [
+        "Endpoints",
+        "",
+        f"  changed                 {len(changed):5d}",
+        f"  new                     {len(result['added']):5d}",
+        f"  removed                 {len(result['removed']):5d}",
+        f"  restructured only       {len(restructured):5d}",
         "",
         "Changed endpoints",
         "",
     ]
-    lines += [f"  {endpoint}" for endpoint in result["changed"]] or ["  none"]
+    lines += [f"  {display(endpoint)}" for endpoint in changed] or ["  none"]
     lines += ["", "New endpoints", ""]
-    lines += [f"  {endpoint}" for endpoint in result["added"]] or ["  none"]
+    lines += [f"  {display(endpoint)}" for endpoint in result["added"]] or ["  none"]
     lines += ["", "Removed endpoints (the routed cells stay)", ""]
-    lines += [f"  {endpoint}" for endpoint in result["removed"]] or ["  none"]
-    lines += ["", "Endpoints restructured only", ""]
-    lines += [f"  {endpoint}" for endpoint in restructured] or ["  none"]
+    lines += [f"  {display(endpoint)}" for endpoint in result["removed"]] or ["  none"]
     lines += ["", "Cells added", ""]
     lines += [f"  {count:5d}  {master}" for master, count in sorted(masters.items())]
     lines += ["", "Routed cells whose outputs the patch leaves unread", ""]
-    lines += [f"  {name} ({editor.masters[name].name})" for name in direct] or ["  none"]
+    lines += [f"  {display(name)} ({editor.masters[name].name})" for name in direct] or ["  none"]
     if behind:
         lines += ["", "Routed cells that read only those", ""]
-        lines += [f"  {name} ({editor.masters[name].name})" for name in behind]
+        lines += [f"  {display(name)} ({editor.masters[name].name})" for name in behind]
     lines += ["", "Open items", ""]
-    lines += [f"  {item}" for item in builder.open_items] or ["  none"]
+    items = list(builder.open_items)
+    if plain:
+        items.append(f"{len(plain)} new registers keep the plain flip-flop of the synthesis and are on no scan chain.")
+    lines += [f"  {item}" for item in items] or ["  none"]
     return "\n".join(lines) + "\n"
 
 
@@ -1663,13 +1860,22 @@ def main():
             summary = summary_text(result, args, editor)
             with open(args.summary, "w") as handle:
                 handle.write(summary)
-            print(summary.split("\n\n")[2].replace("\n", " "))
+            builder = result["builder"]
+            print(f"eco patch: {len(builder.cells)} cells and {len(builder.nets)} nets added, endpoints "
+                  f"{len(result['changed'])} changed, {len(result['added'])} new, {len(result['removed'])} removed, "
+                  f"{args.patch}")
         else:
             cells = load_cells(args)
             netlist = Netlist(Module(args.netlist), cells)
             editor = Editor(netlist)
             with open(args.patch) as handle:
-                commands = read_patch(handle.read().split("\n"))
+                text = handle.read()
+            recorded = re.search(r"from the routed netlist \(sha256 ([0-9a-f]{64})\)", text.split("\n", 1)[0])
+            if recorded is None:
+                raise EcoError(f"{args.patch} does not name the routed netlist that it was derived from")
+            if recorded.group(1) != sha256(args.netlist):
+                raise EcoError(f"{args.patch} was derived from another routed netlist than {args.netlist}")
+            commands = read_patch(text.split("\n"))
             editor.apply(commands)
             editor.write(args.output)
             print(f"eco apply: {len(editor.new_cells)} cells and {len(editor.new_nets)} nets added, "
