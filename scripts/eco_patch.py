@@ -1000,13 +1000,16 @@ class Values:
         return self.memo[net]
 
 
-def same_function(old, old_net, new, new_net, limit):
-    """True when both nets compute one function of their leaves, None when undecided."""
+def same_function(old, old_net, new, new_net, limit, inverted=False):
+    """True when both nets compute one function of their leaves (or complements), None when undecided."""
     manager = Bdd(limit)
     old_values = Values(old[0], old[1], manager, manager.variable)
     new_values = Values(new[0], new[1], manager, manager.variable)
     try:
-        return new_values.of(new_net) == old_values.of(old_net)
+        value = old_values.of(old_net)
+        if inverted:
+            value = manager.negate(value)
+        return new_values.of(new_net) == value
     except BddLimit:
         return None
 
@@ -1068,6 +1071,8 @@ class PatchBuilder:
         self.old_support = Values(self.old, self.old_signatures, Support(), lambda leaf: frozenset([leaf]))
         self.new_support = Values(self.new, self.new_signatures, Support(), lambda leaf: frozenset([leaf]))
         self.map_old_nets()
+        inverters = collections.Counter(cell.name for cell in self.new.masters.values() if cell.inverter_input)
+        self.inverter = self.new.cells[min(inverters, key=lambda name: (-inverters[name], name))]
 
     # what the routed netlist already carries
 
@@ -1161,6 +1166,22 @@ class PatchBuilder:
                 self.matches["function"] += 1
                 if routed.startswith(("in:", "reg:", "box:", "gate:")):
                     return self.leaf_net(routed)
+                return routed
+        return None
+
+    def complement(self, net):
+        """A routed net that carries the complement of net of the new synthesis, or None."""
+        name, _ = self.new.drivers[net]
+        if self.new.kind(name) != "gate":
+            return None
+        value = self.words.negate(self.new_values.of(net))
+        for old_net, routed in self.by_value.get((value, self.new_support.of(net)), []):
+            if routed in self.repurposed:
+                continue
+            if same_function(self.old_pair, old_net, self.new_pair, net, self.bdd_limit, inverted=True):
+                self.matches["complement"] += 1
+                routed = self.leaf_net(routed) if routed.startswith(("in:", "reg:", "box:", "gate:")) else routed
+                self.read.add(routed)
                 return routed
         return None
 
@@ -1305,6 +1326,16 @@ class PatchBuilder:
         cell = self.new.masters[name]
         if cell.kind not in ("gate", "clock_gate"):
             raise EcoError(f"cannot copy {name} ({cell.name})")
+        inverted = self.complement(net) if cell.inverter_input is None else None
+        if inverted is not None:
+            self.counter += 1
+            copy = self.fresh(f"eco_{self.counter}")
+            self.cells.append((copy, self.inverter.name))
+            output = self.add_net(self.fresh(f"{copy}_{self.inverter.outputs[0].lower()}"))
+            self.memo[self.new_signatures.of(net)] = output
+            self.emit("eco_connect", copy, self.inverter.inverter_input, inverted)
+            self.emit("eco_connect", copy, self.inverter.outputs[0], output)
+            return output
         self.counter += 1
         copy = self.fresh(f"eco_{self.counter}")
         self.cells.append((copy, cell.name))
@@ -1642,6 +1673,11 @@ class Editor:
                     raise EcoError(f"added {name} leaves its input {pin} unconnected")
             if not any(self.pins[name].get(pin) for pin in cell.outputs):
                 raise EcoError(f"added {name} drives nothing")
+        for name in sorted(self.touched):
+            cell = self.masters[name]
+            for pin in cell.inputs:
+                if self.netlist.pins[name].get(pin) is not None and self.pins[name].get(pin) is None:
+                    raise EcoError(f"{name}/{pin} is left unconnected")
         for net in self.new_nets:
             if net not in drivers:
                 raise EcoError(f"added net {net} has no driver")
@@ -1755,7 +1791,7 @@ def summary_text(result, args, editor):
     plain = [name for name in result["new_registers"]
              if not (result["new"].masters[name].data_pins - {"D"})]
     undecided = len(result["undecided"])
-    unread_gates = sum(1 for name in direct + behind if editor.masters[name].kind == "gate")
+    unread_gates = sum(1 for name in direct + behind if name in result["old"].pins)
     paragraphs = [
         f"The patch adds {len(builder.cells)} cells ({registers} registers and {gates} gates) and {len(builder.nets)} nets, "
         f"and it rewires {len(editor.touched)} routed instances.",
@@ -1767,12 +1803,12 @@ def summary_text(result, args, editor):
            "past their limit)" if undecided else "")
         + f". The {registers} new registers bring {len(result['added'])} new endpoints.",
         f"In the cones of these endpoints {builder.matches['structure']} nets were found in the routed netlist by "
-        f"structure, {builder.matches['function']} by function and {builder.matches['leaf']} at registers, ports and "
-        f"macros. {builder.matches['reused']} routed gates that feed a changed endpoint alone were kept and rewired "
+        f"structure, {builder.matches['function']} by function, {builder.matches['complement']} as complements behind a "
+        f"new inverter and {builder.matches['leaf']} at registers, ports and macros. {builder.matches['reused']} routed gates that feed a changed endpoint alone were kept and rewired "
         "at the inputs that changed. The rest is copied from the new synthesis.",
-        f"The patch leaves {len(direct) + len(behind)} routed cells unread ({unread_gates} of them gates, the rest "
-        "buffers), which stay in the layout until the layout stage removes them. Net of those gates the logic grows "
-        f"by {gates - unread_gates} cells, against {growth} in the new synthesis.",
+        f"The patch leaves {len(direct) + len(behind)} routed cells unread ({unread_gates} of them gates of the released "
+        "synthesis, the rest buffers and inverters of the layout), which stay until the layout stage removes them. "
+        f"Net of those gates the logic grows by {gates - unread_gates} cells, against {growth} in the new synthesis.",
     ]
     lines = [
         "wce_top ECO patch, summary",
