@@ -101,4 +101,11 @@ $pinned eqcheck --config job.yaml > run.log 2>&1
 status=$?
 verdict=$(grep -o 'Verdict: .*' run.log | tail -1)
 echo "${verdict:-no verdict from eqcheck (exit $status), see $folder/run.log}"
+case $status in
+    0) echo "equivalence: proved" ;;
+    1) echo "equivalence: the netlist differs from the RTL"
+       grep -o 'suspect: [^ ]* ([^)]*)' run.log | head -3 | sed 's/^/equivalence: /' ;;
+    2) echo "equivalence: no answer" ;;
+    *) echo "equivalence: not run" ;;
+esac
 exit $status
