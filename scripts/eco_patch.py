@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO patch between two syntheses of a block, for its routed netlist.
-
-patch: derive the patch and its summary from the released routed netlist, the
-released synthesis and the new synthesis. apply: edit the routed netlist by the
-patch, as text.
-"""
+"""Functional ECO patch of a released routed netlist, from its synthesis and a new one."""
 
 import argparse
 import ast
@@ -91,7 +86,7 @@ def read_liberty_groups(path):
 
 
 class BoolParser:
-    """Liberty boolean functions: ! and ' invert, ^ before * & and juxtaposition, before + |."""
+    # ! and ' invert; ^ binds tighter than * & and juxtaposition, which bind tighter than + |
 
     TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]\.]*|[01]|[!'()*&+|^])")
 
@@ -189,7 +184,6 @@ def evaluate(tree, values, algebra):
 
 
 class Words:
-    """Bit-parallel values in one integer."""
 
     def __init__(self, width):
         self.zero = 0
@@ -209,7 +203,6 @@ class Words:
 
 
 class Support:
-    """The leaves that a net reads."""
 
     zero = frozenset()
     one = frozenset()
@@ -228,7 +221,6 @@ class BddLimit(Exception):
 
 
 class Bdd:
-    """Reduced ordered decision diagrams; variables in order of first use."""
 
     def __init__(self, limit):
         self.limit = limit
@@ -302,7 +294,6 @@ def tree_pins(tree, found):
 
 
 def exhaustive_patterns(count):
-    """One integer per variable, bit k of variable i being bit i of k."""
     size = 1 << count
     patterns = []
     for index in range(count):
@@ -457,7 +448,6 @@ def tokenize(text):
 
 
 def constant_bits(text):
-    """A sized or plain number as bits, most significant first."""
     match = re.fullmatch(r"(\d*)'[sS]?([bBoOdDhH])([0-9a-fA-FxXzZ_?]+)", text)
     if not match:
         value = int(text)
@@ -517,7 +507,6 @@ class Instance:
 
 
 class Module:
-    """A flat structural module: ports, nets, cell instances and assigns."""
 
     def __init__(self, path):
         self.path = path
@@ -642,7 +631,6 @@ class Module:
             self.first_instance = start
 
     def expression_bits(self, tokens):
-        """Bits of a connection, most significant first; an empty connection is []."""
         if not tokens:
             return []
         bits, position = self.term_bits(tokens, 0)
@@ -711,7 +699,6 @@ class Module:
 
 
 def blackbox_cells(path):
-    """Port directions and widths of the modules of an RTL file, taken as black boxes."""
     with open(path) as handle:
         tokens = tokenize(handle.read())
     cells = {}
@@ -774,7 +761,6 @@ def blackbox_cells(path):
 
 
 class Netlist:
-    """Bit-level connectivity of a module against its cells."""
 
     def __init__(self, module, cells):
         self.module = module
@@ -850,7 +836,6 @@ ASSIGN.finish()
 # signatures
 
 class Signatures:
-    """Structural signatures of the nets of a synthesized netlist."""
 
     def __init__(self, netlist):
         self.netlist = netlist
@@ -879,7 +864,6 @@ class Signatures:
         return None
 
     def source(self, net):
-        """The net behind any chain of buffers."""
         seen = set()
         while net is not None and not is_constant(net):
             driver = self.netlist.drivers.get(net)
@@ -934,7 +918,6 @@ class Signatures:
 
 
 def endpoints(netlist):
-    """Endpoint pins and the net that drives each: name -> (instance or None, pin, net)."""
     found = {}
     for name, pins in netlist.pins.items():
         cell = netlist.masters[name]
@@ -954,7 +937,6 @@ def endpoints(netlist):
 
 
 class Values:
-    """Values of the nets of a synthesized netlist over its leaves, in some algebra."""
 
     def __init__(self, netlist, signatures, algebra, leaf_value):
         self.netlist = netlist
@@ -964,7 +946,6 @@ class Values:
         self.memo = {}
 
     def terminal(self, net):
-        """The value of a net that is a leaf here, or None."""
         leaf = self.signatures.leaf(net)
         if leaf is None:
             name, _ = self.netlist.drivers[net]
@@ -1001,7 +982,6 @@ class Values:
 
 
 def same_function(old, old_net, new, new_net, limit, inverted=False):
-    """True when both nets compute one function of their leaves (or complements), None when undecided."""
     manager = Bdd(limit)
     old_values = Values(old[0], old[1], manager, manager.variable)
     new_values = Values(new[0], new[1], manager, manager.variable)
@@ -1015,7 +995,8 @@ def same_function(old, old_net, new, new_net, limit, inverted=False):
 
 
 def random_leaf(width):
-    """Random patterns of a leaf: a third with ones at one half, a third at seven eighths, a third at one eighth."""
+    # ones at one half, seven eighths and one eighth of the patterns, so that wide and and or
+    # terms differ somewhere
     def value(leaf):
         generator = random.Random(hashlib.sha256(leaf.encode()).digest())
         words = [generator.getrandbits(width) for _ in range(7)]
@@ -1077,7 +1058,7 @@ class PatchBuilder:
     # what the routed netlist already carries
 
     def same_cell(self, name):
-        """The routed instance of a 1.0 cell, if it is still the same cell."""
+        # layout swapped the flip-flops for scan flip-flops
         routed = self.final.masters.get(name)
         cell = self.old.masters.get(name)
         if routed is None or cell is None:
@@ -1085,7 +1066,6 @@ class PatchBuilder:
         return routed.base == cell.base or routed.kind == cell.kind == "register"
 
     def map_old_nets(self):
-        """1.0 nets that the routed netlist still carries, by signature and by simulated value."""
         for net in sorted(self.old.drivers):
             name, pin = self.old.drivers[net]
             signature = self.old_signatures.of(net)
@@ -1140,7 +1120,6 @@ class PatchBuilder:
         raise EcoError(f"no routed net for {leaf}")
 
     def existing(self, net):
-        """The routed net that carries a net of the new synthesis, or None."""
         signature = self.new_signatures.of(net)
         if not signature.startswith("g:"):
             if signature.startswith("const:"):
@@ -1170,7 +1149,6 @@ class PatchBuilder:
         return None
 
     def complement(self, net):
-        """A routed net that carries the complement of net of the new synthesis, or None."""
         name, _ = self.new.drivers[net]
         if self.new.kind(name) != "gate":
             return None
@@ -1194,7 +1172,6 @@ class PatchBuilder:
             return False
 
     def equal(self, old_net, new_net):
-        """Whether a 1.0 net and a 1.1 net are shown to compute one function."""
         if old_net is None or new_net is None:
             return False
         if is_constant(old_net) or is_constant(new_net):
@@ -1210,7 +1187,7 @@ class PatchBuilder:
     # routed connectivity
 
     def routed_source(self, net):
-        """The routed net behind buffers and inverter pairs."""
+        # repair put inverter pairs on some nets
         while net is not None and not is_constant(net):
             driver = self.final.drivers.get(net)
             if driver is None or driver[0] == "port":
@@ -1237,7 +1214,6 @@ class PatchBuilder:
         return net
 
     def old_net_of(self, net):
-        """The 1.0 net that a routed net carries, where names tell."""
         source = self.routed_source(net)
         if source is None or is_constant(source):
             return source
@@ -1254,7 +1230,6 @@ class PatchBuilder:
         return None
 
     def readers(self, net):
-        """The pins that read a routed net, through buffers."""
         found = []
         stack = [net]
         seen = set()
@@ -1303,7 +1278,6 @@ class PatchBuilder:
         self.groups.append((label, self.commands))
 
     def lookup(self, net):
-        """A routed or added net, or a constant, that already carries net of the new synthesis."""
         signature = self.new_signatures.of(net)
         if signature in self.memo:
             return self.memo[signature]
@@ -1315,7 +1289,6 @@ class PatchBuilder:
         return found
 
     def build(self, net):
-        """A routed or added net, or a constant, that carries net of the new synthesis."""
         net = self.new_signatures.source(net)
         if net is None:
             raise EcoError("an endpoint of the new synthesis is unconnected")
@@ -1366,8 +1339,9 @@ class PatchBuilder:
         self.connect(instance, pin, net)
 
     def rectify(self, instance, pin, net):
-        """Make a routed pin carry net of the new synthesis, reusing the routed gate behind it where
-        that gate feeds this pin alone and is the same cell in both syntheses."""
+        # a routed gate that feeds this pin alone and is the same cell in the new synthesis is kept
+        # and rewired at its differing inputs; its output then carries the new function, so it is
+        # never used again for the old one
         net = self.new_signatures.source(net)
         routed = self.final.pins[instance].get(pin)
         if net is None or routed is None or is_constant(routed) or (instance, pin) in self.rewired:
@@ -1412,11 +1386,9 @@ class PatchBuilder:
     # endpoints
 
     def root(self, net):
-        """The routed net at the driver of net, for a clock or a buffered tree."""
         return self.lookup(self.new_signatures.source(net))
 
     def target(self, name, pin):
-        """The routed instance pin that stands for an endpoint."""
         if name is not None:
             return name, pin
         driver = self.final.drivers.get(pin)
@@ -1602,7 +1574,6 @@ def read_patch(lines):
 
 
 class Editor:
-    """The routed netlist's connectivity with a patch applied."""
 
     def __init__(self, netlist):
         self.netlist = netlist
@@ -1684,7 +1655,6 @@ class Editor:
         self.drivers = drivers
 
     def unread(self):
-        """Routed cells that the patch leaves without a reader, and those behind them."""
         loads = collections.Counter()
         for name, pins in self.pins.items():
             cell = self.masters[name]
