@@ -1789,6 +1789,9 @@ def summary_text(result, args, editor):
         f"  synthesized, released   {sha256(args.old_synth)}",
         f"  synthesized, new        {sha256(args.new_synth)}",
         "",
+        "Names in the patch are spelled as in the Verilog netlists: an escaped name keeps its backslash, and a",
+        "bus bit of a port, net or pin is written name[index].",
+        "",
         "Size",
         "",
     ]

@@ -6,6 +6,9 @@ Netlists (sha256)
   synthesized, released   40d33a9b1a5267e24bb40e45a00ddf62ef73571f54b57762388253368c77cbe0
   synthesized, new        7118125cf13228c8ba93aa85c02bb1850fb7845a6d07f2282089e10f3772c15f
 
+Names in the patch are spelled as in the Verilog netlists: an escaped name keeps its backslash, and a
+bus bit of a port, net or pin is written name[index].
+
 Size
 
 The patch adds 468 cells (37 registers and 431 gates) and 468 nets, and it rewires 188 routed
