@@ -278,6 +278,7 @@ xcheck-selftest:
 
 include ci.mk
 include release.mk
+include eco.mk
 
 # the block's views for the chip: the abstract, one timing view a corner in a
 # session of its own, from the routed top and the partition's views
