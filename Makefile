@@ -277,8 +277,8 @@ xcheck-selftest:
 	  $(addprefix $(VERIF)/xcheck_bad/,$(RTL)) $(TOP_MODELS),$(VERIF)/xcheck_bad/sim.log,tests/cases/xcheck_no_reset/expected.txt)
 
 include ci.mk
-include release.mk
 include eco.mk
+include release.mk
 
 # the block's views for the chip: the abstract, one timing view a corner in a
 # session of its own, from the routed top and the partition's views

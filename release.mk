@@ -37,7 +37,6 @@ build/wce_top/6_final.odb: $(REL10)/check.txt
 	cp $(REL10)/build/wce_top/6_final.odb $(REL10)/build/wce_top/6_final.def $(REL10)/build/wce_top/6_final.v \
 	  $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/
 
-ECO_PATCH := eco/release-1.1/wce_top.patch.tcl
 ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
   constraints/wce_top.shift.sdc $(PG_VIEWS)
 
