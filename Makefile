@@ -72,8 +72,11 @@ $(foreach stage,$(STAGES),$$(eval $$(call layout_rule,$(1),$(stage),$$(previous)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-flow/pin_order.tcl: scripts/gen_pin_order.py
-	python3 scripts/gen_pin_order.py $@
+# the pin order is generated and committed. Only this target writes it again, because a
+# rule on the generator's date would rewrite it whenever a checkout leaves the script newer
+.PHONY: pin-order
+pin-order:
+	python3 scripts/gen_pin_order.py flow/pin_order.tcl
 
 # the partition's views for the top: the abstract, and one timing view a corner, each
 # written in a session of its own
@@ -303,10 +306,10 @@ $(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:
 $(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committed)
 endef
 HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
-  pin_order.tcl:flow/pin_order.tcl:flow/pin_order.tcl clock_pairs.rst:runs/clock_pairs.rst:flat-timing
+  pin_order.tcl:flow/pin_order.tcl:pin-order clock_pairs.rst:$(CLOCK_PAIRS):flat-timing
 
 .PHONY: handoff
-handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics flow/pin_order.tcl scripts/manifest.py
+handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics $(CLOCK_PAIRS) scripts/manifest.py
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for entry in $(HANDOFF_FILES); do \
 	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done

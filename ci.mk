@@ -75,6 +75,7 @@ FLAT_THREADS ?= 2
 FLAT_STA = taskset -c $(FLAT_CPUS) timeout 30m sta -threads $(FLAT_THREADS) -no_init -no_splash -exit
 FLAT_CLOCKS := clk_fast clk_half clk_vec
 FLAT_PARTITIONS := u_pg0 u_pg1 u_pg2 u_pg3
+CLOCK_PAIRS := $(FLAT)/clock_pairs.rst
 # the specification's limits on skew and insertion delay
 SKEW_LIMIT := 0.6
 INSERTION_LIMIT := 5.1
@@ -131,12 +132,23 @@ flat-parasitics:
 	@echo "$@: PASS"
 
 flat-timing:
+	@rm -f $(CLOCK_PAIRS) $(FLAT)/clock_pairs.failed.rst
 	@$(call flat_inputs,$@)
 	@$(call flat_corners,flat_timing,$(FLAT)/pairs,BLOCK,$@)
 	@python3 scripts/clock_pairs.py --clocks $(FLAT_CLOCKS) --corner slow $(FLAT)/pairs/slow/flat_timing.tsv \
 	  --corner fast $(FLAT)/pairs/fast/flat_timing.tsv \
 	  --source $(FLAT)/inputs/wce_pgroup/source.txt --source $(FLAT)/inputs/wce_top/source.txt \
-	  --rst runs/clock_pairs.rst
+	  --rst $(CLOCK_PAIRS) || { mv $(CLOCK_PAIRS) $(FLAT)/clock_pairs.failed.rst 2> /dev/null; exit 1; }
+
+# the report that the hand-off takes, measured again when a level's layout is newer.
+# A failed run's report is moved aside above, so that no hand-off takes it
+$(CLOCK_PAIRS): build/wce_pgroup/6_final.odb build/wce_top/6_final.odb
+	@$(MAKE) --no-print-directory flat-timing
+
+# the committed copy in runs/, written only on request
+.PHONY: record-clock-pairs
+record-clock-pairs: $(CLOCK_PAIRS)
+	cp $(CLOCK_PAIRS) runs/clock_pairs.rst
 
 clock-skew:
 	@$(call flat_inputs,$@)

@@ -29,9 +29,10 @@ File                          Content                                     Target
 ``wce_pgroup_CORNER.lib``     them
 ``wce_top.lef``,              the block's views for the chip              ``top-views``
 ``wce_top_CORNER.lib``
-``pin_order.tcl``             port order on every edge of both levels     ``flow/pin_order.tcl``
+``pin_order.tcl``             port order on every edge of both levels     ``pin-order``
+                                                                          (committed)
 ``clock_pairs.rst``           the six clock-pair directions from flat     ``flat-timing``
-                              routed timing                               (committed)
+                              routed timing
 ``MANIFEST.txt``              file, target, source, size and SHA-256 of   ``handoff``
                               each view; commit and state of the tree
 ============================  ==========================================  ===================
@@ -39,9 +40,11 @@ File                          Content                                     Target
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
 ``typ`` or ``fast``. The constraints source the sign-off tool's ``sdc.tcl``,
 which places each port budget at the mean clock arrival of the port
-registers. The clock-pair report is the committed one and names the layouts
-it was measured on. ``make flat-timing`` writes it again for the current
-layouts.
+registers. The clock-pair report is the one in ``build/timing``, which
+``make handoff`` measures again whenever either level's routed database is
+newer. It names the layouts it was measured on. A run that fails leaves its
+report as ``clock_pairs.failed.rst``, which the hand-off does not take.
+``make record-clock-pairs`` copies the report to ``runs/`` for a commit.
 
 Block abstract
 --------------

@@ -38,5 +38,5 @@ to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
 a target and is not given.
 
-``clock_pairs.rst`` is the clock-pair report, written by ``make
-flat-timing``.
+``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
+writes in ``build/timing``, copied here by ``make record-clock-pairs``.
