@@ -66,9 +66,10 @@ check-endpoints-selftest: build/wce_pgroup/1_synth.v
 
 # flat timing and clock skew of the whole block: each level's routed netlist,
 # the partition's parasitics once for every instance, the top's functional
-# constraints, one corner a session. flat-parasitics copies each level's DEF
-# and netlist to build/timing/inputs and takes the sign-off run's SPEF when it
-# is newer than the DEF, else extracts its own
+# constraints, one corner a session. flat-parasitics copies each level's final
+# DEF and netlist to build/timing/inputs and takes the sign-off run's SPEF when
+# it is newer than the DEF, else extracts its own
+FINAL_DATABASES = $(foreach level,$(LEVELS),build/$(level)/$(call final,$(level)).odb)
 FLAT := build/timing
 FLAT_CPUS ?= 0-3
 FLAT_THREADS ?= 2
@@ -94,7 +95,7 @@ FLAT_LIBS_slow = $(call corner_view,sg13g2_stdcell,$(FLAT_CELLS_slow)) \
 FLAT_LIBS_fast = $(call corner_view,sg13g2_stdcell,$(FLAT_CELLS_fast)) \
   $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call corner_view,$(macro),$(FLAT_RAMS_fast)))
 
-BLOCK_NETLISTS := $(FLAT)/inputs/wce_pgroup/6_final.v $(FLAT)/inputs/wce_top/6_final.v
+BLOCK_NETLISTS := $(FLAT)/inputs/wce_pgroup/final.v $(FLAT)/inputs/wce_top/final.v
 BLOCK_TOP := wce_top
 BLOCK_SDC := constraints/wce_top.func.sdc
 block_spef = - $(FLAT)/inputs/wce_top/$(1).spef \
@@ -116,8 +117,8 @@ flat_corners = rm -rf $(2)/slow $(2)/fast && mkdir -p $(2)/slow $(2)/fast; \
     echo "$(4): FAIL (sessions exited $$slow at slow and $$fast at fast, logs $(2)/*/$(1).tsv.log)"; exit 1; fi
 
 PARASITIC_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
-flat_parasitics = python3 scripts/flat_parasitics.py --level $(1) --def build/$(1)/6_final.def \
-  --netlist build/$(1)/6_final.v \
+flat_parasitics = python3 scripts/flat_parasitics.py --level $(1) --def build/$(1)/$(call final,$(1)).def \
+  --netlist build/$(1)/$(call final,$(1)).v \
   $(addprefix --lef ,$(PARASITIC_LEFS) $(GDS_LEFS_$(1))) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
   --signoff build/signoff/$(1)/parasitics --out $(FLAT)/inputs/$(1) \
   --openroad "taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1"
@@ -142,7 +143,7 @@ flat-timing:
 
 # the report that the hand-off takes, measured again when a level's layout is newer.
 # A failed run's report is moved aside above, so that no hand-off takes it
-$(CLOCK_PAIRS): build/wce_pgroup/6_final.odb build/wce_top/6_final.odb
+$(CLOCK_PAIRS): $(FINAL_DATABASES)
 	@$(MAKE) --no-print-directory flat-timing
 
 # the committed copy in runs/, written only on request
@@ -165,7 +166,7 @@ clock-skew:
 # coloured by arrival
 SPLIT := build/clock_split
 SPLIT_RUN = SPLIT_LEVEL=wce_pgroup SPLIT_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_wce_pgroup)" SPLIT_LIBS="$(FLAT_LIBS_slow)" \
-  SPLIT_DEF=$(FLAT)/inputs/wce_pgroup/6_final.def SPLIT_SPEF=$(FLAT)/inputs/wce_pgroup/$(FLAT_RC_slow).spef \
+  SPLIT_DEF=$(FLAT)/inputs/wce_pgroup/final.def SPLIT_SPEF=$(FLAT)/inputs/wce_pgroup/$(FLAT_RC_slow).spef \
   SPLIT_SDC=$(call sdc,wce_pgroup) SPLIT_CLOCK=clk_fast SPLIT_OUT=$(SPLIT)/routed_slow.tsv \
   taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/clock_split.tcl
 

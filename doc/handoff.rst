@@ -38,7 +38,14 @@ File                          Content                                     Target
 ============================  ==========================================  ===================
 
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
-``typ`` or ``fast``. The constraints source the sign-off tool's ``sdc.tcl``,
+``typ`` or ``fast``. The top's final stage is set once, in the make variable
+``TOP_FINAL`` (``6_final``, the ECO stage). The views, the netlists with supply
+pins, the GDS, the flat parasitics, flat timing, clock skew, the view check,
+the picture of the routed top, the verification targets with
+``VERIF_STAGE=final`` and the sign-off run (``-D top_final``) read the top from
+that stage. The partition's final stage stays ``6_final``. The floorplan
+check keeps to the placed top (``5_place``), because its scan-chain trace
+does not follow a routed DEF. The constraints source the sign-off tool's ``sdc.tcl``,
 which places each port budget at the mean clock arrival of the port
 registers. The clock-pair report is the one in ``build/timing``, which
 ``make handoff`` measures again whenever either level's routed database is

@@ -10,7 +10,7 @@ unset -nocomplain scan_enable_free
 
 # the netlist with supply pins needs no timing
 if {[info exists ::env(VIEW_NETLIST)]} {
-    read_db $build/6_final.odb
+    read_db $build/$::env(VIEW_STAGE).odb
     write_verilog -include_pwr_gnd $::env(VIEW_NETLIST)
     exit
 }
@@ -23,7 +23,7 @@ set ::timing_view 1
 set ::clock_tree_built 1
 rename set_driving_cell constraints_set_driving_cell
 proc set_driving_cell {args} {}
-read_stage 6_final
+read_stage $::env(VIEW_STAGE)
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell
 unset_timing_derate

@@ -55,8 +55,8 @@ def main():
 
     # a copy of the DEF and netlist, so that a layout rewritten meanwhile can't
     # mix two runs
-    layout = os.path.join(args.out, "6_final.def")
-    netlist = os.path.join(args.out, "6_final.v")
+    layout = os.path.join(args.out, "final.def")
+    netlist = os.path.join(args.out, "final.v")
     sources = [(args.def_file, layout), (args.netlist, netlist)]
     before = [os.stat(source) for source, _ in sources]
     if abs(before[0].st_mtime - before[1].st_mtime) > 600:

@@ -5,13 +5,15 @@ design = "design.json"
 # than the default time-outs allow: DRC alone had not ended after 40 minutes (run r08)
 patience = 4
 
+# the top's final stage; make signoff passes its own TOP_FINAL with -D top_final=
 [vars]
 partition = "build/wce_pgroup"
+top_final = "6_final"
 
 [files]
 synth = "build/wce_top/1_synth.v"
-def = "build/wce_top/6_final.def"
-gds = "build/wce_top/6_final.gds"
+def = "build/wce_top/$top_final.def"
+gds = "build/wce_top/$top_final.gds"
 
 [[mode]]
 name = "func"
