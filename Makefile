@@ -102,6 +102,14 @@ build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib &: build/wc
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_slow.log; exit 1)
 build/wce_top/2_floorplan.odb: $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
 
+# the partition in shift mode, with scan_en free, for the top's shift views only: the
+# functional views hold scan_en at 0 and so carry no arc on it
+PG_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/wce_pgroup/wce_pgroup_shift_$(corner).lib)
+$(PG_SHIFT_VIEWS): build/wce_pgroup/wce_pgroup_shift_%.lib: build/wce_pgroup/$(FINAL_wce_pgroup).odb \
+  flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_pgroup) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) -log build/wce_pgroup/reports/views_shift_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_shift_$*.log; exit 1)
+
 # the partition's clock latency, which the top's configuration reads, measured again
 # whenever the partition is rebuilt
 build/wce_pgroup/clock_latency.tcl: build/wce_pgroup/6_final.odb flow/partition_latency.tcl flow/common.tcl \
@@ -286,9 +294,11 @@ xcheck-selftest:
 
 include ci.mk
 
-# the block's views for the chip: the abstract, one timing view a corner in a
-# session of its own, from the routed top and the partition's views
-TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib)
+# the block's views for the chip: the abstract, and one timing view a mode and corner
+# in a session of its own, from the routed top and the partition's views
+TOP_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_shift_$(corner).lib)
+TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib) \
+  $(TOP_SHIFT_VIEWS)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 build/wce_top/wce_top_typ.lib build/wce_top/wce_top_fast.lib: build/wce_top/wce_top_%.lib: \
@@ -300,6 +310,10 @@ build/wce_top/wce_top.lef build/wce_top/wce_top_slow.lib &: build/wce_top/$(TOP_
 	$(call view_env,wce_top) VIEW_CORNER=slow ABSTRACT_FOR_CHIP=1 $(PNR) \
 	  -log build/wce_top/reports/views_slow.log flow/abstract.tcl > /dev/null \
 	  || (tail -20 build/wce_top/reports/views_slow.log; exit 1)
+$(TOP_SHIFT_VIEWS): build/wce_top/wce_top_shift_%.lib: build/wce_top/$(TOP_FINAL).odb $(PG_VIEWS) $(PG_SHIFT_VIEWS) \
+  flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_top) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) -log build/wce_top/reports/views_shift_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_top/reports/views_shift_$*.log; exit 1)
 
 # netlists with supply pins
 supply_netlist = build/$(1)/$(call final,$(1))_supply.v
@@ -326,6 +340,7 @@ $(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:
 $(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committed)
 endef
 HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
+  $(foreach corner,$(VIEW_CORNERS),wce_top_shift_$(corner).lib:build/wce_top/wce_top_shift_$(corner).lib:top-views) \
   pin_order.tcl:flow/pin_order.tcl:pin-order clock_pairs.rst:$(CLOCK_PAIRS):flat-timing
 
 .PHONY: handoff

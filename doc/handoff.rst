@@ -29,6 +29,7 @@ File                          Content                                     Target
 ``wce_pgroup_CORNER.lib``     them
 ``wce_top.lef``,              the block's views for the chip              ``top-views``
 ``wce_top_CORNER.lib``
+``wce_top_shift_CORNER.lib``  the block's timing views in shift mode      ``top-views``
 ``pin_order.tcl``             port order on every edge of both levels     ``pin-order``
                                                                           (committed)
 ``clock_pairs.rst``           the six clock-pair directions from flat     ``flat-timing``
@@ -78,17 +79,23 @@ either edge must keep Metal1 spacing from it.
 Timing views
 ------------
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from the top's functional constraints with clocks propagated and the
-partition read as its own view at the same corner.
+Each Liberty view is written in a session of its own with one mode and one
+corner loaded, from the top's constraints of that mode as sign-off reads
+them, with clocks propagated. The functional views (``wce_top_CORNER.lib``)
+hold ``scan_en`` at 0 and read the partition as its own view at the same
+corner. The shift views (``wce_top_shift_CORNER.lib``) hold ``scan_mode`` at
+1 and leave ``scan_en`` free.
 
-======  ================  ================  =========================
+======  ================  ================  ===================================
 Corner  Cells             RAMs              RC of the top's wires
-======  ================  ================  =========================
-slow    1.08 V, 125 C     1.08 V, 125 C     the flow's rules, nominal
-typ     1.20 V, 25 C      1.20 V, 25 C      the flow's rules, nominal
-fast    1.32 V, -40 C     1.32 V, -55 C     the flow's rules, nominal
-======  ================  ================  =========================
+======  ================  ================  ===================================
+slow    1.08 V, 125 C     1.08 V, 125 C     sign-off's extraction, capacitance
+                                            x1.12
+typ     1.20 V, 25 C      1.20 V, 25 C      sign-off's extraction, capacitance
+                                            x1.0
+fast    1.32 V, -40 C     1.32 V, -55 C     sign-off's extraction, capacitance
+                                            x0.88
+======  ================  ================  ===================================
 
 The session ignores the constraints' ``set_driving_cell`` and removes their
 derates, which the chip sets again. A driver on the clock pin would
@@ -110,6 +117,36 @@ for the ``clk_fast`` family, the divided clocks included, and to ``pclk``
 for APB. A timing group with ``sdf_cond`` holds the early times, the other
 the late times. ``rst_n`` and ``presetn`` carry setup arcs from the model,
 although the constraints bound them with ``set_max_delay``.
+
+Shift views
+-----------
+
+A shift view reads the partition as its shift model
+(``build/wce_pgroup/wce_pgroup_shift_CORNER.lib``), which is written in the
+same way from the partition's shift constraints. The partition's functional
+views hold ``scan_en`` at 0 and carry no arc on it. With them in its place,
+the top's ``scan_en`` setup at the slow corner came out 1.880 ns against
+3.889 ns in flat timing, 2.009 ns optimistic, because its worst endpoint (a
+scan flop's ``SCE``) lies inside a partition. The shift models are build files only. They are not
+handed off, and the top's layout does not read them.
+
+In the shift views every arc relates to ``scan_clk``:
+
+===============  ==========================================================
+Arcs             Ports
+===============  ==========================================================
+setup and hold   the data inputs, ``scan_en``, ``rst_n`` and ``presetn``
+clock to output  the data outputs, early and late
+combinational    ``pe_clk[k]`` and ``seq_clk``, through the root and bypass
+                 multiplexers
+none             ``clk_fast``, ``pclk``, ``scan_mode``, ``apb_penable`` and
+                 ``apb_paddr[1:0]``
+===============  ==========================================================
+
+Liberty cannot state that a view holds only with ``scan_mode`` at 1, so the
+chip sets that case itself whenever it times with the shift views, and holds
+``scan_mode`` and ``scan_en`` at 0 with the functional ones. There is no
+merged view of both modes.
 
 Manifest
 --------

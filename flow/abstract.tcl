@@ -2,11 +2,44 @@
 # clock to output, which hides hold misses at the top
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+
+# a shift view reads each partition as its shift model, because the partition's
+# functional views hold scan_en at 0 and carry no arc on it. The configuration sets
+# the views as common.tcl sources it, so their paths are changed as they are set
+proc shift_models {args} {
+    set ::block_views [lmap block $::block_views {
+        dict set block lib [dict map {name file} [dict get $block lib] {
+            regsub {_([a-z]+)\.lib$} $file {_shift_\1.lib}
+        }]
+    }]
+}
+if {$mode eq "shift"} {
+    trace add variable ::block_views write shift_models
+}
 source flow/common.tcl
 
-# the views carry the functional constraints as sign-off reads them, with scan_en
-# held at 0; only the layout flow leaves it free
+# the views carry each mode's constraints as sign-off reads them: func with scan_en
+# held at 0, which only the layout flow leaves free, and shift with scan_mode held
+# at 1 and scan_en free
 unset -nocomplain scan_enable_free
+switch $mode {
+    func {
+        set view ${level}_$corner
+    }
+    shift {
+        set view ${level}_shift_$corner
+        proc read_constraints {} {
+            read_sdc $::env(SHIFT_SDC_FILE)
+        }
+    }
+    default {
+        fail "unknown view mode $mode"
+    }
+}
 
 # the netlist with supply pins needs no timing
 if {[info exists ::env(VIEW_NETLIST)]} {
@@ -43,8 +76,8 @@ foreach clock [all_clocks] {
 set_propagated_clock [all_clocks]
 
 # the view's wires as sign-off extracts them at its corner, so that the top reads
-# what flat timing reads
-extract_as_signoff $build/views [list $corner $corner]
+# what flat timing reads; a mode of its own folder, as the sessions may run together
+extract_as_signoff [expr {$mode eq "func" ? "$build/views" : "$build/views/$mode"}] [list $corner $corner]
 
 proc read_text {file} {
     set handle [open $file]
@@ -114,7 +147,7 @@ proc rect_lines {rects dbu} {
 }
 
 # abstract
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     if {![info exists ::env(ABSTRACT_FOR_CHIP)]} {
         # shapes are bloated and merged rather than whole layers blocked, because the
         # top's TopMetal1 straps land on the supply pins, which a blocked layer would cover
@@ -254,8 +287,8 @@ if {$corner eq "slow"} {
 }
 
 # timing model
-set model $build/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner $model
+set model $build/$view.lib
+write_timing_model -library_name $view $model
 
 # a forwarded clock that leaves through a divider gets no arc while its clock is a
 # generated one. A second model with every generated clock removed times it from the
@@ -277,8 +310,8 @@ if {[llength $missing]} {
             delete_generated_clock $clock
         }
     }
-    write_timing_model -library_name ${level}_$corner $build/${level}_${corner}_forwarded.lib
-    set other [read_text $build/${level}_${corner}_forwarded.lib]
+    write_timing_model -library_name $view $build/${view}_forwarded.lib
+    set other [read_text $build/${view}_forwarded.lib]
     set templates {}
     foreach port $missing {
         set start [string first "pin(\"$port\")" $other]
@@ -304,6 +337,6 @@ if {[llength $missing]} {
     set cell [string first "  cell (" $text]
     set text [string cat [string range $text 0 $cell-1] $definitions [string range $text $cell end]]
     write_text $model $text
-    file delete $build/${level}_${corner}_forwarded.lib
+    file delete $build/${view}_forwarded.lib
     puts "abstract: arcs of [join $missing {, }] taken from the model without generated clocks"
 }
