@@ -351,12 +351,14 @@ handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasit
 	python3 scripts/manifest.py --folder $(HANDOFF) $(addprefix --entry ,$(HANDOFF_FILES))
 
 # hand-off view check: the LEF pins of both levels against their netlists and
-# the pin order, and the block's Liberty against flat routed timing at each
-# corner, the flat design read as the views are written
+# the pin order, and the block's Liberty of each mode against flat routed timing
+# at each corner, the flat design read as the views are written
 VIEWS := build/views
+VIEW_MODES := func shift
 # the Liberty's port figures may differ from the flat ones by this much (ns):
 # the partition's views carry their own extraction, and a view's tables are
-# read at ideal input slews
+# read at ideal input slews. Both costs are the same in shift mode, where the
+# bound is still less than a tenth of scan_clk's 1.2 ns setup uncertainty
 VIEW_TOLERANCE := 0.10
 FLAT_LIBS_typ = $(call corner_view,sg13g2_stdcell,typ_1p20V_25C) \
   $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call corner_view,$(macro),typ_1p20V_25C))
@@ -367,6 +369,15 @@ VIEW_SPEF_slow = $(BLOCK_SPEF_slow)
 VIEW_SPEF_fast = $(BLOCK_SPEF_fast)
 VIEW_SPEF_typ = - $(VIEWS)/rc/wce_top/nom.spef \
   $(foreach instance,$(FLAT_PARTITIONS),$(instance) $(VIEWS)/rc/wce_pgroup/nom.spef)
+VIEW_SHIFT_NETLISTS = $(VIEW_NETLISTS)
+VIEW_SHIFT_TOP = $(VIEW_TOP)
+VIEW_SHIFT_SDC = $(call shift_sdc,wce_top)
+VIEW_SHIFT_SPEF_slow = $(VIEW_SPEF_slow)
+VIEW_SHIFT_SPEF_typ = $(VIEW_SPEF_typ)
+VIEW_SHIFT_SPEF_fast = $(VIEW_SPEF_fast)
+# a mode's views, flat tables and reports: slow.tsv in func, shift_slow.tsv in shift
+view_name = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+view_design = $(if $(filter func,$(1)),VIEW,VIEW_SHIFT)
 supply_layers = $(shell sed -n 's/^set supply_pin_layers {\(.*\)}/\1/p' flow/$(1).cfg.tcl)
 
 # the typical corner's parasitics: nominal capacitance from the same copy of the DEF
@@ -375,39 +386,47 @@ nominal_rc = mkdir -p $(VIEWS)/rc/$(1) && RC_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_
   RC_CORNERS="nom 1.0" taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/extract_rc.tcl \
   > $(VIEWS)/rc/$(1)/extract.log 2>&1
 
-$(VIEWS)/figures.done: $(FINAL_DATABASES) scripts/view_timing.tcl \
-  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC)
+# the three corners of a mode side by side
+view_sessions = ( $(call flat_run,slow,view_timing,$(VIEWS)/flat/$(call view_name,$(1),slow).tsv,$(call view_design,$(1))) ) & \
+  slow=$$!; ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/$(call view_name,$(1),typ).tsv,$(call view_design,$(1))) ) & \
+  typ=$$!; $(call flat_run,fast,view_timing,$(VIEWS)/flat/$(call view_name,$(1),fast).tsv,$(call view_design,$(1))); \
+  fast=$$?; wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
+  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$(call view_name,$(1),$$corner).tsv.log; done; \
+  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
+    echo "check-views: FAIL ($(1) flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+
+# the stamp lies in the folder that each run empties first, so a run that stops leaves none
+VIEW_FIGURES := $(VIEWS)/flat/figures.done
+$(VIEW_FIGURES): $(FINAL_DATABASES) scripts/view_timing.tcl \
+  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC) $(VIEW_SHIFT_SDC)
 	@$(call flat_inputs,check-views)
 	@rm -rf $(VIEWS)/rc $(VIEWS)/flat && mkdir -p $(VIEWS)/flat
 	@{ $(call nominal_rc,wce_pgroup) & partition=$$!; $(call nominal_rc,wce_top); top=$$?; \
 	  wait $$partition && [ $$top -eq 0 ]; } || { echo "check-views: FAIL (no nominal parasitics, $(VIEWS)/rc)"; exit 1; }
-	@( $(call flat_run,slow,view_timing,$(VIEWS)/flat/slow.tsv,VIEW) ) & slow=$$!; \
-	  ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/typ.tsv,VIEW) ) & typ=$$!; \
-	  $(call flat_run,fast,view_timing,$(VIEWS)/flat/fast.tsv,VIEW); fast=$$?; \
-	  wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
-	  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$$corner.tsv.log; done; \
-	  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
-	    echo "check-views: FAIL (flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+	@$(foreach mode,$(VIEW_MODES),$(call view_sessions,$(mode));)
 	@touch $@
 
 view_abstract = python3 scripts/check_views.py abstract --level $(1) --lef $(2) --netlist $(HANDOFF)/$(1).v \
   --supply-netlist $(HANDOFF)/$(1).supply.v --order $(HANDOFF)/pin_order.tcl $(addprefix --supply-layer ,$(call supply_layers,$(1)))
-view_timing = python3 scripts/check_views.py timing --cell wce_top --lib $(2) --flat $(VIEWS)/flat/$(1).tsv \
-  --corner $(1) --tolerance $(VIEW_TOLERANCE) --report $(3)
+# mode, corner, Liberty, report
+view_timing = python3 scripts/check_views.py timing --cell wce_top --mode $(1) --lib $(3) \
+  --flat $(VIEWS)/flat/$(call view_name,$(1),$(2)).tsv --corner $(2) --tolerance $(VIEW_TOLERANCE) --report $(4)
 
 .PHONY: check-views check-views-selftest
-check-views: handoff $(VIEWS)/figures.done
+check-views: handoff $(VIEW_FIGURES)
 	@failed=""; \
 	$(foreach level,$(LEVELS),$(call view_abstract,$(level),$(HANDOFF)/$(level).lef) || failed="$$failed $(level)";) \
-	for corner in $(VIEW_CORNERS); do \
-	  $(call view_timing,$$corner,$(HANDOFF)/wce_top_$$corner.lib,$(VIEWS)/$$corner.txt) || failed="$$failed $$corner"; done; \
+	$(foreach mode,$(VIEW_MODES),for corner in $(VIEW_CORNERS); do \
+	  $(call view_timing,$(mode),$$corner,$(HANDOFF)/wce_top_$(call view_name,$(mode),$$corner).lib,\
+	  $(VIEWS)/$(call view_name,$(mode),$$corner).txt) || failed="$$failed $(mode):$$corner"; done;) \
 	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
 	echo "check-views: PASS (reports $(VIEWS)/*.txt)"
 
-# the check must reject an abstract with two pins swapped and one renamed, and
-# the slow corner's Liberty given as the fast one
+# the check must reject an abstract with two pins swapped and one renamed, the
+# slow corner's Liberty given as the fast one in each mode, and a shift view
+# without the arcs of scan_en
 VIEW_CASE := tests/cases/views_bad
-check-views-selftest: handoff $(VIEWS)/figures.done
+check-views-selftest: handoff $(VIEW_FIGURES)
 	@mkdir -p $(VIEWS)/bad
 	@sed -f $(VIEW_CASE)/lef.sed $(HANDOFF)/wce_top.lef > $(VIEWS)/bad/wce_top.lef && \
 	  ! cmp -s $(VIEWS)/bad/wce_top.lef $(HANDOFF)/wce_top.lef || { echo "$@: FAIL (the LEF edit changed nothing)"; exit 1; }
@@ -415,5 +434,17 @@ check-views-selftest: handoff $(VIEWS)/figures.done
 	  $(VIEWS)/bad/abstract.txt,$(VIEW_CASE)/expected_abstract.txt)
 	@sed -f $(VIEW_CASE)/lib.sed $(HANDOFF)/wce_top_slow.lib > $(VIEWS)/bad/wce_top_fast.lib && \
 	  ! cmp -s $(VIEWS)/bad/wce_top_fast.lib $(HANDOFF)/wce_top_slow.lib || { echo "$@: FAIL (the Liberty edit changed nothing)"; exit 1; }
-	@$(call rejects,$@ timing,$(call view_timing,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
+	@$(call rejects,$@ timing,$(call view_timing,func,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
 	  > $(VIEWS)/bad/timing.txt,$(VIEWS)/bad/timing.txt,$(VIEW_CASE)/expected_timing.txt)
+	@sed -f $(VIEW_CASE)/shift_lib.sed $(HANDOFF)/wce_top_shift_slow.lib > $(VIEWS)/bad/wce_top_shift_fast.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_shift_fast.lib $(HANDOFF)/wce_top_shift_slow.lib \
+	  || { echo "$@: FAIL (the shift Liberty edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ shift timing,$(call view_timing,shift,fast,$(VIEWS)/bad/wce_top_shift_fast.lib,\
+	  $(VIEWS)/bad/shift_fast.txt) > $(VIEWS)/bad/shift_timing.txt,$(VIEWS)/bad/shift_timing.txt,\
+	  $(VIEW_CASE)/expected_shift_timing.txt)
+	@sed -f $(VIEW_CASE)/shift_arcs.sed $(HANDOFF)/wce_top_shift_slow.lib > $(VIEWS)/bad/wce_top_shift_slow.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_shift_slow.lib $(HANDOFF)/wce_top_shift_slow.lib \
+	  || { echo "$@: FAIL (the arc edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ shift arcs,$(call view_timing,shift,slow,$(VIEWS)/bad/wce_top_shift_slow.lib,\
+	  $(VIEWS)/bad/shift_slow.txt) > $(VIEWS)/bad/shift_arcs.txt,$(VIEWS)/bad/shift_arcs.txt,\
+	  $(VIEW_CASE)/expected_shift_arcs.txt)

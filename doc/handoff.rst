@@ -170,15 +170,15 @@ View check
   pin layers.
 * Every pin lies on the edge that the pin-order file gives it, in that
   order from west to east or south to north, and every pin is in the file.
-* The block's Liberty at each corner is compared with flat routed timing at
-  the same corner, for both ends of every bus and every single port of the
-  top.
+* The block's Liberty of each mode at each corner is compared with flat
+  routed timing of the same mode at the same corner, for both ends of every
+  bus and every single port of the top.
 
 The flat figures come from ``scripts/view_timing.tcl``, which loads the
 routed netlists and parasitics of both levels as the flat timing does (the
-partition's parasitics once for every instance) and reads the functional
-constraints as the views do, without drivers, derates and the forwarded
-clocks. For an input, setup is the latest data arrival at a register from
+partition's parasitics once for every instance) and reads the constraints
+of the mode as the views do, without drivers, derates and the forwarded
+clocks. The six sessions (two modes at three corners) run three at a time. For an input, setup is the latest data arrival at a register from
 the port less the capture clock's latency from its clock pin, plus the
 register's setup time, and hold is the other way round. For an output, the
 figure is the arrival at the port from the launching clock edge, early and
@@ -198,9 +198,12 @@ fast     fast        fast        minimum (x0.88)
 A figure may differ from the flat one by at most 0.10 ns. That covers what
 the abstraction itself costs, tables read at ideal slews and interpolated
 between their points, which stayed within 0.056 ns at the fast corner, and it
-is less than half the 0.225 ns setup uncertainty of ``clk_fast``. A port
-that only a ``set_max_delay`` bounds (``rst_n``, ``presetn``) is listed and
-not compared. An arc that only one side has is a failure.
+is less than half the 0.225 ns setup uncertainty of ``clk_fast``. The same
+bound serves in shift mode, because the abstraction costs the same there and
+the bound is less than a tenth of the 1.2 ns setup uncertainty of
+``scan_clk``. A port that only a ``set_max_delay`` bounds (``rst_n`` and
+``presetn`` in ``func``) is listed and not compared. An arc that only one
+side has is a failure, and so is a table or view that the check cannot read.
 
 On the layouts that the committed flow made at commit 5972a95, the check
 gave these figures (66 figures of 42 ports at each corner, the difference
@@ -228,17 +231,29 @@ nominal RC, and the differences of up to 0.177 ns lie between the router's
 extraction and the project's. These are open, and the views are handed over
 as they are.
 
-``make check-views-selftest`` shows that the check rejects bad views. It
-edits the block's LEF as ``tests/cases/views_bad/lef.sed`` says, swapping
-``pe_drv_fire[0]`` with ``pe_drv_fire[1]`` and renaming ``apb_pready``, and
-gives the slow Liberty, renamed as the fast one by
-``tests/cases/views_bad/lib.sed``, to the fast comparison. Each check must
-exit with 1 and print the lines of the case's expected file.
+``make check-views-selftest`` shows that the check rejects bad views. Each
+case in ``tests/cases/views_bad`` must make the check exit with 1 and print
+the lines of the case's expected file.
+
+===================  =========================================================
+Edit                 Case
+===================  =========================================================
+``lef.sed``          the block's LEF with ``pe_drv_fire[0]`` and
+                     ``pe_drv_fire[1]`` swapped and ``apb_pready`` renamed
+``lib.sed``          the functional slow Liberty, renamed as the fast one,
+                     given to the fast comparison
+``shift_lib.sed``    the shift slow Liberty, renamed as the fast one, given to
+                     the shift fast comparison
+``shift_arcs.sed``   the shift slow Liberty without the setup and hold arcs of
+                     ``scan_en``
+===================  =========================================================
 
 Not covered
 -----------
 
-The view check compares port timing in ``func`` only, with 42 of the 1,518
-ports of the top. The shift mode has no block Liberty. The LEF has not been
-read by a chip's router, and the GDS, SPEF and supply netlists are checked
-only for presence by the manifest.
+The view check compares the port timing of 42 of the 1,518 ports of the top
+in each mode. It does not compare the related pin of an arc with the flat
+figure's clock, so a view of the wrong mode is caught only by its figures.
+The partition's shift models are checked only through the top's shift
+views. The LEF has not been read by a chip's router, and the GDS, SPEF and
+supply netlists are checked only for presence by the manifest.

@@ -454,17 +454,17 @@ def check_timing(args):
                 problems.append(f"{port}: a {kind} arc of {value:.3f} ns in the Liberty, no flat path")
 
     with open(args.report, "w") as handle:
-        handle.write(f"{args.lib} ({library_name}) against {args.flat}, {args.corner} corner\n")
+        handle.write(f"{args.lib} ({library_name}) against {args.flat}, {args.mode} mode, {args.corner} corner\n")
         handle.write("\n".join(report) + "\n")
         handle.write("\n".join(problems) + "\n")
     for line in problems:
-        print(f"check_views: {args.corner}: {line}")
+        print(f"check_views: {args.mode} {args.corner}: {line}")
     summary = (f"{len(rows)} figures of {len(sampled)} ports, largest difference {worst:.3f} ns, "
                f"tolerance {args.tolerance} ns")
     if problems:
-        print(f"check_views: {args.cell} Liberty at {args.corner}: FAIL ({len(problems)} problems; {summary})")
+        print(f"check_views: {args.cell} {args.mode} Liberty at {args.corner}: FAIL ({len(problems)} problems; {summary})")
         return 1
-    print(f"check_views: {args.cell} Liberty at {args.corner}: PASS ({summary})")
+    print(f"check_views: {args.cell} {args.mode} Liberty at {args.corner}: PASS ({summary})")
     return 0
 
 
@@ -482,6 +482,7 @@ def main():
     timing.add_argument("--cell", required=True)
     timing.add_argument("--lib", required=True)
     timing.add_argument("--flat", required=True)
+    timing.add_argument("--mode", required=True)
     timing.add_argument("--corner", required=True)
     timing.add_argument("--tolerance", type=float, required=True)
     timing.add_argument("--report", required=True)
