@@ -197,39 +197,37 @@ fast     fast        fast        minimum (x0.88)
 
 A figure may differ from the flat one by at most 0.10 ns. That covers what
 the abstraction itself costs, tables read at ideal slews and interpolated
-between their points, which stayed within 0.056 ns at the fast corner, and it
+between their points, which stayed within 0.053 ns in the run below, and it
 is less than half the 0.225 ns setup uncertainty of ``clk_fast``. The same
-bound serves in shift mode, because the abstraction costs the same there and
-the bound is less than a tenth of the 1.2 ns setup uncertainty of
-``scan_clk``. A port that only a ``set_max_delay`` bounds (``rst_n`` and
+bound serves in shift mode, because the abstraction costs the same there
+(0.044 ns at most below) and the bound is less than a tenth of the 1.2 ns
+setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (``rst_n`` and
 ``presetn`` in ``func``) is listed and not compared. An arc that only one
 side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts that the committed flow made at commit 5972a95, the check
-gave these figures (66 figures of 42 ports at each corner, the difference
-being Liberty less flat):
+On the layouts of run r15 (release 1.0), ``make check-views`` at commit
+f56867e gave these figures, the difference being Liberty less flat. Of the
+42 ports sampled in each mode, 33 were compared in ``func`` (66 figures),
+with ``rst_n`` and ``presetn`` listed as bounded, and 36 in ``shift`` (72
+figures). ``clk_fast``, ``pclk``, ``scan_clk``, ``scan_mode``,
+``apb_penable`` and ``apb_paddr[0]`` have no figure on either side in
+either mode, nor has ``scan_en`` in ``func``.
 
-======  ===================  ==================================  ========
-Corner  Largest difference   Port and figure                     Verdict
-======  ===================  ==================================  ========
-slow    -0.445 ns            ``scan_out[0]``, clock to output    FAIL, 47
-                                                                 figures
-typ     -0.177 ns            ``scan_out[0]``, clock to output    FAIL, 14
-                                                                 figures
-fast    +0.056 ns            ``apb_paddr[15]``, setup            PASS
-======  ===================  ==================================  ========
+=====  ======  ===================  ======================================  =======
+Mode   Corner  Largest difference   Port and figure                         Verdict
+=====  ======  ===================  ======================================  =======
+func   slow    +0.053 ns            ``apb_pwdata[0]``, setup                PASS
+func   typ     +0.028 ns            ``apb_pwdata[0]``, setup                PASS
+func   fast    +0.015 ns            ``apb_pwdata[0]``, setup                PASS
+shift  slow    +0.044 ns            ``pe_stb_vern[0]``, clock to output     PASS
+shift  typ     +0.026 ns            ``apb_prdata[31]``, clock to output     PASS
+shift  fast    +0.016 ns            ``apb_prdata[31]``, clock to output     PASS
+=====  ======  ===================  ======================================  =======
 
 Both levels' abstracts passed (543 and 1,518 signal pins, two supply pins
-each). The slow view is optimistic. Its ``pe_*`` outputs come 0.28 to
-0.31 ns early and ``pe_clk[k]`` 0.20 ns early, because every view, the
-partition's included, is extracted at nominal capacitance, while the flat
-timing and sign-off take 1.12 times that at the slow corner. With the top's
-own wires read from the maximum-RC parasitics instead, the largest
-difference fell to 0.262 ns and the ``pe_*`` outputs to 0.17 to 0.20 ns,
-which is the partition's slow view. At the typical corner both sides are at
-nominal RC, and the differences of up to 0.177 ns lie between the router's
-extraction and the project's. These are open, and the views are handed over
-as they are.
+each). The run took 477 s on three cores, of which the three shift sessions
+took 195 s, and ``make check-views-selftest`` rejected its four cases in
+8 s.
 
 ``make check-views-selftest`` shows that the check rejects bad views. Each
 case in ``tests/cases/views_bad`` must make the check exit with 1 and print
