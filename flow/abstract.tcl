@@ -76,8 +76,9 @@ foreach clock [all_clocks] {
 set_propagated_clock [all_clocks]
 
 # the view's wires as sign-off extracts them at its corner, so that the top reads
-# what flat timing reads; a mode of its own folder, as the sessions may run together
-extract_as_signoff [expr {$mode eq "func" ? "$build/views" : "$build/views/$mode"}] [list $corner $corner]
+# what flat timing reads. Each session extracts into a folder of its own, because
+# make -j runs them side by side and the nominal SPEF has the same name in each
+extract_as_signoff $build/views/$view [list $corner $corner]
 
 proc read_text {file} {
     set handle [open $file]
