@@ -20,6 +20,13 @@ EXTRA_INPUTS_6_final = $(call shift_sdc,$(1)) flow/eco_procs.tcl flow/eco_check.
 # a stage's make target, when it is not the second word of its database's name
 TARGET_6_final := eco
 
+# the routed database that each level hands off. Every rule that reads the top's final
+# layout takes its stage from TOP_FINAL, so that a stage after the ECO changes only this
+TOP_FINAL := 6_final
+FINAL_wce_pgroup := 6_final
+FINAL_wce_top = $(TOP_FINAL)
+final = $(FINAL_$(1))
+
 # the functional constraints; SDC_<level> names another file
 sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 shift_sdc = constraints/$(1).shift.sdc
@@ -81,23 +88,36 @@ endef
 # with the ECO of release.mk
 $(eval $(call level_rules,wce_pgroup))
 
-flow/pin_order.tcl: scripts/gen_pin_order.py
-	python3 scripts/gen_pin_order.py $@
+# the pin order is generated and committed. Only this target writes it again, because a
+# rule on the generator's date would rewrite it whenever a checkout leaves the script newer
+.PHONY: pin-order
+pin-order:
+	python3 scripts/gen_pin_order.py flow/pin_order.tcl
 
 # the partition's views for the top: the abstract, and one timing view a corner, each
 # written in a session of its own
 VIEW_CORNERS := slow typ fast
+view_env = $(call stage_env,$(1),abstract) VIEW_STAGE=$(call final,$(1))
 PG_VIEWS := build/wce_pgroup/wce_pgroup.lef $(foreach corner,$(VIEW_CORNERS),build/wce_pgroup/wce_pgroup_$(corner).lib)
 .PHONY: pg-views
 pg-views: $(PG_VIEWS)
 build/wce_pgroup/wce_pgroup_typ.lib build/wce_pgroup/wce_pgroup_fast.lib: build/wce_pgroup/wce_pgroup_%.lib: \
-  build/wce_pgroup/6_final.odb flow/abstract.tcl flow/common.tcl
-	$(call stage_env,wce_pgroup,abstract) VIEW_CORNER=$* $(PNR) -log build/wce_pgroup/reports/views_$*.log \
+  build/wce_pgroup/$(FINAL_wce_pgroup).odb flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_pgroup) VIEW_CORNER=$* $(PNR) -log build/wce_pgroup/reports/views_$*.log \
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_$*.log; exit 1)
-build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib &: build/wce_pgroup/6_final.odb flow/abstract.tcl flow/common.tcl
-	$(call stage_env,wce_pgroup,abstract) VIEW_CORNER=slow $(PNR) -log build/wce_pgroup/reports/views_slow.log \
+build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib &: build/wce_pgroup/$(FINAL_wce_pgroup).odb \
+  flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_pgroup) VIEW_CORNER=slow $(PNR) -log build/wce_pgroup/reports/views_slow.log \
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_slow.log; exit 1)
 build/wce_top/2_floorplan.odb: $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
+
+# the partition in shift mode, with scan_en free, for the top's shift views only: the
+# functional views hold scan_en at 0 and so carry no arc on it
+PG_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/wce_pgroup/wce_pgroup_shift_$(corner).lib)
+$(PG_SHIFT_VIEWS): build/wce_pgroup/wce_pgroup_shift_%.lib: build/wce_pgroup/$(FINAL_wce_pgroup).odb \
+  flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_pgroup) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) -log build/wce_pgroup/reports/views_shift_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_shift_$*.log; exit 1)
 
 # the partition's clock latency, which the top's configuration reads, measured again
 # whenever the partition is rebuilt
@@ -114,14 +134,15 @@ EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_e
 GDS_LEFS_wce_pgroup := $(foreach macro,$(MACROS_wce_pgroup),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_LEFS_wce_top := $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/lef/$(macro).lef) build/wce_pgroup/wce_pgroup.lef
 GDS_CELLS_wce_pgroup := $(foreach macro,$(MACROS_wce_pgroup),$(SRAM_DIR)/gds/$(macro).gds)
-GDS_CELLS_wce_top := $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/gds/$(macro).gds) build/wce_pgroup/6_final.gds
+GDS_CELLS_wce_top := $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/gds/$(macro).gds) \
+  build/wce_pgroup/$(FINAL_wce_pgroup).gds
 PYTHON ?= python3
 
 define gds_rule
 .PHONY: $(SHORT_$(1))-gds
-$(SHORT_$(1))-gds: build/$(1)/6_final.gds
-build/$(1)/6_final.gds: build/$(1)/6_final.odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_$(1)))
-	$(PYTHON) scripts/def_to_gds.py --def build/$(1)/6_final.def --top $(1) --output $$@ \
+$(SHORT_$(1))-gds: build/$(1)/$(call final,$(1)).gds
+build/$(1)/$(call final,$(1)).gds: build/$(1)/$(call final,$(1)).odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_$(1)))
+	$(PYTHON) scripts/def_to_gds.py --def build/$(1)/$(call final,$(1)).def --top $(1) --output $$@ \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --allow-empty '$(EMPTY_CELLS)' \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
@@ -142,8 +163,8 @@ build/flow/%_place.png: build/%/5_place.odb flow/image.tcl
 	  > build/$*/reports/image.log 2>&1 || (tail -20 build/$*/reports/image.log; exit 1)
 
 # the README's picture: the routed top, written by this rule and committed
-doc/layout.png: build/wce_top/6_final.def flow/image.tcl
-	LEVEL=wce_top BUILD_DIR=build/wce_top IMAGE=$@ IMAGE_STAGE=6_final IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
+	LEVEL=wce_top BUILD_DIR=build/wce_top IMAGE=$@ IMAGE_STAGE=$(TOP_FINAL) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > build/wce_top/reports/image_final.log 2>&1 \
 	  || (tail -20 build/wce_top/reports/image_final.log; exit 1)
 
@@ -155,8 +176,9 @@ doc/layout.png: build/wce_top/6_final.def flow/image.tcl
 signoff: all
 	@failed=""; \
 	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
-	signoff run signoff/wce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_top || failed="$$failed wce_top"; \
-	$(MAKE) verif VERIF_STAGE=6_final || failed="$$failed verif"; \
+	signoff run signoff/wce_top.toml -D top_final=$(TOP_FINAL) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/wce_top || failed="$$failed wce_top"; \
+	$(MAKE) verif VERIF_STAGE=final || failed="$$failed verif"; \
 	$(MAKE) assertions || failed="$$failed assertions"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
@@ -181,8 +203,11 @@ clean-top:
 include tools/verif.mk
 
 VERIF := build/verif
-# the last stage that writes a netlist
+# the last stage that writes a netlist; final is each level's hand-off stage
 VERIF_STAGE ?= 5_place
+verif_stage = $(if $(filter final,$(VERIF_STAGE)),$(call final,$(1)),$(VERIF_STAGE))
+VERIF_PG = $(call verif_stage,wce_pgroup)
+VERIF_TOP = $(call verif_stage,wce_top)
 CLOCKS_wce_pgroup := clk
 
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -214,12 +239,12 @@ EQUIV_PG = EQUIV_TOP=wce_pgroup EQUIV_SOURCES="$(abspath $(RTL))" EQUIV_CLOCKS="
   EQUIV_LIBS="$(call slow_view,sg13g2_stdcell) $(foreach macro,$(MACROS_wce_pgroup),$(call slow_view,$(macro)))" \
   EQUIV_PARAMETERS="$(PARAMETERS_wce_pgroup)" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_CONSTANTS=scan_en=0
 
-equiv-pg: build/wce_pgroup/$(VERIF_STAGE).odb
-	@$(call verdict,$@,$(EQUIV_PG) $(EQUIV) $(VERIF)/equiv_pg build/wce_pgroup/$(VERIF_STAGE).v)
+equiv-pg: build/wce_pgroup/$(VERIF_PG).odb
+	@$(call verdict,$@,$(EQUIV_PG) $(EQUIV) $(VERIF)/equiv_pg build/wce_pgroup/$(VERIF_PG).v)
 
-equiv-selftest: build/wce_pgroup/$(VERIF_STAGE).odb
+equiv-selftest: build/wce_pgroup/$(VERIF_PG).odb
 	@mkdir -p $(VERIF)/equiv_bad
-	@python3 scripts/netlist_edit.py build/wce_pgroup/$(VERIF_STAGE).v $(VERIF)/equiv_bad/wce_pgroup.v \
+	@python3 scripts/netlist_edit.py build/wce_pgroup/$(VERIF_PG).v $(VERIF)/equiv_bad/wce_pgroup.v \
 	  $$(cat tests/cases/equiv_swapped_gate/edit.args) || { echo "$@: FAIL (no case netlist)"; exit 1; }
 	@$(EQUIV_PG) $(EQUIV) $(VERIF)/equiv_bad/run $(VERIF)/equiv_bad/wce_pgroup.v; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "$@: FAIL (exit $$status where the netlist should differ)"; exit 1; fi; \
@@ -228,17 +253,17 @@ equiv-selftest: build/wce_pgroup/$(VERIF_STAGE).odb
 # scan shift through every chain of the placed netlists
 SCAN_BENCH := tests/scan/shift_check.sv
 
-scan-shift-pg: build/wce_pgroup/$(VERIF_STAGE).odb
+scan-shift-pg: build/wce_pgroup/$(VERIF_PG).odb
 	@mkdir -p $(VERIF)/scan_pg
-	@cp build/wce_pgroup/$(VERIF_STAGE).v $(VERIF)/scan_pg/wce_pgroup.v || { echo "$@: FAIL (no netlist)"; exit 1; }
+	@cp build/wce_pgroup/$(VERIF_PG).v $(VERIF)/scan_pg/wce_pgroup.v || { echo "$@: FAIL (no netlist)"; exit 1; }
 	@python3 scripts/scan_lengths.py --order build/wce_pgroup/scan_chains.tsv > $(VERIF)/scan_pg/lengths.txt \
 	  || { echo "$@: FAIL (no chain lengths)"; exit 1; }
 	@$(call verdict,$@,$(SIM) $(VERIF)/scan_pg/sim.log scan_shift_pg_tb $(SCAN_BENCH) tests/scan/pg_shift_tb.sv \
 	  $(VERIF)/scan_pg/wce_pgroup.v $(PG_MODELS) +lengths=$(VERIF)/scan_pg/lengths.txt)
 
-scan-shift-top: build/wce_top/$(VERIF_STAGE).odb build/wce_pgroup/$(VERIF_STAGE).odb
+scan-shift-top: build/wce_top/$(VERIF_TOP).odb build/wce_pgroup/$(VERIF_PG).odb
 	@mkdir -p $(VERIF)/scan_top
-	@cp build/wce_top/$(VERIF_STAGE).v $(VERIF)/scan_top/wce_top.v && cp build/wce_pgroup/$(VERIF_STAGE).v \
+	@cp build/wce_top/$(VERIF_TOP).v $(VERIF)/scan_top/wce_top.v && cp build/wce_pgroup/$(VERIF_PG).v \
 	  $(VERIF)/scan_top/wce_pgroup.v || { echo "$@: FAIL (no netlist)"; exit 1; }
 	@python3 scripts/scan_lengths.py --order build/wce_top/scan_chains.tsv --partition build/wce_pgroup/scan_chains.tsv \
 	  --instances 4 > $(VERIF)/scan_top/lengths.txt || { echo "$@: FAIL (no chain lengths)"; exit 1; }
@@ -246,17 +271,17 @@ scan-shift-top: build/wce_top/$(VERIF_STAGE).odb build/wce_pgroup/$(VERIF_STAGE)
 	  $(VERIF)/scan_top/wce_top.v $(VERIF)/scan_top/wce_pgroup.v $(TOP_MODELS) +lengths=$(VERIF)/scan_top/lengths.txt)
 
 # the bench must reject a chain length off by one and a chain cut inside
-scan-shift-selftest: build/wce_pgroup/$(VERIF_STAGE).odb
+scan-shift-selftest: build/wce_pgroup/$(VERIF_PG).odb
 	@mkdir -p $(VERIF)/scan_bad
 	@python3 scripts/scan_lengths.py --order build/wce_pgroup/scan_chains.tsv \
 	  $$(cat tests/cases/scan_length_off/lengths.args) > $(VERIF)/scan_bad/lengths_off.txt \
 	  || { echo "$@: FAIL (no chain lengths)"; exit 1; }
 	@$(call rejects,$@ length,$(SIM) $(VERIF)/scan_bad/length_off.log scan_shift_pg_tb $(SCAN_BENCH) \
-	  tests/scan/pg_shift_tb.sv build/wce_pgroup/$(VERIF_STAGE).v $(PG_MODELS) +lengths=$(VERIF)/scan_bad/lengths_off.txt,\
+	  tests/scan/pg_shift_tb.sv build/wce_pgroup/$(VERIF_PG).v $(PG_MODELS) +lengths=$(VERIF)/scan_bad/lengths_off.txt,\
 	  $(VERIF)/scan_bad/length_off.log,tests/cases/scan_length_off/expected.txt)
 	@python3 scripts/scan_lengths.py --order build/wce_pgroup/scan_chains.tsv > $(VERIF)/scan_bad/lengths.txt \
 	  || { echo "$@: FAIL (no chain lengths)"; exit 1; }
-	@python3 scripts/netlist_edit.py build/wce_pgroup/$(VERIF_STAGE).v $(VERIF)/scan_bad/wce_pgroup_cut.v \
+	@python3 scripts/netlist_edit.py build/wce_pgroup/$(VERIF_PG).v $(VERIF)/scan_bad/wce_pgroup_cut.v \
 	  $$(cat tests/cases/scan_chain_cut/edit.args) --order build/wce_pgroup/scan_chains.tsv || { echo "$@: FAIL (no case netlist)"; exit 1; }
 	@$(call rejects,$@ cut,$(SIM) $(VERIF)/scan_bad/chain_cut.log scan_shift_pg_tb $(SCAN_BENCH) \
 	  tests/scan/pg_shift_tb.sv $(VERIF)/scan_bad/wce_pgroup_cut.v $(PG_MODELS) +lengths=$(VERIF)/scan_bad/lengths.txt,\
@@ -280,56 +305,71 @@ include ci.mk
 include eco.mk
 include release.mk
 
-# the block's views for the chip: the abstract, one timing view a corner in a
-# session of its own, from the routed top and the partition's views
-TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib)
+# the block's views for the chip: the abstract, and one timing view a mode and corner
+# in a session of its own, from the routed top and the partition's views
+TOP_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_shift_$(corner).lib)
+TOP_VIEWS := build/wce_top/wce_top.lef $(foreach corner,$(VIEW_CORNERS),build/wce_top/wce_top_$(corner).lib) \
+  $(TOP_SHIFT_VIEWS)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 build/wce_top/wce_top_typ.lib build/wce_top/wce_top_fast.lib: build/wce_top/wce_top_%.lib: \
-  build/wce_top/6_final.odb $(PG_VIEWS) flow/abstract.tcl flow/common.tcl
-	$(call stage_env,wce_top,abstract) VIEW_CORNER=$* $(PNR) -log build/wce_top/reports/views_$*.log \
+  build/wce_top/$(TOP_FINAL).odb $(PG_VIEWS) flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_top) VIEW_CORNER=$* $(PNR) -log build/wce_top/reports/views_$*.log \
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_top/reports/views_$*.log; exit 1)
-build/wce_top/wce_top.lef build/wce_top/wce_top_slow.lib &: build/wce_top/6_final.odb $(PG_VIEWS) \
+build/wce_top/wce_top.lef build/wce_top/wce_top_slow.lib &: build/wce_top/$(TOP_FINAL).odb $(PG_VIEWS) \
   flow/abstract.tcl flow/common.tcl
-	$(call stage_env,wce_top,abstract) VIEW_CORNER=slow ABSTRACT_FOR_CHIP=1 $(PNR) \
+	$(call view_env,wce_top) VIEW_CORNER=slow ABSTRACT_FOR_CHIP=1 $(PNR) \
 	  -log build/wce_top/reports/views_slow.log flow/abstract.tcl > /dev/null \
 	  || (tail -20 build/wce_top/reports/views_slow.log; exit 1)
+$(TOP_SHIFT_VIEWS): build/wce_top/wce_top_shift_%.lib: build/wce_top/$(TOP_FINAL).odb $(PG_VIEWS) $(PG_SHIFT_VIEWS) \
+  flow/abstract.tcl flow/common.tcl
+	$(call view_env,wce_top) VIEW_CORNER=$* VIEW_MODE=shift $(PNR) -log build/wce_top/reports/views_shift_$*.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_top/reports/views_shift_$*.log; exit 1)
 
 # netlists with supply pins
-SUPPLY_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/6_final_supply.v)
-$(SUPPLY_NETLISTS): build/%/6_final_supply.v: build/%/6_final.odb flow/abstract.tcl flow/common.tcl
-	$(call stage_env,$*,abstract) VIEW_CORNER=slow VIEW_NETLIST=$@ $(PNR) -log build/$*/reports/supply_netlist.log \
-	  flow/abstract.tcl > /dev/null || (tail -20 build/$*/reports/supply_netlist.log; exit 1)
+supply_netlist = build/$(1)/$(call final,$(1))_supply.v
+SUPPLY_NETLISTS := $(foreach level,$(LEVELS),$(call supply_netlist,$(level)))
+define supply_rule
+$(call supply_netlist,$(1)): build/$(1)/$(call final,$(1)).odb flow/abstract.tcl flow/common.tcl
+	$(call view_env,$(1)) VIEW_CORNER=slow VIEW_NETLIST=$$@ $(PNR) -log build/$(1)/reports/supply_netlist.log \
+	  flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/reports/supply_netlist.log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call supply_rule,$(level))))
 
 # hand-off views for chip integration, collected in build/handoff with a
 # manifest. Each entry: file in build/handoff, its source, the target that
 # makes it
 HANDOFF := build/handoff
 define handoff_level
-$(1).odb:build/$(1)/6_final.odb:$(2)-eco $(1).def:build/$(1)/6_final.def:$(2)-eco \
-$(1).v:build/$(1)/6_final.v:$(2)-eco $(1).supply.v:build/$(1)/6_final_supply.v:handoff \
-$(1).gds:build/$(1)/6_final.gds:$(2)-gds $(1).lef:build/$(1)/$(1).lef:$(2)-views \
+$(1).odb:build/$(1)/$(call final,$(1)).odb:$(2)-$(call stage_short,$(call final,$(1))) \
+$(1).def:build/$(1)/$(call final,$(1)).def:$(2)-$(call stage_short,$(call final,$(1))) \
+$(1).v:build/$(1)/$(call final,$(1)).v:$(2)-$(call stage_short,$(call final,$(1))) \
+$(1).supply.v:$(call supply_netlist,$(1)):handoff \
+$(1).gds:build/$(1)/$(call final,$(1)).gds:$(2)-gds $(1).lef:build/$(1)/$(1).lef:$(2)-views \
 $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:$(2)-views) \
 $(foreach corner,max min,$(1).$(corner).spef:$(FLAT)/inputs/$(1)/$(corner).spef:flat-parasitics) \
 $(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committed)
 endef
 HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
-  pin_order.tcl:flow/pin_order.tcl:flow/pin_order.tcl clock_pairs.rst:runs/clock_pairs.rst:flat-timing
+  $(foreach corner,$(VIEW_CORNERS),wce_top_shift_$(corner).lib:build/wce_top/wce_top_shift_$(corner).lib:top-views) \
+  pin_order.tcl:flow/pin_order.tcl:pin-order clock_pairs.rst:$(CLOCK_PAIRS):flat-timing
 
 .PHONY: handoff
-handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics flow/pin_order.tcl scripts/manifest.py
+handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics $(CLOCK_PAIRS) scripts/manifest.py
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for entry in $(HANDOFF_FILES); do \
 	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done
 	python3 scripts/manifest.py --folder $(HANDOFF) $(addprefix --entry ,$(HANDOFF_FILES))
 
 # hand-off view check: the LEF pins of both levels against their netlists and
-# the pin order, and the block's Liberty against flat routed timing at each
-# corner, the flat design read as the views are written
+# the pin order, and the block's Liberty of each mode against flat routed timing
+# at each corner, the flat design read as the views are written
 VIEWS := build/views
+VIEW_MODES := func shift
 # the Liberty's port figures may differ from the flat ones by this much (ns):
 # the partition's views carry their own extraction, and a view's tables are
-# read at ideal input slews
+# read at ideal input slews. Both costs are the same in shift mode, where the
+# bound is still less than a tenth of scan_clk's 1.2 ns setup uncertainty
 VIEW_TOLERANCE := 0.10
 FLAT_LIBS_typ = $(call corner_view,sg13g2_stdcell,typ_1p20V_25C) \
   $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call corner_view,$(macro),typ_1p20V_25C))
@@ -340,47 +380,64 @@ VIEW_SPEF_slow = $(BLOCK_SPEF_slow)
 VIEW_SPEF_fast = $(BLOCK_SPEF_fast)
 VIEW_SPEF_typ = - $(VIEWS)/rc/wce_top/nom.spef \
   $(foreach instance,$(FLAT_PARTITIONS),$(instance) $(VIEWS)/rc/wce_pgroup/nom.spef)
+VIEW_SHIFT_NETLISTS = $(VIEW_NETLISTS)
+VIEW_SHIFT_TOP = $(VIEW_TOP)
+VIEW_SHIFT_SDC = $(call shift_sdc,wce_top)
+VIEW_SHIFT_SPEF_slow = $(VIEW_SPEF_slow)
+VIEW_SHIFT_SPEF_typ = $(VIEW_SPEF_typ)
+VIEW_SHIFT_SPEF_fast = $(VIEW_SPEF_fast)
+# a mode's views, flat tables and reports: slow.tsv in func, shift_slow.tsv in shift
+view_name = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+view_design = $(if $(filter func,$(1)),VIEW,VIEW_SHIFT)
 supply_layers = $(shell sed -n 's/^set supply_pin_layers {\(.*\)}/\1/p' flow/$(1).cfg.tcl)
 
 # the typical corner's parasitics: nominal capacitance from the same copy of the DEF
 nominal_rc = mkdir -p $(VIEWS)/rc/$(1) && RC_LEFS="$(PARASITIC_LEFS) $(GDS_LEFS_$(1))" \
-  RC_DEF=$(FLAT)/inputs/$(1)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(VIEWS)/rc/$(1) \
+  RC_DEF=$(FLAT)/inputs/$(1)/final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_OUT=$(VIEWS)/rc/$(1) \
   RC_CORNERS="nom 1.0" taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1 -no_splash -exit scripts/extract_rc.tcl \
   > $(VIEWS)/rc/$(1)/extract.log 2>&1
 
-$(VIEWS)/figures.done: build/wce_pgroup/6_final.odb build/wce_top/6_final.odb scripts/view_timing.tcl \
-  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC)
+# the three corners of a mode side by side
+view_sessions = ( $(call flat_run,slow,view_timing,$(VIEWS)/flat/$(call view_name,$(1),slow).tsv,$(call view_design,$(1))) ) & \
+  slow=$$!; ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/$(call view_name,$(1),typ).tsv,$(call view_design,$(1))) ) & \
+  typ=$$!; $(call flat_run,fast,view_timing,$(VIEWS)/flat/$(call view_name,$(1),fast).tsv,$(call view_design,$(1))); \
+  fast=$$?; wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
+  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$(call view_name,$(1),$$corner).tsv.log; done; \
+  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
+    echo "check-views: FAIL ($(1) flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+
+# the stamp lies in the folder that each run empties first, so a run that stops leaves none
+VIEW_FIGURES := $(VIEWS)/flat/figures.done
+$(VIEW_FIGURES): $(FINAL_DATABASES) scripts/view_timing.tcl \
+  scripts/flat_load.tcl scripts/extract_rc.tcl $(BLOCK_SDC) $(VIEW_SHIFT_SDC)
 	@$(call flat_inputs,check-views)
 	@rm -rf $(VIEWS)/rc $(VIEWS)/flat && mkdir -p $(VIEWS)/flat
 	@{ $(call nominal_rc,wce_pgroup) & partition=$$!; $(call nominal_rc,wce_top); top=$$?; \
 	  wait $$partition && [ $$top -eq 0 ]; } || { echo "check-views: FAIL (no nominal parasitics, $(VIEWS)/rc)"; exit 1; }
-	@( $(call flat_run,slow,view_timing,$(VIEWS)/flat/slow.tsv,VIEW) ) & slow=$$!; \
-	  ( $(call flat_run,typ,view_timing,$(VIEWS)/flat/typ.tsv,VIEW) ) & typ=$$!; \
-	  $(call flat_run,fast,view_timing,$(VIEWS)/flat/fast.tsv,VIEW); fast=$$?; \
-	  wait $$slow; slow=$$?; wait $$typ; typ=$$?; \
-	  for corner in slow typ fast; do tail -n 1 $(VIEWS)/flat/$$corner.tsv.log; done; \
-	  if [ $$slow -ne 0 ] || [ $$typ -ne 0 ] || [ $$fast -ne 0 ]; then \
-	    echo "check-views: FAIL (flat sessions exited $$slow, $$typ and $$fast, logs $(VIEWS)/flat/*.log)"; exit 1; fi
+	@$(foreach mode,$(VIEW_MODES),$(call view_sessions,$(mode));)
 	@touch $@
 
 view_abstract = python3 scripts/check_views.py abstract --level $(1) --lef $(2) --netlist $(HANDOFF)/$(1).v \
   --supply-netlist $(HANDOFF)/$(1).supply.v --order $(HANDOFF)/pin_order.tcl $(addprefix --supply-layer ,$(call supply_layers,$(1)))
-view_timing = python3 scripts/check_views.py timing --cell wce_top --lib $(2) --flat $(VIEWS)/flat/$(1).tsv \
-  --corner $(1) --tolerance $(VIEW_TOLERANCE) --report $(3)
+# mode, corner, Liberty, report
+view_timing = python3 scripts/check_views.py timing --cell wce_top --mode $(1) --lib $(3) \
+  --flat $(VIEWS)/flat/$(call view_name,$(1),$(2)).tsv --corner $(2) --tolerance $(VIEW_TOLERANCE) --report $(4)
 
 .PHONY: check-views check-views-selftest
-check-views: handoff $(VIEWS)/figures.done
+check-views: handoff $(VIEW_FIGURES)
 	@failed=""; \
 	$(foreach level,$(LEVELS),$(call view_abstract,$(level),$(HANDOFF)/$(level).lef) || failed="$$failed $(level)";) \
-	for corner in $(VIEW_CORNERS); do \
-	  $(call view_timing,$$corner,$(HANDOFF)/wce_top_$$corner.lib,$(VIEWS)/$$corner.txt) || failed="$$failed $$corner"; done; \
+	$(foreach mode,$(VIEW_MODES),for corner in $(VIEW_CORNERS); do \
+	  $(call view_timing,$(mode),$$corner,$(HANDOFF)/wce_top_$(call view_name,$(mode),$$corner).lib,\
+	  $(VIEWS)/$(call view_name,$(mode),$$corner).txt) || failed="$$failed $(mode):$$corner"; done;) \
 	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
 	echo "check-views: PASS (reports $(VIEWS)/*.txt)"
 
-# the check must reject an abstract with two pins swapped and one renamed, and
-# the slow corner's Liberty given as the fast one
+# the check must reject an abstract with two pins swapped and one renamed, the
+# slow corner's Liberty given as the fast one in each mode, and a shift view
+# without the arcs of scan_en
 VIEW_CASE := tests/cases/views_bad
-check-views-selftest: handoff $(VIEWS)/figures.done
+check-views-selftest: handoff $(VIEW_FIGURES)
 	@mkdir -p $(VIEWS)/bad
 	@sed -f $(VIEW_CASE)/lef.sed $(HANDOFF)/wce_top.lef > $(VIEWS)/bad/wce_top.lef && \
 	  ! cmp -s $(VIEWS)/bad/wce_top.lef $(HANDOFF)/wce_top.lef || { echo "$@: FAIL (the LEF edit changed nothing)"; exit 1; }
@@ -388,5 +445,17 @@ check-views-selftest: handoff $(VIEWS)/figures.done
 	  $(VIEWS)/bad/abstract.txt,$(VIEW_CASE)/expected_abstract.txt)
 	@sed -f $(VIEW_CASE)/lib.sed $(HANDOFF)/wce_top_slow.lib > $(VIEWS)/bad/wce_top_fast.lib && \
 	  ! cmp -s $(VIEWS)/bad/wce_top_fast.lib $(HANDOFF)/wce_top_slow.lib || { echo "$@: FAIL (the Liberty edit changed nothing)"; exit 1; }
-	@$(call rejects,$@ timing,$(call view_timing,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
+	@$(call rejects,$@ timing,$(call view_timing,func,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
 	  > $(VIEWS)/bad/timing.txt,$(VIEWS)/bad/timing.txt,$(VIEW_CASE)/expected_timing.txt)
+	@sed -f $(VIEW_CASE)/shift_lib.sed $(HANDOFF)/wce_top_shift_slow.lib > $(VIEWS)/bad/wce_top_shift_fast.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_shift_fast.lib $(HANDOFF)/wce_top_shift_slow.lib \
+	  || { echo "$@: FAIL (the shift Liberty edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ shift timing,$(call view_timing,shift,fast,$(VIEWS)/bad/wce_top_shift_fast.lib,\
+	  $(VIEWS)/bad/shift_fast.txt) > $(VIEWS)/bad/shift_timing.txt,$(VIEWS)/bad/shift_timing.txt,\
+	  $(VIEW_CASE)/expected_shift_timing.txt)
+	@sed -f $(VIEW_CASE)/shift_arcs.sed $(HANDOFF)/wce_top_shift_slow.lib > $(VIEWS)/bad/wce_top_shift_slow.lib && \
+	  ! cmp -s $(VIEWS)/bad/wce_top_shift_slow.lib $(HANDOFF)/wce_top_shift_slow.lib \
+	  || { echo "$@: FAIL (the arc edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ shift arcs,$(call view_timing,shift,slow,$(VIEWS)/bad/wce_top_shift_slow.lib,\
+	  $(VIEWS)/bad/shift_slow.txt) > $(VIEWS)/bad/shift_arcs.txt,$(VIEWS)/bad/shift_arcs.txt,\
+	  $(VIEW_CASE)/expected_shift_arcs.txt)
