@@ -35,7 +35,8 @@ $(REL10_FILES): $(REL10)/check.txt
 build/wce_top/6_final.odb: $(REL10)/check.txt
 	@mkdir -p build/wce_top/reports
 	cp $(REL10)/build/wce_top/6_final.odb $(REL10)/build/wce_top/6_final.def $(REL10)/build/wce_top/6_final.v \
-	  $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/
+	  build/wce_top/
+	cp $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/scan_chains_1.0.tsv
 
 ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
   constraints/wce_top.shift.sdc $(PG_VIEWS)
@@ -51,7 +52,7 @@ build/wce_top/7_eco.odb: build/wce_top/7_apply.odb flow/eco_close.tcl flow/eco_c
 	$(call stage_env,wce_top,eco_close) $(PNR) -log build/wce_top/reports/7_eco.log \
 	  flow/eco_close.tcl > /dev/null || (tail -20 build/wce_top/reports/7_eco.log; exit 1)
 	$(call eco_check,wce_top,7_eco)
-	cp build/wce_top/eco/scan_chains.tsv build/wce_top/7_eco_scan_chains.tsv
+	cp build/wce_top/eco/scan_chains.tsv build/wce_top/scan_chains.tsv
 	cat build/wce_top/reports/eco_apply_changes.txt build/wce_top/reports/eco_close_changes.txt \
 	  > build/wce_top/reports/eco_changes_1.1.txt
 

@@ -434,7 +434,7 @@ foreach request $tie_requests {
 # scan: each new register joins the chain of its clock after the nearest flop whose
 # successor has the same clock, so that no chain gains a clock change
 set chain_rows {}
-set handle [open $build/scan_chains.tsv]
+set handle [open $build/scan_chains_1.0.tsv]
 gets $handle header
 while {[gets $handle line] >= 0} {
     lappend chain_rows [split $line "\t"]

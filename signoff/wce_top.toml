@@ -8,12 +8,18 @@ patience = 4
 # the top's final stage; make signoff passes its own TOP_FINAL with -D top_final=
 [vars]
 partition = "build/wce_pgroup"
-top_final = "6_final"
+top_final = "7_eco"
 
 [files]
 synth = "build/wce_top/1_synth.v"
 def = "build/wce_top/$top_final.def"
 gds = "build/wce_top/$top_final.gds"
+
+# release 1.1 is an ECO on the released top: no released cell moves or goes, and the
+# outline, the ports and their pins and order stay as released
+[frozen]
+start = "build/release-1.0/build/wce_top/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
 
 [[mode]]
 name = "func"
