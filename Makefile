@@ -184,6 +184,8 @@ signoff: all
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
+	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
+	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

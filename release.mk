@@ -5,7 +5,7 @@ REL10 := build/release-1.0
 # the released layouts were built on eight threads, and a rebuild must match them
 REL10_THREADS := 8
 REL10_FILES := $(addprefix $(REL10)/build/,wce_top/6_final.odb wce_top/6_final.def wce_top/6_final.v \
-  wce_top/1_synth.v wce_top/scan_chains.tsv wce_pgroup/6_final.def)
+  wce_top/1_synth.v wce_top/5_place.def wce_top/scan_chains.tsv wce_pgroup/6_final.def)
 
 .PHONY: release-1.0
 release-1.0: $(REL10)/check.txt
@@ -73,3 +73,10 @@ pg-unchanged-selftest: build/wce_pgroup/6_final.gds
 	  || { echo "$@: FAIL (no case GDS)"; exit 1; }
 	@$(call rejects,$@,python3 scripts/same_layout.py --reference build/wce_pgroup --candidate build/ci/layout_changed \
 	  6_final.gds 6_final.def > build/ci/layout_changed/report.txt,build/ci/layout_changed/report.txt,$(LAYOUT_CASE)/expected.txt)
+
+# the top's floorplan, pins, macros and chains are those of release 1.0, which
+# sign-off's frozen check holds the ECO to; the chains of 1.1 are shifted through by
+# scan-shift-top
+check-floorplan-top: $(REL10)/build/wce_top/5_place.def
+	python3 scripts/check_floorplan.py --def $< $(FLOORPLAN_LEFS) --lef build/wce_pgroup/wce_pgroup.lef \
+	  --settings flow/wce_top.cfg.tcl --level wce_top
