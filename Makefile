@@ -185,7 +185,7 @@ signoff: all
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
-	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest || failed="$$failed eco"; \
+	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest eco-check-selftest || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

@@ -17,7 +17,7 @@ $(REL10)/src/Makefile:
 	git archive $(RELEASE_1_0) | tar -x -C $(REL10)/src
 	ln -sfn ../build $(REL10)/src/build
 
-$(REL10)/built.txt: $(REL10)/src/Makefile release.mk
+$(REL10)/built.txt: $(REL10)/src/Makefile
 	$(MAKE) -C $(REL10)/src top-eco pg-views pg-gds THREADS=$(REL10_THREADS) CPUS=$(CPUS) > $(REL10)/build.log 2>&1 \
 	  || { tail -20 $(REL10)/build.log; echo "release-1.0: FAIL (the release commit did not build, $(REL10)/build.log)"; exit 1; }
 	echo $(RELEASE_1_0) > $@
@@ -80,3 +80,11 @@ pg-unchanged-selftest: build/wce_pgroup/6_final.gds
 check-floorplan-top: $(REL10)/build/wce_top/5_place.def
 	python3 scripts/check_floorplan.py --def $< $(FLOORPLAN_LEFS) --lef build/wce_pgroup/wce_pgroup.lef \
 	  --settings flow/wce_top.cfg.tcl --level wce_top
+
+# the both-mode check must fail on the patched top before its repairs, which
+# still has slew and setup misses
+eco-check-selftest: build/wce_top/7_apply.odb
+	@rm -f build/wce_top/reports/7_apply_check.log
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_check) CHECK_STAGE=7_apply $(PNR) \
+	  -log build/wce_top/reports/7_apply_check.log flow/eco_check.tcl > /dev/null,build/wce_top/reports/7_apply_check.log,\
+	  tests/cases/eco_check_open/expected.txt)
