@@ -215,6 +215,39 @@ for {set pass 0} {$pass < 50 && [llength $pending] > 0} {incr pass} {
 if {[llength $pending] > 0} {
     fail "patch: no place found for [llength $pending] cells, first [lindex $pending 0]"
 }
+
+# then every new cell moves to the mean of all its neighbours, new ones included, so
+# that a cell placed from its inputs alone is drawn towards its loads
+proc neighbour_mean {name} {
+    set points {}
+    foreach widest {16 100000} {
+        foreach iterm [[instance $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $widest} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [[$other getInst] getName]
+                if {$neighbour ne $name && [dict exists $::placed $neighbour]} {
+                    lappend points [dict get $::placed $neighbour]
+                }
+            }
+        }
+        if {[llength $points] > 0} {
+            break
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    return [list $x $y]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moved [dict create]
+    foreach name $new_cells {
+        dict set moved $name [neighbour_mean $name]
+    }
+    set placed [dict merge $placed $moved]
+}
 foreach name $new_cells {
     lassign [dict get $placed $name] x y
     set inst [instance $name]
@@ -432,7 +465,9 @@ foreach request $tie_requests {
 }
 
 # scan: each new register joins the chain of its clock after the nearest flop whose
-# successor has the same clock, so that no chain gains a clock change
+# successor has the same clock, so that no chain gains a clock change. No register
+# goes in behind a synchronizer's first stage or among the divider registers that
+# end their chain, and a new first stage is followed by its own second stage
 set chain_rows {}
 set handle [open $build/scan_chains_1.0.tsv]
 gets $handle header
@@ -440,19 +475,68 @@ while {[gets $handle line] >= 0} {
     lappend chain_rows [split $line "\t"]
 }
 close $handle
+
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [string map {\\ {}} $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# splices name into the chain after row index
+proc chain_after {name index} {
+    lassign [lindex $::chain_rows $index] chain position member clock
+    set next [lindex $::chain_rows [expr {$index + 1}] 2]
+    set shift_in [pin $next SCD]
+    set shift_net [$shift_in getNet]
+    $shift_in disconnect
+    [pin $name SCD] connect $shift_net
+    $shift_in connect [[pin $name Q] getNet]
+    lappend ::changes "chained $name after $member and before $next in chain $chain"
+    nearest_leaf $name SCE $::scan_enable_root
+    set ::chain_rows [linsert $::chain_rows [expr {$index + 1}] [list $chain 0 $name $clock]]
+}
+
+proc row_of {name} {
+    for {set index 0} {$index < [llength $::chain_rows]} {incr index} {
+        if {[lindex $::chain_rows $index 2] eq $name} {
+            return $index
+        }
+    }
+    return -1
+}
+
 set scan_enable_root [[[$block findBTerm scan_en] getNet] getName]
+set second_stages {}
 foreach name $new_flops {
-    set clock_net [[[instance $name] findITerm CLK] getNet]
-    set clock ""
-    foreach iterm [$clock_net getITerms] {
-        set other [[$iterm getInst] getName]
-        foreach row $chain_rows {
-            if {[lindex $row 2] eq $other} {
-                set clock [lindex $row 3]
-                break
+    if {[matches $name $sync_first_stage]} {
+        set partner ""
+        foreach iterm [[[pin $name Q] getNet] getITerms] {
+            set load [[$iterm getInst] getName]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && $load in $new_flops} {
+                set partner $load
             }
         }
-        if {$clock ne ""} {
+        if {$partner eq ""} {
+            fail "scan: the new first stage $name drives no new second stage"
+        }
+        dict set second_stages $name $partner
+    }
+}
+set partners [dict values $second_stages]
+
+foreach name $new_flops {
+    if {$name in $partners} {
+        continue
+    }
+    set clock_net [[pin $name CLK] getNet]
+    set clock ""
+    foreach iterm [$clock_net getITerms] {
+        set row [row_of [[$iterm getInst] getName]]
+        if {$row >= 0} {
+            set clock [lindex $chain_rows $row 3]
             break
         }
     }
@@ -467,6 +551,9 @@ foreach name $new_flops {
         if {$chain ne $next_chain || $member_clock ne $clock || $next_clock ne $clock} {
             continue
         }
+        if {[matches $member $sync_first_stage] || [matches $member $chain_last] || [matches $next $chain_last]} {
+            continue
+        }
         set span [distance $here [location [instance $member]]]
         if {$best eq "" || $span < [lindex $best 1]} {
             set best [list $index $span]
@@ -476,16 +563,10 @@ foreach name $new_flops {
         fail "scan: no place in a $clock chain for $name"
     }
     set index [lindex $best 0]
-    lassign [lindex $chain_rows $index] chain position member member_clock
-    set next [lindex $chain_rows [expr {$index + 1}] 2]
-    set shift_in [pin $next SCD]
-    set shift_net [$shift_in getNet]
-    $shift_in disconnect
-    [pin $name SCD] connect $shift_net
-    $shift_in connect [[pin $name Q] getNet]
-    lappend changes "chained $name after $member and before $next in chain $chain"
-    nearest_leaf $name SCE $scan_enable_root
-    set chain_rows [linsert $chain_rows [expr {$index + 1}] [list $chain 0 $name $clock]]
+    chain_after $name $index
+    if {[dict exists $second_stages $name]} {
+        chain_after [dict get $second_stages $name] [expr {$index + 1}]
+    }
 }
 set handle [open $build/eco/scan_chains.tsv w]
 puts $handle $header
@@ -529,6 +610,28 @@ foreach centre $spare_islands {
 
 # new cells legalized with every released cell locked, then the changed nets routed
 set routed [route_changes $before]
+
+# a net that the router leaves with a marker is routed again from a new guide, with
+# another seed of the router's choices
+proc marker_nets {} {
+    set handle [open $::build/reports/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    return [lmap name $names {string range $name 4 end}]
+}
+for {set pass 1} {$pass <= 3 && [llength [marker_nets]] > 0} {incr pass} {
+    set names [marker_nets]
+    lappend changes "routed again for a router marker: [join $names {, }]"
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed $pass {*}$route_layers
+}
 puts "eco apply: [llength $new_cells] cells placed, $routed nets routed"
 
 set handle [open $build/reports/eco_apply_changes.txt w]

@@ -140,10 +140,11 @@ set eco_rounds 3
 set eco_free_ports {scan_en 0}
 
 # functional ECO of release 1.1: spare islands over the top's cell area, six pairs in
-# the north band west of the log RAMs, two in the band below them and one below the
-# keep-out, each with the mix that a metal fix needs
+# the north band west of the log RAMs, two in the band below them, one below the
+# keep-out and four in the port rows below the partitions, each with the mix that a
+# metal fix needs. The flop is a scan flop, so that a fix can stitch it into a chain
 set spare_mix {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
-    sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_dfrbpq_1 1}
+    sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
 # the ECO's paths are repaired to the worst setup slack of the released top at the
 # slow corner, as the flow measures it (+0.402 ns in run r15)
 set eco_release_setup_slack 0.40
@@ -151,4 +152,5 @@ set spare_islands {
     {200 1450} {650 1450} {1100 1450} {1550 1450} {2000 1450} {2450 1450}
     {200 1700} {650 1700} {1100 1700} {1550 1700} {2000 1700} {2450 1700}
     {2950 1390} {3650 1390} {4160 1430}
+    {540 9} {1620 9} {2700 9} {3780 9}
 }
