@@ -7,7 +7,9 @@ and rows S1 to S6 are those found in a second review when the interface
 specification changed it. The changed plan was then reviewed again, by
 reviewers who had no part in it, against the requirements and the plan
 only, and rows C1 to C8 are the faults found there. Rows F1 to F9 are the
-findings of the closure review of the built design, before release 1.0.
+findings of the closure review of the built design, before release 1.0,
+and rows G1 to G10 those of the review of release 1.0, closed in release
+1.1.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -349,3 +351,88 @@ Santiam-WCE release 1.0, Open items.
      - Sign-off goals and the floorplan check at both levels (run
        r15): utilization
        51.8%
+   * - G1
+     - No level has spare cells, so a late logic fix needs a new layout of
+       the level, not a metal-only change.
+     - medium
+     - The ECO of release 1.1 places 15 spare islands of 11 cells over the
+       top's cell area, inputs tied and outputs open, with the mix and
+       places given in Santiam-WCE design plan, Functional ECO and spare
+       cells. The partitions, which are not laid out again in 1.1, have
+       none: open until their next layout.
+     - Top sign-off structure and frozen checks (run r19); the pictures
+       of run r19 mark the islands
+   * - G2
+     - The README set 39,869 logic cells against the planned "about 70,000
+       placed cells", while sign-off counts 13,866 placed cells in each
+       partition and 19,050 at the top, 74,514 in the block.
+     - low
+     - The README gives both figures with what each counts: sign-off's
+       placed cells of each level and of the block, and its logic cells
+       over all levels.
+     - README size row, from the top's and the partition's sign-off
+       figures (run r19)
+   * - G3
+     - The block's Liberty covers ``func`` only, so chip integration
+       cannot time the scan ports.
+     - medium
+     - The block's ``shift`` views are written at the three corners, one
+       corner a session, and handed off; the view check compares them with
+       flat routed timing in ``shift``.
+     - ``make check-views`` and its bad cases (run r19)
+   * - G4
+     - The ECO stage repairs ``shift`` before ``func`` and never times
+       ``shift`` again, and it reports items that stay open without
+       failing.
+     - medium
+     - Each ECO stage ends with ``flow/eco_check.tcl``, which times both
+       modes at both corners on sign-off's extraction and fails the stage,
+       taking its database back, on any open item.
+     - The partition's stage and the top's 1.1 stage pass it (run r19);
+       ``eco-check-selftest`` fails it on the unrepaired patch
+   * - G5
+     - The release notes said that the bench's author did not read the
+       RTL, which no run shows.
+     - low
+     - The verification reference states the method instead: what each
+       bench file was written from.
+     - Santiam-WCE verification, Method
+   * - G6
+     - The README called DRC clean at both levels, but no run of r15 read
+       the table RAMs' seams: the partition's DRC takes the kit's RAMs as
+       black boxes and the top's took the signed partition as one. r14
+       had found 10,308 M2.b markers there.
+     - high
+     - Sign-off's DRC of the top was run once on the 1.1 GDS with the
+       partition's layout read, as r14 read it. The README's DRC row says
+       what each run read.
+     - Run r18: G6_RESULT
+   * - G7
+     - Row R7 named a congestion map, which was not kept.
+     - low
+     - ``make congestion-maps`` draws the global-route congestion of each
+       level from its routed layout, and the pictures of the 1.1 layouts
+       are committed in ``runs/``.
+     - Run r19
+   * - G8
+     - The interface gave no outcome for ``presetn`` falling at the edge
+       that raises ``apb_psel``, nor for engine accesses in scan mode.
+     - medium
+     - Interface revision 1.1 states both, and the bench checks exactly
+       what it states.
+     - ``test=apb_reset`` (run r19)
+   * - G9
+     - A partition places 13,866 cells for 7,833 logic cells, and no table
+       says what the rest are.
+     - low
+     - ``make placed-cells`` counts each level's placed cells by function
+       from its routed DEF.
+     - The tables of run r19 in ``runs/``
+   * - G10
+     - ``make signoff`` rewrote the committed clock-pair report, so a clean
+       checkout ended with a dirty tree and the hand-off manifest said
+       "tree dirty".
+     - low
+     - Generated reports are written under ``build/``. ``make
+       record-clock-pairs`` copies the report into ``runs/`` for a commit.
+     - ``git status`` after ``make signoff`` and the manifest of run r19

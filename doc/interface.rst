@@ -105,9 +105,17 @@ second      97             last vector of the pattern
 while no run is armed or running. It rises within four ``clk_half`` cycles
 after an arm command is accepted. It falls at the edge that accepts a second
 beat with bit 97 set that completes a vector, so the next pattern waits for
-the next arm, and it falls when a stop command is accepted. The sequencer
-can send one beat in every ``clk_half`` cycle, which is one vector every
-four cycles.
+the next arm, and it falls at the ``clk_half`` edge after a stop. The
+sequencer can send one beat in every ``clk_half`` cycle, which is one vector
+every four cycles.
+
+A stop, whether a stop command or the fail limit, takes effect at its stop
+edge, the ``clk_half`` edge at which the command is accepted or the count
+edge. A beat offered at the stop edge is accepted under the pairing rules
+below, and a beat offered at the next edge, where ``seq_ready`` is still
+seen high, completes the handshake. Both are dropped, together with a held
+first beat and a complete vector that the vector register has not taken,
+and the beat at the edge after the stop edge never sets the framing flag.
 
 ``seq_clk`` stops low while the engine is in reset, so the sequencer must be
 reset asynchronously or from a clock of its own.
@@ -141,9 +149,9 @@ run closes every pin's window without judging it, so a window never spans
 two runs.
 
 A stop command (``CTRL`` bit 2) is accepted while the engine is armed or
-running. It closes the sequencer port at once. A held first beat and a
-complete vector that the vector register has not taken are dropped, and the
-engine drains as after a last vector and returns to stopped. A stop while
+running. It closes the sequencer port at once, as stated under Sequencer
+port. The engine enters draining at the first ``clk_vec`` edge after the
+stop edge and returns to stopped nine ``clk_vec`` edges later. A stop while
 the engine is stopped or draining ends with ``apb_pslverr`` and has no
 effect.
 
@@ -178,18 +186,19 @@ after ``rst_n``, and 0 turns the stop off. When a count edge brings
 and no stop command has been accepted, the engine takes that edge as the
 edge of an accepted stop command. The fail-limit flag in ``STATUS`` is set,
 and everything that a stop command does follows. ``seq_ready`` falls at the
-next ``clk_half`` edge, a held first beat and a complete vector not yet
-taken are dropped (a beat accepted at the count edge among them), and the
-engine drains and returns to stopped.
+next ``clk_half`` edge, the beats and vectors that a stop drops are dropped
+(see Sequencer port), and the engine drains and returns to stopped.
 
-For the vector taken at edge E that reaches the limit, no vector is taken
-from edge E+9 on. The vectors taken at edges E+1 to E+8, up to eight, are
-judged, counted and logged as usual, and ``FAIL_VECTORS`` can pass
-``FAIL_LIMIT`` through them. The engine is stopped again at edge E+18.
+For the vector taken at ``clk_vec`` edge E that reaches the limit, no vector
+is taken from ``clk_vec`` edge E+9 on. The vectors taken at ``clk_vec``
+edges E+1 to E+8, up to eight, are judged, counted and logged as usual, and
+``FAIL_VECTORS`` can pass ``FAIL_LIMIT`` through them. The engine enters
+draining at ``clk_vec`` edge E+9 and is stopped again at ``clk_vec`` edge
+E+18.
 
 The limit stops nothing and leaves the flag clear when a stop command was
 accepted before the count edge, or when the engine is already draining
-because the last vector was taken before edge E+8. When the last vector is
+because the last vector was taken before ``clk_vec`` edge E+8. When the last vector is
 taken at the count edge itself, that vector ends the run as usual and
 nothing is dropped, but the flag is set. A stop command accepted at the
 count edge itself ends without ``apb_pslverr``, and the flag is set. A stop
@@ -376,11 +385,17 @@ before the reset acts:
   the value from before the reset.
 - A write to an APB-side register is done, and the reset then clears the
   register if ``presetn`` clears it.
-- An engine access is issued. Its handshake completes on the engine side
-  and its reply is dropped. ``apb_psel`` is still high when the reset ends,
-  so the transfer is decoded again then and served with the registers at
-  their reset values. An engine write is thus done, and a table read returns
-  the entry at ``TBL_ADDR`` 0.
+- An engine access is issued with the APB-side registers as they were.
+  Its handshake completes on the engine side and its reply is dropped.
+  ``apb_psel`` is still high when the reset ends, so the transfer is
+  decoded and issued a second time, with ``TBL_ADDR``, ``TBL_DATA0`` and
+  ``TBL_DATA1`` at their reset values, and the second outcome is the one
+  returned. The engine thus serves it twice. A table read returns the
+  entry at ``TBL_ADDR`` 0. A table write writes the old data at the old
+  address and then the reset data at address 0. A control command that
+  took effect the first time, such as an arm or a stop, ends with
+  ``apb_pslverr`` the second time, because the engine is no longer in the
+  state that accepts it.
 
 ==========  ============  ======  ===========================================
 Address     Name          Access  Function
@@ -406,7 +421,14 @@ Address     Name          Access  Function
                                   w and 63:32 for odd w
 ==========  ============  ======  ===========================================
 
-``STATUS`` is read from synchronized copies without a handshake:
+``STATUS`` is read from synchronized copies without a handshake. A flag
+change is seen from the third ``pclk`` edge after the ``clk_half`` edge that
+follows it in the engine. The run state is carried in Gray code and the
+shown state follows the engine one step at a time, in the order stopped,
+armed, running, draining, one step per ``clk_half`` cycle, so a read can
+show a state that the engine passes through on its way (running between
+armed and draining), never another. The copies are cleared by ``rst_n``,
+not by ``presetn``.
 
 =====  ============================================================
 Bits   Content

@@ -41,7 +41,7 @@ tie cells, with 8,377 at the top for every value:
 TG    Partition            Block total
 ====  ===================  ===========
 3     5,609                30,813
-4     6,788                35,509
+4     6,788                35,529
 5     7,758                39,409
 ====  ===================  ===========
 
@@ -82,11 +82,14 @@ Unit                    Clock                 Function
                                               stop, underrun
 ``wce_dist_bank`` (x4)  ``clk_vec``           one copy of the vector and its first-of-run
                                               flag above each partition
-``wce_collect``         ``clk_half``          64 saturating fail counters, record builder
+``wce_collect``         ``clk_half``          64 saturating fail counters, record builder,
+                                              failing-vector pulse of each count edge
 ``wce_faillog``         ``clk_half``,         write pointer, Gray-coded count, read port
                         ``pclk``
 ``wce_apb``             ``pclk``,             APB slave, registers, engine handshake, table
-                        ``clk_half``          and counter access
+                        ``clk_half``          and counter access, ``FAIL_LIMIT``,
+                                              ``FAIL_VECTORS`` and the fail-limit stop
+                                              (``clk_half``)
 ======================  ====================  =================================================
 
 Units of the partition, all on ``clk``:
@@ -299,11 +302,21 @@ armed or running. It closes the sequencer port at once, drops a held first
 beat and any complete vector not yet taken, and lets the engine drain as
 after a last vector. A run can therefore be ended without ``rst_n``.
 
+From release 1.1 a run also stops when the number of its failing vectors,
+``FAIL_VECTORS``, reaches a non-zero ``FAIL_LIMIT``. Both registers sit on
+the engine side in ``clk_half``, beside the compare delay. The collector
+passes a pulse at each count edge whose vector fails on any pin, the
+engine side counts it, and the vector that brings the count to the limit
+raises the same stop request that an accepted stop command raises, so the
+port closes and the engine drains exactly as for a stop. A sticky flag
+reaches ``STATUS`` through the status synchronizer.
+
 Each distribution bank presents ``vec_first`` with the first vector of a
 run, and the compare units use it to close their windows (see Compare unit).
 
 The clear command (``CTRL`` bit 1) empties the fail log and the fail
-counters and clears the overflow, conflict and framing flags. Arm and clear
+counters, sets ``FAIL_VECTORS`` to 0 and clears the overflow, conflict,
+framing and fail-limit flags. Arm and clear
 are accepted only while the engine is stopped and every partition is idle.
 A write with both bits set clears and then arms. The states, the commands
 and their outcomes where requests meet are given in the interface
@@ -617,21 +630,45 @@ Functional ECO and spare cells
 
 Release 1.1 adds the fail-limit stop to the top as a functional ECO on the
 released top, so the partitions and every released cell of the top stay as
-they were. The RTL is synthesized again, and ``scripts/eco_patch.py``
-derives the change between the released routed netlist and the new one
-(ECO_PATCH_FIGURES). It writes the change as a patch of plain commands,
-``eco/release-1.1/wce_top.patch.tcl``, which the stage
-``flow/eco_apply.tcl`` sources on the released database. New cells are
-placed at the mean of the cells on their nets and legalized with every
-released cell locked. A new register's clock pin joins a leaf of its clock
-tree whose registers see the tree's median arrival within 50 ps, the
-nearest such leaf that still has room under the library's fanout limit of
-eight. Reset and scan-enable pins join the nearest leaf of their trees. New
-registers are scan flops and join a chain of their own clock between two
-flops of that clock, so that no chain changes clock. ``flow/eco_close.tcl``
-then repairs shift and functional mode with the released cells held, so
-that repairs only add cells, and ``flow/eco_check.tcl`` times both modes at
-both corners again and fails the stage on any open item.
+they were. The released RTL and layout scripts stay as they are in the
+release commit, from which ``make release-1.0`` rebuilds the released
+databases and holds them to the release's checksums. The 1.1 RTL is
+synthesized again, and ``scripts/eco_patch.py`` derives the change between
+the released routed netlist and the new synthesis: 37 new registers, 431
+gates and 468 nets, and 174 register inputs of ``wce_apb`` rewired. Of the
+900 register inputs whose logic the new synthesis restructured, 726 compute
+the same function as before, shown with decision diagrams, and keep their
+routed logic. It writes the change as a patch of plain commands,
+``eco/release-1.1/wce_top.patch.tcl``, which ``flow/eco_apply.tcl``
+sources on the released database. The patched netlist is proved equal to
+the RTL before layout (``eco-patch-equiv``), and sign-off's ``equiv``
+proves the final one.
+
+New cells are placed at the mean of the cells on their nets and legalized
+with every released cell locked. A new register's clock pin joins a leaf of
+its clock tree whose registers see the tree's median arrival within 50 ps,
+the nearest such leaf that still has room under the library's fanout limit
+of eight. Reset and scan-enable pins join the nearest leaf of their trees
+with room; a tree whose leaves are all full gets a buffer beside a leaf, on
+the same net above it. The new registers are loaded through plain enables
+and need no clock gate, so no new branch has to be balanced. They are scan
+flops and join a chain of their own clock between two flops of that clock,
+never behind a synchronizer's first stage or among the divider registers,
+and a new first stage is followed by its own second stage.
+``flow/eco_close.tcl`` then repairs shift and functional mode with the
+released cells held, so that repairs only add cells, and takes the changed
+paths to the released setup slack. ``flow/eco_check.tcl`` times both modes
+at both corners again and fails the stage on any open item. Skew and
+insertion are measured again on the result by sign-off's clock checks and
+by ``make clock-skew``, because every added load moves the arrival of its
+leaf.
+
+The top's sign-off configuration is that of the ECO. It keeps the locked
+limits, holds the result to the released top with ``[frozen]`` (placement,
+pins, pin order, outline, ports), compares the final netlist with the 1.1
+synthesis in ``equiv``, and gives the ECO its own targets as goals: setup
+and hold slack no worse than the released top's and no released cell moved
+or removed.
 
 The same stage places spare cells for later metal-only changes. Each island
 holds the cells that a small logic fix needs: an inverter, the two

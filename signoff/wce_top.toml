@@ -21,6 +21,24 @@ gds = "build/wce_top/$top_final.gds"
 start = "build/release-1.0/build/wce_top/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 
+# targets of the ECO: the released top's slack of run r15 holds, and no released cell
+# moves or goes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.420
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.091
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wce_top.func.sdc"]
