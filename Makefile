@@ -379,3 +379,5 @@ check-views-selftest: handoff $(VIEWS)/figures.done
 	  ! cmp -s $(VIEWS)/bad/wce_top_fast.lib $(HANDOFF)/wce_top_slow.lib || { echo "$@: FAIL (the Liberty edit changed nothing)"; exit 1; }
 	@$(call rejects,$@ timing,$(call view_timing,fast,$(VIEWS)/bad/wce_top_fast.lib,$(VIEWS)/bad/fast.txt) \
 	  > $(VIEWS)/bad/timing.txt,$(VIEWS)/bad/timing.txt,$(VIEW_CASE)/expected_timing.txt)
+
+include cells.mk

@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+import traceback
+
+FUNCTIONS = [
+    'logic', 'scan flops', 'scan lockup latches', 'clock tree', 'reset tree', 'scan-enable tree', 'hold',
+    'repair buffers', 'port buffers', 'ties', 'antenna cells', 'spares', 'no load', 'unclassified']
+APART = ['fill', 'decap', 'taps', 'macros']
+
+CLOCK_PINS = {'CLK', 'A_CLK', 'B_CLK', 'clk'}
+LATCH_CLOCK_PINS = {'GATE', 'GATE_N'}
+RESET_PINS = {'RESET_B', 'rst_n'}
+SCAN_ENABLE_PINS = {'SCE', 'scan_en'}
+
+REPAIR = re.compile(r'^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|repeater)\d+$')
+SYNTHESIS = re.compile(r'^_\d+_$|\.u_cell$')
+CLOCK_PLAN = re.compile(r'^clk_fast_(trunk_\d+|h_(left|right)_\d+|h_leg\d+_\d+|h_pin\d+)$')
+CLOCK_TAP = re.compile(r'^(clk_fast_tap|\w+_(free|gate|scan)_tap)$')
+
+
+class Failure(Exception):
+    pass
+
+
+def tokens(path):
+    with open(path) as handle:
+        for line in handle:
+            yield from line.split('#', 1)[0].split()
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        words = list(tokens(path))
+        macro = None
+        pin = None
+        index = 0
+        while index < len(words):
+            word = words[index]
+            following = words[index + 1] if index + 1 < len(words) else ''
+            index += 1
+            if word == 'MACRO':
+                macro = following
+                masters[macro] = {'class': '', 'size': None, 'pins': {}}
+                index += 1
+            elif macro is None:
+                continue
+            elif word == 'CLASS' and pin is None:
+                end = index
+                while not words[end].endswith(';'):
+                    end += 1
+                masters[macro]['class'] = ' '.join(words[index:end + 1]).rstrip(';').strip()
+                index = end + 1
+            elif word == 'SIZE' and pin is None:
+                masters[macro]['size'] = (float(following), float(words[index + 2].rstrip(';')))
+                index += 3
+            elif word == 'PIN':
+                pin = following
+                index += 1
+            elif word == 'DIRECTION' and pin is not None:
+                masters[macro]['pins'][pin] = following.rstrip(';')
+                index += 1
+            elif word == 'END' and pin is not None and following == pin:
+                pin = None
+                index += 1
+            elif word == 'END' and pin is None and following == macro:
+                macro = None
+                index += 1
+    for name, master in masters.items():
+        if master['size'] is None:
+            raise Failure('LEF macro %s has no SIZE' % name)
+    return masters
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = re.search(r'^DESIGN\s+(\S+)\s*;', text, re.M)
+    section = re.search(r'\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS', text, re.S)
+    if not design or not section:
+        raise Failure('%s has no DESIGN or COMPONENTS section' % path)
+    components = {}
+    for entry in section.group(2).split(';'):
+        words = entry.split()
+        if len(words) < 3 or words[0] != '-':
+            continue
+        placed = re.search(r'\+\s+(PLACED|FIXED|COVER)\s', entry) is not None
+        components[words[1].replace('\\', '')] = (words[2], placed)
+    if len(components) != int(section.group(1)):
+        raise Failure('%s declares %s components and holds %d' % (path, section.group(1), len(components)))
+
+    section = re.search(r'\nNETS\s+(\d+)\s*;(.*?)\nEND NETS', text, re.S)
+    if not section:
+        raise Failure('%s has no NETS section, which the tree rules need' % path)
+    nets = {}
+    for entry in re.split(r';\s*\n', section.group(2)):
+        words = entry.split()
+        if len(words) < 2 or words[0] != '-':
+            continue
+        head = re.split(r'\n\s*\+', entry, maxsplit=1)[0]
+        nets[words[1].replace('\\', '')] = [
+            (instance.replace('\\', ''), pin.replace('\\', ''))
+            for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)]
+    if len(nets) != int(section.group(1)):
+        raise Failure('%s declares %s nets and holds %d' % (path, section.group(1), len(nets)))
+    return design.group(1), components, nets
+
+
+class Layout:
+    def __init__(self, masters, components, nets):
+        self.masters = masters
+        self.components = components
+        self.nets = nets
+        self.net_of = {}
+        for net, links in nets.items():
+            for link in links:
+                self.net_of[link] = net
+        self.reached = {}
+
+    def master(self, instance):
+        return self.masters[self.components[instance][0]]
+
+    def output_net(self, instance):
+        pins = self.master(instance)['pins']
+        outputs = [pin for pin, direction in pins.items() if direction == 'OUTPUT']
+        if len(outputs) != 1:
+            return None
+        return self.net_of.get((instance, outputs[0]))
+
+    def sink(self, instance, pin):
+        # what a load pin is, or the net behind it where the load passes the signal on
+        name = self.components[instance][0]
+        if self.masters[name]['class'].startswith('CORE ANTENNACELL'):
+            return None, None
+        if is_forwarded_tap(instance):
+            return 'clock', None
+        if is_repeater(name) and pin == 'A':
+            return None, self.output_net(instance)
+        if is_mux(name) and pin in ('A0', 'A1'):
+            return None, self.output_net(instance)
+        if is_clock_gate(name):
+            if pin == 'CLK':
+                return None, self.output_net(instance)
+            if pin in SCAN_ENABLE_PINS:
+                return 'scan enable', None
+            return 'data', None
+        if pin in CLOCK_PINS or (is_latch(name) and pin in LATCH_CLOCK_PINS):
+            return 'clock', None
+        if pin in RESET_PINS:
+            return 'reset', None
+        if pin in SCAN_ENABLE_PINS:
+            return 'scan enable', None
+        return 'data', None
+
+    def unloaded(self, instance):
+        # a cell whose outputs reach no pin, through repeaters and muxes too
+        outputs = [pin for pin, direction in self.master(instance)['pins'].items() if direction == 'OUTPUT']
+        return bool(outputs) and all(not self.reach(self.net_of.get((instance, pin))) for pin in outputs)
+
+    def reach(self, start):
+        # kinds of pin that a net reaches through repeaters, clock muxes and clock gates
+        if start is None:
+            return frozenset()
+        if start in self.reached:
+            return self.reached[start]
+        pending = [(start, False)]
+        open_nets = set()
+        while pending:
+            net, expanded = pending.pop()
+            if net in self.reached:
+                continue
+            kinds = set()
+            behind = []
+            for instance, pin in self.nets.get(net, []):
+                if instance == 'PIN':
+                    kinds.add('port')
+                    continue
+                direction = self.master(instance)['pins'].get(pin)
+                if direction == 'OUTPUT':
+                    continue
+                kind, onward = self.sink(instance, pin)
+                if kind:
+                    kinds.add(kind)
+                if onward:
+                    behind.append(onward)
+            if not expanded:
+                open_nets.add(net)
+                pending.append((net, True))
+                pending.extend((onward, False) for onward in behind
+                               if onward not in self.reached and onward not in open_nets)
+                continue
+            for onward in behind:
+                kinds |= self.reached.get(onward, set())
+            self.reached[net] = frozenset(kinds)
+            open_nets.discard(net)
+        return self.reached[start]
+
+
+def is_repeater(master):
+    return re.match(r'sg13g2_(buf|inv|dlygate)', master) is not None
+
+
+def is_mux(master):
+    return re.match(r'sg13g2_mux2_', master) is not None
+
+
+def is_clock_gate(master):
+    return re.match(r'sg13g2_s?lgcp_', master) is not None
+
+
+def is_latch(master):
+    return re.match(r'sg13g2_dl[lh]', master) is not None
+
+
+def is_forwarded_tap(instance):
+    return instance.endswith('_tap_buffer')
+
+
+def kind_of_repeater(master):
+    if 'dlygate' in master:
+        return 'delay cells'
+    if '_inv_' in master:
+        return 'inverters'
+    return 'buffers'
+
+
+def classify(layout, instance):
+    name, placed = layout.components[instance]
+    master = layout.masters[name]
+    lef_class = master['class']
+
+    if lef_class.startswith('BLOCK'):
+        return 'macros', name
+    if lef_class.startswith('CORE SPACER'):
+        return ('decap', name) if 'decap' in name else ('fill', name)
+    if lef_class.startswith('CORE WELLTAP'):
+        return 'taps', name
+    if not placed:
+        return 'unclassified', 'not placed'
+
+    if instance.startswith('spare'):
+        return 'spares', name
+    if lef_class.startswith('CORE ANTENNACELL'):
+        if instance.startswith('block_diode_'):
+            return 'antenna cells', 'diodes at block pins, routing stage'
+        if instance.startswith('ANTENNA_'):
+            return 'antenna cells', 'diodes of antenna repair'
+        return 'antenna cells', 'diodes of no named step'
+    if name in ('sg13g2_tiehi', 'sg13g2_tielo'):
+        if instance.startswith('tie_split_'):
+            return 'ties', 'split from buffered tie nets'
+        if instance.startswith('scan_lockup_tie_'):
+            return 'ties', 'reset ties of lockup latches'
+        if SYNTHESIS.search(instance):
+            return 'ties', 'synthesis'
+        load = re.match(r'^(.*)_\d+$', instance)
+        if load and load.group(1) in layout.components:
+            return 'ties', 'added by repair beside their loads'
+        return 'unclassified', 'tie cell of no named step'
+    if name.startswith('sg13g2_sdf'):
+        return 'scan flops', name
+    if is_latch(name):
+        if re.match(r'^scan_lockup_\d+_\d+$', instance):
+            return 'scan lockup latches', name
+        return 'unclassified', 'latch that is no lockup latch'
+    if re.match(r'sg13g2_s?df', name):
+        return 'unclassified', 'register without scan'
+    if is_clock_gate(name):
+        return 'clock tree', 'clock gates'
+
+    if layout.unloaded(instance):
+        return 'no load', name
+
+    if re.match(r'^hold\d+$', instance):
+        return 'hold', 'hold repair, ' + kind_of_repeater(name)
+    if re.match(r'^(input|output)\d+$', instance):
+        side = 'input' if instance.startswith('input') else 'output'
+        return 'port buffers', '%s buffers%s' % (side, ', sized to delay cells' if 'dlygate' in name else '')
+    if re.match(r'^\w+_port_buffer\d*$', instance):
+        return 'port buffers', 'buffers placed by hand at ports'
+    if is_forwarded_tap(instance):
+        return 'clock tree', 'forwarded clock taps'
+    if instance.startswith('balance_'):
+        return 'clock tree', 'balance delay cells'
+    if CLOCK_PLAN.match(instance):
+        return 'clock tree', 'trunk and H tree of placed buffers'
+    if CLOCK_TAP.match(instance):
+        return 'clock tree', 'clock taps of placed buffers'
+
+    if instance.startswith('clkbuf_'):
+        maker = 'tree builder'
+    elif REPAIR.match(instance):
+        maker = 'repair'
+    elif re.match(r'^remap\d+$', instance):
+        maker = 'remap'
+    elif SYNTHESIS.search(instance):
+        maker = 'synthesis'
+    else:
+        return 'unclassified', 'no rule for the name'
+
+    if is_repeater(name) or is_mux(name):
+        reach = layout.reach(layout.output_net(instance))
+        if reach == {'clock'}:
+            if is_mux(name):
+                return 'clock tree', 'clock muxes'
+            if instance.startswith('clkbuf_ram_'):
+                return 'clock tree', 'RAM clock leaf buffers'
+            return 'clock tree', '%s %s' % (maker, kind_of_repeater(name))
+        if is_repeater(name) and reach == {'reset'}:
+            return 'reset tree', '%s %s' % (maker, kind_of_repeater(name))
+        if is_repeater(name) and reach == {'scan enable'}:
+            return 'scan-enable tree', '%s %s' % (maker, kind_of_repeater(name))
+
+    if maker == 'tree builder':
+        return 'unclassified', 'tree builder cell on a net with %s loads' % ' and '.join(
+            sorted(layout.reach(layout.output_net(instance))))
+    if maker == 'repair':
+        if not is_repeater(name):
+            return 'unclassified', 'repair name on a gate'
+        return 'repair buffers', '%s %s' % (instance.rstrip('0123456789'), kind_of_repeater(name))
+    if maker == 'remap':
+        return 'logic', 'gates remapped by timing repair'
+    if is_repeater(name):
+        return 'logic', 'synthesis %s' % kind_of_repeater(name)
+    return 'logic', 'synthesis gates'
+
+
+def number(value, digits=0):
+    return '{:,.{}f}'.format(value, digits)
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows if row) for column in range(len(header))]
+    rule = '  '.join('=' * width for width in widths)
+    lines = [rule, '  '.join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        if row is None:
+            lines.append(rule)
+            continue
+        cells = []
+        for column, (text, width) in enumerate(zip(row, widths)):
+            cells.append(str(text).ljust(width) if column == 0 or not re.match(r'^[\d,.]+$', str(text))
+                         else str(text).rjust(width))
+        lines.append('  '.join(cells).rstrip())
+    lines.append(rule)
+    return '\n'.join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--lef', action='append', default=[], required=True)
+    parser.add_argument('--tsv')
+    parser.add_argument('--rst')
+    parser.add_argument('--allow-unclassified', action='store_true')
+    arguments = parser.parse_args()
+
+    try:
+        masters = read_lef(arguments.lef)
+        design, components, nets = read_def(arguments.def_file)
+    except (OSError, Failure) as error:
+        print('placed cells: %s' % error)
+        return 2
+    unknown = sorted({master for master, placed in components.values() if master not in masters})
+    if unknown:
+        print('placed cells: masters in no LEF: %s' % ', '.join(unknown))
+        return 2
+
+    layout = Layout(masters, components, nets)
+    counts = collections.Counter()
+    areas = collections.Counter()
+    sources = collections.Counter()
+    source_areas = collections.Counter()
+    unclassified = []
+    unloaded = []
+    for instance in sorted(components):
+        function, source = classify(layout, instance)
+        width, height = masters[components[instance][0]]['size']
+        counts[function] += 1
+        areas[function] += width * height
+        sources[function, source] += 1
+        source_areas[function, source] += width * height
+        if function == 'unclassified':
+            unclassified.append('%s %s: %s' % (instance, components[instance][0], source))
+        if function == 'no load':
+            unloaded.append('%s %s' % (instance, components[instance][0]))
+
+    placed = sum(counts[function] for function in FUNCTIONS)
+    placed_area = sum(areas[function] for function in FUNCTIONS)
+    rows = [(function, number(counts[function]), number(areas[function], 2)) for function in FUNCTIONS]
+    rows += [None, ('placed cells', number(placed), number(placed_area, 2))]
+    apart = [(function, number(counts[function]), number(areas[function], 2)) for function in APART]
+    detail = [(function, source, number(sources[function, source]), number(source_areas[function, source], 2))
+              for function in FUNCTIONS for (row, source) in sorted(sources) if row == function]
+
+    title = 'Placed cells of %s' % design
+    text = [title, '=' * len(title), '',
+            'The placed cells of %s by function. The total counts every component' % arguments.def_file,
+            'except fill, decap, taps and macros, as sign-off\'s placed_cells and cell_area_um2 do.', '',
+            rst_table(('Function', 'Cells', 'Area (um2)'), rows), '',
+            'Counted apart:', '',
+            rst_table(('Kind', 'Cells', 'Area (um2)'), apart), '',
+            'By source:', '',
+            rst_table(('Function', 'Source', 'Cells', 'Area (um2)'), detail)]
+    if unloaded:
+        text += ['', 'Cells whose outputs reach no pin:', '']
+        text += ['- ' + line for line in unloaded]
+    if unclassified:
+        text += ['', 'Unclassified cells:', '']
+        text += ['- ' + line for line in unclassified]
+    report = '\n'.join(text) + '\n'
+    print(report, end='')
+    if arguments.rst:
+        with open(arguments.rst, 'w') as handle:
+            handle.write(report)
+    if arguments.tsv:
+        with open(arguments.tsv, 'w') as handle:
+            handle.write('level\tfunction\tsource\tcells\tarea_um2\n')
+            for function in FUNCTIONS + APART:
+                for (row, source), count in sorted(sources.items()):
+                    if row == function:
+                        handle.write('%s\t%s\t%s\t%d\t%.4f\n' % (design, function, source, count,
+                                                                   source_areas[row, source]))
+            handle.write('%s\tplaced cells\tall\t%d\t%.4f\n' % (design, placed, placed_area))
+
+    if unclassified and not arguments.allow_unclassified:
+        print('placed cells %s: FAIL, %d unclassified cells' % (design, len(unclassified)))
+        return 1
+    print('placed cells %s: %d placed, %d unclassified' % (design, placed, len(unclassified)))
+    return 0
+
+
+if __name__ == '__main__':
+    # a crash must not pass for the exit code of unclassified cells
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
