@@ -26,6 +26,7 @@ placed-cells: $(PG_FINAL_DEF) $(TOP_FINAL_DEF) $(PG_LEF)
 # a tree builder buffer that also drives data, a buffer of no named step and a
 # register without scan
 CELL_CASE := tests/cases/placed_cells_unknown
+ci: placed-cells-selftest
 placed-cells-selftest:
 	@mkdir -p $(CELLS)/bad
 	@$(call rejects,$@,python3 scripts/placed_cells.py --def $(CELL_CASE)/case.def \
