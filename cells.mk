@@ -1,6 +1,6 @@
 # placed cells of each level's routed layout by function, and the bad case that
-# the table must reject. Other layouts are given as PG_FINAL_DEF and TOP_FINAL_DEF;
-# the top's table reads the partition's abstract beside the partition's DEF
+# the table must reject. PG_FINAL_DEF and TOP_FINAL_DEF name other layouts, and the
+# top's table reads the partition's abstract from beside the partition's DEF
 PG_FINAL_DEF ?= build/wce_pgroup/6_final.def
 TOP_FINAL_DEF ?= build/wce_top/6_final.def
 PG_LEF ?= $(dir $(PG_FINAL_DEF))wce_pgroup.lef
@@ -31,3 +31,36 @@ placed-cells-selftest:
 	@mkdir -p $(CELLS)/bad
 	@$(call rejects,$@,python3 scripts/placed_cells.py --def $(CELL_CASE)/case.def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef > $(CELLS)/bad/case.txt,$(CELLS)/bad/case.txt,$(CELL_CASE)/expected.txt)
+
+# congestion pictures, each level's routed DEF routed again globally in OpenROAD
+# with the routing stage's layers and adjustments, one thread a level
+CONGESTION := build/congestion
+CONGESTION_CPUS ?= 0-3
+CONGESTION_WIDTH ?= 2000
+CONGESTION_DEF_wce_pgroup = $(PG_FINAL_DEF)
+CONGESTION_DEF_wce_top = $(TOP_FINAL_DEF)
+CONGESTION_BLOCKS_wce_top = $(PG_LEF)
+
+.PHONY: congestion-maps
+congestion-maps: $(foreach level,$(LEVELS),$(CONGESTION)/$(level)/congestion.png)
+
+# the summary takes the router's layer table and counts the capacities that it
+# wrapped, which inflate a layer's resources in that table
+define congestion_rule
+$(CONGESTION)/$(1)/congestion.png: $(CONGESTION_DEF_$(1)) $(CONGESTION_BLOCKS_$(1)) flow/congestion.tcl flow/$(1).cfg.tcl
+	@rm -rf $(CONGESTION)/$(1) && mkdir -p $(CONGESTION)/$(1)
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) DEF=$(CONGESTION_DEF_$(1)) BLOCK_LEFS="$(CONGESTION_BLOCKS_$(1))" CONGESTION_DIR=$(CONGESTION)/$(1) \
+	  THREADS=1 IMAGE_WIDTH=$(CONGESTION_WIDTH) QT_QPA_PLATFORM=offscreen taskset -c $(CONGESTION_CPUS) timeout 90m \
+	  openroad -threads 1 -no_splash -exit flow/congestion.tcl > $(CONGESTION)/$(1)/congestion.log 2>&1 \
+	  || { tail -20 $(CONGESTION)/$(1)/congestion.log; rm -f $$@; exit 1; }; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	{ echo "$(1): global route of $(CONGESTION_DEF_$(1)) in $$$$seconds s"; \
+	  sed -n '/GRT-0096/,/^Total /p' $(CONGESTION)/$(1)/congestion.log; \
+	  echo "wrapped capacities (GRT-0113, GRT-0114): $$$$(grep -c 'GRT-011[34]' $(CONGESTION)/$(1)/congestion.log)"; \
+	} > $(CONGESTION)/$(1)/summary.txt
+	@grep -q '^Total ' $(CONGESTION)/$(1)/summary.txt && [ -s $$@ ] \
+	  || { echo "congestion-maps: $(1) wrote no congestion table or picture"; rm -f $$@; exit 1; }
+	@cat $(CONGESTION)/$(1)/summary.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call congestion_rule,$(level))))
