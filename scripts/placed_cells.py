@@ -398,8 +398,9 @@ def main():
 
     title = 'Placed cells of %s' % design
     text = [title, '=' * len(title), '',
-            'The placed cells of %s by function. The total counts every component' % arguments.def_file,
-            'except fill, decap, taps and macros, as sign-off\'s placed_cells and cell_area_um2 do.', '',
+            'Layout ``%s``.' % arguments.def_file, '',
+            'The total counts every component except fill, decap, taps and macros, as',
+            'sign-off\'s placed_cells and cell_area_um2 do.', '',
             rst_table(('Function', 'Cells', 'Area (um2)'), rows), '',
             'Counted apart:', '',
             rst_table(('Kind', 'Cells', 'Area (um2)'), apart), '',
