@@ -461,3 +461,5 @@ check-views-selftest: handoff $(VIEW_FIGURES)
 	@$(call rejects,$@ shift arcs,$(call view_timing,shift,slow,$(VIEWS)/bad/wce_top_shift_slow.lib,\
 	  $(VIEWS)/bad/shift_slow.txt) > $(VIEWS)/bad/shift_arcs.txt,$(VIEWS)/bad/shift_arcs.txt,\
 	  $(VIEW_CASE)/expected_shift_arcs.txt)
+
+include cells.mk
