@@ -8,8 +8,10 @@ specification changed it. The changed plan was then reviewed again, by
 reviewers who had no part in it, against the requirements and the plan
 only, and rows C1 to C8 are the faults found there. Rows F1 to F9 are the
 findings of the closure review of the built design, before release 1.0,
-and rows G1 to G10 those of the review of release 1.0, closed in release
-1.1.
+rows G1 to G10 those of the review of release 1.0, closed in release 1.1,
+and rows H1 to H11 those of the review of the 1.1 change (interface
+revision 1.1 and the plan's functional ECO) by a reviewer who had no part
+in it.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -436,3 +438,95 @@ Santiam-WCE release 1.0, Open items.
      - Generated reports are written under ``build/``. ``make
        record-clock-pairs`` copies the report into ``runs/`` for a commit.
      - ``git status`` after ``make signoff`` and the manifest of run r19
+   * - H1
+     - ``presetn`` falls as ``apb_psel`` rises on a ``TBL_CMD`` write. The
+       write is issued at the setup edge, and again with the reset
+       registers when the reset ends, so two entries change where the
+       interface said the write was done once; a repeated arm or stop ends
+       with ``apb_pslverr`` after it took effect.
+     - high
+     - The interface states that the engine serves such an access twice
+       and gives each outcome. The behaviour is release 1.0's and the RTL
+       is not changed for it.
+     - ``test=apb_reset`` (table read and compare-delay write at
+       ``presetn``); the table write and the repeated control command are
+       not run
+   * - H2
+     - A beat offered at the ``clk_half`` edge after a limit stop, where
+       ``seq_ready`` is still seen high, has no stated fate.
+     - medium
+     - The interface defines the stop edge for a stop command and for the
+       limit, and states that beats at the stop edge and at the next edge
+       are dropped, the second without the framing flag.
+     - ``test=fail_limit`` stop sweep (run r19)
+   * - H3
+     - The limit stop named edges E+9 and E+18 without a clock, and the
+       drain rule after a last vector gives E+17.
+     - medium
+     - Every edge of the limit stop is a ``clk_vec`` edge. A stop enters
+       draining at the first ``clk_vec`` edge after the stop edge and is
+       stopped nine edges later.
+     - ``test=fail_limit`` (run r19)
+   * - H4
+     - STATUS gave no delay from the engine to a read, did not say that the
+       shown run state passes through running between armed and draining,
+       nor whether ``presetn`` clears the copies.
+     - medium
+     - The interface gives the delay (third ``pclk`` edge after the next
+       ``clk_half`` edge), the one-step order of the shown state, and that
+       only ``rst_n`` clears the copies.
+     - ``test=fail_limit``, ``test=apb_reset`` (run r19)
+   * - H5
+     - The plan did not say how the released design stays rebuildable, gave
+       the ECO no targets of its own and no figures, and its checks did not
+       measure skew and insertion again.
+     - medium
+     - The release commit rebuilds the released databases
+       (``make release-1.0``, held to the release's checksums); the top's
+       configuration carries ``[frozen]`` and goals; the plan gives the
+       patch's figures, and sign-off's clock checks and ``make
+       clock-skew`` measure the result.
+     - Run r19
+   * - H6
+     - A new register behind a new clock gate would need a balanced branch
+       that the ECO cannot build.
+     - medium
+     - The new registers use plain enables and no clock gate, as the plan
+       states.
+     - Top sign-off clocks (run r19)
+   * - H7
+     - The ECO's chain rule allowed a new register between a
+       synchronizer's two stages, and the first layout put the new status
+       synchronizer's first stage between the acknowledge synchronizer's
+       stages.
+     - medium
+     - No register goes in behind a first stage or among the divider
+       registers, and a new first stage is followed by its own second
+       stage.
+     - ``scan-shift-top`` and top sign-off crossings (run r19)
+   * - H8
+     - The spare flip-flop was a plain flop, so a fix that used it would
+       add a register outside scan.
+     - medium
+     - The spare flop is a scan flop with its scan inputs tied, which a fix
+       can stitch into a chain.
+     - Top sign-off structure (run r19)
+   * - H9
+     - The port buffers in the rows below the partitions were 1,334 um from
+       the nearest spare island.
+     - low
+     - Four islands stand in those rows, one below each partition.
+     - Picture of run r19
+   * - H10
+     - Reset and scan-enable pins were said to join the nearest leaf, with
+       no word on the fanout limit.
+     - low
+     - They join the nearest leaf with room under the limit of eight, as
+       the plan now states.
+     - Top sign-off electrical (run r19)
+   * - H11
+     - The plan's TG 4 total read 35,509 (4 x 6,788 + 8,377 = 35,529), and
+       its run-control text and units table left out the new registers.
+     - low
+     - Corrected.
+     - Santiam-WCE design plan
