@@ -2,7 +2,7 @@
 # the table must reject. PG_FINAL_DEF and TOP_FINAL_DEF name other layouts, and the
 # top's table reads the partition's abstract from beside the partition's DEF
 PG_FINAL_DEF ?= build/wce_pgroup/6_final.def
-TOP_FINAL_DEF ?= build/wce_top/6_final.def
+TOP_FINAL_DEF ?= build/wce_top/$(TOP_FINAL).def
 PG_LEF ?= $(dir $(PG_FINAL_DEF))wce_pgroup.lef
 CELLS := build/cells
 

@@ -254,6 +254,8 @@ def classify(layout, instance):
             return 'ties', 'split from buffered tie nets'
         if instance.startswith('scan_lockup_tie_'):
             return 'ties', 'reset ties of lockup latches'
+        if instance.startswith('eco_tie_'):
+            return 'ties', 'ties of the 1.1 ECO'
         if SYNTHESIS.search(instance):
             return 'ties', 'synthesis'
         load = re.match(r'^(.*)_\d+$', instance)
@@ -296,6 +298,8 @@ def classify(layout, instance):
         maker = 'repair'
     elif re.match(r'^remap\d+$', instance):
         maker = 'remap'
+    elif re.match(r'^eco_(leaf_)?\d+$', instance):
+        maker = 'ECO'
     elif SYNTHESIS.search(instance):
         maker = 'synthesis'
     else:
@@ -323,6 +327,8 @@ def classify(layout, instance):
         return 'repair buffers', '%s %s' % (instance.rstrip('0123456789'), kind_of_repeater(name))
     if maker == 'remap':
         return 'logic', 'gates remapped by timing repair'
+    if maker == 'ECO':
+        return 'logic', 'gates of the 1.1 ECO'
     if is_repeater(name):
         return 'logic', 'synthesis %s' % kind_of_repeater(name)
     return 'logic', 'synthesis gates'
