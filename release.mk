@@ -88,3 +88,13 @@ eco-check-selftest: build/wce_top/7_apply.odb
 	@$(call rejects,$@,$(call stage_env,wce_top,eco_check) CHECK_STAGE=7_apply $(PNR) \
 	  -log build/wce_top/reports/7_apply_check.log flow/eco_check.tcl > /dev/null,build/wce_top/reports/7_apply_check.log,\
 	  tests/cases/eco_check_open/expected.txt)
+
+# the routed top with the cells that the ECO added and the spare islands marked
+ECO_PICTURE_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  build/wce_pgroup/wce_pgroup.lef
+.PHONY: eco-picture
+eco-picture: build/flow/wce_top_eco.png
+build/flow/wce_top_eco.png: build/wce_top/7_eco.odb scripts/eco_picture.py
+	@mkdir -p build/flow
+	$(PYTHON) scripts/eco_picture.py --def build/wce_top/7_eco.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) \
+	  --changes build/wce_top/reports/eco_changes_1.1.txt --output $@ --width 1200
