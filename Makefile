@@ -173,8 +173,9 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 # fails if any of them failed
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
-signoff: all
-	@failed=""; \
+signoff: all eco-patch
+	@failed=""; mkdir -p build; \
+	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
 	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
 	signoff run signoff/wce_top.toml -D top_final=$(TOP_FINAL) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/wce_top || failed="$$failed wce_top"; \
@@ -186,6 +187,8 @@ signoff: all
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
 	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest eco-check-selftest || failed="$$failed eco"; \
+	$(MAKE) placed-cells placed-cells-selftest eco-picture || failed="$$failed cells"; \
+	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

@@ -98,3 +98,13 @@ build/flow/wce_top_eco.png: build/wce_top/7_eco.odb scripts/eco_picture.py
 	@mkdir -p build/flow
 	$(PYTHON) scripts/eco_picture.py --def build/wce_top/7_eco.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) \
 	  --changes build/wce_top/reports/eco_changes_1.1.txt --output $@ --width 1200
+
+# the release run's tables and pictures copied into runs/ for a commit, under the
+# run's name
+RELEASE_RUN ?= r19
+.PHONY: record-release
+record-release: record-clock-pairs
+	@for level in $(LEVELS); do \
+	  cp $(CELLS)/$$level.rst runs/$(RELEASE_RUN)_cells_$$level.rst && \
+	  cp $(CONGESTION)/$$level/congestion.png runs/$(RELEASE_RUN)_congestion_$$level.png || exit 1; done
+	cp build/flow/wce_top_eco.png runs/$(RELEASE_RUN)_eco.png

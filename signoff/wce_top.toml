@@ -21,6 +21,11 @@ gds = "build/wce_top/$top_final.gds"
 start = "build/release-1.0/build/wce_top/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 
+# the committed ECO patch and its summary are the ones that the netlists give
+[[rebuilt]]
+committed = "eco/release-1.1/wce_top.patch.*"
+built = "build/eco/wce_top.patch.*"
+
 # targets of the ECO: the released top's slack of run r15 holds, and no released cell
 # moves or goes
 [[goal]]
