@@ -75,7 +75,7 @@
       "+test=config",
       "+test=sequencer_hold",
       "+test=random +seed=1",
-      "+test=presetn_setup"
+      "+test=fail_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,7 +58,7 @@
       "+test=config",
       "+test=sequencer_hold",
       "+test=random +seed=1",
-      "+test=presetn_setup"
+      "+test=fail_limit"
     ],
     "instance": "dut.u_pg0"
   },

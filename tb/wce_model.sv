@@ -63,6 +63,7 @@ package wce_model_pkg;
     longint accept_cycle;
     longint take_cycle;
     bit capture_on_vec;
+    bit counted;
 
     function new();
       uid = 0;
@@ -75,6 +76,7 @@ package wce_model_pkg;
       accept_cycle = -1;
       take_cycle = -1;
       capture_on_vec = 0;
+      counted = 0;
       for (int p = 0; p < PINS; p++) begin
         chars[p] = 0;
         for (int s = 0; s < SLOTS; s++) begin
@@ -108,6 +110,11 @@ package wce_model_pkg;
     bit framing;
     bit overflow;
     bit conflict;
+    bit limit_flag;
+    int unsigned fail_limit;
+    int unsigned fail_vectors;
+    longint limit_edge;
+    bit port_open;
     bit held_valid;
     bit [97:0] held_beat;
     wce_vector pending;
@@ -150,6 +157,11 @@ package wce_model_pkg;
       framing = 0;
       overflow = 0;
       conflict = 0;
+      limit_flag = 0;
+      fail_limit = 0;
+      fail_vectors = 0;
+      limit_edge = -1;
+      port_open = 0;
       held_valid = 0;
       held_beat = 0;
       pending = null;
@@ -183,6 +195,10 @@ package wce_model_pkg;
       vec_count = 0;
       underrun = 0;
       underrun_vec = 0;
+      fail_vectors = 0;
+      limit_flag = 0;
+      limit_edge = -1;
+      port_open = 1;
     endfunction
 
     function void clear();
@@ -191,14 +207,27 @@ package wce_model_pkg;
       overflow = 0;
       conflict = 0;
       framing = 0;
+      limit_flag = 0;
+      fail_vectors = 0;
     endfunction
 
     // stop: the port closes, beats not yet taken are dropped and the run drains
     function void stop();
       if (state != ARMED && state != RUNNING) problem.push_back($sformatf("model: stop applied in state %0d", state));
       state = DRAINING;
+      port_open = 0;
       held_valid = 0;
       pending = null;
+    endfunction
+
+    // the fail limit acts at the count edge as a stop accepted there, after
+    // the vector register has taken its vector at that edge
+    function void limit_stop(longint count_edge);
+      if (state == RUNNING) state = DRAINING;
+      port_open = 0;
+      held_valid = 0;
+      pending = null;
+      limit_edge = count_edge;
     endfunction
 
     function void drained();
@@ -212,6 +241,7 @@ package wce_model_pkg;
     // one accepted beat; returns 1 when it completes a vector
     function bit beat(bit first, bit [97:0] data, longint present_cycle, longint accept_cycle, bit on_vec);
       wce_vector v;
+      if (!port_open) return 0;
       if (first) begin
         if (held_valid) begin
           framing = 1;
@@ -238,6 +268,7 @@ package wce_model_pkg;
       v.accept_cycle = accept_cycle;
       v.capture_on_vec = on_vec;
       held_valid = 0;
+      if (v.last) port_open = 0;
       if (pending != null)
         problem.push_back($sformatf("model: vector completed at cycle %0d while another waits", accept_cycle));
       pending = v;
@@ -336,18 +367,34 @@ package wce_model_pkg;
       end
     endfunction
 
-    // counters and log once a vector's strobes are all judged
-    function void finish(wce_vector v);
+    // counters, FAIL_VECTORS and log at the count edge, E+8; returns 1 when
+    // the count brings FAIL_VECTORS to the limit while running
+    function bit count(wce_vector v);
+      bit reached = 0;
+      v.counted = 1;
       for (int p = 0; p < PINS; p++)
         if (v.fail_mask[p] && fail_count[p] < COUNT_MAX) fail_count[p]++;
       if (v.conflict) conflict = 1;
       if (v.fail_mask != 0) begin
         failing_vectors++;
+        if (fail_vectors < COUNT_MAX) begin
+          fail_vectors++;
+          reached = fail_limit != 0 && fail_vectors == fail_limit;
+        end
         if (log_record.size() + 2 <= LOG_RECORDS) begin
           log_record.push_back(v.header());
           log_record.push_back(v.fail_mask);
         end else overflow = 1;
       end
+      if (reached && state == RUNNING) begin
+        limit_flag = 1;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // the last vector's results are in, E+9
+    function void finish(wce_vector v);
       if (v.last) state = STOPPED;
     endfunction
 
@@ -356,8 +403,8 @@ package wce_model_pkg;
       return (word % 2 == 0) ? record[31:0] : record[63:32];
     endfunction
 
-    function bit [7:0] status_flags();
-      return {2'b00, conflict, overflow, framing, underrun, 2'(state)};
+    function bit [8:0] status_flags();
+      return {limit_flag, 2'b00, conflict, overflow, framing, underrun, 2'(state)};
     endfunction
   endclass
 

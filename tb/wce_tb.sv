@@ -74,6 +74,8 @@ module wce_tb;
   localparam bit [15:0] A_VEC_COUNT = 16'h000C;
   localparam bit [15:0] A_UNDERRUN_VEC = 16'h0010;
   localparam bit [15:0] A_LOG_COUNT = 16'h0014;
+  localparam bit [15:0] A_FAIL_LIMIT = 16'h0018;
+  localparam bit [15:0] A_FAIL_VECTORS = 16'h001C;
   localparam bit [15:0] A_TBL_ADDR = 16'h0020;
   localparam bit [15:0] A_TBL_DATA0 = 16'h0024;
   localparam bit [15:0] A_TBL_DATA1 = 16'h0028;
@@ -95,8 +97,10 @@ module wce_tb;
   localparam real RESET_DRIVE_NS = 2.0;
 
   localparam int EVENT_LATENCY = 13;
+  localparam int COUNT_LATENCY = 32;
   localparam int RESULT_LATENCY = 36;
-  localparam int ERROR_LIMIT = 40;
+  localparam int LIMIT_DRAIN = 40;
+  int error_limit = 40;
 
   string test_name = "workload";
   real period_ns = 7.5;
@@ -130,8 +134,8 @@ module wce_tb;
   // reporting
   function automatic void error(string message);
     errors++;
-    if (errors <= ERROR_LIMIT) $display("ERROR t=%0t cycle %0d: %s", $time, cyc, message);
-    if (errors == ERROR_LIMIT) begin
+    if (errors <= error_limit) $display("ERROR t=%0t cycle %0d: %s", $time, cyc, message);
+    if (errors == error_limit) begin
       $display("BENCH FAIL: %0d errors, stopping at the limit (test=%s)", errors, test_name);
       $finish;
     end
@@ -246,7 +250,12 @@ module wce_tb;
     else rst_fall_p = pcyc;
   end
 
-  always @(presetn) if (!presetn) preset_fall_p = pcyc;
+  longint preset_rise_p = -1000;
+
+  always @(presetn) begin
+    if (!presetn) preset_fall_p = pcyc;
+    else preset_rise_p = pcyc;
+  end
 
   always @(posedge pclk) begin
     if (presetn) preset_low_edges <= 0;
@@ -276,6 +285,16 @@ module wce_tb;
   int state_value [$];
   longint last_stop_cycle = -1000;
   longint stop_due_cycle = -1;
+  longint stop_accept_cycle = -1;
+  bit stop_blind = 0;
+  longint limit_ready_check = -1;
+  longint limit_drain_cycle = -1;
+  real limit_stopped_time = -1.0;
+  int limit_stops = 0;
+  longint taken_at [int];
+  real taken_time [int];
+  real stop_accept_time = -1.0;
+  real stop_setup_time = -1.0;
   int patterns_done = 0;
   int log_checked = 0;
 
@@ -387,6 +406,7 @@ module wce_tb;
   bit stop_draining = 0;
   longint stop_deadline = -1;
   bit arm_applied = 0;
+  bit flush_items = 0;
   longint ready_due = -1;
   longint last_beat_cycle = -1;
   int reset_hold_cycles = 20;
@@ -453,6 +473,8 @@ module wce_tb;
     exp_stb_vern = 0;
     stop_due_cycle = -1;
     stop_draining = 0;
+    limit_ready_check = -1;
+    limit_drain_cycle = -1;
     expect_ready_low = 0;
     arm_applied = 0;
     log_checked = 0;
@@ -560,6 +582,19 @@ module wce_tb;
       end
       presenting = 0;
     end
+    if (flush_items) begin
+      item_q.delete();
+      presenting = 0;
+      flush_items = 0;
+    end
+
+    // After a limit stop seq_ready falls one clk_half edge late, and the
+    // interface does not say what becomes of a beat taken at that edge, so
+    // none is offered there.
+    if (n == model.limit_edge && !presenting) begin
+      idle_inputs();
+      return;
+    end
     if (presenting) return;
     while (item_q.size() > 0) begin
       item_t it = item_q[0];
@@ -627,6 +662,8 @@ module wce_tb;
     int i;
     int delay;
     bit entering;
+    bit limit_due;
+    wce_vector taken;
 
     // reset pin
     if (rst_n != rst_level_seen) begin
@@ -723,7 +760,12 @@ module wce_tb;
       judge_mask[i] = 0;
     end
 
-    // results nine clk_vec cycles after the take
+    // counted eight clk_vec cycles after the take, done at nine
+    limit_due = 0;
+    foreach (finish_q[k]) begin
+      if (finish_q[k].take_cycle + COUNT_LATENCY > n) break;
+      if (!finish_q[k].counted && model.count(finish_q[k])) limit_due = 1;
+    end
     while (finish_q.size() > 0 && finish_q[0].take_cycle + RESULT_LATENCY <= n) begin
       wce_vector v = finish_q.pop_front();
       model.finish(v);
@@ -742,13 +784,36 @@ module wce_tb;
     end
 
     // vector register
+    taken = null;
     if (is_vec_edge(n) && !engine_in_reset) begin
       bit idle;
-      wce_vector v = model.vector_edge(n, idle);
-      if (v != null) begin
-        if (v.number == 0) for (int p = 0; p < 64; p++) device_window_open[p] = 0;
-        schedule_vector(v);
+      taken = model.vector_edge(n, idle);
+      if (taken != null) begin
+        if (taken.number == 0) for (int p = 0; p < 64; p++) device_window_open[p] = 0;
+        taken_at[taken.number] = n;
+        taken_time[taken.number] = $realtime - OBSERVE_NS;
+        schedule_vector(taken);
       end
+      note_state();
+    end
+
+    // a limit stop takes its count edge as the edge of a stop command; a last
+    // vector taken there ends the run as usual
+    if (limit_due) begin
+      model.limit_stop(n);
+      limit_stops++;
+      limit_ready_check = n + 2;
+      if (taken == null || !taken.last) begin
+        limit_drain_cycle = n + LIMIT_DRAIN;
+        stop_due_cycle = n + LIMIT_DRAIN;
+      end
+      note_state();
+    end
+    if (n == limit_drain_cycle) begin
+      limit_drain_cycle = -1;
+      stop_due_cycle = -1;
+      limit_stopped_time = $realtime - OBSERVE_NS;
+      if (model.state == DRAINING) model.drained();
       note_state();
     end
 
@@ -760,13 +825,31 @@ module wce_tb;
     ready_now = seq_ready;
     if (half && reset_acted) begin
       accepted = seq_valid && ready_prev;
+
+      // a stop command is accepted at the clk_half edge where seq_ready falls
+      if (stop_pending && stop_accept_cycle < 0) begin
+        if (ready_prev && !ready_now && n != limit_ready_check) begin
+          if (accepted && !current.first && current.data[97] && model.held_valid) stop_blind = 1;
+          else begin
+            stop_accept_cycle = n;
+            stop_accept_time = $realtime - OBSERVE_NS;
+            expect_ready_low = 1;
+            if (model.limit_edge != n) begin
+              model.stop();
+              stop_draining = 1;
+              stop_deadline = n + RESULT_LATENCY + LIMIT_DRAIN;
+            end
+          end
+        end else if (!ready_now && (model.state == ARMED || model.state == RUNNING)) stop_blind = 1;
+      end
       driver_step(n, accepted);
       note_state();
     end
     if (reset_acted && clocks_running && !half && !entering && ready_now != ready_prev)
       error($sformatf("seq_ready changed at clk_fast edge %0d, which is not a clk_half edge", n));
     if (reset_acted && expect_ready_low && ready_now)
-      error($sformatf("seq_ready is high at cycle %0d after the last beat (accepted at %0d) and before the next arm", n, last_beat_cycle));
+      error_once("ready after close", $sformatf("seq_ready is high at cycle %0d after the port closed (last beat at %0d) and before the next arm",
+                                                n, last_beat_cycle));
     if (reset_acted && n > reset_fall_edge + 2 && (!rst_n || engine_in_reset) && ready_now)
       error($sformatf("seq_ready is high at cycle %0d while the engine is in reset", n));
     if (ready_now && !ready_prev && reset_acted) begin
@@ -778,9 +861,18 @@ module wce_tb;
         note_state();
       end
     end
-    if (!ready_now && ready_prev && reset_acted && !expect_ready_low && !stop_pending
-        && !(n >= reset_fall_edge + 1 && reset_fall_edge > reset_rise_edge))
-      error($sformatf("seq_ready fell at cycle %0d before the last beat of the pattern", n));
+    if (!ready_now && ready_prev && reset_acted && !expect_ready_low && !stop_pending && n != limit_ready_check
+        && !(n >= reset_fall_edge + 1 && reset_fall_edge > reset_rise_edge)) begin
+      if (n == model.limit_edge)
+        error($sformatf("seq_ready fell at the fail limit's count edge %0d, expected at the next clk_half edge", n));
+      else error($sformatf("seq_ready fell at cycle %0d before the last beat of the pattern", n));
+    end
+    if (half && reset_acted && n == limit_ready_check) begin
+      if (ready_now && ready_prev)
+        error($sformatf("seq_ready still high at cycle %0d, the clk_half edge after the fail limit's count edge", n));
+      limit_ready_check = -1;
+      expect_ready_low = 1;
+    end
     if (ready_now) ready_due = -1;
     if (ready_due >= 0 && n > ready_due) begin
       error($sformatf("seq_ready still low 4 clk_half cycles after the arm completed (cycle %0d)", n));
@@ -1087,9 +1179,49 @@ module wce_tb;
     if (done) model.cmp_delay = value;
   endtask
 
+  bit limit_checks = 0;
+
+  task automatic write_fail_limit(bit [31:0] value, output bit done);
+    apb_result_t r;
+    int expected;
+    apb_access(1, A_FAIL_LIMIT, value, r);
+    done = 0;
+    if (r.aborted) return;
+    expected = combine(engine_gate(r), stopped_gate(r));
+    if (value[31:16] != 0) expected = MUST_ERR;
+    done = outcome_ok($sformatf("FAIL_LIMIT write of 0x%08h in state %0d", value, r.state_done), r, expected);
+    if (done) model.fail_limit = value[15:0];
+  endtask
+
+  task automatic set_fail_limit(int value);
+    bit done;
+    write_fail_limit(value, done);
+    if (!done) error($sformatf("FAIL_LIMIT write of %0d refused while stopped", value));
+  endtask
+
+  task automatic check_fail_limit(string what);
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    engine_read(A_FAIL_LIMIT, value, served, r);
+    if (served && value != model.fail_limit)
+      error($sformatf("%s: FAIL_LIMIT reads 0x%08h, expected %0d", what, value, model.fail_limit));
+  endtask
+
+  task automatic check_fail_vectors(string what);
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    engine_read(A_FAIL_VECTORS, value, served, r);
+    if (served && value != model.fail_vectors)
+      error($sformatf("%s: FAIL_VECTORS reads 0x%08h, expected %0d", what, value, model.fail_vectors));
+  endtask
+
   task automatic arm(output bit done);
     apb_result_t r;
     int expected;
+    taken_at.delete();
+    taken_time.delete();
     expect_ready_low = 0;
     arm_pending = 1;
     arm_applied = 0;
@@ -1141,23 +1273,30 @@ module wce_tb;
     end
   endtask
 
+  // The edge where seq_ready falls tells when the engine took the stop. While
+  // seq_ready is low in a run, after a last beat or just after an arm, it
+  // cannot, and either outcome is accepted.
   task automatic stop_run(output bit done);
     apb_result_t r;
     int expected;
     int state_setup = model.state;
     stop_pending = 1;
+    stop_accept_cycle = -1;
+    stop_blind = 0;
     apb_access(1, A_CTRL, 4, r);
     done = 0;
     stop_pending = 0;
+    stop_setup_time = r.setup_time;
     if (r.aborted) return;
-    expected = EITHER;
-    if (r.changes_setup == r.changes_done) begin
-      if (state_setup == ARMED || state_setup == RUNNING) expected = MUST_OK;
-      else expected = MUST_ERR;
-    end
+    if (stop_accept_cycle >= 0) expected = MUST_OK;
+    else if (stop_blind) expected = EITHER;
+    else expected = MUST_ERR;
     expected = combine(engine_gate(r), expected);
     done = outcome_ok($sformatf("stop in state %0d", state_setup), r, expected);
-    if (done) begin
+    if (!done && (state_setup == ARMED || state_setup == RUNNING) && r.changes_setup == r.changes_done
+        && r.resets_setup == r.resets_done && expected != MUST_OK)
+      error($sformatf("stop in state %0d: refused while the run went on", state_setup));
+    if (done && stop_accept_cycle < 0 && expected == EITHER) begin
       model.stop();
       note_state();
       expect_ready_low = 1;
@@ -1234,13 +1373,13 @@ module wce_tb;
       error($sformatf("STATUS run state %0d, but the model was not in it during the read's last 100 ns", value[1:0]));
   endtask
 
-  task automatic wait_stopped(string what);
+  task automatic wait_stopped(string what, int poll_limit = 5000);
     bit [31:0] status;
     int polls = 0;
     do begin
       read_status(status);
       polls++;
-      if (polls > 5000) begin
+      if (polls > poll_limit) begin
         error($sformatf("%s: engine did not return to stopped (STATUS 0x%02h, model state %0d, %0d items queued, presenting %0d)",
                         what, status[7:0], model.state, item_q.size(), presenting));
         return;
@@ -1292,7 +1431,7 @@ module wce_tb;
     bit [31:0] value;
     bit served;
     apb_result_t r;
-    bit [7:0] expected;
+    bit [8:0] expected;
     wait_stopped(what);
     wait_pclk(8);
     read_status(status);
@@ -1300,6 +1439,7 @@ module wce_tb;
     if (status[5:0] != expected[5:0])
       error($sformatf("%s: STATUS flags %06b (conflict overflow framing underrun state), expected %06b",
                       what, status[5:0], expected[5:0]));
+    if (status[8] != expected[8]) error($sformatf("%s: STATUS fail-limit flag %0d, expected %0d", what, status[8], expected[8]));
     if (status[7:6] != 2'b10) error($sformatf("%s: STATUS bits 7:6 are %02b while stopped, expected 10", what, status[7:6]));
     engine_read(A_VEC_COUNT, value, served, r);
     if (served && value != model.vec_count)
@@ -1308,6 +1448,10 @@ module wce_tb;
     if (served && value != model.underrun_vec)
       error($sformatf("%s: UNDERRUN_VEC %0d, expected %0d", what, value, model.underrun_vec));
     check_cmp_delay(what);
+    if (limit_checks) begin
+      check_fail_limit(what);
+      check_fail_vectors(what);
+    end
     if (all_counters) check_counters(what);
     if (read_log) check_log(what, 0);
     else begin
@@ -1606,14 +1750,15 @@ module wce_tb;
   endtask
 
   // an engine access whose setup phase is the first pclk edge after rst_n rises
-  task automatic access_after_rst(string what);
+  task automatic access_after_rst(string what, bit [15:0] address = A_CMP_DELAY, int reset_value = 4);
     bit [31:0] value;
     bit served;
     apb_result_t r;
     @(negedge rst_n);
     wait_before_rst_rise();
-    engine_read(A_CMP_DELAY, value, served, r, 1);
-    if (served && value != 4) error($sformatf("%s: CMP_DELAY reads %0d after rst_n, expected 4", what, value));
+    engine_read(address, value, served, r, 1);
+    if (served && value != reset_value)
+      error($sformatf("%s: register 0x%04h reads %0d after rst_n, expected %0d", what, address, value, reset_value));
     if (r.setup_p != rst_rise_p + 1)
       error($sformatf("%s: access did not start in the first pclk cycle after rst_n (setup edge %0d at %0.1f ns, rst_n rose after edge %0d, due %0.1f ns)",
                       what, r.setup_p, r.setup_time, rst_rise_p, rst_rise_due));
@@ -2067,7 +2212,7 @@ module wce_tb;
     apb_result_t r;
     int target;
     int bad [6] = '{0, 1, 10, 15, 18, 258};
-    bit [15:0] unmapped [8] = '{16'h0018, 16'h001C, 16'h0030, 16'h0500, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
+    bit [15:0] unmapped [8] = '{16'h0034, 16'h03FC, 16'h0030, 16'h0500, 16'h1000, 16'h4000, 16'h8000, 16'hFFFC};
     pattern_timesets = '{7};
     load_random_tables(pattern_timesets, PROFILE_MIXED);
     glitch_rate = 200;
@@ -2491,6 +2636,313 @@ module wce_tb;
     check_table_entry(other, "entry after the dropped table read");
   endtask
 
+  // fail-limit stop
+  // Every device is stuck low, character 0 strobes for low and character 1
+  // for high, so a vector fails on exactly the pins given the character 1.
+  localparam int LIMIT_SET = 1;
+
+  function automatic void push_masked_vector(bit [63:0] mask, bit last);
+    bit [2:0] chars [64];
+    for (int p = 0; p < 64; p++) chars[p] = 3'(mask[p]);
+    push_vector_chars(chars, 3'(LIMIT_SET), last);
+  endfunction
+
+  function automatic bit [63:0] fail_mask_random();
+    bit [63:0] mask = {rnd(), rnd()} & {rnd(), rnd()};
+    mask[rnd() % 64] = 1;
+    return mask;
+  endfunction
+
+  // n vectors, those listed failing, with a one-beat stall before each listed in gaps
+  function automatic void push_limit_pattern(int n, int fails [$], int gaps [$]);
+    for (int k = 0; k < n; k++) begin
+      bit [63:0] mask = 0;
+      foreach (gaps[g]) if (gaps[g] == k) push_gap(1);
+      foreach (fails[f]) if (fails[f] == k) mask = fail_mask_random();
+      push_masked_vector(mask, k == n - 1);
+    end
+  endfunction
+
+  task automatic load_limit_tables();
+    bit [ENTRY_BITS-1:0] pass_entry = make_entry(EV_DRIVE_HIGH, 0, EV_EDGE_LOW, 2, EV_DRIVE_OFF, 3);
+    bit [ENTRY_BITS-1:0] fail_entry = make_entry(EV_DRIVE_LOW, 1, EV_EDGE_HIGH, 2);
+    for (int p = 0; p < 64; p++) load_table(p, LIMIT_SET, 0, pass_entry);
+    for (int p = 0; p < 64; p++) load_table(p, LIMIT_SET, 1, fail_entry);
+    for (int p = 0; p < 64; p++) begin
+      device_mode[p] = DEVICE_STUCK;
+      device_stuck[p] = LEVEL_LOW;
+    end
+    glitch_rate = 0;
+  endtask
+
+  task automatic check_fail_vectors_running(string what);
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    int unsigned low = model.fail_vectors;
+    int unsigned high;
+    engine_read(A_FAIL_VECTORS, value, served, r);
+    if (!served) return;
+    high = model.fail_vectors;
+    foreach (finish_q[k]) if (!finish_q[k].counted && finish_q[k].fail_mask != 0 && finish_q[k].take_cycle + 26 <= cyc) high++;
+    if (value < low || value > high)
+      error($sformatf("%s: FAIL_VECTORS %0d while running, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  // the limit's count edge, then the clk_half edge after it, where seq_ready has fallen
+  task automatic wait_limit_stop(string what, int timeout_cycles = 2000);
+    longint start = cyc;
+    limit_stopped_time = -1.0;
+    while (model.limit_edge < 0 && cyc - start < timeout_cycles) @(posedge clk_fast);
+    flush_items = 1;
+    if (model.limit_edge < 0) begin
+      error($sformatf("%s: the model reached no fail limit within %0d cycles", what, timeout_cycles));
+      return;
+    end
+    while (cyc <= model.limit_edge + 2) @(posedge clk_fast);
+  endtask
+
+  // STATUS shows stopped at E+18, as seen through its synchronizer
+  task automatic check_limit_drain(string what);
+    apb_result_t r;
+    real busy_sample = -1.0;
+    int polls = 0;
+    do begin
+      apb_access(0, A_STATUS, 0, r);
+      polls++;
+      if (r.data[1:0] != STOPPED) busy_sample = r.done_time - PCLK_HALF_NS;
+    end while (r.data[1:0] != STOPPED && polls < 100);
+    if (limit_stopped_time < 0.0 || r.done_time - PCLK_HALF_NS <= limit_stopped_time)
+      error($sformatf("%s: STATUS shows stopped at %0.1f ns, before E+18 of the limit (%0.1f ns)", what,
+                      r.done_time - PCLK_HALF_NS, limit_stopped_time));
+    if (busy_sample > limit_stopped_time + 120.0)
+      error($sformatf("%s: STATUS still shows state %0d at %0.1f ns, E+18 of the limit was at %0.1f ns", what, r.data[1:0],
+                      busy_sample, limit_stopped_time));
+  endtask
+
+  // a scenario that failed leaves the engine where the model cannot follow, so rst_n resynchronizes both
+  task automatic limit_scenario_end(string what, int errors_before, int limit);
+    if (errors == errors_before) return;
+    note($sformatf("fail_limit: %s failed with %0d errors, rst_n before the next scenario", what, errors - errors_before));
+    flush_items = 1;
+    pulse_rst(20);
+    wait_pclk(8);
+    set_delay(5);
+    if (limit != 0) set_fail_limit(limit);
+  endtask
+
+  task automatic limit_run(string what, int limit, int n, int fails [$], int gaps [$], int align, bit stops,
+                           bit all_counters, bit read_log);
+    bit done;
+    int errors_before = errors;
+    if (model.fail_limit != limit) set_fail_limit(limit);
+    push_align(align);
+    push_limit_pattern(n, fails, gaps);
+    arm(done);
+    if (!done) error($sformatf("%s: arm refused while stopped", what));
+    if (stops) begin
+      wait_limit_stop(what, 8 * n + 400);
+      check_limit_drain(what);
+    end
+    wait_stopped(what, 400);
+    if (errors == errors_before) check_results(what, all_counters, read_log);
+    limit_scenario_end(what, errors_before, limit);
+  endtask
+
+  task automatic test_fail_limit();
+    bit done;
+    bit served;
+    bit [31:0] value;
+    apb_result_t r;
+    int fails [$];
+    int gaps [$];
+    int errors_before;
+    int outcomes [3];
+    real latency;
+    bit [31:0] legal [4] = '{32'hFFFF, 32'hA5A5, 32'h5A5A, 32'h0001};
+    bit [31:0] refused [3] = '{32'h0001_0000, 32'hFFFF_0003, 32'h8000_0000};
+    limit_checks = 1;
+    load_limit_tables();
+    set_delay(5);
+
+    // reset values, then every bit at 0 and 1
+    check_fail_limit("reset value");
+    check_fail_vectors("reset value");
+    foreach (legal[k]) begin
+      set_fail_limit(legal[k]);
+      check_fail_limit("legal value");
+    end
+    foreach (refused[k]) begin
+      write_fail_limit(refused[k], done);
+      check_fail_limit("write with bits 31:16 set");
+    end
+    apb_access(1, A_FAIL_LIMIT | 16'h3, 32'h0000_0123, r);
+    if (outcome_ok("FAIL_LIMIT write with paddr[1:0] = 3", r, MUST_OK)) model.fail_limit = 32'h123;
+    check_fail_limit("paddr[1:0] ignored");
+    set_fail_limit(0);
+
+    // limit off: 512 failing vectors fill the log without stopping the run
+    errors_before = errors;
+    fails.delete();
+    for (int k = 0; k < 520; k++) if (k % 65 != 7) fails.push_back(k);
+    push_align(1);
+    push_limit_pattern(520, fails, no_gaps);
+    arm(done);
+    wait_cycles(800);
+    check_fail_vectors_running("limit off");
+    wait_stopped("limit off", 2000);
+    if (errors == errors_before) begin
+      check_results("limit off", 0, 0);
+      check_counters("limit off", 0, 5);
+    end
+    if (model.log_count() != LOG_RECORDS || model.overflow || model.fail_vectors != 512)
+      error("fail_limit: the limit-off run did not fill the log exactly");
+    limit_scenario_end("limit off", errors_before, 0);
+
+    // log full: the limit stops the run as usual, nothing is written
+    fails = '{2, 5, 7, 9, 14, 20};
+    limit_run("limit with the log full", 2, 30, fails, no_gaps, 0, 1, 0, 0);
+    check_counters("limit with the log full", 60, 63);
+    if (!model.overflow || !model.limit_flag) error("fail_limit: the log-full run set no overflow or no flag in the model");
+
+    // the clear command empties the log and clears FAIL_VECTORS and the flag
+    clear_log(done);
+    if (!done) error("fail_limit: clear refused while stopped");
+    check_results("after clear", 0, 1);
+
+    // mid-pattern, second beats on clk_vec edges, so the beat at the count edge is a second beat
+    errors_before = errors;
+    fails = '{4, 9, 15, 16, 18, 20, 22, 23, 24, 26, 40};
+    set_fail_limit(3);
+    push_align(1);
+    push_limit_pattern(60, fails, no_gaps);
+    arm(done);
+    wait_limit_stop("mid-pattern", 1000);
+    stop_run(done);
+    wait_stopped("mid-pattern", 400);
+    if (errors == errors_before) check_results("mid-pattern", 1, 1);
+    if (model.vec_count != 24 || model.fail_vectors != 8)
+      error($sformatf("fail_limit: mid-pattern model took %0d vectors with %0d failing, expected 24 and 8", model.vec_count,
+                      model.fail_vectors));
+    limit_scenario_end("mid-pattern", errors_before, 3);
+
+    // arm clears the flag and FAIL_VECTORS; a limit of 1 with a stall among E+1 to E+8
+    errors_before = errors;
+    set_fail_limit(1);
+    arm(done);
+    wait_pclk(4);
+    read_status(value);
+    if (value[8]) error("fail_limit: STATUS fail-limit flag still set after arm");
+    check_fail_vectors("armed");
+    write_fail_limit(5, done);
+    write_fail_limit(32'h0002_0001, done);
+    fails = '{50, 51, 53, 57, 58, 60};
+    gaps = '{53};
+    push_align(0);
+    push_limit_pattern(70, fails, gaps);
+    wait_cycles(60);
+    write_fail_limit(7, done);
+    check_fail_limit("running");
+    check_fail_vectors_running("limit of 1");
+    wait_limit_stop("limit of 1", 1000);
+    write_fail_limit(9, done);
+    arm_expect(MUST_ERR);
+    wait_stopped("limit of 1", 400);
+    if (errors == errors_before) check_results("limit of 1", 1, 1);
+    if (!model.underrun || model.fail_vectors < 2) error("fail_limit: the limit-of-1 run had no stall or no later failing vector");
+    limit_scenario_end("limit of 1", errors_before, 1);
+
+    // the last vector taken at the count edge ends the run as usual, with the flag set
+    fails = '{3, 10};
+    limit_run("last vector at the count edge", 2, 19, fails, no_gaps, 1, 0, 0, 1);
+    if (!taken_at.exists(18) || !taken_at.exists(10) || taken_at[18] != taken_at[10] + COUNT_LATENCY || !model.limit_flag)
+      error("fail_limit: the last vector was not taken at the limit's count edge");
+
+    // the last vector taken before the count edge: draining, so no stop and no flag
+    fails = '{3, 10, 12};
+    limit_run("last vector before the count edge", 2, 16, fails, no_gaps, 0, 0, 0, 1);
+    if (model.limit_flag || model.fail_vectors != 3) error("fail_limit: the model stopped a draining run");
+    fails = '{7};
+    limit_run("limit reached by the last vector", 1, 8, fails, no_gaps, 1, 0, 0, 1);
+    if (model.limit_flag || model.fail_vectors != 1) error("fail_limit: the model stopped at the last vector");
+
+    // a stop command's latency, from the setup edge to the edge where seq_ready falls
+    errors_before = errors;
+    set_fail_limit(0);
+    push_align(0);
+    push_limit_pattern(60, no_gaps, no_gaps);
+    arm(done);
+    wait_cycles(100);
+    stop_run(done);
+    latency = 100.0;
+    if (stop_accept_cycle < 0) error("fail_limit: the stop command for the latency was not taken");
+    else latency = stop_accept_time - stop_setup_time;
+    note($sformatf("fail_limit: stop taken %0.1f ns after its setup edge", latency));
+    flush_items = 1;
+    wait_stopped("stop latency", 400);
+    if (errors == errors_before) check_results("stop latency", 0, 0);
+    limit_scenario_end("stop latency", errors_before, 0);
+
+    // stop commands swept over pclk offsets around the count edge of a limit of 1
+    outcomes = '{0, 0, 0};
+    for (int j = -3; j <= 3; j++)
+      for (int parity = 0; parity < 2; parity++) begin
+        int k = 10 + parity;
+        real target;
+        string what = $sformatf("stop at offset %0d, vector %0d", j, k);
+        longint count_edge;
+        errors_before = errors;
+        if (model.fail_limit != 1) set_fail_limit(1);
+        fails = '{k, k + 2, k + 5, k + 8, k + 9, k + 12};
+        push_align(int'(rnd() % 2));
+        push_limit_pattern(k + 20, fails, no_gaps);
+        arm(done);
+        while (!taken_at.exists(k) && model.state != STOPPED) @(posedge clk_fast);
+        if (!taken_at.exists(k)) error($sformatf("%s: vector %0d not taken", what, k));
+        else begin
+          count_edge = taken_at[k] + COUNT_LATENCY;
+          target = taken_time[k] + real'(COUNT_LATENCY) * period_ns - latency + 20.0 * real'(j);
+          if ($realtime < target - 40.0) #(target - 40.0 - $realtime);
+          stop_run(done);
+          flush_items = 1;
+          wait_stopped(what, 400);
+          if (stop_accept_cycle >= 0 && stop_accept_cycle < count_edge && !model.limit_flag) outcomes[0]++;
+          else if (stop_accept_cycle == count_edge && model.limit_flag && done) outcomes[1]++;
+          else if (stop_accept_cycle < 0 && model.limit_edge == count_edge && !done) outcomes[2]++;
+          else error($sformatf("%s: stop taken at %0d and count edge %0d fit no outcome", what, stop_accept_cycle, count_edge));
+          note($sformatf("%s: stop taken at %0d, count edge %0d, pslverr %0d, flag %0d", what, stop_accept_cycle, count_edge,
+                         !done, model.limit_flag));
+        end
+        if (errors == errors_before) check_results(what, 0, 0);
+        limit_scenario_end(what, errors_before, 1);
+      end
+    note($sformatf("fail_limit: stops before, at and after the count edge: %0d, %0d, %0d", outcomes[0], outcomes[1], outcomes[2]));
+    foreach (outcomes[k]) if (outcomes[k] == 0)
+      error($sformatf("fail_limit: the stop sweep never reached the %s outcome", k == 0 ? "before" : k == 1 ? "same-edge" : "after"));
+
+    // presetn alone keeps FAIL_LIMIT, FAIL_VECTORS and the flag
+    fails = '{4, 6, 9};
+    limit_run("before presetn", 2, 30, fails, no_gaps, 1, 1, 0, 0);
+    pulse_presetn(5);
+    engine_read(A_FAIL_LIMIT, value, served, r, 1);
+    if (!served || value != model.fail_limit)
+      error($sformatf("fail_limit: FAIL_LIMIT read in the first cycle after presetn gave pslverr %0d data %0d, expected %0d",
+                      r.err, value, model.fail_limit));
+    if (r.setup_p != preset_rise_p + 1)
+      error($sformatf("fail_limit: FAIL_LIMIT read after presetn set up at pclk edge %0d, presetn rose after edge %0d", r.setup_p,
+                      preset_rise_p));
+    check_results("after presetn", 0, 0);
+    if (!model.limit_flag) error("fail_limit: no flag in the model before presetn");
+
+    // rst_n alone clears them
+    set_fail_limit(6);
+    fork
+      pulse_rst(20);
+      access_after_rst("FAIL_VECTORS after rst_n", A_FAIL_VECTORS, 0);
+    join
+    check_results("after rst_n", 0, 0);
+  endtask
+
   endclass
 
   bench_tasks bench;
@@ -2721,6 +3173,7 @@ module wce_tb;
   initial begin
     longint seed_arg;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("error_limit=%d", error_limit));
     seed = 1;
     for (int k = 0; k < test_name.len(); k++) seed = seed * 31 + longint'(test_name[k]);
     if ($value$plusargs("seed=%d", seed_arg)) seed = seed_arg;
@@ -2736,6 +3189,7 @@ module wce_tb;
       "engine_reset": bench.test_engine_reset();
       "apb_reset": begin
         bench.test_apb_reset();
+        bench.test_presetn_setup();
         bench.test_scan_apb();
       end
       "table_access": begin
@@ -2753,6 +3207,7 @@ module wce_tb;
       "sequencer_hold": bench.test_sequencer_hold();
       "random": bench.test_random();
       "presetn_setup": bench.test_presetn_setup();
+      "fail_limit": bench.test_fail_limit();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_cycles(20);
