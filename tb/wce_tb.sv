@@ -1848,15 +1848,11 @@ module wce_tb;
     bit served;
     int old_delay;
     bit [11:0] target_address;
-    bit [ENTRY_BITS-1:0] old_entry;
     bit [ENTRY_BITS-1:0] new_entry;
     int new_delay;
-    bit [ENTRY_BITS-1:0] data;
-    bit done;
     old_delay = model.cmp_delay;
     new_delay = (old_delay == 8) ? 7 : 8;
     target_address = table_address(37, 6, 5);
-    old_entry = model.read_entry(target_address);
     new_entry = random_entry(PROFILE_MIXED);
     hit = 0;
     if (kind == 1) set_table_registers(target_address, new_entry);
@@ -1907,20 +1903,14 @@ module wce_tb;
     reg_read(A_TBL_DATA1, value);
     if (value != 0) error($sformatf("%s: TBL_DATA1 reads 0x%0h after presetn", what, value));
 
-    // the interrupted write left the old or the new setting, nothing else
+    // the engine finished the write that was under way
     if (kind == 0) begin
-      engine_read(A_CMP_DELAY, value, served, r);
-      if (value == new_delay) model.cmp_delay = new_delay;
-      else if (value != old_delay) error($sformatf("%s: CMP_DELAY is %0d, expected %0d or %0d", what, value, old_delay, new_delay));
-      note($sformatf("%s: CMP_DELAY %0d after the interrupted write", what, value));
+      model.cmp_delay = new_delay;
+      check_cmp_delay(what);
     end
     if (kind == 1) begin
-      table_read(target_address, data, done, 0);
-      if (data == new_entry) model.write_entry(target_address, new_entry);
-      else if (data != old_entry)
-        error($sformatf("%s: entry 0x%03h is 0x%015h, expected 0x%015h or 0x%015h", what, target_address, data, old_entry, new_entry));
-      if (data == new_entry) note($sformatf("%s: entry written by the interrupted write", what));
-      else note($sformatf("%s: entry unchanged by the interrupted write", what));
+      model.write_entry(target_address, new_entry);
+      check_table_entry(target_address, what);
       check_table_entry(table_address(0, 6, 0), what);
       check_table_entry(table_address(32, 6, 0), what);
     end
@@ -2544,8 +2534,18 @@ module wce_tb;
         next_presetn = 1;
       end
     join
+    // presetn is low from before the setup edge through the fifth edge after
+    // it, and the first edge after its release decodes the read
     if (err || value != 0) error($sformatf("scan mode: TBL_ADDR read 0x%0h pslverr %0d after presetn, expected 0", value, err));
-    if (waits < 4 || waits > 7) error($sformatf("scan mode: read begun in presetn took %0d wait states, expected 4 to 7", waits));
+    if (waits != 5) error($sformatf("scan mode: read begun in presetn took %0d wait states, expected 5", waits));
+
+    // engine accesses have their functional outcomes
+    scan_apb_access(1, A_CMP_DELAY, 3, 40, value, err, waits);
+    if (err || waits >= 40) error($sformatf("scan mode: CMP_DELAY write of 3 gave pslverr %0d after %0d wait states", err, waits));
+    scan_apb_access(1, A_CMP_DELAY, 12, 40, value, err, waits);
+    if (!err || waits >= 40) error($sformatf("scan mode: CMP_DELAY write of 12 gave pslverr %0d after %0d wait states", err, waits));
+    scan_apb_access(0, A_CMP_DELAY, 0, 40, value, err, waits);
+    if (err || value != 3) error($sformatf("scan mode: CMP_DELAY read %0d with pslverr %0d, expected 3", value, err));
 
     // A table read with every clock on scan_clk. The engine side then takes
     // tbl_rdata in the cycle after the partition loads it, where in
