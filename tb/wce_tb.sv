@@ -287,6 +287,7 @@ module wce_tb;
   longint stop_due_cycle = -1;
   longint stop_accept_cycle = -1;
   bit stop_blind = 0;
+  bit stop_met_limit = 0;
   longint limit_ready_check = -1;
   longint limit_drain_cycle = -1;
   real limit_stopped_time = -1.0;
@@ -588,13 +589,6 @@ module wce_tb;
       flush_items = 0;
     end
 
-    // After a limit stop seq_ready falls one clk_half edge late, and the
-    // interface does not say what becomes of a beat taken at that edge, so
-    // none is offered there.
-    if (n == model.limit_edge && !presenting) begin
-      idle_inputs();
-      return;
-    end
     if (presenting) return;
     while (item_q.size() > 0) begin
       item_t it = item_q[0];
@@ -760,6 +754,22 @@ module wce_tb;
       judge_mask[i] = 0;
     end
 
+    // The engine takes a stop command one clk_half edge before seq_ready
+    // falls, as it takes a limit stop at the count edge. Vectors up to that
+    // edge stand, and the beats of that edge and of the next are dropped.
+    if (half && reset_acted && stop_pending && stop_accept_cycle < 0 && ready_prev && !seq_ready && n != limit_ready_check) begin
+      if (seq_valid && !current.first && current.data[97] && model.held_valid) stop_blind = 1;
+      else begin
+        stop_accept_cycle = n - 2;
+        stop_accept_time = $realtime - OBSERVE_NS - 2.0 * period_ns;
+        expect_ready_low = 1;
+        model.stop();
+        stop_draining = 1;
+        stop_deadline = n + RESULT_LATENCY + LIMIT_DRAIN;
+        note_state();
+      end
+    end
+
     // counted eight clk_vec cycles after the take, done at nine
     limit_due = 0;
     foreach (finish_q[k]) begin
@@ -826,22 +836,8 @@ module wce_tb;
     if (half && reset_acted) begin
       accepted = seq_valid && ready_prev;
 
-      // a stop command is accepted at the clk_half edge where seq_ready falls
-      if (stop_pending && stop_accept_cycle < 0) begin
-        if (ready_prev && !ready_now && n != limit_ready_check) begin
-          if (accepted && !current.first && current.data[97] && model.held_valid) stop_blind = 1;
-          else begin
-            stop_accept_cycle = n;
-            stop_accept_time = $realtime - OBSERVE_NS;
-            expect_ready_low = 1;
-            if (model.limit_edge != n) begin
-              model.stop();
-              stop_draining = 1;
-              stop_deadline = n + RESULT_LATENCY + LIMIT_DRAIN;
-            end
-          end
-        end else if (!ready_now && (model.state == ARMED || model.state == RUNNING)) stop_blind = 1;
-      end
+      if (stop_pending && stop_accept_cycle < 0 && !ready_now && (model.state == ARMED || model.state == RUNNING)) stop_blind = 1;
+      if (stop_pending && n == limit_ready_check) stop_met_limit = 1;
       driver_step(n, accepted);
       note_state();
     end
@@ -1275,7 +1271,9 @@ module wce_tb;
 
   // The edge where seq_ready falls tells when the engine took the stop. While
   // seq_ready is low in a run, after a last beat or just after an arm, it
-  // cannot, and either outcome is accepted.
+  // cannot, and either outcome is accepted. So is either outcome for a stop
+  // pending when a limit stop drops seq_ready, which the engine may have taken
+  // at the count edge itself or after it.
   task automatic stop_run(output bit done);
     apb_result_t r;
     int expected;
@@ -1283,20 +1281,21 @@ module wce_tb;
     stop_pending = 1;
     stop_accept_cycle = -1;
     stop_blind = 0;
+    stop_met_limit = 0;
     apb_access(1, A_CTRL, 4, r);
     done = 0;
     stop_pending = 0;
     stop_setup_time = r.setup_time;
     if (r.aborted) return;
     if (stop_accept_cycle >= 0) expected = MUST_OK;
-    else if (stop_blind) expected = EITHER;
+    else if (stop_blind || stop_met_limit) expected = EITHER;
     else expected = MUST_ERR;
     expected = combine(engine_gate(r), expected);
     done = outcome_ok($sformatf("stop in state %0d", state_setup), r, expected);
     if (!done && (state_setup == ARMED || state_setup == RUNNING) && r.changes_setup == r.changes_done
         && r.resets_setup == r.resets_done && expected != MUST_OK)
       error($sformatf("stop in state %0d: refused while the run went on", state_setup));
-    if (done && stop_accept_cycle < 0 && expected == EITHER) begin
+    if (done && stop_accept_cycle < 0 && stop_blind) begin
       model.stop();
       note_state();
       expect_ready_low = 1;
@@ -2866,7 +2865,7 @@ module wce_tb;
     limit_run("limit reached by the last vector", 1, 8, fails, no_gaps, 1, 0, 0, 1);
     if (model.limit_flag || model.fail_vectors != 1) error("fail_limit: the model stopped at the last vector");
 
-    // a stop command's latency, from the setup edge to the edge where seq_ready falls
+    // a stop command's latency, from its setup edge to the edge that takes it
     errors_before = errors;
     set_fail_limit(0);
     push_align(0);
@@ -2883,39 +2882,60 @@ module wce_tb;
     if (errors == errors_before) check_results("stop latency", 0, 0);
     limit_scenario_end("stop latency", errors_before, 0);
 
-    // stop commands swept over pclk offsets around the count edge of a limit of 1
+    // Stop commands swept over pclk offsets around the count edge of a limit
+    // of 1. Two vectors a clk_vec cycle apart reach the limit, so the setup
+    // edges fall on a 10 ns grid around the count edge. Should the same-edge
+    // outcome still be missing, rst_n pulses of other lengths move the
+    // divided clocks against pclk for a few more tries.
     outcomes = '{0, 0, 0};
-    for (int j = -3; j <= 3; j++)
-      for (int parity = 0; parity < 2; parity++) begin
-        int k = 10 + parity;
-        real target;
-        string what = $sformatf("stop at offset %0d, vector %0d", j, k);
-        longint count_edge;
-        errors_before = errors;
-        if (model.fail_limit != 1) set_fail_limit(1);
-        fails = '{k, k + 2, k + 5, k + 8, k + 9, k + 12};
-        push_align(int'(rnd() % 2));
-        push_limit_pattern(k + 20, fails, no_gaps);
-        arm(done);
-        while (!taken_at.exists(k) && model.state != STOPPED) @(posedge clk_fast);
-        if (!taken_at.exists(k)) error($sformatf("%s: vector %0d not taken", what, k));
-        else begin
-          count_edge = taken_at[k] + COUNT_LATENCY;
-          target = taken_time[k] + real'(COUNT_LATENCY) * period_ns - latency + 20.0 * real'(j);
-          if ($realtime < target - 40.0) #(target - 40.0 - $realtime);
-          stop_run(done);
-          flush_items = 1;
-          wait_stopped(what, 400);
-          if (stop_accept_cycle >= 0 && stop_accept_cycle < count_edge && !model.limit_flag) outcomes[0]++;
-          else if (stop_accept_cycle == count_edge && model.limit_flag && done) outcomes[1]++;
-          else if (stop_accept_cycle < 0 && model.limit_edge == count_edge && !done) outcomes[2]++;
-          else error($sformatf("%s: stop taken at %0d and count edge %0d fit no outcome", what, stop_accept_cycle, count_edge));
-          note($sformatf("%s: stop taken at %0d, count edge %0d, pslverr %0d, flag %0d", what, stop_accept_cycle, count_edge,
-                         !done, model.limit_flag));
-        end
-        if (errors == errors_before) check_results(what, 0, 0);
-        limit_scenario_end(what, errors_before, 1);
+    for (int step = 0; step < 22 && !(step >= 14 && outcomes[1] > 0); step++) begin
+      int j = (step < 14) ? step / 2 - 3 : step % 2;
+      int parity = (step < 14) ? step % 2 : (step / 2) % 2;
+      int k = 10 + parity;
+      int outcome;
+      real target;
+      real count_time;
+      real expected_at;
+      string what = $sformatf("stop at offset %0d, vector %0d", j, k);
+      longint count_edge;
+      errors_before = errors;
+      if (step >= 14) begin
+        pulse_rst(6 + step);
+        wait_pclk(8);
+        set_delay(5);
       end
+      if (model.fail_limit != 1) set_fail_limit(1);
+      fails = '{k, k + 2, k + 5, k + 8, k + 9, k + 12};
+      push_align(int'(rnd() % 2));
+      push_limit_pattern(k + 20, fails, no_gaps);
+      arm(done);
+      while (!taken_at.exists(k) && model.state != STOPPED) @(posedge clk_fast);
+      if (!taken_at.exists(k)) error($sformatf("%s: vector %0d not taken", what, k));
+      else begin
+        count_edge = taken_at[k] + COUNT_LATENCY;
+        count_time = taken_time[k] + real'(COUNT_LATENCY) * period_ns;
+        target = count_time - latency + 20.0 * real'(j);
+        if ($realtime < target - 40.0) #(target - 40.0 - $realtime);
+        stop_run(done);
+        flush_items = 1;
+        wait_stopped(what, 400);
+        outcome = -1;
+        if (stop_accept_cycle >= 0 && stop_accept_cycle < count_edge && !model.limit_flag && done) outcome = 0;
+        else if (stop_accept_cycle < 0 && model.limit_edge == count_edge && model.limit_flag) outcome = done ? 1 : 2;
+        else error($sformatf("%s: stop taken at %0d and count edge %0d fit no outcome", what, stop_accept_cycle, count_edge));
+
+        // the engine takes a stop a fixed time after its setup edge, give or take a clk_vec cycle
+        expected_at = stop_setup_time + latency;
+        if (outcome >= 0 && ((expected_at < count_time - 40.0 && outcome != 0) || (expected_at > count_time + 40.0 && outcome != 2)))
+          error($sformatf("%s: outcome %0d for a stop due at %0.1f ns against the count edge at %0.1f ns", what, outcome,
+                          expected_at, count_time));
+        if (outcome >= 0) outcomes[outcome]++;
+        note($sformatf("%s: stop due %0.1f ns from the count edge, taken at %0d, count edge %0d, pslverr %0d, flag %0d", what,
+                       expected_at - count_time, stop_accept_cycle, count_edge, !done, model.limit_flag));
+      end
+      if (errors == errors_before) check_results(what, 0, 0);
+      limit_scenario_end(what, errors_before, 1);
+    end
     note($sformatf("fail_limit: stops before, at and after the count edge: %0d, %0d, %0d", outcomes[0], outcomes[1], outcomes[2]));
     foreach (outcomes[k]) if (outcomes[k] == 0)
       error($sformatf("fail_limit: the stop sweep never reached the %s outcome", k == 0 ? "before" : k == 1 ? "same-edge" : "after"));
