@@ -29,6 +29,7 @@ r14   partition, 549c9b8         sign-off     +0.431     0         +0.048     0 
 r14   top, 549c9b8               sign-off     +0.420     0         +0.091     0         n/a    n/a
 r15   partition, release run     sign-off     +0.431     0         +0.048     0         0      51.8%
 r15   top, release run           sign-off     +0.420     0         +0.091     0         0      n/a
+r16   fail-limit bench, 1.0 RTL  bench        n/a        n/a       n/a        n/a       n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -36,7 +37,8 @@ The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
 r09 change was reverted. r10 is the top's flow figure on a partition equal
 to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
-a target and is not given.
+a target and is not given. r16 ran the bench alone, and its record gives
+its result.
 
 ``clock_pairs.rst`` is the clock-pair report, written by ``make
 flat-timing``.
