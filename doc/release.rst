@@ -86,8 +86,9 @@ These stay open whatever the runs give:
 - The congestion map that design review row R7 named is not kept with the
   runs.
 - The reference model and the RTL were written side by side from the same
-  specification, not one after the other. The bench's author did not read
-  the RTL.
+  specification, not one after the other. The bench and the model are
+  written from the interface specification and drive and read only the
+  ports that it lists (Santiam-WCE verification, Method).
 - The interface specification names no outcome for ``presetn`` falling on
   the edge at which ``apb_psel`` rises. The bench checks what the reset rules
   imply (``test=presetn_setup``).

@@ -2,15 +2,32 @@ Santiam-WCE verification
 ========================
 
 The block is verified by one self-checking testbench, ``wce_tb`` in
-``tb/wce_tb.sv``, written from the Santiam-WCE interface specification. It
-places ``wce_top`` as ``dut`` and drives every input port: the sequencer
-beats, the APB bus, both resets, the scan controls and the comparator bits
-that the pin electronics return. A reference model in ``tb/wce_model.sv``
-predicts every output, and the bench compares the ``pe_*`` outputs in every
-``clk_fast`` cycle and every APB result as it completes. The same bench
-serves the partition, which it tests where it stands in the top
-(``dut.u_pg0`` and its three copies) and as one more copy, ``part``, that
-the bench drives at its own ports.
+``tb/wce_tb.sv``. It places ``wce_top`` as ``dut`` and drives every input
+port: the sequencer beats, the APB bus, both resets, the scan controls and
+the comparator bits that the pin electronics return. A reference model in
+``tb/wce_model.sv`` predicts every output, and the bench compares the
+``pe_*`` outputs in every ``clk_fast`` cycle and every APB result as it
+completes. The same bench serves the partition, which it tests where it
+stands in the top (``dut.u_pg0`` and its three copies) and as one more copy,
+``part``, that the bench drives at its own ports.
+
+Method
+------
+
+The bench and the model are written from the Santiam-WCE interface
+specification. They drive and read the top's ports and, for ``part``, the
+partition's ports as the specification lists them, and they name no signal
+inside either. The checkers of ``tb/wce_assert.sv`` state rules of the same
+specification (the compare delay range, the divided clocks' phase, table
+access with the read pipeline empty), but they are bound into RTL modules
+and so name those modules' signals.
+
+For revision 1.1 the model, the bench and the run ``test=fail_limit`` were
+written and committed on a branch that still held the release 1.0 RTL, and
+were run against it (run r16) before the 1.1 RTL was merged. The RTL change
+was made on another branch at the same time, so no part of the bench could
+be taken from it. Where the bench and the 1.1 RTL disagree, the
+specification decides, and a fault in the RTL is reported, not matched.
 
 Reference model
 ---------------
@@ -18,13 +35,31 @@ Reference model
 The model is a SystemVerilog class that holds what the specification makes
 visible: the table contents, the run state, the pairing of sequencer beats,
 the vector counter and underrun record, every pin's window and compare
-state, the fail counters and the fail log. The bench calls it at the
-``clk_half`` edges that accept a beat, at the ``clk_vec`` edges that take a
-vector, and when a strobe's comparator bits are sampled, and schedules each
-vector's events in the cycles that the interface's vector timing gives
-(slot ``s`` of a vector taken at edge E at edge E+13+s). Its state is cleared
-as the specification's reset rules say, at the edge where the engine enters
-reset.
+state, the fail counters, ``FAIL_VECTORS``, ``FAIL_LIMIT``, the sticky flags
+and the fail log. The bench calls it at the ``clk_half`` edges that accept
+a beat, at the ``clk_vec`` edges that take a vector, and when a strobe's
+comparator bits are sampled, and schedules each vector's events in the
+cycles that the interface's vector timing gives (slot ``s`` of a vector
+taken at edge E at edge E+13+s). A vector is counted at its count edge E+8,
+and its run ends at E+9 if it is the last. Its state is cleared as the
+specification's reset rules say, at the edge where the engine enters reset.
+
+The model's sequencer port is open from an arm until a last beat, a stop or
+a limit stop, and a beat taken while it is closed is dropped without a
+framing event. At each ``clk_fast`` edge the model counts first, then lets
+the vector register take a vector, then takes the beat. A limit stop found
+by the count at edge E+8 therefore lets the vector of that edge stand and
+drops the beat, as the specification states.
+
+The engine takes a stop command one ``clk_half`` edge before ``seq_ready``
+falls, as it takes a limit stop at the count edge with ``seq_ready`` falling
+at the next edge. The bench dates a stop from the edge where ``seq_ready``
+falls, and the model keeps the vectors taken up to the edge before it and
+drops the beats of both edges. A stop cannot be dated while ``seq_ready`` is
+already low in a run (after a last beat, or just after an arm), and there
+either outcome is accepted. So is either outcome for a stop still pending
+when a limit stop drops ``seq_ready``, since the engine may have taken it at
+the count edge or after it.
 
 Where the specification leaves an outcome open (an engine access that starts
 between the two ``rst_n`` rules, a table write cut by ``rst_n`` or
@@ -44,6 +79,7 @@ Runs
 ``design.json`` lists twelve runs, and ``designs/wce_pgroup.json`` lists the
 same twelve. A run is named by its plusargs, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and stops at the first 40 errors or at a watchdog of 3 ms.
+``+error_limit=N`` raises the error limit for a run repeated by hand.
 
 =========================  =====================================================
 Run                        Checks
@@ -60,8 +96,10 @@ Run                        Checks
                            write cut by ``rst_n``, table contents kept.
 ``test=apb_reset``         ``presetn`` alone in a running pattern and in the
                            handshake of a compare-delay write, a table write and
-                           a table read at three offsets, then ``presetn``,
-                           APB transfers and a table read in scan mode.
+                           a table read at three offsets, ``presetn`` falling in
+                           the ``pclk`` cycle that raises ``apb_psel`` (below),
+                           then ``presetn``, APB transfers, compare-delay writes
+                           and a table read in scan mode (below).
 ``test=table_access``      table registers, every entry bit at 0 and at 1 in
                            every RAM, table accesses refused while armed or
                            running and at 48 offsets around the last vector's
@@ -84,37 +122,155 @@ Run                        Checks
                            pattern waiting for the next arm.
 ``test=random +seed=1``    six random patterns with stalls, random compare
                            delays, and ``rst_n`` or ``presetn`` at random points.
-``test=presetn_setup``     ``presetn`` falling in the ``pclk`` cycle that raises
-                           ``apb_psel``, below.
+``test=fail_limit``        the fail-limit stop, below.
 =========================  =====================================================
 
 Every run also checks ``seq_clk`` and ``pe_clk`` at every edge, ``seq_ready``
 against the beats and commands, and ``STATUS`` whenever it is read.
 
+Fail-limit stop
+~~~~~~~~~~~~~~~
+
+``test=fail_limit`` loads timing set 1 with two entries a pin on devices
+stuck low: character 0 strobes for low and character 1 for high. A vector
+therefore fails on exactly the pins given character 1, and the bench chooses
+which vectors fail and where the count edge of the limit falls. In every
+scenario the ``pe_*`` outputs are compared in every cycle, so a vector taken
+after E+8, or one of E+1 to E+8 that is not taken, shows as wrong events. In
+every run that the limit stops, ``seq_ready`` must fall at the ``clk_half``
+edge after the count edge, neither earlier nor later. Once the engine is
+stopped, the bench reads ``STATUS`` (bit 8 among the flags),
+``VEC_COUNT``, ``UNDERRUN_VEC``, ``CMP_DELAY``, ``FAIL_LIMIT``,
+``FAIL_VECTORS`` and ``LOG_COUNT``, and where the table says so every fail
+counter and the new log records. After a stop by ``limit_run``, ``STATUS`` is
+read back to back until it shows stopped. No read sampled before E+18 may
+show stopped, and none sampled 120 ns after it may show the run going, which
+checks E+18 to within the ``STATUS`` synchronizer and not to the cycle.
+
+=================================  =====  ====================================================
+Scenario                           Limit  Checks
+=================================  =====  ====================================================
+registers                          any    ``FAIL_LIMIT`` and ``FAIL_VECTORS`` read 0 after
+                                          ``rst_n``; ``FAIL_LIMIT`` 0xFFFF, 0xA5A5, 0x5A5A and 1
+                                          read back; writes of 0x10000, 0xFFFF0003 and
+                                          0x80000000 end with ``apb_pslverr`` and leave it;
+                                          ``apb_paddr[1:0]`` ignored
+limit off                          0      520 vectors, 512 of them failing, fill the log
+                                          exactly and run to the end; ``FAIL_VECTORS`` 512,
+                                          and read while running
+log full                           2      the limit stops the run as usual, nothing is
+                                          written, overflow and the flag are set
+clear command                      2      the flag, ``FAIL_VECTORS``, the log and the
+                                          overflow flag are cleared
+mid-pattern                        3      second beats on ``clk_vec`` edges, so a second beat
+                                          is taken at the count edge and dropped; vectors
+                                          E+1 to E+8 judged, counted and logged, five of them
+                                          failing, so ``FAIL_VECTORS`` reaches 8 and
+                                          ``VEC_COUNT`` 24; a stop command in the drain ends
+                                          with ``apb_pslverr``; every counter and the log
+limit of 1                         1      arm clears the flag and ``FAIL_VECTORS`` (read while
+                                          armed); ``FAIL_LIMIT`` writes while armed and
+                                          running end with ``apb_pslverr`` and leave it, as
+                                          does one with bit 17 set; a write and an arm just
+                                          after the limit stop are refused unless the engine
+                                          has stopped by then; a first beat taken at the
+                                          count edge and
+                                          dropped; a stall among E+1 to E+8, so seven vectors
+                                          follow the limit's; every counter and the log
+last vector at the count edge      2      the last vector is taken at the limit's count edge
+                                          and ends the run as usual, nothing dropped, flag set
+last vector before the count edge  2      the last vector is taken at E+5, so the limit is
+                                          reached while draining: no stop, flag clear,
+                                          counting goes on (``FAIL_VECTORS`` 3)
+limit reached by the last vector   1      no stop, flag clear
+stop sweep                         1      below
+``presetn`` alone                  2      after a limit stop: a ``FAIL_LIMIT`` read set up in
+                                          the first ``pclk`` cycle after ``presetn`` rises waits
+                                          for the APB side and returns the limit;
+                                          ``FAIL_VECTORS`` and the flag are kept
+``rst_n`` alone                    6      a ``FAIL_VECTORS`` read set up in the first ``pclk``
+                                          cycle after ``rst_n`` rises (either outcome, 0 if
+                                          served); ``FAIL_LIMIT``, ``FAIL_VECTORS`` and the
+                                          flag read 0
+=================================  =====  ====================================================
+
+The stop sweep first measures the time from a stop command's setup edge to
+the edge that takes it, on a run without a limit. It then sets up stop
+commands at that time before the limit's count edge, offset by -3 to +3
+``pclk`` cycles. The limit is reached by vector 10 in one run and vector 11
+in the next, so the count edges lie a ``clk_vec`` cycle apart and the setup
+edges fall on a 10 ns grid around them. Each step must give one of the
+outcomes that the interface states:
+
+=======================  ==========================================  ==================================
+Outcome                  Seen as                                     Expected
+=======================  ==========================================  ==================================
+stop before the count    ``seq_ready`` falls at or before the count  no ``apb_pslverr``, flag clear,
+edge                     edge                                        limit reached while draining
+stop at the count edge   ``seq_ready`` falls at the next edge, no    flag set
+                         ``apb_pslverr``
+stop after the count     ``seq_ready`` falls at the next edge,       flag set
+edge                     ``apb_pslverr``
+=======================  ==========================================  ==================================
+
+A stop due more than 40 ns before the count edge (by the measured time)
+must give the first outcome, and one due more than 40 ns after it the last.
+The run fails when any outcome is never reached. If the same-edge outcome is
+missing after 14 steps, up to eight more follow, each after an ``rst_n``
+pulse of another length, which moves the divided clocks against ``pclk``.
+
+A scenario that fails leaves the engine where the model cannot follow it,
+so the bench notes the scenario and its error count and pulses ``rst_n``
+before the next one. A repeat with ``+error_limit`` then shows every
+scenario's result (run r16).
+
 ``presetn`` at the setup edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface gives no outcome for ``presetn`` falling at the ``pclk`` edge
-that raises ``apb_psel``. The run checks the outcome that its reset rules
-imply. ``presetn`` passes two ``pclk`` stages, so the transfer's setup edge
-is the first to see it low and the APB side enters reset at the transfer's
-access edge.
+When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
+interface has the transfer decoded at its setup edge and the APB side enter
+reset one edge later. ``test=apb_reset`` holds ``presetn`` low for five
+``pclk`` edges from the setup edge and checks the following.
 
 ==============================  ============================================
 Transfer                        Expected
 ==============================  ============================================
-``TBL_ADDR`` read               completes at the access edge without a wait
-                                state, with the value before the reset, and
-                                ``TBL_ADDR`` then reads 0
+``TBL_ADDR`` read               completes without a wait state, with the
+                                value before the reset, and ``TBL_ADDR``
+                                then reads 0
 ``TBL_DATA0`` write             completes without a wait state, and
                                 ``TBL_DATA0`` then reads 0
 table read (``TBL_CMD`` 2)      waits through the reset and is served after
                                 it with ``TBL_ADDR`` at its reset value, so
                                 ``TBL_DATA`` holds entry 0x000 and not the
-                                entry that the cut handshake read
+                                entry that the dropped handshake read; the
+                                entry read first is unchanged
 ``CMP_DELAY`` write             waits through the reset, completes without
                                 ``apb_pslverr``, and the value is written
 ==============================  ============================================
+
+When ``presetn`` meets an engine write that is already in its handshake,
+the interface has the engine finish it, so ``test=apb_reset`` requires the
+new ``CMP_DELAY`` or table entry afterwards and a first engine access that
+waits for the dropped reply.
+
+Engine accesses in scan mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed, and the APB
+port works on ``scan_clk``. ``test=apb_reset`` ends with these checks:
+
+- ``TBL_ADDR`` written and read without wait states.
+- A ``TBL_ADDR`` read set up while ``presetn`` is low waits while it is low
+  and is served at the first ``scan_clk`` edge after it rises, which is five
+  wait states with the bench's timing, and reads 0.
+- A ``CMP_DELAY`` write of 3 is served, one of 12 ends with
+  ``apb_pslverr``, and the register then reads 3.
+- A table read returns the entry that the model holds.
+
+The interface leaves the number of wait states of engine accesses in scan
+mode open, so the bench only bounds it (below 40). Nothing runs after scan
+mode, since both resets would be needed first.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -188,7 +344,9 @@ Case                       Change to the RTL                     Run
 Without the reset flag, the vec_phase and cmp_delay checkers fire before the
 first reset in a four-state simulation of ``test=presetn_setup``, where
 ``rst_n`` is high for four cycles before the bench pulses it. With the flag
-they pass from the same start.
+they pass from the same start. ``test=presetn_setup`` runs the presetn part
+of ``test=apb_reset`` alone. The bench still takes it, though
+``design.json`` no longer lists it.
 
 Both levels
 -----------
@@ -301,16 +459,22 @@ access rules of the interface, and stay listed with the reason.
 Open items
 ----------
 
-- The interface gives no outcome for ``presetn`` falling at the edge that
-  raises ``apb_psel``, and does not say what becomes of a transfer that is
-  in its wait states when the APB side enters reset. ``test=presetn_setup``
-  checks the outcome that the reset rules imply, given above.
+- ``FAIL_VECTORS`` stopping at 65535 is not tested: it takes 65,535
+  failing vectors, over 262,000 cycles, far beyond the run time of the
+  bench. The most failing vectors in one run is 512, so ``FAIL_VECTORS``
+  bits 10 to 15 never rise, and no limit above 3 is ever reached (larger
+  values are only written and read back).
+- The return to stopped at E+18 after a limit stop is checked through
+  ``STATUS``, to within its synchronizer, not to the cycle.
+- A malformed beat (a first beat replacing a held one, or a lone second
+  beat) at the edge that takes a stop command is not tried. The bench learns
+  of the stop one edge later, after the model has taken that beat as in a
+  run, and would count a framing event that the closed port does not.
 - The partition's ports state no rule against a table access while a vector
   is in the read pipeline. The top never makes one, and the analysis of the
   ``ram_ren`` survivor rests on that.
-- The interface does not describe engine accesses in scan mode. The table
-  read in ``test=apb_reset`` expects the same entry as in functional mode.
 - ``make assertions`` runs every run with the assertions bound, and
   ``make signoff`` calls it. CI runs the random run and the three cases.
 - Sign-off's gate-level check passed on both levels' final netlists in the
-  release sign-off (run r15): 24 of 24 items at each level.
+  release sign-off (run r15): 24 of 24 items at each level. It has not been
+  run with ``test=fail_limit`` or on a netlist of the 1.1 RTL.
