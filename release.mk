@@ -5,7 +5,7 @@ REL10 := build/release-1.0
 # the released layouts were built on eight threads, and a rebuild must match them
 REL10_THREADS := 8
 REL10_FILES := $(addprefix $(REL10)/build/,wce_top/6_final.odb wce_top/6_final.def wce_top/6_final.v \
-  wce_top/1_synth.v wce_top/scan_chains.tsv wce_pgroup/6_final.def)
+  wce_top/1_synth.v wce_top/5_place.def wce_top/scan_chains.tsv wce_pgroup/6_final.def)
 
 .PHONY: release-1.0
 release-1.0: $(REL10)/check.txt
@@ -17,7 +17,7 @@ $(REL10)/src/Makefile:
 	git archive $(RELEASE_1_0) | tar -x -C $(REL10)/src
 	ln -sfn ../build $(REL10)/src/build
 
-$(REL10)/built.txt: $(REL10)/src/Makefile release.mk
+$(REL10)/built.txt: $(REL10)/src/Makefile
 	$(MAKE) -C $(REL10)/src top-eco pg-views pg-gds THREADS=$(REL10_THREADS) CPUS=$(CPUS) > $(REL10)/build.log 2>&1 \
 	  || { tail -20 $(REL10)/build.log; echo "release-1.0: FAIL (the release commit did not build, $(REL10)/build.log)"; exit 1; }
 	echo $(RELEASE_1_0) > $@
@@ -35,9 +35,9 @@ $(REL10_FILES): $(REL10)/check.txt
 build/wce_top/6_final.odb: $(REL10)/check.txt
 	@mkdir -p build/wce_top/reports
 	cp $(REL10)/build/wce_top/6_final.odb $(REL10)/build/wce_top/6_final.def $(REL10)/build/wce_top/6_final.v \
-	  $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/
+	  build/wce_top/
+	cp $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/scan_chains_1.0.tsv
 
-ECO_PATCH := eco/release-1.1/wce_top.patch.tcl
 ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
   constraints/wce_top.shift.sdc $(PG_VIEWS)
 
@@ -52,7 +52,7 @@ build/wce_top/7_eco.odb: build/wce_top/7_apply.odb flow/eco_close.tcl flow/eco_c
 	$(call stage_env,wce_top,eco_close) $(PNR) -log build/wce_top/reports/7_eco.log \
 	  flow/eco_close.tcl > /dev/null || (tail -20 build/wce_top/reports/7_eco.log; exit 1)
 	$(call eco_check,wce_top,7_eco)
-	cp build/wce_top/eco/scan_chains.tsv build/wce_top/7_eco_scan_chains.tsv
+	cp build/wce_top/eco/scan_chains.tsv build/wce_top/scan_chains.tsv
 	cat build/wce_top/reports/eco_apply_changes.txt build/wce_top/reports/eco_close_changes.txt \
 	  > build/wce_top/reports/eco_changes_1.1.txt
 
@@ -73,3 +73,18 @@ pg-unchanged-selftest: build/wce_pgroup/6_final.gds
 	  || { echo "$@: FAIL (no case GDS)"; exit 1; }
 	@$(call rejects,$@,python3 scripts/same_layout.py --reference build/wce_pgroup --candidate build/ci/layout_changed \
 	  6_final.gds 6_final.def > build/ci/layout_changed/report.txt,build/ci/layout_changed/report.txt,$(LAYOUT_CASE)/expected.txt)
+
+# the top's floorplan, pins, macros and chains are those of release 1.0, which
+# sign-off's frozen check holds the ECO to; the chains of 1.1 are shifted through by
+# scan-shift-top
+check-floorplan-top: $(REL10)/build/wce_top/5_place.def
+	python3 scripts/check_floorplan.py --def $< $(FLOORPLAN_LEFS) --lef build/wce_pgroup/wce_pgroup.lef \
+	  --settings flow/wce_top.cfg.tcl --level wce_top
+
+# the both-mode check must fail on the patched top before its repairs, which
+# still has slew and setup misses
+eco-check-selftest: build/wce_top/7_apply.odb
+	@rm -f build/wce_top/reports/7_apply_check.log
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_check) CHECK_STAGE=7_apply $(PNR) \
+	  -log build/wce_top/reports/7_apply_check.log flow/eco_check.tcl > /dev/null,build/wce_top/reports/7_apply_check.log,\
+	  tests/cases/eco_check_open/expected.txt)

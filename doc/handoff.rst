@@ -29,19 +29,30 @@ File                          Content                                     Target
 ``wce_pgroup_CORNER.lib``     them
 ``wce_top.lef``,              the block's views for the chip              ``top-views``
 ``wce_top_CORNER.lib``
-``pin_order.tcl``             port order on every edge of both levels     ``flow/pin_order.tcl``
+``wce_top_shift_CORNER.lib``  the block's timing views in shift mode      ``top-views``
+``pin_order.tcl``             port order on every edge of both levels     ``pin-order``
+                                                                          (committed)
 ``clock_pairs.rst``           the six clock-pair directions from flat     ``flat-timing``
-                              routed timing                               (committed)
+                              routed timing
 ``MANIFEST.txt``              file, target, source, size and SHA-256 of   ``handoff``
                               each view; commit and state of the tree
 ============================  ==========================================  ===================
 
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
-``typ`` or ``fast``. The constraints source the sign-off tool's ``sdc.tcl``,
+``typ`` or ``fast``. The top's final stage is set once, in the make variable
+``TOP_FINAL`` (``6_final``, the ECO stage). The views, the netlists with supply
+pins, the GDS, the flat parasitics, flat timing, clock skew, the view check,
+the picture of the routed top, the verification targets with
+``VERIF_STAGE=final`` and the sign-off run (``-D top_final``) read the top from
+that stage. The partition's final stage stays ``6_final``. The floorplan
+check keeps to the placed top (``5_place``), because its scan-chain trace
+does not follow a routed DEF. The constraints source the sign-off tool's ``sdc.tcl``,
 which places each port budget at the mean clock arrival of the port
-registers. The clock-pair report is the committed one and names the layouts
-it was measured on. ``make flat-timing`` writes it again for the current
-layouts.
+registers. The clock-pair report is the one in ``build/timing``, which
+``make handoff`` measures again whenever either level's routed database is
+newer. It names the layouts it was measured on. A run that fails leaves its
+report as ``clock_pairs.failed.rst``, which the hand-off does not take.
+``make record-clock-pairs`` copies the report to ``runs/`` for a commit.
 
 Block abstract
 --------------
@@ -68,17 +79,23 @@ either edge must keep Metal1 spacing from it.
 Timing views
 ------------
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from the top's functional constraints with clocks propagated and the
-partition read as its own view at the same corner.
+Each Liberty view is written in a session of its own with one mode and one
+corner loaded, from the top's constraints of that mode as sign-off reads
+them, with clocks propagated. The functional views (``wce_top_CORNER.lib``)
+hold ``scan_en`` at 0 and read the partition as its own view at the same
+corner. The shift views (``wce_top_shift_CORNER.lib``) hold ``scan_mode`` at
+1 and leave ``scan_en`` free.
 
-======  ================  ================  =========================
+======  ================  ================  ===================================
 Corner  Cells             RAMs              RC of the top's wires
-======  ================  ================  =========================
-slow    1.08 V, 125 C     1.08 V, 125 C     the flow's rules, nominal
-typ     1.20 V, 25 C      1.20 V, 25 C      the flow's rules, nominal
-fast    1.32 V, -40 C     1.32 V, -55 C     the flow's rules, nominal
-======  ================  ================  =========================
+======  ================  ================  ===================================
+slow    1.08 V, 125 C     1.08 V, 125 C     sign-off's extraction, capacitance
+                                            x1.12
+typ     1.20 V, 25 C      1.20 V, 25 C      sign-off's extraction, capacitance
+                                            x1.0
+fast    1.32 V, -40 C     1.32 V, -55 C     sign-off's extraction, capacitance
+                                            x0.88
+======  ================  ================  ===================================
 
 The session ignores the constraints' ``set_driving_cell`` and removes their
 derates, which the chip sets again. A driver on the clock pin would
@@ -100,6 +117,36 @@ for the ``clk_fast`` family, the divided clocks included, and to ``pclk``
 for APB. A timing group with ``sdf_cond`` holds the early times, the other
 the late times. ``rst_n`` and ``presetn`` carry setup arcs from the model,
 although the constraints bound them with ``set_max_delay``.
+
+Shift views
+-----------
+
+A shift view reads the partition as its shift model
+(``build/wce_pgroup/wce_pgroup_shift_CORNER.lib``), which is written in the
+same way from the partition's shift constraints. The partition's functional
+views hold ``scan_en`` at 0 and carry no arc on it. With them in its place,
+the top's ``scan_en`` setup at the slow corner came out 1.880 ns against
+3.889 ns in flat timing, 2.009 ns optimistic, because its worst endpoint (a
+scan flop's ``SCE``) lies inside a partition. The shift models are build files only. They are not
+handed off, and the top's layout does not read them.
+
+In the shift views every arc relates to ``scan_clk``:
+
+===============  ==========================================================
+Arcs             Ports
+===============  ==========================================================
+setup and hold   the data inputs, ``scan_en``, ``rst_n`` and ``presetn``
+clock to output  the data outputs, early and late
+combinational    ``pe_clk[k]`` and ``seq_clk``, through the root and bypass
+                 multiplexers
+none             ``clk_fast``, ``pclk``, ``scan_mode``, ``apb_penable`` and
+                 ``apb_paddr[1:0]``
+===============  ==========================================================
+
+Liberty cannot state that a view holds only with ``scan_mode`` at 1, so the
+chip sets that case itself whenever it times with the shift views, and holds
+``scan_mode`` and ``scan_en`` at 0 with the functional ones. There is no
+merged view of both modes.
 
 Manifest
 --------
@@ -123,15 +170,15 @@ View check
   pin layers.
 * Every pin lies on the edge that the pin-order file gives it, in that
   order from west to east or south to north, and every pin is in the file.
-* The block's Liberty at each corner is compared with flat routed timing at
-  the same corner, for both ends of every bus and every single port of the
-  top.
+* The block's Liberty of each mode at each corner is compared with flat
+  routed timing of the same mode at the same corner, for both ends of every
+  bus and every single port of the top.
 
 The flat figures come from ``scripts/view_timing.tcl``, which loads the
 routed netlists and parasitics of both levels as the flat timing does (the
-partition's parasitics once for every instance) and reads the functional
-constraints as the views do, without drivers, derates and the forwarded
-clocks. For an input, setup is the latest data arrival at a register from
+partition's parasitics once for every instance) and reads the constraints
+of the mode as the views do, without drivers, derates and the forwarded
+clocks. The six sessions (two modes at three corners) run three at a time. For an input, setup is the latest data arrival at a register from
 the port less the capture clock's latency from its clock pin, plus the
 register's setup time, and hold is the other way round. For an output, the
 figure is the arrival at the port from the launching clock edge, early and
@@ -150,48 +197,61 @@ fast     fast        fast        minimum (x0.88)
 
 A figure may differ from the flat one by at most 0.10 ns. That covers what
 the abstraction itself costs, tables read at ideal slews and interpolated
-between their points, which stayed within 0.056 ns at the fast corner, and it
-is less than half the 0.225 ns setup uncertainty of ``clk_fast``. A port
-that only a ``set_max_delay`` bounds (``rst_n``, ``presetn``) is listed and
-not compared. An arc that only one side has is a failure.
+between their points, which stayed within 0.053 ns in the run below, and it
+is less than half the 0.225 ns setup uncertainty of ``clk_fast``. The same
+bound serves in shift mode, because the abstraction costs the same there
+(0.044 ns at most below) and the bound is less than a tenth of the 1.2 ns
+setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (``rst_n`` and
+``presetn`` in ``func``) is listed and not compared. An arc that only one
+side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts that the committed flow made at commit 5972a95, the check
-gave these figures (66 figures of 42 ports at each corner, the difference
-being Liberty less flat):
+On the layouts of run r15 (release 1.0), ``make check-views`` at commit
+f56867e gave these figures, the difference being Liberty less flat. Of the
+42 ports sampled in each mode, 33 were compared in ``func`` (66 figures),
+with ``rst_n`` and ``presetn`` listed as bounded, and 36 in ``shift`` (72
+figures). ``clk_fast``, ``pclk``, ``scan_clk``, ``scan_mode``,
+``apb_penable`` and ``apb_paddr[0]`` have no figure on either side in
+either mode, nor has ``scan_en`` in ``func``.
 
-======  ===================  ==================================  ========
-Corner  Largest difference   Port and figure                     Verdict
-======  ===================  ==================================  ========
-slow    -0.445 ns            ``scan_out[0]``, clock to output    FAIL, 47
-                                                                 figures
-typ     -0.177 ns            ``scan_out[0]``, clock to output    FAIL, 14
-                                                                 figures
-fast    +0.056 ns            ``apb_paddr[15]``, setup            PASS
-======  ===================  ==================================  ========
+=====  ======  ===================  ======================================  =======
+Mode   Corner  Largest difference   Port and figure                         Verdict
+=====  ======  ===================  ======================================  =======
+func   slow    +0.053 ns            ``apb_pwdata[0]``, setup                PASS
+func   typ     +0.028 ns            ``apb_pwdata[0]``, setup                PASS
+func   fast    +0.015 ns            ``apb_pwdata[0]``, setup                PASS
+shift  slow    +0.044 ns            ``pe_stb_vern[0]``, clock to output     PASS
+shift  typ     +0.026 ns            ``apb_prdata[31]``, clock to output     PASS
+shift  fast    +0.016 ns            ``apb_prdata[31]``, clock to output     PASS
+=====  ======  ===================  ======================================  =======
 
 Both levels' abstracts passed (543 and 1,518 signal pins, two supply pins
-each). The slow view is optimistic. Its ``pe_*`` outputs come 0.28 to
-0.31 ns early and ``pe_clk[k]`` 0.20 ns early, because every view, the
-partition's included, is extracted at nominal capacitance, while the flat
-timing and sign-off take 1.12 times that at the slow corner. With the top's
-own wires read from the maximum-RC parasitics instead, the largest
-difference fell to 0.262 ns and the ``pe_*`` outputs to 0.17 to 0.20 ns,
-which is the partition's slow view. At the typical corner both sides are at
-nominal RC, and the differences of up to 0.177 ns lie between the router's
-extraction and the project's. These are open, and the views are handed over
-as they are.
+each). The run took 477 s on three cores, of which the three shift sessions
+took 195 s, and ``make check-views-selftest`` rejected its four cases in
+8 s.
 
-``make check-views-selftest`` shows that the check rejects bad views. It
-edits the block's LEF as ``tests/cases/views_bad/lef.sed`` says, swapping
-``pe_drv_fire[0]`` with ``pe_drv_fire[1]`` and renaming ``apb_pready``, and
-gives the slow Liberty, renamed as the fast one by
-``tests/cases/views_bad/lib.sed``, to the fast comparison. Each check must
-exit with 1 and print the lines of the case's expected file.
+``make check-views-selftest`` shows that the check rejects bad views. Each
+case in ``tests/cases/views_bad`` must make the check exit with 1 and print
+the lines of the case's expected file.
+
+===================  =========================================================
+Edit                 Case
+===================  =========================================================
+``lef.sed``          the block's LEF with ``pe_drv_fire[0]`` and
+                     ``pe_drv_fire[1]`` swapped and ``apb_pready`` renamed
+``lib.sed``          the functional slow Liberty, renamed as the fast one,
+                     given to the fast comparison
+``shift_lib.sed``    the shift slow Liberty, renamed as the fast one, given to
+                     the shift fast comparison
+``shift_arcs.sed``   the shift slow Liberty without the setup and hold arcs of
+                     ``scan_en``
+===================  =========================================================
 
 Not covered
 -----------
 
-The view check compares port timing in ``func`` only, with 42 of the 1,518
-ports of the top. The shift mode has no block Liberty. The LEF has not been
-read by a chip's router, and the GDS, SPEF and supply netlists are checked
-only for presence by the manifest.
+The view check compares the port timing of 42 of the 1,518 ports of the top
+in each mode. It does not compare the related pin of an arc with the flat
+figure's clock, so a view of the wrong mode is caught only by its figures.
+The partition's shift models are checked only through the top's shift
+views. The LEF has not been read by a chip's router, and the GDS, SPEF and
+supply netlists are checked only for presence by the manifest.

@@ -40,5 +40,5 @@ router's markers, and KLayout's decks for r06. The top's utilization is not
 a target and is not given. r16 ran the bench alone, and its record gives
 its result.
 
-``clock_pairs.rst`` is the clock-pair report, written by ``make
-flat-timing``.
+``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
+writes in ``build/timing``, copied here by ``make record-clock-pairs``.
