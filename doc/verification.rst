@@ -367,43 +367,51 @@ simulated in every copy of ``wce_pgroup`` in the bench, ``part`` included.
 The top's draw mutates the whole top, partitions included, and ``part`` then
 stays as written, so only the top's ports see those mutants.
 
-The figures below come from sign-off's bench, coverage and mutant checks
-(``--only bench,coverage,mutants``) on the unchanged RTL, with the bench of
-commit 5972a95 before the change and of commit 13d6afc after it. The draw is
-the same in both.
+The figures below come from sign-off's checks on the RTL of revision 1.1
+with the bench of commit 72d4452: ``--only lock,design,bench`` and then
+``--only coverage,mutants`` at the top, and ``--only
+lock,design,bench,coverage,mutants`` at the partition, each with ``-j 4`` on
+four cores. Release 1.0 is given beside them, with the bench of commit
+13d6afc on the release RTL.
 
-=========  =======  ================  ================
-Level      Draw     Before            After
-=========  =======  ================  ================
-partition  all      29 of 30          30 of 30
-partition  control  20 of 20          20 of 20
-top        all      29 of 30          30 of 30
-top        control  18 of 20          18 of 20
-=========  =======  ================  ================
+=========  =======  ===========  ===========
+Level      Draw     Release 1.0  1.1
+=========  =======  ===========  ===========
+partition  all      30 of 30     30 of 30
+partition  control  20 of 20     20 of 20
+top        all      30 of 30     30 of 30
+top        control  18 of 20     18 of 20
+=========  =======  ===========  ===========
 
-The partition was not run again with the old bench. Its figures before the
-change are those of its last sign-off run, in which mutant 4 was the only
-survivor. At the top, sign-off proved one control mutant equivalent
-(``u_collect.sample_new`` never reset) and set aside 13 of the draw over all
-modules by its rule for RAM pins and scan mode, drawing others in their
-place.
+The top's draw at 1.1 is the release draw, with the same two survivors (98
+and 104, below) and the same control mutant proved equivalent
+(``u_collect.sample_new`` never reset). Sign-off set aside 13 of the top's
+draw over all modules and 6 of the partition's by its rule for RAM pins and
+scan mode, drawing others in their place. The draw puts no mutant on the new
+registers (``FAIL_LIMIT``, ``FAIL_VECTORS``, the fail-limit flag or the limit
+stop). Sign-off names ``test=fail_limit`` as the failing run for 31 of the
+48 mutants caught at the top.
 
 The same runs give these figures.
 
 ======================================  ==============  ==============
 Figure                                  Partition       Top
 ======================================  ==============  ==============
-lines covered                           175 of 175      645 of 647
-branches covered                        53 of 53        288 of 289
-time of the twelve runs on the RTL      39.0 s          37.4 s
+lines covered                           175 of 175      673 of 675
+branches covered                        53 of 53        307 of 308
+time of the twelve runs on the RTL      35.6 s          30.0 s
 ``cycles_per_vector``                   4.00            4.00
 ``vector_latency_cycles``               19              19
 ``latency_spread_cycles``               0               0
 ======================================  ==============  ==============
 
-The two lines and one branch not reached are the APB side's step out of a
-queued engine access when the engine reset arrives first (``rtl/wce_apb.v``,
-state ``APB_QUEUE``).
+Against release 1.0 (645 of 647 lines and 288 of 289 branches), the top has
+28 more lines and 19 more branches as sign-off counts them, and every one
+of them is reached. The two lines and one branch not reached are, as in
+release 1.0, the APB side's step out of a queued engine access when the
+engine reset arrives first (the branch ``if (!engine_ready)`` of
+``rtl/wce_apb.v``). Run times are sign-off's, on a shared machine, and
+moved by a few seconds from one run to the next.
 
 Survivors
 ~~~~~~~~~
@@ -475,6 +483,20 @@ Open items
   ``ram_ren`` survivor rests on that.
 - ``make assertions`` runs every run with the assertions bound, and
   ``make signoff`` calls it. CI runs the random run and the three cases.
+  With the 1.1 RTL all twelve runs pass with the assertions bound, and so do
+  the cases ``assert_cmp_delay`` and ``assert_vec_phase``, but the patch of
+  ``assert_table_access`` was made on release 1.0's ``rtl/wce_apb.v`` and no
+  longer applies, so that case fails until the patch is made again on the
+  1.1 RTL.
+- A second draw at the top (``--only mutants --seed 2``, a probe beside the
+  sign-off draw) caught 28 of 30 over all modules and 18 of 20 in control
+  logic. Its one mutant on the new logic (the match of ``limit_ok`` stuck at
+  1 in the logic of ``u_apb.fail_limit``) was caught by
+  ``test=fail_limit``. Four survived and are not yet analysed:
+  ``u_collect.sample_valid`` stuck at 1, ``u_apb.table_start`` stuck at 1,
+  bit 8 of one fail counter's increment stuck at 0 (no pin fails 256
+  vectors between clears in any run), and ``u_pg1.u_seq.entry_valid`` never
+  reset.
 - Sign-off's gate-level check passed on both levels' final netlists in the
   release sign-off (run r15): 24 of 24 items at each level. It has not been
   run with ``test=fail_limit`` or on a netlist of the 1.1 RTL.
