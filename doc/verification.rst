@@ -157,7 +157,8 @@ registers                          any    ``FAIL_LIMIT`` and ``FAIL_VECTORS`` re
                                           ``apb_paddr[1:0]`` ignored
 limit off                          0      520 vectors, 512 of them failing, fill the log
                                           exactly and run to the end; ``FAIL_VECTORS`` 512,
-                                          and read while running
+                                          and read while running; the first 300 fail on every
+                                          pin, so every fail counter passes 256
 log full                           2      the limit stops the run as usual, nothing is
                                           written, overflow and the flag are set
 clear command                      2      the flag, ``FAIL_VECTORS``, the log and the
@@ -492,11 +493,13 @@ Open items
   sign-off draw) caught 28 of 30 over all modules and 18 of 20 in control
   logic. Its one mutant on the new logic (the match of ``limit_ok`` stuck at
   1 in the logic of ``u_apb.fail_limit``) was caught by
-  ``test=fail_limit``. Four survived and are not yet analysed:
-  ``u_collect.sample_valid`` stuck at 1, ``u_apb.table_start`` stuck at 1,
-  bit 8 of one fail counter's increment stuck at 0 (no pin fails 256
-  vectors between clears in any run), and ``u_pg1.u_seq.entry_valid`` never
-  reset.
+  ``test=fail_limit``. Four survived. Bit 8 of one fail counter's increment
+  stuck at 0 survived because no pin failed 256 vectors between clears in
+  any run; the limit-off scenario now makes every pin fail 300, and the
+  mutant's own run fails on it. Three are not yet analysed:
+  ``u_collect.sample_valid`` stuck at 1, ``u_apb.table_start`` stuck at 1 and
+  ``u_pg1.u_seq.entry_valid`` never reset. Each still passes
+  ``test=fail_limit`` with the current bench.
 - Sign-off's gate-level check passed on both levels' final netlists in the
   release sign-off (run r15): 24 of 24 items at each level. It has not been
   run with ``test=fail_limit`` or on a netlist of the 1.1 RTL.

@@ -2652,12 +2652,13 @@ module wce_tb;
     return mask;
   endfunction
 
-  // n vectors, those listed failing, with a one-beat stall before each listed in gaps
-  function automatic void push_limit_pattern(int n, int fails [$], int gaps [$]);
+  // n vectors, those listed failing, with a one-beat stall before each listed
+  // in gaps; the first all_fail vectors fail on every pin
+  function automatic void push_limit_pattern(int n, int fails [$], int gaps [$], int all_fail = 0);
     for (int k = 0; k < n; k++) begin
       bit [63:0] mask = 0;
       foreach (gaps[g]) if (gaps[g] == k) push_gap(1);
-      foreach (fails[f]) if (fails[f] == k) mask = fail_mask_random();
+      foreach (fails[f]) if (fails[f] == k) mask = (k < all_fail) ? '1 : fail_mask_random();
       push_masked_vector(mask, k == n - 1);
     end
   endfunction
@@ -2780,19 +2781,19 @@ module wce_tb;
     check_fail_limit("paddr[1:0] ignored");
     set_fail_limit(0);
 
-    // limit off: 512 failing vectors fill the log without stopping the run
+    // limit off: 512 failing vectors fill the log without stopping the run,
+    // and every fail counter passes 256
     errors_before = errors;
     fails.delete();
     for (int k = 0; k < 520; k++) if (k % 65 != 7) fails.push_back(k);
     push_align(1);
-    push_limit_pattern(520, fails, no_gaps);
+    push_limit_pattern(520, fails, no_gaps, 300);
     arm(done);
     wait_cycles(800);
     check_fail_vectors_running("limit off");
     wait_stopped("limit off", 2000);
     if (errors == errors_before) begin
-      check_results("limit off", 0, 0);
-      check_counters("limit off", 0, 5);
+      check_results("limit off", 1, 0);
     end
     if (model.log_count() != LOG_RECORDS || model.overflow || model.fail_vectors != 512)
       error("fail_limit: the limit-off run did not fill the log exactly");
