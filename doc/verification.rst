@@ -369,11 +369,13 @@ The top's draw mutates the whole top, partitions included, and ``part`` then
 stays as written, so only the top's ports see those mutants.
 
 The figures below come from sign-off's checks on the RTL of revision 1.1
-with the bench of commit 72d4452: ``--only lock,design,bench`` and then
+with the bench of commit c6d1a6a: ``--only lock,design,bench`` and then
 ``--only coverage,mutants`` at the top, and ``--only
 lock,design,bench,coverage,mutants`` at the partition, each with ``-j 4`` on
 four cores. Release 1.0 is given beside them, with the bench of commit
-13d6afc on the release RTL.
+13d6afc on the release RTL. The bench of commit 72d4452, before the last
+change to the limit-off scenario, gave the same mutant and coverage figures
+at both levels.
 
 =========  =======  ===========  ===========
 Level      Draw     Release 1.0  1.1
@@ -400,7 +402,7 @@ Figure                                  Partition       Top
 ======================================  ==============  ==============
 lines covered                           175 of 175      673 of 675
 branches covered                        53 of 53        307 of 308
-time of the twelve runs on the RTL      35.6 s          30.0 s
+time of the twelve runs on the RTL      37.9 s          30.9 s
 ``cycles_per_vector``                   4.00            4.00
 ``vector_latency_cycles``               19              19
 ``latency_spread_cycles``               0               0
@@ -411,8 +413,11 @@ Against release 1.0 (645 of 647 lines and 288 of 289 branches), the top has
 of them is reached. The two lines and one branch not reached are, as in
 release 1.0, the APB side's step out of a queued engine access when the
 engine reset arrives first (the branch ``if (!engine_ready)`` of
-``rtl/wce_apb.v``). Run times are sign-off's, on a shared machine, and
-moved by a few seconds from one run to the next.
+``rtl/wce_apb.v``). The run times are sign-off's bench check run alone
+(``--only lock,design,bench``). They depend on the load of the shared
+machine: the same twelve runs took 42 s when the partition's bench ran
+beside its coverage check, and the release 1.0 bench took 46 s on the
+release RTL at a busy time. ``test=fail_limit`` takes about 0.9 s of them.
 
 Survivors
 ~~~~~~~~~
