@@ -51,20 +51,21 @@ the vector register take a vector, then takes the beat. A limit stop found
 by the count at edge E+8 therefore lets the vector of that edge stand and
 drops the beat, as the specification states.
 
-The engine takes a stop command one ``clk_half`` edge before ``seq_ready``
-falls, as it takes a limit stop at the count edge with ``seq_ready`` falling
-at the next edge. The bench dates a stop from the edge where ``seq_ready``
-falls, and the model keeps the vectors taken up to the edge before it and
-drops the beats of both edges. A stop cannot be dated while ``seq_ready`` is
+The interface takes a limit stop as a stop command taken at the count edge,
+with ``seq_ready`` falling at the next ``clk_half`` edge. The bench
+therefore dates every stop command one ``clk_half`` edge before the edge
+where ``seq_ready`` falls, and the model keeps the vectors taken up to that
+edge and drops the beats of both edges. The release 1.0 RTL behaves so
+with beats flowing (run r16). A stop cannot be dated while ``seq_ready`` is
 already low in a run (after a last beat, or just after an arm), and there
 either outcome is accepted. So is either outcome for a stop still pending
 when a limit stop drops ``seq_ready``, since the engine may have taken it at
 the count edge or after it.
 
 Where the specification leaves an outcome open (an engine access that starts
-between the two ``rst_n`` rules, a table write cut by ``rst_n`` or
-``presetn``), the bench accepts every permitted outcome and updates the model
-from what it reads back.
+between the two ``rst_n`` rules, a table write cut by ``rst_n``), the bench
+accepts every permitted outcome and updates the model from what it reads
+back.
 
 The pin electronics are modelled per pin. A device follows the expected
 level, with glitches at a rate that each run sets, or takes random or stuck
