@@ -108,3 +108,17 @@ record-release: record-clock-pairs
 	  cp $(CELLS)/$$level.rst runs/$(RELEASE_RUN)_cells_$$level.rst && \
 	  cp $(CONGESTION)/$$level/congestion.png runs/$(RELEASE_RUN)_congestion_$$level.png || exit 1; done
 	cp build/flow/wce_top_eco.png runs/$(RELEASE_RUN)_eco.png
+
+# markers of the top's DRC by rule, inside the kit's RAM layouts or not, from a run
+# whose folder DRC_DIR names; its bad case has one marker outside the RAMs
+DRC_DIR ?= build/signoff/wce_top/drc
+drc_markers = python3 scripts/drc_markers.py $(addprefix --report ,$(1)) --def build/wce_top/$(TOP_FINAL).def \
+  --block wce_pgroup=build/wce_pgroup/6_final.def --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+.PHONY: drc-markers drc-markers-selftest
+drc-markers:
+	@$(call drc_markers,$(wildcard $(DRC_DIR)/*.lyrdb))
+drc-markers-selftest:
+	@mkdir -p build/ci
+	@$(call rejects,$@,$(call drc_markers,tests/cases/drc_marker_outside/markers.lyrdb) > build/ci/drc_markers.txt,\
+	  build/ci/drc_markers.txt,tests/cases/drc_marker_outside/expected.txt)
