@@ -23,7 +23,7 @@ ci-bench:
 # the bound assertions on the random run, and the cases that they must reject;
 # make assertions takes every run
 ci-assertions:
-	@bash tb/run_assertions.sh "+test=random +seed=1" tests/cases/assert_*
+	@bash tb/run_assertions.sh "+test=random +seed=1" tests/cases/assert_* tests/cases/mutant_*
 
 # constraints and taps of each level before routing
 ci-early: build/wce_pgroup/5_place.def build/wce_top/1_synth.v

@@ -1,10 +1,11 @@
 #!/bin/bash
 # tb/run_assertions.sh [RUN | CASE]...
 # The bench with tb/wce_assert.sv bound into the RTL. With no argument it
-# takes every run of design.json, then every tests/cases/assert_* case. A run
-# is named by its plusargs (+test=config), a case by its folder. A case is a
-# patch to a copy of rtl/ and a run, and passes when that run fails with every
-# line of its expected.txt in the log.
+# takes every run of design.json, then every tests/cases/assert_* and
+# mutant_* case. A run is named by its plusargs (+test=config), a case by its
+# folder. A case is a
+# patch to a copy of rtl/ and a run, and passes when that run fails, by an
+# assertion or by the bench, with every line of its expected.txt in the log.
 set -u
 cd "$(dirname "$0")/.." || exit 2
 out=build/assertions
@@ -59,6 +60,10 @@ run_case() {
     tools/sim.sh "$out/$name/sim.log" wce_tb "${models[@]}" "${rtl[@]/#/$out/$name/}" "${bench[@]}" tb/wce_assert.sv \
         $(cat "$folder/plusargs") > /dev/null
     local status=$?
+    # the run fails when an assertion fails (exit 1) or the bench does
+    if [ $status -eq 0 ] && grep -q '^BENCH FAIL' "$out/$name/sim.log"; then
+        status=1
+    fi
     if [ $status -ne 1 ]; then
         echo "assertions $name: FAIL (exit $status where the case should fail)"
         failed=1
@@ -75,7 +80,7 @@ run_case() {
 }
 
 if [ $# -eq 0 ]; then
-    set -- "${runs[@]}" tests/cases/assert_*/
+    set -- "${runs[@]}" tests/cases/assert_*/ tests/cases/mutant_*/
 fi
 for item in "$@"; do
     if [ -d "$item" ]; then
