@@ -3,9 +3,9 @@
 # The bench with tb/wce_assert.sv bound into the RTL. With no argument it
 # takes every run of design.json, then every tests/cases/assert_* and
 # mutant_* case. A run is named by its plusargs (+test=config), a case by its
-# folder. A case is a
-# patch to a copy of rtl/ and a run, and passes when that run fails, by an
-# assertion or by the bench, with every line of its expected.txt in the log.
+# folder. A case is a patch to a copy of rtl/ and a run, and passes when that
+# run fails, by an assertion or by the bench, with every line of its
+# expected.txt in the log.
 set -u
 cd "$(dirname "$0")/.." || exit 2
 out=build/assertions
