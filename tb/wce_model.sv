@@ -221,7 +221,8 @@ package wce_model_pkg;
     endfunction
 
     // the fail limit acts at the count edge as a stop accepted there, after
-    // the vector register has taken its vector at that edge
+    // the vector register has taken its vector and the beat of that edge has
+    // been paired
     function void limit_stop(longint count_edge);
       if (state == RUNNING) state = DRAINING;
       port_open = 0;

@@ -235,6 +235,7 @@ module wce_tb;
 
   // edge counters
   longint cyc = 0;
+  real cyc_time = 0.0;
   longint pcyc = 0;
 
   always @(posedge pclk) pcyc <= pcyc + 1;
@@ -286,11 +287,11 @@ module wce_tb;
   longint last_stop_cycle = -1000;
   longint stop_due_cycle = -1;
   longint stop_accept_cycle = -1;
+  longint stop_drain_cycle = -1;
   bit stop_blind = 0;
   bit stop_met_limit = 0;
   longint limit_ready_check = -1;
   longint limit_drain_cycle = -1;
-  real limit_stopped_time = -1.0;
   int limit_stops = 0;
   longint taken_at [int];
   real taken_time [int];
@@ -301,6 +302,11 @@ module wce_tb;
 
   function automatic void note_state();
     if (model.state != state_seen) begin
+      // STATUS steps through running from armed to draining
+      if (state_seen == ARMED && model.state == DRAINING) begin
+        state_time.push_back($realtime);
+        state_value.push_back(RUNNING);
+      end
       state_seen = model.state;
       state_changes++;
       state_time.push_back($realtime);
@@ -323,6 +329,59 @@ module wce_tb;
     end
     if (earlier < 0) earlier = STOPPED;
     return earlier == value;
+  endfunction
+
+  // STATUS timing
+  // A flag change at an engine edge is seen from the third pclk edge after
+  // the clk_half edge that follows it. The shown run state takes one step at
+  // each clk_half edge after the engine's change, and each step is then seen
+  // like a flag change. After a dated stop the bench knows both edges of the
+  // drain, so every STATUS read is held to draining from the first and to
+  // stopped from the second.
+  real drain_shown_from = -1.0;
+  real stop_shown_from = -1.0;
+  int drain_edge_reads [2] = '{0, 0};
+  int drain_reads_judged = 0;
+
+  function automatic real cycle_time(longint n);
+    return cyc_time + real'(n - cyc) * period_ns;
+  endfunction
+
+  function automatic real flag_shown_from(longint change_cycle);
+    real copy = cycle_time(change_cycle + 2);
+    real pclk_period = 2.0 * PCLK_HALF_NS;
+    real first = PCLK_START_NS + pclk_period * $ceil((copy - PCLK_START_NS) / pclk_period + 1.0e-6);
+    return first + 2.0 * pclk_period;
+  endfunction
+
+  function automatic real state_shown_from(longint change_cycle, int steps);
+    return flag_shown_from(change_cycle + 2 * steps);
+  endfunction
+
+  // the stop edge; the engine drains from the first clk_vec edge after it for nine clk_vec edges
+  function automatic void drain_from_stop(longint stop_edge, bit from_armed);
+    longint first_vec = is_vec_edge(stop_edge + 2) ? stop_edge + 2 : stop_edge + 4;
+    stop_drain_cycle = first_vec + RESULT_LATENCY;
+    drain_shown_from = state_shown_from(first_vec, from_armed ? 2 : 1);
+    stop_shown_from = state_shown_from(stop_drain_cycle, 1);
+  endfunction
+
+  function automatic void release_status_rule();
+    drain_shown_from = -1.0;
+    stop_shown_from = -1.0;
+  endfunction
+
+  function automatic void judge_status_read(int shown, real setup_time);
+    int expected = -1;
+    if (stop_shown_from > 0.0 && setup_time > stop_shown_from - 0.5) expected = STOPPED;
+    else if (drain_shown_from > 0.0 && setup_time > drain_shown_from - 0.5) expected = DRAINING;
+    if (expected < 0) return;
+    drain_reads_judged++;
+    if (shown != expected)
+      error($sformatf("STATUS read set up at %0.1f ns shows run state %0d, expected %0d (draining shown from %0.1f ns, stopped from %0.1f ns)",
+                      setup_time, shown, expected, drain_shown_from, stop_shown_from));
+    if (shown == expected && setup_time > stop_shown_from - 2.0 * PCLK_HALF_NS - 0.5 && setup_time < stop_shown_from + 0.5)
+      drain_edge_reads[setup_time > stop_shown_from - 0.5]++;
   endfunction
 
   // expected pin outputs
@@ -387,6 +446,7 @@ module wce_tb;
   localparam int ITEM_MARK = 3;
   localparam int HOOK_NONE = 0;
   localparam int HOOK_RESET = 1;
+  localparam int HOOK_WATCH = 2;
 
   typedef struct {
     int kind;
@@ -410,6 +470,7 @@ module wce_tb;
   bit flush_items = 0;
   longint ready_due = -1;
   longint last_beat_cycle = -1;
+  longint watch_cycle = -1;
   int reset_hold_cycles = 20;
 
   function automatic void init_arrays();
@@ -474,6 +535,8 @@ module wce_tb;
     exp_stb_vern = 0;
     stop_due_cycle = -1;
     stop_draining = 0;
+    stop_drain_cycle = -1;
+    release_status_rule();
     limit_ready_check = -1;
     limit_drain_cycle = -1;
     expect_ready_low = 0;
@@ -577,6 +640,7 @@ module wce_tb;
   function automatic void driver_step(longint n, bit accepted);
     if (accepted) begin
       bit completed = model.beat(current.first, current.data, present_cycle, n, is_vec_edge(n));
+      if (current.flag == HOOK_WATCH) watch_cycle = n;
       if (completed && current.data[97]) begin
         expect_ready_low = 1;
         last_beat_cycle = n;
@@ -754,18 +818,17 @@ module wce_tb;
       judge_mask[i] = 0;
     end
 
-    // The engine takes a stop command one clk_half edge before seq_ready
-    // falls, as it takes a limit stop at the count edge. Vectors up to that
-    // edge stand, and the beats of that edge and of the next are dropped.
+    // The stop edge of a stop command is the clk_half edge before seq_ready
+    // falls. Vectors up to that edge stand. The beat of that edge has been
+    // paired already, and the beat of this edge is dropped unpaired.
     if (half && reset_acted && stop_pending && stop_accept_cycle < 0 && ready_prev && !seq_ready && n != limit_ready_check) begin
       if (seq_valid && !current.first && current.data[97] && model.held_valid) stop_blind = 1;
       else begin
         stop_accept_cycle = n - 2;
         stop_accept_time = $realtime - OBSERVE_NS - 2.0 * period_ns;
         expect_ready_low = 1;
+        drain_from_stop(n - 2, model.state == ARMED);
         model.stop();
-        stop_draining = 1;
-        stop_deadline = n + RESULT_LATENCY + LIMIT_DRAIN;
         note_state();
       end
     end
@@ -786,7 +849,14 @@ module wce_tb;
     end
     note_state();
 
-    // a stop drains what was taken; the engine must be stopped soon after
+    if (n == stop_drain_cycle) begin
+      stop_drain_cycle = -1;
+      if (finish_q.size() > 0) error($sformatf("bench: taken vectors still in flight at the end of a stop's drain (cycle %0d)", n));
+      if (model.state == DRAINING) model.drained();
+      note_state();
+    end
+
+    // a stop that could not be dated drains what was taken
     if (stop_draining && finish_q.size() == 0 && n > stop_deadline) begin
       stop_draining = 0;
       if (model.state == DRAINING) model.drained();
@@ -807,22 +877,9 @@ module wce_tb;
       note_state();
     end
 
-    // a limit stop takes its count edge as the edge of a stop command; a last
-    // vector taken there ends the run as usual
-    if (limit_due) begin
-      model.limit_stop(n);
-      limit_stops++;
-      limit_ready_check = n + 2;
-      if (taken == null || !taken.last) begin
-        limit_drain_cycle = n + LIMIT_DRAIN;
-        stop_due_cycle = n + LIMIT_DRAIN;
-      end
-      note_state();
-    end
     if (n == limit_drain_cycle) begin
       limit_drain_cycle = -1;
       stop_due_cycle = -1;
-      limit_stopped_time = $realtime - OBSERVE_NS;
       if (model.state == DRAINING) model.drained();
       note_state();
     end
@@ -839,6 +896,22 @@ module wce_tb;
       if (stop_pending && stop_accept_cycle < 0 && !ready_now && (model.state == ARMED || model.state == RUNNING)) stop_blind = 1;
       if (stop_pending && n == limit_ready_check) stop_met_limit = 1;
       driver_step(n, accepted);
+      note_state();
+    end
+
+    // A limit stop takes its count edge as the stop edge of a stop command,
+    // after the vector register and the beat of that edge. A last vector taken
+    // there ends the run as usual.
+    if (limit_due) begin
+      model.limit_stop(n);
+      limit_stops++;
+      limit_ready_check = n + 2;
+      if (taken == null || !taken.last) begin
+        limit_drain_cycle = n + LIMIT_DRAIN;
+        stop_due_cycle = n + LIMIT_DRAIN;
+        drain_shown_from = state_shown_from(n + 4, 1);
+        stop_shown_from = state_shown_from(limit_drain_cycle, 1);
+      end
       note_state();
     end
     if (reset_acted && clocks_running && !half && !entering && ready_now != ready_prev)
@@ -905,6 +978,7 @@ module wce_tb;
     forever begin
       @(posedge clk_fast);
       cyc = cyc + 1;
+      cyc_time = $realtime;
       #(OBSERVE_NS);
       if (!finished) observe(cyc);
     end
@@ -1011,6 +1085,7 @@ module wce_tb;
     end
     r.data = apb_prdata;
     r.err = apb_pslverr;
+    if (!write && address[15:2] == A_STATUS[15:2] && !r.err) judge_status_read(int'(r.data[1:0]), r.setup_time);
     @(posedge pclk);
     r.done_time = $realtime;
     r.done_cycle = cyc;
@@ -1218,6 +1293,7 @@ module wce_tb;
     int expected;
     taken_at.delete();
     taken_time.delete();
+    release_status_rule();
     expect_ready_low = 0;
     arm_pending = 1;
     arm_applied = 0;
@@ -1372,9 +1448,35 @@ module wce_tb;
       error($sformatf("STATUS run state %0d, but the model was not in it during the read's last 100 ns", value[1:0]));
   endtask
 
+  // Two STATUS reads around the edge from which a drain's end is shown,
+  // either one edge before it and one after, or two edges before it and at
+  // it, whichever side has been read less. A transfer takes two edges, so it
+  // takes two drains to read both sides.
+  task automatic drain_edge_pair();
+    apb_result_t r;
+    real first;
+    int at_edge = drain_edge_reads[1] <= drain_edge_reads[0];
+    if (stop_shown_from < 0.0) return;
+    first = stop_shown_from - 2.0 * PCLK_HALF_NS * real'(1 + at_edge);
+    if ($realtime > first - 2.0 * PCLK_HALF_NS - 0.5) return;
+    while ($realtime < first - 2.0 * PCLK_HALF_NS - 0.5) @(posedge pclk);
+    #(APB_STAGE_NS);
+    apb_access(0, A_STATUS, 0, r, 1);
+    apb_access(0, A_STATUS, 0, r, 1);
+  endtask
+
+  // reads at both sides of the edge from which the end of a drain is shown
+  task automatic drain_reads_seen(string what, bit both = 1);
+    note($sformatf("%s: %0d STATUS reads judged against a drain, %0d one edge before its end was shown, %0d at that edge",
+                   what, drain_reads_judged, drain_edge_reads[0], drain_edge_reads[1]));
+    if (drain_edge_reads[1] == 0 || (both && drain_edge_reads[0] == 0))
+      error($sformatf("%s: STATUS was not read at both sides of the edge that shows a drain's end", what));
+  endtask
+
   task automatic wait_stopped(string what, int poll_limit = 5000);
     bit [31:0] status;
     int polls = 0;
+    drain_edge_pair();
     do begin
       read_status(status);
       polls++;
@@ -2192,6 +2294,77 @@ module wce_tb;
     read_status(status);
     if (status[3]) error("framing: flag survives rst_n");
     check_results("framing after rst_n", 0, 1);
+    stop_framing_sweep();
+    drain_reads_seen("framing");
+  endtask
+
+  // One malformed beat in a stream of vectors, either a lone second beat or
+  // a first beat that replaces a held one. Stop commands are aimed so that
+  // the stop edge falls on that beat or one edge before it. At the stop edge
+  // the beat is paired and sets the framing flag; at the edge after it the
+  // beat is dropped and must not. The first stop measures when the engine
+  // takes a stop after its setup edge.
+  task automatic stop_framing_sweep();
+    int hits [2] = '{0, 0};
+    real latency = -1.0;
+    bit done;
+    for (int trial = 0; trial < 16 && !(hits[0] >= 2 && hits[1] >= 2); trial++) begin
+      bit at_edge = trial % 2;
+      bit lone = (trial / 2) % 2;
+      int odd_beat = lone ? 12 : 13;
+      int id = 1000 + trial;
+      longint odd_edge;
+      real target;
+      string what = $sformatf("stop sweep %0d", trial);
+      push_align(int'(rnd() % 2));
+      for (int k = 0; k < 10; k++) push_random_vector(0);
+      push_mark(id);
+      for (int k = 0; k < 6; k++) push_random_vector(0);
+      if (lone) push_beat(0, {2'b00, rnd(), rnd(), rnd()});
+      else begin
+        push_random_vector(0);
+        item_q.insert(item_q.size() - 1, item_q[item_q.size() - 2]);
+        item_q[item_q.size() - 2].data[95:0] = {rnd(), rnd(), rnd()};
+      end
+      item_q[item_q.size() - (lone ? 1 : 2)].flag = HOOK_WATCH;
+      for (int k = 0; k < 8; k++) push_random_vector(0);
+      watch_cycle = -1;
+      arm(done);
+      if (!done) error($sformatf("%s: arm refused while stopped", what));
+      repeat (400) if (!mark_cycle.exists(id)) @(posedge clk_fast);
+      if (!mark_cycle.exists(id)) begin
+        error($sformatf("%s: the stream did not reach its mark", what));
+        return;
+      end
+
+      // beat j after the mark is taken at the mark's edge + 2(j + 1)
+      odd_edge = mark_cycle[id] + 2 * (odd_beat + 1);
+      target = cycle_time(at_edge ? odd_edge : odd_edge - 2) - latency;
+      if (latency > 0.0 && $realtime < target - 30.0) #(target - 30.0 - $realtime);
+      stop_run(done);
+      flush_items = 1;
+      if (stop_accept_cycle < 0 || !done) error($sformatf("%s: stop while running was not taken", what));
+      else begin
+        if (latency < 0.0) latency = stop_accept_time - stop_setup_time;
+        if (watch_cycle >= 0 && watch_cycle == stop_accept_cycle + 2) begin
+          hits[0]++;
+          if (model.framing) error($sformatf("%s: model set the framing flag for the beat after the stop edge", what));
+        end
+        if (watch_cycle >= 0 && watch_cycle == stop_accept_cycle) begin
+          hits[1]++;
+          if (!model.framing) error($sformatf("%s: model did not set the framing flag for the beat at the stop edge", what));
+        end
+        note($sformatf("%s: %s beat taken at %0d, stop edge %0d, framing %0d", what, lone ? "lone second" : "replacing first",
+                       watch_cycle, stop_accept_cycle, model.framing));
+      end
+      wait_stopped(what, 400);
+      check_results(what, 0, 0);
+      clear_log(done);
+      if (!done) error($sformatf("%s: clear refused while stopped", what));
+    end
+    note($sformatf("framing: malformed beat after the stop edge %0d times, at it %0d times", hits[0], hits[1]));
+    if (hits[0] == 0) error("framing: no stop edge fell one edge before the malformed beat");
+    if (hits[1] == 0) error("framing: no stop edge fell on the malformed beat");
   endtask
 
   task automatic test_config();
@@ -2313,6 +2486,7 @@ module wce_tb;
     target = patterns_done + 1;
     begin
       apb_result_t r;
+      release_status_rule();
       expect_ready_low = 0;
       arm_pending = 1;
       arm_applied = 0;
@@ -2332,6 +2506,7 @@ module wce_tb;
     push_pattern(10, no_gaps, -1);
     wait_patterns(target, 5000);
     check_results("after clear and arm");
+    drain_reads_seen("config");
   endtask
 
   task automatic test_sequencer_hold();
@@ -2692,7 +2867,6 @@ module wce_tb;
   // the limit's count edge, then the clk_half edge after it, where seq_ready has fallen
   task automatic wait_limit_stop(string what, int timeout_cycles = 2000);
     longint start = cyc;
-    limit_stopped_time = -1.0;
     while (model.limit_edge < 0 && cyc - start < timeout_cycles) @(posedge clk_fast);
     flush_items = 1;
     if (model.limit_edge < 0) begin
@@ -2700,24 +2874,6 @@ module wce_tb;
       return;
     end
     while (cyc <= model.limit_edge + 2) @(posedge clk_fast);
-  endtask
-
-  // STATUS shows stopped at E+18, as seen through its synchronizer
-  task automatic check_limit_drain(string what);
-    apb_result_t r;
-    real busy_sample = -1.0;
-    int polls = 0;
-    do begin
-      apb_access(0, A_STATUS, 0, r);
-      polls++;
-      if (r.data[1:0] != STOPPED) busy_sample = r.done_time - PCLK_HALF_NS;
-    end while (r.data[1:0] != STOPPED && polls < 100);
-    if (limit_stopped_time < 0.0 || r.done_time - PCLK_HALF_NS <= limit_stopped_time)
-      error($sformatf("%s: STATUS shows stopped at %0.1f ns, before E+18 of the limit (%0.1f ns)", what,
-                      r.done_time - PCLK_HALF_NS, limit_stopped_time));
-    if (busy_sample > limit_stopped_time + 120.0)
-      error($sformatf("%s: STATUS still shows state %0d at %0.1f ns, E+18 of the limit was at %0.1f ns", what, r.data[1:0],
-                      busy_sample, limit_stopped_time));
   endtask
 
   // a scenario that failed leaves the engine where the model cannot follow, so rst_n resynchronizes both
@@ -2740,10 +2896,7 @@ module wce_tb;
     push_limit_pattern(n, fails, gaps);
     arm(done);
     if (!done) error($sformatf("%s: arm refused while stopped", what));
-    if (stops) begin
-      wait_limit_stop(what, 8 * n + 400);
-      check_limit_drain(what);
-    end
+    if (stops) wait_limit_stop(what, 8 * n + 400);
     wait_stopped(what, 400);
     if (errors == errors_before) check_results(what, all_counters, read_log);
     limit_scenario_end(what, errors_before, limit);
@@ -2866,6 +3019,36 @@ module wce_tb;
     limit_run("limit reached by the last vector", 1, 8, fails, no_gaps, 1, 0, 0, 1);
     if (model.limit_flag || model.fail_vectors != 1) error("fail_limit: the model stopped at the last vector");
 
+    // With second beats on clk_vec edges, the count edge of vector 6 takes the
+    // second beat of vector 15. Made a first beat, it replaces the held one at
+    // the stop edge and sets the framing flag. The first beat of vector 16,
+    // made a lone second beat, comes at the edge after and must not.
+    for (int after = 0; after < 2; after++) begin
+      string what = after ? "malformed beat after the count edge" : "malformed beat at the count edge";
+      int odd;
+      errors_before = errors;
+      if (model.fail_limit != 2) set_fail_limit(2);
+      push_align(1);
+      odd = item_q.size() + (after ? 32 : 31);
+      fails = '{3, 6};
+      push_limit_pattern(30, fails, no_gaps);
+      item_q[odd].first = !after;
+      item_q[odd].data[97:96] = 2'b00;
+      item_q[odd].flag = HOOK_WATCH;
+      watch_cycle = -1;
+      arm(done);
+      if (!done) error($sformatf("%s: arm refused while stopped", what));
+      wait_limit_stop(what, 800);
+      wait_stopped(what, 400);
+      if (watch_cycle != model.limit_edge + (after ? 2 : 0))
+        error($sformatf("%s: bench placed the beat at edge %0d, the count edge is %0d", what, watch_cycle, model.limit_edge));
+      if (model.framing == after) error($sformatf("%s: model framing flag %0d", what, model.framing));
+      if (errors == errors_before) check_results(what, 0, 1);
+      clear_log(done);
+      if (!done) error($sformatf("%s: clear refused while stopped", what));
+      limit_scenario_end(what, errors_before, 2);
+    end
+
     // a stop command's latency, from its setup edge to the edge that takes it
     errors_before = errors;
     set_fail_limit(0);
@@ -2962,6 +3145,7 @@ module wce_tb;
       access_after_rst("FAIL_VECTORS after rst_n", A_FAIL_VECTORS, 0);
     join
     check_results("after rst_n", 0, 0);
+    drain_reads_seen("fail_limit");
   endtask
 
   endclass
