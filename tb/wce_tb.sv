@@ -2759,6 +2759,7 @@ module wce_tb;
 
   task automatic test_presetn_setup();
     apb_result_t r;
+    bit done;
     bit [31:0] value;
     bit [31:0] data0;
     bit [31:0] data1;
@@ -2808,6 +2809,60 @@ module wce_tb;
     note($sformatf("presetn_setup: CMP_DELAY write served after %0d wait states", r.waits));
     check_cmp_delay("CMP_DELAY write at presetn");
     check_table_entry(other, "entry after the dropped table read");
+
+    // table write: issued with the old registers, then again with TBL_ADDR,
+    // TBL_DATA0 and TBL_DATA1 at their reset values
+    begin
+      bit [11:0] address = table_address(41, 5, 2);
+      bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
+      if (data == 0) data[0] = 1;
+      set_table_registers(address, data);
+      presetn_with_setup("table write", 1, A_TBL_CMD, 1, r);
+      if (r.err || r.waits < 5)
+        error($sformatf("table write at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
+      note($sformatf("presetn_setup: table write served after %0d wait states", r.waits));
+      model.write_entry(address, data);
+      model.write_entry(12'h000, '0);
+      reg_read(A_TBL_DATA0, data0);
+      reg_read(A_TBL_DATA1, data1);
+      if (data0 != 0 || data1 != 0) error($sformatf("TBL_DATA reads 0x%08h 0x%08h after presetn, expected 0", data1, data0));
+      check_table_entry(address, "old address after a table write at presetn");
+      check_table_entry(12'h000, "entry 0x000 after a table write at presetn");
+    end
+
+    // arm: taken at the setup edge, so the second issue finds the engine armed
+    release_status_rule();
+    taken_at.delete();
+    taken_time.delete();
+    expect_ready_low = 0;
+    arm_pending = 1;
+    arm_applied = 0;
+    presetn_with_setup("arm", 1, A_CTRL, 1, r);
+    arm_pending = 0;
+    if (!arm_applied) error("arm at presetn: seq_ready did not rise, so the first issue did not arm the engine");
+    if (!r.err) error("arm at presetn: no apb_pslverr, expected the second issue refused while armed");
+    read_status(value);
+    if (value[1:0] != ARMED) error($sformatf("arm at presetn: STATUS run state %0d, expected armed", value[1:0]));
+    stop_run(done);
+    if (!done) error("stop after an arm at presetn: refused, expected the engine armed");
+    wait_stopped("stop after an arm at presetn");
+    check_results("arm at presetn", 0, 0);
+
+    // stop: taken at the setup edge, refused when issued again while draining
+    arm(done);
+    if (!done) error("presetn_setup: arm refused while stopped");
+    wait_pclk(4);
+    stop_pending = 1;
+    stop_accept_cycle = -1;
+    stop_blind = 0;
+    stop_met_limit = 0;
+    presetn_with_setup("stop", 1, A_CTRL, 4, r);
+    stop_pending = 0;
+    if (stop_accept_cycle < 0) error("stop at presetn: seq_ready did not fall, so the first issue did not stop the run");
+    if (!r.err) error("stop at presetn: no apb_pslverr, expected the second issue refused while draining");
+    wait_stopped("stop at presetn");
+    check_results("stop at presetn", 0, 0);
+    drain_reads_seen("presetn_setup", 0);
   endtask
 
   // fail-limit stop
