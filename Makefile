@@ -109,7 +109,6 @@ build/wce_pgroup/wce_pgroup.lef build/wce_pgroup/wce_pgroup_slow.lib &: build/wc
   flow/abstract.tcl flow/common.tcl
 	$(call view_env,wce_pgroup) VIEW_CORNER=slow $(PNR) -log build/wce_pgroup/reports/views_slow.log \
 	  flow/abstract.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/views_slow.log; exit 1)
-build/wce_top/2_floorplan.odb: $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
 
 # the partition in shift mode, with scan_en free, for the top's shift views only: the
 # functional views hold scan_en at 0 and so carry no arc on it

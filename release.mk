@@ -39,7 +39,7 @@ build/wce_top/6_final.odb: $(REL10)/check.txt
 	cp $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/scan_chains_1.0.tsv
 
 ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
-  constraints/wce_top.shift.sdc $(PG_VIEWS)
+  constraints/wce_top.shift.sdc $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
 
 .PHONY: top-apply top-eco
 top-apply: build/wce_top/7_apply.odb
