@@ -47,20 +47,43 @@ specification's reset rules say, at the edge where the engine enters reset.
 The model's sequencer port is open from an arm until a last beat, a stop or
 a limit stop, and a beat taken while it is closed is dropped without a
 framing event. At each ``clk_fast`` edge the model counts first, then lets
-the vector register take a vector, then takes the beat. A limit stop found
-by the count at edge E+8 therefore lets the vector of that edge stand and
-drops the beat, as the specification states.
+the vector register take a vector, then pairs the beat, and only then
+applies a limit stop that the count has found. A limit stop at its count
+edge E+8 therefore lets the vector of that edge stand, pairs the beat of
+that edge under the usual rules and then drops it.
 
-The interface takes a limit stop as a stop command taken at the count edge,
-with ``seq_ready`` falling at the next ``clk_half`` edge. The bench
-therefore dates every stop command one ``clk_half`` edge before the edge
-where ``seq_ready`` falls, and the model keeps the vectors taken up to that
-edge and drops the beats of both edges. The release 1.0 RTL behaves so
-with beats flowing (run r16). A stop cannot be dated while ``seq_ready`` is
-already low in a run (after a last beat, or just after an arm), and there
-either outcome is accepted. So is either outcome for a stop still pending
-when a limit stop drops ``seq_ready``, since the engine may have taken it at
-the count edge or after it.
+A stop takes effect at its stop edge, the ``clk_half`` edge at which a stop
+command is accepted or the count edge of a limit stop, and ``seq_ready``
+falls at the next ``clk_half`` edge. The bench dates a stop command one
+``clk_half`` edge before ``seq_ready`` falls. The vectors taken up to the
+stop edge stand. The beat of the stop edge has been paired as in a run, so a
+malformed one sets the framing flag, and it is dropped with the held first
+beat and any complete vector not yet taken. The beat of the next edge
+completes its handshake and is dropped without being paired. The model is
+draining from the edge at which the bench learns of the stop, and returns to
+stopped at the ninth ``clk_vec`` edge after the first ``clk_vec`` edge past
+the stop edge, which for a limit stop is E+18. A stop cannot be dated while
+``seq_ready`` is already low in a run (after a last beat, or just after an
+arm), and there either outcome is accepted and the drain ends when
+``STATUS`` first shows stopped. So is either outcome for a stop still
+pending when a limit stop drops ``seq_ready``, since the engine may have
+taken it at the count edge or after it.
+
+A ``STATUS`` read is compared with the states that the model held during the
+read's last 100 ns, with running counted as passed between armed and
+draining. After a dated stop or a limit stop the bench knows the edges of
+the drain, and every read is held to them. The interface states that a flag
+change is seen from the third ``pclk`` edge after the ``clk_half`` edge that
+follows it, and that the shown run state follows the engine one step per
+``clk_half`` cycle. The bench takes each step as made at the ``clk_half``
+edge after the engine's change and then seen as a flag change is, so a run
+state is seen one ``clk_half`` cycle later than a flag changed at the same
+edge. Reads set up from the edge that this gives for draining must show
+draining, and reads from the edge for stopped must show stopped. Before
+waiting for stopped, the bench places two reads around the second edge,
+either one edge before it and one after, or two edges before it and at it,
+whichever side has been read less. A transfer takes two edges, so two
+drains in a run read both sides.
 
 Where the specification leaves an outcome open (an engine access that starts
 between the two ``rst_n`` rules, a table write cut by ``rst_n``), the bench
@@ -114,7 +137,9 @@ Run                        Checks
                            then vectors with one conflict each, made by
                            generators 1 to 4.
 ``test=framing``           lone second beats, replaced first beats and the
-                           framing flag until ``rst_n``.
+                           framing flag until ``rst_n``, then malformed beats
+                           at and after the stop edge of stop commands
+                           (below).
 ``test=config``            ``CMP_DELAY`` limits, unmapped addresses, write-only
                            registers, back-to-back transfers, control
                            commands while stopped, armed, running and
@@ -127,7 +152,10 @@ Run                        Checks
 =========================  =====================================================
 
 Every run also checks ``seq_clk`` and ``pe_clk`` at every edge, ``seq_ready``
-against the beats and commands, and ``STATUS`` whenever it is read.
+against the beats and commands, and ``STATUS`` whenever it is read. The runs
+``test=config``, ``test=framing`` and ``test=fail_limit`` must each read
+``STATUS`` at both sides of the edge that shows a drain's end, and
+``test=apb_reset`` must read it at that edge at least once.
 
 Fail-limit stop
 ~~~~~~~~~~~~~~~
@@ -143,10 +171,9 @@ edge after the count edge, neither earlier nor later. Once the engine is
 stopped, the bench reads ``STATUS`` (bit 8 among the flags),
 ``VEC_COUNT``, ``UNDERRUN_VEC``, ``CMP_DELAY``, ``FAIL_LIMIT``,
 ``FAIL_VECTORS`` and ``LOG_COUNT``, and where the table says so every fail
-counter and the new log records. After a stop by ``limit_run``, ``STATUS`` is
-read back to back until it shows stopped. No read sampled before E+18 may
-show stopped, and none sampled 120 ns after it may show the run going, which
-checks E+18 to within the ``STATUS`` synchronizer and not to the cycle.
+counter and the new log records. Every ``STATUS`` read after a limit stop
+must show draining from the edge that shows E+9 and stopped from the edge
+that shows E+18 (see Reference model).
 
 =================================  =====  ====================================================
 Scenario                           Limit  Checks
@@ -185,6 +212,11 @@ last vector before the count edge  2      the last vector is taken at E+5, so th
                                           reached while draining: no stop, flag clear,
                                           counting goes on (``FAIL_VECTORS`` 3)
 limit reached by the last vector   1      no stop, flag clear
+malformed beat at the count edge   2      second beats on ``clk_vec`` edges; the beat at the
+                                          count edge, a first beat that replaces the held
+                                          one, sets the framing flag and is dropped
+malformed beat after the count     2      the beat at the next edge, a lone second beat, is
+edge                                      dropped and leaves the framing flag clear
 stop sweep                         1      below
 ``presetn`` alone                  2      after a limit stop: a ``FAIL_LIMIT`` read set up in
                                           the first ``pclk`` cycle after ``presetn`` rises waits
@@ -231,8 +263,11 @@ scenario's result (run r16).
 
 When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
 interface has the transfer decoded at its setup edge and the APB side enter
-reset one edge later. ``test=apb_reset`` holds ``presetn`` low for five
-``pclk`` edges from the setup edge and checks the following.
+reset one edge later. An engine access is issued at the setup edge with the
+APB-side registers as they were, and again when the reset ends with
+``TBL_ADDR``, ``TBL_DATA0`` and ``TBL_DATA1`` at their reset values, and the
+second outcome is returned. ``test=apb_reset`` holds ``presetn`` low for
+five ``pclk`` edges from the setup edge and checks the following.
 
 ==============================  ============================================
 Transfer                        Expected
@@ -249,12 +284,51 @@ table read (``TBL_CMD`` 2)      waits through the reset and is served after
                                 entry read first is unchanged
 ``CMP_DELAY`` write             waits through the reset, completes without
                                 ``apb_pslverr``, and the value is written
+table write (``TBL_CMD`` 1)     waits through the reset and completes without
+                                ``apb_pslverr``; ``TBL_DATA0`` and
+                                ``TBL_DATA1`` then read 0, the old address
+                                holds the old data and entry 0x000 holds 0
+arm (``CTRL`` 1)                ``seq_ready`` rises, the transfer ends with
+                                ``apb_pslverr``, ``STATUS`` shows armed, and
+                                a stop command is then accepted
+stop (``CTRL`` 4), while armed  ``seq_ready`` falls, the transfer ends with
+                                ``apb_pslverr``, and the engine drains and
+                                stops as after a stop command
 ==============================  ============================================
 
 When ``presetn`` meets an engine write that is already in its handshake,
 the interface has the engine finish it, so ``test=apb_reset`` requires the
 new ``CMP_DELAY`` or table entry afterwards and a first engine access that
 waits for the dropped reply.
+
+Beats at a stop
+~~~~~~~~~~~~~~~
+
+``test=framing`` ends with stop commands aimed at one malformed beat in a
+stream of vectors, either a lone second beat or a first beat that replaces a
+held one. The beat is placed twelve or thirteen beats after a mark in the
+stream, so the bench knows the edge at which it is offered. The first stop
+measures the time from a stop command's setup edge to its stop edge, and
+each later one is set up so that its stop edge falls on the malformed beat
+or one ``clk_half`` edge before it. The phase of ``pclk`` against the engine
+clocks moves the stop edge by up to one ``clk_half`` cycle, so each stop is
+classed afterwards by the edge that took the beat and the stop edge dated
+from ``seq_ready``. Each stop is followed by reads of ``STATUS``,
+``VEC_COUNT``, ``UNDERRUN_VEC``, ``CMP_DELAY`` and ``LOG_COUNT``, and by a
+clear command.
+
+==============================  ============================================
+Malformed beat taken            Expected
+==============================  ============================================
+at the stop edge                framing flag set, beat dropped
+at the edge after the stop      framing flag clear, beat dropped
+edge
+==============================  ============================================
+
+The sweep ends when each case has been met twice, after at most 16 stops,
+and the run fails when either case is never met. ``test=fail_limit`` makes
+the same two cases at a limit stop, where the edges are fixed (see
+Fail-limit stop).
 
 Engine accesses in scan mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,32 +443,47 @@ simulated in every copy of ``wce_pgroup`` in the bench, ``part`` included.
 The top's draw mutates the whole top, partitions included, and ``part`` then
 stays as written, so only the top's ports see those mutants.
 
-The figures below come from sign-off's checks on the RTL of revision 1.1
-with the bench of commit c6d1a6a: ``--only lock,design,bench`` and then
-``--only coverage,mutants`` at the top, and ``--only
-lock,design,bench,coverage,mutants`` at the partition, each with ``-j 4`` on
-four cores. Release 1.0 is given beside them, with the bench of commit
-13d6afc on the release RTL. The bench of commit 72d4452, before the last
-change to the limit-off scenario, gave the same mutant and coverage figures
-at both levels.
+The figures below come from run r19-pre, sign-off's checks on the RTL of
+revision 1.1 with the bench of commit e172eb6, each with ``-j 4`` on four
+cores and its own ``--out`` folder under ``build/``:
 
-=========  =======  ===========  ===========
-Level      Draw     Release 1.0  1.1
-=========  =======  ===========  ===========
-partition  all      30 of 30     30 of 30
-partition  control  20 of 20     20 of 20
-top        all      30 of 30     30 of 30
-top        control  18 of 20     18 of 20
-=========  =======  ===========  ===========
+==========================  ===================================================
+Folder                      Checks
+==========================  ===================================================
+``so_bench_f``              top, ``--only lock,design,bench``
+``so_cov_mut_f``            top, ``--only coverage,mutants``
+``so_mut_f2``               top, ``--only mutants``, repeated
+``so_mut_seed2_f``          top, ``--only mutants --seed 2`` (a probe draw)
+``so_pg_bench_f``           partition, ``--only bench``
+``so_pg_bench_f2``          partition, ``--only bench``, repeated on a quieter
+                            machine
+``so_pg_cov_mut_f``         partition, ``--only coverage,mutants``
+==========================  ===================================================
+
+Release 1.0 is given beside them, with the bench of commit 13d6afc on the
+release RTL, and the earlier 1.1 figures, with the bench of commit c6d1a6a.
+
+=========  =======  ===========  ============  ============
+Level      Draw     Release 1.0  1.1, c6d1a6a  1.1, r19-pre
+=========  =======  ===========  ============  ============
+partition  all      30 of 30     30 of 30      30 of 30
+partition  control  20 of 20     20 of 20      20 of 20
+top        all      30 of 30     30 of 30      30 of 30
+top        control  18 of 20     18 of 20      17 of 20
+=========  =======  ===========  ============  ============
 
 The top's draw at 1.1 is the release draw, with the same two survivors (98
-and 104, below) and the same control mutant proved equivalent
-(``u_collect.sample_new`` never reset). Sign-off set aside 13 of the top's
-draw over all modules and 6 of the partition's by its rule for RAM pins and
-scan mode, drawing others in their place. The draw puts no mutant on the new
-registers (``FAIL_LIMIT``, ``FAIL_VECTORS``, the fail-limit flag or the limit
-stop). Sign-off names ``test=fail_limit`` as the failing run for 31 of the
-48 mutants caught at the top.
+and 104, below). With the bench of c6d1a6a, sign-off proved the control
+mutant ``u_collect.sample_new`` never reset (96) equivalent and drew a caught
+one in its place. In both top runs of r19-pre it tried another proof on the
+same RTL, which ended at its time limit, so 96 stayed a survivor and the
+control count is one lower. The bench catches every mutant of the draw that
+it caught before. Sign-off set aside 13 of the top's draw over all modules
+and 6 of the partition's by its rule for RAM pins and scan mode, drawing
+others in their place. The draw puts no mutant on the new registers
+(``FAIL_LIMIT``, ``FAIL_VECTORS``, the fail-limit flag or the limit stop).
+Sign-off names ``test=fail_limit`` as the failing run for 30 of the 47
+mutants caught at the top.
 
 The same runs give these figures.
 
@@ -403,7 +492,7 @@ Figure                                  Partition       Top
 ======================================  ==============  ==============
 lines covered                           175 of 175      673 of 675
 branches covered                        53 of 53        307 of 308
-time of the twelve runs on the RTL      37.9 s          30.9 s
+time of the twelve runs on the RTL      35.5 s          33.5 s
 ``cycles_per_vector``                   4.00            4.00
 ``vector_latency_cycles``               19              19
 ``latency_spread_cycles``               0               0
@@ -414,11 +503,14 @@ Against release 1.0 (645 of 647 lines and 288 of 289 branches), the top has
 of them is reached. The two lines and one branch not reached are, as in
 release 1.0, the APB side's step out of a queued engine access when the
 engine reset arrives first (the branch ``if (!engine_ready)`` of
-``rtl/wce_apb.v``). The run times are sign-off's bench check run alone
-(``--only lock,design,bench``). They depend on the load of the shared
-machine: the same twelve runs took 42 s when the partition's bench ran
-beside its coverage check, and the release 1.0 bench took 46 s on the
-release RTL at a busy time. ``test=fail_limit`` takes about 0.9 s of them.
+``rtl/wce_apb.v``). The run times are the sums of the twelve runs' wall
+times in sign-off's bench check run alone. They depend on the load of the
+shared machine: the partition's first bench check of r19-pre, at a busy
+time, summed to 49.4 s and sign-off noted it over 40 s, and the repeat took
+35.5 s. The bench of c6d1a6a took 30.9 s at the top and 37.9 s at the
+partition. The checks added since lengthen the twelve runs' simulated time
+from 5.120 ms to 5.142 ms. ``test=fail_limit`` takes about 1 s of the
+total.
 
 Survivors
 ~~~~~~~~~
@@ -471,6 +563,71 @@ access rules of the interface, and stay listed with the reason.
    in every cycle of the result window, and ``test=table_access`` now catches
    the mutant.
 
+Survivors of a second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second draw at the top (``--only mutants --seed 2``), a probe beside the
+sign-off draw, left three survivors with the bench of c6d1a6a and the same
+three in run r19-pre. No test at the top's ports has been found to see
+them. The bench is written from the interface, and the RTL was
+not read for these analyses, so each rests on what the design plan and the
+sign-off report name, and on probes. In the probes, each mutant was built
+as sign-off builds it, and the ports of the top were traced in every
+``clk_fast`` and ``pclk`` cycle and compared with the unmutated design under
+the same stimulus. The traces were equal in every case, for these stimuli:
+
+- the twelve runs of ``design.json`` at commit e172eb6,
+- 400 random steps of APB traffic at each of four seeds: table writes and
+  reads to every partition, refused and accepted, compare-delay and
+  ``FAIL_LIMIT`` writes, counter and register reads, every ``CTRL`` value,
+  short patterns, ``presetn`` at offsets of zero to six ``pclk`` edges into
+  a table access and at the setup edge, and ``rst_n`` during an engine
+  access,
+- ``rst_n`` at 40 offsets from a taken vector in continuous traffic, with
+  failing vectors in flight and a pattern after each reset.
+
+``u_collect.sample_valid`` stuck at 1 (top, ``rtl/wce_collect.v``)
+   The collector's valid for the result of each vector period, which follows
+   the vector register's take through the matched delay at the top
+   (Santiam-WCE design plan, Pipeline). The partitions mark the same periods
+   with ``fail_valid``. The partition mutant that holds ``fail_valid`` high in
+   every period (``u_gather.valid_delay[1]`` stuck at 1, above) is not seen
+   at the top either, so the collector takes a result only while both are
+   high, and each valid covers a fault in the other. Both come from the same
+   take of the vector register, through delays that the same engine reset
+   clears and the same clocks advance, so no input at the ports makes one
+   high without the other. ``part`` checks ``fail_valid`` against each
+   period's ``vec_valid``, which is the half of the pair that the ports of a
+   partition show.
+
+``u_apb.table_start`` stuck at 1 (top, ``rtl/wce_apb.v``)
+   The line that sign-off names, which the case ``assert_table_access``
+   quotes, sets ``table_start`` for a new request of a table kind while
+   table access is allowed. That case, which allows table access in every
+   state, is caught, so the refusal of a table access does not rest on
+   ``table_start`` alone. Sign-off's proof, which cuts the partitions out,
+   finds a change at their table request pins in the first cycle, so the
+   mutant acts on what the engine side presents to the partitions. A port
+   could show that only if a partition took a request other than the one
+   under way, or took one during a run. The request cannot change while the
+   engine serves it, because a new engine access waits for the reply, after
+   ``presetn`` too, and in every probe the traces were equal, runs and table
+   contents included.
+
+``u_pg1.u_seq.entry_valid`` never reset (top, ``rtl/wce_pg_seq.v``)
+   A register of partition 1's sequencer that keeps its value into an engine
+   reset instead of clearing. The engine reset holds the partition's other
+   registers for at least 16 cycles, and every ``pe_*`` output takes its
+   reset value at the edge that enters reset. If the register is reloaded
+   from registers that the reset clears, its kept value lasts one cycle and
+   reaches only registers that are themselves held in reset. The ``rst_n``
+   sweep above met every stage of the partition's pipeline with a vector in
+   it and showed no change at the ports after any reset.
+
+Sign-off's proofs of the first and the last did not end within their time
+limit. These analyses are not proofs. A proof at the top's ports, with the
+partitions and RAMs in place, would settle them.
+
 Open items
 ----------
 
@@ -479,33 +636,35 @@ Open items
   bench. The most failing vectors in one run is 512, so ``FAIL_VECTORS``
   bits 10 to 15 never rise, and no limit above 3 is ever reached (larger
   values are only written and read back).
-- The return to stopped at E+18 after a limit stop is checked through
-  ``STATUS``, to within its synchronizer, not to the cycle.
-- A malformed beat (a first beat replacing a held one, or a lone second
-  beat) at the edge that takes a stop command is not tried. The bench learns
-  of the stop one edge later, after the model has taken that beat as in a
-  run, and would count a framing event that the closed port does not.
+- The edges at which ``STATUS`` shows a drain's start and end rest on the
+  bench's reading of the run state's timing, one ``clk_half`` cycle later
+  than a flag's (see Reference model). The interface gives the flag timing
+  and a step per ``clk_half`` cycle, but not the run state's own timing. A
+  probe beside run r19-pre read ``STATUS`` back to back around twelve limit
+  stops at three ``pclk`` phases and found the fail-limit flag shown from
+  exactly the stated edge and the run state one ``clk_half`` cycle later. A
+  drain's start is judged only by the reads that fall after the edge that
+  shows it, and no read is placed at that edge.
+- The flag timing of ``STATUS`` is checked only in that probe. No run reads
+  a flag at the edge from which it must be shown.
+- A stop that cannot be dated (``seq_ready`` already low) is accepted with
+  either outcome, and its drain ends when ``STATUS`` first shows stopped,
+  without a timing check.
 - The partition's ports state no rule against a table access while a vector
   is in the read pipeline. The top never makes one, and the analysis of the
   ``ram_ren`` survivor rests on that.
 - ``make assertions`` runs every run with the assertions bound, and
   ``make signoff`` calls it. CI runs the random run and the three cases.
-  With the 1.1 RTL all twelve runs pass with the assertions bound, and so do
-  the cases ``assert_cmp_delay`` and ``assert_vec_phase``, but the patch of
-  ``assert_table_access`` was made on release 1.0's ``rtl/wce_apb.v`` and no
-  longer applies, so that case fails until the patch is made again on the
-  1.1 RTL.
-- A second draw at the top (``--only mutants --seed 2``, a probe beside the
-  sign-off draw) caught 28 of 30 over all modules and 18 of 20 in control
-  logic. Its one mutant on the new logic (the match of ``limit_ok`` stuck at
-  1 in the logic of ``u_apb.fail_limit``) was caught by
-  ``test=fail_limit``. Four survived. Bit 8 of one fail counter's increment
-  stuck at 0 survived because no pin failed 256 vectors between clears in
-  any run; the limit-off scenario now makes every pin fail 300, and the
-  mutant's own run fails on it. Three are not yet analysed:
-  ``u_collect.sample_valid`` stuck at 1, ``u_apb.table_start`` stuck at 1 and
-  ``u_pg1.u_seq.entry_valid`` never reset. Each still passes
-  ``test=fail_limit`` with the current bench.
+  Beside run r19-pre, with the bench of e172eb6, all twelve runs pass with
+  the assertions bound, and the three cases are rejected as expected.
+- The three survivors of the second draw (above) are analysed, not proved.
+  The probe draw of r19-pre (``--seed 2``) caught 28 of 30 over all
+  modules and 19 of 20 in control logic, one more than with the bench of
+  c6d1a6a: bit 8 of a fail counter's increment stuck at 0 is now caught by
+  ``test=fail_limit``. Sign-off proved two others of the draw over all
+  modules equivalent and drew others in their place.
+- Mutant 96 of the top's control draw, proved equivalent in the run of the
+  earlier 1.1 figures, was left undecided in r19-pre (see Mutation results).
 - Sign-off's gate-level check passed on both levels' final netlists in the
   release sign-off (run r15): 24 of 24 items at each level. It has not been
   run with ``test=fail_limit`` or on a netlist of the 1.1 RTL.
