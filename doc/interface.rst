@@ -425,10 +425,12 @@ Address     Name          Access  Function
 change is seen from the third ``pclk`` edge after the ``clk_half`` edge that
 follows it in the engine. The run state is carried in Gray code and the
 shown state follows the engine one step at a time, in the order stopped,
-armed, running, draining, one step per ``clk_half`` cycle, so a read can
-show a state that the engine passes through on its way (running between
-armed and draining), never another. The copies are cleared by ``rst_n``,
-not by ``presetn``.
+armed, running, draining, one step per ``clk_half`` cycle. Each step is
+made at the ``clk_half`` edge after the engine's change, or after the step
+before it, so a state is seen one ``clk_half`` cycle later than a flag that
+changes with it, and a read can show a state that the engine passes through
+on its way (running between armed and draining), never another. The copies
+are cleared by ``rst_n``, not by ``presetn``.
 
 =====  ============================================================
 Bits   Content
