@@ -485,6 +485,39 @@ others in their place. The draw puts no mutant on the new registers
 Sign-off names ``test=fail_limit`` as the failing run for 30 of the 47
 mutants caught at the top.
 
+Mutant 96 changes no output. In the RTL, every use of
+``u_collect.sample_new`` is ANDed with ``sample_valid``, which the engine
+reset clears, and ``sample_new`` is loaded from ``sample_due``, which the
+reset also clears, at the first ``clk_half`` edge after the reset ends.
+Until that edge the kept value meets ``sample_valid`` at 0, so no counter,
+record or failing-vector pulse can see it. This analysis reads the RTL and
+is not a proof; sign-off's own proof ended at its time limit in r19-pre.
+
+Mutants of the fail-limit logic
+-------------------------------
+
+Because the draw puts no mutant on the new logic, six mutants of it are
+kept as cases in ``tests/cases/mutant_*``. Each is a patch to a copy of the
+RTL and is run with ``test=fail_limit`` by ``tb/run_assertions.sh``, which
+passes a case only when its run fails. ``make assertions`` and CI's
+assertion step run them, and the bench catches all six:
+
+===============================  ==============================================
+Case                             Change to the RTL
+===============================  ==============================================
+``mutant_limit_late``            the limit compared with the count before the
+                                 vector, one failing vector late
+``mutant_flag_kept``             the fail-limit flag never cleared by an arm
+                                 or a clear
+``mutant_stop_draining``         the limit stop raised while draining
+``mutant_limit_write_running``   ``FAIL_LIMIT`` written while running
+``mutant_count_kept_at_arm``     ``FAIL_VECTORS`` kept at an arm
+``mutant_status_bit``            ``STATUS`` bit 8 tied low
+===============================  ==============================================
+
+A mutant of the saturation at 65535 is not among them, because no run
+reaches that count.
+
 The same runs give these figures.
 
 ======================================  ==============  ==============
