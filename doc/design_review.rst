@@ -448,9 +448,8 @@ Santiam-WCE release 1.0, Open items.
      - The interface states that the engine serves such an access twice
        and gives each outcome. The behaviour is release 1.0's and the RTL
        is not changed for it.
-     - ``test=apb_reset`` (table read and compare-delay write at
-       ``presetn``); the table write and the repeated control command are
-       not run
+     - ``test=apb_reset``: a table read, a table write, a compare-delay
+       write, an arm and a stop as ``presetn`` falls (run r19)
    * - H2
      - A beat offered at the ``clk_half`` edge after a limit stop, where
        ``seq_ready`` is still seen high, has no stated fate.
@@ -458,7 +457,8 @@ Santiam-WCE release 1.0, Open items.
      - The interface defines the stop edge for a stop command and for the
        limit, and states that beats at the stop edge and at the next edge
        are dropped, the second without the framing flag.
-     - ``test=fail_limit`` stop sweep (run r19)
+     - ``test=fail_limit`` stop sweep and ``test=framing``, malformed
+       beats at the stop edge and the edge after it (run r19)
    * - H3
      - The limit stop named edges E+9 and E+18 without a clock, and the
        drain rule after a last vector gives E+17.
