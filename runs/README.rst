@@ -30,6 +30,9 @@ r14   top, 549c9b8               sign-off     +0.420     0         +0.091     0 
 r15   partition, release run     sign-off     +0.431     0         +0.048     0         0      51.8%
 r15   top, release run           sign-off     +0.420     0         +0.091     0         0      n/a
 r16   fail-limit bench, 1.0 RTL  bench        n/a        n/a       n/a        n/a       n/a    n/a
+r17   top, 1.1 ECO (0612261)     ECO          +0.433     0         +0.093     0         0      n/a
+r17   top, 1.1 ECO (c80ec98)     ECO          +0.509     0         +0.096     0         0      n/a
+r18   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -38,7 +41,9 @@ r09 change was reverted. r10 is the top's flow figure on a partition equal
 to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
 a target and is not given. r16 ran the bench alone, and its record gives
-its result.
+its result. r17's figures are the flow's, from the ECO's closing check;
+its first row's hold is sign-off's. r18's DRC count is of markers inside the
+kit's table RAMs, which that run read.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.
