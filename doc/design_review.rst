@@ -408,7 +408,9 @@ Santiam-WCE release 1.0, Open items.
      - Sign-off's DRC of the top was run once on the 1.1 GDS with the
        partition's layout read, as r14 read it. The README's DRC row says
        what each run read.
-     - Run r18: G6_RESULT
+     - Run r18: no M2.b marker, and 16,384 ``metal1_pin_Offgrid``
+       markers, every one inside the kit's table RAMs (``make
+       drc-markers``)
    * - G7
      - Row R7 named a congestion map, which was not kept.
      - low

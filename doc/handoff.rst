@@ -40,13 +40,14 @@ File                          Content                                     Target
 
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
 ``typ`` or ``fast``. The top's final stage is set once, in the make variable
-``TOP_FINAL`` (``6_final``, the ECO stage). The views, the netlists with supply
+``TOP_FINAL`` (``7_eco``, the functional ECO of release 1.1). The views, the netlists with supply
 pins, the GDS, the flat parasitics, flat timing, clock skew, the view check,
 the picture of the routed top, the verification targets with
 ``VERIF_STAGE=final`` and the sign-off run (``-D top_final``) read the top from
 that stage. The partition's final stage stays ``6_final``. The floorplan
-check keeps to the placed top (``5_place``), because its scan-chain trace
-does not follow a routed DEF. The constraints source the sign-off tool's ``sdc.tcl``,
+check reads the placed top of release 1.0, whose floorplan, pins and
+macros the ECO keeps, because its scan-chain trace does not follow a routed
+DEF. The constraints source the sign-off tool's ``sdc.tcl``,
 which places each port budget at the mean clock arrival of the port
 registers. The clock-pair report is the one in ``build/timing``, which
 ``make handoff`` measures again whenever either level's routed database is
@@ -205,29 +206,28 @@ setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (
 ``presetn`` in ``func``) is listed and not compared. An arc that only one
 side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts of run r15 (release 1.0), ``make check-views`` at commit
-f56867e gave these figures, the difference being Liberty less flat. Of the
-42 ports sampled in each mode, 33 were compared in ``func`` (66 figures),
-with ``rst_n`` and ``presetn`` listed as bounded, and 36 in ``shift`` (72
-figures). ``clk_fast``, ``pclk``, ``scan_clk``, ``scan_mode``,
-``apb_penable`` and ``apb_paddr[0]`` have no figure on either side in
-either mode, nor has ``scan_en`` in ``func``.
+On the layouts of run r19 (release 1.1), ``make check-views`` gave these
+figures, the difference being Liberty less flat. Of the 42 ports sampled in
+each mode, 33 were compared in ``func``, with ``rst_n`` and ``presetn``
+listed as bounded, and 36 in ``shift``. ``clk_fast``, ``pclk``,
+``scan_clk``, ``scan_mode``, ``apb_penable`` and ``apb_paddr[0]`` have no
+figure on either side in either mode, nor has ``scan_en`` in ``func``.
 
 =====  ======  ===================  ======================================  =======
 Mode   Corner  Largest difference   Port and figure                         Verdict
 =====  ======  ===================  ======================================  =======
-func   slow    +0.053 ns            ``apb_pwdata[0]``, setup                PASS
-func   typ     +0.028 ns            ``apb_pwdata[0]``, setup                PASS
-func   fast    +0.015 ns            ``apb_pwdata[0]``, setup                PASS
-shift  slow    +0.044 ns            ``pe_stb_vern[0]``, clock to output     PASS
-shift  typ     +0.026 ns            ``apb_prdata[31]``, clock to output     PASS
-shift  fast    +0.016 ns            ``apb_prdata[31]``, clock to output     PASS
+func   slow    +0.092 ns            ``apb_pwrite``, setup                   PASS
+func   typ     +0.050 ns            ``apb_paddr[15]``, setup                PASS
+func   fast    +0.026 ns            ``apb_paddr[15]``, setup                PASS
+shift  slow    +0.083 ns            ``apb_pwrite``, setup                   PASS
+shift  typ     +0.042 ns            ``apb_paddr[15]``, setup                PASS
+shift  fast    +0.022 ns            ``apb_paddr[15]``, setup                PASS
 =====  ======  ===================  ======================================  =======
 
-Both levels' abstracts passed (543 and 1,518 signal pins, two supply pins
-each). The run took 477 s on three cores, of which the three shift sessions
-took 195 s, and ``make check-views-selftest`` rejected its four cases in
-8 s.
+The largest differences grew from 0.053 ns at release 1.0 to 0.092 ns, on
+the APB inputs whose decode the ECO of release 1.1 changed, and lie within
+the 0.1 ns tolerance. ``make check-views-selftest`` rejected its four cases
+in the same run.
 
 ``make check-views-selftest`` shows that the check rejects bad views. Each
 case in ``tests/cases/views_bad`` must make the check exit with 1 and print

@@ -33,6 +33,8 @@ r16   fail-limit bench, 1.0 RTL  bench        n/a        n/a       n/a        n/
 r17   top, 1.1 ECO (0612261)     ECO          +0.433     0         +0.093     0         0      n/a
 r17   top, 1.1 ECO (c80ec98)     ECO          +0.509     0         +0.096     0         0      n/a
 r18   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
+r19   partition, release 1.1     sign-off     +0.431     0         +0.048     0         0      51.8%
+r19   top, release 1.1           sign-off     +0.509     0         +0.093     0         0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
