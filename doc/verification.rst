@@ -472,8 +472,12 @@ top        all      30 of 30     30 of 30      30 of 30
 top        control  18 of 20     18 of 20      17 of 20
 =========  =======  ===========  ============  ============
 
-The top's draw at 1.1 is the release draw, with the same two survivors (98
-and 104, below). With the bench of c6d1a6a, sign-off proved the control
+The whole sign-off runs of r19, on the released layouts of 1.1, gave the
+same figures in both levels' bench, coverage and mutant checks, and gate
+simulation passed every run, ``test=fail_limit`` among them, on the
+synthesized and the final netlists of both levels from three random starts
+and from all ones. The top's draw at 1.1 is the release draw, with the same
+two survivors (98 and 104, below). With the bench of c6d1a6a, sign-off proved the control
 mutant ``u_collect.sample_new`` never reset (96) equivalent and drew a caught
 one in its place. In both top runs of r19-pre it tried another proof on the
 same RTL, which ended at its time limit, so 96 stayed a survivor and the
