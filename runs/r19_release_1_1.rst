@@ -170,3 +170,17 @@ Not checked here: the top's DRC with the partition read, which r18 ran on
 the same GDS; after ``make signoff`` the top's ``eco_check_*`` reports in
 the build hold the self-test's run on the unrepaired patch, and the
 stage's own check is in ``7_eco_check.log``.
+
+The release runs
+----------------
+
+With the recorded figures committed (``runs/signoff.csv``, commit f008d68)
+and the clock-pair report made again at a clean commit, ``signoff run
+--release`` was run on both levels in the same clone at commit 83f0589, on
+the same layouts, each with its own ``--out``::
+
+   SIGNOFF PASS wce_pgroup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wce_top: 33 passed; not applicable: faults
+
+They took 9.4 and 14.1 minutes. ``make handoff`` at commit f008d68 wrote the
+hand-off manifest of 31 files with the tree clean.
