@@ -95,6 +95,8 @@ their tie cells, and the rest are the repairs' buffers and delay cells.
 The 104 released cells whose outputs the patch left unread stay in place,
 because no released cell may be moved or removed; their inputs stay
 connected. The design plan gives the spare mix and the islands' places.
+The spare cells needed no ``[[allow]]`` entry: sign-off's structure check
+passes with their inputs tied and their outputs open.
 
 What the partitions kept
 ------------------------
