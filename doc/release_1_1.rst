@@ -13,9 +13,9 @@ r19).
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
 =========================  =====================================  ===============================
-``wce_pgroup``             SIGNOFF PASS, 29 checks passed                            r19
-``wce_top``                SIGNOFF PASS, 32 checks passed                           r19
-project scripts            every script passes                              r19
+``wce_pgroup``             SIGNOFF PASS, 29 checks passed         r19
+``wce_top``                SIGNOFF PASS, 32 checks passed         r19
+project scripts            every script passes                    r19
 =========================  =====================================  ===============================
 
 ``signoff run --release``, which allows no open item and holds the figures
