@@ -9,7 +9,7 @@ among them. ``scripts/eco_patch.py`` then derived the patch from the
 released routed netlist, the released synthesis and the 1.1 synthesis: 37
 new registers, 431 gates and 468 nets, 174 changed register inputs, all in
 ``wce_apb``. Of the 900 register inputs that the new synthesis restructured,
-726 were shown unchanged by decision diagrams and kept as routed. eqcheck
+726 were shown unchanged by decision diagrams and kept as routed. The equivalence checker
 proved the patched netlist equal to the 1.1 RTL in 2.8 s, and rejected the
 patch with one NAND2 made a NOR2.
 
