@@ -1777,7 +1777,7 @@ def summary_text(result, args, editor):
         f"new inverter and {builder.matches['leaf']} at registers, ports and macros. {builder.matches['reused']} routed gates that feed a changed endpoint alone were kept and rewired "
         "at the inputs that changed. The rest is copied from the new synthesis.",
         f"The patch leaves {len(direct) + len(behind)} routed cells unread ({unread_gates} of them gates of the released "
-        "synthesis, the rest buffers and inverters of the layout), which stay until the layout stage removes them. "
+        "synthesis, the rest buffers and inverters of the layout), which the layout stage leaves in place, as it moves and removes no released cell. "
         f"Net of those gates the logic grows by {gates - unread_gates} cells, against {growth} in the new synthesis.",
     ]
     lines = [

@@ -26,8 +26,9 @@ gates that feed a changed endpoint alone were kept and rewired at the inputs tha
 is copied from the new synthesis.
 
 The patch leaves 355 routed cells unread (222 of them gates of the released synthesis, the rest
-buffers and inverters of the layout), which stay until the layout stage removes them. Net of those
-gates the logic grows by 209 cells, against 186 in the new synthesis.
+buffers and inverters of the layout), which the layout stage leaves in place, as it moves and
+removes no released cell. Net of those gates the logic grows by 209 cells, against 186 in the new
+synthesis.
 
 Endpoints
 
