@@ -186,7 +186,7 @@ signoff: all eco-patch
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
 	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest eco-check-selftest || failed="$$failed eco"; \
-	$(MAKE) placed-cells placed-cells-selftest eco-picture || failed="$$failed cells"; \
+	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

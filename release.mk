@@ -38,7 +38,7 @@ build/wce_top/6_final.odb: $(REL10)/check.txt
 	  build/wce_top/
 	cp $(REL10)/build/wce_top/scan_chains.tsv build/wce_top/scan_chains_1.0.tsv
 
-ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
+ECO_STAGE_INPUTS := flow/eco_procs.tcl flow/eco_guard.tcl flow/common.tcl flow/wce_top.cfg.tcl constraints/wce_top.func.sdc \
   constraints/wce_top.shift.sdc $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
 
 .PHONY: top-apply top-eco
@@ -99,15 +99,25 @@ build/flow/wce_top_eco.png: build/wce_top/7_eco.odb scripts/eco_picture.py
 	$(PYTHON) scripts/eco_picture.py --def build/wce_top/7_eco.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) \
 	  --changes build/wce_top/reports/eco_changes_1.1.txt --output $@ --width 1200
 
+# the wiring that the ECO laid beside the clock nets of the released top (a report;
+# the guards in flow/eco_guard.tcl keep it off the trunks and branches)
+.PHONY: clock-neighbours
+clock-neighbours: build/flow/clock_neighbours.txt
+build/flow/clock_neighbours.txt: build/wce_top/7_eco.odb $(REL10)/build/wce_top/6_final.def scripts/clock_neighbours.py
+	@mkdir -p build/flow
+	@python3 scripts/clock_neighbours.py --before $(REL10)/build/wce_top/6_final.def \
+	  --after build/wce_top/7_eco.def --report $@
+
 # the release run's tables and pictures copied into runs/ for a commit, under the
 # run's name
-RELEASE_RUN ?= r19
+RELEASE_RUN ?= r21
 .PHONY: record-release
-record-release: record-clock-pairs
+record-release: record-clock-pairs build/flow/clock_neighbours.txt
 	@for level in $(LEVELS); do \
 	  cp $(CELLS)/$$level.rst runs/$(RELEASE_RUN)_cells_$$level.rst && \
 	  cp $(CONGESTION)/$$level/congestion.png runs/$(RELEASE_RUN)_congestion_$$level.png || exit 1; done
 	cp build/flow/wce_top_eco.png runs/$(RELEASE_RUN)_eco.png
+	cp build/flow/clock_neighbours.txt runs/$(RELEASE_RUN)_clock_neighbours.txt
 
 # markers of the top's DRC by rule, inside the kit's RAM layouts or not, from a run
 # whose folder DRC_DIR names; its bad case has one marker outside the RAMs

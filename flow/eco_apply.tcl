@@ -22,6 +22,7 @@ set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0]
     -top_routing_layer [lindex [split $signal_layers -] 1]]
 file mkdir $build/eco
 source flow/eco_procs.tcl
+source flow/eco_guard.tcl
 
 # released cells, which the closing stage keeps untouched
 set handle [open $build/eco/released_cells.txt w]
@@ -162,6 +163,9 @@ foreach pin [all_registers -clock_pins] {
 estimate_parasitics -placement
 
 set changes {}
+lassign [guard_clock_tracks $eco_guard_layers $eco_guard_tracks $eco_guard_margin $eco_guard_shortest] guard_count guard_length
+lappend changes [format "guarded %d stretches (%.1f um) of free track near the clock trunks and branches on %s while routing" \
+    $guard_count $guard_length [join $eco_guard_layers {, }]]
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
@@ -638,4 +642,5 @@ set handle [open $build/reports/eco_apply_changes.txt w]
 puts $handle [join $changes "\n"]
 close $handle
 
+unguard_clock_tracks
 write_db $build/7_apply.odb

@@ -21,6 +21,7 @@ set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0]
     -top_routing_layer [lindex [split $signal_layers -] 1]]
 file mkdir $build/eco
 source flow/eco_procs.tcl
+source flow/eco_guard.tcl
 
 set handle [open $build/eco/released_cells.txt]
 set released [split [string trim [read $handle]] "\n"]
@@ -33,6 +34,9 @@ foreach name $released {
 }
 
 set changes {}
+lassign [guard_clock_tracks $eco_guard_layers $eco_guard_tracks $eco_guard_margin $eco_guard_shortest] guard_count guard_length
+lappend changes [format "guarded %d stretches (%.1f um) of free track near the clock trunks and branches on %s while routing" \
+    $guard_count $guard_length [join $eco_guard_layers {, }]]
 close_mode shift
 
 read_sdc -mode func $::env(SDC_FILE)
@@ -74,6 +78,7 @@ foreach name $released {
         $inst setDoNotTouch 0
     }
 }
+unguard_clock_tracks
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
 write_verilog $build/7_eco.v

@@ -148,6 +148,19 @@ set spare_mix {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 
 # the ECO's paths are repaired to the worst setup slack of the released top at the
 # slow corner, as the flow measures it (+0.402 ns in run r15)
 set eco_release_setup_slack 0.40
+# while the ECO routes, the free stretches of the nearest tracks on each side of
+# every clock trunk and branch wire on these layers, and their footprint on the
+# layer below, are blocked, and the trunk and branch wires are held as they are
+# (flow/eco_guard.tcl). Without guards (run r19) the clk_fast arrival at the
+# partitions rose by 7 to 11 ps and its skew from 0.448 to 0.459 ns. New wires
+# then took the first track left open, and the skew came back to 0.448 ns only
+# with six tracks a side (run r20 compares the settings). A guard leaves a stretch
+# open within the margin (um) of any shape on its track, and stretches shorter
+# than the last figure (um) are dropped
+set eco_guard_layers {Metal3 Metal4 Metal5}
+set eco_guard_tracks 6
+set eco_guard_margin 0.84
+set eco_guard_shortest 0.5
 set spare_islands {
     {200 1450} {650 1450} {1100 1450} {1550 1450} {2000 1450} {2450 1450}
     {200 1700} {650 1700} {1100 1700} {1550 1700} {2000 1700} {2450 1700}
