@@ -666,6 +666,21 @@ insertion are measured again on the result by sign-off's clock checks and
 by ``make clock-skew``, because every added load moves the arrival of its
 leaf.
 
+The change must not reach the released clock tree through its wires either.
+New wires beside a trunk couple onto it and delay every register behind it:
+the first build of the ECO (run r19) laid 2.7 mm of new Metal5 wiring beside
+clock nets whose own wires were unchanged, and the ``clk_fast`` arrival at
+the partitions rose by 7 to 11 ps. While either ECO stage routes,
+``flow/eco_guard.tcl`` therefore blocks the free stretches of the six
+nearest tracks on each side of every trunk and branch wire on Metal3 to
+Metal5 and of its footprint on the layer below, holds the trunk and branch
+nets as special wires so that the router routes round them instead of
+moving them, and keeps new cells off the held wires on the pin layers while
+they are legalized. The blockages are removed before the database is
+written. Leaves are left free, since new cells sit under them and the new
+registers join them. Run r20 compares the settings; with six tracks every
+clock figure is at release 1.0's or better.
+
 The top's sign-off configuration is that of the ECO. It keeps the locked
 limits, holds the result to the released top with ``[frozen]`` (placement,
 pins, pin order, outline, ports), compares the final netlist with the 1.1
