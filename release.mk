@@ -82,10 +82,10 @@ check-floorplan-top: $(REL10)/build/wce_top/5_place.def
 	  --settings flow/wce_top.cfg.tcl --level wce_top
 
 # the both-mode check must fail on the patched top before its repairs, which
-# still has slew and setup misses
+# still has slew and setup misses; its reports are eco_selftest_*.rpt
 eco-check-selftest: build/wce_top/7_apply.odb
 	@rm -f build/wce_top/reports/7_apply_check.log
-	@$(call rejects,$@,$(call stage_env,wce_top,eco_check) CHECK_STAGE=7_apply $(PNR) \
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_check) CHECK_STAGE=7_apply CHECK_TAG=selftest $(PNR) \
 	  -log build/wce_top/reports/7_apply_check.log flow/eco_check.tcl > /dev/null,build/wce_top/reports/7_apply_check.log,\
 	  tests/cases/eco_check_open/expected.txt)
 
