@@ -21,16 +21,16 @@ wce_top,bench_latency_spread_cycles,0
 wce_top,bench_traffic_end_ns,389044
 wce_top,bench_traffic_start_ns,328184
 wce_top,bench_vector_latency_cycles,19
-wce_top,cell_area_um2,340371
+wce_top,cell_area_um2,340737
 wce_top,core_area_um2,7.80555e+06
 wce_top,die_area_um2,7.83821e+06
 wce_top,excepted_endpoints,548
 wce_top,exceptions,9
-wce_top,hold_slack_ns,0.092764
+wce_top,hold_slack_ns,0.092942
 wce_top,max_delays_ns,7.5
 wce_top,period_ns,7.5
-wce_top,power_mw,117.627
-wce_top,setup_slack_ns,0.508936
+wce_top,power_mw,117.625
+wce_top,setup_slack_ns,0.440781
 wce_top,synth_cells,9328
 wce_top,timed_endpoints,23808
-wce_top,wire_length_um,2.25719e+06
+wce_top,wire_length_um,2.26239e+06
