@@ -4,14 +4,14 @@ Santiam-WCE design review
 The plan was reviewed against the Santiam-WCE requirements by working
 concrete cases through it. Rows R1 to R11 are the faults found in the plan,
 and rows S1 to S6 are those found in a second review when the interface
-specification changed it. The changed plan was then reviewed again, by
-reviewers who had no part in it, against the requirements and the plan
-only, and rows C1 to C8 are the faults found there. Rows F1 to F9 are the
-findings of the closure review of the built design, before release 1.0,
-rows G1 to G10 those of the review of release 1.0, closed in release 1.1,
-and rows H1 to H11 those of the review of the 1.1 change (interface
-revision 1.1 and the plan's functional ECO) by a reviewer who had no part
-in it.
+specification changed it. The changed plan was then reviewed again
+against the requirements and the plan only, and rows C1 to C8 are the
+faults found there. Rows F1 to F9 are the findings of the closure review of
+the built design, before release 1.0, rows G1 to G10 those of the review of
+release 1.0, closed in release 1.1, and rows H1 to H11 those of the review
+of the 1.1 change (interface revision 1.1 and the plan's functional ECO),
+made against the requirements and those documents only. Row H12 is a
+finding on the first build of release 1.1 (run r19), analysed in run r20.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -362,8 +362,8 @@ Santiam-WCE release 1.0, Open items.
        places given in Santiam-WCE design plan, Functional ECO and spare
        cells. The partitions, which are not laid out again in 1.1, have
        none: open until their next layout.
-     - Top sign-off structure and frozen checks (run r19); the pictures
-       of run r19 mark the islands
+     - Top sign-off structure and frozen checks (run r21); the pictures
+       of run r21 mark the islands
    * - G2
      - The README set 39,869 logic cells against the planned "about 70,000
        placed cells", while sign-off counts 13,866 placed cells in each
@@ -373,7 +373,7 @@ Santiam-WCE release 1.0, Open items.
        placed cells of each level and of the block, and its logic cells
        over all levels.
      - README size row, from the top's and the partition's sign-off
-       figures (run r19)
+       figures (run r21)
    * - G3
      - The block's Liberty covers ``func`` only, so chip integration
        cannot time the scan ports.
@@ -381,7 +381,7 @@ Santiam-WCE release 1.0, Open items.
      - The block's ``shift`` views are written at the three corners, one
        corner a session, and handed off; the view check compares them with
        flat routed timing in ``shift``.
-     - ``make check-views`` and its bad cases (run r19)
+     - ``make check-views`` and its bad cases (run r21)
    * - G4
      - The ECO stage repairs ``shift`` before ``func`` and never times
        ``shift`` again, and it reports items that stay open without
@@ -390,7 +390,7 @@ Santiam-WCE release 1.0, Open items.
      - Each ECO stage ends with ``flow/eco_check.tcl``, which times both
        modes at both corners on sign-off's extraction and fails the stage,
        taking its database back, on any open item.
-     - The partition's stage and the top's 1.1 stage pass it (run r19);
+     - The partition's stage and the top's 1.1 stage pass it (run r21);
        ``eco-check-selftest`` fails it on the unrepaired patch
    * - G5
      - The release notes said that the bench's author did not read the
@@ -417,21 +417,21 @@ Santiam-WCE release 1.0, Open items.
      - ``make congestion-maps`` draws the global-route congestion of each
        level from its routed layout, and the pictures of the 1.1 layouts
        are committed in ``runs/``.
-     - Run r19
+     - Run r21
    * - G8
      - The interface gave no outcome for ``presetn`` falling at the edge
        that raises ``apb_psel``, nor for engine accesses in scan mode.
      - medium
      - Interface revision 1.1 states both, and the bench checks exactly
        what it states.
-     - ``test=apb_reset`` (run r19)
+     - ``test=apb_reset`` (run r21)
    * - G9
      - A partition places 13,866 cells for 7,833 logic cells, and no table
        says what the rest are.
      - low
      - ``make placed-cells`` counts each level's placed cells by function
        from its routed DEF.
-     - The tables of run r19 in ``runs/``
+     - The tables of run r21 in ``runs/``
    * - G10
      - ``make signoff`` rewrote the committed clock-pair report, so a clean
        checkout ended with a dirty tree and the hand-off manifest said
@@ -439,7 +439,7 @@ Santiam-WCE release 1.0, Open items.
      - low
      - Generated reports are written under ``build/``. ``make
        record-clock-pairs`` copies the report into ``runs/`` for a commit.
-     - ``git status`` after ``make signoff`` and the manifest of run r19
+     - ``git status`` after ``make signoff`` and the manifest of run r21
    * - H1
      - ``presetn`` falls as ``apb_psel`` rises on a ``TBL_CMD`` write. The
        write is issued at the setup edge, and again with the reset
@@ -451,7 +451,7 @@ Santiam-WCE release 1.0, Open items.
        and gives each outcome. The behaviour is release 1.0's and the RTL
        is not changed for it.
      - ``test=apb_reset``: a table read, a table write, a compare-delay
-       write, an arm and a stop as ``presetn`` falls (run r19)
+       write, an arm and a stop as ``presetn`` falls (run r21)
    * - H2
      - A beat offered at the ``clk_half`` edge after a limit stop, where
        ``seq_ready`` is still seen high, has no stated fate.
@@ -460,7 +460,7 @@ Santiam-WCE release 1.0, Open items.
        limit, and states that beats at the stop edge and at the next edge
        are dropped, the second without the framing flag.
      - ``test=fail_limit`` stop sweep and ``test=framing``, malformed
-       beats at the stop edge and the edge after it (run r19)
+       beats at the stop edge and the edge after it (run r21)
    * - H3
      - The limit stop named edges E+9 and E+18 without a clock, and the
        drain rule after a last vector gives E+17.
@@ -468,7 +468,7 @@ Santiam-WCE release 1.0, Open items.
      - Every edge of the limit stop is a ``clk_vec`` edge. A stop enters
        draining at the first ``clk_vec`` edge after the stop edge and is
        stopped nine edges later.
-     - ``test=fail_limit`` (run r19)
+     - ``test=fail_limit`` (run r21)
    * - H4
      - STATUS gave no delay from the engine to a read, did not say that the
        shown run state passes through running between armed and draining,
@@ -477,7 +477,7 @@ Santiam-WCE release 1.0, Open items.
      - The interface gives the delay (third ``pclk`` edge after the next
        ``clk_half`` edge), the one-step order of the shown state, and that
        only ``rst_n`` clears the copies.
-     - ``test=fail_limit``, ``test=apb_reset`` (run r19)
+     - ``test=fail_limit``, ``test=apb_reset`` (run r21)
    * - H5
      - The plan did not say how the released design stays rebuildable, gave
        the ECO no targets of its own and no figures, and its checks did not
@@ -488,14 +488,14 @@ Santiam-WCE release 1.0, Open items.
        configuration carries ``[frozen]`` and goals; the plan gives the
        patch's figures, and sign-off's clock checks and ``make
        clock-skew`` measure the result.
-     - Run r19
+     - Run r21
    * - H6
      - A new register behind a new clock gate would need a balanced branch
        that the ECO cannot build.
      - medium
      - The new registers use plain enables and no clock gate, as the plan
        states.
-     - Top sign-off clocks (run r19)
+     - Top sign-off clocks (run r21)
    * - H7
      - The ECO's chain rule allowed a new register between a
        synchronizer's two stages, and the first layout put the new status
@@ -505,30 +505,48 @@ Santiam-WCE release 1.0, Open items.
      - No register goes in behind a first stage or among the divider
        registers, and a new first stage is followed by its own second
        stage.
-     - ``scan-shift-top`` and top sign-off crossings (run r19)
+     - ``scan-shift-top`` and top sign-off crossings (run r21)
    * - H8
      - The spare flip-flop was a plain flop, so a fix that used it would
        add a register outside scan.
      - medium
      - The spare flop is a scan flop with its scan inputs tied, which a fix
        can stitch into a chain.
-     - Top sign-off structure (run r19)
+     - Top sign-off structure (run r21)
    * - H9
      - The port buffers in the rows below the partitions were 1,334 um from
        the nearest spare island.
      - low
      - Four islands stand in those rows, one below each partition.
-     - Picture of run r19
+     - Picture of run r21
    * - H10
      - Reset and scan-enable pins were said to join the nearest leaf, with
        no word on the fanout limit.
      - low
      - They join the nearest leaf with room under the limit of eight, as
        the plan now states.
-     - Top sign-off electrical (run r19)
+     - Top sign-off electrical (run r21)
    * - H11
      - The plan's TG 4 total read 35,509 (4 x 6,788 + 8,377 = 35,529), and
        its run-control text and units table left out the new registers.
      - low
      - Corrected.
      - Santiam-WCE design plan
+   * - H12
+     - The first build of release 1.1 (run r19) moved five figures past
+       release 1.0's: ``clk_fast`` skew 0.448 to 0.459 ns, insertion
+       3.630 to 3.641 ns, ``clk_half`` and ``clk_vec`` skew by 2 and 3
+       ps, flat hold +0.113 to +0.109 ns. The ECO's slew repairs had laid
+       new wires on Metal5 beside the ``clk_fast`` trunk, which added 3 to
+       4 fF to each trunk net, and the router had rerouted released
+       branch nets.
+     - medium
+     - While the ECO routes, the free stretches of the six nearest tracks
+       on each side of every clock trunk and branch wire on Metal3 to
+       Metal5 and of its footprint on the layer below are blocked, the
+       trunk and branch nets are held as special wires, and new cells are
+       kept off the held wires while they are legalized
+       (``flow/eco_guard.tcl``). ``make clock-neighbours`` reports the
+       wiring that the ECO lays beside the clock nets.
+     - Run r20 compares the settings; ``make clock-skew`` and ``make
+       flat-timing`` in run r21

@@ -51,17 +51,18 @@ is the 256x64 macro.
 The planned size, corrected to the cells measured at ``TG`` of 5, is given
 below. The partition and top rows give sign-off's ``placed_cells`` figure
 of each level (without fill, decap and tap cells) in run r15 and, for
-release 1.1, run r19, whose top has the ECO's cells and spare islands. The
+release 1.1, run r21, whose top has the ECO's cells and spare islands (the
+first build of 1.1, run r19, placed 20,206 at the top). The
 block's row gives the placed cells of the top and four partitions, and
 sign-off's ``all_levels_cells`` of the top's run, the logic cells of the top
 and its four partitions, buffers and ties aside.
 
 ==================  ==============  ================  ===============  ===============
-Level               Planned cells   Logic cells, r01  Sign-off, r15    Sign-off, r19
+Level               Planned cells   Logic cells, r01  Sign-off, r15    Sign-off, r21
 ==================  ==============  ================  ===============  ===============
 partition, each     15,000          7,758             13,866           13,866
-top, its own        10,000          8,377             19,050           20,206
-block, placed       70,000                            74,514           75,670
+top, its own        10,000          8,377             19,050           20,245
+block, placed       70,000                            74,514           75,709
 block, logic                        39,409            39,869           40,092
 ==================  ==============  ================  ===============  ===============
 

@@ -6,22 +6,28 @@ engine. A test program that needs only pass or fail can now end a failing
 pattern after a programmed number of failing vectors, where it ran to the
 end before. The change is made as a late functional change to a signed-off
 block: an ECO on the released top's database, with the four partitions
-exactly as released. Release 1.1 is commit 83f0589, and ``make signoff``
-built and signed it off from a clean checkout at commit c70a653 (run
-r19).
+exactly as released. ``make signoff`` built and signed off release 1.1
+from a clean checkout at commit 72fa989 (run r21); the README names the
+release commit.
 
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
 =========================  =====================================  ===============================
-``wce_pgroup``             SIGNOFF PASS, 29 checks passed         r19
-``wce_top``                SIGNOFF PASS, 32 checks passed         r19
-project scripts            every script passes                    r19
+``wce_pgroup``             SIGNOFF PASS, 29 checks passed         r21
+``wce_top``                SIGNOFF PASS, 32 checks passed         r21
+project scripts            every script passes                    r21
 =========================  =====================================  ===============================
 
 ``signoff run --release``, which allows no open item and holds the figures
 to those recorded, then gave SIGNOFF PASS for both levels on the same
-layouts at commit 83f0589: the partition with 30 checks passed in 9.4
-minutes, the top with 33 in 14.1 minutes (run r19).
+layouts at the release commit (run r21's record gives its lines).
+
+The first build of release 1.1 (run r19, commit 83f0589) was signed off
+too, but five of its clock figures had moved past release 1.0's: its ECO
+had laid new wires beside the ``clk_fast`` trunk and rerouted released
+clock branches. Run r20 found the cause and the ECO now guards the clock
+trunks and branches while it routes (see The ECO); that build is
+superseded.
 
 The change
 ----------
@@ -72,26 +78,35 @@ new registers to clock-tree leaves chosen by their arrival, stitches them
 into the scan chains of their clocks, places 19 spare islands, and routes
 only the changed nets. The second repairs both modes at both corners with
 the released cells held, and a check of both modes at both corners ends it.
-The GDS is streamed again, and the stage lists every change.
+The GDS is streamed again, and the stage lists every change. While either
+stage routes, the free stretches of the six nearest tracks on each side of
+every clock trunk and branch wire on Metal3 to Metal5 and of its footprint
+on the layer below are blocked, and the trunk and branch nets are held as
+they are, so that no new wire runs beside them and the router moves none
+of them; the blockages are removed before the database is written.
 
 Sign-off's ``frozen`` check holds the result to the released top, and
-``equiv`` proves the final netlist against the 1.1 synthesis (run r19):
+``equiv`` proves the final netlist against the 1.1 synthesis (run r21):
 
 ==========================================  ==========
-Figure                                      r19
+Figure                                      r21
 ==========================================  ==========
-cells added                                 1,156
+cells added                                 1,185
 cells removed                               0
 cells resized                               0
 cells moved                                 0
-nets rerouted                               2,158
+nets rerouted                               2,515
 registers proved (``equiv``)                2,843 of 2,843
-setup slack, slow (release 1.0: +0.420)     +0.509 ns
+setup slack, slow (release 1.0: +0.420)     +0.441 ns
 hold slack, worst (release 1.0: +0.091)     +0.093 ns
+``clk_fast`` skew (release 1.0: 0.448)      0.446 ns
+insertion (release 1.0: 3.630)              3.628 ns
 ==========================================  ==========
 
 Of the cells added, 468 are the patch's, 418 form the spare islands with
 their tie cells, and the rest are the repairs' buffers and delay cells.
+More nets count as rerouted than in r19 (2,158), because the router moved
+released wires away from the guarded tracks.
 The 104 released cells whose outputs the patch left unread stay in place,
 because no released cell may be moved or removed; their inputs stay
 connected. The design plan gives the spare mix and the islands' places.
@@ -130,22 +145,18 @@ sign-off pending list is empty at the release commit.
 ==============================================  ======================================  =====
 Item                                            State at release                        Run
 ==============================================  ======================================  =====
-sign-off pending rows of both levels            none                                    r19
-``clk_fast`` skew over the block                0.459 ns (0.448 ns at 1.0), limit 0.6   r19
-insertion from the ``clk_fast`` pin             3.641 ns (3.630 ns at 1.0), limit 5.1   r19
-``clk_half`` and ``clk_vec`` skew               0.415 and 0.432 ns (0.413 and 0.429)    r19
-flat hold over the six directions               +0.109 ns (+0.113 ns at 1.0)            r19
-top mutants caught, control                     17 of 20 (18 of 20 at 1.0)              r19
-top DRC with the partition read                 16,384 off-grid pin markers, all in     r18
+sign-off pending rows of both levels            none                                    r21
+top mutants caught, control                     18 of 20, as at 1.0, and survivor 96    r21
+                                                proved equivalent
+top DRC with the partition read                 16,384 off-grid pin markers, all in     r22
                                                 the kit's table RAMs
 ==============================================  ======================================  =====
 
-The first five figures moved by a few picoseconds, all within their
-limits: the ``clk_fast`` arrival at the partitions' clock pins rose by 7 to
-11 ps with the ECO, though no cell of that tree changed, and the cause was
-not analysed. The control survivor 96 is new to the draw since the change
-to ``wce_collect``; sign-off's proof of it ended at its time limit, and the
-verification reference gives the analysis that it changes no output.
+Every figure of release 1.0 holds or improves (README, Targets and
+results). The control survivors are 98 and 104, as at release 1.0; the
+third mutant that survived r19's draw (96, ``u_collect.sample_new`` never
+reset) was proved equivalent by sign-off in r21, where r19's proof had
+ended at its time limit.
 
 These stay open whatever the runs give:
 
@@ -161,9 +172,12 @@ These stay open whatever the runs give:
   views and a source at every strap pin, because no bump plan was given, so
   it is an estimate.
 - The view check compares 42 ports in each mode, and no chip router has read
-  the block LEF.
+  the block LEF. Its largest difference, the ``apb_paddr[15]`` setup at the
+  slow corner, is 0.100 ns, at the check's tolerance, with the Liberty view
+  on the pessimistic side (run r21; 0.092 ns in r19).
 - The GDS writer stamps each cell with its time, so a rebuilt GDS differs in
   those bytes only.
-- After ``make signoff`` the top's ``eco_check_*`` reports in the build hold
-  the self-test's run on the unrepaired patch; the stage's own check is in
-  its log, ``7_eco_check.log``.
+- The ECO's guards keep new wires off the clock trunks and branches only;
+  the ``clk_half`` leaves that took the new registers arrive up to 125 ps
+  later than at release 1.0, though not the latest of their clock (run
+  r20).

@@ -472,7 +472,7 @@ top        all      30 of 30     30 of 30      30 of 30
 top        control  18 of 20     18 of 20      17 of 20
 =========  =======  ===========  ============  ============
 
-The whole sign-off runs of r19, on the released layouts of 1.1, gave the
+The whole sign-off runs of r19, on the first layouts of 1.1, gave the
 same figures in both levels' bench, coverage and mutant checks, and gate
 simulation passed every run, ``test=fail_limit`` among them, on the
 synthesized and the final netlists of both levels from three random starts
@@ -495,7 +495,12 @@ reset clears, and ``sample_new`` is loaded from ``sample_due``, which the
 reset also clears, at the first ``clk_half`` edge after the reset ends.
 Until that edge the kept value meets ``sample_valid`` at 0, so no counter,
 record or failing-vector pulse can see it. This analysis reads the RTL and
-is not a proof; sign-off's own proof ended at its time limit in r19-pre.
+is not a proof; sign-off's own proof ended at its time limit in r19-pre
+and r19. In run r21, on the released layouts of 1.1, sign-off proved 96
+equivalent and drew a caught mutant in its place: the top's control count
+there is 18 of 20, as at release 1.0, with the survivors 98 and 104, and
+every other figure of the bench, coverage and mutant checks is as above;
+gate simulation passed every run on both levels.
 
 Mutants of the fail-limit logic
 -------------------------------

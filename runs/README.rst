@@ -33,8 +33,12 @@ r16   fail-limit bench, 1.0 RTL  bench        n/a        n/a       n/a        n/
 r17   top, 1.1 ECO (0612261)     ECO          +0.433     0         +0.093     0         0      n/a
 r17   top, 1.1 ECO (c80ec98)     ECO          +0.509     0         +0.096     0         0      n/a
 r18   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
-r19   partition, release 1.1     sign-off     +0.431     0         +0.048     0         0      51.8%
-r19   top, release 1.1           sign-off     +0.509     0         +0.093     0         0      n/a
+r19   partition, first 1.1       sign-off     +0.431     0         +0.048     0         0      51.8%
+r19   top, first 1.1 build       sign-off     +0.509     0         +0.093     0         0      n/a
+r20   top, ECO with clock guard  ECO          +0.441     0         +0.096     0         0      n/a
+r21   partition, release 1.1     sign-off     +0.431     0         +0.048     0         0      51.8%
+r21   top, release 1.1           sign-off     +0.441     0         +0.093     0         0      n/a
+r22   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -44,8 +48,10 @@ to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
 a target and is not given. r16 ran the bench alone, and its record gives
 its result. r17's figures are the flow's, from the ECO's closing check;
-its first row's hold is sign-off's. r18's DRC count is of markers inside the
-kit's table RAMs, which that run read.
+its first row's hold is sign-off's. r18's and r22's DRC counts are of
+markers inside the kit's table RAMs, which those runs read. r19 is the first
+build of release 1.1, superseded by r21; r20's figures are the flow's, from
+the closing check of the committed guard setting.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.
