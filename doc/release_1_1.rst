@@ -7,8 +7,8 @@ pattern after a programmed number of failing vectors, where it ran to the
 end before. The change is made as a late functional change to a signed-off
 block: an ECO on the released top's database, with the four partitions
 exactly as released. ``make signoff`` built and signed off release 1.1
-from a clean checkout at commit 72fa989 (run r21); the README names the
-release commit.
+from a clean checkout at commit 72fa989 (run r21). Release 1.1 is commit
+a9aa6ab.
 
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
@@ -20,7 +20,8 @@ project scripts            every script passes                    r21
 
 ``signoff run --release``, which allows no open item and holds the figures
 to those recorded, then gave SIGNOFF PASS for both levels on the same
-layouts at the release commit (run r21's record gives its lines).
+layouts at commit a9aa6ab: the partition with 30 checks passed in 10
+minutes, the top with 33 in 16 minutes (run r21).
 
 The first build of release 1.1 (run r19, commit 83f0589) was signed off
 too, but five of its clock figures had moved past release 1.0's: its ECO

@@ -174,3 +174,17 @@ in ``r21_cells_wce_pgroup.rst`` and ``r21_cells_wce_top.rst``.
 
 Not checked here: the top's DRC with the partition read, which r22 ran on
 the same DEF.
+
+The release runs
+----------------
+
+With the recorded figures committed (``runs/signoff.csv``, commit 7effd54)
+and the clock-pair report made again at that clean commit, ``signoff run
+--release`` was run on both levels in the same clone at commit a9aa6ab, on
+the same layouts, each with its own ``--out``::
+
+   SIGNOFF PASS wce_pgroup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wce_top: 33 passed; not applicable: faults
+
+They took 10 and 16 minutes. ``make handoff`` at commit 7effd54 wrote the
+hand-off manifest of 31 files with the tree clean.
