@@ -5,8 +5,8 @@ Santiam-WCE turns test vectors from the pattern sequencer into timed drive
 and strobe events for 64 tester pins and judges the comparator bits that the
 pin electronics return. This page specifies what is seen at the block's
 ports and registers. The testbench and the reference model are written from
-it alone. This is revision 1.1, which adds the fail-limit stop to revision
-1.0 (see Revisions).
+it alone. This is revision 1.2, in which an engine access cut by
+``presetn`` is served once (see Revisions).
 
 Cycles are ``clk_fast`` cycles (7.5 ns) unless a clock is named. ``TG`` is
 the number of timing generators per pin, 5 in this design. An entry is
@@ -67,7 +67,8 @@ presetn        Resets the APB slave and the registers ``TBL_ADDR``,
                ``TBL_DATA0`` and ``TBL_DATA1``. A running pattern, the
                engine's configuration, the counters and the log are
                unchanged. A handshake that is under way completes on the
-               engine side, and its reply is discarded.
+               engine side. Its reply ends the transfer that issued it if
+               ``apb_psel`` stayed high, and is discarded otherwise.
 =============  ============================================================
 
 Sequencer port
@@ -374,28 +375,65 @@ the sixth ``pclk`` edge after ``rst_n`` rises it is served. An access that
 starts in between may have either outcome.
 
 After ``presetn`` alone, a handshake that was under way is finished by the
-engine and its reply dropped. A new engine access waits for that.
+engine. A new engine access waits for that.
+
+An engine access is served at most once, whatever the APB side's reset
+does. The APB side keeps two facts about the selected transfer through
+its reset: that the transfer was decoded as an engine access, and that
+its access was issued to the engine. Neither reset clears them. They are
+cleared at every ``pclk`` edge that samples ``apb_psel`` low and when the
+transfer ends. The issued fact is also cleared at every ``pclk`` edge at
+which the engine is in reset as seen in ``pclk`` (``STATUS`` bit 6).
+
+When ``presetn`` takes hold while an engine access is selected, at its
+setup edge or in a later wait state, the transfer does not end while the
+APB side is in reset (``apb_pready`` is low). When the reset ends:
+
+- If ``apb_psel`` was low at any ``pclk`` edge in between, the transfer
+  has ended. The reply of an issued access is dropped, and the next
+  transfer is decoded as a new one.
+- If ``apb_psel`` is still high and the access was issued, the transfer is
+  not decoded or issued again. It waits for the handshake of that access
+  and ends with its reply, the read data and ``apb_pslverr`` that the
+  engine gave. A table read also loads ``TBL_DATA0`` and ``TBL_DATA1``
+  with the entry read, after the reset has cleared them.
+- If ``apb_psel`` is still high and the access was waiting for an earlier
+  handshake, so was not issued, it ends with ``apb_pslverr`` and has no
+  effect. The reset has cleared ``TBL_ADDR``, ``TBL_DATA0`` and
+  ``TBL_DATA1``, which a table access would have used.
+- If the engine was in reset at a ``pclk`` edge after the access was
+  issued, the transfer ends with ``apb_pslverr``, as stated for ``rst_n``
+  above, and a table write in it may or may not have been done.
 
 When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
 setup edge is the first to see it low, and the APB side enters reset one
 edge later, at the access edge. The transfer is decoded at the setup edge
-before the reset acts:
+before the reset acts. With ``apb_psel`` held high through the reset, the
+outcomes are:
 
-- A read of an APB-side register completes without wait states and returns
-  the value from before the reset.
-- A write to an APB-side register is done, and the reset then clears the
-  register if ``presetn`` clears it.
-- An engine access is issued with the APB-side registers as they were.
-  Its handshake completes on the engine side and its reply is dropped.
-  ``apb_psel`` is still high when the reset ends, so the transfer is
-  decoded and issued a second time, with ``TBL_ADDR``, ``TBL_DATA0`` and
-  ``TBL_DATA1`` at their reset values, and the second outcome is the one
-  returned. The engine thus serves it twice. A table read returns the
-  entry at ``TBL_ADDR`` 0. A table write writes the old data at the old
-  address and then the reset data at address 0. A control command that
-  took effect the first time, such as an arm or a stop, ends with
-  ``apb_pslverr`` the second time, because the engine is no longer in the
-  state that accepts it.
+==========================  ==============================================
+Access                      Outcome
+==========================  ==============================================
+APB-side register read      completes at the access edge without wait
+                            states, with the value from before the reset
+APB-side register write     done, then cleared by the reset if ``presetn``
+                            clears the register
+Log read                    decoded again when the reset ends and served;
+                            a log read changes nothing
+Table write                 the entry at the old ``TBL_ADDR`` is written
+                            once with the old ``TBL_DATA0`` and
+                            ``TBL_DATA1``; the reply is that write's
+Table read                  the entry at the old ``TBL_ADDR`` is read
+                            once and returned in ``TBL_DATA0`` and
+                            ``TBL_DATA1``; ``TBL_ADDR`` reads 0
+``CTRL`` arm, clear, stop   the command is judged and done once; the
+                            reply is its outcome
+``CMP_DELAY`` and           written once with ``apb_pwdata``; the reply is
+``FAIL_LIMIT`` write        that write's
+Engine register read        the value at the one access is returned
+``CTRL`` or ``TBL_CMD``     complete at the access edge, as APB-side
+read                        register reads
+==========================  ==============================================
 
 ==========  ============  ======  ===========================================
 Address     Name          Access  Function
@@ -489,8 +527,10 @@ engine has drained
 Limit reached with the log full                  stop as usual, nothing
                                                  written, overflow set
 ``FAIL_VECTORS`` at 65535 and a failing vector   stays 65535
-``presetn`` falls in the ``pclk`` cycle that     see APB port
-raises ``apb_psel``
+``presetn`` falls in the ``pclk`` cycle that     see APB port; the engine
+raises ``apb_psel``                              serves the access once
+``presetn`` falls while an engine access waits   see APB port; served once
+for its reply                                    or refused, never twice
 Engine access in scan mode                       see Test ports
 Log read at or above ``LOG_COUNT``               ``apb_pslverr``, reads 0
 Log read of the record being written             refused until the count
@@ -577,6 +617,35 @@ one cycle after the distribution bank loads them. ``fail_valid``,
 ``fail_mask`` and ``conflict`` for a vector change at the ``clk_vec`` edge 28
 cycles after the vector register took it, and hold for four cycles.
 
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+Releases 1.0 and 1.1 (interface revisions 1.0 and 1.1) issue an engine
+access that ``presetn`` cuts, and issue it again when the reset ends with
+``apb_psel`` still high, so the engine serves it twice and the second
+outcome is the one returned. The second access uses ``TBL_ADDR``,
+``TBL_DATA0`` and ``TBL_DATA1`` at their reset values:
+
+==========================  ==============================================
+Access                      Outcome in releases 1.0 and 1.1
+==========================  ==============================================
+Table write                 the old data is written at the old address,
+                            then 0 at address 0, and the second reply is
+                            returned
+Table read                  the entry at address 0 is returned
+``CTRL`` arm or stop        done the first time, refused with
+                            ``apb_pslverr`` the second
+``CTRL`` clear              done twice
+``CMP_DELAY`` and           written twice with the same data
+``FAIL_LIMIT`` write
+Engine register read        read twice, the second value returned
+==========================  ==============================================
+
+A software reset of the APB side during a table write can thus corrupt
+entry 0 of partition 0, RAM 0, without an error. Software for those
+releases should not assert ``presetn`` while an engine access is under
+way, or should rewrite table entry 0 after such a reset.
+
 Revisions
 ---------
 
@@ -588,4 +657,7 @@ Revision  Change
           0x001C, ``STATUS`` bit 8. The count edge, the outcome of
           ``presetn`` falling as ``apb_psel`` rises, and engine accesses in
           scan mode are stated.
+1.2       an engine access that ``presetn`` cuts is served once, and a
+          transfer still selected when the reset ends takes its reply or
+          ends with ``apb_pslverr``; erratum of 1.0 and 1.1
 ========  ==================================================================
