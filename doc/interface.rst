@@ -621,10 +621,12 @@ Erratum of releases 1.0 and 1.1
 -------------------------------
 
 Releases 1.0 and 1.1 (interface revisions 1.0 and 1.1) issue an engine
-access that ``presetn`` cuts, and issue it again when the reset ends with
-``apb_psel`` still high, so the engine serves it twice and the second
-outcome is the one returned. The second access uses ``TBL_ADDR``,
-``TBL_DATA0`` and ``TBL_DATA1`` at their reset values:
+access that ``presetn`` cuts, and issue it again while ``apb_psel`` stays
+high, each time the handshake is free during the reset and once more when
+the reset ends. The engine thus serves it at least twice, and the last
+outcome is the one returned. Every later access uses ``TBL_ADDR``,
+``TBL_DATA0`` and ``TBL_DATA1`` at their reset values. With the shortest
+reset the access is served twice:
 
 ==========================  ==============================================
 Access                      Outcome in releases 1.0 and 1.1
