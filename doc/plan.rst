@@ -720,6 +720,56 @@ below the log RAMs and one below the keep-out in the north-east corner.
 The partitions have no spare cells in release 1.1, because they are not
 laid out again. They get islands at their next layout.
 
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 serves an engine access that ``presetn`` cuts exactly once
+(interface revision 1.2). The base layers of release 1.1 have gone to the
+mask shop, so the change is made in metal only: every cell and every fill
+cell stays where release 1.1 put it, and the new function is taken from
+the spare islands through their pin connections.
+
+The fix adds two state bits to ``wce_apb`` on ``pclk``. ``held_access``
+records that the selected transfer was decoded as an engine access and
+``held_issued`` that its access went to the engine. Neither reset clears
+them, since they must outlive ``presetn``; a cycle with ``apb_psel`` low
+or the end of the transfer clears them, and the engine reset seen in
+``pclk`` clears ``held_issued``. A transfer that finds ``held_access`` set
+when it starts is not issued again. It waits for the reply of its access,
+or ends with ``apb_pslverr`` when its access was never issued or the engine
+was reset after it. Everything else in the APB slave and in the engine is
+unchanged, so only the transfer state, the ready and error registers, the
+request toggle, the request clock gate and the log-clear hold see the
+change.
+
+The 1.2 RTL is synthesized again. ``scripts/eco_spares.py`` compares the
+new synthesis with the 1.1 routed netlist. For each register or clock-gate
+input whose function changed it finds, with decision diagrams, a few nets
+of the routed netlist (the old input among them) whose values decide the
+new function, and a single routed net that can take one new function at
+every reader is replaced as a whole. The functions are mapped onto the
+spare cell types only, and each mapped gate takes the nearest free spare of
+its type. The two new registers take spare flip-flops. Each joins a leaf of
+the free ``pclk`` tree whose registers see the tree's median arrival within
+50 ps, the nearest with room and never more than 150 um away, and a scan
+chain between two ``pclk`` registers. Their reset pins are held high by a
+spare inverter of the same island whose input stays tied low. The result is
+``eco/release-1.2/wce_top.spares.tcl``, a script of four commands that name
+each spare used, each new net, each pin taken off its net and each pin
+joined. The patched netlist is proved equal to the 1.2 RTL before layout.
+
+``flow/eco_metal.tcl`` runs the script on the released 1.1 top. It adds,
+removes and moves no cell, keeps the tie cells of the used spares, routes
+only the nets whose pins changed, on Metal1 to Metal3 and their vias first,
+with the clock guards of release 1.1, and holds every other net's wiring.
+Timing, slew and antenna faults may only be mended with wiring and further
+spares. The stage times both modes at both corners and writes the GDS again.
+Sign-off's ``[frozen]`` keeps the base layers, the placement, the pins, the
+outline and the ports of the 1.1 top and lists the unchanged layers, and
+``equiv`` proves the final netlist against the 1.2 synthesis. The clock tree
+is not kept, because the two spare flip-flops become new sinks of ``pclk``
+leaves.
+
 Routing layers
 --------------
 
