@@ -47,6 +47,31 @@ package wce_model_pkg;
     return 16 * int'(address[11:10]) + 4 * int'(address[9:8]) + int'(address[7:6]);
   endfunction
 
+  // An engine access that presetn cuts ends by what the APB side kept of it
+  // through the reset: whether apb_psel stayed high at every edge, whether
+  // its access was issued, and whether the engine was in reset at an edge
+  // after the issue.
+  localparam int CUT_REPLY = 0;
+  localparam int CUT_REFUSED = 1;
+  localparam int CUT_ENGINE_RESET = 2;
+  localparam int CUT_DROPPED = 3;
+
+  function automatic int cut_outcome(bit selected, bit issued, bit engine_reset);
+    if (!selected) return CUT_DROPPED;
+    if (issued && engine_reset) return CUT_ENGINE_RESET;
+    if (issued) return CUT_REPLY;
+    return CUT_REFUSED;
+  endfunction
+
+  function automatic string cut_name(int outcome);
+    case (outcome)
+      CUT_REPLY: return "the reply of its one access";
+      CUT_REFUSED: return "apb_pslverr, no effect";
+      CUT_ENGINE_RESET: return "apb_pslverr after the engine reset";
+      default: return "dropped";
+    endcase
+  endfunction
+
   class wce_vector;
     int unsigned uid;
     int unsigned number;
@@ -129,6 +154,8 @@ package wce_model_pkg;
     int unsigned failing_vectors;
     int unsigned strobes_judged;
     int unsigned strobes_failed;
+    int unsigned arms;
+    int unsigned stops;
     string problem [$];
 
     function new();
@@ -144,6 +171,8 @@ package wce_model_pkg;
       failing_vectors = 0;
       strobes_judged = 0;
       strobes_failed = 0;
+      arms = 0;
+      stops = 0;
       engine_reset();
     endfunction
 
@@ -191,6 +220,7 @@ package wce_model_pkg;
 
     function void arm();
       if (state != STOPPED) problem.push_back($sformatf("model: arm applied in state %0d", state));
+      arms++;
       state = ARMED;
       vec_count = 0;
       underrun = 0;
@@ -214,6 +244,7 @@ package wce_model_pkg;
     // stop: the port closes, beats not yet taken are dropped and the run drains
     function void stop();
       if (state != ARMED && state != RUNNING) problem.push_back($sformatf("model: stop applied in state %0d", state));
+      stops++;
       state = DRAINING;
       port_open = 0;
       held_valid = 0;

@@ -1030,24 +1030,59 @@ module wce_tb;
     int unsigned vec_count_done;
     longint resets_setup;
     longint resets_done;
+    bit cut;
+    longint hold_p;
+    longint release_p;
   } apb_result_t;
 
   real apb_free_at = -1.0;
   bit apb_back_to_back = 0;
-  bit apb_abort_on_reset = 0;
   longint apb_accesses = 0;
+
+  // A cut planned for the next transfer. presetn falls in the cycle that
+  // raises apb_psel (cut_fall -1) or after the setup edge and cut_fall more
+  // edges, and stays low for cut_low edges. With cut_drop above 0 the bench
+  // drops apb_psel once presetn has been low for that many edges.
+  int cut_fall = -2;
+  int cut_low = 4;
+  int cut_drop = 0;
+
+  // edges from setup to completion of uncut engine accesses, by kind
+  int span_min [string];
+  int span_max [string];
+  apb_result_t cut_result;
+  int unsigned rise_vec_count = 0;
 
   // with start_now the access is set up at once, which must be less than APB_DRIVE_NS after a pclk edge
   task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata, output apb_result_t r,
                             input bit start_now = 0);
+    int fall;
+    int low;
+    int drop;
     r.data = 0;
     r.err = 0;
     r.waits = 0;
     r.aborted = 0;
+    r.cut = 0;
+    r.hold_p = -1;
+    r.release_p = -1;
+    fall = cut_fall;
+    low = cut_low;
+    drop = cut_drop;
+    cut_fall = -2;
+    cut_drop = 0;
     if (!(start_now || (apb_back_to_back && $realtime == apb_free_at))) begin
       @(posedge pclk);
       #(APB_STAGE_NS);
     end
+    if (fall >= -1)
+      fork
+        begin
+          repeat (fall + 1) @(posedge pclk);
+          if (fall >= 0) #(APB_STAGE_NS);
+          pulse_presetn_now(low);
+        end
+      join_none
     next_psel = 1;
     next_penable = 0;
     next_pwrite = write;
@@ -1067,7 +1102,11 @@ module wce_tb;
       @(negedge pclk);
       if (apb_pready) break;
       r.waits++;
-      if (apb_abort_on_reset && !presetn && preset_low_edges >= 2 && preset_fall_p >= r.setup_p - 1) begin
+      if (!r.cut && preset_low_edges >= 2 && preset_fall_p >= r.setup_p - 1) begin
+        r.cut = 1;
+        r.hold_p = pcyc;
+      end
+      if (drop > 0 && r.cut && preset_low_edges >= drop) begin
         r.aborted = 1;
         break;
       end
@@ -1081,6 +1120,7 @@ module wce_tb;
       next_psel = 0;
       next_penable = 0;
       apb_free_at = -1.0;
+      if (fall >= -1) cut_result = r;
       return;
     end
     r.data = apb_prdata;
@@ -1091,6 +1131,14 @@ module wce_tb;
     r.done_cycle = cyc;
     #(APB_STAGE_NS);
     r.done_p = pcyc;
+    if (r.cut) r.release_p = preset_rise_p + 2;
+    else if (presetn && preset_low_edges == 0 && preset_rise_p < r.setup_p - 3 && engine_kind(write, address) != ""
+             && engine_gate(r) == MUST_OK) begin
+      string kind = engine_kind(write, address, wdata);
+      int span = int'(r.done_p - r.setup_p);
+      if (!span_min.exists(kind) || span < span_min[kind]) span_min[kind] = span;
+      if (!span_max.exists(kind) || span > span_max[kind]) span_max[kind] = span;
+    end
     r.state_done = model.state;
     r.changes_done = state_changes;
     r.vec_count_done = model.vec_count;
@@ -1099,7 +1147,23 @@ module wce_tb;
     next_penable = 0;
     apb_free_at = $realtime;
     apb_accesses++;
+    if (fall >= -1) cut_result = r;
   endtask
+
+  // engine accesses by kind, empty for the APB side's own
+  function automatic string engine_kind(bit write, bit [15:0] address, bit [31:0] wdata = 0);
+    if (address[15:8] == A_FAIL_COUNT[15:8]) return write ? "" : "FAIL_COUNT read";
+    case (address[15:2])
+      A_CTRL[15:2]: return write ? $sformatf("CTRL write %0d", wdata[2:0]) : "";
+      A_TBL_CMD[15:2]: return write ? $sformatf("TBL_CMD write %0d", wdata[1:0]) : "";
+      A_CMP_DELAY[15:2]: return write ? "CMP_DELAY write" : "CMP_DELAY read";
+      A_FAIL_LIMIT[15:2]: return write ? "FAIL_LIMIT write" : "FAIL_LIMIT read";
+      A_VEC_COUNT[15:2]: return write ? "" : "VEC_COUNT read";
+      A_UNDERRUN_VEC[15:2]: return write ? "" : "UNDERRUN_VEC read";
+      A_FAIL_VECTORS[15:2]: return write ? "" : "FAIL_VECTORS read";
+      default: return "";
+    endcase
+  endfunction
 
   // the reset rules for an access that needs the engine
   // refused when it ends from the second pclk edge after rst_n falls to the second after it rises
@@ -1423,6 +1487,7 @@ module wce_tb;
     repeat (edges) @(posedge pclk);
     #(APB_STAGE_NS);
     next_presetn = 1;
+    rise_vec_count = model.vec_count;
     shadow_addr = 0;
     shadow_data0 = 0;
     shadow_data1 = 0;
@@ -1648,11 +1713,12 @@ module wce_tb;
   endfunction
 
   int pattern_timesets [$];
+  int pattern_characters = 8;
 
   function automatic void push_random_vector(bit last, int hook = HOOK_NONE);
     bit [2:0] chars [64];
     bit [2:0] timeset;
-    for (int p = 0; p < 64; p++) chars[p] = 3'(rnd());
+    for (int p = 0; p < 64; p++) chars[p] = 3'(rnd() % pattern_characters);
     timeset = 3'(pattern_timesets[rnd() % pattern_timesets.size()]);
     push_vector_chars(chars, timeset, last, hook);
   endfunction
@@ -1745,7 +1811,7 @@ module wce_tb;
   task automatic load_random_tables(int timesets [$], int profile);
     foreach (timesets[t])
       for (int p = 0; p < 64; p++)
-        for (int c = 0; c < 8; c++) load_table(p, timesets[t], c, random_entry(profile));
+        for (int c = 0; c < pattern_characters; c++) load_table(p, timesets[t], c, random_entry(profile));
   endtask
 
   // bring-up
@@ -1942,89 +2008,412 @@ module wce_tb;
     check_results("second reset", 0, 1);
   endtask
 
-  task automatic presetn_hits(string what, int kind, int offset, output bit hit);
-    apb_result_t r;
-    apb_result_t first;
-    bit [31:0] value;
-    bit served;
-    int old_delay;
-    bit [11:0] target_address;
-    bit [ENTRY_BITS-1:0] new_entry;
-    int new_delay;
-    old_delay = model.cmp_delay;
-    new_delay = (old_delay == 8) ? 7 : 8;
-    target_address = table_address(37, 6, 5);
-    new_entry = random_entry(PROFILE_MIXED);
-    hit = 0;
-    if (kind == 1) set_table_registers(target_address, new_entry);
-    if (kind == 2 && shadow_addr != {20'b0, target_address}) begin
-      reg_write(A_TBL_ADDR, {20'b0, target_address});
-      shadow_addr = {20'b0, target_address};
-    end
-    apb_abort_on_reset = 1;
-    fork
-      begin
-        if (kind == 0) apb_access(1, A_CMP_DELAY, new_delay, r);
-        else if (kind == 1) apb_access(1, A_TBL_CMD, 1, r);
-        else apb_access(1, A_TBL_CMD, 2, r);
-      end
-      begin
-        @(posedge apb_psel);
-        repeat (offset + 1) @(posedge pclk);
-        #(APB_STAGE_NS);
-        pulse_presetn_now(5);
-      end
-    join
-    apb_abort_on_reset = 0;
-    hit = r.aborted;
-    if (!r.aborted) begin
-      note($sformatf("%s: the access finished before presetn took hold", what));
-      if (kind == 0 && !r.err) model.cmp_delay = new_delay;
-      if (kind == 1 && !r.err) model.write_entry(target_address, new_entry);
-      wait_pclk(8);
+  // transfers cut by presetn
+  localparam int CUT_TABLE_WRITE = 0;
+  localparam int CUT_TABLE_READ = 1;
+  localparam int CUT_ARM = 2;
+  localparam int CUT_CLEAR = 3;
+  localparam int CUT_STOP = 4;
+  localparam int CUT_DELAY_WRITE = 5;
+  localparam int CUT_LIMIT_WRITE = 6;
+  localparam int CUT_READ = 7;
+
+  bit [ENTRY_BITS-1:0] entry_zero = '0;
+  int cuts_held = 0;
+  int spans_judged = 0;
+  int cuts_dropped_in_reset = 0;
+
+  function automatic void plan_cut(int fall, int low, int drop = 0);
+    cut_fall = fall;
+    cut_low = low;
+    cut_drop = drop;
+  endfunction
+
+  function automatic bit [31:0] engine_value(bit [15:0] address);
+    if (address[15:8] == A_FAIL_COUNT[15:8]) return model.fail_count[address[7:2]];
+    case (address)
+      A_CMP_DELAY: return model.cmp_delay;
+      A_VEC_COUNT: return model.vec_count;
+      A_UNDERRUN_VEC: return model.underrun_vec;
+      A_FAIL_LIMIT: return model.fail_limit;
+      A_FAIL_VECTORS: return model.fail_vectors;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A transfer held through the reset ends with the reply of its one access.
+  // A second access would be decoded at the first edge after the reset and
+  // need a whole handshake, so the transfer must end before that could.
+  function automatic void held_through(string what, apb_result_t r, string kind);
+    if (!r.cut) begin
+      error($sformatf("%s: presetn did not take hold before the transfer ended (%0d wait states)", what, r.waits));
       return;
     end
-
-    // the first access after presetn must not take the old handshake's reply
-    if (kind == 2) begin
-      engine_read(A_CMP_DELAY, value, served, first, 1);
-      if (!served || (value != old_delay))
-        error($sformatf("%s: first access after presetn gave pslverr %0d data 0x%08h, expected CMP_DELAY %0d",
-                        what, first.err, value, old_delay));
-    end else begin
-      engine_read(A_VEC_COUNT, value, served, first, 1);
-      if (!served || value != model.vec_count)
-        error($sformatf("%s: first access after presetn gave pslverr %0d data 0x%08h, expected VEC_COUNT %0d",
-                        what, first.err, value, model.vec_count));
+    cuts_held++;
+    if (!span_min.exists(kind)) begin
+      error($sformatf("%s: no uncut %s to compare with", what, kind));
+      return;
     end
+    if (r.setup_p + span_max[kind] >= r.release_p + 1 + span_min[kind]) return;
+    spans_judged++;
+    if (r.done_p >= r.release_p + 1 + span_min[kind])
+      error($sformatf("%s: ended %0d pclk edges after the reset, where a %s of its own takes %0d, so it was served again",
+                      what, r.done_p - r.release_p, kind, span_min[kind]));
+  endfunction
+
+  task automatic check_cleared(string what, bit data_loaded = 0);
+    bit [31:0] value;
     reg_read(A_TBL_ADDR, value);
-    if (value != 0) error($sformatf("%s: TBL_ADDR reads 0x%0h after presetn", what, value));
+    if (value != 0) error($sformatf("%s: TBL_ADDR reads 0x%0h after presetn, expected 0", what, value));
+    if (data_loaded) return;
     reg_read(A_TBL_DATA0, value);
-    if (value != 0) error($sformatf("%s: TBL_DATA0 reads 0x%0h after presetn", what, value));
+    if (value != 0) error($sformatf("%s: TBL_DATA0 reads 0x%0h after presetn, expected 0", what, value));
     reg_read(A_TBL_DATA1, value);
-    if (value != 0) error($sformatf("%s: TBL_DATA1 reads 0x%0h after presetn", what, value));
+    if (value != 0) error($sformatf("%s: TBL_DATA1 reads 0x%0h after presetn, expected 0", what, value));
+  endtask
 
-    // the engine finished the write that was under way
-    if (kind == 0) begin
-      model.cmp_delay = new_delay;
-      check_cmp_delay(what);
+  // a loaded entry of the pattern's timing set, away from entry 0
+  function automatic bit [11:0] cut_target();
+    return table_address(rnd_range(1, 63), pattern_timesets[0], rnd_range(0, pattern_characters - 1));
+  endfunction
+
+  function automatic int other_delay();
+    int value = rnd_range(2, 9);
+    if (value == model.cmp_delay) value = (value == 9) ? 2 : value + 1;
+    return value;
+  endfunction
+
+  // uncut accesses of every kind, whose spans the cut ones are held to
+  task automatic calibrate_spans();
+    bit done;
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    bit [ENTRY_BITS-1:0] data;
+    bit [11:0] target;
+    for (int k = 0; k < 2; k++) begin
+      target = cut_target();
+      table_write(target, random_entry(PROFILE_MIXED), done);
+      table_read(target, data, done);
+      write_cmp_delay(other_delay(), done);
+      write_fail_limit(0, done);
+      check_cmp_delay("spans");
+      check_fail_limit("spans");
+      check_fail_vectors("spans");
+      engine_read(A_VEC_COUNT, value, served, r);
+      engine_read(A_UNDERRUN_VEC, value, served, r);
+      engine_read(A_FAIL_COUNT + 16'(4 * rnd_range(0, 63)), value, served, r);
+      clear_log(done);
+      arm(done);
+      wait_pclk(2);
+      stop_run(done);
+      wait_stopped("spans");
     end
-    if (kind == 1) begin
-      model.write_entry(target_address, new_entry);
-      check_table_entry(target_address, what);
-      check_table_entry(table_address(0, 6, 0), what);
-      check_table_entry(table_address(32, 6, 0), what);
+  endtask
+
+  // one engine access cut by presetn with apb_psel held high through the reset
+  task automatic cut_held(string what, int kind, int fall, int low, bit [15:0] address = A_CMP_DELAY);
+    apb_result_t r;
+    bit done;
+    bit served;
+    bit [31:0] value;
+    bit [11:0] target;
+    bit [ENTRY_BITS-1:0] data;
+    int count;
+    case (kind)
+      CUT_TABLE_WRITE: begin
+        target = cut_target();
+        data = random_entry(PROFILE_MIXED);
+        if (data == model.read_entry(target)) data = ~data;
+        set_table_registers(target, data);
+        plan_cut(fall, low);
+        table_write(target, data, done);
+        held_through(what, cut_result, "TBL_CMD write 1");
+        check_cleared(what);
+        check_table_entry(target, what);
+        check_table_entry(12'h000, what);
+      end
+      CUT_TABLE_READ: begin
+        target = cut_target();
+        if (shadow_addr != {20'b0, target}) reg_write(A_TBL_ADDR, {20'b0, target});
+        shadow_addr = {20'b0, target};
+        plan_cut(fall, low);
+        table_read(target, data, done);
+        if (!done) error($sformatf("%s: refused while stopped", what));
+        held_through(what, cut_result, "TBL_CMD write 2");
+        check_cleared(what, 1);
+      end
+      CUT_ARM: begin
+        count = model.arms;
+        plan_cut(fall, low);
+        arm(done);
+        held_through(what, cut_result, "CTRL write 1");
+        if (model.arms != count + 1) error($sformatf("%s: the engine was armed %0d times", what, model.arms - count));
+        read_status(value);
+        if (value[1:0] != ARMED) error($sformatf("%s: STATUS run state %0d, expected armed", what, value[1:0]));
+        stop_run(done);
+        if (!done) error($sformatf("%s: stop refused after the arm", what));
+        wait_stopped(what);
+      end
+      CUT_STOP: begin
+        arm(done);
+        if (!done) error($sformatf("%s: arm refused while stopped", what));
+        wait_pclk(4);
+        count = model.stops;
+        plan_cut(fall, low);
+        stop_run(done);
+        held_through(what, cut_result, "CTRL write 4");
+        if (model.stops != count + 1) error($sformatf("%s: the run was stopped %0d times", what, model.stops - count));
+        wait_stopped(what);
+      end
+      CUT_CLEAR: begin
+        if (model.log_count() == 0) run_pattern($sformatf("%s, records to clear", what), 40, no_gaps, -1, 0, 0);
+        if (model.log_count() == 0) error($sformatf("%s: the log is empty before the clear", what));
+        plan_cut(fall, low);
+        clear_log(done);
+        held_through(what, cut_result, "CTRL write 2");
+        check_results(what, 0, 1);
+        check_counters(what, 0, 3);
+      end
+      CUT_DELAY_WRITE: begin
+        plan_cut(fall, low);
+        write_cmp_delay(other_delay(), done);
+        held_through(what, cut_result, "CMP_DELAY write");
+        check_cmp_delay(what);
+      end
+      CUT_LIMIT_WRITE: begin
+        plan_cut(fall, low);
+        write_fail_limit(rnd_range(1000, 65535), done);
+        held_through(what, cut_result, "FAIL_LIMIT write");
+        check_fail_limit(what);
+      end
+      default: begin
+        plan_cut(fall, low);
+        engine_read(address, value, served, r);
+        held_through(what, r, engine_kind(0, address));
+        if (served && value != engine_value(address))
+          error($sformatf("%s: reads 0x%08h, expected 0x%08h", what, value, engine_value(address)));
+      end
+    endcase
+  endtask
+
+  // VEC_COUNT read cut by presetn while the run goes on: the value of the one access
+  task automatic cut_count_running(string what, int fall, int low);
+    apb_result_t r;
+    bit done;
+    bit served;
+    bit [31:0] value;
+    int target = patterns_done + 1;
+    push_pattern(160, no_gaps, -1);
+    arm(done);
+    if (!done) error($sformatf("%s: arm refused while stopped", what));
+    wait_cycles(200);
+    plan_cut(fall, low);
+    engine_read(A_VEC_COUNT, value, served, r);
+    held_through(what, r, "VEC_COUNT read");
+    if (served && (value < r.vec_count_setup || value > rise_vec_count))
+      error($sformatf("%s: VEC_COUNT %0d, expected %0d to %0d, the count before presetn rose", what, value, r.vec_count_setup,
+                      rise_vec_count));
+    wait_patterns(target, 5000);
+    check_results(what, 0, 0);
+  endtask
+
+  // An access set up while the run is on is refused at its one access. The
+  // run ends while presetn is still low, so an access issued again after
+  // that would be accepted.
+  task automatic cut_refused_running(string what, int kind);
+    apb_result_t r;
+    bit done;
+    bit [31:0] value;
+    bit [11:0] target = cut_target();
+    bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
+    int pattern = patterns_done + 1;
+    int n = 40;
+    int count = model.arms;
+    int records;
+    longint judged_by;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    string kind_name;
+    if (data == model.read_entry(target)) data = ~data;
+    case (kind)
+      CUT_TABLE_WRITE: {address, wdata} = {A_TBL_CMD, 32'd1};
+      CUT_ARM: {address, wdata} = {A_CTRL, 32'd1};
+      CUT_CLEAR: {address, wdata} = {A_CTRL, 32'd2};
+      CUT_DELAY_WRITE: {address, wdata} = {A_CMP_DELAY, 32'(other_delay())};
+      default: {address, wdata} = {A_FAIL_LIMIT, 32'(rnd_range(1000, 65535))};
+    endcase
+    kind_name = engine_kind(1, address, wdata);
+    if (!span_max.exists(kind_name)) begin
+      error($sformatf("%s: no uncut %s to compare with", what, kind_name));
+      return;
     end
+    if (kind == CUT_TABLE_WRITE) set_table_registers(target, data);
+    push_pattern(n, no_gaps, -1);
+    arm(done);
+    if (!done) error($sformatf("%s: arm refused while stopped", what));
+    while (model.vec_count < n - 2 && model.state != STOPPED) @(posedge clk_fast);
+    count = model.arms;
+    if (kind == CUT_ARM) begin
+      arm_pending = 1;
+      arm_applied = 0;
+    end
+    plan_cut(-1, 24);
+    apb_access(1, address, wdata, r);
+    arm_pending = 0;
+    wait_patterns(pattern, 5000);
+    judged_by = r.setup_cycle + longint'($ceil(real'(span_max[kind_name] + 1) * 2.0 * PCLK_HALF_NS / period_ns));
+    if (last_stop_cycle <= judged_by)
+      error($sformatf("%s: the run ended at cycle %0d, before the access set up at cycle %0d was sure to be judged",
+                      what, last_stop_cycle, r.setup_cycle));
+    if (r.done_cycle <= last_stop_cycle) note($sformatf("%s: the transfer ended before the run did", what));
+    if (!r.cut) error($sformatf("%s: presetn did not take hold before the transfer ended", what));
+    if (!r.err) error($sformatf("%s: success, expected apb_pslverr from its one access while the run was on", what));
+    records = model.log_count();
+    check_results(what, 0, 0);
+    case (kind)
+      CUT_TABLE_WRITE: begin
+        check_cleared(what);
+        check_table_entry(target, what);
+        check_table_entry(12'h000, what);
+      end
+      CUT_ARM: if (model.arms != count) error($sformatf("%s: the engine was armed after the run", what));
+      CUT_CLEAR: if (records == 0) error($sformatf("%s: no records that a clear would empty", what));
+      CUT_DELAY_WRITE: check_cmp_delay(what);
+      default: check_fail_limit(what);
+    endcase
+  endtask
+
+  // apb_psel dropped in the reset: the access is served once and its reply
+  // dropped, and the next transfer, begun in the reset, is a new one
+  task automatic cut_dropped(string what, int kind, int fall, int low, int drop);
+    apb_result_t r;
+    apb_result_t next;
+    bit served;
+    bit [31:0] value;
+    bit [11:0] target = cut_target();
+    bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
+    int delay = other_delay();
+    if (data == model.read_entry(target)) data = ~data;
+    case (kind)
+      CUT_TABLE_WRITE: begin
+        set_table_registers(target, data);
+        plan_cut(fall, low, drop);
+        apb_access(1, A_TBL_CMD, 1, r);
+      end
+      CUT_TABLE_READ: begin
+        if (shadow_addr != {20'b0, target}) reg_write(A_TBL_ADDR, {20'b0, target});
+        shadow_addr = {20'b0, target};
+        plan_cut(fall, low, drop);
+        apb_access(1, A_TBL_CMD, 2, r);
+      end
+      default: begin
+        plan_cut(fall, low, drop);
+        apb_access(1, A_CMP_DELAY, delay, r);
+      end
+    endcase
+    if (!r.aborted) begin
+      error($sformatf("%s: the transfer ended before apb_psel was dropped", what));
+      return;
+    end
+    if (kind == CUT_TABLE_WRITE) model.write_entry(target, data);
+    if (kind == CUT_DELAY_WRITE) model.cmp_delay = delay;
+    wait_pclk(1);
+    if (!presetn) cuts_dropped_in_reset++;
+    engine_read(A_CMP_DELAY, value, served, next);
+    if (!served || value != model.cmp_delay)
+      error($sformatf("%s: the next transfer gave pslverr %0d data 0x%08h, expected CMP_DELAY %0d", what, next.err, value,
+                      model.cmp_delay));
+    check_cleared(what);
+    if (kind == CUT_TABLE_WRITE) begin
+      check_table_entry(target, what);
+      check_table_entry(12'h000, what);
+    end
+  endtask
+
+  // A table write dropped in a reset leaves its handshake under way, the
+  // longest there is. The next access, set up in the first cycle after that
+  // reset, waits for it, and presetn takes hold again before it is issued.
+  task automatic cut_waiting(string what, int kind);
+    apb_result_t first;
+    apb_result_t r;
+    bit [11:0] target = cut_target();
+    bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
+    int delay = other_delay();
+    if (data == model.read_entry(target)) data = ~data;
+    set_table_registers(target, data);
+    plan_cut(-1, 4, 2);
+    apb_access(1, A_TBL_CMD, 1, first);
+    if (!first.aborted) begin
+      error($sformatf("%s: the first transfer ended before apb_psel was dropped", what));
+      return;
+    end
+    model.write_entry(target, data);
+
+    wait (presetn === 1'b1);
+    repeat (2) @(posedge pclk);
+    #(APB_STAGE_NS);
+    plan_cut(-1, 4);
+    if (kind == CUT_TABLE_WRITE) apb_access(1, A_TBL_CMD, 1, r, 1);
+    else apb_access(1, A_CMP_DELAY, delay, r, 1);
+    if (!r.cut || first.setup_p + span_min["TBL_CMD write 1"] <= r.hold_p + 1)
+      error($sformatf("%s: presetn took hold at edge %0d, where the table write set up at edge %0d may have ended (%0d edges)",
+                      what, r.hold_p, first.setup_p, span_min["TBL_CMD write 1"]));
+    if (cut_outcome(1, 0, 0) == CUT_REFUSED && !r.err)
+      error($sformatf("%s: success, expected apb_pslverr, because the access waited and was never issued", what));
+    check_cleared(what);
+    check_table_entry(target, what);
+    check_table_entry(12'h000, what);
+    if (kind == CUT_DELAY_WRITE) check_cmp_delay(what);
+  endtask
+
+  // rst_n falls after the access is issued and rises while presetn is still low
+  task automatic cut_engine_reset(string what, int kind);
+    apb_result_t r;
+    bit [11:0] target = cut_target();
+    bit [ENTRY_BITS-1:0] old_entry = model.read_entry(target);
+    bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
+    bit [ENTRY_BITS-1:0] found;
+    bit done;
+    if (data == old_entry) data = ~data;
+    if (kind == CUT_TABLE_WRITE) set_table_registers(target, data);
+    plan_cut(-1, 24);
+    fork
+      if (kind == CUT_TABLE_WRITE) apb_access(1, A_TBL_CMD, 1, r);
+      else apb_access(1, A_CMP_DELAY, (model.cmp_delay == 9) ? 8 : 9, r);
+      begin
+        repeat (2) @(posedge pclk);
+        pulse_rst(20);
+      end
+    join
+    if (!r.cut) error($sformatf("%s: presetn did not take hold before the transfer ended", what));
+    if (r.release_p + 1 < rst_rise_p + 6)
+      note($sformatf("%s: the APB reset ended %0d pclk edges after rst_n rose", what, r.release_p - rst_rise_p));
+    if (!r.err) error($sformatf("%s: success, expected apb_pslverr, because the engine was reset after the access was issued", what));
+    wait_pclk(4);
+    if (kind == CUT_TABLE_WRITE) begin
+      check_cleared(what);
+      table_read(target, found, done, 0);
+      if (found == data) model.write_entry(target, data);
+      else if (found != old_entry)
+        error($sformatf("%s: entry 0x%03h is 0x%015h, expected 0x%015h or 0x%015h", what, target, found, old_entry, data));
+      check_table_entry(12'h000, what);
+    end else check_cmp_delay(what);
+    set_delay(7);
   endtask
 
   task automatic test_apb_reset();
     int target;
     bit done;
-    bit hit;
     bit [31:0] value;
-    int hits [3];
+    int reads [6] = '{A_CMP_DELAY, A_VEC_COUNT, A_UNDERRUN_VEC, A_FAIL_LIMIT, A_FAIL_VECTORS, A_FAIL_COUNT};
+
+    // half the characters, to keep the run short
     pattern_timesets = '{6};
+    pattern_characters = 4;
     load_random_tables(pattern_timesets, PROFILE_MIXED);
+    entry_zero = random_entry(PROFILE_MIXED) | 60'h1;
+    load_table(0, 0, 0, entry_zero);
     glitch_rate = 200;
     set_delay(7);
 
@@ -2041,20 +2430,48 @@ module wce_tb;
     check_vec_count_running("apb_reset");
     wait_patterns(target, 5000);
     check_results("presetn during a pattern");
+    calibrate_spans();
 
-    // presetn in the handshake of a compare-delay write, a table write and a table read
-    for (int kind = 0; kind < 3; kind++) begin
-      hits[kind] = 0;
-      for (int offset = 0; offset < 3; offset++) begin
-        presetn_hits($sformatf("presetn in handshake %0d at offset %0d", kind, offset), kind, offset, hit);
-        if (hit) hits[kind]++;
-        wait_pclk(offset + 1);
-      end
-      if (hits[kind] == 0) error($sformatf("apb_reset: presetn never met the handshake of kind %0d", kind));
+    // held through a reset that takes hold in a wait state
+    cut_held("table write cut in a wait state", CUT_TABLE_WRITE, 1, 4);
+    cut_held("table read cut in a wait state", CUT_TABLE_READ, 2, 4);
+    cut_held("arm cut in a wait state", CUT_ARM, 0, 4);
+    cut_held("stop cut in a wait state", CUT_STOP, 1, 9);
+    cut_held("clear cut in a wait state", CUT_CLEAR, 0, 4);
+    cut_held("CMP_DELAY write cut in a wait state", CUT_DELAY_WRITE, 2, 4);
+    cut_held("FAIL_LIMIT write cut in a wait state", CUT_LIMIT_WRITE, 1, 4);
+    foreach (reads[k]) begin
+      bit [15:0] address = 16'(reads[k]);
+      if (address == A_FAIL_COUNT) address = A_FAIL_COUNT + 16'(4 * rnd_range(0, 63));
+      cut_held($sformatf("read of 0x%04h cut in a wait state", address), CUT_READ, k % 3, 4, address);
     end
+    cut_count_running("VEC_COUNT read cut while running", 1, 4);
+
+    // judged once, while the run is on
+    cut_refused_running("table write cut while running", CUT_TABLE_WRITE);
+    cut_refused_running("arm cut while running", CUT_ARM);
+    cut_refused_running("clear cut while running", CUT_CLEAR);
+    cut_refused_running("CMP_DELAY write cut while running", CUT_DELAY_WRITE);
+    cut_refused_running("FAIL_LIMIT write cut while running", CUT_LIMIT_WRITE);
+
+    // apb_psel dropped in the reset
+    cut_dropped("table write dropped in the shortest reset", CUT_TABLE_WRITE, -1, 4, 2);
+    cut_dropped("table write dropped late in a long reset", CUT_TABLE_WRITE, 0, 14, 12);
+    cut_dropped("CMP_DELAY write dropped in a wait state", CUT_DELAY_WRITE, 1, 4, 3);
+    cut_dropped("table read dropped", CUT_TABLE_READ, 0, 5, 2);
+    if (cuts_dropped_in_reset == 0) error("apb_reset: no transfer began while the APB side was in reset");
+
+    // waiting for an earlier handshake, and the engine reset while cut
+    cut_waiting("CMP_DELAY write waiting for an earlier handshake", CUT_DELAY_WRITE);
+    cut_waiting("table write waiting for an earlier handshake", CUT_TABLE_WRITE);
+    cut_engine_reset("CMP_DELAY write cut by presetn and rst_n", CUT_DELAY_WRITE);
+    cut_engine_reset("table write cut by presetn and rst_n", CUT_TABLE_WRITE);
+    set_fail_limit(0);
 
     // every entry and the delay as the model has them
     run_pattern("after presetn in handshakes", 150, no_gaps, -1, 1, 1);
+    note($sformatf("apb_reset: %0d transfers held through presetn so far, %0d of them held to a single handshake", cuts_held,
+                   spans_judged));
   endtask
 
   task automatic test_table_access();
@@ -2746,29 +3163,28 @@ module wce_tb;
   // setup edge is the first to see presetn low and its access edge is the one
   // where the APB side enters reset
   task automatic presetn_with_setup(string what, bit write, bit [15:0] address, bit [31:0] wdata, output apb_result_t r);
-    @(posedge pclk);
-    #(APB_STAGE_NS);
-    fork
-      apb_access(write, address, wdata, r, 1);
-      pulse_presetn_now(5);
-    join
+    plan_cut(-1, 5);
+    apb_access(write, address, wdata, r);
     if (preset_fall_p != r.setup_p - 1)
       error($sformatf("%s: presetn fell before pclk edge %0d, the setup edge is %0d", what, preset_fall_p + 1, r.setup_p));
+    wait (presetn === 1'b1);
     wait_pclk(4);
   endtask
 
   task automatic test_presetn_setup();
     apb_result_t r;
-    bit done;
     bit [31:0] value;
-    bit [31:0] data0;
-    bit [31:0] data1;
-    bit [ENTRY_BITS-1:0] entry_zero = random_entry(PROFILE_MIXED);
-    bit [ENTRY_BITS-1:0] entry_other = ~entry_zero;
-    bit [11:0] other = table_address(3, 5, 6);
-    load_table(0, 0, 0, entry_zero);
-    load_table(3, 5, 6, entry_other);
+    bit [11:0] other;
+    int reads [6] = '{A_CMP_DELAY, A_VEC_COUNT, A_UNDERRUN_VEC, A_FAIL_LIMIT, A_FAIL_VECTORS, A_FAIL_COUNT};
+    if (pattern_timesets.size() == 0) begin
+      pattern_timesets = '{6};
+      load_random_tables(pattern_timesets, PROFILE_MIXED);
+      entry_zero = random_entry(PROFILE_MIXED) | 60'h1;
+      load_table(0, 0, 0, entry_zero);
+      calibrate_spans();
+    end
     set_delay(6);
+    other = cut_target();
 
     // register read: done at the access edge, before the reset acts
     reg_write(A_TBL_ADDR, {20'b0, other});
@@ -2786,83 +3202,45 @@ module wce_tb;
     reg_read(A_TBL_DATA0, value);
     if (value != 0) error($sformatf("TBL_DATA0 reads 0x%0h after presetn, expected 0", value));
 
-    // table read: the handshake under way is dropped, and the transfer is
-    // served after the reset with TBL_ADDR at its reset value
-    reg_write(A_TBL_ADDR, {20'b0, other});
-    presetn_with_setup("table read", 1, A_TBL_CMD, 2, r);
-    if (r.err || r.waits < 5)
-      error($sformatf("table read at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
-    note($sformatf("presetn_setup: table read served after %0d wait states", r.waits));
-    reg_read(A_TBL_DATA0, data0);
-    reg_read(A_TBL_DATA1, data1);
-    if ({data1[ENTRY_BITS-33:0], data0} != entry_zero)
-      error($sformatf("table read at presetn gave 0x%015h, expected entry 0x000 (0x%015h), not entry 0x%03h (0x%015h)",
-                      {data1[ENTRY_BITS-33:0], data0}, entry_zero, other, entry_other));
-    shadow_data0 = data0;
-    shadow_data1 = data1;
+    // CTRL and TBL_CMD reads, at the access edge
+    presetn_with_setup("CTRL read", 0, A_CTRL, 0, r);
+    if (r.err || r.waits != 0 || r.data != 0)
+      error($sformatf("CTRL read at presetn: pslverr %0d, %0d wait states, data 0x%0h, expected 0 at once", r.err, r.waits, r.data));
+    presetn_with_setup("TBL_CMD read", 0, A_TBL_CMD, 0, r);
+    if (r.err || r.waits != 0 || r.data != 0)
+      error($sformatf("TBL_CMD read at presetn: pslverr %0d, %0d wait states, data 0x%0h, expected 0 at once", r.err, r.waits, r.data));
 
-    // engine write: served after the reset
-    presetn_with_setup("CMP_DELAY write", 1, A_CMP_DELAY, 8, r);
-    if (r.err || r.waits < 5)
-      error($sformatf("CMP_DELAY write at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
-    else model.cmp_delay = 8;
-    note($sformatf("presetn_setup: CMP_DELAY write served after %0d wait states", r.waits));
-    check_cmp_delay("CMP_DELAY write at presetn");
-    check_table_entry(other, "entry after the dropped table read");
-
-    // table write: issued with the old registers, then again with TBL_ADDR,
-    // TBL_DATA0 and TBL_DATA1 at their reset values
-    begin
-      bit [11:0] address = table_address(41, 5, 2);
-      bit [ENTRY_BITS-1:0] data = random_entry(PROFILE_MIXED);
-      if (data == 0) data[0] = 1;
-      set_table_registers(address, data);
-      presetn_with_setup("table write", 1, A_TBL_CMD, 1, r);
-      if (r.err || r.waits < 5)
-        error($sformatf("table write at presetn: pslverr %0d after %0d wait states, expected success after the reset", r.err, r.waits));
-      note($sformatf("presetn_setup: table write served after %0d wait states", r.waits));
-      model.write_entry(address, data);
-      model.write_entry(12'h000, '0);
-      reg_read(A_TBL_DATA0, data0);
-      reg_read(A_TBL_DATA1, data1);
-      if (data0 != 0 || data1 != 0) error($sformatf("TBL_DATA reads 0x%08h 0x%08h after presetn, expected 0", data1, data0));
-      check_table_entry(address, "old address after a table write at presetn");
-      check_table_entry(12'h000, "entry 0x000 after a table write at presetn");
+    // log read: decoded again when the reset ends
+    if (model.log_count() == 0) run_pattern("records to read at presetn", 40, no_gaps, -1, 0, 0);
+    if (model.log_count() == 0) error("presetn_setup: no log record to read");
+    else begin
+      int word = int'(rnd() % (2 * model.log_count()));
+      presetn_with_setup("log read", 0, A_LOG + 16'(4 * word), 0, r);
+      if (r.err || r.data != model.log_word(word))
+        error($sformatf("log read of word %0d at presetn: pslverr %0d data 0x%08h, expected 0x%08h", word, r.err, r.data,
+                        model.log_word(word)));
     end
 
-    // arm: taken at the setup edge, so the second issue finds the engine armed
-    release_status_rule();
-    taken_at.delete();
-    taken_time.delete();
-    expect_ready_low = 0;
-    arm_pending = 1;
-    arm_applied = 0;
-    presetn_with_setup("arm", 1, A_CTRL, 1, r);
-    arm_pending = 0;
-    if (!arm_applied) error("arm at presetn: seq_ready did not rise, so the first issue did not arm the engine");
-    if (!r.err) error("arm at presetn: no apb_pslverr, expected the second issue refused while armed");
-    read_status(value);
-    if (value[1:0] != ARMED) error($sformatf("arm at presetn: STATUS run state %0d, expected armed", value[1:0]));
-    stop_run(done);
-    if (!done) error("stop after an arm at presetn: refused, expected the engine armed");
-    wait_stopped("stop after an arm at presetn");
-    check_results("arm at presetn", 0, 0);
-
-    // stop: taken at the setup edge, refused when issued again while draining
-    arm(done);
-    if (!done) error("presetn_setup: arm refused while stopped");
-    wait_pclk(4);
-    stop_pending = 1;
-    stop_accept_cycle = -1;
-    stop_blind = 0;
-    stop_met_limit = 0;
-    presetn_with_setup("stop", 1, A_CTRL, 4, r);
-    stop_pending = 0;
-    if (stop_accept_cycle < 0) error("stop at presetn: seq_ready did not fall, so the first issue did not stop the run");
-    if (!r.err) error("stop at presetn: no apb_pslverr, expected the second issue refused while draining");
-    wait_stopped("stop at presetn");
-    check_results("stop at presetn", 0, 0);
+    // engine accesses, each served once
+    cut_held("table write at the setup edge", CUT_TABLE_WRITE, -1, 4);
+    cut_held("table write at the setup edge, long reset", CUT_TABLE_WRITE, -1, 11);
+    cut_held("table read at the setup edge", CUT_TABLE_READ, -1, 4);
+    cut_held("CMP_DELAY write at the setup edge", CUT_DELAY_WRITE, -1, 4);
+    cut_held("FAIL_LIMIT write at the setup edge", CUT_LIMIT_WRITE, -1, 4);
+    foreach (reads[k]) begin
+      bit [15:0] address = 16'(reads[k]);
+      if (address == A_FAIL_COUNT) address = A_FAIL_COUNT + 16'(4 * rnd_range(0, 63));
+      cut_held($sformatf("read of 0x%04h at the setup edge", address), CUT_READ, -1, 4, address);
+    end
+    cut_count_running("VEC_COUNT read at the setup edge while running", -1, 4);
+    cut_held("clear at the setup edge", CUT_CLEAR, -1, 4);
+    cut_held("arm at the setup edge", CUT_ARM, -1, 4);
+    cut_held("stop at the setup edge", CUT_STOP, -1, 4);
+    set_fail_limit(0);
+    check_results("presetn at the setup edge", 0, 0);
     drain_reads_seen("presetn_setup", 0);
+    note($sformatf("presetn_setup: %0d transfers held through presetn so far, %0d of them held to a single handshake", cuts_held,
+                   spans_judged));
   endtask
 
   // fail-limit stop
