@@ -12,6 +12,7 @@ package wce_assert_pkg;
   longint phase_checks = 0;
   longint delay_checks = 0;
   longint access_checks = 0;
+  longint transfer_checks = 0;
   int failures = 0;
 endpackage
 
@@ -89,21 +90,58 @@ module wce_pg_seq_assert (
 
 endmodule
 
+module wce_apb_assert (
+  input logic pclk,
+  input logic rst_eng_pclk_n,
+  input logic apb_psel,
+  input logic apb_penable,
+  input logic apb_pready,
+  input logic issue
+);
+
+  import wce_assert_pkg::*;
+
+  bit reset_seen = 0;
+  int issued = 0;
+
+  always @(posedge pclk) begin
+    if (!rst_eng_pclk_n) reset_seen <= 1;
+  end
+
+  // one engine access per transfer, whatever presetn does
+  always @(posedge pclk) begin
+    if (reset_seen && rst_eng_pclk_n && issue === 1'b1) issued = issued + 1;
+    if (reset_seen && apb_psel !== 1'b1) issued = 0;
+    else if (reset_seen && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      transfer_checks++;
+      assert (issued <= 1)
+      else begin
+        failures++;
+        $error("assertion single service: the transfer that ended at %0t issued %0d engine accesses (%m)", $realtime, issued);
+      end
+      issued = 0;
+    end
+  end
+
+endmodule
+
 // one verdict line for the run
 module wce_assert_report;
 
   import wce_assert_pkg::*;
 
   final begin
-    if (failures == 0 && phase_checks > 0 && delay_checks > 0)
-      $display("assertions: PASS (%0d phase, %0d delay and %0d table access checks)", phase_checks, delay_checks, access_checks);
+    if (failures == 0 && phase_checks > 0 && delay_checks > 0 && transfer_checks > 0)
+      $display("assertions: PASS (%0d phase, %0d delay, %0d table access and %0d transfer checks)", phase_checks, delay_checks,
+               access_checks, transfer_checks);
     else
-      $display("assertions: FAIL (%0d failed; %0d phase, %0d delay and %0d table access checks)", failures, phase_checks,
-               delay_checks, access_checks);
+      $display("assertions: FAIL (%0d failed; %0d phase, %0d delay, %0d table access and %0d transfer checks)", failures,
+               phase_checks, delay_checks, access_checks, transfer_checks);
   end
 
 endmodule
 
 bind wce_clkgen wce_clkgen_assert u_assert (.*);
 bind wce_pg_seq wce_pg_seq_assert u_assert (.*);
+bind wce_apb wce_apb_assert u_assert (.*);
 bind wce_top wce_assert_report u_assert_report ();

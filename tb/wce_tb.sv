@@ -1120,7 +1120,11 @@ module wce_tb;
       next_psel = 0;
       next_penable = 0;
       apb_free_at = -1.0;
-      if (fall >= -1) cut_result = r;
+      if (fall >= -1) begin
+        cut_result = r;
+        note($sformatf("cut %s of 0x%04h: presetn low %0d edges from %0d, apb_psel dropped", write ? "write" : "read", address,
+                       low, fall));
+      end
       return;
     end
     r.data = apb_prdata;
@@ -1147,7 +1151,11 @@ module wce_tb;
     next_penable = 0;
     apb_free_at = $realtime;
     apb_accesses++;
-    if (fall >= -1) cut_result = r;
+    if (fall >= -1) begin
+      cut_result = r;
+      note($sformatf("cut %s of 0x%04h: presetn low %0d edges from %0d, ended at %0.1f ns with pslverr %0d after %0d wait states",
+                     write ? "write" : "read", address, low, fall, r.done_time, r.err, r.waits));
+    end
   endtask
 
   // engine accesses by kind, empty for the APB side's own
