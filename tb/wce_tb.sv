@@ -2080,6 +2080,37 @@ module wce_tb;
     if (value != 0) error($sformatf("%s: TBL_DATA1 reads 0x%0h after presetn, expected 0", what, value));
   endtask
 
+  // Entry 0, CMP_DELAY and FAIL_LIMIT are set again after a mismatch, so
+  // that each case is judged on its own.
+  task automatic check_entry_zero(string what);
+    bit [ENTRY_BITS-1:0] data;
+    bit done;
+    table_read(12'h000, data, done, 0);
+    if (!done || data == entry_zero) return;
+    error($sformatf("%s: entry 0x000 is 0x%015h, expected 0x%015h", what, data, entry_zero));
+    load_table(0, 0, 0, entry_zero);
+  endtask
+
+  task automatic check_delay_kept(string what);
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    engine_read(A_CMP_DELAY, value, served, r);
+    if (!served || value == model.cmp_delay) return;
+    error($sformatf("%s: CMP_DELAY reads %0d, expected %0d", what, value, model.cmp_delay));
+    set_delay(model.cmp_delay);
+  endtask
+
+  task automatic check_limit_kept(string what);
+    bit [31:0] value;
+    bit served;
+    apb_result_t r;
+    engine_read(A_FAIL_LIMIT, value, served, r);
+    if (!served || value == model.fail_limit) return;
+    error($sformatf("%s: FAIL_LIMIT reads %0d, expected %0d", what, value, model.fail_limit));
+    set_fail_limit(model.fail_limit);
+  endtask
+
   // a loaded entry of the pattern's timing set, away from entry 0
   function automatic bit [11:0] cut_target();
     return table_address(rnd_range(1, 63), pattern_timesets[0], rnd_range(0, pattern_characters - 1));
@@ -2139,7 +2170,7 @@ module wce_tb;
         held_through(what, cut_result, "TBL_CMD write 1");
         check_cleared(what);
         check_table_entry(target, what);
-        check_table_entry(12'h000, what);
+        check_entry_zero(what);
       end
       CUT_TABLE_READ: begin
         target = cut_target();
@@ -2187,13 +2218,13 @@ module wce_tb;
         plan_cut(fall, low);
         write_cmp_delay(other_delay(), done);
         held_through(what, cut_result, "CMP_DELAY write");
-        check_cmp_delay(what);
+        check_delay_kept(what);
       end
       CUT_LIMIT_WRITE: begin
         plan_cut(fall, low);
         write_fail_limit(rnd_range(1000, 65535), done);
         held_through(what, cut_result, "FAIL_LIMIT write");
-        check_fail_limit(what);
+        check_limit_kept(what);
       end
       default: begin
         plan_cut(fall, low);
@@ -2283,12 +2314,12 @@ module wce_tb;
       CUT_TABLE_WRITE: begin
         check_cleared(what);
         check_table_entry(target, what);
-        check_table_entry(12'h000, what);
+        check_entry_zero(what);
       end
       CUT_ARM: if (model.arms != count) error($sformatf("%s: the engine was armed after the run", what));
       CUT_CLEAR: if (records == 0) error($sformatf("%s: no records that a clear would empty", what));
-      CUT_DELAY_WRITE: check_cmp_delay(what);
-      default: check_fail_limit(what);
+      CUT_DELAY_WRITE: check_delay_kept(what);
+      default: check_limit_kept(what);
     endcase
   endtask
 
@@ -2335,7 +2366,7 @@ module wce_tb;
     check_cleared(what);
     if (kind == CUT_TABLE_WRITE) begin
       check_table_entry(target, what);
-      check_table_entry(12'h000, what);
+      check_entry_zero(what);
     end
   endtask
 
@@ -2371,8 +2402,8 @@ module wce_tb;
       error($sformatf("%s: success, expected apb_pslverr, because the access waited and was never issued", what));
     check_cleared(what);
     check_table_entry(target, what);
-    check_table_entry(12'h000, what);
-    if (kind == CUT_DELAY_WRITE) check_cmp_delay(what);
+    check_entry_zero(what);
+    if (kind == CUT_DELAY_WRITE) check_delay_kept(what);
   endtask
 
   // rst_n falls after the access is issued and rises while presetn is still low
@@ -2405,8 +2436,8 @@ module wce_tb;
       if (found == data) model.write_entry(target, data);
       else if (found != old_entry)
         error($sformatf("%s: entry 0x%03h is 0x%015h, expected 0x%015h or 0x%015h", what, target, found, old_entry, data));
-      check_table_entry(12'h000, what);
-    end else check_cmp_delay(what);
+      check_entry_zero(what);
+    end else check_delay_kept(what);
     set_delay(7);
   endtask
 
