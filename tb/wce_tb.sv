@@ -2122,6 +2122,29 @@ module wce_tb;
     return value;
   endfunction
 
+  // Transfers back to back keep apb_psel high between them, so only the end
+  // of each transfer clears what the APB side keeps of it.
+  task automatic back_to_back_writes(string what);
+    apb_result_t first;
+    apb_result_t second;
+    apb_result_t read;
+    int value = other_delay();
+    int next = (value == 9) ? 2 : value + 1;
+    if (next == model.cmp_delay) next = (next == 9) ? 2 : next + 1;
+    apb_back_to_back = 1;
+    apb_access(1, A_CMP_DELAY, value, first);
+    apb_access(1, A_CMP_DELAY, next, second);
+    apb_access(0, A_CMP_DELAY, 0, read);
+    apb_back_to_back = 0;
+    if (second.setup_p != first.done_p + 1 || read.setup_p != second.done_p + 1)
+      error($sformatf("%s: the transfers were not back to back (setup edges %0d and %0d after ends %0d and %0d)", what,
+                      second.setup_p, read.setup_p, first.done_p, second.done_p));
+    if (first.err || second.err) error($sformatf("%s: apb_pslverr %0d and %0d, expected success", what, first.err, second.err));
+    else model.cmp_delay = next;
+    if (read.err || read.data != model.cmp_delay)
+      error($sformatf("%s: CMP_DELAY reads %0d with pslverr %0d, expected %0d", what, read.data, read.err, model.cmp_delay));
+  endtask
+
   // uncut accesses of every kind, whose spans the cut ones are held to
   task automatic calibrate_spans();
     bit done;
@@ -2455,6 +2478,7 @@ module wce_tb;
     load_table(0, 0, 0, entry_zero);
     glitch_rate = 200;
     set_delay(7);
+    back_to_back_writes("CMP_DELAY writes back to back");
 
     // presetn alone in mid-pattern
     target = patterns_done + 1;
