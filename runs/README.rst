@@ -40,6 +40,7 @@ r21   partition, release 1.1     sign-off     +0.431     0         +0.048     0 
 r21   top, release 1.1           sign-off     +0.441     0         +0.093     0         0      n/a
 r22   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
 r23   APB reset bench, 1.1 RTL   bench        n/a        n/a       n/a        n/a       n/a    n/a
+r24   APB reset bench, fix       bench        n/a        n/a       n/a        n/a       n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -47,8 +48,8 @@ The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
 r09 change was reverted. r10 is the top's flow figure on a partition equal
 to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
-a target and is not given. r16 and r23 ran the bench alone, and their
-records give their results. r17's figures are the flow's, from the ECO's closing check;
+a target and is not given. r16, r23 and r24 ran the bench alone, and
+their records give their results. r17's figures are the flow's, from the ECO's closing check;
 its first row's hold is sign-off's. r18's and r22's DRC counts are of
 markers inside the kit's table RAMs, which those runs read. r19 is the first
 build of release 1.1, superseded by r21; r20's figures are the flow's, from
