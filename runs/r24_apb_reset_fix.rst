@@ -13,7 +13,7 @@ the runs, on cores 0 to 3::
    signoff run signoff/wce_top.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/fix_bench
 
 Every run of ``design.json`` passed but ``test=apb_reset``, and every
-assertion and mutant case was rejected as expected, the seven new mutant
+assertion and mutant case was rejected as expected, seven new mutant
 cases on the fix among them. In ``test=apb_reset`` the bound checkers passed
 (3,742 transfers, none with a second engine access), and so did all 29
 transfers held through the reset, the accesses refused while a run was on,
@@ -106,7 +106,21 @@ mutant_transfer_open_respond     ``transfer_open`` without the end of the    rea
                                  transfer                                    writes returns a stale 0
 mutant_held_pslverr              new ``apb_pslverr`` branch gives 0          waiting access and access under an engine
                                                                              reset succeed
+mutant_transfer_open_psel        ``transfer_open`` without ``apb_psel``      the transfer after a dropped one takes
+                                                                             its reply; dropped table read loads
+                                                                             ``TBL_DATA``
+mutant_held_issued_open          ``held_issued`` kept after the transfer     as above, and the waiting access
+                                 ends                                        succeeds
 ===============================  ==========================================  ==========================================
+
+The last two were added after this run and were rejected in a run of their
+own on the same RTL. One more change was tried and not caught: ``resume``
+taken from ``start`` in place of ``start_engine``. The two differ only when
+a transfer that is not an engine access starts while ``held_access`` is
+set, and ``held_access`` is set only by an engine access and cleared when
+that transfer ends or ``apb_psel`` falls. A master that keeps
+``apb_paddr`` and ``apb_pwrite`` steady while ``apb_psel`` is high, as the
+APB protocol requires, cannot reach that state, so no case was added.
 
 The patches apply to the fixed RTL only, so on the release 1.1 RTL
 ``tb/run_assertions.sh`` reports each of them as a patch that does not
