@@ -177,8 +177,12 @@ module wce_apb #(
 
     wire        start = (apb_state == APB_IDLE) & apb_psel;
     wire        request_free = request_toggle == ack_pclk;
-    wire        engine_pending = (start & engine_access) | (apb_state == APB_QUEUE);
-    wire        issue = engine_pending & engine_ready & request_free;
+    wire        start_engine = start & engine_access;
+    wire        engine_pending = start_engine | (apb_state == APB_QUEUE);
+    reg         held_access;
+    reg         held_issued;
+    wire        resume = start_engine & held_access;
+    wire        issue = engine_pending & engine_ready & request_free & ~resume;
     wire        reply = (apb_state == APB_ENGINE) & engine_ready & request_free;
     wire        engine_refused = engine_pending & ~engine_ready;
     wire        engine_lost = (apb_state == APB_ENGINE) & ~engine_ready;
@@ -196,7 +200,9 @@ module wce_apb #(
             APB_IDLE:
                 if (start) begin
                     if (engine_access)
-                        apb_next = !engine_ready ? APB_RESPOND : issue ? APB_ENGINE : APB_QUEUE;
+                        apb_next = !engine_ready ? APB_RESPOND
+                                 : resume ? (held_issued ? APB_ENGINE : APB_RESPOND)
+                                 : issue ? APB_ENGINE : APB_QUEUE;
                     else if (log_read)
                         apb_next = APB_LOG;
                     else
@@ -265,6 +271,8 @@ module wce_apb #(
             end else if (engine_refused | engine_lost) begin
                 pslverr <= 1'b1;
                 prdata <= 32'd0;
+            end else if (resume & ~held_issued) begin
+                pslverr <= 1'b1;
             end else if (reply) begin
                 pslverr <= reply_error;
                 prdata <= reply_has_data & ~reply_error ? reply_data[31:0] : 32'd0;
@@ -278,6 +286,18 @@ module wce_apb #(
     assign apb_pready = pready;
     assign apb_pslverr = pslverr;
     assign apb_prdata = prdata;
+
+    // transfer held through an APB reset
+    // neither reset clears these two flags, only a cycle without apb_psel or the
+    // end of the transfer, so that an access cut by presetn is not issued again
+    // when the reset ends with apb_psel still high; it takes that access's reply,
+    // or apb_pslverr if it had not been issued or the engine was reset meanwhile
+    wire        transfer_open = apb_psel & (apb_state != APB_RESPOND);
+
+    always @(posedge pclk) begin
+        held_access <= start_engine | (held_access & transfer_open);
+        held_issued <= issue | (held_issued & transfer_open & engine_ready);
+    end
 
     // local registers
     wire        local_write = start & apb_pwrite & ~engine_access;
