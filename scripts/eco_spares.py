@@ -1,0 +1,1001 @@
+#!/usr/bin/env python3
+"""Metal-only ECO of a routed netlist: the change between its synthesis and a new one, built from its
+spare cells.
+
+Each changed register input is written as a function of a few nets that the routed netlist already
+carries (its old input among them), chosen with decision diagrams; the new registers take spare
+flip-flops. The functions are mapped onto the spare cell types, and each mapped gate is given the
+nearest free spare of its type. The result is a script of four commands (eco_spare, eco_net, eco_cut,
+eco_join) that the layout stage runs on the routed database.
+"""
+
+import argparse
+import collections
+import itertools
+import math
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_patch as ep  # noqa: E402
+
+SPARE_GATES = ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1",
+               "sg13g2_mux2_2", "sg13g2_buf_4")
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+
+
+class SpareError(Exception):
+    pass
+
+
+# placement
+
+def read_def(path):
+    """Instances with master and location (um), and the database unit."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    places = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        where = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if where is None:
+            continue
+        name = name.replace("\\", "")
+        places[name] = (master, int(where.group(1)) / units, int(where.group(2)) / units)
+    return places
+
+
+def def_name(name):
+    """A Verilog netlist name as the database spells it: no escape, and no space."""
+    return name[1:] if name.startswith("\\") else name
+
+
+# functions
+
+class Functions:
+
+    def __init__(self, final, new, limit):
+        self.bdd = ep.Bdd(limit)
+        self.final = final
+        self.new = new
+        self.final_signatures = ep.Signatures(final)
+        self.new_signatures = ep.Signatures(new)
+        self.routed = ep.Values(final, self.final_signatures, self.bdd, self.bdd.variable)
+        self.fresh = ep.Values(new, self.new_signatures, self.bdd, self.bdd.variable)
+
+    def of_routed(self, net):
+        return self.routed.of(net)
+
+    def of_new(self, net):
+        return self.fresh.of(self.new_signatures.source(net))
+
+
+class SubstitutedValues(ep.Values):
+    """Routed functions with one net held at a constant."""
+
+    def __init__(self, netlist, signatures, algebra, leaf_value, net, value):
+        super().__init__(netlist, signatures, algebra, leaf_value)
+        self.net = net
+        self.value = value
+
+    def terminal(self, net):
+        if net == self.net:
+            return self.value
+        return super().terminal(net)
+
+
+def bdd_support(bdd, node):
+    names = {index: name for name, index in bdd.variables.items()}
+    found = set()
+    stack = [node]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in (0, 1) or current in seen:
+            continue
+        seen.add(current)
+        index, low, high = bdd.nodes[current]
+        found.add(names[index])
+        stack += [low, high]
+    return found
+
+
+def forward_cone(netlist, net):
+    """Nets driven through gates from net, and the endpoints (NAME/PIN or output port) that they reach."""
+    nets = set()
+    pins = set()
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for owner, pin in netlist.loads.get(current, []):
+            if owner == "port":
+                pins.add(pin)
+                continue
+            cell = netlist.masters[owner]
+            if cell.kind in ("gate", "buffer"):
+                for output in cell.outputs:
+                    following = netlist.pins[owner].get(output)
+                    if following is not None and following not in nets:
+                        nets.add(following)
+                        frontier.append(following)
+            else:
+                pins.add(f"{owner}/{pin}")
+    return nets, pins
+
+
+def endpoint_net(netlist, endpoint):
+    owner, _, pin = endpoint.rpartition("/")
+    if not owner:
+        return endpoint
+    return netlist.pins[owner][pin]
+
+
+def fan_in(netlist, net, depth):
+    """Nets in the combinational fan-in of net, nearest first, through gates and buffers only."""
+    found = []
+    seen = {net}
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            driver = netlist.drivers.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            cell = netlist.masters[driver[0]]
+            if cell.kind not in ("gate", "buffer"):
+                continue
+            for pin in cell.inputs:
+                source = netlist.pins[driver[0]].get(pin)
+                if source is None or ep.is_constant(source) or source in seen:
+                    continue
+                seen.add(source)
+                found.append(source)
+                following.append(source)
+        frontier = following
+    return found
+
+
+def split_classes(bdd, classes, on, off):
+    """Cut classes (each a diagram of the inputs that give one cut value) that meet both on and off."""
+    return [value for value in classes if bdd.conjoin(value, on) != 0 and bdd.conjoin(value, off) != 0]
+
+
+def refine(bdd, classes, value):
+    refined = []
+    for part in classes:
+        for half in (bdd.conjoin(part, value), bdd.conjoin(part, bdd.negate(value))):
+            if half != 0:
+                refined.append(half)
+    return refined
+
+
+def density(bdd, node, memo):
+    """Share of all input values that satisfy node."""
+    if node in (0, 1):
+        return float(node)
+    found = memo.get(node)
+    if found is None:
+        _, low, high = bdd.nodes[node]
+        found = 0.5 * density(bdd, low, memo) + 0.5 * density(bdd, high, memo)
+        memo[node] = found
+    return found
+
+
+def openness(bdd, classes, on, off, memo):
+    """How much of on and off the classes still mix: for each class the smaller share."""
+    return sum(min(density(bdd, bdd.conjoin(part, on), memo), density(bdd, bdd.conjoin(part, off), memo))
+               for part in classes)
+
+
+def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, shared=frozenset()):
+    """Nets, from start then candidates, whose values separate on from off; few, by a greedy search,
+    then each dropped that the rest do without."""
+    memo = {}
+    cut = []
+    classes = [1]
+    for net, value in start:
+        classes = refine(bdd, classes, value)
+        cut.append(net)
+    pending = split_classes(bdd, classes, on, off)
+    if not pending:
+        return cut
+
+    # the few candidates that separate most on their own, then their small sets
+    def score(value):
+        left = split_classes(bdd, refine(bdd, pending, value), on, off)
+        return sum(min(density(bdd, bdd.conjoin(part, on), memo), density(bdd, bdd.conjoin(part, off), memo))
+                   / max(density(bdd, part, memo), 1e-300) for part in left)
+    ranked = sorted(range(len(candidates)),
+                    key=lambda index: (candidates[index][0] not in shared, score(candidates[index][1]), index))
+    chosen_indices = ranked[:shortlist_size] + [index for index in range(min(len(candidates), shortlist_size // 2))
+                                                if index not in ranked[:shortlist_size]]
+    shortlist = [candidates[index] for index in chosen_indices]
+    for size in range(1, min(3, widest - len(cut)) + 1):
+        for chosen in itertools.combinations(shortlist, size):
+            left = pending
+            for _, value in chosen:
+                left = split_classes(bdd, refine(bdd, left, value), on, off)
+                if not left:
+                    break
+            if not left:
+                return drop_unneeded(bdd, on, off, cut + [net for net, _ in chosen], dict(start + candidates),
+                                     keep=[start[0][0]])
+    remaining = list(candidates)
+    while pending:
+        if len(cut) >= widest or not remaining:
+            return None
+        best = None
+        for index, (net, value) in enumerate(remaining):
+            left = split_classes(bdd, refine(bdd, pending, value), on, off)
+            score = (openness(bdd, left, on, off, memo), len(left))
+            if best is None or score < best[0]:
+                best = (score, index, left)
+            if not left:
+                break
+        _, index, left = best
+        net, _ = remaining.pop(index)
+        cut.append(net)
+        pending = left
+    return drop_unneeded(bdd, on, off, cut, dict(start + candidates), keep=[start[0][0]])
+
+
+def drop_unneeded(bdd, on, off, cut, values, keep=()):
+    """Drop the nets that the rest of the cut does without, the latest chosen first."""
+    for net in reversed(list(cut)):
+        if net in keep:
+            continue
+        trial = [item for item in cut if item != net]
+        if not trial:
+            continue
+        classes = [1]
+        for item in trial:
+            classes = refine(bdd, classes, values[item])
+        if not split_classes(bdd, classes, on, off):
+            cut = trial
+    return cut
+
+
+def truth_table(bdd, on, off, values, prefer):
+    """Rows over the cut values; a row that no input reaches, or that only don't-cares reach, takes prefer's."""
+    rows = []
+    for code in range(1 << len(values)):
+        part = 1
+        for index, value in enumerate(values):
+            bit = (code >> (len(values) - 1 - index)) & 1
+            part = bdd.conjoin(part, value if bit else bdd.negate(value))
+            if part == 0:
+                break
+        high = part != 0 and bdd.conjoin(part, on) != 0
+        low = part != 0 and bdd.conjoin(part, off) != 0
+        if high and low:
+            raise SpareError("a cut does not decide its target")
+        rows.append(1 if high else 0 if low else prefer(code))
+    return rows
+
+
+# mapping
+
+def patch_verilog(outputs, inputs):
+    lines = ["module spare_patch ("]
+    ports = [f"    input {port}" for port in inputs] + [f"    output {name}" for name, _, _ in outputs]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    for name, cut, rows in outputs:
+        lines.append(f"    reg {name}_value;")
+        lines.append(f"    assign {name} = {name}_value;")
+        lines.append("    always @(*) begin")
+        lines.append(f"        case ({{{', '.join(cut)}}})")
+        for code, row in enumerate(rows):
+            lines.append(f"            {len(cut)}'d{code}: {name}_value = 1'b{row};")
+        lines.append(f"            default: {name}_value = 1'b0;")
+        lines.append("        endcase")
+        lines.append("    end")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def read_mapped(path, cells):
+    module = ep.Module(path)
+    netlist = ep.Netlist(module, cells)
+    gates = []
+    for name, pins in netlist.pins.items():
+        cell = netlist.masters[name]
+        if cell.kind == "buffer" and cell.name.startswith("$assign"):
+            continue
+        gates.append((name, cell.name, dict(pins)))
+    return netlist, gates
+
+
+# the script
+
+def tcl(name):
+    return "{" + name + "}" if re.search(r"[\[\]$\\ ]", name) else name
+
+
+def verilog_of(name):
+    """A database name as the Verilog netlist writes it."""
+    if "\\" in name or "$" in name or "." in name:
+        return "\\" + name.replace("\\[", "[").replace("\\]", "]")
+    return name
+
+
+def apply(args):
+    """The routed netlist with the spare script's connections made, for the equivalence proof."""
+    cells = ep.load_cells(args)
+    netlist = ep.Netlist(ep.Module(args.netlist), cells)
+    text = open(args.script).read()
+    recorded = re.search(r"from the routed netlist \(sha256 ([0-9a-f]{64})\)", text.split("\n", 1)[0])
+    if recorded is None or recorded.group(1) != ep.sha256(args.netlist):
+        raise SpareError(f"{args.script} was not derived from {args.netlist}")
+    commands = []
+    spares = set()
+    for number, line in enumerate(text.split("\n"), 1):
+        if not line.strip() or line.strip().startswith("#"):
+            continue
+        words = ep.tcl_words(line.strip(), number)
+        if words[0] == "eco_spare":
+            if len(words) != 4 or not words[1].startswith("spare_") or words[1] not in netlist.pins:
+                raise SpareError(f"line {number}: {words[1]} is not a spare of the routed netlist")
+            if netlist.masters[words[1]].name != words[2]:
+                raise SpareError(f"line {number}: {words[1]} is a {netlist.masters[words[1]].name}, not {words[2]}")
+            spares.add(words[1])
+        elif words[0] == "eco_net" and len(words) == 2:
+            commands.append((number, ["eco_add_net", verilog_of(words[1])]))
+        elif words[0] == "eco_cut" and len(words) == 3:
+            commands.append((number, ["eco_disconnect", verilog_of(words[1]), words[2]]))
+        elif words[0] == "eco_join" and len(words) == 4:
+            if words[1].startswith("spare_") and words[1] not in spares:
+                raise SpareError(f"line {number}: {words[1]} is joined before it is declared")
+            commands.append((number, ["eco_connect", verilog_of(words[1]), words[2], verilog_of(words[3])]))
+        else:
+            raise SpareError(f"line {number}: cannot read {' '.join(words)}")
+    editor = ep.Editor(netlist)
+    editor.apply(commands)
+    if editor.new_cells:
+        raise SpareError("the script adds cells")
+    editor.write(args.output)
+    print(f"eco spares apply: {len(spares)} spares used, {len(editor.new_nets)} nets added, "
+          f"{len(editor.touched)} instances edited, {args.output}")
+
+
+def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "apply":
+        parser = argparse.ArgumentParser(description="edit the routed netlist by the spare script")
+        parser.add_argument("command")
+        parser.add_argument("--netlist", required=True)
+        parser.add_argument("--script", required=True)
+        parser.add_argument("--output", required=True)
+        parser.add_argument("--lib", action="append", required=True)
+        parser.add_argument("--blackbox", action="append", default=[])
+        args = parser.parse_args()
+        try:
+            apply(args)
+        except (SpareError, ep.EcoError) as error:
+            sys.exit(f"eco spares apply: {error}")
+        return
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--old-final", required=True, help="released routed netlist")
+    parser.add_argument("--old-synth", required=True, help="released synthesized netlist")
+    parser.add_argument("--new-synth", required=True, help="new synthesized netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="released routed DEF, for the places")
+    parser.add_argument("--chains", required=True, help="scan chains of the released top")
+    parser.add_argument("--leaves", required=True, help="clock leaves of the released top with their arrival")
+    parser.add_argument("--map-command", required=True, help="maps MAP_INPUT onto the spare cells as MAP_OUTPUT")
+    parser.add_argument("--work", required=True, help="folder for the mapping's files")
+    parser.add_argument("--script", required=True)
+    parser.add_argument("--chains-out", required=True, help="scan chains after the change")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--blackbox", action="append", default=[])
+    parser.add_argument("--bdd-limit", type=int, default=2000000)
+    parser.add_argument("--widest", type=int, default=9, help="most nets in one cut")
+    parser.add_argument("--widest-cone", type=int, default=16, help="most inputs behind a net that is replaced")
+    parser.add_argument("--depth", type=int, default=6, help="gate levels searched for cut nets")
+    parser.add_argument("--leaf-distance", type=float, default=150.0,
+                        help="farthest leaf driver from a new flip-flop, um")
+    args = parser.parse_args()
+    try:
+        run(args)
+    except (SpareError, ep.EcoError) as error:
+        sys.exit(f"eco spares: {error}")
+
+
+def run(args):
+    cells = ep.load_cells(args)
+    final = ep.Netlist(ep.Module(args.old_final), cells)
+    old = ep.Netlist(ep.Module(args.old_synth), cells)
+    new = ep.Netlist(ep.Module(args.new_synth), cells)
+    old_signatures = ep.Signatures(old)
+    new_signatures = ep.Signatures(new)
+    old_endpoints = ep.endpoints(old)
+    new_endpoints = ep.endpoints(new)
+
+    # endpoints whose function changed, by decision diagrams, else by random patterns
+    words = ep.Words(4096)
+    old_words = ep.Values(old, old_signatures, words, ep.random_leaf(4096))
+    new_words = ep.Values(new, new_signatures, words, ep.random_leaf(4096))
+    changed = []
+    by_patterns = []
+    for endpoint in sorted(set(old_endpoints) & set(new_endpoints)):
+        old_net = old_endpoints[endpoint][2]
+        new_net = new_endpoints[endpoint][2]
+        if old_net is None or new_net is None:
+            if (old_net is None) != (new_net is None):
+                changed.append(endpoint)
+            continue
+        if old_signatures.of(old_net) == new_signatures.of(new_net):
+            continue
+        same = ep.same_function((old, old_signatures), old_signatures.source(old_net),
+                                (new, new_signatures), new_signatures.source(new_net), args.bdd_limit // 10)
+        if same is None:
+            if old_words.of(old_signatures.source(old_net)) != new_words.of(new_signatures.source(new_net)):
+                changed.append(endpoint)
+            else:
+                by_patterns.append(endpoint)
+        elif not same:
+            changed.append(endpoint)
+    added = sorted(set(new_endpoints) - set(old_endpoints))
+    removed = sorted(set(old_endpoints) - set(new_endpoints))
+    if removed:
+        raise SpareError(f"endpoints removed, which a metal-only change cannot do: {', '.join(removed[:5])}")
+    new_registers = sorted({new_endpoints[endpoint][0] for endpoint in added})
+    for name in new_registers:
+        if new.masters[name].kind != "register":
+            raise SpareError(f"new endpoint owner {name} is not a register")
+    for endpoint in changed:
+        name, pin, _ = new_endpoints[endpoint]
+        cell = new.masters[name]
+        if pin in cell.clock_pins or pin in cell.reset_pins:
+            raise SpareError(f"{endpoint}: a changed clock or reset is not mapped onto spares")
+
+    functions = Functions(final, new, args.bdd_limit)
+    bdd = functions.bdd
+
+    # the new registers' outputs are the only new variables
+    register_nets = {}
+    for name in new_registers:
+        q = new.pins[name].get("Q")
+        register_nets[name] = q
+    new_variables = {name: bdd.variable(f"reg:{name}/Q") for name in new_registers}
+
+    # targets: changed routed inputs and the new registers' data inputs
+    targets = []
+    for endpoint in changed:
+        name, pin, net = new_endpoints[endpoint]
+        routed = final.pins[name].get(pin)
+        if routed is None:
+            raise SpareError(f"{endpoint} has no routed net")
+        targets.append((endpoint, name, pin, net, routed))
+    constants = []
+    clock_peers = {}
+    for name in new_registers:
+        cell = new.masters[name]
+        for pin in sorted(cell.data_pins | cell.reset_pins):
+            net = new.pins[name].get(pin)
+            value = None
+            if net is None or ep.is_constant(net):
+                value = net[-1] if net else "0"
+            else:
+                leaf = new_signatures.of(new_signatures.source(net))
+                if leaf.startswith("const:"):
+                    value = leaf[-1]
+            if value is not None:
+                constants.append((name, pin, value))
+            else:
+                targets.append((f"{name}/{pin}", name, pin, net, None))
+        # the clock: that of the routed registers that share its net in the new synthesis
+        for pin in sorted(cell.clock_pins):
+            net = new.pins[name].get(pin)
+            peers = [owner for owner, owner_pin in new.loads.get(net, [])
+                     if owner != name and owner in final.pins and owner_pin in new.masters[owner].clock_pins]
+            if not peers:
+                raise SpareError(f"{name}/{pin}: no routed register shares its clock net {net}")
+            clock_peers[name] = sorted(peers)
+
+    # cut nets: the old input first, then the new registers, then the routed fan-in
+    pool = []
+    seen = set()
+    for _, _, _, _, routed in targets:
+        if routed is None:
+            continue
+        for net in [routed] + fan_in(final, routed, args.depth):
+            if net not in seen:
+                seen.add(net)
+                pool.append(net)
+    values = {}
+    for net in pool:
+        try:
+            values[net] = functions.of_routed(net)
+        except ep.BddLimit:
+            continue
+    starts = [(f"reg:{register}", new_variables[register]) for register in new_registers]
+    outputs = []
+    shared_nets = set()
+    debug = os.environ.get("SPARES_DEBUG")
+
+    def solve(label, kind, routed, on, off, excluded):
+        start = list(starts)
+        if routed is not None:
+            start = [(routed, values[routed])] + start
+        near = fan_in(final, routed, args.depth) if routed is not None else []
+        order = near + [net for net in pool if net not in set(near)]
+        candidates = [(net, values[net]) for net in order
+                      if net in values and net != routed and net not in excluded]
+        cut = choose_cut(bdd, on, off, start, candidates, args.widest, shared=frozenset(shared_nets))
+        if debug and cut is None and os.environ.get("SPARES_PROBE"):
+            probe = [routed] + os.environ["SPARES_PROBE"].split(",")
+            lookup = dict(start + candidates)
+            classes = [1]
+            for item in probe:
+                classes = refine(bdd, classes, lookup[item])
+            bad = split_classes(bdd, classes, on, off)
+            print("probe", probe, len(classes), "open", len(bad), file=sys.stderr)
+            for part in bad[:2]:
+                print("  support of an open class:", sorted(bdd_support(bdd, part))[:40], file=sys.stderr)
+                print("  on part:", sorted(bdd_support(bdd, bdd.conjoin(part, on)))[:40], file=sys.stderr)
+        if debug and cut is None:
+            print("no cut", label, routed, len(candidates), [net for net, _ in start], file=sys.stderr)
+            print("  in pool:", [net for net in pool if "request_toggle" in net or net in ("_00534_", "eco_157_y")],
+                  "excluded:", [net for net in excluded if "request_toggle" in net or net in ("_00534_", "eco_157_y")],
+                  file=sys.stderr)
+        if cut is None:
+            return False
+        lookup = dict(start + candidates)
+        old_index = cut.index(routed) if routed in cut else None
+
+        def prefer(code):
+            return 0 if old_index is None else (code >> (len(cut) - 1 - old_index)) & 1
+        rows = truth_table(bdd, on, off, [lookup[item] for item in cut], prefer)
+        outputs.append((label, kind, routed, cut, rows))
+        shared_nets.update(cut)
+        if debug:
+            print(label, kind, routed, cut, "".join(str(row) for row in rows), file=sys.stderr)
+        return True
+
+    # first, single routed nets whose every reader can take one new function instead
+    # (a net that carries an old condition into several changed inputs), so that the
+    # inputs behind it stay as routed
+    remaining = {endpoint for endpoint, _, _, _, routed in targets if routed is not None}
+    excluded = set()
+    frozen_cones = set()
+    ranked = []
+    for net in pool:
+        nets, pins = forward_cone(final, net)
+        covered = sorted(pins & remaining)
+        if len(covered) >= 2:
+            ranked.append((-len(covered), pool.index(net), net, nets, pins))
+    ranked.sort()
+    for _, _, net, nets, pins in ranked:
+        if not (pins & remaining) or pins & frozen_cones or net in excluded:
+            continue
+        if any(pin not in new_endpoints for pin in pins) or len(pins) > args.widest_cone:
+            continue
+        high = SubstitutedValues(final, functions.final_signatures, bdd, bdd.variable, net, bdd.one)
+        low = SubstitutedValues(final, functions.final_signatures, bdd, bdd.variable, net, bdd.zero)
+        take_high = 1
+        take_low = 1
+        for pin in pins:
+            wanted = functions.of_new(new_endpoints[pin][2])
+            routed_pin = endpoint_net(final, pin)
+            take_high = bdd.conjoin(take_high, bdd.negate(bdd.differ(high.of(routed_pin), wanted)))
+            take_low = bdd.conjoin(take_low, bdd.negate(bdd.differ(low.of(routed_pin), wanted)))
+        if bdd.disjoin(take_high, take_low) != 1:
+            continue
+        on = bdd.conjoin(take_high, bdd.negate(take_low))
+        off = bdd.conjoin(take_low, bdd.negate(take_high))
+        if on == 0 and off == 0:
+            continue
+        if solve(f"net {net}", ("net", net), net, on, off, excluded | nets):
+            remaining -= pins
+            frozen_cones |= pins
+            excluded |= nets
+    for endpoint, name, pin, net, routed in targets:
+        if routed is not None and endpoint not in remaining:
+            continue
+        target = functions.of_new(net)
+        if not solve(endpoint, ("pin", name, pin), routed, target, bdd.negate(target), excluded):
+            raise SpareError(f"no cut of at most {args.widest} nets decides {endpoint}")
+
+    # one module for every function, mapped onto the spare types
+    port_of = {}
+    for _, _, _, cut, _ in outputs:
+        for net in cut:
+            port_of.setdefault(net, f"in{len(port_of)}")
+    module_outputs = [(f"out{index}", [port_of[net] for net in cut], rows)
+                      for index, (_, _, _, cut, rows) in enumerate(outputs)]
+    os.makedirs(args.work, exist_ok=True)
+    source = os.path.join(args.work, "spare_patch.v")
+    mapped = os.path.join(args.work, "spare_patch_mapped.v")
+    if os.path.exists(mapped):
+        os.remove(mapped)
+    with open(source, "w") as handle:
+        handle.write(patch_verilog(module_outputs, list(port_of.values())))
+    environment = dict(os.environ, MAP_INPUT=source, MAP_OUTPUT=mapped, MAP_CELLS=" ".join(SPARE_GATES))
+    result = subprocess.run(args.map_command, shell=True, env=environment, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(mapped):
+        raise SpareError(f"the mapping failed ({args.map_command})")
+    patch = ep.Netlist(ep.Module(mapped), cells)
+    gates = {}
+    for name, pins in patch.pins.items():
+        cell = patch.masters[name]
+        if name.startswith("$assign"):
+            continue
+        if cell.name not in SPARE_GATES:
+            raise SpareError(f"the mapping used {cell.name}, which no spare island holds")
+        gates[name] = (cell, pins)
+
+    # patch nets: a module port stands for its routed net, an output driven through
+    # an assignment for the net behind it
+    port_net = {port: net for net, port in port_of.items()}
+
+    def resolve(net):
+        seen = set()
+        while net in patch.drivers and patch.drivers[net][0].startswith("$assign") and net not in seen:
+            seen.add(net)
+            net = patch.pins[patch.drivers[net][0]]["A"]
+        return net
+
+    # places of the routed cells and the free spares
+    places = read_def(args.def_path)
+    free = collections.defaultdict(list)
+    for name, (master, x, y) in places.items():
+        if name.startswith("spare_") and re.match(r"spare_\d+_\d+$", name):
+            free[master].append((name, x, y))
+
+    def place_of(owner):
+        entry = places.get(def_name(owner))
+        return entry[1:] if entry else None
+
+    def routed_points(net):
+        points = []
+        for owner, _ in [final.drivers.get(net, ("port", None))] + final.loads.get(net, []):
+            if owner != "port" and place_of(owner):
+                points.append(place_of(owner))
+        return points
+
+    def mean(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # what each patch net meets outside the patch
+    fixed = collections.defaultdict(list)
+    for net, port in port_of.items():
+        if not net.startswith("reg:"):
+            fixed[port] += routed_points(net)
+    for index, (_, kind, routed, _, _) in enumerate(outputs):
+        if kind[0] == "pin" and place_of(kind[1]):
+            fixed[f"out{index}"].append(place_of(kind[1]))
+        elif kind[0] == "net":
+            for owner, _ in final.loads.get(kind[1], []):
+                if owner != "port" and place_of(owner):
+                    fixed[f"out{index}"].append(place_of(owner))
+
+    # gates and new registers settle at the mean of what they meet
+    nodes = list(gates) + [f"reg:{name}" for name in new_registers]
+    node_nets = {name: [resolve(net) for net in pins.values()] for name, (_, pins) in gates.items()}
+    for name in new_registers:
+        index = next(i for i, item in enumerate(outputs) if item[1] == ("pin", name, "D"))
+        node_nets[f"reg:{name}"] = [port_of.get(f"reg:{name}"), f"out{index}"]
+    centre = {}
+    for _ in range(12):
+        moved = {}
+        for node in nodes:
+            points = []
+            for net in node_nets[node]:
+                if net is None:
+                    continue
+                points += fixed.get(net, [])
+                for other in nodes:
+                    if other != node and other in centre and net in node_nets[other]:
+                        points.append(centre[other])
+            if points:
+                moved[node] = mean(points)
+        centre = moved
+    missing = [node for node in nodes if node not in centre]
+    if missing:
+        raise SpareError(f"nothing places {', '.join(missing)}")
+
+    def take(master, point):
+        options = free[master]
+        if not options:
+            raise SpareError(f"no free spare {master} is left")
+        best = min(range(len(options)), key=lambda i: math.hypot(options[i][1] - point[0], options[i][2] - point[1]))
+        return options.pop(best)
+
+    assigned = {}
+    for name in new_registers:
+        assigned[f"reg:{name}"] = take(SPARE_FLOP, centre[f"reg:{name}"])
+    for node in sorted(gates, key=lambda node: (-len(fixed.get(node, [])), node)):
+        assigned[node] = take(gates[node][0].name, centre[node])
+
+    # the script
+    lines = []
+    used = []
+    net_names = {}
+    new_nets = []
+
+    def new_net(stem):
+        name = f"eco12_{stem}"
+        new_nets.append(name)
+        lines.append(f"eco_net {tcl(name)}")
+        return name
+
+    for name in new_registers:
+        short = re.sub(r"[^A-Za-z0-9_]", "_", def_name(name).split("$")[0].replace("u_apb.", ""))
+        net_names[port_of.get(f"reg:{name}", f"reg:{name}")] = None
+    # nets of the patch, in the database's names
+    db_net = {}
+    for net, port in port_of.items():
+        if not net.startswith("reg:"):
+            db_net[port] = db_name(net)
+    lines.append("# new registers")
+    register_q = {}
+    for name in new_registers:
+        spare = assigned[f"reg:{name}"][0]
+        short = re.sub(r"[^A-Za-z0-9_]+", "_", def_name(name).split("$")[0].split(".")[-1])
+        used.append((spare, SPARE_FLOP, f"register {def_name(name).split('$')[0]}"))
+        lines.append(f"eco_spare {spare} {SPARE_FLOP} {{register {def_name(name).split('$')[0]}}}")
+        register_q[name] = new_net(f"{short}")
+        lines.append(f"eco_join {spare} Q {register_q[name]}")
+        if f"reg:{name}" in port_of:
+            db_net[port_of[f"reg:{name}"]] = register_q[name]
+    lines.append("")
+    internal = {}
+    for node in sorted(gates):
+        cell, pins = gates[node]
+        for pin in cell.outputs:
+            net = pins.get(pin)
+            if net is not None:
+                internal[net] = None
+    lines.append("# logic")
+    for index, (label, kind, routed, cut, rows) in enumerate(outputs):
+        out = f"out{index}"
+        if out in patch.drivers and not patch.drivers[out][0].startswith("$assign"):
+            internal[out] = None
+    for net in sorted(internal, key=lambda item: (not item.startswith("out"), item)):
+        stem = net if not net.startswith("out") else f"fix_{net[3:]}"
+        db_net[net] = new_net(re.sub(r"[^A-Za-z0-9_]+", "_", stem.strip("_")))
+    for node in sorted(gates, key=lambda node: assigned[node][0]):
+        cell, pins = gates[node]
+        spare = assigned[node][0]
+        used.append((spare, cell.name, f"gate {node}"))
+        lines.append(f"eco_spare {spare} {cell.name} {{patch gate {node}}}")
+        for pin in cell.inputs:
+            net = resolve(pins.get(pin))
+            if net is None or ep.is_constant(net):
+                continue
+            lines.append(f"eco_cut {spare} {pin}")
+            lines.append(f"eco_join {spare} {pin} {tcl(db_net[net])}")
+        for pin in cell.outputs:
+            lines.append(f"eco_join {spare} {pin} {tcl(db_net[pins[pin]])}")
+    lines.append("")
+    lines.append("# changed inputs")
+    moved = []
+    for index, (label, kind, routed, cut, rows) in enumerate(outputs):
+        source = resolve(f"out{index}")
+        net = db_net.get(source)
+        if net is None:
+            raise SpareError(f"{label}: the mapping gives no net")
+        if kind[0] == "pin":
+            owner = kind[1]
+            if owner in new_registers:
+                owner = assigned[f"reg:{owner}"][0]
+            else:
+                owner = db_name(owner)
+            lines.append(f"eco_cut {tcl(owner)} {kind[2]}")
+            lines.append(f"eco_join {tcl(owner)} {kind[2]} {tcl(net)}")
+            moved.append((owner, kind[2], db_name(routed) if routed else "tie", net))
+        else:
+            for owner, pin in sorted(final.loads.get(kind[1], [])):
+                if owner == "port":
+                    raise SpareError(f"{label}: an output port reads the replaced net")
+                lines.append(f"eco_cut {tcl(db_name(owner))} {pin}")
+                lines.append(f"eco_join {tcl(db_name(owner))} {pin} {tcl(net)}")
+                moved.append((db_name(owner), pin, db_name(kind[1]), net))
+    lines.append("")
+
+    # new registers: constant pins, clock leaf, scan chain
+    leaves = read_leaves(args.leaves)
+    chains = read_chains(args.chains)
+    lines.append("# new registers: reset, clock and scan")
+    notes = []
+    for name in new_registers:
+        spare, x, y = assigned[f"reg:{name}"]
+        island = spare.rsplit("_", 1)[0]
+        for register, pin, value in constants:
+            if register != name:
+                continue
+            if value == "0":
+                notes.append(f"{spare}/{pin} stays on its tie low")
+                continue
+            inverter = next((item for item in free["sg13g2_inv_2"] if item[0].startswith(island + "_")), None)
+            if inverter is None:
+                inverter = take("sg13g2_inv_2", (x, y))
+            else:
+                free["sg13g2_inv_2"].remove(inverter)
+            used.append((inverter[0], "sg13g2_inv_2", f"constant 1 for {spare}/{pin}"))
+            lines.append(f"eco_spare {inverter[0]} sg13g2_inv_2 {{constant 1 for {spare}/{pin}, its input tied low}}")
+            high = new_net(f"{spare}_high")
+            lines.append(f"eco_join {inverter[0]} Y {high}")
+            lines.append(f"eco_cut {spare} {pin}")
+            lines.append(f"eco_join {spare} {pin} {high}")
+        leaf = choose_leaf(leaves, clock_of(final, clock_peers[name], leaves), (x, y), args.leaf_distance)
+        lines.append(f"eco_cut {spare} CLK")
+        lines.append(f"eco_join {spare} CLK {leaf['net']}")
+        notes.append(f"{spare}/CLK joins {leaf['net']}: arrival {leaf['late']:.3f} ns against the median "
+                     f"{leaf['median']:.3f} ns, driver {leaf['distance']:.0f} um away, {leaf['loads']} loads before")
+        leaf["loads"] += 1
+        link = choose_link(chains, final, places, leaf["clock"].split(",")[0], (x, y))
+        chain, position, before, after = link
+        scan_in = final.pins[after]["SCD"]
+        enable = final.pins[after]["SCE"]
+        lines.append(f"eco_cut {spare} SCE")
+        lines.append(f"eco_join {spare} SCE {tcl(db_name(enable))}")
+        lines.append(f"eco_cut {spare} SCD")
+        lines.append(f"eco_join {spare} SCD {tcl(db_name(scan_in))}")
+        lines.append(f"eco_cut {tcl(db_name(after))} SCD")
+        lines.append(f"eco_join {tcl(db_name(after))} SCD {register_q[name]}")
+        insert_chain(chains, chain, position, spare, leaf["clock"].split(",")[0])
+        final.pins[after]["SCD"] = register_q[name]
+        notes.append(f"{spare} joins chain {chain} between {def_name(before)} and {def_name(after)}")
+    lines.append("")
+
+    header = [
+        f"# generated by scripts/eco_spares.py from the routed netlist (sha256 {ep.sha256(args.old_final)}), its "
+        f"synthesis (sha256 {ep.sha256(args.old_synth)}) and the new synthesis (sha256 {ep.sha256(args.new_synth)}); "
+        "do not edit",
+        f"# {len(used)} spares used, {len(new_nets)} nets added, {len(moved)} inputs moved",
+        "",
+    ]
+    with open(args.script, "w") as handle:
+        handle.write("\n".join(header + lines))
+    with open(args.chains_out, "w") as handle:
+        handle.write("chain\tposition\tinstance\tclock\n")
+        for chain in sorted(chains, key=int):
+            for position, (member, clock) in enumerate(chains[chain]):
+                handle.write(f"{chain}\t{position}\t{member}\t{clock}\n")
+    summary = summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, free, new_nets)
+    with open(args.summary, "w") as handle:
+        handle.write(summary)
+    print(f"eco spares: {len(used)} spares used, {len(new_nets)} nets added, {len(moved)} inputs moved, {args.script}")
+
+
+def db_name(name):
+    if name.startswith("\\"):
+        return name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+def read_leaves(path):
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            if not row.get("late_ns"):
+                continue
+            rows.append({"net": row["net"], "clock": row["clock"], "loads": int(row["loads"]),
+                         "x": float(row["driver_x_um"]), "y": float(row["driver_y_um"]), "late": float(row["late_ns"])})
+    if not rows:
+        raise SpareError(f"{path} holds no timed clock leaf")
+    return rows
+
+
+def clock_of(final, peers, leaves):
+    """The tree of the registers that share a new register's clock: the leaves' names past their number."""
+    leaf_nets = {leaf["net"] for leaf in leaves}
+    families = collections.Counter()
+    for peer in peers:
+        net = def_name(final.pins.get(peer, {}).get("CLK") or "")
+        if net in leaf_nets:
+            families[re.sub(r"^clknet_leaf_\d+_", "", net)] += 1
+    if not families:
+        raise SpareError("no register beside a new one sits on a clock leaf")
+    return min(families, key=lambda family: (-families[family], family))
+
+
+def choose_leaf(leaves, clock, point, limit):
+    """A leaf of the clock whose registers see the median arrival within 50 ps, the nearest with room;
+    no leaf farther than the limit."""
+    mine = [leaf for leaf in leaves if re.sub(r"^clknet_leaf_\d+_", "", leaf["net"]) == clock]
+    arrivals = sorted(leaf["late"] for leaf in mine)
+    median = arrivals[len(arrivals) // 2]
+    room = [leaf for leaf in mine if leaf["loads"] < 8]
+    for leaf in room:
+        leaf["distance"] = math.hypot(leaf["x"] - point[0], leaf["y"] - point[1])
+        leaf["median"] = median
+    near = [leaf for leaf in room if leaf["distance"] <= limit]
+    if not near:
+        raise SpareError(f"no {clock} leaf with room lies within {limit:.0f} um of ({point[0]:.0f}, {point[1]:.0f})")
+    timed = [leaf for leaf in near if abs(leaf["late"] - median) <= 0.05]
+    pool = timed or near
+    return min(pool, key=lambda leaf: (leaf["distance"] if timed else abs(leaf["late"] - median), leaf["net"]))
+
+
+def read_chains(path):
+    chains = collections.OrderedDict()
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            chain, position, member, clock = line.rstrip("\n").split("\t")
+            chains.setdefault(chain, []).append((member, clock))
+    return chains
+
+
+def choose_link(chains, final, places, clock, point):
+    """The nearest pair of neighbours of the clock in a chain, neither a synchronizer's first stage."""
+    best = None
+    for chain, members in chains.items():
+        for position in range(len(members) - 1):
+            before, before_clock = members[position]
+            after, after_clock = members[position + 1]
+            if before_clock != clock or after_clock != clock or "stage1" in before or "stage1" in after:
+                continue
+            place = places.get(after.replace("\\", ""))
+            if place is None:
+                continue
+            distance = math.hypot(place[1] - point[0], place[2] - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, chain, position + 1, before, after)
+    if best is None:
+        raise SpareError(f"no chain link between two {clock} registers")
+    _, chain, position, before, after = best
+    routed_after = verilog_name(final, after)
+    routed_before = verilog_name(final, before)
+    return chain, position, routed_before, routed_after
+
+
+def verilog_name(final, member):
+    plain = member.replace("\\", "")
+    for candidate in (plain, "\\" + plain):
+        if candidate in final.pins:
+            return candidate
+    raise SpareError(f"chain member {member} is not in the routed netlist")
+
+
+def insert_chain(chains, chain, position, spare, clock):
+    chains[chain].insert(position, (spare, clock))
+
+
+def summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, free, new_nets):
+    lines = ["wce_top metal-only ECO on spare cells, summary", ""]
+    lines.append(f"Changed register and clock-gate inputs: {len(changed)}; new registers: {len(new_registers)}.")
+    if by_patterns:
+        lines.append("Inputs whose diagrams grew past their limit and that agreed on 4,096 random patterns, left as")
+        lines.append("routed for the equivalence proof of the patched netlist to settle:")
+        lines += [f"  {ep.display(item)}" for item in by_patterns]
+    lines.append("")
+    lines.append("Functions (cut nets of the routed netlist, then the rows of the truth table)")
+    lines.append("")
+    for label, kind, routed, cut, rows in outputs:
+        target = f"net {db_name(kind[1])}, every reader" if kind[0] == "net" else f"{def_name(kind[1])}/{kind[2]}"
+        lines.append(f"  {target}")
+        lines.append(f"    cut: {', '.join(def_name(item) for item in cut)}")
+        lines.append(f"    rows: {''.join(str(row) for row in rows)}")
+    lines.append("")
+    lines.append("Spares used")
+    lines.append("")
+    for spare, master, use in sorted(used):
+        lines.append(f"  {spare:<14} {master:<18} {use}")
+    lines.append("")
+    lines.append("Inputs moved")
+    lines.append("")
+    for owner, pin, old, new in moved:
+        lines.append(f"  {owner}/{pin}: {old} -> {new}")
+    lines.append("")
+    lines.append("Clock and scan")
+    lines.append("")
+    lines += [f"  {note}" for note in notes]
+    lines.append("")
+    left = collections.Counter()
+    for master, options in free.items():
+        for name, _, _ in options:
+            left[name.rsplit("_", 1)[0]] += 1
+    lines.append(f"Spares left: {sum(left.values())} in {len(left)} islands")
+    return "\n".join(lines) + "\n"
+
+
+if __name__ == "__main__":
+    main()
