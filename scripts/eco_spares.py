@@ -24,6 +24,12 @@ import eco_patch as ep  # noqa: E402
 SPARE_GATES = ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1",
                "sg13g2_mux2_2", "sg13g2_buf_4")
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+# inverting spares give 1 with their inputs tied low
+CONSTANT_SPARES = ("sg13g2_nor2_2", "sg13g2_nand2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1", "sg13g2_inv_2")
+
+
+def demand_of(demand, masters):
+    return sum(demand[master] for master in masters)
 
 
 class SpareError(Exception):
@@ -697,16 +703,52 @@ def run(args):
     if missing:
         raise SpareError(f"nothing places {', '.join(missing)}")
 
-    def take(master, point):
-        options = free[master]
+    # islands nearest the patch, as many as its cell types need; a new register's
+    # constant pin is held by a spare of its own island whose inputs stay tied low
+    demand = collections.Counter(cell.name for cell, _ in gates.values())
+    demand[SPARE_FLOP] += len(new_registers)
+    highs = sum(1 for _, _, value in constants if value == "1")
+    middle = mean([centre[node] for node in nodes])
+    islands = collections.defaultdict(list)
+    for master, options in free.items():
+        for item in options:
+            islands[item[0].rsplit("_", 1)[0]].append((master, item))
+    order = sorted(islands, key=lambda island: (math.hypot(islands[island][0][1][1] - middle[0],
+                                                           islands[island][0][1][2] - middle[1]), island))
+    chosen = []
+    supply = collections.Counter()
+    for island in order:
+        if all(supply[master] >= count for master, count in demand.items()) and \
+                sum(supply[master] for master in CONSTANT_SPARES) >= highs + demand_of(demand, CONSTANT_SPARES):
+            break
+        chosen.append(island)
+        supply.update(master for master, _ in islands[island])
+    else:
+        if any(supply[master] < count for master, count in demand.items()):
+            raise SpareError("the spare islands hold too few cells of the types that the patch needs")
+    free = collections.defaultdict(list)
+    for island in chosen:
+        for master, item in islands[island]:
+            free[master].append(item)
+
+    def take(master, point, island=None):
+        options = [index for index, item in enumerate(free[master])
+                   if island is None or item[0].rsplit("_", 1)[0] == island]
         if not options:
-            raise SpareError(f"no free spare {master} is left")
-        best = min(range(len(options)), key=lambda i: math.hypot(options[i][1] - point[0], options[i][2] - point[1]))
-        return options.pop(best)
+            raise SpareError(f"no free spare {master} is left" + (f" in {island}" if island else ""))
+        best = min(options, key=lambda i: math.hypot(free[master][i][1] - point[0], free[master][i][2] - point[1]))
+        return free[master].pop(best)
 
     assigned = {}
+    holders = {}
     for name in new_registers:
         assigned[f"reg:{name}"] = take(SPARE_FLOP, centre[f"reg:{name}"])
+    for name in new_registers:
+        island = assigned[f"reg:{name}"][0].rsplit("_", 1)[0]
+        for master in CONSTANT_SPARES:
+            if len(free[master]) > demand[master] and any(item[0].startswith(island + "_") for item in free[master]):
+                holders[name] = (master, take(master, centre[f"reg:{name}"], island))
+                break
     for node in sorted(gates, key=lambda node: (-len(fixed.get(node, [])), node)):
         assigned[node] = take(gates[node][0].name, centre[node])
 
@@ -810,15 +852,15 @@ def run(args):
             if value == "0":
                 notes.append(f"{spare}/{pin} stays on its tie low")
                 continue
-            inverter = next((item for item in free["sg13g2_inv_2"] if item[0].startswith(island + "_")), None)
-            if inverter is None:
-                inverter = take("sg13g2_inv_2", (x, y))
+            if name in holders:
+                master, holder = holders[name]
             else:
-                free["sg13g2_inv_2"].remove(inverter)
-            used.append((inverter[0], "sg13g2_inv_2", f"constant 1 for {spare}/{pin}"))
-            lines.append(f"eco_spare {inverter[0]} sg13g2_inv_2 {{constant 1 for {spare}/{pin}, its input tied low}}")
+                master = next(item for item in CONSTANT_SPARES if free[item])
+                holder = take(master, (x, y))
+            used.append((holder[0], master, f"constant 1 for {spare}/{pin}"))
+            lines.append(f"eco_spare {holder[0]} {master} {{constant 1 for {spare}/{pin}, its inputs tied low}}")
             high = new_net(f"{spare}_high")
-            lines.append(f"eco_join {inverter[0]} Y {high}")
+            lines.append(f"eco_join {holder[0]} Y {high}")
             lines.append(f"eco_cut {spare} {pin}")
             lines.append(f"eco_join {spare} {pin} {high}")
         leaf = choose_leaf(leaves, clock_of(final, clock_peers[name], leaves), (x, y), args.leaf_distance)
