@@ -20,6 +20,7 @@ switch $::env(STAGE) {
     eco { check_run -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     eco_apply { check_run -handled {DRT-0073} -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     eco_close { check_run -handled {DRT-0073} -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
+    eco_metal { check_run -handled {DRT-0073} -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     eco_check { check_run -allow {STA-1556 STA-3451} {} }
     abstract { check_run -allow {LPN-0006} {} }
     default { check_run {} }
