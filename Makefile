@@ -137,15 +137,17 @@ GDS_CELLS_wce_top := $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/gds/$(macro).
   build/wce_pgroup/$(FINAL_wce_pgroup).gds
 PYTHON ?= python3
 
+# level, DEF, GDS, log
+stream_gds = $(PYTHON) scripts/def_to_gds.py --def $(2) --top $(1) --output $(3) \
+  --tech $(PLATFORM_DIR)/sg13g2.lyt --allow-empty '$(EMPTY_CELLS)' \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
+  > $(4) 2>&1 || (tail -20 $(4); exit 1)
 define gds_rule
 .PHONY: $(SHORT_$(1))-gds
 $(SHORT_$(1))-gds: build/$(1)/$(call final,$(1)).gds
 build/$(1)/$(call final,$(1)).gds: build/$(1)/$(call final,$(1)).odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_$(1)))
-	$(PYTHON) scripts/def_to_gds.py --def build/$(1)/$(call final,$(1)).def --top $(1) --output $$@ \
-	  --tech $(PLATFORM_DIR)/sg13g2.lyt --allow-empty '$(EMPTY_CELLS)' \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
-	  > build/$(1)/reports/gds.log 2>&1 || (tail -20 build/$(1)/reports/gds.log; exit 1)
+	$(call stream_gds,$(1),build/$(1)/$(call final,$(1)).def,$$@,build/$(1)/reports/gds.log)
 	@tail -1 build/$(1)/reports/gds.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))

@@ -132,3 +132,57 @@ drc-markers-selftest:
 	@mkdir -p build/ci
 	@$(call rejects,$@,$(call drc_markers,tests/cases/drc_marker_outside/markers.lyrdb) > build/ci/drc_markers.txt,\
 	  build/ci/drc_markers.txt,tests/cases/drc_marker_outside/expected.txt)
+
+# release 1.2: a metal-only ECO on the 1.1 top, made from its spare cells by the
+# script in ECO_SPARES. METAL_START is the routed 1.1 top, with its DEF beside it
+METAL_START ?= build/wce_top/7_eco.odb
+METAL_START_DEF = $(METAL_START:.odb=.def)
+ECO_SPARES ?= eco/release-1.2/wce_top.spares.tcl
+METAL_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+# before, after, changed nets, report
+metal_diff = python3 scripts/metal_diff.py --before $(1) --after $(2) --lef $(METAL_TECH_LEF) --changed $(3) \
+  --frozen-layer TopMetal1 --frozen-layer TopVia1 --report $(4)
+
+.PHONY: top-metal metal-diff metal-diff-selftest metal-spares-selftest
+top-metal: build/wce_top/8_metal.gds
+build/wce_top/8_metal.odb: $(METAL_START) $(ECO_SPARES) flow/eco_metal.tcl flow/eco_check.tcl scripts/metal_diff.py \
+  $(ECO_STAGE_INPUTS)
+	@mkdir -p build/wce_top/reports
+	$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) $(PNR) \
+	  -log build/wce_top/reports/8_metal.log flow/eco_metal.tcl > /dev/null \
+	  || { tail -20 build/wce_top/reports/8_metal.log; rm -f $@; exit 1; }
+	$(call eco_check,wce_top,8_metal)
+	@$(call metal_diff,$(METAL_START_DEF),build/wce_top/8_metal.def,build/wce_top/reports/8_metal_changed_nets.txt,\
+	  build/wce_top/reports/8_metal_diff.rpt) > build/wce_top/reports/8_metal_diff.log \
+	  || { cat build/wce_top/reports/8_metal_diff.log; rm -f $@; exit 1; }
+	@tail -1 build/wce_top/reports/8_metal_diff.log
+build/wce_top/8_metal.def build/wce_top/8_metal.v: build/wce_top/8_metal.odb
+build/wce_top/8_metal.gds: build/wce_top/8_metal.odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_wce_top))
+	$(call stream_gds,wce_top,build/wce_top/8_metal.def,$@,build/wce_top/reports/8_metal_gds.log)
+	@tail -1 build/wce_top/reports/8_metal_gds.log
+
+# the 1.1 and 1.2 DEFs compared net by net: only the changed nets may differ
+metal-diff: build/wce_top/8_metal.odb
+	@$(call metal_diff,$(METAL_START_DEF),build/wce_top/8_metal.def,build/wce_top/reports/8_metal_changed_nets.txt,\
+	  build/wce_top/reports/8_metal_diff.rpt) > build/wce_top/reports/8_metal_diff.log; status=$$?; \
+	  tail -1 build/wce_top/reports/8_metal_diff.log; exit $$status
+
+# the comparison must reject a 1.2 DEF in which one wire of a net outside the
+# changed set has moved
+METAL_CASE := tests/cases/metal_diff_outside
+metal-diff-selftest: build/wce_top/8_metal.odb
+	@rm -rf build/ci/metal_diff && mkdir -p build/ci/metal_diff
+	@sed -f $(METAL_CASE)/def.sed build/wce_top/8_metal.def > build/ci/metal_diff/8_metal.def && \
+	  ! cmp -s build/ci/metal_diff/8_metal.def build/wce_top/8_metal.def || { echo "$@: FAIL (the DEF edit changed nothing)"; exit 1; }
+	@$(call rejects,$@,$(call metal_diff,$(METAL_START_DEF),build/ci/metal_diff/8_metal.def,\
+	  build/wce_top/reports/8_metal_changed_nets.txt,build/ci/metal_diff/report.txt) > build/ci/metal_diff/log.txt,\
+	  build/ci/metal_diff/report.txt,$(METAL_CASE)/expected.txt)
+
+# the stage must refuse a spare script that joins a tied spare input before
+# cutting it
+SPARES_CASE := tests/cases/metal_spares_bad
+metal-spares-selftest: $(METAL_START)
+	@rm -rf build/ci/metal_spares && mkdir -p build/ci/metal_spares
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) \
+	  ECO_SPARES=$(SPARES_CASE)/wce_top.spares.tcl $(PNR) -log build/ci/metal_spares/8_metal.log flow/eco_metal.tcl \
+	  > /dev/null,build/ci/metal_spares/8_metal.log,$(SPARES_CASE)/expected.txt)

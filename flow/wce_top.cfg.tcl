@@ -167,3 +167,13 @@ set spare_islands {
     {2950 1390} {3650 1390} {4160 1430}
     {540 9} {1620 9} {2700 9} {3780 9}
 }
+
+# metal-only ECO of release 1.2 (flow/eco_metal.tcl): the changed nets route on
+# Metal1 to the top layer named here. Metal4, then Metal5, are opened only where a
+# run at Metal3 has shown that the changed nets cannot be routed without them
+set metal_bottom_layer Metal1
+set metal_top_layer Metal3
+# every other net with wiring is held as special wires while the routers run
+set metal_hold_unchanged 1
+# the track report looks this far (um) beyond each changed net's pins
+set metal_track_margin 2.0
