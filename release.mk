@@ -31,6 +31,41 @@ $(REL10)/check.txt: $(REL10)/built.txt eco/release-1.0.sha256
 
 $(REL10_FILES): $(REL10)/check.txt
 
+# release 1.1 rebuilt from its own commit: the start database of a later ECO at the top
+RELEASE_1_1 := a9aa6abb3f000ad7ace48ef61165a4ad175b42ad
+REL11 := build/release-1.1
+REL11_THREADS := 8
+REL11_FILES := $(addprefix $(REL11)/build/wce_top/,7_eco.odb 7_eco.def 7_eco.v 1_synth.v scan_chains.tsv \
+  reports/eco_changes_1.1.txt)
+
+.PHONY: release-1.1
+release-1.1: $(REL11)/check.txt
+
+$(REL11)/src/Makefile:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || { echo "release-1.1: FAIL (commit $(RELEASE_1_1)" \
+	  "is not in this clone's history, which a shallow clone lacks; a later top is an ECO on its database)"; exit 1; }
+	rm -rf $(REL11)/src && mkdir -p $(REL11)/src $(REL11)/build
+	git archive $(RELEASE_1_1) | tar -x -C $(REL11)/src
+	ln -sfn ../build $(REL11)/src/build
+
+# The release commit builds its own partition and reads release 1.0 through a link
+# to the checked rebuild above. Its make takes that check as old (-o), so that a
+# check written later rebuilds neither 1.0 nor the 1.1 top there.
+$(REL11)/built.txt: $(REL11)/src/Makefile $(REL10)/check.txt
+	rm -rf $(REL11)/build/release-1.0 && ln -s ../../release-1.0 $(REL11)/build/release-1.0
+	$(MAKE) -C $(REL11)/src top-eco top-synth THREADS=$(REL11_THREADS) CPUS=$(CPUS) -o build/release-1.0/check.txt \
+	  > $(REL11)/build.log 2>&1 \
+	  || { tail -20 $(REL11)/build.log; echo "release-1.1: FAIL (the release commit did not build, $(REL11)/build.log)"; exit 1; }
+	echo $(RELEASE_1_1) > $@
+
+$(REL11)/check.txt: $(REL11)/built.txt eco/release-1.1.sha256
+	@cd $(REL11)/build && grep -v '^#' $(CURDIR)/eco/release-1.1.sha256 | sha256sum -c - > ../check.log 2>&1 \
+	  || { cat ../check.log; echo "release-1.1: FAIL (the rebuild differs from the released layout)"; exit 1; }
+	@cp $(REL11)/check.log $@
+	@echo "release-1.1: PASS ($$(grep -c ': OK' $@) files equal to the release)"
+
+$(REL11_FILES): $(REL11)/check.txt
+
 # the 1.1 top: the released top, patched by the ECO in two stages
 build/wce_top/6_final.odb: $(REL10)/check.txt
 	@mkdir -p build/wce_top/reports
