@@ -12,3 +12,6 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS)
 # dropped or defaulted setting, into a failed run
 PNR = $(PINNED) laypnr -threads $(THREADS) -no_splash --no-guess -exit
 PNR_ENV = STAGE_HOOK=tools/run_checks.tcl
+
+# mapping of a metal-only ECO onto the spare cell types; eco_spares.py sets its input and output
+SPARE_MAP = $(PINNED) gatesyn tools/spare_map.tcl
