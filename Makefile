@@ -22,7 +22,7 @@ TARGET_6_final := eco
 
 # the routed database that each level hands off. Every rule that reads the top's final
 # layout takes its stage from TOP_FINAL, so that a stage after the ECO changes only this
-TOP_FINAL := 7_eco
+TOP_FINAL := 8_metal
 FINAL_wce_pgroup := 6_final
 FINAL_wce_top = $(TOP_FINAL)
 final = $(FINAL_$(1))

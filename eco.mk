@@ -3,7 +3,7 @@
 # patch
 OLD_FINAL ?= build/release-1.0/build/wce_top/6_final.v
 OLD_SYNTH ?= build/release-1.0/build/wce_top/1_synth.v
-NEW_SYNTH ?= build/wce_top/1_synth.v
+NEW_SYNTH ?= build/release-1.1/build/wce_top/1_synth.v
 ECO_DIR := eco/release-1.1
 ECO_PATCH := $(ECO_DIR)/wce_top.patch.tcl
 ECO_SUMMARY := $(ECO_DIR)/wce_top.patch.txt
@@ -47,3 +47,58 @@ eco-patch-equiv-selftest: $(ECO_PATCH) $(OLD_FINAL) scripts/eco_patch.py
 	  || { echo "$@: FAIL (the case does not apply)"; exit 1; }
 	@$(call rejects,$@,$(EQUIV_TOP_ECO) $(EQUIV) $(VERIF)/eco_bad/equiv $(VERIF)/eco_bad/wce_top.v \
 	  > $(VERIF)/eco_bad/equiv.log,$(VERIF)/eco_bad/equiv.log,$(ECO_CASE)/expected.txt)
+
+# metal-only ECO of the top, release 1.1 to 1.2: the change between the 1.1 top and
+# the 1.2 synthesis, built from the 1.1 top's spare cells
+SPARES_FINAL := build/release-1.1/build/wce_top/7_eco
+SPARES_SYNTH := build/release-1.1/build/wce_top/1_synth.v
+SPARES_DIR := eco/release-1.2
+SPARES_BUILD := build/eco/release-1.2
+SPARES_WORK := build/eco/spares_work
+SPARES_FILES := wce_top.spares.tcl wce_top.spares.txt scan_chains.tsv
+SPARES_CELLS = $(ECO_CELLS)
+
+.PHONY: eco-spares eco-spares-equiv eco-spares-equiv-selftest
+
+# the clock leaves of the 1.1 top with their arrival, from which a new register's leaf is chosen
+$(SPARES_WORK)/clock_leaves.tsv: $(SPARES_FINAL).odb flow/eco_leaves.tcl $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
+	@mkdir -p $(SPARES_WORK)
+	$(call stage_env,wce_top,eco_leaves) BUILD_DIR=$(SPARES_WORK) LEAVES_DB=$(SPARES_FINAL).odb LEAVES_OUT=$@ \
+	  $(PNR) -log $(SPARES_WORK)/leaves.log flow/eco_leaves.tcl > /dev/null || { tail -5 $(SPARES_WORK)/leaves.log; exit 1; }
+
+# the committed script must be the one that these netlists give; ECO_UPDATE=1 writes it
+eco-spares: $(SPARES_FINAL).v $(SPARES_SYNTH) build/wce_top/1_synth.v $(SPARES_WORK)/clock_leaves.tsv \
+  scripts/eco_spares.py scripts/eco_patch.py tools/spare_map.tcl
+	@mkdir -p $(SPARES_BUILD)
+	@python3 scripts/eco_spares.py --old-final $(SPARES_FINAL).v --old-synth $(SPARES_SYNTH) \
+	  --new-synth build/wce_top/1_synth.v --def $(SPARES_FINAL).def --chains $(dir $(SPARES_FINAL))scan_chains.tsv \
+	  --leaves $(SPARES_WORK)/clock_leaves.tsv --map-command "$(SPARE_MAP) > $(SPARES_WORK)/map.log 2>&1" \
+	  --work $(SPARES_WORK)/map --script $(SPARES_BUILD)/wce_top.spares.tcl \
+	  --summary $(SPARES_BUILD)/wce_top.spares.txt --chains-out $(SPARES_BUILD)/scan_chains.tsv $(SPARES_CELLS) \
+	  || { echo "$@: FAIL (no script)"; exit 1; }
+	@if [ "$(ECO_UPDATE)" = 1 ]; then mkdir -p $(SPARES_DIR) && \
+	  for file in $(SPARES_FILES); do cp $(SPARES_BUILD)/$$file $(SPARES_DIR)/$$file; done; fi
+	@for file in $(SPARES_FILES); do \
+	  cmp -s $(SPARES_BUILD)/$$file $(SPARES_DIR)/$$file || { diff $(SPARES_DIR)/$$file $(SPARES_BUILD)/$$file | head -20; \
+	  echo "$@: FAIL ($(SPARES_DIR)/$$file is not what these netlists give)"; exit 1; }; done
+	@echo "$@: PASS"
+
+# equivalence of the 1.1 routed netlist with the spares connected, and the 1.2 RTL
+spares_apply = python3 scripts/eco_spares.py apply --netlist $(SPARES_FINAL).v --script $(1) --output $(2) $(SPARES_CELLS)
+eco-spares-equiv: $(SPARES_DIR)/wce_top.spares.tcl $(SPARES_FINAL).v scripts/eco_spares.py
+	@mkdir -p $(VERIF)/spares
+	@$(call spares_apply,$(SPARES_DIR)/wce_top.spares.tcl,$(VERIF)/spares/wce_top.v) \
+	  || { echo "$@: FAIL (the script does not apply)"; exit 1; }
+	@$(call verdict,$@,$(EQUIV_TOP_ECO) $(EQUIV) $(VERIF)/spares/equiv $(VERIF)/spares/wce_top.v)
+
+# the proof must fail once one input of a used spare is moved to the wrong net
+SPARES_EQUIV_CASE := tests/cases/spares_moved_input
+eco-spares-equiv-selftest: $(SPARES_DIR)/wce_top.spares.tcl $(SPARES_FINAL).v scripts/eco_spares.py
+	@mkdir -p $(VERIF)/spares_bad
+	@sed -f $(SPARES_EQUIV_CASE)/script.sed $(SPARES_DIR)/wce_top.spares.tcl > $(VERIF)/spares_bad/wce_top.spares.tcl && \
+	  ! cmp -s $(VERIF)/spares_bad/wce_top.spares.tcl $(SPARES_DIR)/wce_top.spares.tcl \
+	  || { echo "$@: FAIL (the edit changed nothing)"; exit 1; }
+	@$(call spares_apply,$(VERIF)/spares_bad/wce_top.spares.tcl,$(VERIF)/spares_bad/wce_top.v) \
+	  || { echo "$@: FAIL (the case does not apply)"; exit 1; }
+	@$(call rejects,$@,$(EQUIV_TOP_ECO) $(EQUIV) $(VERIF)/spares_bad/equiv $(VERIF)/spares_bad/wce_top.v \
+	  > $(VERIF)/spares_bad/equiv.log,$(VERIF)/spares_bad/equiv.log,$(SPARES_EQUIV_CASE)/expected.txt)

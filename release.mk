@@ -170,7 +170,7 @@ drc-markers-selftest:
 
 # release 1.2: a metal-only ECO on the 1.1 top, made from its spare cells by the
 # script in ECO_SPARES. METAL_START is the routed 1.1 top, with its DEF beside it
-METAL_START ?= build/wce_top/7_eco.odb
+METAL_START ?= $(REL11)/build/wce_top/7_eco.odb
 METAL_START_DEF = $(METAL_START:.odb=.def)
 ECO_SPARES ?= eco/release-1.2/wce_top.spares.tcl
 METAL_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -191,11 +191,8 @@ build/wce_top/8_metal.odb: $(METAL_START) $(ECO_SPARES) flow/eco_metal.tcl flow/
 	  build/wce_top/reports/8_metal_diff.rpt) > build/wce_top/reports/8_metal_diff.log \
 	  || { cat build/wce_top/reports/8_metal_diff.log; rm -f $@; exit 1; }
 	@tail -1 build/wce_top/reports/8_metal_diff.log
+	cp $(SPARES_DIR)/scan_chains.tsv build/wce_top/scan_chains.tsv
 build/wce_top/8_metal.def build/wce_top/8_metal.v: build/wce_top/8_metal.odb
-build/wce_top/8_metal.gds: build/wce_top/8_metal.odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_wce_top))
-	$(call stream_gds,wce_top,build/wce_top/8_metal.def,$@,build/wce_top/reports/8_metal_gds.log)
-	@tail -1 build/wce_top/reports/8_metal_gds.log
-
 # the 1.1 and 1.2 DEFs compared net by net: only the changed nets may differ
 metal-diff: build/wce_top/8_metal.odb
 	@$(call metal_diff,$(METAL_START_DEF),build/wce_top/8_metal.def,build/wce_top/reports/8_metal_changed_nets.txt,\

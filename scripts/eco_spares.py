@@ -109,6 +109,27 @@ def bdd_support(bdd, node):
     return found
 
 
+def roll_back(bdd, mark):
+    """Forget the nodes made since mark, after a comparison grew past the limit."""
+    del bdd.nodes[mark:]
+    bdd.unique = {key: index for key, index in bdd.unique.items() if index < mark}
+    bdd.cache = {}
+
+
+def bdd_size(bdd, node, memo):
+    if node not in memo:
+        seen = set()
+        stack = [node]
+        while stack:
+            current = stack.pop()
+            if current in (0, 1) or current in seen:
+                continue
+            seen.add(current)
+            stack += list(bdd.nodes[current][1:])
+        memo[node] = len(seen)
+    return memo[node]
+
+
 def forward_cone(netlist, net):
     """Nets driven through gates from net, and the endpoints (NAME/PIN or output port) that they reach."""
     nets = set()
@@ -211,7 +232,12 @@ def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, share
 
     # the few candidates that separate most on their own, then their small sets
     def score(value):
-        left = split_classes(bdd, refine(bdd, pending, value), on, off)
+        mark = len(bdd.nodes)
+        try:
+            left = split_classes(bdd, refine(bdd, pending, value), on, off)
+        except ep.BddLimit:
+            roll_back(bdd, mark)
+            return float("inf")
         return sum(min(density(bdd, bdd.conjoin(part, on), memo), density(bdd, bdd.conjoin(part, off), memo))
                    / max(density(bdd, part, memo), 1e-300) for part in left)
     ranked = sorted(range(len(candidates)),
@@ -222,10 +248,15 @@ def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, share
     for size in range(1, min(3, widest - len(cut)) + 1):
         for chosen in itertools.combinations(shortlist, size):
             left = pending
-            for _, value in chosen:
-                left = split_classes(bdd, refine(bdd, left, value), on, off)
-                if not left:
-                    break
+            mark = len(bdd.nodes)
+            try:
+                for _, value in chosen:
+                    left = split_classes(bdd, refine(bdd, left, value), on, off)
+                    if not left:
+                        break
+            except ep.BddLimit:
+                roll_back(bdd, mark)
+                continue
             if not left:
                 return drop_unneeded(bdd, on, off, cut + [net for net, _ in chosen], dict(start + candidates),
                                      keep=[start[0][0]])
@@ -235,7 +266,12 @@ def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, share
             return None
         best = None
         for index, (net, value) in enumerate(remaining):
-            left = split_classes(bdd, refine(bdd, pending, value), on, off)
+            mark = len(bdd.nodes)
+            try:
+                left = split_classes(bdd, refine(bdd, pending, value), on, off)
+            except ep.BddLimit:
+                roll_back(bdd, mark)
+                continue
             score = (openness(bdd, left, on, off, memo), len(left))
             if best is None or score < best[0]:
                 best = (score, index, left)
@@ -398,6 +434,7 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--bdd-limit", type=int, default=2000000)
     parser.add_argument("--widest", type=int, default=9, help="most nets in one cut")
+    parser.add_argument("--largest", type=int, default=2000, help="most diagram nodes of a cut net")
     parser.add_argument("--widest-cone", type=int, default=16, help="most inputs behind a net that is replaced")
     parser.add_argument("--depth", type=int, default=6, help="gate levels searched for cut nets")
     parser.add_argument("--leaf-distance", type=float, default=150.0,
@@ -517,7 +554,38 @@ def run(args):
             values[net] = functions.of_routed(net)
         except ep.BddLimit:
             continue
+    # a register, port or macro output that a new function reads and that no net of the
+    # pool carries yet (a synchronized reset read as data, say) joins the pool
+    known = {value for value in values.values()}
+    for endpoint, name, pin, net, routed in targets:
+        if name in final.pins:
+            for reset_pin in sorted(final.masters[name].reset_pins):
+                reset_net = final.pins[name].get(reset_pin)
+                if reset_net is not None and not ep.is_constant(reset_net) and reset_net not in values:
+                    value = functions.of_routed(reset_net)
+                    if value not in known:
+                        known.add(value)
+                        values[reset_net] = value
+                        pool.append(reset_net)
+    for endpoint, name, pin, net, routed in targets:
+        for leaf in sorted(bdd_support(bdd, functions.of_new(net))):
+            kind, _, rest = leaf.partition(":")
+            owner, _, owner_pin = rest.rpartition("/")
+            if kind == "in":
+                routed_net = rest
+            elif kind in ("reg", "box") and owner in final.pins and owner not in new_registers:
+                routed_net = final.pins[owner].get(owner_pin)
+            else:
+                continue
+            if routed_net is None or routed_net in values:
+                continue
+            value = functions.of_routed(routed_net)
+            if value not in known:
+                known.add(value)
+                values[routed_net] = value
+                pool.append(routed_net)
     starts = [(f"reg:{register}", new_variables[register]) for register in new_registers]
+    size_memo = {}
     outputs = []
     shared_nets = set()
     debug = os.environ.get("SPARES_DEBUG")
@@ -529,7 +597,8 @@ def run(args):
         near = fan_in(final, routed, args.depth) if routed is not None else []
         order = near + [net for net in pool if net not in set(near)]
         candidates = [(net, values[net]) for net in order
-                      if net in values and net != routed and net not in excluded]
+                      if net in values and net != routed and net not in excluded
+                      and bdd_size(bdd, values[net], size_memo) <= args.largest]
         cut = choose_cut(bdd, on, off, start, candidates, args.widest, shared=frozenset(shared_nets))
         if debug and cut is None and os.environ.get("SPARES_PROBE"):
             probe = [routed] + os.environ["SPARES_PROBE"].split(",")

@@ -8,33 +8,40 @@ patience = 4
 # the top's final stage; make signoff passes its own TOP_FINAL with -D top_final=
 [vars]
 partition = "build/wce_pgroup"
-top_final = "7_eco"
+top_final = "8_metal"
 
 [files]
 synth = "build/wce_top/1_synth.v"
 def = "build/wce_top/$top_final.def"
 gds = "build/wce_top/$top_final.gds"
 
-# release 1.1 is an ECO on the released top: no released cell moves or goes, and the
-# outline, the ports and their pins and order stay as released
+# release 1.2 is a metal-only ECO on the released 1.1 top: every cell and fill cell
+# stays where 1.1 put it, and the outline, the ports and their pins and order stay as
+# released. The clock tree is not kept, because two spare flip-flops join leaves of the
+# pclk tree as new sinks. Only Metal1 to Metal3 and their vias may change
 [frozen]
-start = "build/release-1.0/build/wce_top/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports"]
+start = "build/release-1.1/build/wce_top/7_eco.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
-# the committed ECO patch and its summary are the ones that the netlists give
+# the committed spare script, its summary and the chains are the ones that the netlists give
 [[rebuilt]]
-committed = "eco/release-1.1/wce_top.patch.*"
-built = "build/eco/wce_top.patch.*"
+committed = "eco/release-1.2/*"
+built = "build/eco/release-1.2/*"
 
-# targets of the ECO: the released top's slack of run r15 holds, and no released cell
-# moves or goes
+# targets of the ECO: the 1.1 top's slack of run r21 holds, and no cell is added, moved
+# or removed
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.420
+min = 0.441
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.091
+min = 0.093
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
