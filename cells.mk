@@ -12,7 +12,11 @@ build/wce_top/6_final.def: build/wce_top/6_final.odb
 CELL_LEFS_wce_pgroup = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CELL_LEFS_wce_top = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PG_LEF)
-placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
+# the spares that each release used, as RELEASE=FILE, FILE being the release's ECO
+# script or a list of spare names; a later release adds its own
+SPARES_USED_wce_top ?= 1.1=eco/release-1.1/wce_top.patch.tcl
+placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) $(addprefix --spares-used ,$(SPARES_USED_$(1))) \
+  --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
 
 .PHONY: placed-cells placed-cells-selftest
 placed-cells: $(PG_FINAL_DEF) $(TOP_FINAL_DEF) $(PG_LEF)
@@ -24,13 +28,18 @@ placed-cells: $(PG_FINAL_DEF) $(TOP_FINAL_DEF) $(PG_LEF)
 	echo "placed-cells: tables in $(CELLS)"
 
 # a tree builder buffer that also drives data, a buffer of no named step and a
-# register without scan
+# register without scan; and a connected spare that no list names, a listed spare
+# still tied off and a listed spare that is not placed
 CELL_CASE := tests/cases/placed_cells_unknown
+SPARE_CASE := tests/cases/placed_cells_spares
 ci: placed-cells-selftest
 placed-cells-selftest:
 	@mkdir -p $(CELLS)/bad
 	@$(call rejects,$@,python3 scripts/placed_cells.py --def $(CELL_CASE)/case.def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef > $(CELLS)/bad/case.txt,$(CELLS)/bad/case.txt,$(CELL_CASE)/expected.txt)
+	@$(call rejects,$@ spares,python3 scripts/placed_cells.py --def $(SPARE_CASE)/case.def \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --spares-used 1.2=$(SPARE_CASE)/used.txt > $(CELLS)/bad/spares.txt,\
+	  $(CELLS)/bad/spares.txt,$(SPARE_CASE)/expected.txt)
 
 # congestion pictures, each level's routed DEF routed again globally in OpenROAD
 # with the routing stage's layers and adjustments, one thread a level

@@ -12,6 +12,7 @@ release 1.0, closed in release 1.1, and rows H1 to H11 those of the review
 of the 1.1 change (interface revision 1.1 and the plan's functional ECO),
 made against the requirements and those documents only. Row H12 is a
 finding on the first build of release 1.1 (run r19), analysed in run r20.
+Rows J1 to J4 are the findings of the review of release 1.1 as built.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -357,13 +358,15 @@ Santiam-WCE release 1.0, Open items.
      - No level has spare cells, so a late logic fix needs a new layout of
        the level, not a metal-only change.
      - medium
-     - The ECO of release 1.1 places 15 spare islands of 11 cells over the
-       top's cell area, inputs tied and outputs open, with the mix and
-       places given in Santiam-WCE design plan, Functional ECO and spare
-       cells. The partitions, which are not laid out again in 1.1, have
-       none: open until their next layout.
+     - The ECO of release 1.1 places 19 spare islands of 11 cells over the
+       top's cell area, each with a scan flop (``sg13g2_sdfrbpq_1``, rows
+       H8 and H9), inputs tied and outputs open, with the mix and places
+       given in Santiam-WCE design plan, Functional ECO and spare cells.
+       The partitions, which are not laid out again in 1.1, have none:
+       open until their next layout.
      - Top sign-off structure and frozen checks (run r21); the pictures
-       of run r21 mark the islands
+       of run r21 mark the islands, and the top's placed-cell table of run
+       r21 counts 209 spares placed and none used
    * - G2
      - The README set 39,869 logic cells against the planned "about 70,000
        placed cells", while sign-off counts 13,866 placed cells in each
@@ -550,3 +553,21 @@ Santiam-WCE release 1.0, Open items.
        wiring that the ECO lays beside the clock nets.
      - Run r20 compares the settings; ``make clock-skew`` and ``make
        flat-timing`` in run r21
+   * - J1
+     - The design plan (Functional ECO and spare cells) and row G1 gave 15
+       spare islands, each with a plain ``sg13g2_dfrbpq_1``. The top's
+       configuration places 19 islands with ``sg13g2_sdfrbpq_1`` (rows H8
+       and H9, run r21), and no table said how many spares a layout holds
+       or which of them a release has used.
+     - medium
+     - The plan and row G1 give the 19 islands, their places and the scan
+       flop. No other document gave 15 islands or the plain flop. The
+       placed-cell table counts the spares placed by cell and those that
+       each release used, read from the release's ECO script or a list of
+       spare names (``SPARES_USED_wce_top`` in ``cells.mk``). It fails where
+       a spare is connected and no list names it, where a listed spare is
+       still tied off, and where a listed spare is not placed.
+     - The top's placed-cell table of run r21, made again from the same
+       layout with the spare count: 209 spares in 19 islands, none used
+       by 1.1;
+       ``placed-cells-selftest`` rejects ``tests/cases/placed_cells_spares``

@@ -690,12 +690,14 @@ and hold slack no worse than the released top's and no released cell moved
 or removed.
 
 The same stage places spare cells for later metal-only changes. Each island
-holds the cells that a small logic fix needs: an inverter, the two
+holds the 11 cells that a small logic fix needs: inverters, the two
 two-input gates from which any function can be built, an AND-OR and an
 OR-AND gate for a gated term, a multiplexer for a select, a buffer for a
-long or loaded net, and a flip-flop with reset for a missing state bit. The
-gates are of drive strength 2 where the library has it, because a spare
-drives a longer wire than the cell it stands in for.
+long or loaded net, and a scan flip-flop with reset for a missing state
+bit. The flop is a scan flop, so that a fix that uses it can stitch it into
+a chain and add no register outside scan. The gates are of drive strength 2
+where the library has it, because a spare drives a longer wire than the
+cell it stands in for.
 
 =====================  ======  ============================
 Cell                   Count   Use
@@ -707,18 +709,37 @@ Cell                   Count   Use
 ``sg13g2_o21ai_1``     1       OR-AND term
 ``sg13g2_mux2_2``      1       select
 ``sg13g2_buf_4``       1       long or loaded net
-``sg13g2_dfrbpq_1``    1       state bit with reset
+``sg13g2_sdfrbpq_1``   1       state bit with reset, scan
 =====================  ======  ============================
 
 Every input of a spare is tied low through a tie cell of its own spare, and
-every output is left open. The names start with ``spare_``. Fifteen islands
-stand over the top's cell area. Twelve form a grid of six columns 450 um
-apart at 250 um row spacing in the band north of the partitions and west of
-the log RAMs, where most of the top's logic stands, so that no cell there
-is more than about 340 um from an island. Two stand in the 72 um band
-below the log RAMs and one below the keep-out in the north-east corner.
-The partitions have no spare cells in release 1.1, because they are not
-laid out again. They get islands at their next layout.
+every output is left open. The flop's scan inputs, clock and reset are tied
+in the same way. The names start with ``spare_``, and ``spare_N_K`` is cell
+K of island N. Nineteen islands stand over the top's cell area, 209 spare
+cells and their 209 tie cells in all:
+
+========  ============================  ==========================================
+Islands   Centres (um)                  Area
+========  ============================  ==========================================
+0 to 5    x = 200 to 2,450, y = 1,450   band north of the partitions, west of the
+                                        log RAMs
+6 to 11   x = 200 to 2,450, y = 1,700   the same band
+12, 13    x = 2,950 and 3,650,          band below the log RAMs
+          y = 1,390
+14        x = 4,160, y = 1,430          below the keep-out, north-east corner
+15 to 18  x = 540 + 1,080k, y = 9       port rows below the partitions, one below
+                                        each partition
+========  ============================  ==========================================
+
+The twelve islands of the north band form a grid of six columns 450 um
+apart and two rows 250 um apart, where most of the top's logic stands, so
+that no cell there is more than about 340 um from an island. The islands in
+the port rows serve the south-edge port buffers, which were 1,334 um from
+the nearest island without them. The centres are set in the top's
+configuration, and the placed-cell table of each layout counts the spares
+placed and those that each release used (release 1.1 used none). The
+partitions have no spare cells in release 1.1, because they are not laid out
+again. They get islands at their next layout.
 
 Routing layers
 --------------

@@ -51,7 +51,9 @@ its result. r17's figures are the flow's, from the ECO's closing check;
 its first row's hold is sign-off's. r18's and r22's DRC counts are of
 markers inside the kit's table RAMs, which those runs read. r19 is the first
 build of release 1.1, superseded by r21; r20's figures are the flow's, from
-the closing check of the committed guard setting.
+the closing check of the committed guard setting. The top's cell table of
+r21 was made again from r21's layout when the spare count was added to it,
+and only that section changed.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

@@ -107,6 +107,25 @@ no load              sg13g2_o21ai_1                            7       63.50
 no load              sg13g2_or4_1                              1       14.52
 ===================  ====================================  =====  ==========
 
+Spare cells, in 19 islands, and those that each release used:
+
+================  ======  ===========  ====
+Cell              Placed  Used by 1.1  Free
+================  ======  ===========  ====
+sg13g2_a21oi_2        19            0    19
+sg13g2_buf_4          19            0    19
+sg13g2_inv_2          38            0    38
+sg13g2_mux2_2         19            0    19
+sg13g2_nand2_2        38            0    38
+sg13g2_nor2_2         38            0    38
+sg13g2_o21ai_1        19            0    19
+sg13g2_sdfrbpq_1      19            0    19
+================  ======  ===========  ====
+spare cells          209            0   209
+================  ======  ===========  ====
+
+The islands' tie cells (209 sg13g2_tielo) are counted with the spares above and not here.
+
 Cells whose outputs reach no pin:
 
 - _06833_ sg13g2_inv_1

@@ -334,6 +334,67 @@ def classify(layout, instance):
     return 'logic', 'synthesis gates'
 
 
+SPARE = re.compile(r'^spare_(\d+)_(\d+)$')
+SPARE_TIE = re.compile(r'^spare_(\d+)_tie_\d+$')
+
+
+def read_used(argument):
+    # RELEASE=FILE, where FILE is the release's ECO script or a list of spare names
+    release, separator, path = argument.partition('=')
+    if not separator or not release or not path:
+        raise Failure('--spares-used takes RELEASE=FILE, not %s' % argument)
+    with open(path) as handle:
+        return release, set(re.findall(r'\bspare_\d+_\d+\b', handle.read().replace('\\', '')))
+
+
+def spare_connected(layout, instance):
+    # a spare is connected once a net on any of its pins reaches a cell other than the
+    # spare itself and its island's tie cells
+    island = SPARE.match(instance).group(1)
+    own = re.compile(r'^spare_%s_tie_\d+$' % island)
+    for pin in layout.master(instance)['pins']:
+        for other, _ in layout.nets.get(layout.net_of.get((instance, pin)), []):
+            if other != instance and not own.match(other):
+                return True
+    return False
+
+
+def spare_table(layout, used):
+    # placed, used by each release and free, by master; the tie cells are counted apart
+    placed = collections.Counter()
+    ties = collections.Counter()
+    islands = set()
+    names = {}
+    for instance, (master, _) in layout.components.items():
+        if SPARE.match(instance):
+            placed[master] += 1
+            islands.add(SPARE.match(instance).group(1))
+            names[instance] = master
+        elif SPARE_TIE.match(instance):
+            ties[master] += 1
+    problems = []
+    for release, listed in used:
+        for name in sorted(listed - set(names)):
+            problems.append('%s is used by %s and is no spare of this layout' % (name, release))
+    listed_any = set().union(*(listed for _, listed in used)) if used else set()
+    for name in sorted(names):
+        connected = spare_connected(layout, name)
+        if connected and name not in listed_any:
+            problems.append('%s is connected in the layout and used by no listed release' % name)
+        if not connected and name in listed_any:
+            problems.append('%s is listed as used and is still unconnected in the layout' % name)
+    rows = []
+    for master in sorted(placed):
+        counts = [sum(1 for name in listed if names.get(name) == master) for _, listed in used]
+        free = placed[master] - sum(1 for name in listed_any if names.get(name) == master)
+        rows.append([master, number(placed[master])] + [number(count) for count in counts] + [number(free)])
+    total_used = [number(sum(1 for name in listed if name in names)) for _, listed in used]
+    total_free = len(names) - len(listed_any & set(names))
+    rows += [None, ['spare cells', number(len(names))] + total_used + [number(total_free)]]
+    header = ['Cell', 'Placed'] + ['Used by %s' % release for release, _ in used] + ['Free']
+    return header, rows, len(islands), problems, placed, ties, names
+
+
 def number(value, digits=0):
     return '{:,.{}f}'.format(value, digits)
 
@@ -362,11 +423,13 @@ def main():
     parser.add_argument('--tsv')
     parser.add_argument('--rst')
     parser.add_argument('--allow-unclassified', action='store_true')
+    parser.add_argument('--spares-used', action='append', default=[], metavar='RELEASE=FILE')
     arguments = parser.parse_args()
 
     try:
         masters = read_lef(arguments.lef)
         design, components, nets = read_def(arguments.def_file)
+        used = [read_used(argument) for argument in arguments.spares_used]
     except (OSError, Failure) as error:
         print('placed cells: %s' % error)
         return 2
@@ -412,6 +475,19 @@ def main():
             rst_table(('Kind', 'Cells', 'Area (um2)'), apart), '',
             'By source:', '',
             rst_table(('Function', 'Source', 'Cells', 'Area (um2)'), detail)]
+    spare_header, spare_rows, islands, spare_problems, spares_placed, spare_ties, spare_names = spare_table(layout, used)
+    if spare_names:
+        text += ['', 'Spare cells, in %d island%s, and those that each release used:' % (
+                     islands, '' if islands == 1 else 's'), '',
+                 rst_table(spare_header, spare_rows)]
+        if spare_ties:
+            text += ['', 'The islands\' tie cells (%s) are counted with the spares above and not here.' % ', '.join(
+                '%s %s' % (number(count), master) for master, count in sorted(spare_ties.items()))]
+    elif used:
+        text += ['', 'No spare cells are placed.']
+    if spare_problems:
+        text += ['', 'Spare cells that the lists of used spares do not match:', '']
+        text += ['- ' + line for line in spare_problems]
     if unloaded:
         text += ['', 'Cells whose outputs reach no pin:', '']
         text += ['- ' + line for line in unloaded]
@@ -432,9 +508,16 @@ def main():
                         handle.write('%s\t%s\t%s\t%d\t%.4f\n' % (design, function, source, count,
                                                                    source_areas[row, source]))
             handle.write('%s\tplaced cells\tall\t%d\t%.4f\n' % (design, placed, placed_area))
+            for master, count in sorted(spares_placed.items()):
+                handle.write('%s\tspares placed\t%s\t%d\t\n' % (design, master, count))
+            for release, listed in used:
+                handle.write('%s\tspares used by %s\tall\t%d\t\n' % (design, release, len(listed & set(spare_names))))
 
     if unclassified and not arguments.allow_unclassified:
         print('placed cells %s: FAIL, %d unclassified cells' % (design, len(unclassified)))
+        return 1
+    if spare_problems:
+        print('placed cells %s: FAIL, %d spare cells against the lists of used spares' % (design, len(spare_problems)))
         return 1
     print('placed cells %s: %d placed, %d unclassified' % (design, placed, len(unclassified)))
     return 0
