@@ -108,6 +108,49 @@ build/flow/clock_neighbours.txt: build/wce_top/7_eco.odb $(REL10)/build/wce_top/
 	@python3 scripts/clock_neighbours.py --before $(REL10)/build/wce_top/6_final.def \
 	  --after build/wce_top/7_eco.def --report $@
 
+# the top's clock leaf nets that grew between two layouts, with their sinks' slew and
+# arrival on the flat block at the slow corner. Each top layout is extracted as
+# flat-parasitics does (LEAVES_SIGNOFF_* may name a sign-off run's parasitics, which
+# are taken when newer than the layout); the partition's layout is shared
+LEAVES := build/clock_leaves
+LEAVES_BEFORE_DEF ?= $(REL10)/build/wce_top/6_final.def
+LEAVES_AFTER_DEF ?= build/wce_top/$(TOP_FINAL).def
+LEAVES_PG_DEF ?= build/wce_pgroup/6_final.def
+LEAVES_SIGNOFF_BEFORE ?= none
+LEAVES_SIGNOFF_AFTER ?= none
+LEAVES_SIGNOFF_PG ?= build/signoff/wce_pgroup/parasitics
+LEAVES_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+leaves_parasitics = python3 scripts/flat_parasitics.py --level $(1) --def $(2) --netlist $(basename $(2)).v \
+  $(addprefix --lef ,$(PARASITIC_LEFS) $(5)) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
+  --signoff $(3) --out $(LEAVES)/inputs/$(4) --openroad "taskset -c $(FLAT_CPUS) timeout 20m openroad -threads 1"
+LEAVES_TOP_LEFS = $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/lef/$(macro).lef) $(dir $(LEAVES_PG_DEF))wce_pgroup.lef
+$(foreach side,before after,$(eval LEAVES_$(side)_NETLISTS = $(LEAVES)/inputs/wce_pgroup/final.v \
+  $(LEAVES)/inputs/$(side)/final.v))
+$(foreach side,before after,$(eval LEAVES_$(side)_TOP = wce_top))
+$(foreach side,before after,$(eval LEAVES_$(side)_SDC = $(BLOCK_SDC)))
+$(foreach side,before after,$(eval LEAVES_$(side)_SPEF_slow = - $(LEAVES)/inputs/$(side)/$(FLAT_RC_slow).spef \
+  $(foreach instance,$(FLAT_PARTITIONS),$(instance) $(LEAVES)/inputs/wce_pgroup/$(FLAT_RC_slow).spef)))
+leaves_timing = $(call flat_run,slow,clock_leaves,$(LEAVES)/$(1).tsv,LEAVES_$(1)) \
+  || { tail -n 3 $(LEAVES)/$(1).tsv.log; echo "clock-leaves: FAIL (timing $(1))"; exit 1; }; \
+  tail -n 1 $(LEAVES)/$(1).tsv.log
+
+.PHONY: clock-leaves
+clock-leaves:
+	@mkdir -p $(LEAVES)
+	@$(call leaves_parasitics,wce_pgroup,$(LEAVES_PG_DEF),$(LEAVES_SIGNOFF_PG),wce_pgroup,$(GDS_LEFS_wce_pgroup)) \
+	  || { echo "$@: FAIL (no partition parasitics)"; exit 1; }
+	@$(call leaves_parasitics,wce_top,$(LEAVES_BEFORE_DEF),$(LEAVES_SIGNOFF_BEFORE),before,$(LEAVES_TOP_LEFS)) \
+	  || { echo "$@: FAIL (no parasitics before)"; exit 1; }
+	@$(call leaves_parasitics,wce_top,$(LEAVES_AFTER_DEF),$(LEAVES_SIGNOFF_AFTER),after,$(LEAVES_TOP_LEFS)) \
+	  || { echo "$@: FAIL (no parasitics after)"; exit 1; }
+	@$(call leaves_timing,before)
+	@$(call leaves_timing,after)
+	@python3 scripts/clock_leaves.py --before-def $(LEAVES)/inputs/before/final.def --before-sinks $(LEAVES)/before.tsv \
+	  --after-def $(LEAVES)/inputs/after/final.def --after-sinks $(LEAVES)/after.tsv $(addprefix --lef ,$(LEAVES_LEFS)) \
+	  --report $(LEAVES)/clock_leaves.txt --tsv $(LEAVES)/clock_leaves.tsv > /dev/null
+	@head -n 4 $(LEAVES)/clock_leaves.txt
+
 # the release run's tables and pictures copied into runs/ for a commit, under the
 # run's name
 RELEASE_RUN ?= r21

@@ -571,3 +571,18 @@ Santiam-WCE release 1.0, Open items.
        layout with the spare count: 209 spares in 19 islands, none used
        by 1.1;
        ``placed-cells-selftest`` rejects ``tests/cases/placed_cells_spares``
+   * - J2
+     - The 1.1 leaf rule chose leaves by arrival alone and joined new
+       registers up to 258 um from the leaf's nearest sink or driver.
+       Eleven ``clk_half`` leaves grew by 101 to 304 um of routed wire,
+       the slew at their sinks rose by up to 157 ps and their arrival by up
+       to 132 ps (run r24).
+     - medium
+     - ``make clock-leaves`` lists every leaf that grew between two
+       layouts, with its length, its sinks' worst slew and its latest and
+       earliest arrival before and after at the slow corner. The plan
+       bounds the next ECO's rule to a leaf with a sink or driver within
+       50 um of the new register, one new register a leaf. The 1.1 layout
+       is not changed, because the grown leaves still arrive before the
+       latest ``clk_half`` sink and the clock's skew did not grow.
+     - Run r24, 1.0 to 1.1 on the layouts of run r21

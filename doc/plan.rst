@@ -667,6 +667,27 @@ insertion are measured again on the result by sign-off's clock checks and
 by ``make clock-skew``, because every added load moves the arrival of its
 leaf.
 
+The rule of release 1.1 chose leaves by arrival alone, and it joined new
+registers to leaves up to 258 um from the leaf's nearest sink or driver.
+Eleven ``clk_half`` leaves grew by 101 to 304 um of routed wire, the worst
+slew at their sinks rose by up to 157 ps and their latest arrival by up to
+132 ps, which left them up to 133 ps behind the median arrival of
+``clk_half`` (run r24). Over the fourteen leaves that took new registers,
+the added arrival is close to 11 ps for each register joined and 0.22 ps for
+each micron of added leaf wire. Where the farthest new register of a leaf
+stood within 60 um of it, each register cost the leaf 5 to 19 ps, and where
+it stood 140 um or more away, 24 to 47 ps.
+
+The next functional ECO therefore joins a new register only to a leaf that
+has an existing sink or its driver within 50 um of the register (Manhattan
+distance between cell centres), and only one new register to each leaf. By
+the figures above, one register at the limit adds about 22 ps to its leaf,
+which keeps every leaf within 25 ps of its arrival, half of the 50 ps window
+in which leaves are chosen. A register with no such leaf gets a leaf buffer
+of its own beside it, on the net above the nearest leaf, as a full tree
+does. ``make clock-leaves`` lists every leaf that grew, with its sinks'
+slew and arrival before and after, and is run on the ECO's result.
+
 The change must not reach the released clock tree through its wires either.
 New wires beside a trunk couple onto it and delay every register behind it:
 the first build of the ECO (run r19) laid 2.7 mm of new Metal5 wiring beside

@@ -39,6 +39,7 @@ r20   top, ECO with clock guard  ECO          +0.441     0         +0.096     0 
 r21   partition, release 1.1     sign-off     +0.431     0         +0.048     0         0      51.8%
 r21   top, release 1.1           sign-off     +0.441     0         +0.093     0         0      n/a
 r22   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
+r24   top clock leaves, 1.0-1.1  analysis     n/a        n/a       n/a        n/a       n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
