@@ -151,6 +151,22 @@ clock-leaves:
 	  --report $(LEAVES)/clock_leaves.txt --tsv $(LEAVES)/clock_leaves.tsv > /dev/null
 	@head -n 4 $(LEAVES)/clock_leaves.txt
 
+# shift cycles of the top's chains before and after an ECO, and the cheapest rewiring
+# that moves runs of flops out of the longest chain (SCAN_MOVES, target chain:flops)
+SCAN_COST := build/scan_cost
+SCAN_BEFORE ?= build/wce_top/scan_chains_1.0.tsv
+SCAN_AFTER ?= build/wce_top/scan_chains.tsv
+SCAN_PG ?= build/wce_pgroup/scan_chains.tsv
+SCAN_DEF ?= build/wce_top/$(TOP_FINAL).def
+SCAN_SOURCE ?= 16
+SCAN_MOVES ?= 17:11 18:11
+
+.PHONY: scan-shift-cost
+scan-shift-cost:
+	@mkdir -p $(SCAN_COST)
+	@python3 scripts/scan_rebalance.py --before $(SCAN_BEFORE) --after $(SCAN_AFTER) --partition $(SCAN_PG) \
+	  --def $(SCAN_DEF) --source $(SCAN_SOURCE) $(addprefix --move ,$(SCAN_MOVES)) --report $(SCAN_COST)/report.txt
+
 # the release run's tables and pictures copied into runs/ for a commit, under the
 # run's name
 RELEASE_RUN ?= r21

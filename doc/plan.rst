@@ -610,6 +610,42 @@ scan port or a lockup latch. ``scan_en`` reaches the scan flops and the test
 enables of the clock gates through a separate buffer tree. Until stitching,
 the scan outputs are tied low in the RTL.
 
+The functional ECO of release 1.1 joined its 34 new ``clk_half`` registers
+to chain 16 and its three ``pclk`` registers to chain 19, which left the
+top's chains at 736, 702, 702 and 703 flops against 702, 702, 702 and 700 in
+release 1.0. A scan load takes as many shift cycles as the longest chain
+that it loads, and one capture cycle follows. No ATPG has been run on the
+block, so no pattern count is known, and the cost is given per 1,000
+patterns at the 25 MHz shift clock (``make scan-shift-cost``):
+
+=========================  ==========  ==========  ==========================
+Load                       1.0         1.1         Added per 1,000 patterns
+=========================  ==========  ==========  ==========================
+all 20 chains together     886         886         none
+the top's 4 chains alone   703         737         34,000 cycles, 1.36 ms
+=========================  ==========  ==========  ==========================
+
+The first row is how the block is loaded from its 20 scan ports, and how the
+shift simulation loads it. The partition's chains of 885 flops are the
+longest there, so the ECO costs no shift cycle. Only a test that loads the
+top's chains alone, or a chip that joins chain 16 to other chains, pays the
+34 cycles a pattern.
+
+A metal-only change can take most of it back. Runs of 11 consecutive flops
+of chain 16 move into chains 17 and 18. Each move cuts three scan links
+(``SCD`` pins) and lays three: the flops on either side of the run are
+joined, and the run goes between two neighbours of the target chain. Every
+flop of a run and both ends of its target link are ``clk_half`` registers,
+so no lockup latch is needed, and no link that leaves a synchronizer's first
+stage is cut. The cheapest moves found on the 1.1 layout lay 103 um and
+350 um of new links, the longest 151 um, all in the north band near
+``u_rx`` (x about 600 um) and ``u_collect`` (x about 1,650 um). The chains
+would be 714, 713, 713 and 703 flops, 715 cycles a pattern for the top
+alone, 22 of the 34 cycles saved. The new links branch from the flops'
+functional outputs, so the change needs shift-mode hold and functional
+timing checked again, and a hold repair may need delay that the spare
+islands do not hold. It is not made in release 1.1.
+
 Layout closing
 --------------
 

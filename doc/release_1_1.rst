@@ -166,7 +166,9 @@ These stay open whatever the runs give:
 - 104 released cells of the top no longer drive a load after the ECO, and
   stay placed, because the ECO moves and removes no released cell.
 - The new registers join existing scan chains, so chain 16 is 34 flops and
-  chain 19 three flops longer than the other top chains.
+  chain 19 three flops longer than the other top chains. A load of all 20
+  chains is still set by the partition's 885 flops, and only a load of the
+  top's chains alone takes 34 more cycles (Santiam-WCE design plan, Scan).
 - ``FAIL_VECTORS`` stopping at 65535 is not simulated, since no run reaches
   that count, and no mutant case covers it.
 - The top's static IR drop takes the partitions' power from their Liberty
