@@ -120,7 +120,6 @@ sg13g2_nand2_2        38            0    38
 sg13g2_nor2_2         38            0    38
 sg13g2_o21ai_1        19            0    19
 sg13g2_sdfrbpq_1      19            0    19
-================  ======  ===========  ====
 spare cells          209            0   209
 ================  ======  ===========  ====
 

@@ -390,7 +390,7 @@ def spare_table(layout, used):
         rows.append([master, number(placed[master])] + [number(count) for count in counts] + [number(free)])
     total_used = [number(sum(1 for name in listed if name in names)) for _, listed in used]
     total_free = len(names) - len(listed_any & set(names))
-    rows += [None, ['spare cells', number(len(names))] + total_used + [number(total_free)]]
+    rows += [['spare cells', number(len(names))] + total_used + [number(total_free)]]
     header = ['Cell', 'Placed'] + ['Used by %s' % release for release, _ in used] + ['Free']
     return header, rows, len(islands), problems, placed, ties, names
 
