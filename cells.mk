@@ -73,3 +73,39 @@ $(CONGESTION)/$(1)/congestion.png: $(CONGESTION_DEF_$(1)) $(CONGESTION_BLOCKS_$(
 	@cat $(CONGESTION)/$(1)/summary.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call congestion_rule,$(level))))
+
+# the top's global-route congestion over its own area, partitions masked out, by layer
+# and in the north band of the APB and the northern spare islands (x0 y0 x1 y1, um).
+# TOP_CONGESTION_DEF names another layout; the route took 28 minutes on two threads
+TOP_CONGESTION := build/top_congestion
+TOP_CONGESTION_DEF ?= $(TOP_FINAL_DEF)
+TOP_CONGESTION_CPUS ?= $(CONGESTION_CPUS)
+TOP_CONGESTION_THREADS ?= 2
+TOP_CONGESTION_BAND ?= 0 1353.24 2609.02 1814.4
+TOP_CONGESTION_TITLE ?= wce_top
+TOP_CONGESTION_PLACES ?= below_log_RAMs 2609.02 1353.24 4000 1425.25
+
+# a route of the same layout with its signal nets removed gives what the obstructions
+# and the layer adjustments take from each gcell, so that the wires' own usage is left
+top_congestion_route = @LEVEL=wce_top DEF=$(TOP_CONGESTION_DEF) BLOCK_LEFS="$(PG_LEF)" CONGESTION_DIR=$(1) \
+  GCELL_TABLE=$(1)/gcells.tsv.part GCELL_EMPTY=$(2) THREADS=$(TOP_CONGESTION_THREADS) IMAGE_WIDTH=0 \
+  taskset -c $(TOP_CONGESTION_CPUS) timeout 90m openroad -threads $(TOP_CONGESTION_THREADS) -no_splash -exit \
+  flow/congestion.tcl > $(1)/congestion.log 2>&1 \
+  || { tail -20 $(1)/congestion.log; echo "top-congestion: FAIL (global route in $(1))"; exit 1; }
+
+$(TOP_CONGESTION)/gcells.tsv: $(TOP_CONGESTION_DEF) $(PG_LEF) flow/congestion.tcl flow/wce_top.cfg.tcl
+	@rm -rf $(TOP_CONGESTION) && mkdir -p $(TOP_CONGESTION)/empty
+	$(call top_congestion_route,$(TOP_CONGESTION)/empty,1)
+	@mv $(TOP_CONGESTION)/empty/gcells.tsv.part $(TOP_CONGESTION)/empty/gcells.tsv
+	$(call top_congestion_route,$(TOP_CONGESTION),0)
+	@mv $(TOP_CONGESTION)/gcells.tsv.part.blocks $(TOP_CONGESTION)/blocks.tsv
+	@mv $(TOP_CONGESTION)/gcells.tsv.part $@
+
+.PHONY: top-congestion
+top-congestion: $(TOP_CONGESTION)/gcells.tsv scripts/congestion_layers.py
+	@$(PYTHON) scripts/congestion_layers.py --gcells $< --empty $(TOP_CONGESTION)/empty/gcells.tsv \
+	  --blocks $(TOP_CONGESTION)/blocks.tsv \
+	  --log $(TOP_CONGESTION)/congestion.log --mask wce_pgroup --band $(TOP_CONGESTION_BAND) \
+	  $(if $(TOP_CONGESTION_PLACES),--place $(TOP_CONGESTION_PLACES)) --layout $(TOP_CONGESTION_DEF) --title "$(TOP_CONGESTION_TITLE)" \
+	  --rst $(TOP_CONGESTION)/layers.rst --overflow $(TOP_CONGESTION)/overflow.tsv \
+	  --picture $(TOP_CONGESTION)/congestion.png

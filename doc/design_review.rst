@@ -602,3 +602,20 @@ Santiam-WCE release 1.0, Open items.
        timing would need to be closed again. Design plan, Scan.
      - ``make scan-shift-cost`` on the chain orders of release 1.0 and
        run r21
+   * - J3
+     - The top's congestion map (run r21) showed the partitions as fully
+       used, and the 1,169 overflow edges of its global route were neither
+       placed nor split by layer, so no layer could be chosen for a
+       metal-only change.
+     - medium
+     - ``make top-congestion`` routes a top layout again, reads each
+       gcell's capacity and usage on each layer from the router's grid,
+       takes away what obstructions and adjustments use (a second route
+       without nets), and gives usage and overflow by layer over the top's
+       own area with the partitions masked, in the north band and by
+       place, with a picture.
+     - Run r25 on the 1.1 top: usage 35.0, 44.4, 18.7, 26.6 and 5.1% on
+       Metal2 to TopMetal1; 796 tracks of overflow in the top's own area,
+       9 of them in the north band, where Metal4 and Metal5 have about two
+       thirds of their tracks free
+

@@ -56,6 +56,23 @@ foreach net [$block getNets] {
 }
 puts "congestion: detailed routes of $dropped nets dropped"
 
+# with GCELL_EMPTY set, every signal net is removed but one, so that the gcell usage
+# left after the route is what the obstructions and the layer adjustments take
+if {[info exists ::env(GCELL_EMPTY)] && $::env(GCELL_EMPTY)} {
+    set kept ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$kept eq "" && [llength [$net getITerms]] == 2} {
+            set kept [$net getName]
+            continue
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "congestion: every signal net removed but $kept"
+}
+
 # layers and adjustments as the routing stage sets them
 set_routing_layers -signal $signal_layers
 foreach {layers adjustment} $route_adjustments {
@@ -102,6 +119,69 @@ if {[llength $column_adjustments] > 0} {
 
 # global route; the router's warnings, the wrapped capacities among them, need -verbose
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+
+# capacity and usage of every gcell on every routing layer, and the boxes of the
+# hardened blocks and macros, for the tables by layer and area. The congestion report
+# gives no layer, so the grid that the router leaves in the database is read instead
+if {[info exists ::env(GCELL_TABLE)] && $::env(GCELL_TABLE) ne ""} {
+    write_db $out/groute.odb
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        fail "the router left no gcell grid in the database"
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    set handle [open $::env(GCELL_TABLE) w]
+    puts $handle "layer\tx_index\ty_index\tx0_um\ty0_um\tx1_um\ty1_um\tcapacity\tusage"
+    set edges [concat $xs [$die xMax]]
+    set rises [concat $ys [$die yMax]]
+    set counted 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set name [$layer getName]
+        for {set i 0} {$i < [llength $xs]} {incr i} {
+            set x0 [expr {[lindex $edges $i] / double($dbu)}]
+            set x1 [expr {[lindex $edges [expr {$i + 1}]] / double($dbu)}]
+            for {set j 0} {$j < [llength $ys]} {incr j} {
+                set capacity [$grid getCapacity $layer $i $j]
+                set usage [$grid getUsage $layer $i $j]
+                if {$capacity == 0 && $usage == 0} {
+                    continue
+                }
+                set y0 [expr {[lindex $rises $j] / double($dbu)}]
+                set y1 [expr {[lindex $rises [expr {$j + 1}]] / double($dbu)}]
+                puts $handle [join [list $name $i $j $x0 $y0 $x1 $y1 $capacity $usage] "\t"]
+                incr counted
+            }
+        }
+    }
+    close $handle
+    if {$counted == 0} {
+        fail "the gcell grid holds no capacity on any layer"
+    }
+    set handle [open $::env(GCELL_TABLE).blocks w]
+    puts $handle "instance\tmaster\tclass\tx0_um\ty0_um\tx1_um\ty1_um"
+    puts $handle [join [list die - DIE 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] "\t"]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        puts $handle [join [list [$inst getName] [$master getName] BLOCK \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] "\t"]
+    }
+    close $handle
+    puts "congestion: $counted gcell layers written to $::env(GCELL_TABLE), grid [llength $xs] x [llength $ys]"
+}
+
+if {$::env(IMAGE_WIDTH) == 0} {
+    exit 0
+}
 
 # the heat map and its legend are set in a viewer of their own, which closes when the
 # picture is written

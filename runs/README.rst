@@ -40,6 +40,7 @@ r21   partition, release 1.1     sign-off     +0.431     0         +0.048     0 
 r21   top, release 1.1           sign-off     +0.441     0         +0.093     0         0      n/a
 r22   top DRC, partition read    sign-off     n/a        n/a       n/a        n/a       16384  n/a
 r24   top clock leaves, 1.0-1.1  analysis     n/a        n/a       n/a        n/a       n/a    n/a
+r25   top congestion, 1.1        analysis     n/a        n/a       n/a        1169      n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -47,14 +48,17 @@ The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
 r09 change was reverted. r10 is the top's flow figure on a partition equal
 to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
-a target and is not given. r16 ran the bench alone, and its record gives
-its result. r17's figures are the flow's, from the ECO's closing check;
-its first row's hold is sign-off's. r18's and r22's DRC counts are of
-markers inside the kit's table RAMs, which those runs read. r19 is the first
-build of release 1.1, superseded by r21; r20's figures are the flow's, from
-the closing check of the committed guard setting. The top's cell table of
-r21 was made again from r21's layout when the spare count was added to it,
-and only that section changed.
+a target and is not given. r16 ran the bench alone, and its record gives its
+result. r17's figures are the flow's, from the ECO's closing check; its
+first row's hold is sign-off's. r18's and r22's DRC counts are of markers
+inside the kit's table RAMs, which those runs read. r19 is the first build
+of release 1.1, superseded by r21; r20's figures are the flow's, from the
+closing check of the committed guard setting. The top's cell table of r21
+was made again from r21's layout when the spare count was added to it, and
+only that section changed. r24 and r25 measure the layouts of r21 (and
+release 1.0's top rebuilt there) and change no layout. r25's overflow is
+that of a new global route of every net, as the congestion maps take it, and
+not of the routed layout.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.
