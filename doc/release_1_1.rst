@@ -183,4 +183,5 @@ These stay open whatever the runs give:
 - The ECO's guards keep new wires off the clock trunks and branches only;
   the ``clk_half`` leaves that took the new registers arrive up to 125 ps
   later than at release 1.0, though not the latest of their clock (run
-  r20).
+  r20; 132 ps on the released layout in run r24, whose figures set the
+  leaf rule of the next functional ECO).
