@@ -586,22 +586,6 @@ Santiam-WCE release 1.0, Open items.
        is not changed, because the grown leaves still arrive before the
        latest ``clk_half`` sink and the clock's skew did not grow.
      - Run r24, 1.0 to 1.1 on the layouts of run r21
-   * - J4
-     - The 1.1 ECO made chain 16 34 flops longer than the other top chains
-       (736 against 702) and chain 19 three longer, and the cost in shift
-       cycles was not given.
-     - low
-     - The block loads its 20 chains together, and the partition's 885
-       flops are the longest chain, so a load stays at 886 cycles a
-       pattern. A test of the top's chains alone pays 737 against 703
-       cycles, 34,000 cycles (1.36 ms at 25 MHz) for each 1,000 patterns;
-       no pattern count is known. Moving two runs of 11 ``clk_half`` flops
-       of chain 16 into chains 17 and 18 by metal cuts three links and lays
-       three for each run (453 um in all, no lockup latch) and saves 22 of
-       the 34 cycles. It is not made, because shift hold and functional
-       timing would need to be closed again. Design plan, Scan.
-     - ``make scan-shift-cost`` on the chain orders of release 1.0 and
-       run r21
    * - J3
      - The top's congestion map (run r21) showed the partitions as fully
        used, and the 1,169 overflow edges of its global route were neither
@@ -619,3 +603,19 @@ Santiam-WCE release 1.0, Open items.
        9 of them in the north band, where Metal4 and Metal5 have about two
        thirds of their tracks free
 
+   * - J4
+     - The 1.1 ECO made chain 16 34 flops longer than the other top chains
+       (736 against 702) and chain 19 three longer, and the cost in shift
+       cycles was not given.
+     - low
+     - The block loads its 20 chains together, and the partition's 885
+       flops are the longest chain, so a load stays at 886 cycles a
+       pattern. A test of the top's chains alone pays 737 against 703
+       cycles, 34,000 cycles (1.36 ms at 25 MHz) for each 1,000 patterns;
+       no pattern count is known. Moving two runs of 11 ``clk_half`` flops
+       of chain 16 into chains 17 and 18 by metal cuts three links and lays
+       three for each run (453 um in all, no lockup latch) and saves 22 of
+       the 34 cycles. It is not made, because shift hold and functional
+       timing would need to be closed again. Design plan, Scan.
+     - ``make scan-shift-cost`` on the chain orders of release 1.0 and
+       run r21
