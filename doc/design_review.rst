@@ -616,6 +616,7 @@ Santiam-WCE release 1.0, Open items.
        of chain 16 into chains 17 and 18 by metal cuts three links and lays
        three for each run (453 um in all, no lockup latch) and saves 22 of
        the 34 cycles. It is not made, because shift hold and functional
-       timing would need to be closed again. Design plan, Scan.
+       timing would need to be closed again (Santiam-WCE design plan,
+       Scan).
      - ``make scan-shift-cost`` on the chain orders of release 1.0 and
        run r21
