@@ -12,7 +12,11 @@ build/wce_top/6_final.def: build/wce_top/6_final.odb
 CELL_LEFS_wce_pgroup = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CELL_LEFS_wce_top = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PG_LEF)
-placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
+# the spares that each release used, as RELEASE=FILE, FILE being the release's ECO
+# script or a list of spare names; a later release adds its own
+SPARES_USED_wce_top ?= 1.1=eco/release-1.1/wce_top.patch.tcl
+placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) $(addprefix --spares-used ,$(SPARES_USED_$(1))) \
+  --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
 
 .PHONY: placed-cells placed-cells-selftest
 placed-cells: $(PG_FINAL_DEF) $(TOP_FINAL_DEF) $(PG_LEF)
@@ -24,13 +28,18 @@ placed-cells: $(PG_FINAL_DEF) $(TOP_FINAL_DEF) $(PG_LEF)
 	echo "placed-cells: tables in $(CELLS)"
 
 # a tree builder buffer that also drives data, a buffer of no named step and a
-# register without scan
+# register without scan; and a connected spare that no list names, a listed spare
+# still tied off and a listed spare that is not placed
 CELL_CASE := tests/cases/placed_cells_unknown
+SPARE_CASE := tests/cases/placed_cells_spares
 ci: placed-cells-selftest
 placed-cells-selftest:
 	@mkdir -p $(CELLS)/bad
 	@$(call rejects,$@,python3 scripts/placed_cells.py --def $(CELL_CASE)/case.def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef > $(CELLS)/bad/case.txt,$(CELLS)/bad/case.txt,$(CELL_CASE)/expected.txt)
+	@$(call rejects,$@ spares,python3 scripts/placed_cells.py --def $(SPARE_CASE)/case.def \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --spares-used 1.2=$(SPARE_CASE)/used.txt > $(CELLS)/bad/spares.txt,\
+	  $(CELLS)/bad/spares.txt,$(SPARE_CASE)/expected.txt)
 
 # congestion pictures, each level's routed DEF routed again globally in OpenROAD
 # with the routing stage's layers and adjustments, one thread a level
@@ -64,3 +73,39 @@ $(CONGESTION)/$(1)/congestion.png: $(CONGESTION_DEF_$(1)) $(CONGESTION_BLOCKS_$(
 	@cat $(CONGESTION)/$(1)/summary.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call congestion_rule,$(level))))
+
+# the top's global-route congestion over its own area, partitions masked out, by layer
+# and in the north band of the APB and the northern spare islands (x0 y0 x1 y1, um).
+# TOP_CONGESTION_DEF names another layout; the route took 28 minutes on two threads
+TOP_CONGESTION := build/top_congestion
+TOP_CONGESTION_DEF ?= $(TOP_FINAL_DEF)
+TOP_CONGESTION_CPUS ?= $(CONGESTION_CPUS)
+TOP_CONGESTION_THREADS ?= 2
+TOP_CONGESTION_BAND ?= 0 1353.24 2609.02 1814.4
+TOP_CONGESTION_TITLE ?= wce_top
+TOP_CONGESTION_PLACES ?= below_log_RAMs 2609.02 1353.24 4000 1425.25
+
+# a route of the same layout with its signal nets removed gives what the obstructions
+# and the layer adjustments take from each gcell, so that the wires' own usage is left
+top_congestion_route = @LEVEL=wce_top DEF=$(TOP_CONGESTION_DEF) BLOCK_LEFS="$(PG_LEF)" CONGESTION_DIR=$(1) \
+  GCELL_TABLE=$(1)/gcells.tsv.part GCELL_EMPTY=$(2) THREADS=$(TOP_CONGESTION_THREADS) IMAGE_WIDTH=0 \
+  taskset -c $(TOP_CONGESTION_CPUS) timeout 90m openroad -threads $(TOP_CONGESTION_THREADS) -no_splash -exit \
+  flow/congestion.tcl > $(1)/congestion.log 2>&1 \
+  || { tail -20 $(1)/congestion.log; echo "top-congestion: FAIL (global route in $(1))"; exit 1; }
+
+$(TOP_CONGESTION)/gcells.tsv: $(TOP_CONGESTION_DEF) $(PG_LEF) flow/congestion.tcl flow/wce_top.cfg.tcl
+	@rm -rf $(TOP_CONGESTION) && mkdir -p $(TOP_CONGESTION)/empty
+	$(call top_congestion_route,$(TOP_CONGESTION)/empty,1)
+	@mv $(TOP_CONGESTION)/empty/gcells.tsv.part $(TOP_CONGESTION)/empty/gcells.tsv
+	$(call top_congestion_route,$(TOP_CONGESTION),0)
+	@mv $(TOP_CONGESTION)/gcells.tsv.part.blocks $(TOP_CONGESTION)/blocks.tsv
+	@mv $(TOP_CONGESTION)/gcells.tsv.part $@
+
+.PHONY: top-congestion
+top-congestion: $(TOP_CONGESTION)/gcells.tsv scripts/congestion_layers.py
+	@$(PYTHON) scripts/congestion_layers.py --gcells $< --empty $(TOP_CONGESTION)/empty/gcells.tsv \
+	  --blocks $(TOP_CONGESTION)/blocks.tsv \
+	  --log $(TOP_CONGESTION)/congestion.log --mask wce_pgroup --band $(TOP_CONGESTION_BAND) \
+	  $(if $(TOP_CONGESTION_PLACES),--place $(TOP_CONGESTION_PLACES)) --layout $(TOP_CONGESTION_DEF) --title "$(TOP_CONGESTION_TITLE)" \
+	  --rst $(TOP_CONGESTION)/layers.rst --overflow $(TOP_CONGESTION)/overflow.tsv \
+	  --picture $(TOP_CONGESTION)/congestion.png

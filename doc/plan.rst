@@ -610,6 +610,42 @@ scan port or a lockup latch. ``scan_en`` reaches the scan flops and the test
 enables of the clock gates through a separate buffer tree. Until stitching,
 the scan outputs are tied low in the RTL.
 
+The functional ECO of release 1.1 joined its 34 new ``clk_half`` registers
+to chain 16 and its three ``pclk`` registers to chain 19, which left the
+top's chains at 736, 702, 702 and 703 flops against 702, 702, 702 and 700 in
+release 1.0. A scan load takes as many shift cycles as the longest chain
+that it loads, and one capture cycle follows. No ATPG has been run on the
+block, so no pattern count is known, and the cost is given per 1,000
+patterns at the 25 MHz shift clock (``make scan-shift-cost``):
+
+=========================  ==========  ==========  ==========================
+Load                       1.0         1.1         Added per 1,000 patterns
+=========================  ==========  ==========  ==========================
+all 20 chains together     886         886         none
+the top's 4 chains alone   703         737         34,000 cycles, 1.36 ms
+=========================  ==========  ==========  ==========================
+
+The first row is how the block is loaded from its 20 scan ports, and how the
+shift simulation loads it. The partition's chains of 885 flops are the
+longest there, so the ECO costs no shift cycle. Only a test that loads the
+top's chains alone, or a chip that joins chain 16 to other chains, pays the
+34 cycles a pattern.
+
+A metal-only change can take most of it back. Runs of 11 consecutive flops
+of chain 16 move into chains 17 and 18. Each move cuts three scan links
+(``SCD`` pins) and lays three: the flops on either side of the run are
+joined, and the run goes between two neighbours of the target chain. Every
+flop of a run and both ends of its target link are ``clk_half`` registers,
+so no lockup latch is needed, and no link that leaves a synchronizer's first
+stage is cut. The cheapest moves found on the 1.1 layout lay 103 um and
+350 um of new links, the longest 151 um, all in the north band near
+``u_rx`` (x about 600 um) and ``u_collect`` (x about 1,650 um). The chains
+would be 714, 713, 713 and 703 flops, 715 cycles a pattern for the top
+alone, 22 of the 34 cycles saved. The new links branch from the flops'
+functional outputs, so the change needs shift-mode hold and functional
+timing checked again, and a hold repair may need delay that the spare
+islands do not hold. It is not made in release 1.1.
+
 Layout closing
 --------------
 
@@ -667,6 +703,27 @@ insertion are measured again on the result by sign-off's clock checks and
 by ``make clock-skew``, because every added load moves the arrival of its
 leaf.
 
+The rule of release 1.1 chose leaves by arrival alone, and it joined new
+registers to leaves up to 258 um from the leaf's nearest sink or driver.
+Eleven ``clk_half`` leaves grew by 101 to 304 um of routed wire, the worst
+slew at their sinks rose by up to 157 ps and their latest arrival by up to
+132 ps, which left them up to 133 ps behind the median arrival of
+``clk_half`` (run r26). Over the fourteen leaves that took new registers,
+the added arrival is close to 11 ps for each register joined and 0.22 ps for
+each micron of added leaf wire. Where the farthest new register of a leaf
+stood within 60 um of it, each register cost the leaf 5 to 19 ps, and where
+it stood 140 um or more away, 24 to 47 ps.
+
+The next functional ECO therefore joins a new register only to a leaf that
+has an existing sink or its driver within 50 um of the register (Manhattan
+distance between cell centres), and only one new register to each leaf. By
+the figures above, one register at the limit adds about 22 ps to its leaf,
+which keeps every leaf within 25 ps of its arrival, half of the 50 ps window
+in which leaves are chosen. A register with no such leaf gets a leaf buffer
+of its own beside it, on the net above the nearest leaf, as a full tree
+does. ``make clock-leaves`` lists every leaf that grew, with its sinks'
+slew and arrival before and after, and is run on the ECO's result.
+
 The change must not reach the released clock tree through its wires either.
 New wires beside a trunk couple onto it and delay every register behind it:
 the first build of the ECO (run r19) laid 2.7 mm of new Metal5 wiring beside
@@ -690,12 +747,14 @@ and hold slack no worse than the released top's and no released cell moved
 or removed.
 
 The same stage places spare cells for later metal-only changes. Each island
-holds the cells that a small logic fix needs: an inverter, the two
+holds the 11 cells that a small logic fix needs: inverters, the two
 two-input gates from which any function can be built, an AND-OR and an
 OR-AND gate for a gated term, a multiplexer for a select, a buffer for a
-long or loaded net, and a flip-flop with reset for a missing state bit. The
-gates are of drive strength 2 where the library has it, because a spare
-drives a longer wire than the cell it stands in for.
+long or loaded net, and a scan flip-flop with reset for a missing state
+bit. The flop is a scan flop, so that a fix that uses it can stitch it into
+a chain and add no register outside scan. The gates are of drive strength 2
+where the library has it, because a spare drives a longer wire than the
+cell it stands in for.
 
 =====================  ======  ============================
 Cell                   Count   Use
@@ -707,18 +766,37 @@ Cell                   Count   Use
 ``sg13g2_o21ai_1``     1       OR-AND term
 ``sg13g2_mux2_2``      1       select
 ``sg13g2_buf_4``       1       long or loaded net
-``sg13g2_dfrbpq_1``    1       state bit with reset
+``sg13g2_sdfrbpq_1``   1       state bit with reset, scan
 =====================  ======  ============================
 
 Every input of a spare is tied low through a tie cell of its own spare, and
-every output is left open. The names start with ``spare_``. Fifteen islands
-stand over the top's cell area. Twelve form a grid of six columns 450 um
-apart at 250 um row spacing in the band north of the partitions and west of
-the log RAMs, where most of the top's logic stands, so that no cell there
-is more than about 340 um from an island. Two stand in the 72 um band
-below the log RAMs and one below the keep-out in the north-east corner.
-The partitions have no spare cells in release 1.1, because they are not
-laid out again. They get islands at their next layout.
+every output is left open. The flop's scan inputs, clock and reset are tied
+in the same way. The names start with ``spare_``, and ``spare_N_K`` is cell
+K of island N. Nineteen islands stand over the top's cell area, 209 spare
+cells and their 209 tie cells in all:
+
+========  ============================  ==========================================
+Islands   Centres (um)                  Area
+========  ============================  ==========================================
+0 to 5    x = 200 to 2,450, y = 1,450   band north of the partitions, west of the
+                                        log RAMs
+6 to 11   x = 200 to 2,450, y = 1,700   the same band
+12, 13    x = 2,950 and 3,650,          band below the log RAMs
+          y = 1,390
+14        x = 4,160, y = 1,430          below the keep-out, north-east corner
+15 to 18  x = 540 + 1,080k, y = 9       port rows below the partitions, one below
+                                        each partition
+========  ============================  ==========================================
+
+The twelve islands of the north band form a grid of six columns 450 um
+apart and two rows 250 um apart, where most of the top's logic stands, so
+that no cell there is more than about 340 um from an island. The islands in
+the port rows serve the south-edge port buffers, which were 1,334 um from
+the nearest island without them. The centres are set in the top's
+configuration, and the placed-cell table of each layout counts the spares
+placed and those that each release used (release 1.1 used none). The
+partitions have no spare cells in release 1.1, because they are not laid out
+again. They get islands at their next layout.
 
 Routing layers
 --------------

@@ -166,7 +166,9 @@ These stay open whatever the runs give:
 - 104 released cells of the top no longer drive a load after the ECO, and
   stay placed, because the ECO moves and removes no released cell.
 - The new registers join existing scan chains, so chain 16 is 34 flops and
-  chain 19 three flops longer than the other top chains.
+  chain 19 three flops longer than the other top chains. A load of all 20
+  chains is still set by the partition's 885 flops, and only a load of the
+  top's chains alone takes 34 more cycles (Santiam-WCE design plan, Scan).
 - ``FAIL_VECTORS`` stopping at 65535 is not simulated, since no run reaches
   that count, and no mutant case covers it.
 - The top's static IR drop takes the partitions' power from their Liberty
@@ -181,4 +183,5 @@ These stay open whatever the runs give:
 - The ECO's guards keep new wires off the clock trunks and branches only;
   the ``clk_half`` leaves that took the new registers arrive up to 125 ps
   later than at release 1.0, though not the latest of their clock (run
-  r20).
+  r20; 132 ps on the released layout in run r26, whose figures set the
+  leaf rule of the next functional ECO).
