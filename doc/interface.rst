@@ -378,12 +378,17 @@ After ``presetn`` alone, a handshake that was under way is finished by the
 engine. A new engine access waits for that.
 
 An engine access is served at most once, whatever the APB side's reset
-does. The APB side keeps two facts about the selected transfer through
-its reset: that the transfer was decoded as an engine access, and that
-its access was issued to the engine. Neither reset clears them. They are
-cleared at every ``pclk`` edge that samples ``apb_psel`` low and when the
-transfer ends. The issued fact is also cleared at every ``pclk`` edge at
-which the engine is in reset as seen in ``pclk`` (``STATUS`` bit 6).
+does. Nothing is decoded or issued while the APB side is in reset. The
+APB side keeps two facts about the selected transfer through its reset:
+that the transfer was decoded as an engine access, and that its access was
+issued to the engine. Neither reset clears them. They are cleared at every
+``pclk`` edge that samples ``apb_psel`` low and when the transfer ends. The
+issued fact is also cleared at every ``pclk`` edge at which the engine is
+in reset as seen in ``pclk`` (``STATUS`` bit 6). An access is issued only
+at an edge that samples ``apb_psel`` high, so a transfer that the master
+drops while it waits for an earlier handshake is never issued. After power
+up, and after ``scan_mode`` returns to 0, both facts are defined once one
+``pclk`` edge has sampled ``apb_psel`` low.
 
 When ``presetn`` takes hold while an engine access is selected, at its
 setup edge or in a later wait state, the transfer does not end while the
@@ -408,8 +413,11 @@ APB side is in reset (``apb_pready`` is low). When the reset ends:
 When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
 setup edge is the first to see it low, and the APB side enters reset one
 edge later, at the access edge. The transfer is decoded at the setup edge
-before the reset acts. With ``apb_psel`` held high through the reset, the
-outcomes are:
+before the reset acts. An engine access is issued there, or at the access
+edge, if no earlier handshake is under way. With ``apb_psel`` held high
+through the reset, the outcomes are those below. An engine access that
+still waits for an earlier handshake at the access edge ends instead with
+``apb_pslverr`` and has no effect, as stated above.
 
 ==========================  ==============================================
 Access                      Outcome
@@ -527,8 +535,9 @@ engine has drained
 Limit reached with the log full                  stop as usual, nothing
                                                  written, overflow set
 ``FAIL_VECTORS`` at 65535 and a failing vector   stays 65535
-``presetn`` falls in the ``pclk`` cycle that     see APB port; the engine
-raises ``apb_psel``                              serves the access once
+``presetn`` falls in the ``pclk`` cycle that     see APB port; served once,
+raises ``apb_psel``                              or refused if an earlier
+                                                 handshake is under way
 ``presetn`` falls while an engine access waits   see APB port; served once
 for its reply                                    or refused, never twice
 Engine access in scan mode                       see Test ports
@@ -626,7 +635,9 @@ high, each time the handshake is free during the reset and once more when
 the reset ends. The engine thus serves it at least twice, and the last
 outcome is the one returned. Every later access uses ``TBL_ADDR``,
 ``TBL_DATA0`` and ``TBL_DATA1`` at their reset values. With the shortest
-reset the access is served twice:
+reset a table access is served twice and a register access, an arm or a
+stop three times, because their handshake is shorter. A longer reset
+serves each access more often. In short:
 
 ==========================  ==============================================
 Access                      Outcome in releases 1.0 and 1.1
@@ -636,11 +647,11 @@ Table write                 the old data is written at the old address,
                             returned
 Table read                  the entry at address 0 is returned
 ``CTRL`` arm or stop        done the first time, refused with
-                            ``apb_pslverr`` the second
-``CTRL`` clear              done twice
-``CMP_DELAY`` and           written twice with the same data
+                            ``apb_pslverr`` each later time
+``CTRL`` clear              done each time
+``CMP_DELAY`` and           written each time with the same data
 ``FAIL_LIMIT`` write
-Engine register read        read twice, the second value returned
+Engine register read        read each time, the last value returned
 ==========================  ==============================================
 
 A software reset of the APB side during a table write can thus corrupt
