@@ -13,6 +13,8 @@ package wce_assert_pkg;
   longint delay_checks = 0;
   longint access_checks = 0;
   longint transfer_checks = 0;
+  longint issue_checks = 0;
+  longint held_checks = 0;
   int failures = 0;
 endpackage
 
@@ -96,7 +98,9 @@ module wce_apb_assert (
   input logic apb_psel,
   input logic apb_penable,
   input logic apb_pready,
-  input logic issue
+  input logic issue,
+  input logic held_access,
+  input logic held_issued
 );
 
   import wce_assert_pkg::*;
@@ -123,6 +127,26 @@ module wce_apb_assert (
     end
   end
 
+  // issued only with apb_psel high, and only for a transfer kept as an engine access
+  always @(posedge pclk) begin
+    if (reset_seen && issue === 1'b1) begin
+      issue_checks++;
+      assert (apb_psel === 1'b1)
+      else begin
+        failures++;
+        $error("assertion issue with apb_psel: issued with apb_psel %b (%m)", apb_psel);
+      end
+    end
+    if (reset_seen && held_issued === 1'b1) begin
+      held_checks++;
+      assert (held_access === 1'b1)
+      else begin
+        failures++;
+        $error("assertion held issued: held_issued set with held_access %b (%m)", held_access);
+      end
+    end
+  end
+
 endmodule
 
 // one verdict line for the run
@@ -131,12 +155,12 @@ module wce_assert_report;
   import wce_assert_pkg::*;
 
   final begin
-    if (failures == 0 && phase_checks > 0 && delay_checks > 0 && transfer_checks > 0)
-      $display("assertions: PASS (%0d phase, %0d delay, %0d table access and %0d transfer checks)", phase_checks, delay_checks,
-               access_checks, transfer_checks);
+    if (failures == 0 && phase_checks > 0 && delay_checks > 0 && transfer_checks > 0 && issue_checks > 0 && held_checks > 0)
+      $display("assertions: PASS (%0d phase, %0d delay, %0d table access, %0d transfer, %0d issue and %0d held checks)",
+               phase_checks, delay_checks, access_checks, transfer_checks, issue_checks, held_checks);
     else
-      $display("assertions: FAIL (%0d failed; %0d phase, %0d delay, %0d table access and %0d transfer checks)", failures,
-               phase_checks, delay_checks, access_checks, transfer_checks);
+      $display("assertions: FAIL (%0d failed; %0d phase, %0d delay, %0d table access, %0d transfer, %0d issue and %0d held checks)",
+               failures, phase_checks, delay_checks, access_checks, transfer_checks, issue_checks, held_checks);
   end
 
 endmodule

@@ -2464,6 +2464,162 @@ module wce_tb;
     set_delay(7);
   endtask
 
+  // apb_psel high at one edge only, the setup edge, as a master that abandons
+  // the transfer there; called less than APB_DRIVE_NS after an edge
+  task automatic select_once(bit write, bit [15:0] address, bit [31:0] wdata, output longint setup_p);
+    next_psel = 1;
+    next_penable = 0;
+    next_pwrite = write;
+    next_paddr = address;
+    next_pwdata = wdata;
+    @(posedge pclk);
+    #(APB_STAGE_NS);
+    setup_p = pcyc;
+    next_psel = 0;
+  endtask
+
+  // Both resets fall together and a CMP_DELAY write is set up while both are
+  // low. rst_n rises first, so the write waits for presetn and is served.
+  task automatic begun_in_both_resets(string what);
+    apb_result_t r;
+    int value = rnd_range(5, 9);
+    wait_pclk(4);
+    fork
+      pulse_rst(24);
+      pulse_presetn_now(20);
+      begin
+        wait_pclk(3);
+        apb_access(1, A_CMP_DELAY, value, r, 1);
+      end
+    join
+    if (!(rst_fall_p < r.setup_p && r.setup_p <= rst_rise_p && preset_fall_p < r.setup_p && r.setup_p <= preset_rise_p))
+      error($sformatf("%s: set up at edge %0d, outside rst_n (%0d to %0d) or presetn (%0d to %0d)", what, r.setup_p,
+                      rst_fall_p, rst_rise_p, preset_fall_p, preset_rise_p));
+    if (r.err) error($sformatf("%s: apb_pslverr, expected success once both resets had ended", what));
+    else model.cmp_delay = value;
+    wait_pclk(2);
+    check_delay_kept(what);
+    set_delay(7);
+  endtask
+
+  // A clear is issued at its setup edge and dropped, and presetn falls one
+  // cycle later. apb_psel is low at two edges, and a CMP_DELAY write is set
+  // up in the reset while the clear's handshake is still under way. It waits
+  // for the reset and the handshake, and is served.
+  task automatic begun_in_reset_waiting(string what);
+    apb_result_t r;
+    longint clear_p;
+    int value = other_delay();
+    select_once(1, A_CTRL, 2, clear_p);
+    model.clear();
+    log_checked = 0;
+    fork
+      pulse_presetn_now(6);
+      begin
+        wait_pclk(2);
+        apb_access(1, A_CMP_DELAY, value, r, 1);
+      end
+    join
+    if (!span_min.exists("CTRL write 2")) error($sformatf("%s: no uncut clear to compare with", what));
+    else if (clear_p + span_min["CTRL write 2"] <= r.setup_p + 1)
+      error($sformatf("%s: the clear set up at edge %0d may have ended by edge %0d (%0d edges)", what, clear_p, r.setup_p,
+                      span_min["CTRL write 2"]));
+    if (r.setup_p <= preset_fall_p + 2 || r.setup_p > preset_rise_p)
+      error($sformatf("%s: set up at edge %0d, where the APB side is not in reset (presetn %0d to %0d)", what, r.setup_p,
+                      preset_fall_p, preset_rise_p));
+    if (r.err) error($sformatf("%s: apb_pslverr, expected success after the reset", what));
+    else model.cmp_delay = value;
+    check_delay_kept(what);
+    check_results(what, 0, 1);
+  endtask
+
+  // A clear whose setup cycle sees presetn fall for two edges is issued at
+  // its setup edge and dropped after it. The call returns at the edge before
+  // the next transfer's setup edge, the given distance after the clear's.
+  // Three pclk edges span a whole number of clk_half cycles, so the clear's
+  // setup edge is placed at one of the three phases that pclk edges take.
+  task automatic clear_dropped(int distance, int phase, output longint clear_p);
+    while ((pcyc + 1) % 3 != phase) wait_pclk(1);
+    fork
+      pulse_presetn_now(2);
+      select_once(1, A_CTRL, 2, clear_p);
+    join
+    model.clear();
+    log_checked = 0;
+    wait_pclk(int'(clear_p + distance - 1 - pcyc));
+  endtask
+
+  // the clear's handshake at an edge: 0 under way for sure, 1 free for sure, 2 either
+  function automatic int clear_free_at(longint clear_p, longint at);
+    if (at < clear_p + span_min["CTRL write 2"] - 1) return 0;
+    if (at >= clear_p + span_max["CTRL write 2"] - 1) return 1;
+    return 2;
+  endfunction
+
+  // presetn falls in the cycle that raises a CMP_DELAY write while the
+  // clear's handshake may still be under way. Issued at the setup or access
+  // edge, it is served once. Still waiting at the access edge, it ends with
+  // apb_pslverr and no effect.
+  task automatic setup_cut_waiting(string what, int distance, int phase, ref int served, ref int refused);
+    apb_result_t r;
+    longint clear_p;
+    int value = other_delay();
+    int expected;
+    clear_dropped(distance, phase, clear_p);
+    plan_cut(-1, 4);
+    apb_access(1, A_CMP_DELAY, value, r, 1);
+    case (clear_free_at(clear_p, r.setup_p + 1))
+      0: expected = MUST_ERR;
+      1: expected = MUST_OK;
+      default: expected = EITHER;
+    endcase
+    if (outcome_ok($sformatf("%s, %0d edges after the clear at phase %0d", what, distance, phase), r, expected)) begin
+      served++;
+      model.cmp_delay = value;
+      held_through(what, r, "CMP_DELAY write");
+    end else refused++;
+    check_delay_kept(what);
+  endtask
+
+  // As above, but the master drops the CMP_DELAY write at the edge where
+  // presetn takes hold and sets up a FAIL_LIMIT write at the next edge, in
+  // the reset. The dropped write is done only if it was issued at its setup
+  // edge, and the FAIL_LIMIT write is served on its own.
+  task automatic setup_cut_dropped(string what, int distance, int phase);
+    apb_result_t r;
+    longint clear_p;
+    longint dropped_p;
+    bit [31:0] value;
+    bit served;
+    int delay = other_delay();
+    int limit = rnd_range(1, 999);
+    int free_then;
+    apb_result_t check;
+    if (limit == model.fail_limit) limit++;
+    clear_dropped(distance, phase, clear_p);
+    fork
+      pulse_presetn_now(6);
+      begin
+        select_once(1, A_CMP_DELAY, delay, dropped_p);
+        wait_pclk(1);
+        apb_access(1, A_FAIL_LIMIT, limit, r, 1);
+      end
+    join
+    if (r.err)
+      error($sformatf("%s, %0d edges after the clear at phase %0d: FAIL_LIMIT write gave apb_pslverr, expected success", what,
+                      distance, phase));
+    else model.fail_limit = limit;
+    free_then = clear_free_at(clear_p, dropped_p);
+    engine_read(A_CMP_DELAY, value, served, check);
+    if (served && !((value == delay && free_then != 0) || (value == model.cmp_delay && free_then != 1)))
+      error($sformatf("%s, %0d edges after the clear at phase %0d: CMP_DELAY reads %0d, expected %s", what, distance, phase, value,
+                      free_then == 0 ? $sformatf("%0d, never written", model.cmp_delay)
+                      : free_then == 1 ? $sformatf("%0d, written at its setup edge", delay)
+                      : $sformatf("%0d or %0d", model.cmp_delay, delay)));
+    if (served && value == delay) model.cmp_delay = delay;
+    check_limit_kept(what);
+  endtask
+
   task automatic test_apb_reset();
     int target;
     bit done;
@@ -2529,6 +2685,23 @@ module wce_tb;
     cut_waiting("table write waiting for an earlier handshake", CUT_TABLE_WRITE);
     cut_engine_reset("CMP_DELAY write cut by presetn and rst_n", CUT_DELAY_WRITE);
     cut_engine_reset("table write cut by presetn and rst_n", CUT_TABLE_WRITE);
+
+    // begun in the reset, and setup edges that meet an earlier handshake
+    begun_in_both_resets("CMP_DELAY write begun in both resets");
+    begun_in_reset_waiting("CMP_DELAY write begun in the reset behind a clear");
+    for (int distance = 4; distance <= span_max["CTRL write 2"] + 1; distance++)
+      for (int phase = 0; phase < 3; phase++) setup_cut_dropped("CMP_DELAY write dropped behind a clear", distance, phase);
+    begin
+      int served = 0;
+      int refused = 0;
+      for (int distance = 4; distance <= span_max["CTRL write 2"] + 1; distance++)
+        for (int phase = 0; phase < 3; phase++)
+          setup_cut_waiting("CMP_DELAY write cut at setup behind a clear", distance, phase, served, refused);
+      note($sformatf("apb_reset: of the writes cut at setup behind a clear (%0d to %0d edges), %0d served and %0d refused",
+                     span_min["CTRL write 2"], span_max["CTRL write 2"], served, refused));
+      if (served == 0 || refused == 0)
+        error("apb_reset: the writes cut at setup behind a clear did not meet both a free and a busy handshake");
+    end
     set_fail_limit(0);
 
     // every entry and the delay as the model has them
