@@ -2502,6 +2502,26 @@ module wce_tb;
     set_delay(7);
   endtask
 
+  // An arm set up in the APB reset is issued once, after the reset. Issued
+  // again, it would be refused, because the engine is armed by then.
+  task automatic arm_begun_in_reset(string what);
+    bit done;
+    bit [31:0] value;
+    wait_pclk(1);
+    fork
+      pulse_presetn_now(8);
+      begin
+        wait_pclk(1);
+        arm(done);
+      end
+    join
+    read_status(value);
+    if (value[1:0] != ARMED) error($sformatf("%s: STATUS run state %0d, expected armed", what, value[1:0]));
+    stop_run(done);
+    if (!done) error($sformatf("%s: stop refused after the arm", what));
+    wait_stopped(what);
+  endtask
+
   // A clear is issued at its setup edge and dropped, and presetn falls one
   // cycle later. apb_psel is low at two edges, and a CMP_DELAY write is set
   // up in the reset while the clear's handshake is still under way. It waits
@@ -2688,6 +2708,7 @@ module wce_tb;
 
     // begun in the reset, and setup edges that meet an earlier handshake
     begun_in_both_resets("CMP_DELAY write begun in both resets");
+    arm_begun_in_reset("arm begun in the reset");
     begun_in_reset_waiting("CMP_DELAY write begun in the reset behind a clear");
     for (int distance = 4; distance <= span_max["CTRL write 2"] + 1; distance++)
       for (int phase = 0; phase < 3; phase++) setup_cut_dropped("CMP_DELAY write dropped behind a clear", distance, phase);
