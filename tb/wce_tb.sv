@@ -2640,6 +2640,38 @@ module wce_tb;
     check_limit_kept(what);
   endtask
 
+  // A table write waits for a dropped clear's handshake, and rst_n takes
+  // hold in the pclk domain while it waits. It ends with apb_pslverr and is
+  // never issued, where a write would put the cleared TBL_DATA at entry 0.
+  task automatic waiting_engine_reset(string what);
+    apb_result_t r;
+    longint clear_p;
+    fork
+      pulse_presetn_now(2);
+      select_once(1, A_CTRL, 2, clear_p);
+    join
+    model.clear();
+    log_checked = 0;
+    fork
+      begin
+        wait_pclk(1);
+        pulse_rst(20);
+      end
+      begin
+        wait_pclk(2);
+        apb_access(1, A_TBL_CMD, 1, r, 1);
+      end
+    join
+    if (clear_free_at(clear_p, rst_fall_p + 2) != 0)
+      error($sformatf("%s: the clear set up at edge %0d may have ended before rst_n took hold at edge %0d", what, clear_p,
+                      rst_fall_p + 2));
+    if (!r.err) error($sformatf("%s: success, expected apb_pslverr, because the engine was reset while the write waited", what));
+    wait_pclk(8);
+    check_cleared(what);
+    check_entry_zero(what);
+    set_delay(7);
+  endtask
+
   task automatic test_apb_reset();
     int target;
     bit done;
@@ -2723,6 +2755,7 @@ module wce_tb;
       if (served == 0 || refused == 0)
         error("apb_reset: the writes cut at setup behind a clear did not meet both a free and a busy handshake");
     end
+    waiting_engine_reset("table write waiting behind a clear at rst_n");
     set_fail_limit(0);
 
     // every entry and the delay as the model has them
