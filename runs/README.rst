@@ -43,6 +43,7 @@ r23   APB reset bench, 1.1 RTL   bench        n/a        n/a       n/a        n/
 r24   APB reset bench, fix       bench        n/a        n/a       n/a        n/a       n/a    n/a
 r25   top congestion, 1.1        analysis     n/a        n/a       n/a        1169      n/a    n/a
 r26   top clock leaves, 1.0-1.1  analysis     n/a        n/a       n/a        n/a       n/a    n/a
+r27   APB reset bench, final     bench        n/a        n/a       n/a        n/a       n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -50,7 +51,7 @@ The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
 r09 change was reverted. r10 is the top's flow figure on a partition equal
 to r06's. Hold at placement is before any hold repair. DRC counts are the
 router's markers, and KLayout's decks for r06. The top's utilization is not
-a target and is not given. r16, r23 and r24 ran the bench alone, and their records give their
+a target and is not given. r16, r23, r24 and r27 ran the bench alone, and their records give their
 results. r17's figures are the flow's, from the ECO's closing check; its
 first row's hold is sign-off's. r18's and r22's DRC counts are of markers
 inside the kit's table RAMs, which those runs read. r19 is the first build
