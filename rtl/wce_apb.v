@@ -182,7 +182,7 @@ module wce_apb #(
     reg         held_access;
     reg         held_issued;
     wire        resume = start_engine & held_access;
-    wire        issue = engine_pending & engine_ready & request_free & ~resume & rst_apb_n & apb_psel;
+    wire        issue = engine_pending & engine_ready & request_free & ~resume;
     wire        reply = (apb_state == APB_ENGINE) & engine_ready & request_free;
     wire        engine_refused = engine_pending & ~engine_ready;
     wire        engine_lost = (apb_state == APB_ENGINE) & ~engine_ready;
@@ -292,11 +292,12 @@ module wce_apb #(
     // end of the transfer, so that an access cut by presetn is not issued again
     // when the reset ends with apb_psel still high; it takes that access's reply,
     // or apb_pslverr if it had not been issued or the engine was reset meanwhile.
-    // Nothing is decoded or issued while the APB side is in reset
+    // In the reset a transfer counts as held only once its access is issued, so
+    // that one begun there is served as soon as the handshake is free
     wire        transfer_open = apb_psel & (apb_state != APB_RESPOND);
 
     always @(posedge pclk) begin
-        held_access <= (start_engine & rst_apb_n) | (held_access & transfer_open);
+        held_access <= (start_engine & (rst_apb_n | issue)) | (held_access & transfer_open);
         held_issued <= (issue | held_issued) & transfer_open & engine_ready;
     end
 
