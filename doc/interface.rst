@@ -366,7 +366,8 @@ state. An access to an unmapped address ends with ``apb_pslverr`` and has no
 effect.
 
 While the APB side is in reset, ``apb_pready`` is low. A transfer begun then
-waits and is served when the reset ends.
+waits and ends after the reset (its engine access is issued as stated
+below).
 
 An engine access or a log read ends with ``apb_pslverr`` and has no effect
 from the second ``pclk`` edge after ``rst_n`` falls until two ``pclk`` edges
@@ -378,17 +379,25 @@ After ``presetn`` alone, a handshake that was under way is finished by the
 engine. A new engine access waits for that.
 
 An engine access is served at most once, whatever the APB side's reset
-does. Nothing is decoded or issued while the APB side is in reset. The
-APB side keeps two facts about the selected transfer through its reset:
-that the transfer was decoded as an engine access, and that its access was
-issued to the engine. Neither reset clears them. They are cleared at every
-``pclk`` edge that samples ``apb_psel`` low and when the transfer ends. The
-issued fact is also cleared at every ``pclk`` edge at which the engine is
-in reset as seen in ``pclk`` (``STATUS`` bit 6). An access is issued only
-at an edge that samples ``apb_psel`` high, so a transfer that the master
-drops while it waits for an earlier handshake is never issued. After power
-up, and after ``scan_mode`` returns to 0, both facts are defined once one
-``pclk`` edge has sampled ``apb_psel`` low.
+does. The APB side keeps two facts about the selected transfer through
+its reset: that the transfer was decoded as an engine access, and that its
+access was issued to the engine. Neither reset clears them. They are
+cleared at every ``pclk`` edge that samples ``apb_psel`` low and when the
+transfer ends. The issued fact is also cleared at every ``pclk`` edge at
+which the engine is in reset as seen in ``pclk`` (``STATUS`` bit 6). While
+the APB side is in reset, a transfer counts as decoded only from the edge
+that issues its access. After power up, and after ``scan_mode`` returns to
+0, both facts are defined once one ``pclk`` edge has sampled ``apb_psel``
+low.
+
+An engine access of a transfer begun while the APB side is in reset is
+issued at the first edge at which the engine is out of reset and no
+earlier handshake is under way, during the reset or after it, with
+``TBL_ADDR``, ``TBL_DATA0`` and ``TBL_DATA1`` as the reset leaves them.
+The transfer ends after the reset with that access's reply. An access that
+waits for an earlier handshake is issued when the handshake ends, even at
+an edge that samples ``apb_psel`` low (the master dropped the transfer as
+``presetn`` took hold); it is then served once and its reply dropped.
 
 When ``presetn`` takes hold while an engine access is selected, at its
 setup edge or in a later wait state, the transfer does not end while the
