@@ -98,12 +98,16 @@ module wce_apb_assert (
   input logic apb_psel,
   input logic apb_penable,
   input logic apb_pready,
+  input logic [2:0] apb_state,
   input logic issue,
   input logic held_access,
   input logic held_issued
 );
 
   import wce_assert_pkg::*;
+
+  // waiting state, as coded in wce_apb
+  localparam logic [2:0] APB_QUEUE = 3'd1;
 
   bit reset_seen = 0;
   int issued = 0;
@@ -127,14 +131,15 @@ module wce_apb_assert (
     end
   end
 
-  // issued only with apb_psel high, and only for a transfer kept as an engine access
+  // with apb_psel low, only a waiting access is issued (a transfer dropped
+  // as presetn takes hold), and only for a transfer kept as an engine access
   always @(posedge pclk) begin
     if (reset_seen && issue === 1'b1) begin
       issue_checks++;
-      assert (apb_psel === 1'b1)
+      assert (apb_psel === 1'b1 || apb_state === APB_QUEUE)
       else begin
         failures++;
-        $error("assertion issue with apb_psel: issued with apb_psel %b (%m)", apb_psel);
+        $error("assertion issue without apb_psel: issued with apb_psel %b in state %0d (%m)", apb_psel, apb_state);
       end
     end
     if (reset_seen && held_issued === 1'b1) begin

@@ -2479,14 +2479,16 @@ module wce_tb;
   endtask
 
   // Both resets fall together and a CMP_DELAY write is set up while both are
-  // low. rst_n rises first, so the write waits for presetn and is served.
+  // low. rst_n rises well before presetn, so the write is issued in the APB
+  // reset and ends with its reply sooner after the reset than a write issued
+  // there could.
   task automatic begun_in_both_resets(string what);
     apb_result_t r;
     int value = rnd_range(5, 9);
     wait_pclk(4);
     fork
       pulse_rst(24);
-      pulse_presetn_now(20);
+      pulse_presetn_now(32);
       begin
         wait_pclk(3);
         apb_access(1, A_CMP_DELAY, value, r, 1);
@@ -2497,13 +2499,19 @@ module wce_tb;
                       rst_fall_p, rst_rise_p, preset_fall_p, preset_rise_p));
     if (r.err) error($sformatf("%s: apb_pslverr, expected success once both resets had ended", what));
     else model.cmp_delay = value;
+    if (rst_rise_p + 6 + span_max["CMP_DELAY write"] > preset_rise_p)
+      error($sformatf("%s: presetn rose %0d pclk edges after rst_n, too soon for the write to finish in the reset", what,
+                      preset_rise_p - rst_rise_p));
+    else if (r.done_p >= preset_rise_p + span_min["CMP_DELAY write"])
+      error($sformatf("%s: ended %0d pclk edges after presetn rose, so it was not issued in the reset", what,
+                      r.done_p - preset_rise_p));
     wait_pclk(2);
     check_delay_kept(what);
     set_delay(7);
   endtask
 
-  // An arm set up in the APB reset is issued once, after the reset. Issued
-  // again, it would be refused, because the engine is armed by then.
+  // An arm set up in the APB reset is issued once, in the reset. Issued
+  // again after it, it would be refused, because the engine is armed by then.
   task automatic arm_begun_in_reset(string what);
     bit done;
     bit [31:0] value;
@@ -2524,8 +2532,8 @@ module wce_tb;
 
   // A clear is issued at its setup edge and dropped, and presetn falls one
   // cycle later. apb_psel is low at two edges, and a CMP_DELAY write is set
-  // up in the reset while the clear's handshake is still under way. It waits
-  // for the reset and the handshake, and is served.
+  // up in the reset while the clear's handshake is still under way. It is
+  // issued when that handshake ends and is served after the reset.
   task automatic begun_in_reset_waiting(string what);
     apb_result_t r;
     longint clear_p;
@@ -2603,9 +2611,11 @@ module wce_tb;
 
   // As above, but the master drops the CMP_DELAY write at the edge where
   // presetn takes hold and sets up a FAIL_LIMIT write at the next edge, in
-  // the reset. The dropped write is done only if it was issued at its setup
-  // edge, and the FAIL_LIMIT write is served on its own.
-  task automatic setup_cut_dropped(string what, int distance, int phase);
+  // the reset. The dropped write waits for the clear and is still issued if
+  // the handshake ends by that edge, so it is done once exactly when the
+  // handshake is free at its setup or access edge. The reset then discards
+  // it. The FAIL_LIMIT write is served with its own reply in either case.
+  task automatic setup_cut_dropped(string what, int distance, int phase, ref int written, ref int unwritten);
     apb_result_t r;
     longint clear_p;
     longint dropped_p;
@@ -2629,14 +2639,17 @@ module wce_tb;
       error($sformatf("%s, %0d edges after the clear at phase %0d: FAIL_LIMIT write gave apb_pslverr, expected success", what,
                       distance, phase));
     else model.fail_limit = limit;
-    free_then = clear_free_at(clear_p, dropped_p);
+    free_then = clear_free_at(clear_p, dropped_p + 1);
     engine_read(A_CMP_DELAY, value, served, check);
     if (served && !((value == delay && free_then != 0) || (value == model.cmp_delay && free_then != 1)))
       error($sformatf("%s, %0d edges after the clear at phase %0d: CMP_DELAY reads %0d, expected %s", what, distance, phase, value,
                       free_then == 0 ? $sformatf("%0d, never written", model.cmp_delay)
-                      : free_then == 1 ? $sformatf("%0d, written at its setup edge", delay)
+                      : free_then == 1 ? $sformatf("%0d, written at its setup or access edge", delay)
                       : $sformatf("%0d or %0d", model.cmp_delay, delay)));
-    if (served && value == delay) model.cmp_delay = delay;
+    if (served && value == delay) begin
+      model.cmp_delay = delay;
+      written++;
+    end else if (served) unwritten++;
     check_limit_kept(what);
   endtask
 
@@ -2742,8 +2755,16 @@ module wce_tb;
     begun_in_both_resets("CMP_DELAY write begun in both resets");
     arm_begun_in_reset("arm begun in the reset");
     begun_in_reset_waiting("CMP_DELAY write begun in the reset behind a clear");
-    for (int distance = 4; distance <= span_max["CTRL write 2"] + 1; distance++)
-      for (int phase = 0; phase < 3; phase++) setup_cut_dropped("CMP_DELAY write dropped behind a clear", distance, phase);
+    begin
+      int written = 0;
+      int unwritten = 0;
+      for (int distance = 4; distance <= span_max["CTRL write 2"] + 1; distance++)
+        for (int phase = 0; phase < 3; phase++)
+          setup_cut_dropped("CMP_DELAY write dropped behind a clear", distance, phase, written, unwritten);
+      note($sformatf("apb_reset: of the writes dropped at setup behind a clear, %0d done and %0d not", written, unwritten));
+      if (written == 0 || unwritten == 0)
+        error("apb_reset: the writes dropped at setup behind a clear did not meet both a free and a busy handshake");
+    end
     begin
       int served = 0;
       int refused = 0;
