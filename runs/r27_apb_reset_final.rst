@@ -72,13 +72,15 @@ of the held logic. The case ``assert_issue_idle`` (``start`` without
 Runs
 ----
 
-Both runs were made at commit ec99b6f on cores 0 to 3::
+The runs were made on cores 0 to 3, sign-off's at commit ec99b6f and the
+assertions again at f3e2007, which has the same bench and cases::
 
    taskset -c 0-3 bash tb/run_assertions.sh
    taskset -c 0-3 signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/final_bench
+   taskset -c 0-3 signoff run signoff/wce_pgroup.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/final_bench_pgroup
 
 Every run of ``design.json`` passed with the bound checkers, and every
-assertion and mutant case was rejected as expected, in 2 min 5 s. In
+assertion and mutant case was rejected as expected, in 2 min 16 s. In
 ``test=apb_reset`` the checkers counted 726 issue and 5,525 held checks.
 Sign-off gave::
 
@@ -96,7 +98,20 @@ Sign-off gave::
             bench_vector_latency_cycles=19 bench_latency_spread_cycles=0
    SIGNOFF PARTIAL wce_top (not signed off): 5 passed; not run: gatesim, size, equiv, ...
 
-The sign-off run took 16 min 49 s.
+The sign-off run took 16 min 49 s. The partition's configuration, which
+tests ``wce_pgroup`` through the top's bench, passed the same checks in
+9 min 59 s:
+
+=================================  =====================
+Figure                             ``wce_pgroup``
+=================================  =====================
+bench                              15 of 15
+runs' wall time (s)                50
+lines                              175 of 175
+branches                           53 of 53
+mutants caught, all                30 of 30
+mutants caught, control            20 of 20
+=================================  =====================
 
 Results
 -------
@@ -238,4 +253,4 @@ Not run
 -------
 
 Gate simulation (sign-off's ``gatesim``) was not run, and the over-40 s
-note on the runs' time stands.
+note on the runs' time stands for both configurations.
