@@ -7,5 +7,5 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set_dont_use -quiet {sg13g2_*}
 unset_dont_use $env(MAP_CELLS)
 read_rtl -top spare_patch $env(MAP_INPUT)
-synthesize -goal area
+synthesize -goal area -effort $env(MAP_EFFORT)
 write_verilog $env(MAP_OUTPUT)
