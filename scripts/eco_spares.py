@@ -24,6 +24,33 @@ import eco_patch as ep  # noqa: E402
 SPARE_GATES = ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1",
                "sg13g2_mux2_2", "sg13g2_buf_4")
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+# sets of spare types that the mapping may use; each needs an inverter, a buffer and a
+# two-input NAND or NOR
+MAP_VARIANTS = (
+    SPARE_GATES,
+    ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_mux2_2", "sg13g2_a21oi_2", "sg13g2_buf_4"),
+    ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_mux2_2", "sg13g2_o21ai_1", "sg13g2_buf_4"),
+    ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_mux2_2", "sg13g2_buf_4"),
+)
+
+
+def island_distance(islands, island, point):
+    _, (_, x, y) = islands[island][0]
+    return math.hypot(x - point[0], y - point[1])
+
+
+def nearest_islands(islands, demand, point):
+    """The islands nearest the point that together hold the demand, in order; None if all do not."""
+    chosen = []
+    supply = collections.Counter()
+    for island in sorted(islands, key=lambda island: (island_distance(islands, island, point), island)):
+        if all(supply[master] >= count for master, count in demand.items()):
+            break
+        chosen.append(island)
+        supply.update(master for master, _ in islands[island])
+    if any(supply[master] < count for master, count in demand.items()):
+        return None
+    return chosen
 # inverting spares give 1 with their inputs tied low
 CONSTANT_SPARES = ("sg13g2_nor2_2", "sg13g2_nand2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1", "sg13g2_inv_2")
 
@@ -107,6 +134,27 @@ def bdd_support(bdd, node):
         found.add(names[index])
         stack += [low, high]
     return found
+
+
+TRIAL_NODES = 100000
+
+
+def attempt(bdd, work, memos=()):
+    """Runs work with room for so many new nodes; past that its nodes are forgotten and None is
+    returned."""
+    limit = bdd.limit
+    mark = len(bdd.nodes)
+    bdd.limit = min(limit, mark + TRIAL_NODES)
+    try:
+        return work()
+    except ep.BddLimit:
+        roll_back(bdd, mark)
+        for memo in memos:
+            for node in [node for node in memo if node >= mark]:
+                del memo[node]
+        return None
+    finally:
+        bdd.limit = limit
 
 
 def roll_back(bdd, mark):
@@ -217,7 +265,7 @@ def openness(bdd, classes, on, off, memo):
                for part in classes)
 
 
-def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, shared=frozenset()):
+def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=20, shared=frozenset()):
     """Nets, from start then candidates, whose values separate on from off; few, by a greedy search,
     then each dropped that the rest do without."""
     memo = {}
@@ -232,47 +280,49 @@ def choose_cut(bdd, on, off, start, candidates, widest, shortlist_size=24, share
 
     # the few candidates that separate most on their own, then their small sets
     def score(value):
-        mark = len(bdd.nodes)
-        try:
+        def work():
             left = split_classes(bdd, refine(bdd, pending, value), on, off)
-        except ep.BddLimit:
-            roll_back(bdd, mark)
-            return float("inf")
-        return sum(min(density(bdd, bdd.conjoin(part, on), memo), density(bdd, bdd.conjoin(part, off), memo))
-                   / max(density(bdd, part, memo), 1e-300) for part in left)
+            return sum(min(density(bdd, bdd.conjoin(part, on), memo), density(bdd, bdd.conjoin(part, off), memo))
+                       / max(density(bdd, part, memo), 1e-300) for part in left)
+        found = attempt(bdd, work, (memo,))
+        return float("inf") if found is None else found
     ranked = sorted(range(len(candidates)),
                     key=lambda index: (candidates[index][0] not in shared, score(candidates[index][1]), index))
-    chosen_indices = ranked[:shortlist_size] + [index for index in range(min(len(candidates), shortlist_size // 2))
-                                                if index not in ranked[:shortlist_size]]
+    # the nets nearest the old input come first in the candidates, then the best by score
+    chosen_indices = list(range(min(len(candidates), shortlist_size // 2)))
+    chosen_indices += [index for index in ranked if index not in chosen_indices][:shortlist_size - len(chosen_indices)]
     shortlist = [candidates[index] for index in chosen_indices]
-    for size in range(1, min(3, widest - len(cut)) + 1):
+    for size in range(1, min(4, widest - len(cut)) + 1):
         for chosen in itertools.combinations(shortlist, size):
-            left = pending
-            mark = len(bdd.nodes)
-            try:
+            def work(chosen=chosen):
+                left = pending
                 for _, value in chosen:
                     left = split_classes(bdd, refine(bdd, left, value), on, off)
                     if not left:
                         break
-            except ep.BddLimit:
-                roll_back(bdd, mark)
+                return left
+            left = attempt(bdd, work, (memo,))
+            if left is None:
                 continue
             if not left:
                 return drop_unneeded(bdd, on, off, cut + [net for net, _ in chosen], dict(start + candidates),
                                      keep=[start[0][0]])
-    remaining = list(candidates)
+    remaining = [candidates[index] for index in ranked[:8 * shortlist_size]]
     while pending:
+        if os.environ.get("SPARES_DEBUG"):
+            print(f"  greedy: cut {len(cut)}, open classes {len(pending)}, candidates {len(remaining)}",
+                  file=sys.stderr, flush=True)
         if len(cut) >= widest or not remaining:
             return None
         best = None
         for index, (net, value) in enumerate(remaining):
-            mark = len(bdd.nodes)
-            try:
+            def work(value=value):
                 left = split_classes(bdd, refine(bdd, pending, value), on, off)
-            except ep.BddLimit:
-                roll_back(bdd, mark)
+                return left, (openness(bdd, left, on, off, memo), len(left))
+            found = attempt(bdd, work, (memo,))
+            if found is None:
                 continue
-            score = (openness(bdd, left, on, off, memo), len(left))
+            left, score = found
             if best is None or score < best[0]:
                 best = (score, index, left)
             if not left:
@@ -424,6 +474,7 @@ def main():
     parser.add_argument("--new-synth", required=True, help="new synthesized netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="released routed DEF, for the places")
     parser.add_argument("--chains", required=True, help="scan chains of the released top")
+    parser.add_argument("--avoid", help="spares not to use, one name and its reason to a line")
     parser.add_argument("--leaves", required=True, help="clock leaves of the released top with their arrival")
     parser.add_argument("--map-command", required=True, help="maps MAP_INPUT onto the spare cells as MAP_OUTPUT")
     parser.add_argument("--work", required=True, help="folder for the mapping's files")
@@ -432,13 +483,19 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--blackbox", action="append", default=[])
-    parser.add_argument("--bdd-limit", type=int, default=2000000)
+    parser.add_argument("--bdd-limit", type=int, default=6000000)
     parser.add_argument("--widest", type=int, default=9, help="most nets in one cut")
     parser.add_argument("--largest", type=int, default=2000, help="most diagram nodes of a cut net")
     parser.add_argument("--widest-cone", type=int, default=16, help="most inputs behind a net that is replaced")
     parser.add_argument("--depth", type=int, default=6, help="gate levels searched for cut nets")
+    parser.add_argument("--pair-distance", type=float, default=300.0,
+                        help="two islands this close (um) may share one output's cone")
+    parser.add_argument("--repeat-share", type=float, default=0.75,
+                        help="a repeater serves when it lies within this share of the farthest reader's distance")
+    parser.add_argument("--repeat-distance", type=float, default=150.0,
+                        help="a net that the patch reads farther than this (um) from its driver gets a spare buffer")
     parser.add_argument("--leaf-distance", type=float, default=150.0,
-                        help="farthest leaf driver from a new flip-flop, um")
+                        help="farthest leaf driver or sink from a new flip-flop, um")
     args = parser.parse_args()
     try:
         run(args)
@@ -588,9 +645,12 @@ def run(args):
     size_memo = {}
     outputs = []
     shared_nets = set()
+    realized = []
     debug = os.environ.get("SPARES_DEBUG")
 
-    def solve(label, kind, routed, on, off, excluded):
+    def solve(label, kind, routed, on, off, excluded, usable=None):
+        if debug:
+            print(f"solve {label} nodes {len(bdd.nodes)}", file=sys.stderr, flush=True)
         start = list(starts)
         if routed is not None:
             start = [(routed, values[routed])] + start
@@ -599,6 +659,11 @@ def run(args):
         candidates = [(net, values[net]) for net in order
                       if net in values and net != routed and net not in excluded
                       and bdd_size(bdd, values[net], size_memo) <= args.largest]
+        # the patch's own outputs for inputs solved before may serve too (a new issue
+        # condition, say); they come first
+        usable = range(len(outputs)) if usable is None else usable
+        candidates = [(f"patch:out{index}", realized[index]) for index in usable
+                      if bdd_size(bdd, realized[index], size_memo) <= args.largest] + candidates
         cut = choose_cut(bdd, on, off, start, candidates, args.widest, shared=frozenset(shared_nets))
         if debug and cut is None and os.environ.get("SPARES_PROBE"):
             probe = [routed] + os.environ["SPARES_PROBE"].split(",")
@@ -624,6 +689,16 @@ def run(args):
         def prefer(code):
             return 0 if old_index is None else (code >> (len(cut) - 1 - old_index)) & 1
         rows = truth_table(bdd, on, off, [lookup[item] for item in cut], prefer)
+        value = 0
+        for code, row in enumerate(rows):
+            if not row:
+                continue
+            term = 1
+            for position, item in enumerate(cut):
+                bit = (code >> (len(cut) - 1 - position)) & 1
+                term = bdd.conjoin(term, lookup[item] if bit else bdd.negate(lookup[item]))
+            value = bdd.disjoin(value, term)
+        realized.append(value)
         outputs.append((label, kind, routed, cut, rows))
         shared_nets.update(cut)
         if debug:
@@ -667,18 +742,55 @@ def run(args):
             remaining -= pins
             frozen_cones |= pins
             excluded |= nets
+    # an input that no cut decides yet waits until other inputs' outputs can serve
+    pending_targets = []
     for endpoint, name, pin, net, routed in targets:
         if routed is not None and endpoint not in remaining:
             continue
         target = functions.of_new(net)
-        if not solve(endpoint, ("pin", name, pin), routed, target, bdd.negate(target), excluded):
-            raise SpareError(f"no cut of at most {args.widest} nets decides {endpoint}")
+        pending_targets.append((endpoint, name, pin, routed, target, bdd.negate(target)))
+    problems = []
+    while pending_targets:
+        waiting = []
+        for endpoint, name, pin, routed, on, off in pending_targets:
+            if solve(endpoint, ("pin", name, pin), routed, on, off, excluded):
+                problems.append((on, off))
+            else:
+                waiting.append((endpoint, name, pin, routed, on, off))
+        if len(waiting) == len(pending_targets):
+            raise SpareError(f"no cut of at most {args.widest} nets decides {waiting[0][0]}")
+        pending_targets = waiting
+
+    # second pass: the inputs again, fewest cut nets first, each free to read the outputs
+    # already solved in this pass, so that conditions that several inputs share are
+    # built once
+    first = [index for index, item in enumerate(outputs) if item[1][0] == "net"]
+    order = first + sorted((index for index in range(len(outputs)) if index not in first),
+                           key=lambda index: (len(outputs[index][3]), index))
+    old_outputs, old_realized = list(outputs), list(realized)
+    outputs.clear()
+    realized.clear()
+    renumber = {}
+    for index in order:
+        label, kind, routed, cut, rows = old_outputs[index]
+        if kind[0] == "net":
+            renumber[index] = len(outputs)
+            outputs.append((label, kind, routed, cut, rows))
+            realized.append(old_realized[index])
+            continue
+        on, off = problems[index - len(first)]
+        if not solve(label, kind, routed, on, off, excluded, usable=range(len(outputs))):
+            raise SpareError(f"no cut of at most {args.widest} nets decides {label} in the second pass")
+        renumber[index] = len(outputs) - 1
 
     # one module for every function, mapped onto the spare types
     port_of = {}
     for _, _, _, cut, _ in outputs:
         for net in cut:
-            port_of.setdefault(net, f"in{len(port_of)}")
+            if net.startswith("patch:"):
+                port_of[net] = net.split(":", 1)[1]
+            else:
+                port_of.setdefault(net, f"in{len([item for item in port_of if not item.startswith('patch:')])}")
     module_outputs = [(f"out{index}", [port_of[net] for net in cut], rows)
                       for index, (_, _, _, cut, rows) in enumerate(outputs)]
     os.makedirs(args.work, exist_ok=True)
@@ -686,12 +798,68 @@ def run(args):
     mapped = os.path.join(args.work, "spare_patch_mapped.v")
     if os.path.exists(mapped):
         os.remove(mapped)
+    # places of the routed cells and the spares, by island
+    places = read_def(args.def_path)
+    avoid = {}
+    if args.avoid:
+        for line in open(args.avoid):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                masters = {entry[0] for entry in places.values()}
+                if (words[0] not in places and words[0] not in masters) or len(words) < 2:
+                    raise SpareError(f"{args.avoid}: {words[0]} is neither a placed spare nor a cell type, "
+                                     "or has no reason")
+                avoid[words[0]] = words[1].strip()
+    avoided_types = {name for name in avoid if name not in places}
+    for name, (master, _, _) in places.items():
+        if master in avoided_types and re.match(r"spare_\d+_\d+$", name):
+            avoid[name] = avoid[master]
+    all_spares = collections.defaultdict(list)
+    for name, (master, x, y) in places.items():
+        if re.match(r"spare_\d+_\d+$", name) and name not in avoid:
+            all_spares[name.rsplit("_", 1)[0]].append((master, (name, x, y)))
     with open(source, "w") as handle:
-        handle.write(patch_verilog(module_outputs, list(port_of.values())))
-    environment = dict(os.environ, MAP_INPUT=source, MAP_OUTPUT=mapped, MAP_CELLS=" ".join(SPARE_GATES))
-    result = subprocess.run(args.map_command, shell=True, env=environment, capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(mapped):
-        raise SpareError(f"the mapping failed ({args.map_command})")
+        handle.write(patch_verilog(module_outputs, [port for net, port in port_of.items() if not net.startswith("patch:")]))
+    anchors = []
+    for net in port_of:
+        if not net.startswith(("reg:", "patch:")):
+            for owner, _ in [final.drivers.get(net, ("port", None))] + final.loads.get(net, []):
+                entry = places.get(def_name(owner)) if owner != "port" else None
+                if entry:
+                    anchors.append(entry[1:])
+    anchor = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors))
+
+    # the mapping is tried with several sets of spare types, since an island holds one
+    # or two of each; the set whose islands lie nearest the patch is kept
+    best = None
+    variants = []
+    for allowed in MAP_VARIANTS:
+        allowed = tuple(master for master in allowed if master not in avoided_types)
+        if allowed not in variants:
+            variants.append(allowed)
+    for variant, allowed in enumerate(variants):
+        mapped_variant = os.path.join(args.work, f"spare_patch_mapped_{variant}.v")
+        if os.path.exists(mapped_variant):
+            os.remove(mapped_variant)
+        environment = dict(os.environ, MAP_INPUT=source, MAP_OUTPUT=mapped_variant, MAP_CELLS=" ".join(allowed))
+        result = subprocess.run(args.map_command, shell=True, env=environment, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(mapped_variant):
+            raise SpareError(f"the mapping failed ({args.map_command}, types {' '.join(allowed)})")
+        netlist = ep.Netlist(ep.Module(mapped_variant), cells)
+        demand = collections.Counter(netlist.masters[name].name for name in netlist.pins if not name.startswith("$assign"))
+        demand[SPARE_FLOP] += len(new_registers)
+        chosen_islands = nearest_islands(all_spares, demand, anchor)
+        if chosen_islands is None:
+            continue
+        reach = max(island_distance(all_spares, island, anchor) for island in chosen_islands)
+        score = (reach, sum(demand.values()))
+        if debug:
+            print(f"mapping {variant}: {dict(demand)}, islands {chosen_islands}, reach {reach:.0f} um", file=sys.stderr)
+        if best is None or score < best[0]:
+            best = (score, variant, mapped_variant)
+    if best is None:
+        raise SpareError("no mapping fits the spare islands")
+    os.replace(best[2], mapped)
     patch = ep.Netlist(ep.Module(mapped), cells)
     gates = {}
     for name, pins in patch.pins.items():
@@ -713,11 +881,9 @@ def run(args):
             net = patch.pins[patch.drivers[net][0]]["A"]
         return net
 
-    # places of the routed cells and the free spares
-    places = read_def(args.def_path)
     free = collections.defaultdict(list)
     for name, (master, x, y) in places.items():
-        if name.startswith("spare_") and re.match(r"spare_\d+_\d+$", name):
+        if re.match(r"spare_\d+_\d+$", name) and name not in avoid:
             free[master].append((name, x, y))
 
     def place_of(owner):
@@ -737,7 +903,7 @@ def run(args):
     # what each patch net meets outside the patch
     fixed = collections.defaultdict(list)
     for net, port in port_of.items():
-        if not net.startswith("reg:"):
+        if not net.startswith(("reg:", "patch:")):
             fixed[port] += routed_points(net)
     for index, (_, kind, routed, _, _) in enumerate(outputs):
         if kind[0] == "pin" and place_of(kind[1]):
@@ -808,18 +974,173 @@ def run(args):
         best = min(options, key=lambda i: math.hypot(free[master][i][1] - point[0], free[master][i][2] - point[1]))
         return free[master].pop(best)
 
+    # a new register takes the nearest spare flip-flop that has a leaf of its clock near it
+    leaves = read_leaves(args.leaves)
+    leaf_sinks = collections.defaultdict(list)
+    for leaf in leaves:
+        for owner, _ in final.loads.get(leaf["net"], []):
+            if owner != "port" and place_of(owner):
+                leaf_sinks[leaf["net"]].append(place_of(owner))
     assigned = {}
     holders = {}
+    chosen_leaf = {}
+    taken_leaves = set()
+    all_flops = islands_flops(places, avoid)
     for name in new_registers:
-        assigned[f"reg:{name}"] = take(SPARE_FLOP, centre[f"reg:{name}"])
+        clock = clock_of(final, clock_peers[name], leaves)
+        point = centre[f"reg:{name}"]
+        options = sorted((item for item in all_flops if item[0] not in {spare[0] for spare in assigned.values()}),
+                         key=lambda item: math.hypot(item[1] - point[0], item[2] - point[1]))
+        for item in options:
+            leaf = choose_leaf(leaves, clock, item[1:], args.leaf_distance, leaf_sinks, taken_leaves)
+            if leaf is not None:
+                break
+        else:
+            raise SpareError(f"no spare flip-flop has a {clock} leaf with room within {args.leaf_distance:.0f} um")
+        assigned[f"reg:{name}"] = item
+        for master_items in free.values():
+            if item in master_items:
+                master_items.remove(item)
+        chosen_leaf[name] = leaf
+        taken_leaves.add(leaf["net"])
+    # the constant for a new register's reset pin: a tied spare of its own island that the
+    # gates can spare
     for name in new_registers:
         island = assigned[f"reg:{name}"][0].rsplit("_", 1)[0]
         for master in CONSTANT_SPARES:
-            if len(free[master]) > demand[master] and any(item[0].startswith(island + "_") for item in free[master]):
-                holders[name] = (master, take(master, centre[f"reg:{name}"], island))
+            mine = [item for kind, item in islands.get(island, []) if kind == master]
+            left = [item for item in mine if item in free[master]] if island in chosen else mine
+            if left and (island not in chosen or len(free[master]) > demand[master]):
+                holders[name] = (master, left[0])
+                if left[0] in free[master]:
+                    free[master].remove(left[0])
                 break
-    for node in sorted(gates, key=lambda node: (-len(fixed.get(node, [])), node)):
-        assigned[node] = take(gates[node][0].name, centre[node])
+    # gates go by the cones of the patch's outputs: each cone, into the island nearest its
+    # endpoint that has its cell types free, so that the gates of one cone sit together
+    # and its logic does not hop between islands; a cone that no island holds whole
+    # takes the nearest free spare for each gate
+    taken_names = {item[0] for item in assigned.values()} | {item[1][0] for item in holders.values()}
+    by_island = collections.defaultdict(lambda: collections.defaultdict(list))
+    for island, entries in all_spares.items():
+        if island not in chosen:
+            continue
+        for master, item in entries:
+            if item[0] not in taken_names:
+                by_island[island][master].append(item)
+
+    def cone_of(net):
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = resolve(stack.pop())
+            driver = patch.drivers.get(current)
+            if driver is None or driver[0] not in gates or driver[0] in seen:
+                continue
+            seen.add(driver[0])
+            if driver[0] not in assigned:
+                found.append(driver[0])
+            cell, pins = gates[driver[0]]
+            stack += [pins[pin] for pin in cell.inputs if pins.get(pin) is not None]
+        return found
+
+    # the cones that end at routed pins come first, so that the islands nearest the
+    # routed logic serve them, and the new registers' cones follow
+    cone_order = sorted(range(len(outputs)),
+                        key=lambda index: (outputs[index][1][0] == "pin" and outputs[index][1][1] in new_registers, index))
+    for index in cone_order:
+        label, kind, routed, cut, rows = outputs[index]
+        cone = cone_of(f"out{index}")
+        if not cone:
+            continue
+        if kind[0] == "pin" and kind[1] in new_registers:
+            anchor_point = assigned[f"reg:{kind[1]}"][1:]
+        elif kind[0] == "pin":
+            anchor_point = place_of(kind[1]) or centre[cone[0]]
+        else:
+            points = [place_of(owner) for owner, _ in final.loads.get(kind[1], []) if owner != "port" and place_of(owner)]
+            anchor_point = mean(points) if points else centre[cone[0]]
+        need = collections.Counter(gates[node][0].name for node in cone)
+        home = None
+        ranked = sorted(by_island, key=lambda island: (island_distance(all_spares, island, anchor_point), island))
+        # one island, else the nearest island with a neighbour within the pair distance
+        groups = [[island] for island in ranked]
+        for first in ranked:
+            _, (_, x, y) = all_spares[first][0]
+            for second in ranked:
+                if second != first and island_distance(all_spares, second, (x, y)) <= args.pair_distance:
+                    groups.append([first, second])
+        groups.sort(key=lambda group: (max(island_distance(all_spares, island, anchor_point) for island in group),
+                                       len(group), group))
+        for group in groups:
+            if all(sum(len(by_island[island][master]) for island in group) >= count for master, count in need.items()):
+                home = group
+                break
+        for node in cone:
+            master = gates[node][0].name
+            if home is not None:
+                island = next(island for island in home if by_island[island][master])
+                item = min(by_island[island][master],
+                           key=lambda item: math.hypot(item[1] - centre[node][0], item[2] - centre[node][1]))
+                by_island[island][master].remove(item)
+            else:
+                candidates = [(math.hypot(item[1] - anchor_point[0], item[2] - anchor_point[1]), island, item)
+                              for island in by_island for item in by_island[island][master]]
+                if not candidates:
+                    raise SpareError(f"no free spare {master} is left")
+                _, island, item = min(candidates)
+                by_island[island][master].remove(item)
+            assigned[node] = item
+    for node in gates:
+        if node not in assigned:
+            raise SpareError(f"the patch gate {node} belongs to no output's cone")
+    placed_names = {item[0] for item in assigned.values()}
+    for master in free:
+        free[master] = [item for item in free[master] if item[0] not in placed_names]
+
+    # a net that the patch carries far from its driver is repeated by a spare buffer
+    # near the driver, so that the driver sees a short branch; the routed drivers,
+    # weaker than the spares, are served first
+    taken_names = {item[0] for item in assigned.values()} | {item[1][0] for item in holders.values()}
+    buffers = [item for island in all_spares.values() for master, item in island
+               if master == "sg13g2_buf_4" and item[0] not in taken_names]
+    readers_of = collections.defaultdict(list)
+    for node, (cell, pins) in gates.items():
+        for pin in cell.inputs:
+            net = resolve(pins.get(pin))
+            if net is not None and not ep.is_constant(net):
+                readers_of[net].append(assigned[node][1:])
+    for name in new_registers:
+        index = next(i for i, item in enumerate(outputs) if item[1] == ("pin", name, "D"))
+        readers_of[resolve(f"out{index}")].append(assigned[f"reg:{name}"][1:])
+    sources = []
+    for port, points in readers_of.items():
+        net = port_net.get(port)
+        if net is not None and not net.startswith(("reg:", "patch:")):
+            driver = final.drivers.get(net)
+            origin = place_of(driver[0]) if driver and driver[0] != "port" else None
+            weak = True
+        elif net is not None and net.startswith("reg:"):
+            origin = assigned[net][1:]
+            weak = True
+        else:
+            continue
+        if origin is None:
+            continue
+        reach = max(math.hypot(x - origin[0], y - origin[1]) for x, y in points)
+        spread = sum(math.hypot(x - origin[0], y - origin[1]) for x, y in points)
+        if reach > args.repeat_distance:
+            sources.append((not weak, -spread, -reach, port, origin))
+    repeaters = {}
+    for _, _, minus_reach, port, origin in sorted(sources):
+        if not buffers:
+            break
+        nearest = min(buffers, key=lambda item: math.hypot(item[1] - origin[0], item[2] - origin[1]))
+        if math.hypot(nearest[1] - origin[0], nearest[2] - origin[1]) > min(-minus_reach * args.repeat_share,
+                                                                           args.repeat_distance * 1.5):
+            continue
+        buffers.remove(nearest)
+        repeaters[port] = nearest
 
     # the script
     lines = []
@@ -839,7 +1160,7 @@ def run(args):
     # nets of the patch, in the database's names
     db_net = {}
     for net, port in port_of.items():
-        if not net.startswith("reg:"):
+        if not net.startswith(("reg:", "patch:")):
             db_net[port] = db_name(net)
     lines.append("# new registers")
     register_q = {}
@@ -868,6 +1189,15 @@ def run(args):
     for net in sorted(internal, key=lambda item: (not item.startswith("out"), item)):
         stem = net if not net.startswith("out") else f"fix_{net[3:]}"
         db_net[net] = new_net(re.sub(r"[^A-Za-z0-9_]+", "_", stem.strip("_")))
+    repeat_net = {}
+    for port, (spare, _, _) in sorted(repeaters.items(), key=lambda item: item[1][0]):
+        source = db_net[port]
+        repeat_net[port] = new_net(f"{spare}_repeat")
+        used.append((spare, "sg13g2_buf_4", f"repeater of {source}"))
+        lines.append(f"eco_spare {spare} sg13g2_buf_4 {{repeater of {source}}}")
+        lines.append(f"eco_cut {spare} A")
+        lines.append(f"eco_join {spare} A {tcl(source)}")
+        lines.append(f"eco_join {spare} X {repeat_net[port]}")
     for node in sorted(gates, key=lambda node: assigned[node][0]):
         cell, pins = gates[node]
         spare = assigned[node][0]
@@ -878,7 +1208,7 @@ def run(args):
             if net is None or ep.is_constant(net):
                 continue
             lines.append(f"eco_cut {spare} {pin}")
-            lines.append(f"eco_join {spare} {pin} {tcl(db_net[net])}")
+            lines.append(f"eco_join {spare} {pin} {tcl(repeat_net.get(net, db_net[net]))}")
         for pin in cell.outputs:
             lines.append(f"eco_join {spare} {pin} {tcl(db_net[pins[pin]])}")
     lines.append("")
@@ -886,7 +1216,7 @@ def run(args):
     moved = []
     for index, (label, kind, routed, cut, rows) in enumerate(outputs):
         source = resolve(f"out{index}")
-        net = db_net.get(source)
+        net = repeat_net.get(source, db_net.get(source))
         if net is None:
             raise SpareError(f"{label}: the mapping gives no net")
         if kind[0] == "pin":
@@ -908,7 +1238,6 @@ def run(args):
     lines.append("")
 
     # new registers: constant pins, clock leaf, scan chain
-    leaves = read_leaves(args.leaves)
     chains = read_chains(args.chains)
     lines.append("# new registers: reset, clock and scan")
     notes = []
@@ -932,11 +1261,12 @@ def run(args):
             lines.append(f"eco_join {holder[0]} Y {high}")
             lines.append(f"eco_cut {spare} {pin}")
             lines.append(f"eco_join {spare} {pin} {high}")
-        leaf = choose_leaf(leaves, clock_of(final, clock_peers[name], leaves), (x, y), args.leaf_distance)
+        leaf = chosen_leaf[name]
         lines.append(f"eco_cut {spare} CLK")
         lines.append(f"eco_join {spare} CLK {leaf['net']}")
         notes.append(f"{spare}/CLK joins {leaf['net']}: arrival {leaf['late']:.3f} ns against the median "
-                     f"{leaf['median']:.3f} ns, driver {leaf['distance']:.0f} um away, {leaf['loads']} loads before")
+                     f"{leaf['median']:.3f} ns, nearest sink or driver {leaf['distance']:.0f} um away, "
+                     f"{leaf['loads']} loads before")
         leaf["loads"] += 1
         link = choose_link(chains, final, places, leaf["clock"].split(",")[0], (x, y))
         chain, position, before, after = link
@@ -967,7 +1297,15 @@ def run(args):
         for chain in sorted(chains, key=int):
             for position, (member, clock) in enumerate(chains[chain]):
                 handle.write(f"{chain}\t{position}\t{member}\t{clock}\n")
-    summary = summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, free, new_nets)
+    used_names = {spare for spare, _, _ in used}
+    left = collections.OrderedDict()
+    for island in sorted(all_spares, key=lambda item: int(item.split("_")[1])):
+        left[island] = collections.Counter(master for master, item in all_spares[island] if item[0] not in used_names)
+    summary = summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, left, new_nets)
+    if avoid:
+        listed = [name for name in sorted(avoid) if name in avoided_types
+                  or places[name][0] not in avoided_types]
+        summary += "\nSpares not used\n\n" + "".join(f"  {name}: {avoid[name]}\n" for name in listed)
     with open(args.summary, "w") as handle:
         handle.write(summary)
     print(f"eco spares: {len(used)} spares used, {len(new_nets)} nets added, {len(moved)} inputs moved, {args.script}")
@@ -1007,22 +1345,29 @@ def clock_of(final, peers, leaves):
     return min(families, key=lambda family: (-families[family], family))
 
 
-def choose_leaf(leaves, clock, point, limit):
+def choose_leaf(leaves, clock, point, limit, sinks, taken):
     """A leaf of the clock whose registers see the median arrival within 50 ps, the nearest with room;
-    no leaf farther than the limit."""
+    only a leaf with its driver or a sink within the limit, and one new register a leaf. None if no
+    leaf qualifies."""
     mine = [leaf for leaf in leaves if re.sub(r"^clknet_leaf_\d+_", "", leaf["net"]) == clock]
     arrivals = sorted(leaf["late"] for leaf in mine)
     median = arrivals[len(arrivals) // 2]
-    room = [leaf for leaf in mine if leaf["loads"] < 8]
+    room = [leaf for leaf in mine if leaf["loads"] < 8 and leaf["net"] not in taken]
     for leaf in room:
-        leaf["distance"] = math.hypot(leaf["x"] - point[0], leaf["y"] - point[1])
+        points = [(leaf["x"], leaf["y"])] + sinks.get(leaf["net"], [])
+        leaf["distance"] = min(math.hypot(x - point[0], y - point[1]) for x, y in points)
         leaf["median"] = median
     near = [leaf for leaf in room if leaf["distance"] <= limit]
     if not near:
-        raise SpareError(f"no {clock} leaf with room lies within {limit:.0f} um of ({point[0]:.0f}, {point[1]:.0f})")
+        return None
     timed = [leaf for leaf in near if abs(leaf["late"] - median) <= 0.05]
     pool = timed or near
     return min(pool, key=lambda leaf: (leaf["distance"] if timed else abs(leaf["late"] - median), leaf["net"]))
+
+
+def islands_flops(places, avoid):
+    return sorted((name, x, y) for name, (master, x, y) in places.items()
+                  if master == SPARE_FLOP and re.match(r"spare_\d+_\d+$", name) and name not in avoid)
 
 
 def read_chains(path):
@@ -1070,7 +1415,7 @@ def insert_chain(chains, chain, position, spare, clock):
     chains[chain].insert(position, (spare, clock))
 
 
-def summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, free, new_nets):
+def summary_text(args, changed, by_patterns, new_registers, outputs, used, moved, notes, left, new_nets):
     lines = ["wce_top metal-only ECO on spare cells, summary", ""]
     lines.append(f"Changed register and clock-gate inputs: {len(changed)}; new registers: {len(new_registers)}.")
     if by_patterns:
@@ -1100,11 +1445,10 @@ def summary_text(args, changed, by_patterns, new_registers, outputs, used, moved
     lines.append("")
     lines += [f"  {note}" for note in notes]
     lines.append("")
-    left = collections.Counter()
-    for master, options in free.items():
-        for name, _, _ in options:
-            left[name.rsplit("_", 1)[0]] += 1
-    lines.append(f"Spares left: {sum(left.values())} in {len(left)} islands")
+    lines.append(f"Spares left: {sum(sum(counts.values()) for counts in left.values())} in {len(left)} islands")
+    lines.append("")
+    for island, counts in left.items():
+        lines.append(f"  {island:<10} " + ", ".join(f"{counts[master]} {master[7:]}" for master in sorted(counts)))
     return "\n".join(lines) + "\n"
 
 
