@@ -364,10 +364,13 @@ proc trim_net {net cut} {
             lappend kept [lindex $elements $i]
         }
     }
+    # wire that runs over a cut pin on its way to another pin cannot stay: the net is
+    # then laid again whole, like a new one
     foreach element $kept {
         foreach boxes $cut {
             if {[boxes_touch [dict get $element boxes] $boxes]} {
-                fail "trim: [$net getName] keeps wire on a cut pin, which serves another pin too"
+                odb::dbWire_destroy [$net getWire]
+                return [list 0 $count]
             }
         }
     }
@@ -438,14 +441,35 @@ foreach name $changed {
 }
 
 # every shape on the candidate layers inside a region: wires, supply wires,
-# obstructions (the guards among them), cell pins and cell obstructions
+# obstructions (the guards among them), cell pins and cell obstructions. The
+# regions are binned on a coarse grid, so that a shape is tested against the few
+# regions of its bins only
+set bin_size [expr {50 * $dbu}]
+set bins [dict create]
+dict for {name region} $regions {
+    lassign $region x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size} {incr bx} {
+        for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size} {incr by} {
+            dict lappend bins "$bx,$by" $name
+        }
+    }
+}
 set taken [dict create]
 proc take {layer box} {
     if {$layer ni $::track_layers} {
         return
     }
-    dict for {name region} $::regions {
-        if {[overlaps $box $region]} {
+    lassign $box x1 y1 x2 y2
+    set names {}
+    for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+        for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+            if {[dict exists $::bins "$bx,$by"]} {
+                lappend names {*}[dict get $::bins "$bx,$by"]
+            }
+        }
+    }
+    foreach name [lsort -unique $names] {
+        if {[overlaps $box [dict get $::regions $name]]} {
             dict lappend ::taken [list $name $layer] $box
         }
     }
@@ -533,20 +557,30 @@ proc free_tracks {layer_name region boxes} {
     set count 0
     set total 0
     set free 0
-    foreach track $tracks {
-        if {$track < $low || $track > $high} {
-            continue
-        }
-        incr count
-        incr total [expr {$end - $start}]
-        set cuts {}
-        foreach box $boxes {
-            lassign $box u1 v1 u2 v2
-            if {$horizontal ? ($v1 < $track + $reach && $v2 > $track - $reach) : ($u1 < $track + $reach && $u2 > $track - $reach)} {
-                lappend cuts [expr {$horizontal ? [list [expr {$u1 - $reach}] [expr {$u2 + $reach}]] \
-                    : [list [expr {$v1 - $reach}] [expr {$v2 + $reach}]]}]
+    # each shape goes to the tracks that it reaches, found by search in the sorted list
+    set inside [lsort -integer [lmap track $tracks {expr {$track < $low || $track > $high ? [continue] : $track}}]]
+    set cuts_of [dict create]
+    foreach box $boxes {
+        lassign $box u1 v1 u2 v2
+        set near [expr {$horizontal ? $v1 - $reach : $u1 - $reach}]
+        set far [expr {$horizontal ? $v2 + $reach : $u2 + $reach}]
+        set first [lsearch -sorted -integer -bisect $inside $near]
+        set piece [expr {$horizontal ? [list [expr {$u1 - $reach}] [expr {$u2 + $reach}]] \
+            : [list [expr {$v1 - $reach}] [expr {$v2 + $reach}]]}]
+        for {set index [expr {max($first, 0)}]} {$index < [llength $inside]} {incr index} {
+            set track [lindex $inside $index]
+            if {$track >= $far} {
+                break
+            }
+            if {$track > $near} {
+                dict lappend cuts_of $track $piece
             }
         }
+    }
+    foreach track $inside {
+        incr count
+        incr total [expr {$end - $start}]
+        set cuts [expr {[dict exists $cuts_of $track] ? [dict get $cuts_of $track] : {}}]
         foreach piece [guard_subtract $start $end $cuts] {
             incr free [expr {[lindex $piece 1] - [lindex $piece 0]}]
         }
@@ -681,7 +715,8 @@ foreach item $detached {
     $wire attach $net
 }
 set changes {}
-detailed_route -output_drc $build/reports/8_metal_drc.rpt -bridge_antennas
+detailed_route -output_drc $build/reports/8_metal_drc.rpt -bridge_antennas -bottom_routing_layer $metal_bottom_layer \
+    -top_routing_layer $metal_top_layer
 release_unchanged $held_nets
 foreach name $changed {
     set net [$block findNet $name]

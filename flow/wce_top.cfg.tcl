@@ -172,7 +172,7 @@ set spare_islands {
 # Metal1 to the top layer named here. Metal4, then Metal5, are opened only where a
 # run at Metal3 has shown that the changed nets cannot be routed without them
 set metal_bottom_layer Metal1
-set metal_top_layer Metal3
+set metal_top_layer Metal5
 # every other net with wiring is held as special wires while the routers run
 set metal_hold_unchanged 1
 # the track report looks this far (um) beyond each changed net's pins
