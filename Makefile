@@ -174,7 +174,7 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 # fails if any of them failed
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
-signoff: all eco-patch
+signoff: all eco-spares
 	@failed=""; mkdir -p build; \
 	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
 	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
@@ -187,8 +187,9 @@ signoff: all eco-patch
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
-	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest eco-check-selftest || failed="$$failed eco"; \
-	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours || failed="$$failed cells"; \
+	$(MAKE) eco-spares-equiv eco-spares-equiv-selftest metal-diff metal-diff-selftest metal-spares-selftest \
+	  || failed="$$failed eco"; \
+	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

@@ -14,7 +14,7 @@ CELL_LEFS_wce_top = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PG_LEF)
 # the spares that each release used, as RELEASE=FILE, FILE being the release's ECO
 # script or a list of spare names; a later release adds its own
-SPARES_USED_wce_top ?= 1.1=eco/release-1.1/wce_top.patch.tcl
+SPARES_USED_wce_top ?= 1.1=eco/release-1.1/wce_top.patch.tcl 1.2=eco/release-1.2/wce_top.spares.tcl
 placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) $(addprefix --spares-used ,$(SPARES_USED_$(1))) \
   --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
 

@@ -68,11 +68,11 @@ $(SPARES_WORK)/clock_leaves.tsv: $(SPARES_FINAL).odb flow/eco_leaves.tcl $(PG_VI
 
 # the committed script must be the one that these netlists give; ECO_UPDATE=1 writes it
 eco-spares: $(SPARES_FINAL).v $(SPARES_SYNTH) build/wce_top/1_synth.v $(SPARES_WORK)/clock_leaves.tsv \
-  scripts/eco_spares.py scripts/eco_patch.py tools/spare_map.tcl
+  $(SPARES_DIR)/spares_avoid.txt scripts/eco_spares.py scripts/eco_patch.py tools/spare_map.tcl
 	@mkdir -p $(SPARES_BUILD)
 	@python3 scripts/eco_spares.py --old-final $(SPARES_FINAL).v --old-synth $(SPARES_SYNTH) \
 	  --new-synth build/wce_top/1_synth.v --def $(SPARES_FINAL).def --chains $(dir $(SPARES_FINAL))scan_chains.tsv \
-	  --leaves $(SPARES_WORK)/clock_leaves.tsv --map-command "$(SPARE_MAP) > $(SPARES_WORK)/map.log 2>&1" \
+	  --leaves $(SPARES_WORK)/clock_leaves.tsv --avoid $(SPARES_DIR)/spares_avoid.txt --map-command "$(SPARE_MAP) > $(SPARES_WORK)/map.log 2>&1" \
 	  --work $(SPARES_WORK)/map --script $(SPARES_BUILD)/wce_top.spares.tcl \
 	  --summary $(SPARES_BUILD)/wce_top.spares.txt --chains-out $(SPARES_BUILD)/scan_chains.tsv $(SPARES_CELLS) \
 	  || { echo "$@: FAIL (no script)"; exit 1; }

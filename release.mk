@@ -34,6 +34,10 @@ $(REL10_FILES): $(REL10)/check.txt
 # release 1.1 rebuilt from its own commit: the start database of a later ECO at the top
 RELEASE_1_1 := a9aa6abb3f000ad7ace48ef61165a4ad175b42ad
 REL11 := build/release-1.1
+# the start of the 1.2 metal-only ECO: the routed 1.1 top, with its DEF beside it
+METAL_START ?= $(REL11)/build/wce_top/7_eco.odb
+METAL_START_DEF = $(METAL_START:.odb=.def)
+ECO_SPARES ?= eco/release-1.2/wce_top.spares.tcl
 REL11_THREADS := 8
 REL11_FILES := $(addprefix $(REL11)/build/wce_top/,7_eco.odb 7_eco.def 7_eco.v 1_synth.v scan_chains.tsv \
   reports/eco_changes_1.1.txt)
@@ -124,31 +128,32 @@ eco-check-selftest: build/wce_top/7_apply.odb
 	  -log build/wce_top/reports/7_apply_check.log flow/eco_check.tcl > /dev/null,build/wce_top/reports/7_apply_check.log,\
 	  tests/cases/eco_check_open/expected.txt)
 
-# the routed top with the cells that the ECO added and the spare islands marked
+# the routed top with the spares that the metal-only ECO used, the free spares and
+# the wires of the changed nets marked
 ECO_PICTURE_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
   build/wce_pgroup/wce_pgroup.lef
 .PHONY: eco-picture
 eco-picture: build/flow/wce_top_eco.png
-build/flow/wce_top_eco.png: build/wce_top/7_eco.odb scripts/eco_picture.py
+build/flow/wce_top_eco.png: build/wce_top/8_metal.odb $(ECO_SPARES) scripts/eco_picture.py
 	@mkdir -p build/flow
-	$(PYTHON) scripts/eco_picture.py --def build/wce_top/7_eco.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) \
-	  --changes build/wce_top/reports/eco_changes_1.1.txt --output $@ --width 1200
+	$(PYTHON) scripts/eco_picture.py --def build/wce_top/8_metal.def $(addprefix --lef ,$(ECO_PICTURE_LEFS)) \
+	  --used $(ECO_SPARES) --nets build/wce_top/reports/8_metal_changed_nets.txt --output $@ --width 1200
 
-# the wiring that the ECO laid beside the clock nets of the released top (a report;
-# the guards in flow/eco_guard.tcl keep it off the trunks and branches)
+# the wiring that the metal-only ECO laid beside the clock nets of the 1.1 top (a
+# report; the guards in flow/eco_guard.tcl keep it off the trunks and branches)
 .PHONY: clock-neighbours
 clock-neighbours: build/flow/clock_neighbours.txt
-build/flow/clock_neighbours.txt: build/wce_top/7_eco.odb $(REL10)/build/wce_top/6_final.def scripts/clock_neighbours.py
+build/flow/clock_neighbours.txt: build/wce_top/8_metal.odb $(METAL_START_DEF) scripts/clock_neighbours.py
 	@mkdir -p build/flow
-	@python3 scripts/clock_neighbours.py --before $(REL10)/build/wce_top/6_final.def \
-	  --after build/wce_top/7_eco.def --report $@
+	@python3 scripts/clock_neighbours.py --before $(METAL_START_DEF) \
+	  --after build/wce_top/8_metal.def --report $@
 
 # the top's clock leaf nets that grew between two layouts, with their sinks' slew and
 # arrival on the flat block at the slow corner. Each top layout is extracted as
 # flat-parasitics does (LEAVES_SIGNOFF_* may name a sign-off run's parasitics, which
 # are taken when newer than the layout); the partition's layout is shared
 LEAVES := build/clock_leaves
-LEAVES_BEFORE_DEF ?= $(REL10)/build/wce_top/6_final.def
+LEAVES_BEFORE_DEF ?= $(REL11)/build/wce_top/7_eco.def
 LEAVES_AFTER_DEF ?= build/wce_top/$(TOP_FINAL).def
 LEAVES_PG_DEF ?= build/wce_pgroup/6_final.def
 LEAVES_SIGNOFF_BEFORE ?= none
@@ -189,7 +194,7 @@ clock-leaves:
 # shift cycles of the top's chains before and after an ECO, and the cheapest rewiring
 # that moves runs of flops out of the longest chain (SCAN_MOVES, target chain:flops)
 SCAN_COST := build/scan_cost
-SCAN_BEFORE ?= build/wce_top/scan_chains_1.0.tsv
+SCAN_BEFORE ?= $(REL11)/build/wce_top/scan_chains.tsv
 SCAN_AFTER ?= build/wce_top/scan_chains.tsv
 SCAN_PG ?= build/wce_pgroup/scan_chains.tsv
 SCAN_DEF ?= build/wce_top/$(TOP_FINAL).def
@@ -204,7 +209,7 @@ scan-shift-cost:
 
 # the release run's tables and pictures copied into runs/ for a commit, under the
 # run's name
-RELEASE_RUN ?= r21
+RELEASE_RUN ?= r29
 .PHONY: record-release
 record-release: record-clock-pairs build/flow/clock_neighbours.txt
 	@for level in $(LEVELS); do \
@@ -228,10 +233,7 @@ drc-markers-selftest:
 	  build/ci/drc_markers.txt,tests/cases/drc_marker_outside/expected.txt)
 
 # release 1.2: a metal-only ECO on the 1.1 top, made from its spare cells by the
-# script in ECO_SPARES. METAL_START is the routed 1.1 top, with its DEF beside it
-METAL_START ?= $(REL11)/build/wce_top/7_eco.odb
-METAL_START_DEF = $(METAL_START:.odb=.def)
-ECO_SPARES ?= eco/release-1.2/wce_top.spares.tcl
+# script in ECO_SPARES (rules further down)
 METAL_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 # before, after, changed nets, report
 metal_diff = python3 scripts/metal_diff.py --before $(1) --after $(2) --lef $(METAL_TECH_LEF) --changed $(3) \

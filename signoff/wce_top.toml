@@ -18,11 +18,12 @@ gds = "build/wce_top/$top_final.gds"
 # release 1.2 is a metal-only ECO on the released 1.1 top: every cell and fill cell
 # stays where 1.1 put it, and the outline, the ports and their pins and order stay as
 # released. The clock tree is not kept, because two spare flip-flops join leaves of the
-# pclk tree as new sinks. Only Metal1 to Metal3 and their vias may change
+# pclk tree as new sinks. Metal1 to Metal5 and their vias were opened for the changed
+# nets (run r28), and TopVia1 and TopMetal1 stay as released
 [frozen]
 start = "build/release-1.1/build/wce_top/7_eco.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 
 # the committed spare script, its summary and the chains are the ones that the netlists give
 [[rebuilt]]
