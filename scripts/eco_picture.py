@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a level's placement with the cells that an ECO added and its spare cells marked."""
+"""Draw a level's placement with the cells that an ECO added and its spare cells marked, or the
+spares that a metal-only ECO used and the wires of the nets that it changed."""
 import argparse
 import re
 import sys
@@ -14,6 +15,8 @@ LAYERS = {
     "cells": (3, 0x3c3c3c, True),
     "eco": (4, 0xff3030, True),
     "spares": (5, 0x30a0ff, True),
+    "wires": (6, 0xffd020, True),
+    "used": (7, 0xff30ff, True),
 }
 
 
@@ -59,22 +62,71 @@ def def_components(path):
     return units, die, components
 
 
+def def_wires(path, names, units):
+    """Segments of the named nets' routing, as pairs of points."""
+    segments = []
+    inside = False
+    current = None
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                current = stripped.split()[1].replace("\\", "")
+                continue
+            if current not in names or not re.search(r"(ROUTED|NEW)\s+\S+", stripped):
+                continue
+            last = None
+            for x, y in point.findall(stripped):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None and (x, y) != last:
+                    segments.append((last, (x, y)))
+                last = (x, y)
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--changes", required=True, help="the ECO's list of changes")
+    parser.add_argument("--changes", help="the ECO's list of changes")
+    parser.add_argument("--used", help="a metal-only ECO's spare script: the spares that it uses")
+    parser.add_argument("--nets", help="the nets that a metal-only ECO changed, one to a line")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
 
     added = set()
-    for line in open(args.changes):
-        match = re.match(r"^added (\S+) ", line)
-        if match:
-            added.add(match.group(1).replace("\\", ""))
-    if not added:
-        sys.exit(f"{args.changes}: no added cell")
+    used = set()
+    changed = set()
+    if args.changes:
+        for line in open(args.changes):
+            match = re.match(r"^added (\S+) ", line)
+            if match:
+                added.add(match.group(1).replace("\\", ""))
+        if not added:
+            sys.exit(f"{args.changes}: no added cell")
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if words[:1] == ["eco_spare"]:
+                used.add(words[1])
+        if not used:
+            sys.exit(f"{args.used}: no spare used")
+    if args.nets:
+        changed = {line.split()[0].replace("\\", "") for line in open(args.nets) if line.strip()}
+        if not changed:
+            sys.exit(f"{args.nets}: no changed net")
+    if not (added or used):
+        sys.exit("nothing to mark: give --changes or --used")
 
     sizes = lef_sizes(args.lef)
     units, die, components = def_components(args.def_file)
@@ -96,7 +148,9 @@ def main():
         width, height = (round(value * units) for value in sizes[master])
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if name.startswith("spare"):
+        if name in used:
+            key = "used"
+        elif name.startswith("spare"):
             key = "spares"
         elif name in added:
             key = "eco"
@@ -109,9 +163,19 @@ def main():
     if missing:
         sys.exit(f"no LEF size for {', '.join(sorted(missing))}")
 
+    if changed:
+        half = round(1.5 * units)
+        for start, end in def_wires(args.def_file, changed, units):
+            box = db.Box(min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                         max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+            top.shapes(index["wires"]).insert(box)
+            counts["wires"] += 1
+        if counts["wires"] == 0:
+            sys.exit(f"{args.def_file}: no wire of the changed nets")
+
     # the marked cells are drawn larger than they are, so that one cell shows
     grow = round(6 * units)
-    for key in ("eco", "spares"):
+    for key in ("eco", "spares", "used"):
         region = db.Region(top.begin_shapes_rec(index[key])).sized(grow)
         top.shapes(index[key]).clear()
         top.shapes(index[key]).insert(region)
@@ -131,8 +195,8 @@ def main():
     view.zoom_fit()
     height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.output, args.width, height)
-    print(f"{args.output}: {counts['cells']} cells, {counts['eco']} added by the ECO, "
-          f"{counts['spares']} spares, {counts['macros']} macros")
+    print(f"{args.output}: {counts['cells']} cells, {counts['eco']} added by the ECO, {counts['used']} spares used, "
+          f"{counts['spares']} spares free, {counts['wires']} wire segments of changed nets, {counts['macros']} macros")
 
 
 if __name__ == "__main__":
