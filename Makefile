@@ -22,7 +22,7 @@ TARGET_6_final := eco
 
 # the routed database that each level hands off. Every rule that reads the top's final
 # layout takes its stage from TOP_FINAL, so that a stage after the ECO changes only this
-TOP_FINAL := 7_eco
+TOP_FINAL := 8_metal
 FINAL_wce_pgroup := 6_final
 FINAL_wce_top = $(TOP_FINAL)
 final = $(FINAL_$(1))
@@ -137,15 +137,17 @@ GDS_CELLS_wce_top := $(foreach macro,$(MACROS_wce_top),$(SRAM_DIR)/gds/$(macro).
   build/wce_pgroup/$(FINAL_wce_pgroup).gds
 PYTHON ?= python3
 
+# level, DEF, GDS, log
+stream_gds = $(PYTHON) scripts/def_to_gds.py --def $(2) --top $(1) --output $(3) \
+  --tech $(PLATFORM_DIR)/sg13g2.lyt --allow-empty '$(EMPTY_CELLS)' \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
+  > $(4) 2>&1 || (tail -20 $(4); exit 1)
 define gds_rule
 .PHONY: $(SHORT_$(1))-gds
 $(SHORT_$(1))-gds: build/$(1)/$(call final,$(1)).gds
 build/$(1)/$(call final,$(1)).gds: build/$(1)/$(call final,$(1)).odb scripts/def_to_gds.py $(filter %.gds,$(GDS_CELLS_$(1)))
-	$(PYTHON) scripts/def_to_gds.py --def build/$(1)/$(call final,$(1)).def --top $(1) --output $$@ \
-	  --tech $(PLATFORM_DIR)/sg13g2.lyt --allow-empty '$(EMPTY_CELLS)' \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(addprefix --lef ,$(GDS_LEFS_$(1))) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(GDS_CELLS_$(1))) \
-	  > build/$(1)/reports/gds.log 2>&1 || (tail -20 build/$(1)/reports/gds.log; exit 1)
+	$(call stream_gds,$(1),build/$(1)/$(call final,$(1)).def,$$@,build/$(1)/reports/gds.log)
 	@tail -1 build/$(1)/reports/gds.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
@@ -172,7 +174,7 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 # fails if any of them failed
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
-signoff: all eco-patch
+signoff: all eco-spares
 	@failed=""; mkdir -p build; \
 	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
 	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
@@ -185,8 +187,9 @@ signoff: all eco-patch
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
-	$(MAKE) eco-patch eco-patch-equiv eco-patch-equiv-selftest eco-check-selftest || failed="$$failed eco"; \
-	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours || failed="$$failed cells"; \
+	$(MAKE) eco-spares-equiv eco-spares-equiv-selftest metal-diff metal-diff-selftest metal-spares-selftest \
+	  || failed="$$failed eco"; \
+	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

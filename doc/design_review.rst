@@ -12,6 +12,7 @@ release 1.0, closed in release 1.1, and rows H1 to H11 those of the review
 of the 1.1 change (interface revision 1.1 and the plan's functional ECO),
 made against the requirements and those documents only. Row H12 is a
 finding on the first build of release 1.1 (run r19), analysed in run r20.
+Rows J1 to J4 are the findings of the review of release 1.1 as built.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -357,13 +358,15 @@ Santiam-WCE release 1.0, Open items.
      - No level has spare cells, so a late logic fix needs a new layout of
        the level, not a metal-only change.
      - medium
-     - The ECO of release 1.1 places 15 spare islands of 11 cells over the
-       top's cell area, inputs tied and outputs open, with the mix and
-       places given in Santiam-WCE design plan, Functional ECO and spare
-       cells. The partitions, which are not laid out again in 1.1, have
-       none: open until their next layout.
+     - The ECO of release 1.1 places 19 spare islands of 11 cells over the
+       top's cell area, each with a scan flop (``sg13g2_sdfrbpq_1``, rows
+       H8 and H9), inputs tied and outputs open, with the mix and places
+       given in Santiam-WCE design plan, Functional ECO and spare cells.
+       The partitions, which are not laid out again in 1.1, have none:
+       open until their next layout.
      - Top sign-off structure and frozen checks (run r21); the pictures
-       of run r21 mark the islands
+       of run r21 mark the islands, and the top's placed-cell table of run
+       r21 counts 209 spares placed and none used
    * - G2
      - The README set 39,869 logic cells against the planned "about 70,000
        placed cells", while sign-off counts 13,866 placed cells in each
@@ -550,3 +553,70 @@ Santiam-WCE release 1.0, Open items.
        wiring that the ECO lays beside the clock nets.
      - Run r20 compares the settings; ``make clock-skew`` and ``make
        flat-timing`` in run r21
+   * - J1
+     - The design plan (Functional ECO and spare cells) and row G1 gave 15
+       spare islands, each with a plain ``sg13g2_dfrbpq_1``. The top's
+       configuration places 19 islands with ``sg13g2_sdfrbpq_1`` (rows H8
+       and H9, run r21), and no table said how many spares a layout holds
+       or which of them a release has used.
+     - medium
+     - The plan and row G1 give the 19 islands, their places and the scan
+       flop. No other document gave 15 islands or the plain flop. The
+       placed-cell table counts the spares placed by cell and those that
+       each release used, read from the release's ECO script or a list of
+       spare names (``SPARES_USED_wce_top`` in ``cells.mk``). It fails where
+       a spare is connected and no list names it, where a listed spare is
+       still tied off, and where a listed spare is not placed.
+     - The top's placed-cell table of run r21, made again from the same
+       layout with the spare count: 209 spares in 19 islands, none used
+       by 1.1;
+       ``placed-cells-selftest`` rejects ``tests/cases/placed_cells_spares``
+   * - J2
+     - The 1.1 leaf rule chose leaves by arrival alone and joined new
+       registers up to 258 um from the leaf's nearest sink or driver.
+       Eleven ``clk_half`` leaves grew by 101 to 304 um of routed wire,
+       the slew at their sinks rose by up to 157 ps and their arrival by up
+       to 132 ps (run r26).
+     - medium
+     - ``make clock-leaves`` lists every leaf that grew between two
+       layouts, with its length, its sinks' worst slew and its latest and
+       earliest arrival before and after at the slow corner. The plan
+       bounds the next ECO's rule to a leaf with a sink or driver within
+       50 um of the new register, one new register a leaf. The 1.1 layout
+       is not changed, because the grown leaves still arrive before the
+       latest ``clk_half`` sink and the clock's skew did not grow.
+     - Run r26, 1.0 to 1.1 on the layouts of run r21
+   * - J3
+     - The top's congestion map (run r21) showed the partitions as fully
+       used, and the 1,169 overflow edges of its global route were neither
+       placed nor split by layer, so no layer could be chosen for a
+       metal-only change.
+     - medium
+     - ``make top-congestion`` routes a top layout again, reads each
+       gcell's capacity and usage on each layer from the router's grid,
+       takes away what obstructions and adjustments use (a second route
+       without nets), and gives usage and overflow by layer over the top's
+       own area with the partitions masked, in the north band and by
+       place, with a picture.
+     - Run r25 on the 1.1 top: usage 35.0, 44.4, 18.7, 26.6 and 5.1% on
+       Metal2 to TopMetal1; 796 tracks of overflow in the top's own area,
+       9 of them in the north band, where Metal4 and Metal5 have about two
+       thirds of their tracks free
+
+   * - J4
+     - The 1.1 ECO made chain 16 34 flops longer than the other top chains
+       (736 against 702) and chain 19 three longer, and the cost in shift
+       cycles was not given.
+     - low
+     - The block loads its 20 chains together, and the partition's 885
+       flops are the longest chain, so a load stays at 886 cycles a
+       pattern. A test of the top's chains alone pays 737 against 703
+       cycles, 34,000 cycles (1.36 ms at 25 MHz) for each 1,000 patterns;
+       no pattern count is known. Moving two runs of 11 ``clk_half`` flops
+       of chain 16 into chains 17 and 18 by metal cuts three links and lays
+       three for each run (453 um in all, no lockup latch) and saves 22 of
+       the 34 cycles. It is not made, because shift hold and functional
+       timing would need to be closed again (Santiam-WCE design plan,
+       Scan).
+     - ``make scan-shift-cost`` on the chain orders of release 1.0 and
+       run r21
