@@ -30,15 +30,15 @@ layers = ["TopVia1", "TopMetal1"]
 committed = "eco/release-1.2/*"
 built = "build/eco/release-1.2/*"
 
-# targets of the ECO: the 1.1 top's slack of run r21 holds, and no cell is added, moved
-# or removed
+# targets of the ECO: the 1.1 top's slack of run r21 (+0.440781 and +0.092942 ns)
+# holds, and no cell is added, moved or removed
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.441
+min = 0.4407
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.093
+min = 0.0929
 
 [[goal]]
 figure = "cells_added"
