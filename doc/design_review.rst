@@ -12,7 +12,9 @@ release 1.0, closed in release 1.1, and rows H1 to H11 those of the review
 of the 1.1 change (interface revision 1.1 and the plan's functional ECO),
 made against the requirements and those documents only. Row H12 is a
 finding on the first build of release 1.1 (run r19), analysed in run r20.
-Rows J1 to J4 are the findings of the review of release 1.1 as built.
+Rows J1 to J4 are the findings of the review of release 1.1 as built, and
+rows K1 to K4 those of the review of the 1.2 change (interface revision 1.2,
+the plan's metal-only ECO and the RTL), made before its layout.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -620,3 +622,58 @@ Santiam-WCE release 1.0, Open items.
        Scan).
      - ``make scan-shift-cost`` on the chain orders of release 1.0 and
        run r21
+   * - K1
+     - An engine access begun while the APB side is in reset was refused.
+       The transfer state is held idle in the reset, so the first edge that
+       saw ``apb_psel`` decoded the transfer and set ``held_access``; when
+       that edge could not issue it (engine in reset, or an earlier
+       handshake still running), ``resume`` blocked every later issue and
+       the transfer ended with ``apb_pslverr`` when the reset ended. A
+       ``CMP_DELAY`` write held through both resets, and one begun in the
+       reset behind an earlier clear's handshake, were both lost.
+     - medium
+     - In the APB reset a transfer counts as held only from the edge that
+       issues its access, so a transfer begun there is issued as soon as
+       the engine is out of reset and the handshake is free, and ends after
+       the reset with its reply. The interface states it.
+     - ``test=apb_reset``, transfers begun in the reset; run r24 shows the
+       case failing on the first version of the fix, run r27 passing
+   * - K2
+     - A transfer waiting for an earlier handshake and dropped by the
+       master at the edge where ``presetn`` took hold was issued anyway,
+       because an issue from the queue did not need ``apb_psel``, and
+       ``held_issued`` was set at an edge that sampled ``apb_psel`` low. The
+       next transfer, raised one edge later in the same reset, then took
+       its reply and ended OKAY without being done, while the dropped
+       ``CMP_DELAY`` write was done.
+     - high
+     - ``held_issued`` is cleared at every edge that samples ``apb_psel``
+       low, the issuing edge included, so the next transfer never takes the
+       dropped one's reply. The dropped waiting access is still served once
+       (its data is the software's) and its reply dropped; the interface
+       states it.
+     - ``test=apb_reset``, the dropped waiting transfer followed by a new
+       one swept over its distance and phase; run r27
+   * - K3
+     - With ``presetn`` falling in the cycle that raises ``apb_psel`` while
+       an earlier handshake was still under way at the access edge, the
+       access ended with ``apb_pslverr`` and no effect, which the
+       interface's setup-edge table (served once) did not allow. The
+       outcome depends on the ``pclk`` phase.
+     - low
+     - The interface states that the setup-edge outcomes hold when the
+       handshake is free, and that an access still waiting at the access
+       edge ends with ``apb_pslverr`` and has no effect.
+     - ``test=apb_reset``, the setup-edge case swept over the reset's start
+       with a handshake under way (served once or refused, never twice);
+       run r27
+   * - K4
+     - The plan's spare flip-flop was named ``sg13g2_dfrbpq_1``, which has
+       no scan pins, so a new register taken from it could not join a
+       chain by metal alone.
+     - medium
+     - The placed spare flip-flop is ``sg13g2_sdfrbpq_1`` (row J1). Each
+       new register joins chain 19 between two ``pclk`` registers by its
+       own scan pins, and takes the scan enable of its neighbour.
+     - ``scan-shift-top`` through the 1.2 chains and sign-off's
+       ``crossings``, run r29

@@ -812,41 +812,57 @@ records that the selected transfer was decoded as an engine access and
 ``held_issued`` that its access went to the engine. Neither reset clears
 them, since they must outlive ``presetn``; a cycle with ``apb_psel`` low
 or the end of the transfer clears them, and the engine reset seen in
-``pclk`` clears ``held_issued``. A transfer that finds ``held_access`` set
-when it starts is not issued again. It waits for the reply of its access,
-or ends with ``apb_pslverr`` when its access was never issued or the engine
-was reset after it. Everything else in the APB slave and in the engine is
-unchanged, so only the transfer state, the ready and error registers, the
-request toggle, the request clock gate and the log-clear hold see the
-change.
+``pclk`` clears ``held_issued``. In the APB reset a transfer counts as
+decoded only from the edge that issues its access. A transfer that finds
+``held_access`` set when it starts is not issued again: it waits for the
+reply of its access, or ends with ``apb_pslverr`` when its access was
+never issued or the engine was reset after it. Everything else in the APB
+slave and in the engine is unchanged, so only the transfer state, the ready
+and error registers, the request toggle, the request clock gate and the
+log-clear hold see the change.
 
 The 1.2 RTL is synthesized again. ``scripts/eco_spares.py`` compares the
 new synthesis with the 1.1 routed netlist. For each register or clock-gate
 input whose function changed it finds, with decision diagrams, a few nets
-of the routed netlist (the old input among them) whose values decide the
-new function, and a single routed net that can take one new function at
-every reader is replaced as a whole. The functions are mapped onto the
-spare cell types only, and each mapped gate takes the nearest free spare of
-its type. The two new registers take spare flip-flops. Each joins a leaf of
-the free ``pclk`` tree whose registers see the tree's median arrival within
-50 ps, the nearest with room and never more than 150 um away, and a scan
-chain between two ``pclk`` registers. Their reset pins are held high by a
-spare inverter of the same island whose input stays tied low. The result is
+of the routed netlist (the old input among them, or an output of the patch
+already built) whose values decide the new function, and a single routed
+net that can take one new function at every reader is replaced as a whole.
+The functions are mapped onto the spare cell types by synthesis, with the
+set of types whose islands lie nearest. The gates of each output's cone go
+into the nearest island, or pair of islands, that holds them, a weak routed
+driver read far away gets a spare buffer near it, and spares that the
+router cannot reach are listed with their reason in
+``eco/release-1.2/spares_avoid.txt``. The two new registers take spare
+flip-flops. Each joins a leaf of the free ``pclk`` tree whose registers see
+the tree's median arrival within 50 ps, the nearest with room and with a
+sink or its driver within 150 um (the spare's place is fixed, so the 50 um
+rule of the next functional ECO cannot be met), and a scan chain between
+two ``pclk`` registers. Their reset pins are held high by a spare of the
+same island whose inputs stay tied low. The result is
 ``eco/release-1.2/wce_top.spares.tcl``, a script of four commands that name
 each spare used, each new net, each pin taken off its net and each pin
 joined. The patched netlist is proved equal to the 1.2 RTL before layout.
 
 ``flow/eco_metal.tcl`` runs the script on the released 1.1 top. It adds,
 removes and moves no cell, keeps the tie cells of the used spares, routes
-only the nets whose pins changed, on Metal1 to Metal3 and their vias first,
-with the clock guards of release 1.1, and holds every other net's wiring.
-Timing, slew and antenna faults may only be mended with wiring and further
-spares. The stage times both modes at both corners and writes the GDS again.
-Sign-off's ``[frozen]`` keeps the base layers, the placement, the pins, the
-outline and the ports of the 1.1 top and lists the unchanged layers, and
-``equiv`` proves the final netlist against the 1.2 synthesis. The clock tree
-is not kept, because the two spare flip-flops become new sinks of ``pclk``
-leaves.
+only the nets whose pins changed with the clock guards of release 1.1, and
+holds every other net's wiring. Metal1 to Metal3 were tried first; the
+branches then ran at twice their length round the held wiring, and Metal4
+and Metal5 were opened on that evidence (run r28). Timing, slew and antenna
+faults may only be mended with wiring and further spares. The stage times
+both modes at both corners and writes the GDS again. Sign-off's
+``[frozen]`` keeps the base layers, the placement, the pins, the outline and
+the ports of the 1.1 top and lists the unchanged layers, and ``equiv``
+proves the final netlist against the 1.2 synthesis. The clock tree is not
+kept, because the two spare flip-flops become new sinks of ``pclk`` leaves.
+
+The islands of release 1.1 stand 450 um apart, one to two cells of a type
+each, and the routed logic that the fix reads is of single strength. The
+36 gates of the patch take six islands, 130 to 550 um from the APB logic,
+and the layout misses the slew limit at 36 pins and setup by 0.220 ns at the
+slow corner (run r28). Islands for the next metal-only change should stand
+closer to the logic that a fix is likely to touch, with more buffers, and
+a functional ECO would place the same logic beside it.
 
 Routing layers
 --------------

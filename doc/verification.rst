@@ -258,48 +258,44 @@ so the bench notes the scenario and its error count and pulses ``rst_n``
 before the next one. A repeat with ``+error_limit`` then shows every
 scenario's result (run r16).
 
-``presetn`` at the setup edge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``presetn`` during an engine access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
-interface has the transfer decoded at its setup edge and the APB side enter
-reset one edge later. An engine access is issued at the setup edge with the
-APB-side registers as they were, and again when the reset ends with
-``TBL_ADDR``, ``TBL_DATA0`` and ``TBL_DATA1`` at their reset values, and the
-second outcome is returned. ``test=apb_reset`` holds ``presetn`` low for
-five ``pclk`` edges from the setup edge and checks the following.
+Interface revision 1.2 serves an engine access that ``presetn`` cuts at
+most once. ``test=apb_reset`` drives ``presetn`` into each kind of engine
+access (table write and read, arm, clear, stop, ``CMP_DELAY`` and
+``FAIL_LIMIT`` writes, engine register reads) at the setup edge and in a
+later wait state, with ``apb_psel`` held through the reset or dropped in
+it, and checks the reply, the registers after the reset, table entry 0
+and the engine's state against the model:
 
-==============================  ============================================
-Transfer                        Expected
-==============================  ============================================
-``TBL_ADDR`` read               completes without a wait state, with the
-                                value before the reset, and ``TBL_ADDR``
-                                then reads 0
-``TBL_DATA0`` write             completes without a wait state, and
-                                ``TBL_DATA0`` then reads 0
-table read (``TBL_CMD`` 2)      waits through the reset and is served after
-                                it with ``TBL_ADDR`` at its reset value, so
-                                ``TBL_DATA`` holds entry 0x000 and not the
-                                entry that the dropped handshake read; the
-                                entry read first is unchanged
-``CMP_DELAY`` write             waits through the reset, completes without
-                                ``apb_pslverr``, and the value is written
-table write (``TBL_CMD`` 1)     waits through the reset and completes without
-                                ``apb_pslverr``; ``TBL_DATA0`` and
-                                ``TBL_DATA1`` then read 0, the old address
-                                holds the old data and entry 0x000 holds 0
-arm (``CTRL`` 1)                ``seq_ready`` rises, the transfer ends with
-                                ``apb_pslverr``, ``STATUS`` shows armed, and
-                                a stop command is then accepted
-stop (``CTRL`` 4), while armed  ``seq_ready`` falls, the transfer ends with
-                                ``apb_pslverr``, and the engine drains and
-                                stops as after a stop command
-==============================  ============================================
+==================================  ========================================
+Case                                Expected
+==================================  ========================================
+``apb_psel`` held, access issued    one service, and the transfer ends after
+                                    the reset with that service's reply;
+                                    a table read loads ``TBL_DATA``
+``apb_psel`` held, access waiting   ``apb_pslverr``, no effect
+for an earlier handshake
+``apb_psel`` dropped in the reset   the reply is dropped, and the next
+                                    transfer is served as a new one
+``rst_n`` after the access was      ``apb_pslverr``
+issued
+transfer begun in the reset         one service, issued as soon as the
+                                    handshake is free, reply after the reset
+waiting access dropped as           served once, reply dropped; the transfer
+``presetn`` takes hold              raised next is served with its own reply
+==================================  ========================================
 
-When ``presetn`` meets an engine write that is already in its handshake,
-the interface has the engine finish it, so ``test=apb_reset`` requires the
-new ``CMP_DELAY`` or table entry afterwards and a first engine access that
-waits for the dropped reply.
+The last two cases, and the setup-edge case with a handshake under way,
+are swept over the distance to the earlier handshake and the ``pclk``
+phase, and each sweep must meet both outcomes that the interface allows
+(runs r24 and r27). A bench time bound stands in for the wait states that
+the interface does not give: a held transfer that ends later than a second
+handshake could have ended fails. The bound assertions check that no
+transfer issues more than one engine access, that ``held_issued`` implies
+``held_access``, and that an issue without ``apb_psel`` comes only from the
+waiting state.
 
 Beats at a stop
 ~~~~~~~~~~~~~~~
