@@ -27,8 +27,12 @@ layers = ["TopVia1", "TopMetal1"]
 
 # the committed spare script, its summary and the chains are the ones that the netlists give
 [[rebuilt]]
-committed = "eco/release-1.2/*"
-built = "build/eco/release-1.2/*"
+committed = "eco/release-1.2/wce_top.spares.*"
+built = "build/eco/release-1.2/wce_top.spares.*"
+
+[[rebuilt]]
+committed = "eco/release-1.2/scan_chains.tsv"
+built = "build/eco/release-1.2/scan_chains.tsv"
 
 # targets of the ECO: the 1.1 top's slack of run r21 (+0.440781 and +0.092942 ns)
 # holds, and no cell is added, moved or removed
