@@ -44,6 +44,8 @@ r24   APB reset bench, fix       bench        n/a        n/a       n/a        n/
 r25   top congestion, 1.1        analysis     n/a        n/a       n/a        1169      n/a    n/a
 r26   top clock leaves, 1.0-1.1  analysis     n/a        n/a       n/a        n/a       n/a    n/a
 r27   APB reset bench, final     bench        n/a        n/a       n/a        n/a       n/a    n/a
+r28   top, 1.2 metal-only ECO    ECO          -0.220     n/a       +0.096     n/a       0      n/a
+r29   top, 1.2 metal-only ECO    sign-off     -0.084     -0.084    +0.093     n/a       n/a    n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -61,7 +63,8 @@ was made again from r21's layout when the spare count was added to it, and
 only that section changed. r25 and r26 measure the layouts of r21 (and
 release 1.0's top rebuilt there) and change no layout. r25's overflow is
 that of a new global route of every net, as the congestion maps take it, and
-not of the routed layout.
+not of the routed layout. r28's figures are the ECO stage's own check of its
+last layout, and r29 is sign-off on that layout; neither is signed off.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

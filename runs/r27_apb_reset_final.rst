@@ -1,9 +1,9 @@
 r27 APB reset bench on the final presetn fix
 ============================================
 
-Commit c1fde22 gives ``rtl/wce_apb.v`` the final form of the presetn fix,
-with less changed logic than 5b00f6d for the metal-only ECO, and
-interface revision 1.2 was brought into line with it in commit 4f0ae7f.
+Commit b949cdd gives ``rtl/wce_apb.v`` the final form of the presetn fix,
+with less changed logic than 30fad4b for the metal-only ECO, and
+interface revision 1.2 was brought into line with it in commit d22a2b1.
 Two terms changed:
 
 - ``issue`` no longer needs ``rst_apb_n`` or ``apb_psel``. An access of a
@@ -36,7 +36,7 @@ which the cases below still cover:
 Bench changes
 -------------
 
-On c1fde22 the bench of r27's first record (commit 16703f1) failed
+On b949cdd the bench of r27's first record (commit c15fca5) failed
 ``test=apb_reset`` on two counts. The bound assertion that an access is
 issued only with ``apb_psel`` high failed three times, and the K2 sweep
 expected the dropped ``CMP_DELAY`` write never to be written at 6 edges
@@ -47,7 +47,7 @@ at its access edge::
    ERROR: tb/wce_assert.sv:137: assertion issue with apb_psel: issued with apb_psel 0
    ERROR ... CMP_DELAY write dropped behind a clear, 6 edges after the clear at phase 0: CMP_DELAY reads 6, expected 8, never written
 
-Commit fc93c9a changes the bench as the revised interface reads:
+Commit 1ea3ff5 changes the bench as the revised interface reads:
 
 - K2 judges the dropped write by the clear's handshake at the access edge
   instead of the setup edge. It must be done where the handshake is sure
@@ -64,7 +64,7 @@ Commit fc93c9a changes the bench as the revised interface reads:
   issue without ``apb_psel`` come only from the waiting state
   (``APB_QUEUE``). ``held_issued |-> held_access`` is kept.
 
-In c1fde22 the new assertion holds by the form of ``engine_pending``,
+In b949cdd the new assertion holds by the form of ``engine_pending``,
 because ``start`` needs ``apb_psel``. It guards that structure and no term
 of the held logic. The case ``assert_issue_idle`` (``start`` without
 ``apb_psel``, ``test=config``) shows it failing, 108 times.
@@ -72,8 +72,8 @@ of the held logic. The case ``assert_issue_idle`` (``start`` without
 Runs
 ----
 
-The runs were made on cores 0 to 3, sign-off's at commit ec99b6f and the
-assertions again at f3e2007, which has the same bench and cases::
+The runs were made on cores 0 to 3, sign-off's at commit 903e30c and the
+assertions again at 34f9068, which has the same bench and cases::
 
    taskset -c 0-3 bash tb/run_assertions.sh
    taskset -c 0-3 signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/final_bench
@@ -117,7 +117,7 @@ Results
 -------
 
 =================================  =====================  =====================  =====================
-Figure                             release 1.1            r27 at 5b00f6d         r27 at c1fde22
+Figure                             release 1.1            r27 at 30fad4b         r27 at b949cdd
 =================================  =====================  =====================  =====================
 bench runs                         17 of 17               17 of 17               17 of 17
 twelve runs' wall time (s)         33.5                   49                     49
@@ -133,15 +133,15 @@ control survivors                  98, 104 (96 proved)    96, 98, 104           
 
 The 1.1 coverage counts and run time are those of the Santiam-WCE
 verification reference (Mutation results), and the 1.1 mutant counts are
-run r21's. The column for 5b00f6d is the sign-off run at commit 16703f1.
+run r21's. The column for 30fad4b is the sign-off run at commit c15fca5.
 The line and branch that no run reached at 1.0 and 1.1 are the queued
 access's step to ``apb_pslverr`` when the engine reset arrives first, which
 the table write waiting behind a clear at ``rst_n`` reaches.
 
-``test=apb_reset`` simulates 403 us, against 404 us at 16703f1, and took
+``test=apb_reset`` simulates 403 us, against 404 us at c15fca5, and took
 3.9 s in sign-off's bench, whose run times depend on the load of the
 machine and on the coverage build that runs beside them. The twelve runs
-took 49 s in all, as at 16703f1, so the over-40 s note stands. The runs were
+took 49 s in all, as at c15fca5, so the over-40 s note stands. The runs were
 not timed again one after another on one core.
 
 Cases of the review findings
@@ -150,12 +150,12 @@ Cases of the review findings
 Each case is in ``test=apb_reset`` and is judged from the interface, with
 the clear's uncut handshake (8 to 9 ``pclk`` edges from its setup edge to
 its end) telling when the clear is sure to be under way or over. The RTL of
-5b00f6d was run once with this bench, as ``git diff c1fde22 5b00f6d --
+30fad4b was run once with this bench, as ``git diff b949cdd 30fad4b --
 rtl/wce_apb.v`` applied through ``tb/run_assertions.sh``. That case is not
 committed.
 
 =====  ========================================  ============================  ================================
-Case   Sequence                                  c1fde22                       5b00f6d
+Case   Sequence                                  b949cdd                       30fad4b
 =====  ========================================  ============================  ================================
 K1     both resets fall together; a              issued in the APB reset and   issued after the reset, ends 9
        ``CMP_DELAY`` write is set up 4 edges     served; ends before a write   edges after ``presetn`` rises
@@ -196,9 +196,9 @@ entry 0 alone.
 Mutant cases
 ------------
 
-Commit ec99b6f rewrites the eight held-transfer cases that no longer
+Commit 903e30c rewrites the eight held-transfer cases that no longer
 applied, with the same intent, and removes ``mutant_issue_apb_reset`` and
-``mutant_issue_psel``, whose terms c1fde22 no longer has. Four cases were
+``mutant_issue_psel``, whose terms b949cdd no longer has. Four cases were
 added:
 
 ==============================  ==========================================  ==========================================
