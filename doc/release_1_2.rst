@@ -89,7 +89,7 @@ The change reads as follows:
 ==============================================  =========================
 Item                                            Count
 ==============================================  =========================
-register and clock-gate inputs given a new     7 (``apb_state``,
+register and clock-gate inputs given a new      7 (``apb_state``,
 driver                                          ``pready``, ``pslverr``,
                                                 ``request_toggle``, the
                                                 request clock gate)
@@ -168,10 +168,11 @@ DRC                                          clean         not run with
                                                            the partition
                                                            signed
 ``clk_fast`` skew, insertion                 0.446, 3.628  0.446, 3.628
-``clk_half``, ``clk_vec`` skew, pairs        0.412, 0.425, 0.412, 0.425,
-                                             0.361         0.361
-flat setup, flat hold (six directions)       +0.467,       +0.456,
-                                             +0.114        +0.114
+``clk_half`` skew                            0.412         0.412
+``clk_vec`` skew                             0.425         0.425
+clock pairs                                  0.361         0.361
+flat setup (six directions)                  +0.467        +0.456
+flat hold (six directions)                   +0.114        +0.114
 scan shift through 20 chains                 pass          pass
 ===========================================  ============  ============
 
