@@ -4,8 +4,10 @@ spare cells.
 
 Each changed register input is written as a function of a few nets that the routed netlist already
 carries (its old input among them), chosen with decision diagrams; the new registers take spare
-flip-flops. The functions are mapped onto the spare cell types, and each mapped gate is given the
-nearest free spare of its type. The result is a script of four commands (eco_spare, eco_net, eco_cut,
+flip-flops. The functions are mapped onto the spare cell types. Each mapped gate first takes a spare
+of its type in the island nearest its output's cone; the placement is then refined, gate by gate and
+with spare buffers as repeaters on the routed nets read, so that each net's estimated slew stays under
+the aim with the least wiring. The result is a script of four commands (eco_spare, eco_net, eco_cut,
 eco_join) that the layout stage runs on the routed database.
 """
 
@@ -14,6 +16,7 @@ import collections
 import itertools
 import math
 import os
+import random
 import re
 import subprocess
 import sys
@@ -24,6 +27,8 @@ import eco_patch as ep  # noqa: E402
 SPARE_GATES = ("sg13g2_inv_2", "sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1",
                "sg13g2_mux2_2", "sg13g2_buf_4")
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+# the library's fanout limit, which a routed net that the patch reads must stay under
+FANOUT_LIMIT = 8
 # sets of spare types that the mapping may use; each needs an inverter, a buffer and a
 # two-input NAND or NOR
 MAP_VARIANTS = (
@@ -51,8 +56,53 @@ def nearest_islands(islands, demand, point):
     if any(supply[master] < count for master, count in demand.items()):
         return None
     return chosen
-# inverting spares give 1 with their inputs tied low
-CONSTANT_SPARES = ("sg13g2_nor2_2", "sg13g2_nand2_2", "sg13g2_a21oi_2", "sg13g2_o21ai_1", "sg13g2_inv_2")
+# inverting spares give 1 with their inputs tied low; the single-strength one goes first,
+# since it is the weakest driver of logic
+CONSTANT_SPARES = ("sg13g2_o21ai_1", "sg13g2_nor2_2", "sg13g2_nand2_2", "sg13g2_a21oi_2", "sg13g2_inv_2")
+
+# slew model of the placement, fitted to the slow corner's extraction and slew report of
+# the first 1.2 layouts: ns of output slew per pF of load, by the driver's output stage,
+# load per um of Manhattan span, and the slew that a placement aims under
+SLEW_PER_PF = {"gate_1": 17.5, "buffered_1": 11.0, "register": 7.5, "gate_2": 7.7, "inverter_2": 4.5,
+               "buffer_2": 3.6, "strong": 2.0}
+LOAD_PER_UM = 0.2e-3
+LOAD_PER_PIN = 4e-3
+SLEW_AIM = 0.85
+
+
+def slew_per_pf(master):
+    name = master.replace("sg13g2_", "")
+    size = re.search(r"_(\d+)$", name)
+    size = int(size.group(1)) if size else 1
+    if name.startswith(("sdf", "df")):
+        return SLEW_PER_PF["register"]
+    if size >= 4:
+        return SLEW_PER_PF["strong"]
+    if name.startswith("buf"):
+        return SLEW_PER_PF["buffer_2"] if size >= 2 else SLEW_PER_PF["buffered_1"]
+    if name.startswith("inv"):
+        return SLEW_PER_PF["inverter_2"] if size >= 2 else SLEW_PER_PF["buffered_1"]
+    if name.startswith(("and", "or")):
+        return SLEW_PER_PF["gate_2"] if size >= 2 else SLEW_PER_PF["buffered_1"]
+    return SLEW_PER_PF["gate_2"] if size >= 2 else SLEW_PER_PF["gate_1"]
+
+
+def spanning_length(points):
+    """Length of the Manhattan minimum spanning tree over the points, um."""
+    if len(points) < 2:
+        return 0.0
+    best = {index: abs(points[index][0] - points[0][0]) + abs(points[index][1] - points[0][1])
+            for index in range(1, len(points))}
+    total = 0.0
+    while best:
+        index = min(best, key=best.get)
+        total += best.pop(index)
+        x, y = points[index]
+        for other in best:
+            distance = abs(points[other][0] - x) + abs(points[other][1] - y)
+            if distance < best[other]:
+                best[other] = distance
+    return total
 
 
 def demand_of(demand, masters):
@@ -474,7 +524,8 @@ def main():
     parser.add_argument("--new-synth", required=True, help="new synthesized netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="released routed DEF, for the places")
     parser.add_argument("--chains", required=True, help="scan chains of the released top")
-    parser.add_argument("--avoid", help="spares not to use, one name and its reason to a line")
+    parser.add_argument("--avoid", help="spares or spare types not to use, and routed nets not to read ('net NAME'), "
+                        "one with its reason to a line")
     parser.add_argument("--leaves", required=True, help="clock leaves of the released top with their arrival")
     parser.add_argument("--map-command", required=True, help="maps MAP_INPUT onto the spare cells as MAP_OUTPUT")
     parser.add_argument("--work", required=True, help="folder for the mapping's files")
@@ -490,10 +541,6 @@ def main():
     parser.add_argument("--depth", type=int, default=6, help="gate levels searched for cut nets")
     parser.add_argument("--pair-distance", type=float, default=300.0,
                         help="two islands this close (um) may share one output's cone")
-    parser.add_argument("--repeat-share", type=float, default=0.75,
-                        help="a repeater serves when it lies within this share of the farthest reader's distance")
-    parser.add_argument("--repeat-distance", type=float, default=150.0,
-                        help="a net that the patch reads farther than this (um) from its driver gets a spare buffer")
     parser.add_argument("--leaf-distance", type=float, default=150.0,
                         help="farthest leaf driver or sink from a new flip-flop, um")
     args = parser.parse_args()
@@ -595,6 +642,22 @@ def run(args):
                 raise SpareError(f"{name}/{pin}: no routed register shares its clock net {net}")
             clock_peers[name] = sorted(peers)
 
+    # routed nets that the patch must not read, from the list of things to avoid: each
+    # with the reason, such as a run in which a branch to the nearest island broke the
+    # driver's slew limit. A net whose driver is at the fanout limit is not read either
+    unread = {}
+    if args.avoid:
+        for line in open(args.avoid):
+            words = line.split(None, 2)
+            if words and words[0] == "net":
+                if len(words) < 3 or words[1] not in final.drivers:
+                    raise SpareError(f"{args.avoid}: net {words[1] if len(words) > 1 else ''} is not a routed net "
+                                     "or has no reason")
+                unread[words[1]] = words[2].strip()
+
+    def readable(net):
+        return net not in unread and len(final.loads.get(net, [])) < FANOUT_LIMIT
+
     # cut nets: the old input first, then the new registers, then the routed fan-in
     pool = []
     seen = set()
@@ -613,12 +676,13 @@ def run(args):
             continue
     # a register, port or macro output that a new function reads and that no net of the
     # pool carries yet (a synchronized reset read as data, say) joins the pool
-    known = {value for value in values.values()}
+    known = {value for net, value in values.items() if readable(net)}
     for endpoint, name, pin, net, routed in targets:
         if name in final.pins:
             for reset_pin in sorted(final.masters[name].reset_pins):
                 reset_net = final.pins[name].get(reset_pin)
-                if reset_net is not None and not ep.is_constant(reset_net) and reset_net not in values:
+                if reset_net is not None and not ep.is_constant(reset_net) and reset_net not in values \
+                        and readable(reset_net):
                     value = functions.of_routed(reset_net)
                     if value not in known:
                         known.add(value)
@@ -657,7 +721,7 @@ def run(args):
         near = fan_in(final, routed, args.depth) if routed is not None else []
         order = near + [net for net in pool if net not in set(near)]
         candidates = [(net, values[net]) for net in order
-                      if net in values and net != routed and net not in excluded
+                      if net in values and net != routed and net not in excluded and readable(net)
                       and bdd_size(bdd, values[net], size_memo) <= args.largest]
         # the patch's own outputs for inputs solved before may serve too (a new issue
         # condition, say); they come first
@@ -804,6 +868,8 @@ def run(args):
     if args.avoid:
         for line in open(args.avoid):
             words = line.split(None, 1)
+            if words and words[0] == "net":
+                continue
             if words and not words[0].startswith("#"):
                 masters = {entry[0] for entry in places.values()}
                 if (words[0] not in places and words[0] not in masters) or len(words) < 2:
@@ -1094,53 +1160,145 @@ def run(args):
     for node in gates:
         if node not in assigned:
             raise SpareError(f"the patch gate {node} belongs to no output's cone")
+    # the cones' placement is then improved gate by gate: each net's load, estimated from
+    # the spanning tree of its pins, must keep its driver's slew under the aim, and among
+    # placements that do, the shorter wiring wins. A routed net keeps its routed pins, so
+    # that a weak routed driver is read from the nearest islands only, and it may take a
+    # spare buffer as a repeater, which then drives every spare pin on the net
+    net_driver = {}
+    net_fixed = collections.defaultdict(list)
+    net_readers = collections.defaultdict(list)
+    for port, net in port_net.items():
+        if net.startswith("patch:"):
+            continue
+        if net.startswith("reg:"):
+            net_driver[port] = ("place", assigned[net][1:], SPARE_FLOP)
+            continue
+        driver = final.drivers.get(net)
+        origin = place_of(driver[0]) if driver and driver[0] != "port" else None
+        master = final.masters[driver[0]].name if driver and driver[0] != "port" else "sg13g2_buf_4"
+        net_driver[port] = ("place", origin, master) if origin else ("none", None, master)
+        net_fixed[port] += [point for point in routed_points(net) if point != origin]
+    for node, (cell, pins) in gates.items():
+        for pin in cell.outputs:
+            if pins.get(pin) is not None:
+                net_driver[resolve(pins[pin])] = ("gate", node, cell.name)
+        for pin in cell.inputs:
+            net = resolve(pins.get(pin))
+            if net is not None and not ep.is_constant(net):
+                net_readers[net].append(node)
+    for index in range(len(outputs)):
+        net = resolve(f"out{index}")
+        net_fixed[net] += fixed.get(f"out{index}", [])
+        kind = outputs[index][1]
+        if kind[0] == "pin" and kind[1] in new_registers:
+            net_fixed[net].append(assigned[f"reg:{kind[1]}"][1:])
+    touching = collections.defaultdict(set)
+    for net, (kind, owner, _) in net_driver.items():
+        if kind == "gate":
+            touching[owner].add(net)
+    for net, readers in net_readers.items():
+        for node in readers:
+            touching[node].add(net)
+    # repeater candidates: the routed nets that the spares read
+    repeat_nodes = {f"repeat:{port}": port for port, (kind, _, _) in net_driver.items()
+                    if kind == "place" and port in net_readers and not port_net[port].startswith("reg:")}
+    for node, port in repeat_nodes.items():
+        touching[node].add(port)
+    buffer_slots = [item for island in by_island for item in by_island[island].get("sg13g2_buf_4", [])]
+    repeat_at = {node: None for node in repeat_nodes}
+
+    def tree_slew(master, points):
+        length = spanning_length(points)
+        return slew_per_pf(master) * (LOAD_PER_UM * length + LOAD_PER_PIN * (len(points) - 1)), length
+
+    def net_slews(net):
+        kind, owner, master = net_driver.get(net, ("none", None, "sg13g2_buf_4"))
+        if kind == "none":
+            return []
+        start = assigned[owner][1:] if kind == "gate" else owner
+        readers = [assigned[node][1:] for node in net_readers.get(net, [])]
+        repeater = repeat_at.get(f"repeat:{net}")
+        if repeater is None:
+            return [tree_slew(master, [start] + net_fixed.get(net, []) + readers)]
+        return [tree_slew(master, [start] + net_fixed.get(net, []) + [repeater[1:]]),
+                tree_slew("sg13g2_buf_4", [repeater[1:]] + readers)]
+
+    def net_cost(net):
+        return sum(100.0 * max(0.0, slew - SLEW_AIM) + 0.001 * length for slew, length in net_slews(net))
+
+    slots = collections.defaultdict(list)
+    for island in by_island:
+        for master, items in by_island[island].items():
+            slots[master] += items
+    for node in gates:
+        slots[gates[node][0].name].append(assigned[node])
+    movable = sorted(gates) + sorted(repeat_nodes)
+    generator = random.Random(12)
+    costs = {net: net_cost(net) for net in set(net_driver) | set(net_readers)}
+    total = sum(costs.values())
+    if debug:
+        print(f"placement cost before {total:.2f}", file=sys.stderr)
+    steps = 60000
+    temperature = 1.0
+    cooling = (0.001 / temperature) ** (1.0 / steps)
+    owner_of = {assigned[node][0]: node for node in gates}
+    for _ in range(steps):
+        node = movable[generator.randrange(len(movable))]
+        temperature *= cooling
+        if node in repeat_nodes:
+            options = buffer_slots + [None]
+            target = options[generator.randrange(len(options))]
+            before = repeat_at[node]
+            if target == before:
+                continue
+            other = next((item for item, at in repeat_at.items() if at is not None and target is not None
+                          and at[0] == target[0]), None)
+            repeat_at[node] = target
+            if other:
+                repeat_at[other] = before
+        else:
+            options = slots[gates[node][0].name]
+            target = options[generator.randrange(len(options))]
+            before = assigned[node]
+            if target[0] == before[0]:
+                continue
+            other = owner_of.get(target[0])
+            assigned[node] = target
+            if other:
+                assigned[other] = before
+        affected = set(touching[node]) | (set(touching[other]) if other else set())
+        change = {net: net_cost(net) for net in affected}
+        delta = sum(change[net] - costs[net] for net in affected)
+        if delta <= 0 or generator.random() < math.exp(-delta / temperature):
+            costs.update(change)
+            total += delta
+            if node not in repeat_nodes:
+                owner_of.pop(before[0], None)
+                owner_of[target[0]] = node
+                if other:
+                    owner_of[before[0]] = other
+        elif node in repeat_nodes:
+            repeat_at[node] = before
+            if other:
+                repeat_at[other] = target
+        else:
+            assigned[node] = before
+            if other:
+                assigned[other] = target
+    if debug:
+        print(f"placement cost after {total:.2f}, again {sum(net_cost(net) for net in costs):.2f}", file=sys.stderr)
+        estimates = {net: max(slew for slew, _ in net_slews(net)) for net in costs if net_slews(net)}
+        for net in sorted(estimates, key=estimates.get, reverse=True)[:12]:
+            print(f"estimate {net} {port_net.get(net, net)} {net_driver[net][2]} {estimates[net]:.2f} ns"
+                  f"{' repeated at ' + repeat_at[f'repeat:{net}'][0] if repeat_at.get(f'repeat:{net}') else ''}",
+                  file=sys.stderr)
     placed_names = {item[0] for item in assigned.values()}
     for master in free:
         free[master] = [item for item in free[master] if item[0] not in placed_names]
 
-    # a net that the patch carries far from its driver is repeated by a spare buffer
-    # near the driver, so that the driver sees a short branch; the routed drivers,
-    # weaker than the spares, are served first
-    taken_names = {item[0] for item in assigned.values()} | {item[1][0] for item in holders.values()}
-    buffers = [item for island in all_spares.values() for master, item in island
-               if master == "sg13g2_buf_4" and item[0] not in taken_names]
-    readers_of = collections.defaultdict(list)
-    for node, (cell, pins) in gates.items():
-        for pin in cell.inputs:
-            net = resolve(pins.get(pin))
-            if net is not None and not ep.is_constant(net):
-                readers_of[net].append(assigned[node][1:])
-    for name in new_registers:
-        index = next(i for i, item in enumerate(outputs) if item[1] == ("pin", name, "D"))
-        readers_of[resolve(f"out{index}")].append(assigned[f"reg:{name}"][1:])
-    sources = []
-    for port, points in readers_of.items():
-        net = port_net.get(port)
-        if net is not None and not net.startswith(("reg:", "patch:")):
-            driver = final.drivers.get(net)
-            origin = place_of(driver[0]) if driver and driver[0] != "port" else None
-            weak = True
-        elif net is not None and net.startswith("reg:"):
-            origin = assigned[net][1:]
-            weak = True
-        else:
-            continue
-        if origin is None:
-            continue
-        reach = max(math.hypot(x - origin[0], y - origin[1]) for x, y in points)
-        spread = sum(math.hypot(x - origin[0], y - origin[1]) for x, y in points)
-        if reach > args.repeat_distance:
-            sources.append((not weak, -spread, -reach, port, origin))
-    repeaters = {}
-    for _, _, minus_reach, port, origin in sorted(sources):
-        if not buffers:
-            break
-        nearest = min(buffers, key=lambda item: math.hypot(item[1] - origin[0], item[2] - origin[1]))
-        if math.hypot(nearest[1] - origin[0], nearest[2] - origin[1]) > min(-minus_reach * args.repeat_share,
-                                                                           args.repeat_distance * 1.5):
-            continue
-        buffers.remove(nearest)
-        repeaters[port] = nearest
+    # the repeaters that the placement chose
+    repeaters = {port: repeat_at[node] for node, port in repeat_nodes.items() if repeat_at[node] is not None}
 
     # the script
     lines = []
@@ -1306,6 +1464,8 @@ def run(args):
         listed = [name for name in sorted(avoid) if name in avoided_types
                   or places[name][0] not in avoided_types]
         summary += "\nSpares not used\n\n" + "".join(f"  {name}: {avoid[name]}\n" for name in listed)
+    if unread:
+        summary += "\nRouted nets not read\n\n" + "".join(f"  {net}: {unread[net]}\n" for net in sorted(unread))
     with open(args.summary, "w") as handle:
         handle.write(summary)
     print(f"eco spares: {len(used)} spares used, {len(new_nets)} nets added, {len(moved)} inputs moved, {args.script}")
