@@ -241,10 +241,18 @@ metal_diff = python3 scripts/metal_diff.py --before $(1) --after $(2) --lef $(ME
 
 .PHONY: top-metal metal-diff metal-diff-selftest metal-spares-selftest
 top-metal: build/wce_top/8_metal.gds
-build/wce_top/8_metal.odb: $(METAL_START) $(ECO_SPARES) flow/eco_metal.tcl flow/eco_check.tcl scripts/metal_diff.py \
-  $(ECO_STAGE_INPUTS)
+# the data nets of the 1.1 top's setup paths near the slack that the change must hold,
+# which the metal-only ECO guards as it guards the clock wires
+ECO_GUARD_NETS := build/wce_top/eco_guard_nets.txt
+$(ECO_GUARD_NETS): $(METAL_START) flow/eco_setup_nets.tcl $(ECO_STAGE_INPUTS)
 	@mkdir -p build/wce_top/reports
-	$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) $(PNR) \
+	$(call stage_env,wce_top,eco_guard_nets) GUARD_DB=$(METAL_START) GUARD_OUT=$@ $(PNR) \
+	  -log build/wce_top/reports/eco_guard_nets.log flow/eco_setup_nets.tcl > /dev/null \
+	  || { tail -20 build/wce_top/reports/eco_guard_nets.log; rm -f $@; exit 1; }
+build/wce_top/8_metal.odb: $(METAL_START) $(ECO_SPARES) $(ECO_GUARD_NETS) flow/eco_metal.tcl flow/eco_check.tcl \
+  scripts/metal_diff.py $(ECO_STAGE_INPUTS)
+	@mkdir -p build/wce_top/reports
+	$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) GUARD_NETS=$(ECO_GUARD_NETS) $(PNR) \
 	  -log build/wce_top/reports/8_metal.log flow/eco_metal.tcl > /dev/null \
 	  || { tail -20 build/wce_top/reports/8_metal.log; rm -f $@; exit 1; }
 	$(call eco_check,wce_top,8_metal)

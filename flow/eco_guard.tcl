@@ -106,6 +106,9 @@ proc guard_place {name x1 y1 x2 y2 axis {margin ""}} {
 # a clock net that feeds registers is a leaf, whose wires reach a few registers
 # only; the trunks and branches above the leaves are guarded
 proc guard_wanted {net} {
+    if {[info exists ::guard_data_nets] && [dict exists $::guard_data_nets [$net getName]]} {
+        return 1
+    }
     if {[$net getSigType] ne "CLOCK"} {
         return 0
     }

@@ -20,6 +20,29 @@ file mkdir $build/eco
 source flow/eco_procs.tcl
 source flow/eco_guard.tcl
 
+# the nets of the start's setup paths at the slow corner that come within the window
+# of the slack that the change must hold (flow/eco_setup_nets.tcl) are guarded as the
+# clock wires are, so that no new wire runs beside them: a first layout laid a new
+# net along such a path, which then lost 11 ps (run r30)
+set ::guard_data_nets [dict create]
+if {$eco_guard_setup_slack ne ""} {
+    set handle [open $::env(GUARD_NETS)]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[$block findNet $line] eq "NULL"} {
+            fail "guard: $::env(GUARD_NETS) names $line, which is no net of the start"
+        }
+        dict set ::guard_data_nets $line 1
+    }
+    close $handle
+    if {[dict size $::guard_data_nets] == 0} {
+        fail "guard: $::env(GUARD_NETS) names no net"
+    }
+    puts "guard: [dict size $::guard_data_nets] data nets of setup paths under $eco_guard_setup_slack ns"
+}
+
 set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
 if {$metal_top_layer ni {Metal3 Metal4 Metal5}} {
     fail "metal_top_layer is $metal_top_layer; only Metal3, Metal4 or Metal5 may carry the change"
@@ -406,9 +429,15 @@ set handle [open $build/reports/8_metal_trim.rpt w]
 puts $handle [expr {[llength $trim_report] == 0 ? "no net lost a pin" : [join $trim_report "\n"]}]
 close $handle
 
-# clock guards as in release 1.1
+# the guarded data nets that the change itself reroutes are left to the router
+foreach name $changed {
+    dict unset ::guard_data_nets $name
+}
+
+# clock guards as in release 1.1, with the data nets above
 lassign [guard_clock_tracks $eco_guard_layers $eco_guard_tracks $eco_guard_margin $eco_guard_shortest] guard_count guard_length
-puts [format "guard: %d stretches (%.1f um) of free track near the clock trunks and branches" $guard_count $guard_length]
+puts [format "guard: %d stretches (%.1f um) of free track near the clock trunks and branches and the guarded data nets" \
+    $guard_count $guard_length]
 
 # free tracks along the changed nets
 proc box_list {box} {

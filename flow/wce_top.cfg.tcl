@@ -161,6 +161,11 @@ set eco_guard_layers {Metal3 Metal4 Metal5}
 set eco_guard_tracks 6
 set eco_guard_margin 0.84
 set eco_guard_shortest 0.5
+# the metal-only ECO of release 1.2 also guards the nets of the start's setup paths
+# under this slack (ns) at the slow corner: the change must hold release 1.1's
+# +0.441 ns, and a first layout whose new net ran beside such a path's net lost
+# 11 ps there (run r30). Empty guards no data net
+set eco_guard_setup_slack 0.50
 set spare_islands {
     {200 1450} {650 1450} {1100 1450} {1550 1450} {2000 1450} {2450 1450}
     {200 1700} {650 1700} {1100 1700} {1550 1700} {2000 1700} {2450 1700}
