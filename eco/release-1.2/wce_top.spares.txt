@@ -29,7 +29,7 @@ Functions (cut nets of the routed netlist, then the rows of the truth table)
     cut: eco_158_y, patch:out1
     rows: 0111
   u_apb.held_access$_DFF_P_/D
-    cut: reg:\u_apb.held_access$_DFF_P_, net4601, _00534_, _00532_, eco_148_y, net977, _06665_
+    cut: reg:\u_apb.held_access$_DFF_P_, net4601, _00534_, _00532_, eco_148_y, net981, _06665_
     rows: 00000000000000000000000000000000000000000000000000000000011100000000000000000000000000000000000011111111000000000000000011111111
   u_apb.held_issued$_SDFF_PP0_/D
     cut: reg:\u_apb.held_access$_DFF_P_, reg:\u_apb.held_issued$_SDFF_PP0_, eco_157_y, net4601, u_apb.engine_ready, _00532_, _00534_
@@ -37,49 +37,49 @@ Functions (cut nets of the routed netlist, then the rows of the truth table)
 
 Spares used
 
-  spare_10_0     sg13g2_inv_2       gate _037_
-  spare_10_1     sg13g2_inv_2       gate _053_
+  spare_10_0     sg13g2_inv_2       gate _044_
+  spare_10_1     sg13g2_inv_2       gate _049_
   spare_10_10    sg13g2_sdfrbpq_1   register u_apb.held_access
-  spare_10_2     sg13g2_nand2_2     gate _051_
-  spare_10_3     sg13g2_nand2_2     gate _038_
-  spare_10_4     sg13g2_nor2_2      constant 1 for spare_10_10/RESET_B
-  spare_10_5     sg13g2_nor2_2      gate _042_
+  spare_10_2     sg13g2_nand2_2     gate _035_
+  spare_10_3     sg13g2_nand2_2     gate _041_
+  spare_10_4     sg13g2_nor2_2      gate _039_
+  spare_10_5     sg13g2_nor2_2      gate _047_
   spare_10_6     sg13g2_a21oi_2     gate _043_
-  spare_10_9     sg13g2_buf_4       repeater of _00534_
-  spare_11_0     sg13g2_inv_2       gate _049_
-  spare_11_1     sg13g2_inv_2       gate _061_
+  spare_10_7     sg13g2_o21ai_1     constant 1 for spare_10_10/RESET_B
+  spare_10_9     sg13g2_buf_4       repeater of _00532_
+  spare_11_0     sg13g2_inv_2       gate _061_
+  spare_11_1     sg13g2_inv_2       gate _053_
   spare_11_2     sg13g2_nand2_2     gate _052_
-  spare_11_3     sg13g2_nand2_2     gate _041_
-  spare_11_4     sg13g2_nor2_2      gate _050_
-  spare_11_5     sg13g2_nor2_2      gate _039_
+  spare_11_3     sg13g2_nand2_2     gate _045_
+  spare_11_4     sg13g2_nor2_2      gate _057_
+  spare_11_5     sg13g2_nor2_2      gate _050_
   spare_11_6     sg13g2_a21oi_2     gate _060_
   spare_3_0      sg13g2_inv_2       gate _032_
-  spare_3_1      sg13g2_inv_2       gate _044_
-  spare_3_2      sg13g2_nand2_2     gate _045_
-  spare_3_3      sg13g2_nand2_2     gate _033_
-  spare_3_4      sg13g2_nor2_2      gate _062_
-  spare_3_5      sg13g2_nor2_2      gate _047_
-  spare_3_6      sg13g2_a21oi_2     gate _048_
-  spare_4_0      sg13g2_inv_2       gate _036_
-  spare_4_1      sg13g2_inv_2       gate _055_
+  spare_3_1      sg13g2_inv_2       gate _034_
+  spare_3_2      sg13g2_nand2_2     gate _033_
+  spare_3_5      sg13g2_nor2_2      gate _030_
+  spare_3_6      sg13g2_a21oi_2     gate _031_
+  spare_4_0      sg13g2_inv_2       gate _055_
+  spare_4_1      sg13g2_inv_2       gate _058_
   spare_4_10     sg13g2_sdfrbpq_1   register u_apb.held_issued
-  spare_4_2      sg13g2_nand2_2     gate _027_
-  spare_4_3      sg13g2_nand2_2     gate _035_
-  spare_4_4      sg13g2_nor2_2      constant 1 for spare_4_10/RESET_B
+  spare_4_2      sg13g2_nand2_2     gate _028_
+  spare_4_3      sg13g2_nand2_2     gate _038_
+  spare_4_4      sg13g2_nor2_2      gate _042_
+  spare_4_5      sg13g2_nor2_2      gate _046_
   spare_4_6      sg13g2_a21oi_2     gate _054_
+  spare_4_7      sg13g2_o21ai_1     constant 1 for spare_4_10/RESET_B
   spare_4_9      sg13g2_buf_4       repeater of eco_148_y
   spare_5_0      sg13g2_inv_2       gate _040_
-  spare_5_1      sg13g2_inv_2       gate _058_
-  spare_5_2      sg13g2_nand2_2     gate _028_
-  spare_5_3      sg13g2_nand2_2     gate _029_
+  spare_5_1      sg13g2_inv_2       gate _037_
+  spare_5_2      sg13g2_nand2_2     gate _029_
+  spare_5_3      sg13g2_nand2_2     gate _051_
   spare_5_4      sg13g2_nor2_2      gate _059_
-  spare_5_5      sg13g2_nor2_2      gate _057_
   spare_5_6      sg13g2_a21oi_2     gate _056_
-  spare_9_1      sg13g2_inv_2       gate _034_
-  spare_9_4      sg13g2_nor2_2      gate _030_
-  spare_9_5      sg13g2_nor2_2      gate _046_
-  spare_9_6      sg13g2_a21oi_2     gate _031_
-  spare_9_9      sg13g2_buf_4       repeater of net4601
+  spare_5_9      sg13g2_buf_4       repeater of _00534_
+  spare_9_1      sg13g2_inv_2       gate _036_
+  spare_9_3      sg13g2_nand2_2     gate _027_
+  spare_9_5      sg13g2_nor2_2      gate _062_
+  spare_9_6      sg13g2_a21oi_2     gate _048_
 
 Inputs moved
 
@@ -111,14 +111,14 @@ Spares left: 147 in 19 islands
   spare_0    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_1    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_2    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
-  spare_3    1 buf_4, 1 o21ai_1, 1 sdfrbpq_1
-  spare_4    1 nor2_2, 1 o21ai_1
-  spare_5    1 buf_4, 1 o21ai_1, 1 sdfrbpq_1
+  spare_3    1 buf_4, 1 nand2_2, 1 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
+  spare_4    
+  spare_5    1 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_6    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_7    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_8    1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
-  spare_9    1 inv_2, 2 nand2_2, 1 o21ai_1, 1 sdfrbpq_1
-  spare_10   1 o21ai_1
+  spare_9    1 buf_4, 1 inv_2, 1 nand2_2, 1 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
+  spare_10   
   spare_11   1 buf_4, 1 o21ai_1, 1 sdfrbpq_1
   spare_12   1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
   spare_13   1 a21oi_2, 1 buf_4, 2 inv_2, 2 nand2_2, 2 nor2_2, 1 o21ai_1, 1 sdfrbpq_1
