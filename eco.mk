@@ -102,3 +102,14 @@ eco-spares-equiv-selftest: $(SPARES_DIR)/wce_top.spares.tcl $(SPARES_FINAL).v sc
 	  || { echo "$@: FAIL (the case does not apply)"; exit 1; }
 	@$(call rejects,$@,$(EQUIV_TOP_ECO) $(EQUIV) $(VERIF)/spares_bad/equiv $(VERIF)/spares_bad/wce_top.v \
 	  > $(VERIF)/spares_bad/equiv.log,$(VERIF)/spares_bad/equiv.log,$(SPARES_EQUIV_CASE)/expected.txt)
+
+# how far the metal-only ECO's nets carry: each net that the spare script joins, with
+# its driver, extracted load, slew over the limit, span and nearest island, from a
+# sign-off run of the top (REACH_RUN) on the layout that it judged
+REACH_RUN ?= build/signoff/wce_top
+REACH_SLOW := $(REACH_RUN)/timing/func/slow_1p08V_125C
+.PHONY: eco-reach
+eco-reach: scripts/eco_reach.py $(SPARES_DIR)/wce_top.spares.tcl
+	@mkdir -p build/eco
+	@python3 scripts/eco_reach.py --def build/wce_top/$(TOP_FINAL).def --spef $(REACH_RUN)/parasitics/slow_1p08V_125C.spef \
+	  --slew $(REACH_SLOW)/max_slew.rpt --script $(SPARES_DIR)/wce_top.spares.tcl $(SPARES_CELLS) --output build/eco/reach.txt
