@@ -280,10 +280,11 @@ metal-diff-selftest: build/wce_top/8_metal.odb
 	  build/ci/metal_diff/report.txt,$(METAL_CASE)/expected.txt)
 
 # the stage must refuse a spare script that joins a tied spare input before
-# cutting it
+# cutting it; it runs in a folder of its own, so that the top's reports stay
 SPARES_CASE := tests/cases/metal_spares_bad
 metal-spares-selftest: $(METAL_START) $(ECO_GUARD_NETS)
 	@rm -rf build/ci/metal_spares && mkdir -p build/ci/metal_spares
-	@$(call rejects,$@,$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) GUARD_NETS=$(ECO_GUARD_NETS) \
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_metal) BUILD_DIR=build/ci/metal_spares METAL_START=$(METAL_START) \
+	  GUARD_NETS=$(ECO_GUARD_NETS) \
 	  ECO_SPARES=$(SPARES_CASE)/wce_top.spares.tcl $(PNR) -log build/ci/metal_spares/8_metal.log flow/eco_metal.tcl \
 	  > /dev/null,build/ci/metal_spares/8_metal.log,$(SPARES_CASE)/expected.txt)
