@@ -46,6 +46,10 @@ r26   top clock leaves, 1.0-1.1  analysis     n/a        n/a       n/a        n/
 r27   APB reset bench, final     bench        n/a        n/a       n/a        n/a       n/a    n/a
 r28   top, 1.2 metal-only ECO    ECO          -0.220     n/a       +0.096     n/a       0      n/a
 r29   top, 1.2 metal-only ECO    sign-off     -0.084     -0.084    +0.093     n/a       n/a    n/a
+r30   top, 1.2 spare placement   ECO          +0.445     0         +0.096     n/a       0      n/a
+r31   top, release 1.2, cut off  sign-off     +0.444     0         +0.093     n/a       0      n/a
+r32   partition, release 1.2     sign-off     +0.431     0         +0.048     0         0      51.8%
+r32   top, release 1.2           sign-off     +0.444     0         +0.093     1215      0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -65,6 +69,13 @@ release 1.0's top rebuilt there) and change no layout. r25's overflow is
 that of a new global route of every net, as the congestion maps take it, and
 not of the routed layout. r28's figures are the ECO stage's own check of its
 last layout, and r29 is sign-off on that layout; neither is signed off.
+r30's row is the ECO stage's own check of its committed setting; its
+record gives the experiments before it. r31 ran ``make signoff`` at
+commit 0df9041: both levels passed sign-off with the top's figures given,
+but the machine stopped during the project's scripts and its build was
+lost, so r32 ran it again and is the release run; r31 has no record of
+its own, and r32's record describes it. r32's overflow is that
+of a new global route of every net of the top, as for r25.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

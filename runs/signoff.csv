@@ -26,11 +26,11 @@ wce_top,core_area_um2,7.80555e+06
 wce_top,die_area_um2,7.83821e+06
 wce_top,excepted_endpoints,548
 wce_top,exceptions,9
-wce_top,hold_slack_ns,0.092942
+wce_top,hold_slack_ns,0.092943
 wce_top,max_delays_ns,7.5
 wce_top,period_ns,7.5
-wce_top,power_mw,117.625
-wce_top,setup_slack_ns,0.440781
-wce_top,synth_cells,9328
-wce_top,timed_endpoints,23808
-wce_top,wire_length_um,2.26239e+06
+wce_top,power_mw,117.674
+wce_top,setup_slack_ns,0.44443
+wce_top,synth_cells,9345
+wce_top,timed_endpoints,23818
+wce_top,wire_length_um,2.28412e+06
