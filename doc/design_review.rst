@@ -14,7 +14,8 @@ made against the requirements and those documents only. Row H12 is a
 finding on the first build of release 1.1 (run r19), analysed in run r20.
 Rows J1 to J4 are the findings of the review of release 1.1 as built, and
 rows K1 to K4 those of the review of the 1.2 change (interface revision 1.2,
-the plan's metal-only ECO and the RTL), made before its layout.
+the plan's metal-only ECO and the RTL), made before its layout. Rows L1 to
+L3 are findings on the layouts of release 1.2 (runs r29 and r30).
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -587,7 +588,10 @@ Santiam-WCE release 1.0, Open items.
        50 um of the new register, one new register a leaf. The 1.1 layout
        is not changed, because the grown leaves still arrive before the
        latest ``clk_half`` sink and the clock's skew did not grow.
-     - Run r26, 1.0 to 1.1 on the layouts of run r21
+     - Run r26, 1.0 to 1.1 on the layouts of run r21; 1.1 to 1.2 in run
+       r32 (``r32_clock_leaves.txt``: the two ``pclk`` leaves of the spare
+       flip-flops, 143 and 76 um from their nearest sinks, since a spare's
+       place is fixed)
    * - J3
      - The top's congestion map (run r21) showed the partitions as fully
        used, and the 1,169 overflow edges of its global route were neither
@@ -676,4 +680,41 @@ Santiam-WCE release 1.0, Open items.
        new register joins chain 19 between two ``pclk`` registers by its
        own scan pins, and takes the scan enable of its neighbour.
      - ``scan-shift-top`` through the 1.2 chains and sign-off's
-       ``crossings``, run r29
+       ``crossings``, runs r29 and r32
+   * - L1
+     - The first 1.2 layout missed the slew limit at 33 pins, fanout at one
+       buffer and setup by 0.084 ns at the slow corner (run r29). The
+       patch's gates sat where their output cones ended, so single-strength
+       routed gates of the APB logic drove branches to islands 400 to 550 um
+       away (71 to 96 fF, against about 60 fF that such a gate carries at
+       1.0 ns), and the derivation read ``net977``, whose buffer already
+       drove eight loads.
+     - high
+     - The spare script refines the placement against each net's
+       estimated slew, with spare buffers as repeaters chosen in the same
+       step, so that weak routed nets are read from the nearest islands
+       only, and leaves routed nets at the fanout limit unread (run r30).
+     - ``make eco-reach`` on run r29 (``r30_reach_r29.txt``); sign-off of
+       runs r30 and r32: no pin over a limit
+   * - L2
+     - With the misses above mended, the top's slow setup read +0.433 ns,
+       below release 1.1's +0.441 ns: the new ``held_issued`` net ran
+       50 um on Metal5 beside the net of the path to
+       ``u_apb.reply_data[34]``, 6 fF of coupling, and the path lost 11 ps.
+       The clock guards of release 1.1 covered clock wires only.
+     - medium
+     - The ECO stage also guards the data nets of the 1.1 top's setup paths
+       under 0.50 ns at the slow corner (``flow/eco_setup_nets.tcl``).
+     - Run r30; sign-off of run r32, setup +0.444 ns
+   * - L3
+     - The bad case of the ECO stage (``metal-spares-selftest``) ran the
+       stage in the top's own build folder. The stage deletes the top's
+       list of changed nets before it reads the spare script, and the bad
+       script fails after that, so ``make signoff`` would have left the ECO
+       picture without the list. The spare script's own bad case edited an
+       ``A`` pin joined to ``held_access``, which the new script no longer
+       has, so it would have changed nothing.
+     - low
+     - The bad case runs in a folder of its own; the spare script's bad
+       case moves the first input of any gate joined to ``held_access``.
+     - ``make signoff`` of run r32: both self-tests and the ECO picture

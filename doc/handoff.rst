@@ -40,7 +40,7 @@ File                          Content                                     Target
 
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
 ``typ`` or ``fast``. The top's final stage is set once, in the make variable
-``TOP_FINAL`` (``7_eco``, the functional ECO of release 1.1). The views, the netlists with supply
+``TOP_FINAL`` (``8_metal``, the metal-only ECO of release 1.2). The views, the netlists with supply
 pins, the GDS, the flat parasitics, flat timing, clock skew, the view check,
 the picture of the routed top, the verification targets with
 ``VERIF_STAGE=final`` and the sign-off run (``-D top_final``) read the top from
@@ -206,7 +206,7 @@ setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (
 ``presetn`` in ``func``) is listed and not compared. An arc that only one
 side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts of run r21 (release 1.1), ``make check-views`` gave these
+On the layouts of run r32 (release 1.2), ``make check-views`` gave these
 figures, the difference being Liberty less flat. Of the 42 ports sampled in
 each mode, 33 were compared in ``func``, with ``rst_n`` and ``presetn``
 listed as bounded, and 36 in ``shift``. ``clk_fast``, ``pclk``,
@@ -216,20 +216,22 @@ figure on either side in either mode, nor has ``scan_en`` in ``func``.
 =====  ======  ===================  ======================================  =======
 Mode   Corner  Largest difference   Port and figure                         Verdict
 =====  ======  ===================  ======================================  =======
-func   slow    +0.100 ns            ``apb_paddr[15]``, setup                PASS
-func   typ     +0.054 ns            ``apb_paddr[15]``, setup                PASS
-func   fast    +0.030 ns            ``apb_paddr[15]``, setup                PASS
-shift  slow    +0.090 ns            ``apb_paddr[15]``, setup                PASS
-shift  typ     +0.046 ns            ``apb_paddr[15]``, setup                PASS
-shift  fast    +0.026 ns            ``apb_paddr[15]``, setup                PASS
+func   slow    +0.095 ns            ``apb_pwrite``, setup                   PASS
+func   typ     +0.052 ns            ``apb_pwrite``, setup                   PASS
+func   fast    +0.028 ns            ``apb_pwrite``, setup                   PASS
+shift  slow    +0.086 ns            ``apb_pwrite``, setup                   PASS
+shift  typ     +0.044 ns            ``apb_pwrite``, setup                   PASS
+shift  fast    +0.023 ns            ``apb_pwrite``, setup                   PASS
 =====  ======  ===================  ======================================  =======
 
 The largest differences grew from 0.053 ns at release 1.0 to 0.092 ns in
-the first build of 1.1 (run r19) and 0.100 ns in run r21, on the APB inputs
-whose decode the ECO of release 1.1 changed. The largest lies at the 0.1 ns
-tolerance, with the Liberty view on the pessimistic side: it asks 0.100 ns
-more setup at ``apb_paddr[15]`` than flat timing needs. ``make check-views-selftest`` rejected its four cases
-in the same run.
+the first build of 1.1 (run r19) and 0.100 ns in run r21, at
+``apb_paddr[15]``, on the APB inputs whose decode the ECO of release 1.1
+changed. Release 1.2's metal-only ECO moved the reads of those inputs: in
+run r32 ``apb_paddr[15]`` differs by 0.069 ns and the largest difference,
+0.095 ns at ``apb_pwrite``, lies below the 0.1 ns tolerance, with the
+Liberty view on the pessimistic side. ``make check-views-selftest``
+rejected its four cases in the same run.
 
 ``make check-views-selftest`` shows that the check rejects bad views. Each
 case in ``tests/cases/views_bad`` must make the check exit with 1 and print

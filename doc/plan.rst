@@ -828,17 +828,28 @@ of the routed netlist (the old input among them, or an output of the patch
 already built) whose values decide the new function, and a single routed
 net that can take one new function at every reader is replaced as a whole.
 The functions are mapped onto the spare cell types by synthesis, with the
-set of types whose islands lie nearest. The gates of each output's cone go
-into the nearest island, or pair of islands, that holds them, a weak routed
-driver read far away gets a spare buffer near it, and spares that the
-router cannot reach are listed with their reason in
-``eco/release-1.2/spares_avoid.txt``. The two new registers take spare
+set of types whose islands lie nearest. The gates of each output's cone
+first go into the nearest island, or pair of islands, that holds them. That
+placement is then refined gate by gate against an estimate of each net's
+slew: the driver's slew per pF of load, by its output stage, times the
+load of the spanning tree over the net's pins. The figures are measured on
+the first 1.2 layout (``make eco-reach``, run r30): a single-strength
+routed gate gives 15 to 17.5 ns per pF and so carries about 60 fF at the
+1.0 ns limit, a spare of drive 2 about twice that, and the patch's wires
+0.17 fF per um of span. A routed net keeps its routed pins in the tree, so
+the readers of a weak routed driver gather in the island nearest it, and
+the refinement also chooses which routed nets a spare buffer repeats. A
+routed net whose driver is at the fanout limit is not read, and routed nets
+that a run has shown unreadable may be listed in
+``eco/release-1.2/spares_avoid.txt``, as are spares that the router cannot
+reach, each with its reason. The two new registers take spare
 flip-flops. Each joins a leaf of the free ``pclk`` tree whose registers see
 the tree's median arrival within 50 ps, the nearest with room and with a
 sink or its driver within 150 um (the spare's place is fixed, so the 50 um
 rule of the next functional ECO cannot be met), and a scan chain between
 two ``pclk`` registers. Their reset pins are held high by a spare of the
-same island whose inputs stay tied low. The result is
+same island whose inputs stay tied low, the ``o21ai_1`` where it is free,
+since it is the weakest driver of logic. The result is
 ``eco/release-1.2/wce_top.spares.tcl``, a script of four commands that name
 each spare used, each new net, each pin taken off its net and each pin
 joined. The patched netlist is proved equal to the 1.2 RTL before layout.
@@ -846,7 +857,11 @@ joined. The patched netlist is proved equal to the 1.2 RTL before layout.
 ``flow/eco_metal.tcl`` runs the script on the released 1.1 top. It adds,
 removes and moves no cell, keeps the tie cells of the used spares, routes
 only the nets whose pins changed with the clock guards of release 1.1, and
-holds every other net's wiring. Metal1 to Metal3 were tried first; the
+holds every other net's wiring. The data nets of the 1.1 top's setup paths
+within 60 ps of the slack that the change must hold (under 0.50 ns at the
+slow corner, ``flow/eco_setup_nets.tcl``) are guarded as the clock trunks
+are: a layout without that guard laid a new net beside one of them, which
+lost 11 ps (run r30). Metal1 to Metal3 were tried first; the
 branches then ran at twice their length round the held wiring, and Metal4
 and Metal5 were opened on that evidence (run r28). Timing, slew and antenna
 faults may only be mended with wiring and further spares. The stage times
@@ -858,11 +873,15 @@ kept, because the two spare flip-flops become new sinks of ``pclk`` leaves.
 
 The islands of release 1.1 stand 450 um apart, one to two cells of a type
 each, and the routed logic that the fix reads is of single strength. The
-36 gates of the patch take six islands, 130 to 550 um from the APB logic,
-and the layout misses the slew limit at 36 pins and setup by 0.220 ns at the
-slow corner (run r28). Islands for the next metal-only change should stand
-closer to the logic that a fix is likely to touch, with more buffers, and
-a functional ECO would place the same logic beside it.
+36 gates of the patch take six islands, 130 to 550 um from the APB logic.
+With the gates placed by output cone alone, the layout missed the slew
+limit at 36 pins and setup by 0.220 ns at the slow corner (run r28); the
+refined placement reads every weak routed net from islands 4 and 10, 170
+to 215 um from its driver, and meets every limit (runs r30 and r32).
+Islands for the next metal-only change should still stand closer to the
+logic that a fix is likely to touch, with more buffers: a single-strength
+gate reaches about 300 um of new wire at the slow corner, and an island
+farther than that from it is of no use to it.
 
 Routing layers
 --------------

@@ -11,11 +11,11 @@ metal-only ECO on the released 1.1 top built from its spare cells, with
 every cell and every fill cell where release 1.1 put it and the partitions
 exactly as released.
 
-Release 1.2 is not signed off. The RTL, the interface, the bench and the
-ECO's netlist are complete and proved, but the metal-only layout misses the
-slew limit of the functional constraints and setup at the slow corner
-(runs r28 and r29). Release 1.1 (commit a9aa6ab) stays the signed-off
-release. What follows describes the change and the state it reached.
+Release 1.2 is signed off. ``make signoff`` from a clean checkout rebuilt
+releases 1.0 and 1.1 from their commits, showed the partition equal to
+release 1.0's, made the 1.2 top by the metal-only ECO and gave SIGNOFF PASS
+for both levels, with ``frozen`` (base layers kept) and ``equiv`` passing at
+the top, and every project script passed (run r32, commit 619ee75).
 
 Erratum of releases 1.0 and 1.1
 -------------------------------
@@ -77,12 +77,17 @@ checksums. ``scripts/eco_spares.py`` derives the change between that
 top's routed netlist and the 1.2 synthesis and writes
 ``eco/release-1.2/wce_top.spares.tcl``, whose four commands name each spare
 used, each new net, each pin taken off its net and each pin joined; its
-summary beside it gives the functions, the spares and the moved inputs. The
-1.1 netlist with those connections made is proved equal to the 1.2 RTL
-(``make eco-spares-equiv``). ``flow/eco_metal.tcl`` applies the script
-to the 1.1 database, routes only the changed nets with every other net's
-wiring held and the clock guards of release 1.1, and writes the GDS again.
-Run r28 gives the runs, the layers opened and why.
+summary beside it gives the functions, the spares and the moved inputs. It
+places the patch's gates by the slew that each net's load gives its
+driver, so that the single-strength routed nets it reads are read from the
+nearest islands, and chooses which of them spare buffers repeat (run r30).
+The 1.1 netlist with those connections made is proved equal to the 1.2
+RTL (``make eco-spares-equiv``). ``flow/eco_metal.tcl`` applies the script
+to the 1.1 database and routes only the changed nets, with every other
+net's wiring held, the clock guards of release 1.1, and the same guards
+beside the nets of the 1.1 top's two setup paths under 0.50 ns; it checks
+both modes at both corners and writes the GDS again. Runs r28 and r30 give
+the runs, the layers opened and why.
 
 The change reads as follows:
 
@@ -98,8 +103,10 @@ routed net replaced at every reader             1 (``_06654_``, at 6
                                                 hold)
 new registers                                   2, spare flip-flops
 spare gates                                     36
-spare buffers as repeaters                      3
-tied spares holding a reset pin high            2
+spare buffers as repeaters                      3 (``_00532_``,
+                                                ``_00534_``,
+                                                ``eco_148_y``)
+tied spares holding a reset pin high            2 (``o21ai_1``)
 nets added                                      43
 ==============================================  =========================
 
@@ -115,18 +122,21 @@ Spares used and left
 ==========  ====  =====  ===============================================
 Island      Used  Left   Left by type
 ==========  ====  =====  ===============================================
-3           7     3      buffer, ``o21ai``, flip-flop
-4           8     2      ``nor2``, ``o21ai``
-5           7     3      buffer, ``o21ai``, flip-flop
-9           5     5      inverter, two ``nand2``, ``o21ai``, flip-flop
-10          9     1      ``o21ai``
+3           5     5      buffer, ``nand2``, ``nor2``, ``o21ai``,
+                         flip-flop
+4           10    0
+5           7     3      ``nor2``, ``o21ai``, flip-flop
+9           4     6      buffer, inverter, ``nand2``, ``nor2``,
+                         ``o21ai``, flip-flop
+10          10    0
 11          7     3      buffer, ``o21ai``, flip-flop
 13 others   0     10     each
 ==========  ====  =====  ===============================================
 
 The multiplexer of each island is left out of every count: the router found
 no access point to the outputs of two of them with the 1.1 wiring held
-(``eco/release-1.2/spares_avoid.txt``).
+(``eco/release-1.2/spares_avoid.txt``). Of the 209 spares of release 1.1,
+43 are used and 147 usable ones are left.
 
 Changed layers
 --------------
@@ -134,96 +144,110 @@ Changed layers
 Metal1 to Metal5 and Via1 to Via4 change; TopVia1 and TopMetal1 stay as
 released. Metal1 to Metal3 alone routed the changed nets at twice their
 length round the held wiring and missed the slew limit at 55 pins (run
-r28), so Metal4 and then Metal5 were opened.
+r28), so Metal4 and then Metal5 were opened. Wire and vias by layer in run
+r32 (``make metal-diff``):
 
-=========  ==========  ============  ==========  ============
-Layer      Added (um)  Removed (um)  Vias added  Vias removed
-=========  ==========  ============  ==========  ============
-Metal1     2,243       0             302         140
-Metal2     5,604       370           431         128
-Metal3     3,962       538           266         15
-Metal4     3,477       485           180         3
-Metal5     7,493       305           0           0
-=========  ==========  ============  ==========  ============
+=========  ==========  ============  ===========  ============
+Layer      wire added  wire removed  vias added   vias removed
+           (um)        (um)          (cut above)  (cut above)
+=========  ==========  ============  ===========  ============
+Metal1     1,927.94    0             241          139
+Metal2     4,102.08    383.67        426          128
+Metal3     4,500.51    511.02        273          13
+Metal4     3,331.75    301.14        224          5
+Metal5     9,383.12    319.39        0            0
+TopMetal1  0           0             n/a          n/a
+=========  ==========  ============  ===========  ============
 
 The via columns name the cut above each layer (Via1 above Metal1).
 
 ECO figures
 -----------
 
-Sign-off of the 1.2 top in run r29, against release 1.1's top in run r21
+Sign-off of the 1.2 top in run r32, against release 1.1's top in run r21
 (slow corner with maximum RC unless named):
 
-===========================================  ============  ============
-Figure                                       r21 (1.1)     r29 (1.2)
-===========================================  ============  ============
-setup, worst mode                            +0.441 ns     -0.084 ns
-hold, worst corner and mode                  +0.093 ns     +0.093 ns
-pins over the slew limit (1.0 ns)            0             33
-pins over the fanout limit (8)               0             1
-cells added, removed, moved                  (1.1's ECO)   0, 0, 0
-nets changed                                 2,515         107
-LVS                                          clean         clean
-DRC                                          clean         not run with
-                                                           the partition
-                                                           signed
-``clk_fast`` skew, insertion                 0.446, 3.628  0.446, 3.628
-``clk_half`` skew                            0.412         0.412
-``clk_vec`` skew                             0.425         0.425
-clock pairs                                  0.361         0.361
-flat setup (six directions)                  +0.467        +0.456
-flat hold (six directions)                   +0.114        +0.114
-scan shift through 20 chains                 pass          pass
-===========================================  ============  ============
+==========================================  ============  ============  ==========
+Figure                                      release 1.1   release 1.2   Limit
+                                            (r21)         (r32)
+==========================================  ============  ============  ==========
+setup, worst mode                           +0.441 ns     +0.444 ns     0 ns
+hold, worst corner and mode                 +0.093 ns     +0.093 ns     0 ns
+cells added, removed, resized, moved        1,185, 0,     0, 0, 0, 0    0 at 1.2
+                                            0, 0
+nets rerouted                               2,515         107
+flat setup, six clock-pair directions       +0.467 ns     +0.470 ns     0 ns
+flat hold, six clock-pair directions        +0.114 ns     +0.114 ns     0 ns
+``clk_fast`` skew over the block            0.446 ns      0.446 ns      0.6 ns
+``clk_half`` skew                           0.412 ns      0.412 ns      0.6 ns
+``clk_vec`` skew                            0.425 ns      0.425 ns      0.6 ns
+``clk_fast`` to divided clock, pairs        0.361 ns      0.361 ns      0.6 ns
+insertion from the ``clk_fast`` pin         3.628 ns      3.628 ns      5.1 ns
+static IR drop (estimate)                   0.24%         0.24%         1.0%
+power, workload run, typical                117.6 mW      117.7 mW
+placed cells                                20,245        20,245
+logic cells, all levels                     40,092        40,120
+view check, largest difference              0.100 ns      0.095 ns      0.1 ns
+latency, spread, cycles a vector            19, 0, 4.00   19, 0, 4.00   24, 0, 4
+mutants caught, all and control             30/30, 18/20  30/30, 18/20
+DRC, LVS                                    clean         clean
+==========================================  ============  ============  ==========
 
-Skew, insertion and flat timing are ``make clock-skew`` and ``make
-flat-timing`` on the r29 layout, in ns. The guards of release 1.1 held the
-clock trunks and branches: 990 of the 992 clock nets keep their wires, and
-only the two ``pclk`` leaves that the new registers join were routed again.
-Flat setup fell by 11 ps on the ``clk_fast`` to ``clk_half`` paths, below
-release 1.1's figure.
-
-The one setup miss is ``apb_paddr[7]`` to ``u_apb.pslverr`` through the
-patch (1 of 6,677 endpoints); ``apb_state[2]`` meets by 0.011 ns and
-``pready`` by 0.375 ns. The slew misses are at the slow corner only, on the
-patch's reads of single-strength routed nets in islands 3, 5, 9 and 11 and
-on a few long spare outputs; the fanout miss is the patch's read of
-``net977``, whose buffer already drove eight loads. Run r29 lists the worst
-paths by mode and corner.
+Release 1.1's nets rerouted count its ECO's new cells' nets and the
+released wires that its router moved; release 1.2's are the 107 changed
+nets alone. The logic-cell count is sign-off's ``all_levels_cells`` of the
+synthesis, which grows by the two registers and the gates of the fix; the
+placed layout gains no cell. Power rose by 0.05 mW with the new wiring.
+Every other figure holds or improves. The worst setup paths are those of
+release 1.1, to ``u_apb.reply_data[44]`` and ``[34]``, whose nets the ECO
+guarded while it routed. In shift mode the APB paths that the patch
+lengthens read +14.320 ns at the slow corner (r21 +15.027 ns) of a 40 ns
+period; that figure is not among the targets. The two ``pclk`` leaves that
+the new registers joined grew from 46.7 to 190.9 um and from 53.8 to
+130.2 um, their sinks' slew rose to 0.187 and 0.092 ns and their latest
+arrival by 93 and 26 ps (``make clock-leaves``, run r32); no other leaf
+changed.
 
 Open items
 ----------
 
-Release 1.2 is not signed off, and these items are its cause:
+Each item below is a miss of the project's own targets or records, or a
+limit of what the release checks; the sign-off pending list is empty at
+the release commit.
 
-- Slew at 33 pins over 1.0 ns (worst 1.549 ns at ``spare_9_6/A1``),
-  fanout 9 at ``rebuffer977/X`` and setup -0.084 ns at the slow corner
-  (run r29), and the ECO stage's own check (setup -0.220 ns, 36 slew pins
-  on its extraction, run r28), so ``make signoff`` stops at that stage. All
-  stand in ``signoff/pending``. Three approaches were tried in run r28:
-  opening Metal4 and Metal5, placing the gates by output cone with buffers
-  near the weakest drivers, and inverting spares as repeaters. The patch's
-  36 gates need six islands of release 1.1, 130 to 550 um from the logic
-  they read.
-- The derivation reads a routed net whose driver is at the fanout limit
-  (``net977``); it should bar such nets.
-- The spare multiplexers cannot be used: the router finds no access point
-  to their outputs with the 1.1 wiring held (run r28).
+==============================================  ======================================  =====
+Item                                            State at release                        Run
+==============================================  ======================================  =====
+sign-off pending rows of both levels            none                                    r32
+top mutants caught, control                     18 of 20, as at 1.1 (98 and 104         r32
+                                                survive)
+top DRC with the partition read                 16,384 off-grid pin markers, all in     r22
+                                                the kit's table RAMs
+==============================================  ======================================  =====
 
-The two ``pclk`` leaves that the new registers joined grew from 46.7 to
-190.0 um and from 53.8 to 131.0 um, and arrive 61 and 25 ps later (``make
-clock-leaves``, run r29); no other leaf changed. Not run on the 1.2 layout:
-the congestion maps, the hand-off views and their check, the top's DRC with
-the partition read, and ``signoff run --release``. The
-partition's sign-off of run r21 stands, since its layout is release 1.0's.
+These stay open whatever the runs give:
 
-From the bench (run r27): the twelve runs take 44 s against sign-off's 40 s
-budget; the mutant case ``mutant_held_issued_unmasked`` is caught only by a
-bound assertion, not at the ports; control mutant 96 was undecided by its
-proof in run r27 and proved in run r29.
-
-Carried from release 1.1: the partitions have no spare cells, 104 released
-top cells are unread but placed, scan chains 16 and 19 are longer than the
-others (19 by two more flops in 1.2), ``FAIL_VECTORS`` saturation is not
-simulated, the top's IR figure is an estimate, no chip router has read the
-block's LEF, and the GDS carries time stamps.
+- The partitions have no spare cells, and release 1.2 does not lay them
+  out again; a fix inside a partition needs its next layout.
+- 147 usable spares are left at the top, but none in islands 4 and 10,
+  the two nearest the APB logic. The multiplexer of each island is left
+  out of every count (``eco/release-1.2/spares_avoid.txt``). A later
+  metal-only change to the APB side would need the islands 400 um and more
+  away, which single-strength routed gates cannot drive at the slew limit
+  (Santiam-WCE design plan, Functional ECO and spare cells).
+- The two new registers join scan chain 19, now 705 flops against 702 in
+  chains 17 and 18 (703 at release 1.1); chain 16 stays at 736, 34 flops
+  longer (design review row J4). A load of all 20 chains is still set by
+  the partitions' 885 flops.
+- The new registers' ``pclk`` leaves grew, because a spare's place is
+  fixed: 143 and 76 um from the leaves' nearest sinks, beyond the 50 um of
+  the leaf rule for the next functional ECO (Santiam-WCE design plan,
+  Clock tree).
+- Control mutant 96 (``u_collect.sample_new`` never reset) ended at its
+  proof's time limit in run r27; its analysis is in run r27's record. It
+  was proved in r21 and r32's draw did not pick it.
+- Every item open at release 1.1 that this release does not touch stays
+  open as stated in Santiam-WCE release 1.1, Open items: the 104 unloaded
+  released cells, ``FAIL_VECTORS`` at 65535 not simulated, the top's IR
+  drop as an estimate, the view check's 42 ports, and the GDS time
+  stamps.
