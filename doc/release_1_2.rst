@@ -16,6 +16,22 @@ releases 1.0 and 1.1 from their commits, showed the partition equal to
 release 1.0's, made the 1.2 top by the metal-only ECO and gave SIGNOFF PASS
 for both levels, with ``frozen`` (base layers kept) and ``equiv`` passing at
 the top, and every project script passed (run r32, commit 619ee75).
+Release 1.2 is commit c352f03.
+
+=========================  =====================================  ===============================
+Level                      Sign-off verdict                       Run
+=========================  =====================================  ===============================
+``wce_pgroup``             SIGNOFF PASS, 29 checks passed         r32
+``wce_top``                SIGNOFF PASS, 32 checks passed         r32
+project scripts            every script passes                    r32
+=========================  =====================================  ===============================
+
+``signoff run --release``, which allows no open item and holds the figures
+to those recorded, then gave SIGNOFF PASS for both levels on the same
+layouts at commit c352f03: the partition with 30 checks passed in 16
+minutes, the top with 33 in 10 minutes (run r32). ``make handoff`` at that
+commit wrote the hand-off manifest of 31 files with the tree clean, and
+``make check-views`` passed on them.
 
 Erratum of releases 1.0 and 1.1
 -------------------------------

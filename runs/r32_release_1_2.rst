@@ -203,3 +203,18 @@ The routed 1.2 top drawn by ``make eco-picture``: the 43 spares that the
 ECO used in magenta, drawn larger than they are, the free spares in blue,
 the changed nets' wires in yellow, the rest of the top's cells grey and the
 partitions and RAMs as boxes.
+
+The release runs
+----------------
+
+With the recorded figures and the documents committed (commit c352f03),
+``signoff run --release`` was run on both levels in the same clone at that
+commit, on the same layouts, each with its own ``--out``::
+
+   SIGNOFF PASS wce_pgroup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wce_top: 33 passed; not applicable: faults
+
+They took 16 and 10 minutes, and ``record`` compared 19 and 20 figures
+with ``runs/signoff.csv``. ``make handoff`` at commit c352f03 wrote the
+hand-off manifest of 31 files with the tree clean, and ``make check-views``
+on them passed as in the run above.
