@@ -416,6 +416,7 @@ module wce_tb;
   int latency_max [2][64];
   int latency_min [2][64];
   longint slot0_cycle [int unsigned];
+  realtime slot0_time [int unsigned];
 
   // device and pin electronics
   localparam int LEVEL_LOW = 0;
@@ -786,7 +787,10 @@ module wce_tb;
             int latency = int'(n - e.v.present_cycle);
             if (latency > latency_max[h][p]) latency_max[h][p] = latency;
             if (latency < latency_min[h][p]) latency_min[h][p] = latency;
-            if (!slot0_cycle.exists(e.v.uid)) slot0_cycle[e.v.uid] = n;
+            if (!slot0_cycle.exists(e.v.uid)) begin
+              slot0_cycle[e.v.uid] = n;
+              slot0_time[e.v.uid] = $realtime;
+            end
           end
         end
       end
@@ -1889,6 +1893,8 @@ module wce_tb;
     if (slot0_cycle.exists(first_uid + 100) && slot0_cycle.exists(first_uid + 850)) begin
       cycles_per_vector = real'(slot0_cycle[first_uid + 850] - slot0_cycle[first_uid + 100]) / 750.0;
       $display("FIGURE cycles_per_vector %0.2f", cycles_per_vector);
+      $display("FIGURE sustained_start_ns %0.1f", slot0_time[first_uid + 100]);
+      $display("FIGURE sustained_end_ns %0.1f", slot0_time[first_uid + 850]);
       if (cycles_per_vector != 4.0) error($sformatf("sustained rate is %0.3f cycles per vector, expected 4", cycles_per_vector));
     end else error("workload: no slot-0 events to measure the vector rate");
 
