@@ -6,6 +6,14 @@ synth = "build/wce_pgroup/1_synth.v"
 def = "build/wce_pgroup/6_final.def"
 gds = "build/wce_pgroup/6_final.gds"
 
+# power at full throughput: most of the workload run is the table load over APB,
+# so the window is its stretch of vectors at one every four cycles
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wce_pgroup.func.sdc"]
