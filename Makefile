@@ -468,3 +468,4 @@ check-views-selftest: handoff $(VIEW_FIGURES)
 	  $(VIEW_CASE)/expected_shift_arcs.txt)
 
 include cells.mk
+include power.mk
