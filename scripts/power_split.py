@@ -443,7 +443,8 @@ def main():
 
     title = 'Power of %s by unit' % level
     text = [title, '=' * len(title), '',
-            'Power run ``%s`` over a workload of %s ns.' % (arguments.report, number(figures['workload_ns'], 2)), '',
+            'Power run ``%s`` over a workload of %s ns. The figures are estimates of that run\'s power '
+            'analysis, which reads one corner\'s models.' % (arguments.report, number(figures['workload_ns'], 2)), '',
             rst_table(header, table)]
     if partitions:
         text += ['', 'The partitions\' row is %d times the power_mw of the partition\'s own run (%s mW, %s), '
