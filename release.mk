@@ -252,8 +252,8 @@ $(ECO_GUARD_NETS): $(METAL_START) flow/eco_setup_nets.tcl $(ECO_STAGE_INPUTS)
 build/wce_top/8_metal.odb: $(METAL_START) $(ECO_SPARES) $(ECO_GUARD_NETS) flow/eco_metal.tcl flow/eco_check.tcl \
   scripts/metal_diff.py $(ECO_STAGE_INPUTS)
 	@mkdir -p build/wce_top/reports
-	$(call stage_env,wce_top,eco_metal) METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) GUARD_NETS=$(ECO_GUARD_NETS) $(PNR) \
-	  -log build/wce_top/reports/8_metal.log flow/eco_metal.tcl > /dev/null \
+	$(call stage_env,wce_top,eco_metal) METAL_TOP_LAYER= METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) \
+	  GUARD_NETS=$(ECO_GUARD_NETS) $(PNR) -log build/wce_top/reports/8_metal.log flow/eco_metal.tcl > /dev/null \
 	  || { tail -20 build/wce_top/reports/8_metal.log; rm -f $@; exit 1; }
 	$(call eco_check,wce_top,8_metal)
 	@$(call metal_diff,$(METAL_START_DEF),build/wce_top/8_metal.def,build/wce_top/reports/8_metal_changed_nets.txt,\
@@ -288,3 +288,42 @@ metal-spares-selftest: $(METAL_START) $(ECO_GUARD_NETS)
 	  GUARD_NETS=$(ECO_GUARD_NETS) \
 	  ECO_SPARES=$(SPARES_CASE)/wce_top.spares.tcl $(PNR) -log build/ci/metal_spares/8_metal.log flow/eco_metal.tcl \
 	  > /dev/null,build/ci/metal_spares/8_metal.log,$(SPARES_CASE)/expected.txt)
+
+# the metal-only ECO laid again with its changed nets held to Metal1 to METAL_LAYER,
+# each layer in a folder of its own: the committed spare script on the rebuilt 1.1
+# top, the stage's check in both modes and the comparison with the start. A check or
+# comparison that fails is reported after the other has run, and the layout is kept
+# for sign-off; the released top in build/wce_top is neither read nor written
+METAL_LAYER ?= Metal5
+METAL_LAYERS_DIR = build/eco/layers/$(METAL_LAYER)
+.PHONY: metal-layers
+metal-layers: $(METAL_LAYERS_DIR)/8_metal.odb
+$(METAL_LAYERS_DIR)/eco_guard_nets.txt: $(METAL_START) flow/eco_setup_nets.tcl $(ECO_STAGE_INPUTS)
+	@mkdir -p $(@D)/reports
+	$(call stage_env,wce_top,eco_guard_nets) BUILD_DIR=$(@D) GUARD_DB=$(METAL_START) GUARD_OUT=$@ $(PNR) \
+	  -log $(@D)/reports/eco_guard_nets.log flow/eco_setup_nets.tcl > /dev/null \
+	  || { tail -20 $(@D)/reports/eco_guard_nets.log; rm -f $@; exit 1; }
+$(METAL_LAYERS_DIR)/8_metal.odb: $(METAL_START) $(ECO_SPARES) $(METAL_LAYERS_DIR)/eco_guard_nets.txt flow/eco_metal.tcl \
+  flow/eco_check.tcl scripts/metal_diff.py $(ECO_STAGE_INPUTS)
+	$(call stage_env,wce_top,eco_metal) BUILD_DIR=$(@D) METAL_TOP_LAYER=$(METAL_LAYER) METAL_START=$(METAL_START) \
+	  ECO_SPARES=$(ECO_SPARES) GUARD_NETS=$(@D)/eco_guard_nets.txt $(PNR) -log $(@D)/reports/8_metal.log \
+	  flow/eco_metal.tcl > /dev/null \
+	  || { tail -20 $(@D)/reports/8_metal.log; rm -f $@; echo "metal-layers: FAIL ($(METAL_LAYER), stage)"; exit 1; }
+	@failed=""; \
+	  $(call stage_env,wce_top,eco_check) BUILD_DIR=$(@D) CHECK_STAGE=8_metal $(PNR) -log $(@D)/reports/8_metal_check.log \
+	  flow/eco_check.tcl > /dev/null || { tail -5 $(@D)/reports/8_metal_check.log; failed="$$failed check"; }; \
+	  $(call metal_diff,$(METAL_START_DEF),$(@D)/8_metal.def,$(@D)/reports/8_metal_changed_nets.txt,\
+	  $(@D)/reports/8_metal_diff.rpt) > $(@D)/reports/8_metal_diff.log || failed="$$failed comparison"; \
+	  cat $(@D)/reports/8_metal_diff.log; \
+	  if [ -n "$$failed" ]; then rm -f $@; echo "metal-layers: FAIL ($(METAL_LAYER),$$failed)"; exit 1; fi; \
+	  echo "metal-layers: PASS ($(METAL_LAYER))"
+
+# the stage must refuse a top layer below Metal3
+LAYER_CASE := tests/cases/metal_layer_refused
+.PHONY: metal-layers-selftest
+metal-layers-selftest: $(METAL_START) $(ECO_GUARD_NETS)
+	@rm -rf build/ci/metal_layers && mkdir -p build/ci/metal_layers/reports
+	@$(call rejects,$@,$(call stage_env,wce_top,eco_metal) BUILD_DIR=build/ci/metal_layers METAL_TOP_LAYER=Metal2 \
+	  METAL_START=$(METAL_START) ECO_SPARES=$(ECO_SPARES) GUARD_NETS=$(ECO_GUARD_NETS) $(PNR) \
+	  -log build/ci/metal_layers/8_metal.log flow/eco_metal.tcl > /dev/null,build/ci/metal_layers/8_metal.log,\
+	  $(LAYER_CASE)/expected.txt)

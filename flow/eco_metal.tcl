@@ -43,10 +43,11 @@ if {$eco_guard_setup_slack ne ""} {
     puts "guard: [dict size $::guard_data_nets] data nets of setup paths under $eco_guard_setup_slack ns"
 }
 
-set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
 if {$metal_top_layer ni {Metal3 Metal4 Metal5}} {
     fail "metal_top_layer is $metal_top_layer; only Metal3, Metal4 or Metal5 may carry the change"
 }
+set top_level [[$tech findLayer $metal_top_layer] getRoutingLevel]
+puts "route: changed nets on $metal_bottom_layer to $metal_top_layer"
 
 # the spare commands
 set spares {}

@@ -175,9 +175,14 @@ set spare_islands {
 
 # metal-only ECO of release 1.2 (flow/eco_metal.tcl): the changed nets route on
 # Metal1 to the top layer named here. Metal4, then Metal5, are opened only where a
-# run at Metal3 has shown that the changed nets cannot be routed without them
+# run at Metal3 has shown that the changed nets cannot be routed without them.
+# METAL_TOP_LAYER lays the same ECO with another top layer (make metal-layers); the
+# released top's rule clears it
 set metal_bottom_layer Metal1
 set metal_top_layer Metal5
+if {[info exists ::env(METAL_TOP_LAYER)] && $::env(METAL_TOP_LAYER) ne ""} {
+    set metal_top_layer $::env(METAL_TOP_LAYER)
+}
 # every other net with wiring is held as special wires while the routers run
 set metal_hold_unchanged 1
 # the track report looks this far (um) beyond each changed net's pins
