@@ -8,6 +8,8 @@ power_checks = $(if $(filter sustained,$(1)),power$(comma)ir,power)
 comma := ,
 
 .PHONY: power-windows power-sustained
+.SECONDARY: $(foreach window,sustained $(POWER_WINDOWS),build/signoff/power_wce_pgroup_$(window)/report.json \
+  build/power/wce_pgroup.$(window).toml build/power/wce_top.$(window).toml)
 power-windows: $(foreach window,$(POWER_WINDOWS),build/signoff/power_wce_top_$(window)/report.json)
 power-sustained: build/signoff/power_wce_top_sustained/report.json
 
