@@ -186,7 +186,7 @@ signoff: all eco-spares
 	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
-	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed partition"; \
+	$(MAKE) pg-unchanged pg-unchanged-selftest top-unchanged top-unchanged-selftest || failed="$$failed layouts"; \
 	$(MAKE) eco-spares-equiv eco-spares-equiv-selftest metal-diff metal-diff-selftest metal-spares-selftest \
 	  || failed="$$failed eco"; \
 	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \

@@ -113,6 +113,23 @@ pg-unchanged-selftest: build/wce_pgroup/6_final.gds
 	@$(call rejects,$@,python3 scripts/same_layout.py --reference build/wce_pgroup --candidate build/ci/layout_changed \
 	  6_final.gds 6_final.def > build/ci/layout_changed/report.txt,build/ci/layout_changed/report.txt,$(LAYOUT_CASE)/expected.txt)
 
+# the top of every later release of the same layouts is release 1.2's, file for file
+REL12_SUMS := eco/release-1.2.sha256
+top_same = (cd build && grep -v '^\#' $(CURDIR)/$(1) | sha256sum -c - > $(2) 2>&1)
+.PHONY: top-unchanged top-unchanged-selftest
+top-unchanged: build/wce_top/$(TOP_FINAL).odb
+	@mkdir -p build/ci
+	@$(call top_same,$(REL12_SUMS),ci/top_unchanged.txt) \
+	  || { cat build/ci/top_unchanged.txt; echo "$@: FAIL (the top differs from release 1.2)"; exit 1; }
+	@echo "$@: PASS ($$(grep -c ': OK' build/ci/top_unchanged.txt) files equal to release 1.2)"
+
+# the comparison must reject a DEF whose checksum is not the release's
+TOP_CASE := tests/cases/top_changed
+top-unchanged-selftest: build/wce_top/$(TOP_FINAL).odb
+	@mkdir -p build/ci
+	@$(call rejects,$@,$(call top_same,$(TOP_CASE)/release.sha256,ci/top_changed.txt),build/ci/top_changed.txt,\
+	  $(TOP_CASE)/expected.txt)
+
 # the top's floorplan, pins, macros and chains are those of release 1.0, which
 # sign-off's frozen check holds the ECO to; the chains of 1.1 are shifted through by
 # scan-shift-top
