@@ -113,3 +113,29 @@ eco-reach: scripts/eco_reach.py $(SPARES_DIR)/wce_top.spares.tcl
 	@mkdir -p build/eco
 	@python3 scripts/eco_reach.py --def build/wce_top/$(TOP_FINAL).def --spef $(REACH_RUN)/parasitics/slow_1p08V_125C.spef \
 	  --slew $(REACH_SLOW)/max_slew.rpt --script $(SPARES_DIR)/wce_top.spares.tcl $(SPARES_CELLS) --output build/eco/reach.txt
+
+# access to the spare cells' output pins on Metal1 to Metal3 in the 1.1 top: the
+# shapes within reach of each pin, the Metal2 and Metal3 tracks over it and the
+# pins that no Via1 can reach (run r35). SPARE_ACCESS_DEF names another layout
+SPARE_ACCESS_DEF ?= $(SPARES_FINAL).def
+SPARE_ACCESS_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(GDS_LEFS_wce_top)
+spare_access = python3 scripts/spare_access.py --def $(1) $(addprefix --lef ,$(SPARE_ACCESS_LEFS) $(3)) --output $(2)
+.PHONY: spare-access spare-access-selftest record-spare-access
+spare-access: scripts/spare_access.py $(SPARE_ACCESS_DEF)
+	@mkdir -p build/eco
+	@$(call spare_access,$(SPARE_ACCESS_DEF),build/eco/spare_access.txt)
+
+record-spare-access: spare-access
+	cp build/eco/spare_access.txt runs/r35_spare_access.txt
+
+# the check must stop on a spare of a cell that no view holds, and on an output
+# pin without a shape
+SPARE_ACCESS_CASE := tests/cases/spare_access_bad
+spare-access-selftest: scripts/spare_access.py
+	@mkdir -p build/eco/spare_access_bad
+	@$(call rejects,$@ unknown cell,$(call spare_access,$(SPARE_ACCESS_CASE)/unknown_cell.def,\
+	  build/eco/spare_access_bad/unknown.txt) > build/eco/spare_access_bad/unknown.log,\
+	  build/eco/spare_access_bad/unknown.log,$(SPARE_ACCESS_CASE)/expected_unknown.txt)
+	@$(call rejects,$@ pin shape,$(call spare_access,$(SPARE_ACCESS_CASE)/no_pin_shape.def,\
+	  build/eco/spare_access_bad/no_shape.txt,$(SPARE_ACCESS_CASE)/no_pin_shape.lef) > build/eco/spare_access_bad/no_shape.log,\
+	  build/eco/spare_access_bad/no_shape.log,$(SPARE_ACCESS_CASE)/expected_no_shape.txt)
