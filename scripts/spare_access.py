@@ -158,7 +158,7 @@ class Layout:
         self.windows = windows
         self.grid = collections.defaultdict(list)
         for index, window in enumerate(windows):
-            for key in self.keys(window['box']):
+            for key in self.keys(window['window']):
                 self.grid[key].append(index)
         self.shapes = [[] for _ in windows]
 
@@ -176,7 +176,7 @@ class Layout:
         else:
             candidates = {index for key in self.keys(box) for index in self.grid.get(key, ())}
         for index in candidates:
-            window = self.windows[index]['box']
+            window = self.windows[index]['window']
             if box[0] <= window[2] and window[0] <= box[2] and box[1] <= window[3] and window[1] <= box[3]:
                 self.shapes[index].append({'layer': layer, 'box': box, 'kind': kind, 'owner': owner, 'net': net})
 
@@ -587,8 +587,12 @@ def analyse(tech, tracks, pin, shapes):
                 wire = [('Metal2', (x - half, span[0], x + half, span[1]))]
                 if not blockers(tech, wire, others):
                     exits.append(direction)
-            for name, via in via2:
-                if not blockers(tech, shifted(via, x, y), others):
+            # a stub on the track to a Via2 on any Metal3 track in the box
+            for track in track_lines(tracks, 'Metal3', 'Y', window[1], window[3]):
+                stub = [('Metal2', (x - half, min(y, track) - half, x + half, max(y, track) + half))]
+                if blockers(tech, stub, others):
+                    continue
+                if any(not blockers(tech, shifted(via, x, track), others) for _, via in via2):
                     exits.append('up')
                     break
         results.append({'x': x, 'y': y, 'on_track': x in on_x and y in on_y, 'via': clean,
@@ -710,10 +714,11 @@ def main():
              'An access point is a place on the pin\'s Metal1 that holds a Via1 cut with its enclosure. It is clean when',
              'one of the single-cut Via1 vias fits there with every Metal1, Via1 and Metal2 shape of another net or of',
              'the cell\'s own supply and obstructions at the spacing of the technology LEF. Its exits are a Metal2 wire',
-             'on its track to the edge of the search box (north, south) or a single-cut Via2 in place (up). The search',
-             'box is the pin widened by %.2f um. A Metal2 track over the pin is taken where a shape of another net' % args.reach,
-             'lies within the spacing of a wire of default width on it, over the pin\'s height; a Metal3 track likewise',
-             'over the pin\'s width. Wiring and cells are those of the layout; the router\'s guards are not.', '']
+             'on its track to the edge of the search box (north, south) or a Metal2 stub on the track to a single-cut',
+             'Via2 on a Metal3 track (up). The search box is the pin widened by %.2f um. A Metal2 track over the pin is' % args.reach,
+             'taken where a shape of another net lies within the spacing of a wire of default width on it, over the',
+             'pin\'s height; a Metal3 track likewise over the pin\'s width. Wiring and cells are those of the layout;',
+             'the router\'s guards are not.', '']
 
     kinds = collections.OrderedDict()
     records = []
@@ -735,7 +740,7 @@ def main():
                       'on_track': [result for result in usable if result['on_track']],
                       'metal2_tracks': metal2_tracks, 'metal3_tracks': metal3_tracks, 'others': others,
                       'planar': planar, 'blame': blame, 'classes': classes,
-                      'shut': not usable}
+                      'shut': not clean}
             records.append(record)
             kinds.setdefault((pin['master'], pin['pin']), []).append(record)
     except Failure as error:
@@ -760,9 +765,9 @@ def main():
     lines += ['',
               'M2 tracks: Metal2 tracks over the pin. points, clean, exits: access points, clean ones, clean ones with',
               'an exit. M1 planar: Metal1 exits from the pin to the edge of the search box. M2 over taken: pins whose',
-              'every Metal2 track over the pin is taken. shut: pins with no clean access point with an exit. Metal1',
-              'planar exits are listed but do not count as access, because the router reached no shut pin through',
-              'them (run r28).', '']
+              'every Metal2 track over the pin is taken somewhere over the pin\'s height. shut: pins with no clean',
+              'access point, the router\'s missing access. Metal1 planar exits are listed but do not count as access,',
+              'because the router reached no shut pin through them (run r28).', '']
 
     lines += ['Own shapes of each cell within reach of its output pin (cell coordinates, orientation N)', '']
     for (master, pin_name), group in sorted(kinds.items()):
