@@ -798,6 +798,83 @@ placed and those that each release used (release 1.1 used none). The
 partitions have no spare cells in release 1.1, because they are not laid out
 again. They get islands at their next layout.
 
+Spares of the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare output is reached through a Via1 on its Metal1 shape. The output of
+``sg13g2_mux2_2`` has one Metal2 track over the part that can hold the via
+(cell x 4.32), as has that of ``sg13g2_sdfrbpq_1`` (cell x 16.32), and the
+other spare types have two to four. A Metal2 wire of another net on that
+track leaves no legal Via1 on the pin. In the 1.1 top six of the 19
+multiplexer outputs and two other spare outputs lie under such wires, five
+of them under the tie nets of their own islands and three under routed
+signals, and the metal-only ECO's router could reach neither of the two
+multiplexers it tried (run r35). No supply shape takes part.
+
+While any stage of the next layout routes, a Metal2 routing blockage
+therefore covers each spare output pin that is not in use: the pin's
+bounding box widened by 0.2 um east and west, so that every track over the
+pin keeps its via pad, and by 1.0 um north and south, so that a Metal2 exit
+to a free Metal3 track stays open. The blockages are removed before the
+database is written, as the clock guards are, and a metal-only ECO keeps
+them over the spares that it does not use. A routed layout must show no
+shut spare output in ``make spare-access`` with
+``SPARE_ACCESS_OPTIONS=--require-access``.
+
+Islands stand on a 150 um grid over the squares of each level that hold 25
+logic cells or more, so that every cell has two islands within 150 um
+(Manhattan) and three within 225 um. A single-strength routed driver gives
+up to 17.5 ns per pF at the slow corner and carries 57 fF at the 1.0 ns
+slew limit (run r30). The 90th percentile of the top's single-strength
+nets carries 18.8 fF of wire in run r32's sign-off extraction, so at the
+spare placement's 0.85 ns target
+it takes about 150 um of new wire at 0.169 fF per um, with 4 fF for the new
+pin. Three neighbouring islands hold the cells of the 1.2 fix (36 gates,
+3 repeaters, 2 holders and 2 flip-flops), and the two nearest hold the 20
+spares that it took from islands 4 and 10. ``wce_apb``, which both
+releases changed, gets two islands a square. The port rows, whose logic is
+port buffering, get small islands.
+
+=====================  ==============  =====================
+Cell                   Island          Port-row island
+=====================  ==============  =====================
+``sg13g2_inv_2``       4               2
+``sg13g2_nand2_2``     4               1
+``sg13g2_nor2_2``      3               1
+``sg13g2_a21oi_2``     2
+``sg13g2_o21ai_1``     1
+``sg13g2_mux2_2``      1
+``sg13g2_buf_4``       2               2
+``sg13g2_sdfrbpq_1``   1
+spares, with ties      18, 386.5 um²   6, 108.9 um²
+=====================  ==============  =====================
+
+Each spare keeps a tie cell of its own. The budget by unit, from the 1.1 top
+and the released partition (``make spare-budget``, run r35):
+
+=========================  ===========  =======  ======  ==========  ============
+Unit                       Logic cells  Islands  Spares  Area (um²)  Of its logic
+                                                                     area
+=========================  ===========  =======  ======  ==========  ============
+``wce_collect``            7,369        20       360     7,729       5.5%
+``wce_vecreg``             3,037        18       324     6,956       11.8%
+``wce_apb``                2,508        10       180     3,865       8.3%
+``wce_faillog``            1,202        9        162     3,478       18.4%
+``wce_dist_bank`` (x4)     883          6        108     2,319       11.5%
+``wce_rx``                 828          6        108     2,319       9.4%
+port rows                  1,069        19       114     2,068       24.9%
+top                        16,958       88       1,356   28,735      9.0%
+``wce_pin`` (x16)          6,005        21       378     8,116       4.7%
+``wce_table`` (x4)         4,872        26       468     10,048      7.5%
+``wce_pg_seq``             1,578        5        90      1,932       6.7%
+partition, each            12,720       52       936     20,096      5.9%
+=========================  ===========  =======  ======  ==========  ============
+
+``wce_clkgen``, ``wce_rstgen`` and ``wce_fail_gather`` are served by their
+neighbours' islands. The budget is sized for fixes of the 1.2 kind. A change
+of the 1.1 kind (37 registers and 431 gates in ``wce_apb``) is beyond the
+180 spares over that unit and stays an all-layer ECO.
+
 Metal-only ECO of release 1.2
 -----------------------------
 
