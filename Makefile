@@ -177,6 +177,7 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 signoff: all eco-spares
 	@failed=""; mkdir -p build; \
 	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
+	$(MAKE) power-windows > build/power-windows.log 2>&1 & windows=$$!; \
 	signoff run signoff/wce_pgroup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/wce_pgroup || failed="$$failed wce_pgroup"; \
 	signoff run signoff/wce_top.toml -D top_final=$(TOP_FINAL) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/wce_top || failed="$$failed wce_top"; \
@@ -188,9 +189,12 @@ signoff: all eco-spares
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) pg-unchanged pg-unchanged-selftest top-unchanged top-unchanged-selftest || failed="$$failed layouts"; \
 	$(MAKE) eco-spares-equiv eco-spares-equiv-selftest metal-diff metal-diff-selftest metal-spares-selftest \
+	  metal-layers-selftest spare-access spare-access-selftest spare-budget spare-budget-selftest \
 	  || failed="$$failed eco"; \
 	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
+	wait $$windows || { tail -5 build/power-windows.log; failed="$$failed power"; }; \
+	$(MAKE) power-breakdown power-split-selftest || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
