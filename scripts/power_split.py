@@ -378,6 +378,8 @@ def main():
         return 1
     units.update(resolved)
     rules_used = collections.Counter((labels[name], units[name]) for name in units)
+    rule_power = collections.defaultdict(float)
+    macro_cells = collections.defaultdict(lambda: [0, 0.0])
 
     # sums by unit
     sums = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
@@ -389,8 +391,11 @@ def main():
         cells[unit] += 1
         for column, value in enumerate(values):
             sums[unit][column] += value * 1e3
+        rule_power[(labels[name], unit)] += values[3] * 1e3
         if MACRO_CELL.match(cell):
             macros += values[3] * 1e3
+            macro_cells[cell][0] += 1
+            macro_cells[cell][1] += values[3] * 1e3
         if unit == PARTITIONS:
             partitions += 1
             if any(values):
@@ -461,9 +466,15 @@ def main():
                      sum(count for (side, _), count in sides.items() if side == 'clock'),
                      sum(count for (_, shared), count in sides.items() if shared))]
     order = [rule[0] for rule in RULES]
+    if macro_cells:
+        text += ['', 'Memories and other macros with a power model:', '',
+                 rst_table(['Cell', 'Instances', 'Total (mW)'],
+                           [[cell, number(count, 0), number(power, 4)]
+                            for cell, (count, power) in sorted(macro_cells.items())])]
     text += ['', 'Instances by rule:', '',
-             rst_table(['Rule', 'Unit', 'Instances'],
-                       [[label, unit, number(count, 0)] for (label, unit), count in sorted(
+             rst_table(['Rule', 'Unit', 'Instances', 'Total (mW)'],
+                       [[label, unit, number(count, 0), number(rule_power[(label, unit)], 4)]
+                        for (label, unit), count in sorted(
                            rules_used.items(), key=lambda item: (order.index(item[0][0]), UNITS.index(item[0][1])))])]
     report = '\n'.join(text) + '\n'
     print(report, end='')
