@@ -468,3 +468,5 @@ check-views-selftest: handoff $(VIEW_FIGURES)
 	  $(VIEW_CASE)/expected_shift_arcs.txt)
 
 include cells.mk
+
+include shift_power.mk
