@@ -60,7 +60,7 @@ power_report = python3 scripts/shift_power.py report --partition-prefix $(1)/wce
   --instances $(words $(FLAT_PARTITIONS)) --rates $(POWER_RATES) --unannotated $(POWER_UNANNOTATED) \
   --corner "sg13g2_stdcell and RAMs at $(POWER_CORNER)" --source "$(POWER_SOURCE)" --output $(2)
 
-.PHONY: shift-power
+.PHONY: shift-power shift-power-selftest
 shift-power:
 	@$(power_inputs)
 	@rm -rf $(POWER) && mkdir -p $(POWER)
@@ -71,3 +71,16 @@ shift-power:
 	  || { tail -3 $(POWER)/wce_pgroup.log; echo "shift-power: FAIL (partition session, $(POWER)/wce_pgroup.log)"; exit 1; }
 	@$(call power_report,$(POWER),$(POWER)/shift_power.txt)
 
+# the session must refuse shift constraints without scan_clk, and the report
+# sessions' output with a group row missing and too many pins without activity
+POWER_CLOCK_CASE := tests/cases/shift_power_no_scan_clk
+POWER_REPORT_CASE := tests/cases/shift_power_bad_report
+shift-power-selftest: shift-power
+	@rm -rf $(POWER)/bad && mkdir -p $(POWER)/bad
+	@sed -f $(POWER_CLOCK_CASE)/sdc.sed $(POWER_SDC_wce_pgroup) > $(POWER)/bad/wce_pgroup.shift.sdc && \
+	  ! cmp -s $(POWER)/bad/wce_pgroup.shift.sdc $(POWER_SDC_wce_pgroup) \
+	  || { echo "$@: FAIL (the SDC edit changed nothing)"; exit 1; }
+	@$(call rejects,$@ clock,$(call power_session,wce_pgroup,$(POWER)/bad/wce_pgroup.shift.sdc,$(POWER)/bad/wce_pgroup),\
+	  $(POWER)/bad/wce_pgroup.log,$(POWER_CLOCK_CASE)/expected.txt)
+	@$(call rejects,$@ report,$(call power_report,$(POWER_REPORT_CASE),$(POWER)/bad/shift_power.txt) \
+	  > $(POWER)/bad/report.txt,$(POWER)/bad/report.txt,$(POWER_REPORT_CASE)/expected.txt)

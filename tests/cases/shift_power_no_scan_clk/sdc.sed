@@ -1,0 +1,1 @@
+s/scan_clk/test_clk/g
