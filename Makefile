@@ -194,7 +194,7 @@ signoff: all eco-spares
 	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	wait $$windows || { tail -5 build/power-windows.log; failed="$$failed power"; }; \
-	$(MAKE) power-breakdown power-split-selftest || failed="$$failed power"; \
+	$(MAKE) power-breakdown power-split-selftest shift-power shift-power-selftest || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
@@ -473,3 +473,4 @@ check-views-selftest: handoff $(VIEW_FIGURES)
 
 include cells.mk
 include power.mk
+include shift_power.mk
