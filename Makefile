@@ -363,10 +363,13 @@ $(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:committe
 endef
 HANDOFF_FILES := $(call handoff_level,wce_pgroup,pg) $(call handoff_level,wce_top,top) \
   $(foreach corner,$(VIEW_CORNERS),wce_top_shift_$(corner).lib:build/wce_top/wce_top_shift_$(corner).lib:top-views) \
-  pin_order.tcl:flow/pin_order.tcl:pin-order clock_pairs.rst:$(CLOCK_PAIRS):flat-timing
+  pin_order.tcl:flow/pin_order.tcl:pin-order clock_pairs.rst:$(CLOCK_PAIRS):flat-timing \
+  $(foreach level,$(LEVELS),power_$(level).rst:build/power/$(level).rst:power-breakdown) \
+  shift_power.txt:build/power/shift/shift_power.txt:shift-power
 
 .PHONY: handoff
-handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics $(CLOCK_PAIRS) scripts/manifest.py
+handoff: pg-gds top-gds $(PG_VIEWS) $(TOP_VIEWS) $(SUPPLY_NETLISTS) flat-parasitics $(CLOCK_PAIRS) scripts/manifest.py \
+  power-breakdown shift-power
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for entry in $(HANDOFF_FILES); do \
 	  cp $$(echo $$entry | cut -d: -f2) $(HANDOFF)/$$(echo $$entry | cut -d: -f1) || exit 1; done
