@@ -15,7 +15,9 @@ finding on the first build of release 1.1 (run r19), analysed in run r20.
 Rows J1 to J4 are the findings of the review of release 1.1 as built, and
 rows K1 to K4 those of the review of the 1.2 change (interface revision 1.2,
 the plan's metal-only ECO and the RTL), made before its layout. Rows L1 to
-L3 are findings on the layouts of release 1.2 (runs r29 and r30).
+L3 are findings on the layouts of release 1.2 (runs r29 and r30), and rows
+M1 to M4 those of the review of release 1.2 as signed off, closed or left
+open in release 1.2.1.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -718,3 +720,57 @@ Santiam-WCE release 1.0, Open items.
      - The bad case runs in a folder of its own; the spare script's bad
        case moves the first input of any gate joined to ``held_access``.
      - ``make signoff`` of run r32: both self-tests and the ECO picture
+   * - M1
+     - Sign-off's power check had no window, so ``power_mw`` (117.7 mW, run
+       r32) averaged the whole workload run of 567 us, of which the vector
+       traffic is 61 us and the rest the table load with the engine idle.
+       Sixteen table RAMs reading each ``clk_fast`` cycle take 105.9 mW
+       alone (49.634 pJ a read), and the static drop was judged at the
+       average. The integration notes gave the average as the block's power.
+     - high
+     - The workload prints ``sustained_start_ns`` and
+       ``sustained_end_ns`` around its 750 vectors at one every four
+       cycles, and both levels judge ``power`` and ``ir`` over that window
+       in ``func`` at the typical corner: 287.6 mW at the top, 69.0 mW a
+       partition, drop 0.60% and 1.36%, both within their limits. The
+       table load and whole-run figures, the breakdown by unit, the shift
+       estimate and the recoveries are in run r36; the hand-off names each
+       figure with its window.
+     - Run r36; ``make signoff`` of run r37, both levels SIGNOFF PASS
+   * - M2
+     - Release 1.2 changes nine mask layers, Metal1 to Metal5 and Via1 to
+       Via4, but Metal4 and Metal5 had been opened for the first spare
+       script (run r28), and the final script was laid only with Metal5
+       open (run r30).
+     - medium
+     - The final script laid again to Metal3 left a Metal2 short beside
+       the held wiring and no layout (run r33), and to Metal4 missed the
+       slew limit at five pins of ``eco_148_y``, 1.050 ns (run r34). Both
+       also took wiring off Metal5. The fix needs Metal1 to Metal5, and the
+       plan now has a metal-only ECO test its layer choice again on its
+       final spare script (``make metal-layers``). The released layout is
+       not changed.
+     - Runs r33 and r34
+   * - M3
+     - All 19 multiplexer spares were set aside because the router found no
+       access to two of their outputs with the 1.1 wiring held. The cause
+       was not known, so the next layout's islands could repeat it.
+     - medium
+     - The ``mux2_2`` output, like the flip-flop's, has one Metal2 track
+       over the part of its pin that takes a Via1; a Metal2 wire on that
+       track shuts it. In the 1.1 top 8 of 209 spare outputs are shut, 6
+       of them multiplexers, mostly by the islands' own tie nets. The plan
+       now has a Metal2 blockage cover every unused spare output while a
+       stage routes, and a routed layout pass ``make spare-access`` with
+       ``--require-access``. Open until the next all-layer layout.
+     - Run r35; open
+   * - M4
+     - The 1.2 fix used up islands 4 and 10, and the APB logic has no
+       spare within 400 um, further than a single-strength routed driver
+       reaches at the slew limit. The partitions have no spares at all.
+     - medium
+     - The plan now gives the next layout's spare budget by unit and area
+       at both levels: islands of 18 spares on a 150 um grid over the
+       logic, two per square over ``wce_apb``, 1,356 spares at the top and
+       936 in each partition. Open until the next all-layer layout.
+     - Run r35; open

@@ -580,6 +580,14 @@ stop at the keep-out.
 The static drop limit of 3% per rail is shared as 2.0% inside a partition
 and 1.0% at the top, because the drops of the two levels add.
 
+Power and the drop are judged at full throughput, over the workload's
+stretch of 750 vectors at one every four cycles, in which each table RAM
+reads in every cycle (``sustained_start_ns`` to ``sustained_end_ns``, in
+``func`` at the typical corner). Most of the workload run is the table load
+over APB with the engine idle, and its average is not the block's
+operating power. At full throughput the sixteen table RAMs take 105.9 mW
+(49.634 pJ a read at 133.33 MHz) of the block's 287.6 mW (run r36).
+
 Scan
 ----
 
@@ -948,6 +956,20 @@ the ports of the 1.1 top and lists the unchanged layers, and ``equiv``
 proves the final netlist against the 1.2 synthesis. The clock tree is not
 kept, because the two spare flip-flops become new sinks of ``pclk`` leaves.
 
+The final spare script was laid again with the changed nets held to lower
+layers (``make metal-layers``, runs r33 and r34). With Metal1 to Metal3 the
+router left one short on Metal2 beside the held wiring of release 1.1, and
+the stage wrote no layout. With Metal1 to Metal4 the layout missed the slew
+limit at five pins of ``eco_148_y`` (1.050 ns at the slow corner), whose
+single-strength driver then carried 67.4 fF. Both settings also took wiring
+off Metal5, because a changed net whose 1.1 wiring ran higher is laid again
+lower. The 1.2 fix therefore needs Metal1 to Metal5 and Via1 to Via4, nine
+mask layers. A metal-only ECO tests its layer choice again on its final
+spare script: each lower top layer is laid with that script and judged by
+the stage's check and by sign-off's slack and electrical checks, and the
+release takes the fewest layers at which every limit is met, counted from
+the comparison with the start, removals included.
+
 The islands of release 1.1 stand 450 um apart, one to two cells of a type
 each, and the routed logic that the fix reads is of single strength. The
 36 gates of the patch take six islands, 130 to 550 um from the APB logic.
@@ -957,8 +979,9 @@ refined placement reads every weak routed net from islands 4 and 10, 170
 to 215 um from its driver, and meets every limit (runs r30 and r32).
 Islands for the next metal-only change should still stand closer to the
 logic that a fix is likely to touch, with more buffers: a single-strength
-gate reaches about 300 um of new wire at the slow corner, and an island
-farther than that from it is of no use to it.
+gate reaches about 300 um of new wire at the slow corner with no other
+load, and about 150 um once its routed wire and the placement's margin are
+counted (Spares of the next layout).
 
 Routing layers
 --------------
