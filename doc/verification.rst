@@ -113,7 +113,11 @@ Run                        Checks
                            ``clk_vec`` phases. Prints the figures
                            ``cycles_per_vector``, ``vector_latency_cycles`` and
                            ``latency_spread_cycles`` (every pin, both phases),
-                           and gives the activity for power.
+                           and gives the activity for power. Also prints
+                           ``sustained_start_ns`` and ``sustained_end_ns``,
+                           the slot-0 events of the 100th and 850th vectors
+                           over which the rate is measured, the window of
+                           the power check.
 ``test=engine_reset``      ``rst_n`` alone in a running pattern and between the
                            two beats of a vector, an engine access set up in the
                            first ``pclk`` cycle after ``rst_n`` rises, a table
