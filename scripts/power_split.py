@@ -301,7 +301,6 @@ def rst_table(header, rows):
     lines = [rule, '  '.join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         if row is None:
-            lines.append(rule)
             continue
         lines.append('  '.join(text.rjust(width) if column and re.match(r'^-?[\d,.]*$', text) else text.ljust(width)
                                for column, (text, width) in enumerate(zip(row, widths))).rstrip())
