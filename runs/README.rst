@@ -50,6 +50,12 @@ r30   top, 1.2 spare placement   ECO          +0.445     0         +0.096     n/
 r31   top, release 1.2, cut off  sign-off     +0.444     0         +0.093     n/a       0      n/a
 r32   partition, release 1.2     sign-off     +0.431     0         +0.048     0         0      51.8%
 r32   top, release 1.2           sign-off     +0.444     0         +0.093     1215      0      n/a
+r33   top, 1.2 ECO to Metal3     ECO          n/a        n/a       n/a        n/a       1      n/a
+r34   top, 1.2 ECO to Metal4     sign-off     +0.443     0         +0.093     n/a       0      n/a
+r35   top spare access, 1.1      analysis     n/a        n/a       n/a        n/a       n/a    n/a
+r36   power windows, 1.2         analysis     n/a        n/a       n/a        n/a       n/a    n/a
+r37   partition, release 1.2.1   sign-off     +0.431     0         +0.048     0         0      51.8%
+r37   top, release 1.2.1         sign-off     +0.444     0         +0.093     1215      0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -75,7 +81,15 @@ commit 0df9041: both levels passed sign-off with the top's figures given,
 but the machine stopped during the project's scripts and its build was
 lost, so r32 ran it again and is the release run; r31 has no record of
 its own, and r32's record describes it. r32's overflow is that
-of a new global route of every net of the top, as for r25.
+of a new global route of every net of the top, as for r25. r33 and r34
+lay release 1.2's spare script again with the changed nets held to Metal3
+and to Metal4: r33's DRC count is the router's one marker, and its stage
+wrote no layout; r34's figures are sign-off's ``--only slack,electrical``,
+which failed on slew at five pins. r34 has no record of its own, and r33's
+record describes both. r35 and r36 measure run r32's layouts and change no
+layout; r36's power figures are in its record. r37 signs off the same
+layouts as r32, and its figures are equal to r32's but for power and the
+drop, now judged at full throughput.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

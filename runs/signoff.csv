@@ -1,6 +1,8 @@
 name,figure,value
 wce_pgroup,bench_cycles_per_vector,4
 wce_pgroup,bench_latency_spread_cycles,0
+wce_pgroup,bench_sustained_end_ns,353975
+wce_pgroup,bench_sustained_start_ns,331475
 wce_pgroup,bench_traffic_end_ns,389044
 wce_pgroup,bench_traffic_start_ns,328184
 wce_pgroup,bench_vector_latency_cycles,19
@@ -11,13 +13,15 @@ wce_pgroup,excepted_endpoints,0
 wce_pgroup,exceptions,1
 wce_pgroup,hold_slack_ns,0.048493
 wce_pgroup,period_ns,7.5
-wce_pgroup,power_mw,27.4857
+wce_pgroup,power_mw,69.0061
 wce_pgroup,setup_slack_ns,0.431055
 wce_pgroup,synth_cells,8066
 wce_pgroup,timed_endpoints,25487
 wce_pgroup,wire_length_um,2.31417e+06
 wce_top,bench_cycles_per_vector,4
 wce_top,bench_latency_spread_cycles,0
+wce_top,bench_sustained_end_ns,353975
+wce_top,bench_sustained_start_ns,331475
 wce_top,bench_traffic_end_ns,389044
 wce_top,bench_traffic_start_ns,328184
 wce_top,bench_vector_latency_cycles,19
@@ -29,7 +33,7 @@ wce_top,exceptions,9
 wce_top,hold_slack_ns,0.092943
 wce_top,max_delays_ns,7.5
 wce_top,period_ns,7.5
-wce_top,power_mw,117.674
+wce_top,power_mw,287.563
 wce_top,setup_slack_ns,0.44443
 wce_top,synth_cells,9345
 wce_top,timed_endpoints,23818
