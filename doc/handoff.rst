@@ -34,6 +34,10 @@ File                          Content                                     Target
                                                                           (committed)
 ``clock_pairs.rst``           the six clock-pair directions from flat     ``flat-timing``
                               routed timing
+``power_LEVEL.rst``           sign-off's power by unit in the sustained,  ``power-breakdown``
+                              table-load and whole-run windows of the
+                              workload run
+``shift_power.txt``           scan shift power at 25 MHz, an estimate     ``shift-power``
 ``MANIFEST.txt``              file, target, source, size and SHA-256 of   ``handoff``
                               each view; commit and state of the tree
 ============================  ==========================================  ===================
@@ -148,6 +152,31 @@ Liberty cannot state that a view holds only with ``scan_mode`` at 1, so the
 chip sets that case itself whenever it times with the shift views, and holds
 ``scan_mode`` and ``scan_en`` at 0 with the functional ones. There is no
 merged view of both modes.
+
+Power
+-----
+
+``power_wce_pgroup.rst`` and ``power_wce_top.rst`` hold sign-off's power of
+each level by unit in three windows of the workload run, at the typical
+corner. The top's tables count each partition at its own run of the same
+window. The static drop is judged in the sustained window only.
+
+====================  =============  ==========  ==========  ==========  =====
+Window                Workload run   Block       Partition   Drop,       Run
+                      (ns)                                   partition,
+                                                             top
+====================  =============  ==========  ==========  ==========  =====
+sustained             331,475 to     287.6 mW    69.0 mW     1.36%,      r37
+                      353,975                                0.60%
+table load            0 to 328,184   111.9 mW    26.1 mW     not judged  r37
+whole run             0 to 567,349   117.7 mW    27.5 mW     not judged  r37
+====================  =============  ==========  ==========  ==========  =====
+
+The whole-run figure is the one that releases 1.0 to 1.2 stated as the
+block's power; it is an average over a run that is mostly the table load,
+and the chip's supply and thermal budget take the sustained figure.
+``shift_power.txt`` estimates scan shift at 25 MHz (81.7 mW for the block)
+and states the toggle rate and the other assumptions it rests on.
 
 Manifest
 --------
