@@ -236,7 +236,8 @@ setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (
 side has is a failure, and so is a table or view that the check cannot read.
 
 On the layouts of run r32 (release 1.2), ``make check-views`` gave these
-figures, the difference being Liberty less flat. Of the 42 ports sampled in
+figures, and the same again on the same layouts at release 1.2.1 (run
+r37), the difference being Liberty less flat. Of the 42 ports sampled in
 each mode, 33 were compared in ``func``, with ``rst_n`` and ``presetn``
 listed as bounded, and 36 in ``shift``. ``clk_fast``, ``pclk``,
 ``scan_clk``, ``scan_mode``, ``apb_penable`` and ``apb_paddr[0]`` have no

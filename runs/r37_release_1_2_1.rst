@@ -76,3 +76,15 @@ windows by unit are ``r37_power_wce_pgroup.rst`` and
 ``r37_shift_power.txt``; they equal run r36's, which gives their reading,
 and the shift estimate's first lines name the build's layouts in place of
 r32's.
+
+Release runs
+------------
+
+At commit 0be3dc4, which adds the release documents and the run's records
+to commit ea64ad1 and changes the power split's table layout only,
+``signoff run --release`` on the same build gave SIGNOFF PASS for
+``wce_pgroup`` (30 checks, 7 minutes) and ``wce_top`` (33 checks, 12
+minutes), the ``record`` check holding the figures to the committed
+``runs/signoff.csv``. ``make handoff`` there wrote the manifest of 34 files
+with the tree clean, and ``make check-views`` passed in both modes at every
+corner, largest difference 0.095 ns in ``func`` at the slow corner.
