@@ -137,6 +137,18 @@ IR drop in scan shift                           not run; shift estimate below th
                                                 sustained power
 ==============================================  ======================================  =====
 
+The estimates of this release have these limits:
+
+- The scan shift figure rests on an assumed activity at the typical
+  corner; no simulation of a shift pattern stands behind the toggle rate of
+  0.5, and the partition's session takes the largest input activity that
+  the top drives into any of the four instances.
+- The breakdown gives a gate without hierarchy the unit of the nearest
+  registers it feeds; 35 gates, of no measurable power, are counted as
+  shared between units.
+- The whole-run and table-load figures understate the table RAMs, as
+  stated above, and serve only for comparison with releases 1.0 to 1.2.
+
 Every item open at release 1.2 stays open as stated in Santiam-WCE release
 1.2, Open items, since this release changes no layout: the partitions have
 no spare cells, islands 4 and 10 have no spare left, chain 19 is 705 flops
