@@ -588,6 +588,176 @@ over APB with the engine idle, and its average is not the block's
 operating power. At full throughput the sixteen table RAMs take 105.9 mW
 (49.634 pJ a read at 133.33 MHz) of the block's 287.6 mW (run r36).
 
+Power recovery
+--------------
+
+Release 2.0 removes clock activity that the function does not need. At
+full throughput each table RAM still reads in every cycle, because the
+pipeline takes one pin's word a cycle. Everything else that was clocked in
+every cycle without cause is gated, and the partition's core stops while
+the engine is stopped and no table access is pending.
+
+Held read data
+~~~~~~~~~~~~~~
+
+Each table reads the words of its four pins in the four cycles of a vector,
+and ``read_data`` takes each word from the RAM pins in the cycle after its
+read. In release 1.2.1 three held stages shifted ``read_data`` along in every
+cycle, so that the four words stood together when ``entry_load`` moved them
+to the pins. In release 2.0 each held stage loads ``read_data`` directly, in
+the one cycle of the vector that holds its pin's word, through a clock gate
+of its own. The enables are bits of the sequencer's read pipeline
+``read_stage``, which is set at the capture edge and shifted once a cycle:
+
+===============  ===========================  =====================
+Register         Loads in the cycle           Gate enable
+===============  ===========================  =====================
+``held_pin0``    three before ``entry_load``  ``read_stage[3]``
+``held_pin1``    two before ``entry_load``    ``read_stage[4]``
+``held_pin2``    one before ``entry_load``    ``read_stage[5]``
+``read_data``    every cycle of the core      core gate
+===============  ===========================  =====================
+
+The pins see the same four words at ``entry_load`` as before, so the four
+pins that share a RAM keep equal latency. A vector that is not valid sets
+no ``read_stage`` bit and loads nothing. Nothing is added between the RAM
+outputs and ``read_data``.
+
+Write data and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RAM write-data register ``ram_din`` loads only in the cycle that starts
+an access of its table, through a gate enabled by the sequencer's
+``access`` bit for that table, the register that also selects the access
+address. It held the constant APB write data in every cycle before.
+
+The sequencer's capture registers (``cap_valid``, ``cap_ts``,
+``cap_char``) load once a vector. They stand behind a gate whose enable is
+``take_q``, a register loaded with ``vec_phase == 3``, which equals the
+local phase decode that selected the capture edge before.
+
+Core clock gate
+~~~~~~~~~~~~~~~
+
+Each partition's ``clk`` splits in two below its clock pin. The free branch
+runs in every state and clocks ``pe_clk``, the port registers (the
+``pe_drv_*`` and ``pe_stb_*`` outputs and the ``pe_cmp`` samples), the
+sequencer, the table RAMs' clock pins, and the clock gates of the held
+stages, the write data, the capture registers and the pins' entry
+registers. The core branch starts at one clock gate, ``u_core_gate``, and
+clocks the rest:
+
+=====================================  ==========================================
+Unit                                   Registers on the core branch
+=====================================  ==========================================
+``wce_table`` (x4)                     RAM address, enables and ``read_data``
+``wce_pin_sched`` (x16)                strobe code and conflict flag
+``wce_pin_cmp`` (x16)                  strobe line, due strobe, results, window
+``wce_fail_gather``                    every register
+``wce_pg_seq``                         ``tbl_rdata``
+=====================================  ==========================================
+
+The gate cannot stand at the clock pin, because ``pe_clk`` and the port
+registers must keep running and keep their timing against it. ``pe_clk``
+therefore still leaves beside the leaf buffer of the port registers, on
+the free branch.
+
+The gate's enable is the sequencer register ``core_enable``. It is loaded in
+every cycle with the OR of these terms:
+
+* a valid vector at the capture edge, or a captured valid vector;
+* any bit of ``read_stage``, or ``entry_valid``;
+* ``tbl_req``, a table access under way, or ``tbl_ack``;
+* any core register of a pin not at its idle value (strobe code, conflict
+  flag, strobe line, due strobe, result line, ``fail``);
+* any register of the fail gather not at zero.
+
+The gate therefore opens in the cycle after a valid vector is seen at the
+capture edge, which is the first cycle in which the core takes anything
+from it (the RAM address and ``window_clear``), so the first vector after an
+arm has the same 19 cycles of latency as every other. A table request opens
+it in the cycle in which the sequencer raises ``access``, which is the cycle
+in which the RAM address register takes the access. The gate closes one
+cycle after the last of these terms falls, when the last vector's events
+have fired and its compares and fail record have left the partition. This
+holds at the last vector, at a stop and at the fail-limit stop, because the
+terms follow the partition's own registers and not the engine's state.
+
+Under idle inputs every core register is then at a fixed point: the lines
+hold zeros, the window state holds because no strobe is due, and the RAM
+enables are low. Stopping the clock there changes no value that a port
+can see. The RAM address registers alone still follow the local phase
+while the core runs idle, and they are read only with the enable that they
+load together with it. A fire output is a free-running port register loaded
+from ``entry_valid``, which is low whenever the gate is closed, so no fire
+output is held high.
+
+``core_enable`` and every register behind a gate reset asynchronously.
+``core_enable`` resets to 1, so the core is clocked through reset and for
+the first cycles after it, every gate latch takes a known value in the first
+low phase of ``clk`` after reset, and a table access in the first cycle
+after reset finds the gate open. ``scan_en`` drives the test enable of every
+gate, so shift clocks every register.
+
+Every gate's enable is a register (``core_enable``, ``take_q``, the table's
+``access`` bit, ``read_stage`` and ``entry_load``, itself ``read_stage[6]``),
+so each enable has a full cycle to the gate, and sign-off times it by the
+clock-gating check in both modes at both corners.
+
+=============================  ==============================================
+Requirement                    Shown by
+=============================  ==============================================
+``pe_clk`` runs in every       the gate checks over every bench run, which
+state, ``pe_*`` timing         count cycles with the core stopped; sign-off's
+                               ``slack`` on the ``pe_*`` ports in ``func``
+closing                        the gate checks at every closing edge; the
+                               cases ``mutant_gate_early`` (locked bench)
+opening                        ``vector_latency_cycles`` 19 and
+                               ``latency_spread_cycles`` 0 in
+                               ``test=workload``; the gate checks
+table access                   ``test=table_access`` and ``test=apb_reset``;
+                               the gate checks; ``mutant_gate_access``
+reset                          the four-state simulation, with every gate's
+                               enable and latch known after reset
+scan shift                     ``scan-shift-pg`` and ``scan-shift-top``
+                               through every chain; a netlist case with the
+                               core gate's test enable tied low
+enable timing                  ``make gate-enables`` (a register behind each
+                               gate enable); sign-off's ``slack``
+equal latency                  ``latency_spread_cycles`` 0
+=============================  ==============================================
+
+The gate checks are a module of assertions bound into the partitions under
+the bench, in files of their own outside the locked bench, run over every
+bench run by ``make gate-checks``.
+
+Clock tree and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2.1 the partition's tree used only 8 and 16 drive buffers (170
+``buf_16`` and 447 ``buf_8``), many of them driving a few short leaves. The
+tree builder now takes ``sg13g2_buf_4`` as well, and after the tree each
+clock buffer whose load is carried by a smaller buffer within the tree's
+slew target is sized down, root buffers and the H tree of the top
+excepted. Leaves are kept within 50 um of their sinks by the builder's
+clustering.
+
+Each partition spent 4.17 mW in timing repair buffers, most of them on the
+table read-data and address paths between the RAM column and the pins. The
+held stages now load from ``read_data`` in parallel, so each ``read_data``
+bit has four loads in its table and one into its pin's entry register. The
+table registers are kept beside their RAM pins, and the repair is judged by
+the count and power of repair buffers at placement.
+
+Spares
+~~~~~~
+
+Both levels carry spare islands on the budget of "Spares of the next
+layout" (1,356 spares at the top, 936 in each partition), each spare with a
+tie cell of its own, and every routing stage blocks Metal2 over the outputs
+of unused spares. The partitions get spares for the first time, and their
+area counts in the partition's utilization.
+
 Scan
 ----
 
