@@ -10,8 +10,28 @@ comma := ,
 .PHONY: power-windows power-sustained
 .SECONDARY: $(foreach window,sustained $(POWER_WINDOWS),build/signoff/power_wce_pgroup_$(window)/report.json \
   build/power/wce_pgroup.$(window).toml build/power/wce_top.$(window).toml)
-power-windows: $(foreach window,$(POWER_WINDOWS),build/signoff/power_wce_top_$(window)/report.json)
+POWER_WINDOW_RUNS := $(foreach window,$(POWER_WINDOWS),build/signoff/power_wce_top_$(window)/report.json)
+power-windows: $(POWER_WINDOW_RUNS)
+	@$(call power_load,build/signoff/power_wce_top_load,build/signoff/power_wce_pgroup_load,build/power/load_power.txt)
 power-sustained: build/signoff/power_wce_top_sustained/report.json
+
+# block power in the table load without the table and fail-log RAMs, which the
+# analysis understates there; each partition counts at its own run, so its RAMs
+# are taken out once for each instance
+POWER_LOAD_LIMIT_MW := 40
+POWER_RAMS_wce_pgroup := $(MACROS_wce_pgroup)=4
+POWER_RAMS_wce_top := $(MACROS_wce_top)=2
+power_load = python3 scripts/power_load.py --top $(1) --partition $(2) --partitions $(words $(FLAT_PARTITIONS)) \
+  --top-rams $(POWER_RAMS_wce_top) --partition-rams $(POWER_RAMS_wce_pgroup) --limit $(POWER_LOAD_LIMIT_MW) --output $(3)
+
+# the release 1.2.1 figures of the table load, far over the limit
+POWER_LOAD_CASE := tests/cases/power_load_over
+.PHONY: power-load-selftest
+ci: power-load-selftest
+power-load-selftest:
+	@mkdir -p build/power/bad
+	@$(call rejects,$@,$(call power_load,$(POWER_LOAD_CASE)/top,$(POWER_LOAD_CASE)/partition,build/power/bad/load_power.txt) \
+	  > build/power/bad/load.txt,build/power/bad/load_power.txt,$(POWER_LOAD_CASE)/expected.txt)
 
 build/power/wce_pgroup.%.toml: signoff/wce_pgroup.toml scripts/power_window.py
 	@mkdir -p build/power
@@ -63,7 +83,9 @@ power-split-selftest:
 	  > $(POWER)/bad/case.txt,$(POWER)/bad/case.txt,$(POWER_CASE)/expected.txt)
 
 # the breakdown of both levels in the three windows; the sustained window is the
-# levels' own sign-off run unless POWER_SUSTAINED names another
+# levels' own sign-off run unless POWER_SUSTAINED names another. It takes the
+# window runs and not power-windows, so a table-load figure over its limit still
+# leaves the tables that show where the power goes
 POWER_SUSTAINED ?= build/signoff
 power_window_run = $(if $(filter sustained,$(2)),$(POWER_SUSTAINED)/$(1),build/signoff/power_$(1)_$(2))
 power_split_window = python3 scripts/power_split.py --instances $(call power_window_run,$(1),$(2))/power/instances.tsv \
@@ -72,7 +94,7 @@ power_split_window = python3 scripts/power_split.py --instances $(call power_win
   $(addprefix --spares-used ,$(POWER_SPARES_$(1))) --rst $(POWER)/$(1).$(2).rst > /dev/null
 
 .PHONY: power-breakdown
-power-breakdown: power-windows
+power-breakdown: $(POWER_WINDOW_RUNS)
 	@mkdir -p $(POWER)
 	@for level in wce_pgroup wce_top; do for window in sustained $(POWER_WINDOWS); do \
 	  $(MAKE) -s power-split-window POWER_LEVEL=$$level POWER_WINDOW=$$window || exit 1; done; \
@@ -86,7 +108,8 @@ power-split-window:
 	@$(call power_split_window,$(POWER_LEVEL),$(POWER_WINDOW)) \
 	  || { echo "power-breakdown: FAIL ($(POWER_LEVEL), $(POWER_WINDOW) window)"; exit 1; }
 
-# the breakdown tables and the shift estimate into runs/ for a commit: make record-power RUN=rNN
+# the breakdown tables, the shift estimate and the table-load figure into runs/ for
+# a commit: make record-power RUN=rNN
 .PHONY: record-power
 record-power:
 	@test -n "$(RUN)" || { echo "record-power: FAIL (no RUN)"; exit 1; }
@@ -94,3 +117,4 @@ record-power:
 	  sed '1s/(make power-breakdown)/(make power-breakdown, run $(RUN))/' $(POWER)/$$level.rst \
 	  > runs/$(RUN)_power_$$level.rst || exit 1; done
 	cp $(POWER)/shift/shift_power.txt runs/$(RUN)_shift_power.txt
+	sed '1s/make power-windows)/make power-windows, run $(RUN))/' $(POWER)/load_power.txt > runs/$(RUN)_power_load.txt
