@@ -108,8 +108,39 @@ power-split-window:
 	@$(call power_split_window,$(POWER_LEVEL),$(POWER_WINDOW)) \
 	  || { echo "power-breakdown: FAIL ($(POWER_LEVEL), $(POWER_WINDOW) window)"; exit 1; }
 
-# the breakdown tables, the shift estimate and the table-load figure into runs/ for
-# a commit: make record-power RUN=rNN
+# both levels' breakdown against release 1.2.1's, read as the tables lie; the table
+# RAMs' sustained figure is set against one read a cycle at the typical corner.
+# POWER_AFTER_LABEL names the run that made the new tables
+POWER_BEFORE := runs/r37_power
+POWER_BEFORE_LABEL := release 1.2.1, run r37
+POWER_AFTER ?= $(POWER)
+POWER_AFTER_LABEL ?= this build
+POWER_READ_PJ := 49.634
+POWER_CLOCK_MHZ := 133.333
+power_compare = python3 scripts/power_compare.py \
+  $(foreach level,$(LEVELS),--level $(level) $(POWER_BEFORE)_$(level).rst $(1)/$(level).rst) \
+  --before-label "$(POWER_BEFORE_LABEL)" --after-label "$(POWER_AFTER_LABEL)" \
+  --read-energy $(MACROS_wce_pgroup)=$(POWER_READ_PJ) --clock-mhz $(POWER_CLOCK_MHZ) --output $(2)
+
+.PHONY: power-compare power-compare-selftest
+power-compare:
+	@mkdir -p $(POWER)
+	@$(call power_compare,$(POWER_AFTER),$(POWER)/compare.rst)
+
+# release 1.2.1's partition table with a row out of its columns
+POWER_COMPARE_CASE := tests/cases/power_compare_damaged
+ci: power-compare-selftest
+power-compare-selftest:
+	@rm -rf $(POWER)/bad/compare && mkdir -p $(POWER)/bad/compare
+	@sed -f $(POWER_COMPARE_CASE)/damage.sed $(POWER_BEFORE)_wce_pgroup.rst > $(POWER)/bad/compare/wce_pgroup.rst && \
+	  ! cmp -s $(POWER)/bad/compare/wce_pgroup.rst $(POWER_BEFORE)_wce_pgroup.rst \
+	  || { echo "$@: FAIL (the edit changed nothing)"; exit 1; }
+	@cp $(POWER_BEFORE)_wce_top.rst $(POWER)/bad/compare/wce_top.rst
+	@$(call rejects,$@,$(call power_compare,$(POWER)/bad/compare,$(POWER)/bad/compare/compare.rst) \
+	  > $(POWER)/bad/compare/case.txt,$(POWER)/bad/compare/case.txt,$(POWER_COMPARE_CASE)/expected.txt)
+
+# the breakdown tables, the shift estimate, the table-load figure and the comparison
+# into runs/ for a commit: make record-power RUN=rNN
 .PHONY: record-power
 record-power:
 	@test -n "$(RUN)" || { echo "record-power: FAIL (no RUN)"; exit 1; }
@@ -118,3 +149,4 @@ record-power:
 	  > runs/$(RUN)_power_$$level.rst || exit 1; done
 	cp $(POWER)/shift/shift_power.txt runs/$(RUN)_shift_power.txt
 	sed '1s/make power-windows)/make power-windows, run $(RUN))/' $(POWER)/load_power.txt > runs/$(RUN)_power_load.txt
+	sed '1s/(make power-compare)/(make power-compare, run $(RUN))/' $(POWER)/compare.rst > runs/$(RUN)_power_compare.rst
