@@ -73,7 +73,8 @@ power-split:
 	@mkdir -p $(POWER)
 	@$(call power_split,$(POWER_RUN),$(POWER_NETLIST),$(POWER_LEVEL)) --rst $(POWER)/$(POWER_LEVEL).rst
 
-# a table with one instance that no rule names
+# a table with one instance that no rule names beside the clock gates and spares of
+# release 2.0, which must all take a unit
 POWER_CASE := tests/cases/power_split_unknown
 ci: power-split-selftest
 power-split-selftest:

@@ -58,7 +58,7 @@ RULES = [
     ('reset synchronizers', RESETS, r'^u_rstgen\.', ANY, None),
 
     # clock path
-    ('clock gates of the RTL', CLOCK, r'\.u_\w+\.u_cell$', r'^sg13g2_s?lgcp_'),
+    ('clock gates of the RTL', CLOCK, r'(^|\.)u_\w+\.u_cell$', r'^sg13g2_s?lgcp_'),
     ('clock muxes of the RTL', CLOCK, r'^u_clkgen\.u_\w+_mux\.u_cell$', r'^sg13g2_mux2_'),
     ('clock dividers', CLOCK, r'^u_clkgen\.(half_q|vec_q)\$', ANY),
     ('tree builder buffers', CLOCK, r'^clkbuf_(?!.*_rst_n$)\w+$', ANY),
