@@ -116,6 +116,7 @@ POWER_BEFORE := runs/r37_power
 POWER_BEFORE_LABEL := release 1.2.1, run r37
 POWER_AFTER ?= $(POWER)
 POWER_AFTER_LABEL ?= this build
+# a read of the table RAM in the kit's typical Liberty (A_MEN and A_REN high, A_WEN low)
 POWER_READ_PJ := 49.634
 POWER_CLOCK_MHZ := 133.333
 power_compare = python3 scripts/power_compare.py \
