@@ -1,0 +1,27 @@
+# clock gates of the partition: the gate checks over every bench run, the
+# scan shift and four-state cases of the core gate, and the registers behind
+# every gate enable, each with the bad cases that it must reject
+
+GATE := build/gate
+
+.PHONY: gate-checks gate-checks-selftest
+
+gate-checks:
+	@bash tests/gate/run_gate_checks.sh --out $(GATE)
+
+# a copy of rtl/ with a case's patch, in $(GATE)/CASE/rtl
+gate_case = rm -rf $(GATE)/$(1) && mkdir -p $(GATE)/$(1) && cp -r rtl $(GATE)/$(1)/ && \
+  (cd $(GATE)/$(1) && patch -p0 --quiet --no-backup-if-mismatch < $(CURDIR)/tests/cases/$(1)/rtl.patch) \
+  || { echo "$(2): FAIL (the case $(1) does not apply)"; exit 1; }
+# the simulation log of a case's run, named by its plusargs
+gate_case_log = $(GATE)/$(1)/$$(tr -d '+' < tests/cases/$(1)/plusargs | tr ' =' '_-').log
+gate_case_run = bash tests/gate/run_gate_checks.sh --rtl $(GATE)/$(1)/rtl --out $(GATE)/$(1) \
+  "$$(cat tests/cases/$(1)/plusargs)" > $(GATE)/$(1)/verdict.txt
+
+# the gate closed with a fail record in the gather
+GATE_CASES := gate_check_closed_early
+
+gate-checks-selftest:
+	@$(foreach case,$(GATE_CASES),$(call gate_case,$(case),$@); \
+	  $(call rejects,$@ $(case),$(call gate_case_run,$(case)),$(call gate_case_log,$(case)),\
+	  tests/cases/$(case)/expected.txt) || exit 1;)
