@@ -25,3 +25,16 @@ gate-checks-selftest:
 	@$(foreach case,$(GATE_CASES),$(call gate_case,$(case),$@); \
 	  $(call rejects,$@ $(case),$(call gate_case_run,$(case)),$(call gate_case_log,$(case)),\
 	  tests/cases/$(case)/expected.txt) || exit 1;)
+
+# scan shift through the partition's netlist with the core gate's test enable
+# tied low, which every chain must show
+.PHONY: scan-shift-gate-selftest
+scan-shift-gate-selftest: build/wce_pgroup/$(VERIF_PG).odb
+	@mkdir -p $(VERIF)/scan_gate
+	@python3 scripts/scan_lengths.py --order build/wce_pgroup/scan_chains.tsv > $(VERIF)/scan_gate/lengths.txt \
+	  || { echo "$@: FAIL (no chain lengths)"; exit 1; }
+	@python3 scripts/netlist_edit.py build/wce_pgroup/$(VERIF_PG).v $(VERIF)/scan_gate/wce_pgroup.v \
+	  $$(cat tests/cases/scan_gate_closed/edit.args) || { echo "$@: FAIL (no case netlist)"; exit 1; }
+	@$(call rejects,$@,$(SIM) $(VERIF)/scan_gate/sim.log scan_shift_pg_tb $(SCAN_BENCH) tests/scan/pg_shift_tb.sv \
+	  $(VERIF)/scan_gate/wce_pgroup.v $(PG_MODELS) +lengths=$(VERIF)/scan_gate/lengths.txt,\
+	  $(VERIF)/scan_gate/sim.log,tests/cases/scan_gate_closed/expected.txt)

@@ -111,6 +111,25 @@ def cut_scan(lines, order, chain, position):
     sys.exit(f"netlist edit: instance {target} not found")
 
 
+def tie_pin(lines, instance, pin, value):
+    """Tie one input pin of one instance to a constant."""
+    target = verilog_name(instance)
+    for first, last, cell, name in instances(lines):
+        if name != target:
+            continue
+        connections = pins(lines, first, last)
+        if pin not in connections:
+            sys.exit(f"netlist edit: {name} ({cell}) has no pin {pin}")
+        pattern = re.compile(r"\." + re.escape(pin) + r"\((\\\S+\s|[^()]*)\)")
+        for i in range(first, last + 1):
+            if pattern.search(lines[i]):
+                lines[i] = pattern.sub(f".{pin}(1'b{value})", lines[i], count=1)
+                print(f"netlist edit: pin {pin} of {name} ({cell}) tied to {value}, was {connections[pin]}")
+                return lines
+        sys.exit(f"netlist edit: pin {pin} of {name} spans lines")
+    sys.exit(f"netlist edit: instance {target} not found")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -126,6 +145,10 @@ def main():
     cut.add_argument("--order", required=True, help="the chain order, scan_chains.tsv")
     cut.add_argument("--chain", type=int, required=True)
     cut.add_argument("--position", type=int, required=True)
+    tie = commands.add_parser("tie-pin", help="tie one input pin of one instance to 0 or 1")
+    tie.add_argument("--instance", required=True, help="the instance, as the database names it")
+    tie.add_argument("--pin", required=True)
+    tie.add_argument("--value", choices=("0", "1"), default="0")
     args = parser.parse_args()
 
     lines = read(args.netlist)
@@ -134,6 +157,8 @@ def main():
             lines = drop_output(lines, port)
     elif args.command == "swap-cell":
         lines = swap_cell(lines, args.master, args.to, args.feeding)
+    elif args.command == "tie-pin":
+        lines = tie_pin(lines, args.instance, args.pin, args.value)
     else:
         lines = cut_scan(lines, args.order, args.chain, args.position)
     write(args.output, lines)
