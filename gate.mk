@@ -18,8 +18,9 @@ gate_case_log = $(GATE)/$(1)/$$(tr -d '+' < tests/cases/$(1)/plusargs | tr ' =' 
 gate_case_run = bash tests/gate/run_gate_checks.sh --rtl $(GATE)/$(1)/rtl --out $(GATE)/$(1) \
   "$$(cat tests/cases/$(1)/plusargs)" > $(GATE)/$(1)/verdict.txt
 
-# the gate closed with a fail record in the gather
-GATE_CASES := gate_check_closed_early
+# the gate closed with a fail record in the gather, and with a result bit in a
+# pin's line, which the locked bench does not see
+GATE_CASES := gate_check_closed_early weak_gate_pins_busy
 
 gate-checks-selftest:
 	@$(foreach case,$(GATE_CASES),$(call gate_case,$(case),$@); \
