@@ -39,3 +39,16 @@ scan-shift-gate-selftest: build/wce_pgroup/$(VERIF_PG).odb
 	@$(call rejects,$@,$(SIM) $(VERIF)/scan_gate/sim.log scan_shift_pg_tb $(SCAN_BENCH) tests/scan/pg_shift_tb.sv \
 	  $(VERIF)/scan_gate/wce_pgroup.v $(PG_MODELS) +lengths=$(VERIF)/scan_gate/lengths.txt,\
 	  $(VERIF)/scan_gate/sim.log,tests/cases/scan_gate_closed/expected.txt)
+
+# the four-state simulation must find the core gate's latch unknown in the
+# first low phase of clk in reset when core_enable has no reset
+.PHONY: xcheck-gate-selftest
+xcheck-gate-selftest:
+	@rm -rf $(VERIF)/xcheck_gate_bad
+	@mkdir -p $(VERIF)/xcheck_gate_bad
+	@cp -r rtl $(VERIF)/xcheck_gate_bad/
+	@cd $(VERIF)/xcheck_gate_bad && patch -p0 --quiet --no-backup-if-mismatch \
+	  < $(CURDIR)/tests/cases/xcheck_gate_no_reset/rtl.patch || { echo "$@: FAIL (the case does not apply)"; exit 1; }
+	@$(call rejects,$@,$(SIM) $(VERIF)/xcheck_gate_bad/sim.log xcheck_tb tests/xcheck/xcheck_tb.sv \
+	  $(addprefix $(VERIF)/xcheck_gate_bad/,$(RTL)) $(TOP_MODELS),$(VERIF)/xcheck_gate_bad/sim.log,\
+	  tests/cases/xcheck_gate_no_reset/expected.txt)

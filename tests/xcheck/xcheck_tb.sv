@@ -1,3 +1,125 @@
+package xcheck_gate_pkg;
+
+  int looks [string];
+  int unknown [string];
+  int reset_looks [string];
+  int reset_unknown [string];
+
+  function automatic void look(string name, bit in_reset, logic enable, logic latch, logic gclk);
+    bit bad;
+    bad = $isunknown({enable, latch, gclk});
+    if (in_reset && !reset_unknown.exists(name)) reset_unknown[name] = 0;
+    if (!in_reset && !unknown.exists(name)) unknown[name] = 0;
+    if (in_reset) begin
+      reset_looks[name]++;
+      if (bad && reset_unknown[name]++ == 0)
+        $display("xcheck: gate %s in reset: enable %b latch %b gated clock %b at %0t", name, enable, latch, gclk,
+                 $realtime);
+    end else begin
+      looks[name]++;
+      if (bad && unknown[name]++ == 0)
+        $display("xcheck: gate %s: enable %b latch %b gated clock %b at %0t", name, enable, latch, gclk, $realtime);
+    end
+  endfunction
+
+endpackage
+
+// every clock gate of the design, at each clock edge once both resets have acted
+module xcheck_gate (
+  input wire clk,
+  input wire enable,
+  input wire latch,
+  input wire gclk
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - $bits("u_xcheck") / 8 - 2);
+    xcheck_gate_pkg::looks[name] = 0;
+    xcheck_gate_pkg::unknown[name] = 0;
+  end
+
+  always @(clk) begin
+    if (xcheck_tb.checking) begin
+      #1 xcheck_gate_pkg::look(name, 1'b0, enable, latch, gclk);
+    end
+  end
+
+endmodule
+
+// The partition's gates are judged from the first low phase of clk in its
+// reset, where every latch must take the reset value of its enable.
+module xcheck_partition_gates (
+  input wire clk,
+  input wire rst_n
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string partition;
+  bit acted = 0;
+
+  initial begin
+    partition = $sformatf("%m");
+    partition = partition.substr(0, partition.len() - $bits("u_xcheck_gates") / 8 - 2);
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) acted = 1;
+  end
+
+  always @(clk) begin
+    if (acted) begin
+      #1;
+      xcheck_gate_pkg::look({partition, ".u_core_gate"}, 1'b1, u_core_gate.enable,
+                            u_core_gate.u_cell.int_fwire_int_GATE, u_core_gate.gclk);
+      xcheck_gate_pkg::look({partition, ".u_seq.u_capture_gate"}, 1'b1, u_seq.u_capture_gate.enable,
+                            u_seq.u_capture_gate.u_cell.int_fwire_int_GATE, u_seq.u_capture_gate.gclk);
+    end
+  end
+
+  genvar r, k, p;
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_table_gates
+      always @(clk) begin
+        if (acted) begin
+          #1 xcheck_gate_pkg::look($sformatf("%s.g_table[%0d].u_table.u_din_gate", partition, r), 1'b1,
+                                   g_table[r].u_table.u_din_gate.enable,
+                                   g_table[r].u_table.u_din_gate.u_cell.int_fwire_int_GATE,
+                                   g_table[r].u_table.u_din_gate.gclk);
+        end
+      end
+      for (k = 0; k < 3; k = k + 1) begin : g_hold_gates
+        always @(clk) begin
+          if (acted) begin
+            #1 xcheck_gate_pkg::look($sformatf("%s.g_table[%0d].u_table.g_hold[%0d].u_gate", partition, r, k), 1'b1,
+                                     g_table[r].u_table.g_hold[k].u_gate.enable,
+                                     g_table[r].u_table.g_hold[k].u_gate.u_cell.int_fwire_int_GATE,
+                                     g_table[r].u_table.g_hold[k].u_gate.gclk);
+          end
+        end
+      end
+    end
+    for (p = 0; p < 16; p = p + 1) begin : g_pin_gates
+      always @(clk) begin
+        if (acted) begin
+          #1 xcheck_gate_pkg::look($sformatf("%s.g_pin[%0d].u_pin.u_entry_gate", partition, p), 1'b1,
+                                   g_pin[p].u_pin.u_entry_gate.enable,
+                                   g_pin[p].u_pin.u_entry_gate.u_cell.int_fwire_int_GATE,
+                                   g_pin[p].u_pin.u_entry_gate.gclk);
+        end
+      end
+    end
+  endgenerate
+
+endmodule
+
 module xcheck_tb;
 
   timeunit 1ns;
@@ -109,6 +231,43 @@ module xcheck_tb;
     end
   end
 
+  // every gate seen and known in every look, and the partitions' gates from
+  // their reset on
+  int gate_failures = 0;
+
+  task automatic judge_gates();
+    int gate_looks = 0;
+    int reset_looks = 0;
+    foreach (xcheck_gate_pkg::looks[name]) begin
+      gate_looks += xcheck_gate_pkg::looks[name];
+      if (xcheck_gate_pkg::looks[name] == 0) begin
+        $display("xcheck: gate %s never clocked", name);
+        gate_failures++;
+      end else if (xcheck_gate_pkg::unknown[name] != 0) begin
+        $display("xcheck: gate %s unknown in %0d of %0d looks", name, xcheck_gate_pkg::unknown[name],
+                 xcheck_gate_pkg::looks[name]);
+        gate_failures++;
+      end
+    end
+    foreach (xcheck_gate_pkg::reset_looks[name]) begin
+      reset_looks += xcheck_gate_pkg::reset_looks[name];
+      if (!xcheck_gate_pkg::looks.exists(name)) begin
+        $display("xcheck: gate %s is not a clock gate of the design", name);
+        gate_failures++;
+      end else if (xcheck_gate_pkg::reset_unknown[name] != 0) begin
+        $display("xcheck: gate %s unknown in %0d of %0d looks from its reset", name, xcheck_gate_pkg::reset_unknown[name],
+                 xcheck_gate_pkg::reset_looks[name]);
+        gate_failures++;
+      end
+    end
+    if (xcheck_gate_pkg::looks.num() == 0 || xcheck_gate_pkg::reset_looks.num() == 0) begin
+      $display("xcheck: no clock gates seen");
+      gate_failures++;
+    end
+    $display("xcheck: %0d clock gates in %0d looks, %0d of them in the partitions in %0d looks from their reset",
+             xcheck_gate_pkg::looks.num(), gate_looks, xcheck_gate_pkg::reset_looks.num(), reset_looks);
+  endtask
+
   initial begin
     realtime started;
 
@@ -144,11 +303,14 @@ module xcheck_tb;
     @(negedge clk_fast);
     checking = 1'b0;
 
-    if (failures != 0) begin
+    judge_gates();
+
+    if (failures != 0 || gate_failures != 0) begin
       foreach (unknown[name]) begin
         $display("xcheck: %s unknown in %0d looks", name, unknown[name]);
       end
-      $display("xcheck: FAIL, unknown control outputs in %0d of %0d looks from %0t", failures, samples, started);
+      $display("xcheck: FAIL, unknown control outputs in %0d of %0d looks from %0t, %0d clock gates unknown or unseen",
+               failures, samples, started, gate_failures);
       $error("xcheck failed");
     end else begin
       $display("xcheck: PASS, control outputs known in %0d looks from %0t to %0t", samples, started, $realtime);
@@ -157,3 +319,15 @@ module xcheck_tb;
   end
 
 endmodule
+
+bind wce_clock_gate xcheck_gate u_xcheck (
+  .clk    (clk),
+  .enable (enable),
+  .latch  (u_cell.int_fwire_int_GATE),
+  .gclk   (gclk)
+);
+
+bind wce_pgroup xcheck_partition_gates u_xcheck_gates (
+  .clk   (clk),
+  .rst_n (rst_n)
+);
