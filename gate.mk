@@ -18,9 +18,10 @@ gate_case_log = $(GATE)/$(1)/$$(tr -d '+' < tests/cases/$(1)/plusargs | tr ' =' 
 gate_case_run = bash tests/gate/run_gate_checks.sh --rtl $(GATE)/$(1)/rtl --out $(GATE)/$(1) \
   "$$(cat tests/cases/$(1)/plusargs)" > $(GATE)/$(1)/verdict.txt
 
-# the gate closed with a fail record in the gather, and with a result bit in a
-# pin's line, which the locked bench does not see
-GATE_CASES := gate_check_closed_early weak_gate_pins_busy
+# the gate closed with a fail record in the gather, and two mutants that the
+# locked bench does not see: the gate closed with a result bit in a pin's line,
+# and closed through reset
+GATE_CASES := gate_check_closed_early weak_gate_pins_busy weak_gate_reset_closed
 
 gate-checks-selftest:
 	@$(foreach case,$(GATE_CASES),$(call gate_case,$(case),$@); \
