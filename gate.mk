@@ -1,6 +1,4 @@
-# clock gates of the partition: the gate checks over every bench run, the
-# scan shift and four-state cases of the core gate, and the registers behind
-# every gate enable, each with the bad cases that it must reject
+# clock gates of the partition and their bad cases
 
 GATE := build/gate
 
@@ -53,3 +51,31 @@ xcheck-gate-selftest:
 	@$(call rejects,$@,$(SIM) $(VERIF)/xcheck_gate_bad/sim.log xcheck_tb tests/xcheck/xcheck_tb.sv \
 	  $(addprefix $(VERIF)/xcheck_gate_bad/,$(RTL)) $(TOP_MODELS),$(VERIF)/xcheck_gate_bad/sim.log,\
 	  tests/cases/xcheck_gate_no_reset/expected.txt)
+
+# a register behind every clock gate's enable, through buffers and inverters
+# only, in each level's final netlist
+GATE_PG_NETLIST ?= build/wce_pgroup/6_final.v
+GATE_TOP_NETLIST ?= build/wce_top/$(TOP_FINAL).v
+GATE_LIBS = $(call slow_view,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call slow_view,$(macro)))
+# netlist, gate list
+gate_enables = python3 scripts/gate_enables.py --netlist $(1) $(addprefix --lib ,$(GATE_LIBS)) --report $(2)
+
+.PHONY: gate-enables gate-enables-selftest
+gate-enables:
+	@mkdir -p $(GATE)
+	@failed=""; \
+	for level in wce_pgroup:$(GATE_PG_NETLIST) wce_top:$(GATE_TOP_NETLIST); do \
+	  name=$${level%%:*}; netlist=$${level#*:}; \
+	  $(call gate_enables,$$netlist,$(GATE)/enables_$$name.txt) > $(GATE)/enables_$$name.log || failed="$$failed $$name"; \
+	  echo "$$name: $$(tail -n 1 $(GATE)/enables_$$name.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed (gate lists $(GATE)/enables_*.log)"; exit 1; fi; \
+	echo "$@: PASS"
+
+# a case netlist with gates behind a logic cell, a port, a tie cell, a
+# constant and no driver, beside two good ones
+gate-enables-selftest:
+	@mkdir -p $(GATE)/enables_bad
+	@$(call rejects,$@,$(call gate_enables,tests/cases/gate_enable_logic/netlist.v,$(GATE)/enables_bad/report.txt) \
+	  > $(GATE)/enables_bad/verdict.txt,$(GATE)/enables_bad/verdict.txt,tests/cases/gate_enable_logic/expected.txt)
