@@ -1,0 +1,20 @@
+# release 1.2.1's RTL beside the current one over every bench run. Its files are
+# taken from git at each run and its modules renamed, and its top is bound into
+# wce_top on the same inputs, with every output port of the two tops compared
+LOCKSTEP := build/lockstep
+LOCKSTEP_COMMIT := 0be3dc4
+# the bound module names the renamed top, r121_wce_top
+LOCKSTEP_PREFIX := r121_
+LOCKSTEP_MODULE := tests/lockstep/wce_lockstep.sv
+
+lockstep_runs = python3 scripts/lockstep_runs.py --sim $(SIM) --models $(TOP_MODELS) \
+  --release $(LOCKSTEP)/release/files.txt --outputs $(LOCKSTEP)/release/outputs.txt --module $(LOCKSTEP_MODULE)
+
+.PHONY: lockstep lockstep-release
+lockstep-release:
+	@rm -rf $(LOCKSTEP)/release
+	@python3 scripts/lockstep_release.py --commit $(LOCKSTEP_COMMIT) --prefix $(LOCKSTEP_PREFIX) \
+	  --output $(LOCKSTEP)/release --models $(TOP_MODELS)
+
+lockstep: lockstep-release
+	@$(lockstep_runs) --out $(LOCKSTEP)/runs
