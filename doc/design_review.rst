@@ -17,7 +17,10 @@ rows K1 to K4 those of the review of the 1.2 change (interface revision 1.2,
 the plan's metal-only ECO and the RTL), made before its layout. Rows L1 to
 L3 are findings on the layouts of release 1.2 (runs r29 and r30), and rows
 M1 to M4 those of the review of release 1.2 as signed off, closed or left
-open in release 1.2.1.
+open in release 1.2.1. Rows N1 to N3 are the findings of the review of
+release 1.2.1 as signed off, and rows P1 to P7 those of the review of the
+plan's power recovery, made against the requirements, the interface
+specification and the plan only, before the RTL of release 2.0.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -774,3 +777,108 @@ Santiam-WCE release 1.0, Open items.
        logic, two per square over ``wce_apb``, 1,356 spares at the top and
        936 in each partition. Open until the next all-layer layout.
      - Run r35; open
+   * - N1
+     - At full throughput (run r36) each table shifted three 60-bit held
+       read-data stages in every ``clk_fast`` cycle although each is read
+       once a vector (about 20 mW for the block), loaded the RAM write-data
+       register with constant data in every cycle (about 4 mW), drove its
+       leaves from 170 ``buf_16`` and 447 ``buf_8`` tree buffers, and spent
+       4.17 mW in timing repair buffers. The block drew 287.6 mW.
+     - high
+     - Release 2.0 loads each held stage once a vector through a clock gate
+       of its own, loads the write data only with a table access, moves the
+       tree's leaf buffers into the guides of their registers and lays both
+       levels out anew (Santiam-WCE design plan, Power recovery).
+     - Run r40; the goal on ``power_mw`` at the top
+   * - N2
+     - With the engine stopped (the table-load window, run r36) the block
+       drew 111.9 mW, 104.4 mW of it in the partitions, whose clock tree
+       (9.9 mW each) and registers (14.8 mW each) ran in every cycle.
+     - high
+     - A core clock gate in each partition stops the RAMs, the table read
+       path, the pins' compare and strobe registers and the fail gather
+       while no vector or table access is under way; the port registers,
+       ``pe_clk`` and the sequencer keep running.
+     - Run r40; ``make power-windows`` (limit 40 mW without the RAMs)
+   * - N3
+     - Only a new layout could close the layout debts of release 1.2: no
+       spares in the partitions, islands 4 and 10 used up, the Metal2
+       shut-in of spare outputs (M3) and the spare budget (M4) never laid
+       out, chains 16 and 19 at 736 and 705 flops against 702, 104 cells
+       driving no load, and the pclk leaves of the 1.1 registers at 190.9
+       and 130.2 um against the plan's 50 um.
+     - medium
+     - Both levels are laid out anew with spare islands in the flow and a
+       Metal2 blockage over every unused spare output while they route;
+       the chains are stitched afresh, and a check lists every cell that
+       drives no load.
+     - Run r40; ``make spare-access-levels``, ``make unloaded-cells``,
+       ``make check-floorplan-top``
+   * - P1
+     - The plan said that every register behind a gate resets. The RAM
+       address, enable and write-data registers must not, because a reset
+       edge inside the RAM's hold window (0.85 ns at the address, 1.16 ns at
+       the data) can disturb a word that ``rst_n`` must keep.
+     - medium
+     - The plan states that these registers keep no reset, as in release
+       1.2.1. The core gate opens at reset, so the address and enables take
+       their idle values while ``rst_n`` is low; ``ram_din`` is unknown until
+       the first access and is read only with a write enable.
+     - The four-state simulation (``make xcheck``), which shows every gate's
+       enable and latch and the RAM enables known after reset
+   * - P2
+     - The partition spares (about 20,000 um2) push the partition past the
+       52% that its outline was sized for.
+     - medium
+     - The spares are counted in the partition's utilization, and the
+       figure is stated against the specification's 52% from the placed
+       partition (Santiam-WCE release 2.0, Open items).
+     - ``make check-floorplan-pg``, run r40
+   * - P3
+     - A sizing pass after the tree had too few exceptions: the RAM clock
+       leaves, the forwarded clock taps, which must keep their twin's cell,
+       and the balance that it would upset.
+     - medium
+     - The pass is not made. The tree builder keeps its own cells, and the
+       leaf buffers move into their registers' guides before the RAM leaves
+       and the taps are added, each tap copying its leaf's cell.
+     - Runs r38 and r40; sign-off's ``clocks`` and ``make clock-skew``
+   * - P4
+     - With the RAM clock pins on the free branch and their address, enables
+       and read data on the core branch, the RAM paths shared only the net
+       above the split, so on-chip variation took 0.07 to 0.14 ns on each.
+     - medium
+     - Each RAM's clock pin comes back on a leaf of the core branch beside
+       its registers. The held-stage and write-data gates stay on the free
+       branch: hung under the core gate they made the core branch 0.5 ns
+       deeper, and per-unit core gates added 4 mW of tree (run r38).
+     - Runs r38 and r40; sign-off's ``slack``
+   * - P5
+     - Spare flip-flops in the partitions could break a chain or be taken by
+       the stitcher, and the plan's chain figures were stale.
+     - low
+     - The islands are placed after the chains are stitched and join no
+       chain; the floorplan check leaves spare flip-flops out of its chain
+       count. The chain lengths are given from the new layout.
+     - ``make scan-shift-pg``, ``make check-floorplan-pg``, run r40
+   * - P6
+     - No check compared the gated design with release 1.2.1, or showed
+       that the gate ever closes, closes in the middle of a run, or is
+       safe across long gaps, a window left open or a ``CMP_DELAY`` write
+       while stopped.
+     - low
+     - ``make lockstep`` runs release 1.2.1's RTL beside release 2.0's under
+       every bench run and compares every top-level output; ``make
+       pg-lockstep`` does the same for the partition alone under its own
+       stimulus with gaps of 0 to 20 vectors, table accesses while stopped
+       and after reset, and every compare delay; ``make gate-checks`` counts
+       the stopped cycles and closings in every bench run.
+     - ``make lockstep``, ``make pg-lockstep`` and ``make gate-checks``
+   * - P7
+     - The plan gave the first vector after an arm 19 cycles of latency,
+       where it is 17 or 19 by its capture edge, and said that a table
+       access in the first cycle after reset finds the gate open, where the
+       gate closes after the first edge and the access opens it.
+     - low
+     - Both sentences are corrected.
+     - ``test=apb_reset`` and ``mutant_gate_access``

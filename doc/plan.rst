@@ -642,15 +642,14 @@ Core clock gate
 Each partition's ``clk`` splits in two below its clock pin. The free branch
 runs in every state and clocks ``pe_clk``, the port registers (the
 ``pe_drv_*`` and ``pe_stb_*`` outputs and the ``pe_cmp`` samples), the
-sequencer, the table RAMs' clock pins, and the clock gates of the held
-stages, the write data, the capture registers and the pins' entry
-registers. The core branch starts at one clock gate, ``u_core_gate``, and
-clocks the rest:
+sequencer, and the clock gates of the held stages, the write data, the
+capture registers and the pins' entry registers. The core branch starts at
+one clock gate, ``u_core_gate``, and clocks the rest:
 
 =====================================  ==========================================
 Unit                                   Registers on the core branch
 =====================================  ==========================================
-``wce_table`` (x4)                     RAM address, enables and ``read_data``
+``wce_table`` (x4)                     RAM, its address and enables, ``read_data``
 ``wce_pin_sched`` (x16)                strobe code and conflict flag
 ``wce_pin_cmp`` (x16)                  strobe line, due strobe, results, window
 ``wce_fail_gather``                    every register
@@ -661,6 +660,13 @@ The gate cannot stand at the clock pin, because ``pe_clk`` and the port
 registers must keep running and keep their timing against it. ``pe_clk``
 therefore still leaves beside the leaf buffer of the port registers, on
 the free branch.
+
+Each RAM's clock pin is on the core branch, beside its address, enable and
+read-data registers, so that the RAM paths share the branch down to their
+leaves. The held-stage and write-data gates stay on the free branch. Hung
+under the core gate, they made the core branch 0.5 ns deeper and added
+about 9,000 um² of tree, and a core gate in each table and pin, all on one
+enable, added 4 mW of tree at full throughput (run r38).
 
 The gate's enable is the sequencer register ``core_enable``. It is loaded in
 every cycle with the OR of these terms:
@@ -675,7 +681,8 @@ every cycle with the OR of these terms:
 The gate therefore opens in the cycle after a valid vector is seen at the
 capture edge, which is the first cycle in which the core takes anything
 from it (the RAM address and ``window_clear``), so the first vector after an
-arm has the same 19 cycles of latency as every other. A table request opens
+arm has the latency of every other vector, 17 or 19 cycles by its capture
+edge (Latency budget). A table request opens
 it in the cycle in which the sequencer raises ``access``, which is the cycle
 in which the RAM address register takes the access. The gate closes one
 cycle after the last of these terms falls, when the last vector's events
@@ -692,11 +699,15 @@ load together with it. A fire output is a free-running port register loaded
 from ``entry_valid``, which is low whenever the gate is closed, so no fire
 output is held high.
 
-``core_enable`` and every register behind a gate reset asynchronously.
-``core_enable`` resets to 1, so the core is clocked through reset and for
-the first cycles after it, every gate latch takes a known value in the first
-low phase of ``clk`` after reset, and a table access in the first cycle
-after reset finds the gate open. ``scan_en`` drives the test enable of every
+``core_enable`` and the registers behind the gates reset asynchronously,
+except the RAM address, enable and write-data registers, which keep no
+reset, as in release 1.2.1 (RAM read path). ``core_enable`` resets to 1, so
+the core is clocked while ``rst_n`` is low, the RAM address and enables
+take their idle values there, and every gate latch takes a known value in
+the first low phase of ``clk`` in reset. The gate closes after the first
+edge out of reset, and a table access at any time after it opens the gate
+through ``tbl_req``. ``ram_din`` is unknown until the first access and is
+read only with a write enable. ``scan_en`` drives the test enable of every
 gate, so shift clocks every register.
 
 Every gate's enable is a register (``core_enable``, ``take_q``, the table's
@@ -734,13 +745,15 @@ bench run by ``make gate-checks``.
 Clock tree and repair buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2.1 the partition's tree used only 8 and 16 drive buffers (170
-``buf_16`` and 447 ``buf_8``), many of them driving a few short leaves. The
-tree builder now takes ``sg13g2_buf_4`` as well, and after the tree each
-clock buffer whose load is carried by a smaller buffer within the tree's
-slew target is sized down, root buffers and the H tree of the top
-excepted. Leaves are kept within 50 um of their sinks by the builder's
-clustering.
+In release 1.2.1 the partition's tree used 170 ``buf_16`` and 447 ``buf_8``
+buffers. Its leaf buffers stood a median 270 um from the eight registers
+that each drives, because legalizing kept them out of the pin guides, so
+each leaf carried a long wire of its own in every cycle. After the tree is
+built, each leaf buffer of a register cluster now joins its registers'
+guide and moves to their middle, before the RAM leaves and the forwarded
+clock taps are added. The tree builder keeps its own choice of cells, and no
+buffer is resized after balancing. The gated branches take an 8-drive root
+buffer in place of the 16-drive one of the main tree.
 
 Each partition spent 4.17 mW in timing repair buffers, most of them on the
 table read-data and address paths between the RAM column and the pins. The
@@ -752,11 +765,12 @@ the count and power of repair buffers at placement.
 Spares
 ~~~~~~
 
-Both levels carry spare islands on the budget of "Spares of the next
-layout" (1,356 spares at the top, 936 in each partition), each spare with a
-tie cell of its own, and every routing stage blocks Metal2 over the outputs
-of unused spares. The partitions get spares for the first time, and their
-area counts in the partition's utilization.
+Both levels carry spare islands on the rule of "Spares of the next
+layout", each spare with a tie cell of its own, and every routing stage
+blocks Metal2 over the outputs of unused spares. The islands are placed
+after the scan chains are stitched, so no spare flip-flop joins a chain.
+The partitions get spares for the first time, and their area counts in the
+partition's utilization.
 
 Scan
 ----
