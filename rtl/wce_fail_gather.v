@@ -8,7 +8,8 @@ module wce_fail_gather (
   input  wire [15:0] pin_fail,
   output reg         fail_valid,
   output reg  [15:0] fail_mask,
-  output reg         conflict
+  output reg         conflict,
+  output wire        busy
 );
 
   reg       conflict_hold;
@@ -41,5 +42,7 @@ module wce_fail_gather (
       conflict <= conflict_delay[1];
     end
   end
+
+  assign busy = conflict_hold | (|conflict_delay) | (|valid_delay) | fail_valid | (|fail_mask) | conflict;
 
 endmodule

@@ -2,7 +2,9 @@ module wce_pg_seq #(
   parameter TG = 5
 ) (
   input  wire                clk,
+  input  wire                core_clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                vec_valid,
   input  wire                vec_first,
   input  wire [2:0]          vec_ts,
@@ -13,10 +15,14 @@ module wce_pg_seq #(
   input  wire                tbl_write,
   input  wire [1:0]          tbl_ram,
   input  wire [48*TG-1:0]    table_data,
+  input  wire [15:0]         pin_busy,
+  input  wire                gather_busy,
   output wire                read_valid,
   output wire [31:0]         read_addr,
   output reg  [3:0]          access,
   output wire                entry_load,
+  output wire [2:0]          hold_load,
+  output reg                 core_enable,
   output reg                 entry_valid,
   output reg  [1:0]          slot,
   output reg                 vec_edge,
@@ -29,6 +35,8 @@ module wce_pg_seq #(
 
   localparam WIDTH = 12 * TG;
 
+  reg        take_q;
+  wire       capture_clk;
   reg        cap_valid;
   reg [2:0]  cap_ts;
   reg [47:0] cap_char;
@@ -54,17 +62,33 @@ module wce_pg_seq #(
     end
   end
 
-  // The capture edge, where vec_phase is 0, is found from the local copy,
-  // which is 3 there. This keeps the port off the wide capture enable.
-  wire vec_take = (phase == 2'd3);
+  // The capture edge is the one where vec_phase is 0 and the local copy is 3.
+  // take_q is that copy's decode, made one edge early from the port, so that
+  // the capture registers' clock gate has a register for its enable.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= (vec_phase == 2'd3);
+    end
+  end
+
+  wire vec_take = take_q;
 
   // vector capture
-  always @(posedge clk or negedge rst_n) begin
+  wce_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (take_q),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_valid <= 1'b0;
       cap_ts <= 3'd0;
       cap_char <= 48'd0;
-    end else if (vec_take) begin
+    end else begin
       cap_valid <= vec_valid;
       cap_ts <= vec_ts;
       cap_char <= vec_char;
@@ -107,6 +131,10 @@ module wce_pg_seq #(
 
   assign entry_load = read_stage[6];
 
+  // The held read-data stages of pins 0, 1 and 2 of each table take their
+  // words three, two and one cycles before entry_load.
+  assign hold_load = read_stage[5:3];
+
   // compare delay taps
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +154,6 @@ module wce_pg_seq #(
       access_stage <= 3'd0;
       access_read <= 1'b0;
       access_ram <= 2'd0;
-      tbl_rdata <= {WIDTH{1'b0}};
       tbl_ack <= 1'b0;
     end else begin
       access <= {4{access_start}} & (4'd1 << tbl_ram);
@@ -135,14 +162,35 @@ module wce_pg_seq #(
         access_read <= ~tbl_write;
         access_ram <= tbl_ram;
       end
-      if (access_stage[2] && access_read) begin
-        tbl_rdata <= table_data[WIDTH*access_ram +: WIDTH];
-      end
       if (access_stage[2]) begin
         tbl_ack <= 1'b1;
       end else if (!tbl_req) begin
         tbl_ack <= 1'b0;
       end
+    end
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata <= {WIDTH{1'b0}};
+    end else if (access_stage[2] && access_read) begin
+      tbl_rdata <= table_data[WIDTH*access_ram +: WIDTH];
+    end
+  end
+
+  // core clock enable
+  // The core gate stays open while a vector or a table access is under way
+  // and until every gated register has returned to its idle value, so the
+  // registers it stops never hold an event, a compare or a fail record. It
+  // opens at reset, so an access in the first cycle after reset is served.
+  wire core_busy = (vec_take & vec_valid) | cap_valid | (|read_stage) | entry_valid
+                 | tbl_req | access_busy | tbl_ack | (|pin_busy) | gather_busy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable <= 1'b1;
+    end else begin
+      core_enable <= core_busy;
     end
   end
 

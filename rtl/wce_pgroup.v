@@ -39,6 +39,11 @@ module wce_pgroup #(
   wire [31:0]        read_addr;
   wire [3:0]         access;
   wire               entry_load;
+  wire [2:0]         hold_load;
+  wire               core_enable;
+  wire               core_clk;
+  wire [15:0]        pin_busy;
+  wire               gather_busy;
   wire               entry_valid;
   wire [1:0]         slot;
   wire               vec_edge;
@@ -54,11 +59,23 @@ module wce_pgroup #(
 
   assign pe_clk = clk;
 
+  // core clock
+  // The gate stands after the pe_clk branch, so the forwarded clock, the port
+  // registers and the sequencer run in every state.
+  wce_clock_gate u_core_gate (
+    .clk     (clk),
+    .enable  (core_enable),
+    .scan_en (scan_en),
+    .gclk    (core_clk)
+  );
+
   wce_pg_seq #(
     .TG (TG)
   ) u_seq (
     .clk         (clk),
+    .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .vec_valid   (vec_valid),
     .vec_first   (vec_first),
     .vec_ts      (vec_ts),
@@ -69,10 +86,14 @@ module wce_pgroup #(
     .tbl_write   (tbl_write),
     .tbl_ram     (tbl_addr[9:8]),
     .table_data  (table_data),
+    .pin_busy    (pin_busy),
+    .gather_busy (gather_busy),
     .read_valid  (read_valid),
     .read_addr   (read_addr),
     .access      (access),
     .entry_load  (entry_load),
+    .hold_load   (hold_load),
+    .core_enable (core_enable),
     .entry_valid (entry_valid),
     .slot        (slot),
     .vec_edge    (vec_edge),
@@ -91,7 +112,10 @@ module wce_pgroup #(
         .TG (TG)
       ) u_table (
         .clk          (clk),
+        .core_clk     (core_clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .hold_load    (hold_load),
         .read_valid   (read_valid),
         .read_addr    (read_addr[8*r +: 8]),
         .access       (access[r]),
@@ -112,6 +136,7 @@ module wce_pgroup #(
         .TG (TG)
       ) u_pin (
         .clk         (clk),
+        .core_clk    (core_clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .entry_load  (entry_load),
@@ -128,13 +153,14 @@ module wce_pgroup #(
         .pe_stb_vern (pe_stb_vern[6*p +: 6]),
         .pe_cmp      (pe_cmp[4*p +: 4]),
         .conflict    (pin_conflict[p]),
-        .fail        (pin_fail[p])
+        .fail        (pin_fail[p]),
+        .busy        (pin_busy[p])
       );
     end
   endgenerate
 
   wce_fail_gather u_gather (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .vec_edge     (vec_edge),
     .slot         (slot),
@@ -143,7 +169,8 @@ module wce_pgroup #(
     .pin_fail     (pin_fail),
     .fail_valid   (fail_valid),
     .fail_mask    (fail_mask),
-    .conflict     (conflict)
+    .conflict     (conflict),
+    .busy         (gather_busy)
   );
 
 endmodule

@@ -2,6 +2,7 @@ module wce_pin #(
   parameter TG = 5
 ) (
   input  wire              clk,
+  input  wire              core_clk,
   input  wire              rst_n,
   input  wire              scan_en,
   input  wire              entry_load,
@@ -18,7 +19,8 @@ module wce_pin #(
   output wire [5:0]        pe_stb_vern,
   input  wire [3:0]        pe_cmp,
   output wire              conflict,
-  output wire              fail
+  output wire              fail,
+  output wire              busy
 );
 
   localparam WIDTH = 12 * TG;
@@ -26,6 +28,7 @@ module wce_pin #(
   wire             entry_clk;
   reg  [WIDTH-1:0] entry;
   wire [3:0]       strobe_code;
+  wire             cmp_busy;
 
   // entry register
   wce_clock_gate u_entry_gate (
@@ -47,6 +50,7 @@ module wce_pin #(
     .TG (TG)
   ) u_sched (
     .clk         (clk),
+    .core_clk    (core_clk),
     .rst_n       (rst_n),
     .entry       (entry),
     .entry_valid (entry_valid),
@@ -62,13 +66,17 @@ module wce_pin #(
 
   wce_pin_cmp u_cmp (
     .clk         (clk),
+    .core_clk    (core_clk),
     .rst_n       (rst_n),
     .strobe_code (strobe_code),
     .cmp_tap     (cmp_tap),
     .vec_edge    (vec_edge),
     .window_clear (window_clear),
     .pe_cmp      (pe_cmp),
-    .fail        (fail)
+    .fail        (fail),
+    .busy        (cmp_busy)
   );
+
+  assign busy = cmp_busy | (|strobe_code) | conflict;
 
 endmodule

@@ -1,12 +1,14 @@
 module wce_pin_cmp (
   input  wire       clk,
+  input  wire       core_clk,
   input  wire       rst_n,
   input  wire [3:0] strobe_code,
   input  wire [2:0] cmp_tap,
   input  wire       vec_edge,
   input  wire       window_clear,
   input  wire [3:0] pe_cmp,
-  output reg        fail
+  output reg        fail,
+  output wire       busy
 );
 
   reg [3:0]  cmp_sample;
@@ -45,9 +47,18 @@ module wce_pin_cmp (
   // ten cycles after its strobe, whatever the compare delay.
   wire aligned_fail = result_line[~cmp_tap];
 
+  // port samples
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_sample <= 4'd0;
+    end else begin
+      cmp_sample <= pe_cmp;
+    end
+  end
+
+  // strobe line, results and window
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       strobe_line <= 32'd0;
       strobe_due <= 4'd0;
       result_line <= 8'd0;
@@ -56,7 +67,6 @@ module wce_pin_cmp (
       window_fail <= 1'b0;
       fail <= 1'b0;
     end else begin
-      cmp_sample <= pe_cmp;
       strobe_line <= {strobe_line[27:0], strobe_code};
       strobe_due <= strobe_line[4*cmp_tap +: 4];
       result_line <= {result_line[6:0], strobe_fail};
@@ -73,5 +83,8 @@ module wce_pin_cmp (
       fail <= (~vec_edge & fail) | aligned_fail;
     end
   end
+
+  // The window state is left out: with no strobe due it holds its value.
+  assign busy = (|strobe_line) | (|strobe_due) | (|result_line) | fail;
 
 endmodule

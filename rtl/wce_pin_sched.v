@@ -2,6 +2,7 @@ module wce_pin_sched #(
   parameter TG = 5
 ) (
   input  wire              clk,
+  input  wire              core_clk,
   input  wire              rst_n,
   input  wire [12*TG-1:0]  entry,
   input  wire              entry_valid,
@@ -66,12 +67,9 @@ module wce_pin_sched #(
       pe_drv_vern <= 6'd0;
       pe_stb_fire <= 1'b0;
       pe_stb_vern <= 6'd0;
-      strobe_code <= 4'd0;
-      conflict <= 1'b0;
     end else begin
       pe_drv_fire <= drive_any;
       pe_stb_fire <= strobe_any;
-      strobe_code <= strobe_event;
       if (drive_any) begin
         pe_drv_data <= drive_data;
         pe_drv_vern <= drive_vern;
@@ -79,6 +77,16 @@ module wce_pin_sched #(
       if (strobe_any) begin
         pe_stb_vern <= strobe_vern;
       end
+    end
+  end
+
+  // strobe code and conflict flag
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_code <= 4'd0;
+      conflict <= 1'b0;
+    end else begin
+      strobe_code <= strobe_event;
       conflict <= ((slot != 2'd0) & conflict) | drive_twice | strobe_twice;
     end
   end
