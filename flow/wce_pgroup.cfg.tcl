@@ -84,6 +84,10 @@ set cts_max_skew 0.2
 # routed, against almost nothing on the short nets of the branches beside them
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# the leaves drive eight sinks at most over short nets, where the slowing above does
+# not arise, so they take the smaller cell, as do the roots of the gated branches
+set clock_leaf_buffer sg13g2_buf_4
+set gated_root_buffer sg13g2_buf_8
 set arrival_clocks {clk_fast}
 set forwarded_clocks {
     {pe_clk g_pin[7].u_pin.u_sched.pe_ g_pin[8].u_pin.u_sched.pe_ g_pin[6].u_pin.u_sched.pe_ g_pin[9].u_pin.u_sched.pe_}

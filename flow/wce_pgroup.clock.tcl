@@ -26,27 +26,49 @@ detailed_placement
 # taken off the clock net for the tree, which would clock them early as macros, and hung
 # on a leaf of the register tree afterwards
 set ram_clock_pins {}
+set ram_clock_root {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $ram_masters} {
         set iterm [$inst findITerm A_CLK]
         lappend ram_clock_pins $iterm
+        lappend ram_clock_root [[$iterm getNet] getName]
         $iterm disconnect
     }
 }
 
 # the skew budget goes to balance, so the tree builder spends none on data paths; left to
 # choose, it kept skew on purpose in some runs, which repair_clock_tree then refused to touch
-set cts_options {-no_timing}
+set cts_options [list -no_timing -sink_clustering_buffer $clock_leaf_buffer]
 
 # clock nets take the signal layers and no routing rule. Their leaf wires add about 10 ps,
 # and what routing adds comes from the loads of the tree's cells; Metal3 to Metal5 alone
 # gave no smaller spread
 
 # gated branches first
-# built ahead of the main tree, each gate's branch is counted at its real depth there
-set gated_nets [lmap gate $clock_gates {[[$gate findITerm GCLK] getNet] getName}]
-clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none
+# built ahead of the main tree, each gate's branch is counted at its real depth there.
+# The core gate clocks other gates, so their branches are built before its own
+set inner_nets {}
+set outer_nets {}
+foreach gate $clock_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set clocks_gates 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_gates 1
+        }
+    }
+    if {$clocks_gates} {
+        lappend outer_nets [$net getName]
+    } else {
+        lappend inner_nets [$net getName]
+    }
+}
+foreach gated_nets [list $inner_nets $outer_nets] {
+    if {[llength $gated_nets] > 0} {
+        clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options -sink_clustering_size $cts_cluster_size \
+            -max_skew $cts_max_skew -buf_list $cts_buffers -root_buf $gated_root_buffer -apply_ndr none
+    }
+}
 set clock_nets [list [[[$block findBTerm clk] getNet] getName]]
 set clock_tree_repair 1
 
@@ -68,7 +90,83 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# a net and every net behind its buffers, up to the clock gates. A RAM's clock pin
+# comes back on a leaf of the branch that it was taken from, the core gate's
+proc branch_nets {root} {
+    set pending [list [$::block findNet $root]]
+    set nets {}
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach net $pending {
+            dict set nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $master]} {
+                    continue
+                }
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && ![dict exists $nets [$output getName]]} {
+                    lappend next $output
+                }
+            }
+        }
+        set pending $next
+    }
+    return $nets
+}
+
+# leaf buffers beside their sinks
+# legalizing kept the builder's leaf buffers out of the pin guides, a median 270 um
+# from the eight registers that each drives, so every leaf carried a long wire of its
+# own. Each joins the guide of its registers and moves to their middle
+proc move_clock_leaves {} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_leaf* [$inst getName]]} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        set count 0
+        set registers 1
+        set groups {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                set registers 0
+                break
+            }
+            set group [[$iterm getInst] getGroup]
+            if {$group ne "NULL" && $group ni $groups} {
+                lappend groups $group
+            }
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr count
+        }
+        if {!$registers || $count == 0} {
+            continue
+        }
+        $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+        if {[llength $groups] == 1 && [$inst getGroup] eq "NULL"} {
+            [lindex $groups 0] addInst $inst
+        }
+        incr moved
+    }
+    detailed_placement
+    puts "clock plan: $moved leaf buffers moved to the middle of their registers"
+}
+
 proc finish_clock_plan {} {
+    move_clock_leaves
+    set branch {}
+    foreach root [lsort -unique $::ram_clock_root] {
+        set branch [dict merge $branch [branch_nets $root]]
+    }
     estimate_parasitics -placement
     set sum 0.0
     set pins [register_clock_pins]
@@ -78,7 +176,7 @@ proc finish_clock_plan {} {
     set target [expr {$sum / [llength $pins]}]
     set branches {}
     foreach net [$::block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $branch [$net getName]]} {
             continue
         }
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
