@@ -22,7 +22,7 @@ TARGET_6_final := eco
 
 # the routed database that each level hands off. Every rule that reads the top's final
 # layout takes its stage from TOP_FINAL, so that a stage after the ECO changes only this
-TOP_FINAL := 8_metal
+TOP_FINAL := 6_final
 FINAL_wce_pgroup := 6_final
 FINAL_wce_top = $(TOP_FINAL)
 final = $(FINAL_$(1))
@@ -84,9 +84,8 @@ define level_rules
 previous := build/$(1)/1_synth.v
 $(foreach stage,$(STAGES),$$(eval $$(call layout_rule,$(1),$(stage),$$(previous)))$$(eval previous := build/$(1)/$(call stage_name,$(stage)).odb))
 endef
-# the partition is built by the flow; the top of release 1.1 is the released top
-# with the ECO of release.mk
-$(eval $(call level_rules,wce_pgroup))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
 
 # the pin order is generated and committed. Only this target writes it again, because a
 # rule on the generator's date would rewrite it whenever a checkout leaves the script newer
@@ -124,6 +123,9 @@ build/wce_pgroup/clock_latency.tcl: build/wce_pgroup/6_final.odb flow/partition_
   flow/wce_pgroup.cfg.tcl $(call sdc,wce_pgroup)
 	$(call stage_env,wce_pgroup,latency) $(PNR) -log build/wce_pgroup/reports/clock_latency.log \
 	  flow/partition_latency.tcl > /dev/null || (tail -20 build/wce_pgroup/reports/clock_latency.log; exit 1)
+
+# the top is laid out around the partition's abstract and balanced to its measured latency
+build/wce_top/2_floorplan.odb: $(PG_VIEWS) build/wce_pgroup/clock_latency.tcl
 
 # GDS: the routed DEF streamed with the layouts of the cells, the RAMs and, at the top,
 # the partition

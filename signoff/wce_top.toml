@@ -8,53 +8,30 @@ patience = 4
 # the top's final stage; make signoff passes its own TOP_FINAL with -D top_final=
 [vars]
 partition = "build/wce_pgroup"
-top_final = "8_metal"
+top_final = "6_final"
 
 [files]
 synth = "build/wce_top/1_synth.v"
 def = "build/wce_top/$top_final.def"
 gds = "build/wce_top/$top_final.gds"
 
-# release 1.2 is a metal-only ECO on the released 1.1 top: every cell and fill cell
-# stays where 1.1 put it, and the outline, the ports and their pins and order stay as
-# released. The clock tree is not kept, because two spare flip-flops join leaves of the
-# pclk tree as new sinks. Metal1 to Metal5 and their vias were opened for the changed
-# nets (run r28), and TopVia1 and TopMetal1 stay as released
+# release 2.0 is a new layout of every layer that drops into the chip in place of
+# release 1.2.1: the outline, the ports, their pins and their order stay as 1.2.1's
+# top, which make release-1.2.1 rebuilds from its commit
 [frozen]
-start = "build/release-1.1/build/wce_top/7_eco.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1"]
+start = "build/release-1.2.1/build/wce_top/8_metal.def"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "release 2.0 replaces release 1.2.1 in the chip without a change to its pins"
 
-# the committed spare script, its summary and the chains are the ones that the netlists give
-[[rebuilt]]
-committed = "eco/release-1.2/wce_top.spares.*"
-built = "build/eco/release-1.2/wce_top.spares.*"
-
-[[rebuilt]]
-committed = "eco/release-1.2/scan_chains.tsv"
-built = "build/eco/release-1.2/scan_chains.tsv"
-
-# targets of the ECO: the 1.1 top's slack of run r21 (+0.440781 and +0.092942 ns)
-# holds, and no cell is added, moved or removed
+# the power recovery: 10% off release 1.2.1's 287.6 mW at full throughput (run r37)
 [[goal]]
-figure = "setup_slack_ns"
-min = 0.4407
+figure = "power_mw"
+max = 259.0
 
+# the first vector after the core clock starts keeps the latency of every other vector
 [[goal]]
-figure = "hold_slack_ns"
-min = 0.0929
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+figure = "bench_vector_latency_cycles"
+max = 19
 
 # power at full throughput: most of the workload run is the table load over APB,
 # so the window is its stretch of vectors at one every four cycles
