@@ -136,7 +136,8 @@ proc split_buffered_ties {} {
         set master [[$tie getMaster] getName]
         set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         set net [$output getNet]
-        if {$net eq "NULL"} {
+        # a held tie net, such as a spare's, keeps its loads, inverters and buffers among them
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
             continue
         }
         set pending [list [list $net [expr {$master eq "sg13g2_tiehi"}]]]
