@@ -128,6 +128,11 @@ foreach port $clock_ports_unbuffered {
     insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# spare islands after the chains, so that no spare joins one, and after the port
+# buffers, which are the logic of the top's port rows; the next legalization places them
+source flow/spares.tcl
+place_spare_islands $build/reports/place_spares.rpt
+
 # repair: slew, load and fanout, scan_en included although functional
 # constraints may hold it by case analysis
 estimate_parasitics -placement

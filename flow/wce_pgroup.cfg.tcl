@@ -75,6 +75,20 @@ set sync_first_stage {*sync*.stage1*}
 set chain_last {}
 set chain_band 30.24
 
+# spares
+# an island of the full mix on every 150 um square of the core that holds 25 logic
+# cells or more, so that every cell has two islands within 150 um
+set spare_pitch 150.0
+set spare_least_cells 25
+set spare_island_mix {sg13g2_inv_2 4 sg13g2_nand2_2 4 sg13g2_nor2_2 3 sg13g2_a21oi_2 2 sg13g2_o21ai_1 1
+    sg13g2_mux2_2 1 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 1}
+set spare_port_mix {}
+set spare_port_rows {}
+set spare_double_units {}
+# Metal2 blockage over each free spare output while the router runs, beyond the pin
+# east and west, and north and south (um)
+set spare_output_margins {0.2 1.0}
+
 
 # clock tree
 # skew is held to half the 0.6 ns allowed within a clock, leaving the rest to the top

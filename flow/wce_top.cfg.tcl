@@ -80,6 +80,22 @@ set bank_pattern u_bank%d
 set bank_pins {vec_*}
 set bank_depth 120.0
 
+# spares
+# an island of the full mix on every 150 um square of the core that holds 25 logic
+# cells or more, so that every cell has two islands within 150 um. The APB, which
+# both functional changes touched, takes two islands a square, and the port rows
+# below the partitions, whose logic is port buffering, a small mix
+set spare_pitch 150.0
+set spare_least_cells 25
+set spare_island_mix {sg13g2_inv_2 4 sg13g2_nand2_2 4 sg13g2_nor2_2 3 sg13g2_a21oi_2 2 sg13g2_o21ai_1 1
+    sg13g2_mux2_2 1 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 1}
+set spare_port_mix {sg13g2_inv_2 2 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_buf_4 2}
+set spare_port_rows [list 0 $partition_y]
+set spare_double_units {u_apb}
+# Metal2 blockage over each free spare output while the router runs, beyond the pin
+# east and west, and north and south (um)
+set spare_output_margins {0.2 1.0}
+
 # clock tree
 # skew inside each tree is held to half the 0.6 ns allowed, leaving the rest to the balance
 set cts_cluster_size 8
