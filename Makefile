@@ -15,8 +15,8 @@ EXTRA_INPUTS_2_floorplan = flow/pin_order.tcl flow/$(1).macros.tcl
 EXTRA_INPUTS_4_pdn = $(wildcard flow/$(1).pdn.tcl)
 EXTRA_INPUTS_5_place = flow/scan_stitch.tcl flow/spares.tcl
 EXTRA_INPUTS_6_cts = $(wildcard flow/$(1).clock.tcl flow/$(1).balance.tcl) flow/clock_arrivals.tcl
-EXTRA_INPUTS_6_route = flow/clock_arrivals.tcl
-EXTRA_INPUTS_6_final = $(call shift_sdc,$(1)) flow/eco_procs.tcl flow/eco_check.tcl
+EXTRA_INPUTS_6_route = flow/clock_arrivals.tcl flow/spares.tcl
+EXTRA_INPUTS_6_final = $(call shift_sdc,$(1)) flow/eco_procs.tcl flow/eco_check.tcl flow/spares.tcl
 # a stage's make target, when it is not the second word of its database's name
 TARGET_6_final := eco
 

@@ -20,6 +20,10 @@ set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0]
     -top_routing_layer [lindex [split $signal_layers -] 1]]
 file mkdir $build/eco
 
+# the spares' free outputs under Metal2 blockages while the stage routes
+source flow/spares.tcl
+block_spare_outputs
+
 source flow/eco_procs.tcl
 
 set changes {}
@@ -37,6 +41,7 @@ puts $handle [expr {[llength $changes] == 0 ? "no change" : [join $changes "\n"]
 close $handle
 puts "eco: [llength $changes] changes"
 
+free_spare_outputs
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

@@ -48,6 +48,11 @@ if {[llength $block_views] > 0} {
     puts "block diodes: $diodes"
 }
 
+# the spares' free outputs stay reachable for a later metal-only change while any
+# router runs; their blockages go before each database is written
+source flow/spares.tcl
+block_spare_outputs
+
 # global route
 # Metal2 is kept free for pin access, which halves the time of detailed routing
 foreach {layers adjustment} $route_adjustments {
@@ -90,7 +95,9 @@ if {[llength $column_adjustments] > 0} {
     }
 }
 global_route -congestion_report_file $build/reports/route_congestion.rpt
+free_spare_outputs
 write_db $build/6_groute.odb
+block_spare_outputs
 
 # repair on global routes, hold again at both corners
 estimate_parasitics -global_routing
@@ -129,6 +136,7 @@ repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_m
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # the database goes out before extraction, which drops the router's patches
+free_spare_outputs
 write_db $build/6_route.odb
 
 # reports on extracted wires

@@ -260,8 +260,39 @@ proc place_spare_islands {report} {
     puts $summary
 }
 
+# boxes less a zone; each box that the zone cuts leaves the parts beside, below and above it
+proc spare_subtract {boxes zone} {
+    lassign $zone zx1 zy1 zx2 zy2
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$zx1 >= $x2 || $zx2 <= $x1 || $zy1 >= $y2 || $zy2 <= $y1} {
+            lappend pieces $box
+            continue
+        }
+        if {$x1 < $zx1} {
+            lappend pieces [list $x1 $y1 $zx1 $y2]
+        }
+        if {$zx2 < $x2} {
+            lappend pieces [list $zx2 $y1 $x2 $y2]
+        }
+        set low [expr {max($x1, $zx1)}]
+        set high [expr {min($x2, $zx2)}]
+        if {$y1 < $zy1} {
+            lappend pieces [list $low $y1 $high $zy1]
+        }
+        if {$zy2 < $y2} {
+            lappend pieces [list $low $zy2 $high $y2]
+        }
+    }
+    return $pieces
+}
+
 # Metal2 over every spare output that is not in use, widened so that each track
-# over the pin keeps its via pad and an exit to Metal3 stays open
+# over the pin keeps its via pad and an exit to Metal3 stays open. The inputs of
+# the same cell stay reachable for its tie: on five of the eight spare types an
+# input lies within a via pad and the Metal2 spacing of that area, and the router
+# left 2,516 shorts and spacing faults between the tie nets and the full blockages
 proc block_spare_outputs {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -269,21 +300,38 @@ proc block_spare_outputs {} {
     lassign $::spare_output_margins east_west north_south
     set dx [expr {int(round($east_west * $dbu))}]
     set dy [expr {int(round($north_south * $dbu))}]
+    set clearance [expr {int(round($::spare_input_clearance * $dbu))}]
     set ::spare_blockages {}
+    set outputs 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_\d+_\d+$} [$inst getName]]} {
             continue
+        }
+        set zones {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend zones [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+            }
         }
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
                 continue
             }
             set box [$iterm getBBox]
-            lappend ::spare_blockages [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $dx}] \
-                [expr {[$box yMin] - $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            set pieces [list [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]]
+            foreach zone $zones {
+                set pieces [spare_subtract $pieces $zone]
+            }
+            foreach piece $pieces {
+                lappend ::spare_blockages [odb::dbObstruction_create $block $layer {*}$piece]
+            }
+            incr outputs
         }
     }
-    puts "spares: [llength $::spare_blockages] spare outputs under Metal2 blockages"
+    puts "spares: $outputs spare outputs under [llength $::spare_blockages] Metal2 blockages"
 }
 
 proc free_spare_outputs {} {

@@ -95,6 +95,10 @@ set spare_double_units {u_apb}
 # Metal2 blockage over each free spare output while the router runs, beyond the pin
 # east and west, and north and south (um)
 set spare_output_margins {0.2 1.0}
+# each input of the same spare keeps this much round it (um) clear of those blockages,
+# so that its tie can land on it: a Via1 pad and the Metal2 spacing take 0.36, and at
+# that the router left one tie's pad short of the Metal2 minimum area
+set spare_input_clearance 0.5
 
 # clock tree
 # skew inside each tree is held to half the 0.6 ns allowed, leaving the rest to the balance
