@@ -129,7 +129,7 @@ foreach port $clock_ports_unbuffered {
 }
 
 # spare islands after the chains, so that no spare joins one, and after the port
-# buffers, which are the logic of the top's port rows; the next legalization places them
+# buffers, which are the logic of the top's port rows
 source flow/spares.tcl
 place_spare_islands $build/reports/place_spares.rpt
 
