@@ -124,9 +124,11 @@ proc read_stage {name} {
 
 # a tie net with buffers behind it is taken for a reset net by the repairs, which
 # string buffers along it that routing then slows past the slew limit (1.98 ns at a
-# RESET_B). Each pin that such a net reaches gets a tie cell of its own beside it, and
-# every tie net is then left alone
-proc split_buffered_ties {} {
+# RESET_B). The pins that such a net reaches, or an unbuffered net of more pins than
+# a group, are given tie cells of their own, each for a group of neighbouring pins of
+# the same value, and every tie net is then left alone. Ahead of the repairs, groups
+# of the fanout limit keep them from giving each RAM pin a tie (840 in a partition)
+proc split_buffered_ties {{group_size 1}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set split 0
@@ -161,21 +163,37 @@ proc split_buffered_ties {} {
                 }
             }
         }
-        if {[llength $chain] == 0} {
+        if {[llength $chain] == 0 && [llength $pins] <= $group_size} {
             continue
         }
-        foreach entry $pins {
-            lassign $entry iterm high
-            set name tie_split_$split
-            set cell [odb::dbInst_create $block [$db findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]] $name]
-            set tie_net [odb::dbNet_create $block ${name}_net]
-            [$cell findITerm [expr {$high ? "L_HI" : "L_LO"}]] connect $tie_net
-            $iterm disconnect
-            $iterm connect $tie_net
-            lassign [[$iterm getInst] getLocation] x y
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            incr split
+        foreach high {1 0} {
+            set located {}
+            foreach entry $pins {
+                if {[lindex $entry 1] == $high} {
+                    set box [[lindex $entry 0] getBBox]
+                    lappend located [list [lindex $entry 0] [$box xMin] [$box yMin]]
+                }
+            }
+            set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
+            for {set first 0} {$first < [llength $located]} {incr first $group_size} {
+                set group [lrange $located $first [expr {$first + $group_size - 1}]]
+                set name tie_split_$split
+                set cell [odb::dbInst_create $block [$db findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]] $name]
+                set tie_net [odb::dbNet_create $block ${name}_net]
+                [$cell findITerm [expr {$high ? "L_HI" : "L_LO"}]] connect $tie_net
+                set x 0
+                set y 0
+                foreach entry $group {
+                    lassign $entry iterm pin_x pin_y
+                    $iterm disconnect
+                    $iterm connect $tie_net
+                    incr x $pin_x
+                    incr y $pin_y
+                }
+                $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+                $cell setPlacementStatus PLACED
+                incr split
+            }
         }
         foreach inst $chain {
             foreach iterm [$inst getITerms] {
@@ -198,7 +216,7 @@ proc split_buffered_ties {} {
             }
         }
     }
-    puts "ties: $split pins given a tie cell of their own"
+    puts "ties: $split tie cells, each for at most $group_size pins"
 }
 
 proc fail {message} {

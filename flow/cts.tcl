@@ -8,6 +8,56 @@ set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 estimate_parasitics -placement
 
+# leaf buffers beside their sinks
+# legalizing kept the builder's leaf buffers out of the partition's pin guides, a
+# median 270 um from the eight registers that each drives, so every leaf carried a
+# long wire of its own. A level's clock plan calls this after the tree: each leaf joins
+# the guide of its registers and moves to their middle, where its short net takes the
+# level's leaf cell if it names one
+proc move_clock_leaves {} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_leaf* [$inst getName]]} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        set count 0
+        set registers 1
+        set groups {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                set registers 0
+                break
+            }
+            set group [[$iterm getInst] getGroup]
+            if {$group ne "NULL" && $group ni $groups} {
+                lappend groups $group
+            }
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr count
+        }
+        if {!$registers || $count == 0} {
+            continue
+        }
+        $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+        if {[info exists ::clock_leaf_buffer]} {
+            $inst swapMaster [[ord::get_db] findMaster $::clock_leaf_buffer]
+        }
+        if {[llength $groups] == 1 && [$inst getGroup] eq "NULL"} {
+            [lindex $groups 0] addInst $inst
+        }
+        incr moved
+    }
+    detailed_placement
+    puts "clock plan: $moved leaf buffers moved to the middle of their registers"
+}
+
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so no leaf drives more than 8 sinks
 # a level's own clock plan places its trunks first and names the nets that get a tree
@@ -143,10 +193,26 @@ foreach tap $forwarded_clocks {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells ${port}_tap_buffer]
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    # the port's old path (its port buffer and the tree's buffers that fed only it)
+    # now drives nothing and goes
+    set removed 0
+    while {$old ne "NULL"} {
+        set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] > 0 || [llength [$old getBTerms]] > 0} {
+            break
+        }
+        set driver [driver_of $old]
+        set next NULL
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            set next [[[$driver getInst] findITerm A] getNet]
+            odb::dbInst_destroy [$driver getInst]
+            incr removed
+        }
         odb::dbNet_destroy $old
+        set old $next
     }
-    puts "forwarded clock $port: tap beside [$leaf_inst getName] ([[$leaf_inst getMaster] getName])"
+    puts "forwarded clock $port: tap beside [$leaf_inst getName] ([[$leaf_inst getMaster] getName]),\
+        $removed buffers of its old path removed"
 }
 detailed_placement
 

@@ -117,6 +117,9 @@ foreach register $read_registers {
     $register setPlacementStatus PLACED
 }
 
+# tie nets in groups of neighbouring pins, ahead of the repairs
+split_buffered_ties $tie_group_size
+
 # a buffer at every port that switches, kept by the repairs that follow
 set_opt_config -keep_port_buffers 1
 buffer_ports

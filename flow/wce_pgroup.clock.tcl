@@ -116,51 +116,6 @@ proc branch_nets {root} {
     return $nets
 }
 
-# leaf buffers beside their sinks
-# legalizing kept the builder's leaf buffers out of the pin guides, a median 270 um
-# from the eight registers that each drives, so every leaf carried a long wire of its
-# own. Each joins the guide of its registers and moves to their middle
-proc move_clock_leaves {} {
-    set moved 0
-    foreach inst [$::block getInsts] {
-        if {![string match clkbuf_leaf* [$inst getName]]} {
-            continue
-        }
-        set x 0.0
-        set y 0.0
-        set count 0
-        set registers 1
-        set groups {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] ne "CLK"} {
-                set registers 0
-                break
-            }
-            set group [[$iterm getInst] getGroup]
-            if {$group ne "NULL" && $group ni $groups} {
-                lappend groups $group
-            }
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-            incr count
-        }
-        if {!$registers || $count == 0} {
-            continue
-        }
-        $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
-        if {[llength $groups] == 1 && [$inst getGroup] eq "NULL"} {
-            [lindex $groups 0] addInst $inst
-        }
-        incr moved
-    }
-    detailed_placement
-    puts "clock plan: $moved leaf buffers moved to the middle of their registers"
-}
-
 proc finish_clock_plan {} {
     move_clock_leaves
     set branch {}

@@ -54,6 +54,8 @@ set supply_pin_layers {TopMetal1}
 
 # placement
 set place_density 0.60
+# the kit's fanout limit
+set tie_group_size 8
 set guide_passes 2
 # repair on estimated wires keeps 5% of each slew limit in hand
 set slew_margin 5

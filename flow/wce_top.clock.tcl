@@ -194,3 +194,9 @@ for {set k 0} {$k < [llength $clock_nets]} {incr k} {
 }
 set clock_nets [lmap net $clock_nets {$net getName}]
 puts "clock plan: [llength $clock_plan_cells] placed buffers, trees on [llength $clock_nets] nets"
+
+# after the tree, each register leaf moves to its registers (flow/cts.tcl); the pclk
+# leaves of the 1.1 registers had stood 190 and 130 um from them
+proc finish_clock_plan {} {
+    move_clock_leaves
+}
