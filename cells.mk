@@ -14,7 +14,7 @@ CELL_LEFS_wce_top = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PG_LEF)
 # the spares that each release used, as RELEASE=FILE, FILE being the release's ECO
 # script or a list of spare names; a later release adds its own
-SPARES_USED_wce_top ?= 1.1=eco/release-1.1/wce_top.patch.tcl 1.2=eco/release-1.2/wce_top.spares.tcl
+SPARES_USED_wce_top ?=
 placed_cells = python3 scripts/placed_cells.py --def $(2) $(CELL_LEFS_$(1)) $(addprefix --spares-used ,$(SPARES_USED_$(1))) \
   --rst $(CELLS)/$(1).rst --tsv $(CELLS)/$(1).tsv
 
@@ -109,3 +109,20 @@ top-congestion: $(TOP_CONGESTION)/gcells.tsv scripts/congestion_layers.py
 	  $(if $(TOP_CONGESTION_PLACES),--place $(TOP_CONGESTION_PLACES)) --layout $(TOP_CONGESTION_DEF) --title "$(TOP_CONGESTION_TITLE)" \
 	  --rst $(TOP_CONGESTION)/layers.rst --overflow $(TOP_CONGESTION)/overflow.tsv \
 	  --picture $(TOP_CONGESTION)/congestion.png
+
+# the plan's leaf rule at the top's pclk leaves: each register within 50 um of its
+# leaf's driver or of another register of the leaf
+CLOCK_REACH := build/clock_reach
+CLOCK_REACH_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(PG_LEF)
+clock_reach = python3 scripts/clock_reach.py --def $(1) $(addprefix --lef ,$(CLOCK_REACH_LEFS)) --nets pclk --report $(2)
+.PHONY: clock-reach clock-reach-selftest
+clock-reach: $(TOP_FINAL_DEF) $(PG_LEF)
+	@mkdir -p $(CLOCK_REACH)
+	@$(call clock_reach,$(TOP_FINAL_DEF),$(CLOCK_REACH)/wce_top.txt)
+
+REACH_CASE := tests/cases/clock_reach_far
+ci: clock-reach-selftest
+clock-reach-selftest:
+	@mkdir -p $(CLOCK_REACH)/bad
+	@$(call rejects,$@,$(call clock_reach,$(REACH_CASE)/case.def,$(CLOCK_REACH)/bad/report.txt) \
+	  > $(CLOCK_REACH)/bad/case.txt,$(CLOCK_REACH)/bad/case.txt,$(REACH_CASE)/expected.txt)

@@ -377,7 +377,11 @@ def main():
     own = [index for index in chains if not any(m in blocks_by_name for m in chains[index][0])]
     if len(own) != arguments.chains:
         fault('%d scan chains of the level itself, expected %d' % (len(own), arguments.chains))
-    missing = flops - stitched
+    # spare flip-flops are placed after stitching and join a chain only when a fix uses them
+    spares = {name for name in flops - stitched if name.startswith('spare_')}
+    if spares:
+        notes.append('%d spare flip-flops on no chain' % len(spares))
+    missing = flops - stitched - spares
     if missing:
         fault('%d scan flops on no chain (e.g. %s)' % (len(missing), sorted(missing)[0]))
 
