@@ -176,7 +176,7 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 # fails if any of them failed
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
-signoff: all eco-spares
+signoff: all build/release-1.2.1/check.txt
 	@failed=""; mkdir -p build; \
 	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
 	$(MAKE) power-windows > build/power-windows.log 2>&1 & windows=$$!; \
@@ -185,18 +185,20 @@ signoff: all eco-spares
 	  --out build/signoff/wce_top || failed="$$failed wce_top"; \
 	$(MAKE) verif VERIF_STAGE=final || failed="$$failed verif"; \
 	$(MAKE) assertions || failed="$$failed assertions"; \
+	$(MAKE) gate-checks gate-checks-selftest xcheck-gate-selftest scan-shift-gate-selftest VERIF_STAGE=final \
+	  gate-enables gate-enables-selftest || failed="$$failed gates"; \
+	$(MAKE) lockstep lockstep-selftest pg-lockstep pg-lockstep-selftest || failed="$$failed lockstep"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) clock-skew || failed="$$failed clock-skew"; \
+	$(MAKE) clock-skew clock-reach clock-reach-selftest || failed="$$failed clocks"; \
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
-	$(MAKE) pg-unchanged pg-unchanged-selftest top-unchanged top-unchanged-selftest || failed="$$failed layouts"; \
-	$(MAKE) eco-spares-equiv eco-spares-equiv-selftest metal-diff metal-diff-selftest metal-spares-selftest \
-	  metal-layers-selftest spare-access spare-access-selftest spare-budget spare-budget-selftest \
-	  || failed="$$failed eco"; \
-	$(MAKE) placed-cells placed-cells-selftest eco-picture clock-neighbours clock-leaves || failed="$$failed cells"; \
+	$(MAKE) spare-access-levels spare-access-selftest spare-budget spare-budget-selftest \
+	  unloaded-cells unloaded-cells-selftest || failed="$$failed spares"; \
+	$(MAKE) placed-cells placed-cells-selftest || failed="$$failed cells"; \
 	wait $$congestion || { tail -5 build/congestion-maps.log; failed="$$failed congestion"; }; \
 	wait $$windows || { tail -5 build/power-windows.log; failed="$$failed power"; }; \
 	$(MAKE) power-breakdown power-split-selftest shift-power shift-power-selftest || failed="$$failed power"; \
+	$(MAKE) power-compare power-compare-selftest power-load-selftest || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
@@ -479,3 +481,7 @@ check-views-selftest: handoff $(VIEW_FIGURES)
 include cells.mk
 include power.mk
 include shift_power.mk
+include gate.mk
+include lockstep.mk
+include pg_lockstep.mk
+include spares.mk

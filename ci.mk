@@ -36,6 +36,10 @@ ci-floorplan: check-floorplan-pg check-floorplan-selftest check-endpoints-selfte
 check-floorplan-pg: build/wce_pgroup/5_place.def
 	python3 scripts/check_floorplan.py --def $< $(FLOORPLAN_LEFS) --settings flow/wce_pgroup.cfg.tcl --level wce_pgroup
 
+check-floorplan-top: build/wce_top/5_place.def build/wce_pgroup/wce_pgroup.lef
+	python3 scripts/check_floorplan.py --def $< $(FLOORPLAN_LEFS) --lef build/wce_pgroup/wce_pgroup.lef \
+	  --settings flow/wce_top.cfg.tcl --level wce_top
+
 
 # the check must reject a layout that breaks each kind of target
 check-floorplan-selftest:

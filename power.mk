@@ -62,7 +62,7 @@ POWER_RUN ?= build/signoff/$(POWER_LEVEL)
 POWER_PG_RUN ?= build/signoff/wce_pgroup
 POWER_NETLIST ?= build/$(POWER_LEVEL)/$(call final,$(POWER_LEVEL)).v
 POWER := build/power
-POWER_SPARES_wce_top ?= eco/release-1.2/wce_top.spares.tcl
+POWER_SPARES_wce_top ?=
 POWER_PARTITION_wce_top = --partition-report $(POWER_PG_RUN)/report.json
 
 power_split = python3 scripts/power_split.py --instances $(1)/power/instances.tsv --report $(1)/report.json \
