@@ -7,9 +7,7 @@
 # out exceptions with -to, which at the top bound only the register-to-register
 # crossings between pclk and the clk_fast family, so no port arc changes;
 # STA-3451 that the ECO's switch between the modes drops the constraints of the
-# first, as it must. In the 1.1 ECO stages DRT-0073 (a pin shut in) is handled:
-# flow/eco_guard.tcl lets go of the held clock wires and guards near that cell and
-# runs the router again
+# first, as it must
 switch $::env(STAGE) {
     floorplan { check_run -allow {STA-9764} {clocked} }
     scan_swap { check_run {clocked} }
@@ -18,9 +16,6 @@ switch $::env(STAGE) {
     cts { check_run -allow {STA-1556 STA-9764} {placement clocked} }
     route { check_run -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     eco { check_run -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
-    eco_apply { check_run -handled {DRT-0073} -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
-    eco_close { check_run -handled {DRT-0073} -allow {STA-1556 STA-3451 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
-    eco_metal { check_run -handled {DRT-0073} -allow {STA-1556 DRT-9890 ANT-9312} {placement routed route_violations antennas} }
     eco_check { check_run -allow {STA-1556 STA-3451} {} }
     abstract { check_run -allow {LPN-0006} {} }
     default { check_run {} }

@@ -13,5 +13,3 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS)
 PNR = $(PINNED) laypnr -threads $(THREADS) -no_splash --no-guess -exit
 PNR_ENV = STAGE_HOOK=tools/run_checks.tcl
 
-# mapping of a metal-only ECO onto the spare cell types; eco_spares.py sets its input and output
-SPARE_MAP = MAP_EFFORT=max $(PINNED) gatesyn tools/spare_map.tcl

@@ -1,1 +1,0 @@
-/^    - _00001_ /,/;$/s/+ ROUTED Metal2 ( \([0-9]*\)0 /+ ROUTED Metal2 ( \15 /
