@@ -58,6 +58,75 @@ proc move_clock_leaves {} {
     puts "clock plan: $moved leaf buffers moved to the middle of their registers"
 }
 
+# registers far from their leaf
+# a register that stands farther than the limit from its leaf's driver and from every
+# other register of the leaf gets a leaf buffer of its own beside it, on the net above
+# the leaf where that has room for one more load, else behind the leaf
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc split_far_registers {pattern limit} {
+    set added 0
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_leaf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {![regexp $pattern [$net getName]]} {
+            continue
+        }
+        set points [list [list NULL {*}[centre_of $inst]]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend points [list $iterm {*}[centre_of [$iterm getInst]]]
+            }
+        }
+        set far {}
+        foreach point [lrange $points 1 end] {
+            lassign $point iterm x y
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set reach ""
+            foreach other $points {
+                lassign $other other_iterm other_x other_y
+                if {$other_iterm eq $iterm} {
+                    continue
+                }
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$reach eq "" || $distance < $reach} {
+                    set reach $distance
+                }
+            }
+            if {$reach > $limit} {
+                lappend far $point
+            }
+        }
+        foreach point $far {
+            lassign $point iterm x y
+            set parent [[$inst findITerm A] getNet]
+            set loads [llength [lmap other [$parent getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+            set feed [expr {$loads < $::cts_cluster_size ? $parent : $net}]
+            set name clkbuf_leaf_reach_$added
+            set buffer [odb::dbInst_create $::block [$inst getMaster] $name]
+            set leaf [odb::dbNet_create $::block ${name}_net]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $leaf
+            $iterm disconnect
+            $iterm connect $leaf
+            $buffer setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+            $buffer setPlacementStatus PLACED
+            puts "clock plan: [[$iterm getInst] getName] [format %.1f [expr {$x}]] [format %.1f $y] takes $name from [$feed getName]"
+            incr added
+        }
+    }
+    detailed_placement
+    puts "clock plan: $added registers farther than $limit um from their leaf take a leaf of their own"
+}
+
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too, so no leaf drives more than 8 sinks
 # a level's own clock plan places its trunks first and names the nets that get a tree

@@ -108,6 +108,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# the plan's leaf rule: a pclk register within 50 um of its leaf's driver or another of
+# its registers
+set clock_reach_nets pclk
+set clock_reach_limit 50.0
 set forwarded_clocks {
     {seq_clk u_rx.}
 }

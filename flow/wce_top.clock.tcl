@@ -195,8 +195,10 @@ for {set k 0} {$k < [llength $clock_nets]} {incr k} {
 set clock_nets [lmap net $clock_nets {$net getName}]
 puts "clock plan: [llength $clock_plan_cells] placed buffers, trees on [llength $clock_nets] nets"
 
-# after the tree, each register leaf moves to its registers (flow/cts.tcl); the pclk
-# leaves of the 1.1 registers had stood 190 and 130 um from them
+# after the tree, each register leaf moves to its registers (flow/cts.tcl), and a pclk
+# register still beyond the plan's leaf rule takes a leaf of its own; the pclk leaves
+# of the 1.1 registers had stood 190 and 130 um from them
 proc finish_clock_plan {} {
     move_clock_leaves
+    split_far_registers $::clock_reach_nets $::clock_reach_limit
 }
