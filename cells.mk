@@ -110,11 +110,12 @@ top-congestion: $(TOP_CONGESTION)/gcells.tsv scripts/congestion_layers.py
 	  --rst $(TOP_CONGESTION)/layers.rst --overflow $(TOP_CONGESTION)/overflow.tsv \
 	  --picture $(TOP_CONGESTION)/congestion.png
 
-# the plan's leaf rule at the top's pclk leaves: each register within 50 um of its
+# the plan's leaf rule at the top's pclk leaves, and the leaves of their own that the clock
+# plan gives registers beyond it: each register within 50 um of its
 # leaf's driver or of another register of the leaf
 CLOCK_REACH := build/clock_reach
 CLOCK_REACH_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(PG_LEF)
-clock_reach = python3 scripts/clock_reach.py --def $(1) $(addprefix --lef ,$(CLOCK_REACH_LEFS)) --nets pclk --report $(2)
+clock_reach = python3 scripts/clock_reach.py --def $(1) $(addprefix --lef ,$(CLOCK_REACH_LEFS)) --nets 'pclk|leaf_reach' --report $(2)
 .PHONY: clock-reach clock-reach-selftest
 clock-reach: $(TOP_FINAL_DEF) $(PG_LEF)
 	@mkdir -p $(CLOCK_REACH)
