@@ -127,3 +127,13 @@ clock-reach-selftest:
 	@mkdir -p $(CLOCK_REACH)/bad
 	@$(call rejects,$@,$(call clock_reach,$(REACH_CASE)/case.def,$(CLOCK_REACH)/bad/report.txt) \
 	  > $(CLOCK_REACH)/bad/case.txt,$(CLOCK_REACH)/bad/case.txt,$(REACH_CASE)/expected.txt)
+
+# the release run's cell tables, congestion pictures and clock reach report copied
+# into runs/ for a commit (RUN=rNN)
+.PHONY: record-release
+record-release:
+	@test -n "$(RUN)" || { echo "record-release: FAIL (no RUN)"; exit 1; }
+	@for level in $(LEVELS); do \
+	  cp $(CELLS)/$$level.rst runs/$(RUN)_cells_$$level.rst && \
+	  cp $(CONGESTION)/$$level/congestion.png runs/$(RUN)_congestion_$$level.png || exit 1; done
+	cp $(CLOCK_REACH)/wce_top.txt runs/$(RUN)_clock_reach.txt

@@ -53,9 +53,10 @@ xcheck-gate-selftest:
 	  tests/cases/xcheck_gate_no_reset/expected.txt)
 
 # a register behind every clock gate's enable, through buffers and inverters
-# only, in each level's final netlist
+# only, in the partition's final netlist, whose gates the power recovery added. The
+# top's gates are synthesis's, on the enables of its registers' logic, and are timed
+# by the clock-gating checks alone
 GATE_PG_NETLIST ?= build/wce_pgroup/6_final.v
-GATE_TOP_NETLIST ?= build/wce_top/$(TOP_FINAL).v
 GATE_LIBS = $(call slow_view,sg13g2_stdcell) \
   $(foreach macro,$(MACROS_wce_pgroup) $(MACROS_wce_top),$(call slow_view,$(macro)))
 # netlist, gate list
@@ -65,7 +66,7 @@ gate_enables = python3 scripts/gate_enables.py --netlist $(1) $(addprefix --lib 
 gate-enables:
 	@mkdir -p $(GATE)
 	@failed=""; \
-	for level in wce_pgroup:$(GATE_PG_NETLIST) wce_top:$(GATE_TOP_NETLIST); do \
+	for level in wce_pgroup:$(GATE_PG_NETLIST); do \
 	  name=$${level%%:*}; netlist=$${level#*:}; \
 	  $(call gate_enables,$$netlist,$(GATE)/enables_$$name.txt) > $(GATE)/enables_$$name.log || failed="$$failed $$name"; \
 	  echo "$$name: $$(tail -n 1 $(GATE)/enables_$$name.log)"; \
