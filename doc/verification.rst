@@ -670,6 +670,80 @@ Sign-off's proofs of the first and the last did not end within their time
 limit. These analyses are not proofs. A proof at the top's ports, with the
 partitions and RAMs in place, would settle them.
 
+Clock gates of release 2.0
+--------------------------
+
+The bench is locked from release 2.0 on: ``tb/`` equals the copy that
+sign-off's ``lock`` check holds, and every bench run of release 1.2.1 stays
+in design.json and passes on the gated RTL. The checks of the new logic
+stand outside ``tb/`` and are run by ``make signoff``:
+
+=====================================  =================================================
+Check                                  What it shows
+=====================================  =================================================
+``make gate-checks``                   assertions bound into every partition
+                                       (``tests/gate/wce_gate_check.sv``) over every
+                                       bench run: while ``core_enable`` is low every
+                                       core register is idle, the read pipeline is
+                                       empty and no fire output is high, the core
+                                       clock does not rise and ``pe_clk`` runs; the
+                                       gate is open through every table access, every
+                                       captured vector and ``window_clear``. Each run
+                                       gives its stopped cycles, closings and
+                                       openings, and a run in which the core never
+                                       stops fails
+``make lockstep``                      release 1.2.1's RTL, taken from its commit with
+                                       its modules renamed, beside release 2.0's under
+                                       every bench run, every output port of the two
+                                       tops compared whenever it changes
+``make pg-lockstep``                   the same for the partition alone, under its own
+                                       stimulus: runs with gaps of 0 to 20 idle vector
+                                       periods, windows open across a gap, every
+                                       compare delay, ``cmp_delay`` written while
+                                       stopped, table accesses while stopped and in the
+                                       first cycle after reset, and resets at random
+                                       times, the gate closed among them
+``make xcheck``                        the four-state simulation: every clock gate's
+                                       enable, latch and gated clock known once reset
+                                       has acted, the partition's from the first low
+                                       phase of ``clk`` in reset
+``make scan-shift-pg``,                shift through every chain of the routed
+``make scan-shift-top``                netlists, the gated flip-flops included
+``make gate-enables``                  each of the partition's 34 gate enables driven
+                                       by a register through buffers and inverters only
+=====================================  =================================================
+
+Mutants of the gates were made as cases in ``tests/cases``. The first three
+are the ones that the locked bench must catch, and ``make assertions`` runs
+them with the others:
+
+==============================  ==========================================  ================================
+Case                            Change                                      Caught by
+==============================  ==========================================  ================================
+``mutant_gate_early``           the fail gather's term dropped from the     the locked bench (six of the
+                                enable, so the gate closes with the last    twelve runs), the gate checks,
+                                fail record still in the gather             both lockstep checks
+``mutant_gate_access``          the table access terms dropped, so an       the locked bench (every run)
+                                access is made with the gate closed
+``mutant_gate_open_late``       the capture term dropped, so the gate       the locked bench (every run)
+                                opens a cycle late
+``scan_gate_closed``            the core gate's test enable tied low in     the scan shift simulation
+                                the placed netlist
+``xcheck_gate_no_reset``        ``core_enable`` without its reset           the four-state simulation
+``weak_gate_pins_busy``         the pins' terms dropped from the enable     survives the locked bench;
+                                                                            the gate checks and
+                                                                            ``make pg-lockstep``
+``weak_gate_reset_closed``      ``core_enable`` resets to 0                 survives the locked bench;
+                                                                            the gate checks
+==============================  ==========================================  ================================
+
+The two ``weak_`` cases are weaknesses of the locked bench. With the pins'
+terms dropped, the gate can close with the last strobe's result still in a
+result line; only a compare delay lowered while stopped reads it again,
+which no bench run does. With ``core_enable`` reset to 0 the RAM enables
+stay unknown until the first vector or access, which no port shows in a
+two-state bench. Both stand in the pending list.
+
 Open items
 ----------
 
