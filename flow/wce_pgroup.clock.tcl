@@ -72,10 +72,14 @@ foreach gated_nets [list $inner_nets $outer_nets] {
 set clock_nets [list [[[$block findBTerm clk] getNet] getName]]
 set clock_tree_repair 1
 
+# the spare flip-flops' clock pins are tied and have no arrival: counted, they made
+# the mean infinite, and the RAM leaves were hung on the first branch within
+# reach, 0.2 to 0.55 ns early (run r40)
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
-        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
             lappend pins $pin
         }
     }
