@@ -80,3 +80,5 @@ gate-enables-selftest:
 	@mkdir -p $(GATE)/enables_bad
 	@$(call rejects,$@,$(call gate_enables,tests/cases/gate_enable_logic/netlist.v,$(GATE)/enables_bad/report.txt) \
 	  > $(GATE)/enables_bad/verdict.txt,$(GATE)/enables_bad/verdict.txt,tests/cases/gate_enable_logic/expected.txt)
+
+ci: gate-checks-selftest xcheck-gate-selftest scan-shift-gate-selftest gate-enables-selftest

@@ -30,3 +30,5 @@ lockstep-selftest: lockstep-release
 	  "$$(cat $(LOCKSTEP_CASE)/plusargs)" > $(LOCKSTEP)/changed/lockstep.txt,\
 	  $(LOCKSTEP)/changed/runs/$$(cat $(LOCKSTEP_CASE)/plusargs | tr -d '+' | tr ' =' '_-').log,\
 	  $(LOCKSTEP_CASE)/expected.txt)
+
+ci: lockstep-selftest

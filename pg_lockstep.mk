@@ -28,3 +28,5 @@ pg-lockstep-selftest: pg-lockstep-release
 	  || { echo "$@: FAIL (the case does not apply)"; exit 1; }
 	@$(call rejects,$@,$(call pg_lockstep_sim,$(PG_LOCKSTEP)/case/sim.log,$(addprefix $(PG_LOCKSTEP)/case/,$(RTL))),\
 	  $(PG_LOCKSTEP)/case/sim.log,$(PG_LOCKSTEP_CASE)/expected.txt)
+
+ci: pg-lockstep-selftest

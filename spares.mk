@@ -48,3 +48,5 @@ unloaded-cells-selftest: scripts/unloaded_cells.py
 	@$(call rejects,$@ unreadable,python3 scripts/unloaded_cells.py --def $(UNREADABLE_CASE)/case.def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef > $(SPARES)/bad/unreadable.txt,$(SPARES)/bad/unreadable.txt,\
 	  $(UNREADABLE_CASE)/expected.txt)
+
+ci: unloaded-cells-selftest spare-access-selftest
