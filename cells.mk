@@ -115,7 +115,8 @@ top-congestion: $(TOP_CONGESTION)/gcells.tsv scripts/congestion_layers.py
 # leaf's driver or of another register of the leaf
 CLOCK_REACH := build/clock_reach
 CLOCK_REACH_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(PG_LEF)
-clock_reach = python3 scripts/clock_reach.py --def $(1) $(addprefix --lef ,$(CLOCK_REACH_LEFS)) --nets 'pclk|leaf_reach' --report $(2)
+clock_reach = python3 scripts/clock_reach.py --def $(1) $(addprefix --lef ,$(or $(3),$(CLOCK_REACH_LEFS))) --nets 'pclk|leaf_reach' \
+  --report $(2)
 .PHONY: clock-reach clock-reach-selftest
 clock-reach: $(TOP_FINAL_DEF) $(PG_LEF)
 	@mkdir -p $(CLOCK_REACH)
@@ -125,7 +126,7 @@ REACH_CASE := tests/cases/clock_reach_far
 ci: clock-reach-selftest
 clock-reach-selftest:
 	@mkdir -p $(CLOCK_REACH)/bad
-	@$(call rejects,$@,$(call clock_reach,$(REACH_CASE)/case.def,$(CLOCK_REACH)/bad/report.txt) \
+	@$(call rejects,$@,$(call clock_reach,$(REACH_CASE)/case.def,$(CLOCK_REACH)/bad/report.txt,$(PLATFORM_LEF)/sg13g2_stdcell.lef) \
 	  > $(CLOCK_REACH)/bad/case.txt,$(CLOCK_REACH)/bad/case.txt,$(REACH_CASE)/expected.txt)
 
 # the release run's cell tables, congestion pictures and clock reach report copied

@@ -1,6 +1,6 @@
 # the spare access check's bad cases: a spare of a cell that no view holds, and an
 # output pin without a shape. make spare-access-levels runs the check on both levels
-SPARE_ACCESS_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(GDS_LEFS_wce_top)
+SPARE_ACCESS_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 spare_access = python3 scripts/spare_access.py --def $(1) $(addprefix --lef ,$(SPARE_ACCESS_LEFS) $(3)) --output $(2)
 .PHONY: spare-access-selftest
 SPARE_ACCESS_CASE := tests/cases/spare_access_bad

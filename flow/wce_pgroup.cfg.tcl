@@ -29,8 +29,10 @@ set ram_orients {R0 MX R0 MX}
 set ram_halo 2.0
 set row_min_width 20.0
 
-# clock ports that take a port buffer by hand
-set clock_ports_unbuffered {}
+# ports that the port buffering leaves out take a buffer by hand: scan_en, which case
+# analysis holds. Without one, the repairs left the port driving three scan enables
+# directly (sign-off's port_buffers, run r41)
+set clock_ports_unbuffered {scan_en}
 
 # first stages of the reset synchronizers, bounded by a max delay from the reset port
 set reset_first_stages {}
