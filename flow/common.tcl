@@ -174,9 +174,28 @@ proc split_buffered_ties {{group_size 1}} {
                     lappend located [list [lindex $entry 0] [$box xMin] [$box yMin]]
                 }
             }
-            set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
-            for {set first 0} {$first < [llength $located]} {incr first $group_size} {
-                set group [lrange $located $first [expr {$first + $group_size - 1}]]
+            # pins in columns of the group span, each column from south to north, cut into
+            # groups that stay within that span of their first pin
+            set span [expr {int($::tie_group_span * $::dbu)}]
+            set keyed {}
+            foreach entry $located {
+                lappend keyed [list {*}$entry [expr {[lindex $entry 1] / $span}]]
+            }
+            set groups {}
+            set group {}
+            foreach entry [lsort -integer -index 3 [lsort -integer -index 2 $keyed]] {
+                lassign [lindex $group 0] first_iterm first_x first_y
+                if {[llength $group] > 0 && ([llength $group] >= $group_size
+                        || abs([lindex $entry 1] - $first_x) + abs([lindex $entry 2] - $first_y) > $span)} {
+                    lappend groups $group
+                    set group {}
+                }
+                lappend group [lrange $entry 0 2]
+            }
+            if {[llength $group] > 0} {
+                lappend groups $group
+            }
+            foreach group $groups {
                 set name tie_split_$split
                 set cell [odb::dbInst_create $block [$db findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]] $name]
                 set tie_net [odb::dbNet_create $block ${name}_net]

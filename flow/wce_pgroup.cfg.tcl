@@ -66,8 +66,9 @@ set supply_pin_layers {TopMetal1}
 
 # placement
 set place_density 0.60
-# the kit's fanout limit
+# the kit's fanout limit, and a span (um) that keeps each tie net short
 set tie_group_size 8
+set tie_group_span 100.0
 set guide_passes 4
 # repair on estimated wires keeps 5% of each slew limit in hand
 set slew_margin 5
