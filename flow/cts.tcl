@@ -104,6 +104,12 @@ proc split_far_registers {pattern limit} {
                 lappend far $point
             }
         }
+        # a leaf whose registers are all far keeps its last one and moves beside it
+        if {[llength $far] > 0 && [llength $far] == [llength $points] - 1} {
+            lassign [lindex $far end] iterm x y
+            $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+            set far [lrange $far 0 end-1]
+        }
         foreach point $far {
             lassign $point iterm x y
             set parent [[$inst findITerm A] getNet]
