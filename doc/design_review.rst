@@ -789,7 +789,7 @@ Santiam-WCE release 1.0, Open items.
        of its own, loads the write data only with a table access, moves the
        tree's leaf buffers into the guides of their registers and lays both
        levels out anew (Santiam-WCE design plan, Power recovery).
-     - Run r40; the goal on ``power_mw`` at the top
+     - Run r43; the goal on ``power_mw`` at the top
    * - N2
      - With the engine stopped (the table-load window, run r36) the block
        drew 111.9 mW, 104.4 mW of it in the partitions, whose clock tree
@@ -799,7 +799,7 @@ Santiam-WCE release 1.0, Open items.
        path, the pins' compare and strobe registers and the fail gather
        while no vector or table access is under way; the port registers,
        ``pe_clk`` and the sequencer keep running.
-     - Run r40; ``make power-windows`` (limit 40 mW without the RAMs)
+     - Run r43; ``make power-windows`` (limit 40 mW without the RAMs)
    * - N3
      - Only a new layout could close the layout debts of release 1.2: no
        spares in the partitions, islands 4 and 10 used up, the Metal2
@@ -812,7 +812,7 @@ Santiam-WCE release 1.0, Open items.
        Metal2 blockage over every unused spare output while they route;
        the chains are stitched afresh, and a check lists every cell that
        drives no load.
-     - Run r40; ``make spare-access-levels``, ``make unloaded-cells``,
+     - Run r43; ``make spare-access-levels``, ``make unloaded-cells``,
        ``make check-floorplan-top``
    * - P1
      - The plan said that every register behind a gate resets. The RAM
@@ -833,16 +833,21 @@ Santiam-WCE release 1.0, Open items.
      - The spares are counted in the partition's utilization, and the
        figure is stated against the specification's 52% from the placed
        partition (Santiam-WCE release 2.0, Open items).
-     - ``make check-floorplan-pg``, run r40
+     - ``make check-floorplan-pg``, run r43
    * - P3
      - A sizing pass after the tree had too few exceptions: the RAM clock
        leaves, the forwarded clock taps, which must keep their twin's cell,
        and the balance that it would upset.
      - medium
-     - The pass is not made. The tree builder keeps its own cells, and the
-       leaf buffers move into their registers' guides before the RAM leaves
-       and the taps are added, each tap copying its leaf's cell.
-     - Runs r38 and r40; sign-off's ``clocks`` and ``make clock-skew``
+     - No pass sizes by each buffer's own load. Every register leaf moves
+       into its registers' guide and takes the 4-drive cell in one step,
+       before the RAM leaves and the taps are added; each tap copies its
+       leaf's cell, the RAM leaves keep theirs and are hung at the
+       registers' mean arrival, and the top is balanced to the partition's
+       latency measured on the routed layout. The RAM leaves were first hung
+       blind (run r40, ``clk_fast`` skew 0.829 ns over the block) and are
+       now placed by arrival (0.415 ns).
+     - Runs r38, r40 and r43; sign-off's ``clocks`` and ``make clock-skew``
    * - P4
      - With the RAM clock pins on the free branch and their address, enables
        and read data on the core branch, the RAM paths shared only the net
@@ -852,7 +857,7 @@ Santiam-WCE release 1.0, Open items.
        its registers. The held-stage and write-data gates stay on the free
        branch: hung under the core gate they made the core branch 0.5 ns
        deeper, and per-unit core gates added 4 mW of tree (run r38).
-     - Runs r38 and r40; sign-off's ``slack``
+     - Runs r38 and r43; sign-off's ``slack``
    * - P5
      - Spare flip-flops in the partitions could break a chain or be taken by
        the stitcher, and the plan's chain figures were stale.
@@ -860,7 +865,7 @@ Santiam-WCE release 1.0, Open items.
      - The islands are placed after the chains are stitched and join no
        chain; the floorplan check leaves spare flip-flops out of its chain
        count. The chain lengths are given from the new layout.
-     - ``make scan-shift-pg``, ``make check-floorplan-pg``, run r40
+     - ``make scan-shift-pg``, ``make check-floorplan-pg``, run r43
    * - P6
      - No check compared the gated design with release 1.2.1, or showed
        that the gate ever closes, closes in the middle of a run, or is

@@ -44,7 +44,7 @@ File                          Content                                     Target
 
 ``LEVEL`` is ``wce_pgroup`` or ``wce_top`` and ``CORNER`` is ``slow``,
 ``typ`` or ``fast``. The top's final stage is set once, in the make variable
-``TOP_FINAL`` (``8_metal``, the metal-only ECO of release 1.2). The views, the netlists with supply
+``TOP_FINAL`` (``6_final``). The views, the netlists with supply
 pins, the GDS, the flat parasitics, flat timing, clock skew, the view check,
 the picture of the routed top, the verification targets with
 ``VERIF_STAGE=final`` and the sign-off run (``-D top_final``) read the top from
@@ -166,17 +166,17 @@ Window                Workload run   Block       Partition   Drop,       Run
                       (ns)                                   partition,
                                                              top
 ====================  =============  ==========  ==========  ==========  =====
-sustained             331,475 to     287.6 mW    69.0 mW     1.36%,      r37
-                      353,975                                0.60%
-table load            0 to 328,184   111.9 mW    26.1 mW     not judged  r37
-whole run             0 to 567,349   117.7 mW    27.5 mW     not judged  r37
+sustained             331,475 to     250.4 mW    59.6 mW     1.25%,      r43
+                      353,975                                0.52%
+table load            0 to 328,184   32.3 mW     6.1 mW      not judged  r43
+whole run             0 to 567,349   43.5 mW     8.8 mW      not judged  r43
 ====================  =============  ==========  ==========  ==========  =====
 
-The whole-run figure is the one that releases 1.0 to 1.2 stated as the
-block's power; it is an average over a run that is mostly the table load,
-and the chip's supply and thermal budget take the sustained figure.
-``shift_power.txt`` estimates scan shift at 25 MHz (81.7 mW for the block)
-and states the toggle rate and the other assumptions it rests on.
+The chip's supply and thermal budget take the sustained figure; the
+table-load figure is the block with the engine stopped, each partition's
+core clock off. ``shift_power.txt`` estimates scan shift at 25 MHz
+(80.2 mW for the block) and states the toggle rate and the other
+assumptions it rests on.
 
 Manifest
 --------

@@ -750,10 +750,13 @@ buffers. Its leaf buffers stood a median 270 um from the eight registers
 that each drives, because legalizing kept them out of the pin guides, so
 each leaf carried a long wire of its own in every cycle. After the tree is
 built, each leaf buffer of a register cluster now joins its registers'
-guide and moves to their middle, before the RAM leaves and the forwarded
-clock taps are added. The tree builder keeps its own choice of cells, and no
-buffer is resized after balancing. The gated branches take an 8-drive root
-buffer in place of the 16-drive one of the main tree.
+guide, moves to their middle and takes the 4-drive cell, which its short
+net needs, all in one step on every register leaf. The RAM leaves and the
+forwarded clock taps are added after it: each tap copies its leaf's cell,
+the RAM leaves keep the 8-drive cell and are hung where the registers'
+mean arrival is, and the partition's latency is measured again on the
+routed layout for the top. The gated branches take an 8-drive root buffer
+in place of the 16-drive one of the main tree.
 
 Each partition spent 4.17 mW in timing repair buffers, most of them on the
 table read-data and address paths between the RAM column and the pins. The

@@ -56,6 +56,14 @@ r35   top spare access, 1.1      analysis     n/a        n/a       n/a        n/
 r36   power windows, 1.2         analysis     n/a        n/a       n/a        n/a       n/a    n/a
 r37   partition, release 1.2.1   sign-off     +0.431     0         +0.048     0         0      51.8%
 r37   top, release 1.2.1         sign-off     +0.444     0         +0.093     1215      0      n/a
+r38   partition, power choice    GDS          +0.792     0         +0.074     0         0      52.9%
+r39   release 1.2.1 rebuilt      rebuild      n/a        n/a       n/a        n/a       n/a    n/a
+r40   partition, first 2.0 run   sign-off     +0.671     0         +0.086     0         0      52.9%
+r40   top, first 2.0 run         sign-off     +1.115     0         +0.082     1468      0      n/a
+r41   partition, second 2.0 run  sign-off     n/a        n/a       n/a        n/a       n/a    n/a
+r42   top, third 2.0 run         layout       n/a        n/a       n/a        n/a       n/a    n/a
+r43   partition, release 2.0     sign-off     +0.945     0         +0.052     0         0      53.1%
+r43   top, release 2.0           sign-off     +0.495     0         +0.090     1646      0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -89,7 +97,18 @@ which failed on slew at five pins. r34 has no record of its own, and r33's
 record describes both. r35 and r36 measure run r32's layouts and change no
 layout; r36's power figures are in its record. r37 signs off the same
 layouts as r32, and its figures are equal to r32's but for power and the
-drop, now judged at full throughput.
+drop, now judged at full throughput. r38's row is the flow's own figures of
+the partition layout that the release flow builds (its layout F), and its
+utilization the routed one; its record gives the layouts before it. r39
+rebuilds release 1.2.1 from its commit and changes no layout. r40, r41
+and r42 were the first runs of ``make signoff`` for release 2.0, each
+stopped by a fault that the next commit mended: r40 passed sign-off at both
+levels, but its skew check found ``clk_fast`` at 0.829 ns over the block;
+r41's partition failed sign-off's ``port_buffers`` at ``scan_en``; r42
+was stopped when the same layouts in the build area showed a top clock
+leaf left without a load. r43 is the release run, and its record describes
+all four. r40's and r43's overflow is that of a new global route of every
+net of the top, as for r25.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

@@ -84,4 +84,4 @@ partition hold slack (flow)                  +0.074 ns    +0.048 ns
 ===========================================  ===========  =============
 
 The slack figures are the flow's own at the routing stage. Release 2.0's
-sign-off figures are those of run r40.
+sign-off figures are those of run r43.

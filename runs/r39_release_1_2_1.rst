@@ -25,4 +25,4 @@ not build, so the target builds it too. Both were faults of the new target,
 not of the release. The rebuilt top of release 1.2.1 is the start of
 sign-off's ``frozen`` check at release 2.0's top, which holds the outline,
 the ports, their pins and their order to it. ``make signoff`` of release
-2.0 runs the target first (run r40).
+2.0 runs the target first (run r43).
