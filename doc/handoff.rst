@@ -235,33 +235,26 @@ setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (
 ``presetn`` in ``func``) is listed and not compared. An arc that only one
 side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts of run r32 (release 1.2), ``make check-views`` gave these
-figures, and the same again on the same layouts at release 1.2.1 (run
-r37), the difference being Liberty less flat. Of the 42 ports sampled in
-each mode, 33 were compared in ``func``, with ``rst_n`` and ``presetn``
-listed as bounded, and 36 in ``shift``. ``clk_fast``, ``pclk``,
+On the layouts of run r43 (release 2.0), ``make check-views`` gave these
+figures at the release commit d52eeec. ``clk_fast``, ``pclk``,
 ``scan_clk``, ``scan_mode``, ``apb_penable`` and ``apb_paddr[0]`` have no
 figure on either side in either mode, nor has ``scan_en`` in ``func``.
 
 =====  ======  ===================  ======================================  =======
 Mode   Corner  Largest difference   Port and figure                         Verdict
 =====  ======  ===================  ======================================  =======
-func   slow    +0.095 ns            ``apb_pwrite``, setup                   PASS
-func   typ     +0.052 ns            ``apb_pwrite``, setup                   PASS
-func   fast    +0.028 ns            ``apb_pwrite``, setup                   PASS
-shift  slow    +0.086 ns            ``apb_pwrite``, setup                   PASS
-shift  typ     +0.044 ns            ``apb_pwrite``, setup                   PASS
-shift  fast    +0.023 ns            ``apb_pwrite``, setup                   PASS
+func   slow    +0.040 ns            ``apb_paddr[15]``, hold                 PASS
+func   typ     +0.025 ns            ``apb_paddr[15]``, hold                 PASS
+func   fast    +0.016 ns            ``apb_paddr[15]``, hold                 PASS
+shift  slow    +0.046 ns            ``apb_paddr[15]``, hold                 PASS
+shift  typ     +0.030 ns            ``apb_paddr[15]``, hold                 PASS
+shift  fast    +0.018 ns            ``apb_paddr[15]``, hold                 PASS
 =====  ======  ===================  ======================================  =======
 
-The largest differences grew from 0.053 ns at release 1.0 to 0.092 ns in
-the first build of 1.1 (run r19) and 0.100 ns in run r21, at
-``apb_paddr[15]``, on the APB inputs whose decode the ECO of release 1.1
-changed. Release 1.2's metal-only ECO moved the reads of those inputs: in
-run r32 ``apb_paddr[15]`` differs by 0.069 ns and the largest difference,
-0.095 ns at ``apb_pwrite``, lies below the 0.1 ns tolerance, with the
-Liberty view on the pessimistic side. ``make check-views-selftest``
-rejected its four cases in the same run.
+Release 1.2.1's largest difference was 0.095 ns at ``apb_pwrite``, on the
+APB inputs whose decode the ECOs of releases 1.1 and 1.2 had moved; the new
+layout of the top reads them through its own placement. ``make
+check-views-selftest`` rejected its four cases in run r43.
 
 ``make check-views-selftest`` shows that the check rejects bad views. Each
 case in ``tests/cases/views_bad`` must make the check exit with 1 and print

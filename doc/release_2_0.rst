@@ -17,7 +17,7 @@ Release 2.0 is signed off. ``make signoff`` from a clean checkout of
 commit 404aa96 rebuilt release 1.2.1 from its commit and showed its
 layouts equal to release 1.2's checksums, laid out both levels of release
 2.0 and gave SIGNOFF PASS for both, and every project script passed (run
-r43).
+r43). Release 2.0 is commit d52eeec.
 
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
@@ -26,6 +26,13 @@ Level                      Sign-off verdict                       Run
 ``wce_top``                SIGNOFF PASS, 31 checks passed         r43
 project scripts            every script passes                    r43
 =========================  =====================================  ===============================
+
+``signoff run --release``, which allows no open sign-off item and holds the
+figures to those recorded, then gave SIGNOFF PASS for both levels on the
+same layouts at commit d52eeec: the partition with 30 checks passed, the
+top with 32, in 12 minutes side by side. ``make handoff`` at that commit
+wrote the hand-off manifest of 34 files with the tree clean, and ``make
+check-views`` passed on them (largest difference 0.046 ns, tolerance 0.1).
 
 Power
 -----
