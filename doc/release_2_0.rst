@@ -151,7 +151,8 @@ IR drop in scan shift                              not run; the shift estimate, 
 
 The items of release 1.2.1 that only a new layout could close are closed:
 the partitions' spares, the used-up islands, the Metal2 shut-in of spare
-outputs, the spare budget, the chain lengths, the unloaded cells and the
-``pclk`` leaves. Control mutant 96's proof, which ended at its time limit
+outputs, the spare budget, the unloaded cells and the ``pclk`` leaves. The
+top's chains are balanced again but stay above the plan's 702 (Open items
+above). Control mutant 96's proof, which ended at its time limit
 in run r27, and the items carried from release 1.1 stand as stated in
 Santiam-WCE release 1.2.1, Open items.
