@@ -246,12 +246,23 @@ module wce_tb;
   longint preset_fall_p = 0;
   int preset_low_edges = 0;
 
+  real rst_fall_time = 0.0;
+
   always @(rst_n) begin
     if (rst_n) rst_rise_p = pcyc;
-    else rst_fall_p = pcyc;
+    else begin
+      rst_fall_p = pcyc;
+      rst_fall_time = $realtime;
+    end
   end
 
   longint preset_rise_p = -1000;
+
+  // seq_clk rising edges, recorded while a test watches them
+  bit watch_seq_clk = 0;
+  real seq_clk_rises [$];
+
+  always @(posedge seq_clk) if (watch_seq_clk) seq_clk_rises.push_back($realtime);
 
   always @(presetn) begin
     if (!presetn) preset_fall_p = pcyc;
@@ -2020,6 +2031,134 @@ module wce_tb;
     pulse_rst(20);
     wait_pclk(8);
     check_results("second reset", 0, 1);
+  endtask
+
+  // An engine read cut by rst_n, the fall swept over its wait states and its
+  // reply. A read that ends without apb_pslverr must end by the third pclk edge
+  // after the fall and return the value from before the reset. A refused table
+  // read leaves TBL_DATA0 and TBL_DATA1 as they were.
+  localparam int CUT_READ_REPLY_EDGES = 3;
+  localparam int CUT_READ_DELAY = 7;
+  localparam bit [31:0] CUT_READ_LOW = 32'hA5A5_1234;
+
+  task automatic reset_cut_read(bit of_table, bit [11:0] address, bit [ENTRY_BITS-1:0] entry, int offset, int lead,
+                                ref int served_after, ref int refused);
+    apb_result_t r;
+    bit [31:0] d0;
+    bit [31:0] d1;
+    bit [ENTRY_BITS-1:0] data;
+    string what;
+    real setup_time;
+
+    if (of_table) set_table_registers(address, 0);
+    else set_delay(CUT_READ_DELAY);
+    wait_pclk(lead);
+    fork
+      if (of_table) apb_access(1, A_TBL_CMD, 2, r);
+      else apb_access(0, A_CMP_DELAY, 0, r);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        setup_time = $realtime;
+        repeat (offset) @(posedge clk_fast);
+        pulse_rst(20);
+      end
+    join
+    what = $sformatf("%s cut by rst_n %0.1f ns after its setup edge", of_table ? "table read" : "CMP_DELAY read",
+                     rst_fall_time - setup_time);
+    if (of_table) begin
+      reg_read(A_TBL_DATA0, d0);
+      reg_read(A_TBL_DATA1, d1);
+      data = {d1[ENTRY_BITS-33:0], d0};
+      shadow_data0 = d0;
+      shadow_data1 = d1;
+    end
+    if (!r.err) begin
+      if (r.done_p > rst_fall_p + CUT_READ_REPLY_EDGES)
+        error($sformatf("%s: ended without apb_pslverr at pclk edge %0d after the fall", what, r.done_p - rst_fall_p));
+      if (of_table && data != entry)
+        error($sformatf("%s: ended without apb_pslverr, TBL_DATA holds 0x%015h, expected the entry 0x%015h", what, data,
+                        entry));
+      if (!of_table && r.data != CUT_READ_DELAY)
+        error($sformatf("%s: ended without apb_pslverr and read %0d, expected %0d", what, r.data, CUT_READ_DELAY));
+      if (r.done_p > rst_fall_p) served_after++;
+    end else begin
+      refused++;
+      if (r.data != 0) error($sformatf("%s: apb_pslverr with read data 0x%08h", what, r.data));
+      if (of_table && data != 0) error($sformatf("%s: apb_pslverr, TBL_DATA changed to 0x%015h", what, data));
+    end
+    wait_pclk(10);
+  endtask
+
+  task automatic test_engine_reset_reply();
+    bit [11:0] address = table_address(21, 2, 5);
+    bit [ENTRY_BITS-1:0] entry = random_entry(PROFILE_MIXED);
+    bit done;
+    int served_after [2] = '{0, 0};
+    int refused [2] = '{0, 0};
+    entry[31:0] = CUT_READ_LOW;
+    table_write(address, entry, done);
+    if (!done) error("engine_reset_reply: of_table write refused while stopped");
+
+    // each offset from the three phases of pclk against clk_fast
+    for (int of_table = 0; of_table < 2; of_table++)
+      for (int lead = 0; lead < 3; lead++)
+        for (int offset = 0; offset < 24; offset++)
+          reset_cut_read(of_table, address, entry, offset, lead, served_after[of_table], refused[of_table]);
+    for (int of_table = 0; of_table < 2; of_table++) begin
+      note($sformatf("engine_reset_reply: %s reads cut by rst_n: %0d served after the fall, %0d refused",
+                     of_table ? "table" : "CMP_DELAY", served_after[of_table], refused[of_table]));
+      if (served_after[of_table] == 0 || refused[of_table] == 0)
+        error($sformatf("engine_reset_reply: the sweep of %s reads missed an outcome", of_table ? "table" : "CMP_DELAY"));
+    end
+    check_results("reads cut by rst_n", 0, 1);
+  endtask
+
+  // rst_n aimed at each clk_fast edge of a clk_vec period, with the engine
+  // stopped and with a run armed. seq_clk must not rise from the edge where
+  // the engine enters reset until the first edge after it leaves reset.
+  task automatic test_engine_reset_clocks();
+    bit done;
+    int checked = 0;
+    for (int armed = 0; armed < 2; armed++)
+      for (int phase = 0; phase < 4; phase++) begin
+        real fall_edge;
+        real rise_edge;
+        real entry_edge;
+        real restart_edge;
+        int restarts = 0;
+        if (armed) begin
+          arm(done);
+          if (!done) error("engine_reset_clocks: arm refused while stopped");
+          wait_cycles(8);
+        end
+        seq_clk_rises.delete();
+        watch_seq_clk = 1;
+        @(posedge seq_clk);
+        repeat (phase) @(posedge clk_fast);
+        fall_edge = $realtime + period_ns;
+        rise_edge = fall_edge + 20.0 * period_ns;
+        pulse_rst(20);
+        entry_edge = fall_edge + 2.0 * period_ns;
+        restart_edge = rise_edge + 3.0 * period_ns;
+        wait_cycles(8);
+        watch_seq_clk = 0;
+        foreach (seq_clk_rises[k]) begin
+          real t = seq_clk_rises[k];
+          if (t > entry_edge - period_ns / 2.0 && t < restart_edge - period_ns / 2.0)
+            error($sformatf("engine_reset_clocks: seq_clk rose at %0.1f ns, %0.1f clk_fast cycles after the edge where the engine entered reset (phase %0d, armed %0d)",
+                            t, (t - entry_edge) / period_ns, phase, armed));
+          if (t > restart_edge - period_ns / 2.0 && t < restart_edge + period_ns / 2.0) restarts++;
+        end
+        if (restarts != 1)
+          error($sformatf("engine_reset_clocks: seq_clk did not rise at the first edge after the reset (phase %0d, armed %0d)",
+                          phase, armed));
+        if (seq_ready) error($sformatf("engine_reset_clocks: seq_ready high after rst_n (phase %0d, armed %0d)", phase, armed));
+        checked++;
+        wait_pclk(10);
+      end
+    note($sformatf("engine_reset_clocks: %0d resets aimed at the divider phases", checked));
+    check_results("resets aimed at the divider phases", 0, 1);
   endtask
 
   // transfers cut by presetn
@@ -4142,6 +4281,8 @@ module wce_tb;
     case (test_name)
       "workload": bench.test_workload();
       "engine_reset": bench.test_engine_reset();
+      "engine_reset_reply": bench.test_engine_reset_reply();
+      "engine_reset_clocks": bench.test_engine_reset_clocks();
       "apb_reset": begin
         bench.test_apb_reset();
         bench.test_presetn_setup();
