@@ -16,10 +16,17 @@ foreach k {0 1 2 3} {
         -divide_by 1 [get_ports "pe_clk\[$k\]"]
 }
 
-set_clock_uncertainty -setup 0.225 [get_clocks {clk_fast pe_clk*}]
+# the engine reset synchronizer's first two stages run on a buffer at the clk_fast
+# root, ahead of the balanced trees, so that their falling-edge stage reaches the
+# dividers' clear in half a cycle. They are a clock of their own, so that clk_fast's
+# mean arrival, from which the port budgets count, stays that of the balanced registers
+create_generated_clock -name clk_reset -source [get_ports clk_fast] -divide_by 1 \
+    [get_pins u_rstgen.u_eng_sync.u_clock.u_buf/X]
+
+set_clock_uncertainty -setup 0.225 [get_clocks {clk_fast clk_reset pe_clk*}]
 set_clock_uncertainty -setup 0.45 [get_clocks {clk_half seq_clk}]
 set_clock_uncertainty -setup 0.9 [get_clocks clk_vec]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_vec seq_clk pe_clk*}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_reset clk_half clk_vec seq_clk pe_clk*}]
 
 # pclk
 create_clock -name pclk -period 20.0 [get_ports pclk]
@@ -118,11 +125,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # pclk crossings
 # pclk is asynchronous to the clk_fast family. Every crossing is a
-# synchronizer, data held under a synchronized handshake, or the Gray-coded
-# log count. Each is bounded to 7.5 ns, the shortest period on either side,
+# synchronizer, data held under a synchronized handshake (the reply also
+# through the engine reset), or the Gray-coded log count. Each is bounded to 7.5 ns, the shortest period on either side,
 # so that held data settles before the strobe that uses it and the Gray bits
 # arrive within one period of each other. Hold is not checked across
-set family [get_clocks {clk_fast clk_half clk_vec}]
+set family [get_clocks {clk_fast clk_reset clk_half clk_vec}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to $family
 set_max_delay 7.5 -ignore_clock_latency -from $family -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to $family

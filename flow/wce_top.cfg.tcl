@@ -65,6 +65,10 @@ set chain_count 4
 set chain_ports {scan_in[%d] scan_out[%d]}
 set chain_first_index 16
 set sync_first_stage {*sync*.stage1*}
+# the engine reset synchronizer's two root stages stay plain flops: the second takes the
+# falling edge, and in a chain the first would have to shift into it or through a
+# lockup latch, which a synchronizer's first stage must not feed
+set scan_excluded {u_rstgen.u_eng_sync.stage1* u_rstgen.u_eng_sync.stage2*}
 set chain_last {u_clkgen.half_q* u_clkgen.vec_q*}
 # the dividers at the root count in clk_fast's mean arrival and pull it about 1 ns ahead
 # of the balanced tap, so the tap's registers shift inside the last chain, clear of the
@@ -132,8 +136,10 @@ set clock_buffer_step 400.0
 set clock_tree_height 15.0
 set clock_row_step 3.78
 set partition_clock_pin clk
-# what stays on the root: the divider registers
-set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q*}
+# what stays on the root: the divider registers, and the clock buffer of the engine
+# reset synchronizer's first two stages, whose falling-edge second stage must reach the
+# dividers' clear in half a cycle. Behind the balanced tap, 3.3 ns later, it would not
+set clock_root_loads {u_clkgen.half_q* u_clkgen.vec_q* u_rstgen.u_eng_sync.u_clock.u_buf}
 set divided_clocks {
     clk_half u_clkgen.u_half_mux.u_cell/X
     clk_vec u_clkgen.u_vec_mux.u_cell/X

@@ -548,11 +548,12 @@ module wce_apb #(
         .gclk    (table_wdata_clock)
     );
 
-    always @(posedge reply_clock or negedge rst_eng_n) begin
-        if (!rst_eng_n)
-            reply_data <= {ENTRY{1'b0}};
-        else
-            reply_data <= reply_next;
+    // The reply is kept through the engine reset. The APB side takes it
+    // until the pclk copy of the reset acts, two pclk edges after rst_n falls
+    // and so later than the engine reset, and a clear in between would end
+    // the access without apb_pslverr and with zeros.
+    always @(posedge reply_clock) begin
+        reply_data <= reply_next;
     end
 
     always @(posedge table_wdata_clock or negedge rst_eng_n) begin
@@ -562,12 +563,30 @@ module wce_apb #(
             tbl_wdata <= request_data;
     end
 
+    // refusal of a request, kept through the engine reset with the reply data
+    reg         request_refused;
+
+    always @(*) begin
+        case (request_kind)
+            KIND_CTRL:        request_refused = ~ctrl_ok;
+            KIND_DELAY_WRITE: request_refused = ~delay_ok;
+            KIND_LIMIT_WRITE: request_refused = ~limit_ok;
+            KIND_TABLE_WRITE,
+            KIND_TABLE_READ:  request_refused = ~table_ok;
+            default:          request_refused = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk_half) begin
+        if (new_request)
+            reply_error <= request_refused;
+    end
+
     always @(posedge clk_half or negedge rst_eng_n) begin
         if (!rst_eng_n) begin
             engine_state <= ENG_IDLE;
             wait_count <= 2'd0;
             ack_toggle <= 1'b0;
-            reply_error <= 1'b0;
             arm_req <= 1'b0;
             stop_req <= 1'b0;
             clear_pulse <= 1'b0;
@@ -590,7 +609,6 @@ module wce_apb #(
             case (engine_state)
                 ENG_IDLE:
                     if (new_request) begin
-                        reply_error <= 1'b0;
                         engine_state <= ENG_DONE;
                         case (request_kind)
                             KIND_CTRL:
@@ -605,19 +623,13 @@ module wce_apb #(
                                         wait_count <= 2'd2;
                                         engine_state <= ENG_WAIT;
                                     end
-                                end else begin
-                                    reply_error <= 1'b1;
                                 end
                             KIND_DELAY_WRITE:
                                 if (delay_ok)
                                     cmp_delay <= request_data[3:0];
-                                else
-                                    reply_error <= 1'b1;
                             KIND_LIMIT_WRITE:
                                 if (limit_ok)
                                     fail_limit <= request_data[15:0];
-                                else
-                                    reply_error <= 1'b1;
                             KIND_COUNTER: begin
                                 cnt_sel <= request_addr[5:0];
                                 wait_count <= 2'd2;
@@ -631,8 +643,6 @@ module wce_apb #(
                                     table_part <= request_addr[11:10];
                                     tbl_req[request_addr[11:10]] <= 1'b1;
                                     engine_state <= ENG_ACK;
-                                end else begin
-                                    reply_error <= 1'b1;
                                 end
                             default: ;
                         endcase

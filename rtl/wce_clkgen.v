@@ -6,6 +6,7 @@ module wce_clkgen (
     /* verilator lint_off SYNCASYNCNET */
     input            rst_eng_n,
     /* verilator lint_on SYNCASYNCNET */
+    input            rst_eng_due_n,
     output           clk_root,
     output           clk_half,
     output           clk_vec,
@@ -33,11 +34,14 @@ module wce_clkgen (
     // dividers
     // The clear is synchronous, because an asynchronous one would lag the
     // synchronizer by the reset net delay and could cut a runt pulse from a
-    // divided clock that had just risen. It also waits for the phase counter's
-    // reset value, which hardware always has by then. A two-state simulation
-    // that starts from zeros still gets one divided clock edge in reset, which
-    // the registers on those clocks need to take their reset.
-    wire divider_clear = !rst_eng_n && (vec_phase == 2'd3);
+    // divided clock that had just risen. It starts at the edge where the engine
+    // enters reset, from the reset that is due there, so that neither divided
+    // clock rises at that edge. It lasts while the engine is in reset and the
+    // phase counter holds its reset value, which hardware always has by then,
+    // so the first edge after the reset is a rising edge of both. A two-state
+    // simulation that starts from zeros still gets divided clock edges in
+    // reset, which the registers on those clocks need to take their reset.
+    wire divider_clear = rst_eng_n ? !rst_eng_due_n : (vec_phase == 2'd3);
 
     always @(posedge clk_root) begin
         if (divider_clear) begin

@@ -42,6 +42,7 @@ module wce_top (
     wire         pclk_root;
     wire [1:0]   vec_phase;
     wire         rst_eng_n;
+    wire         rst_eng_due_n;
     wire         rst_apb_n;
     wire         rst_eng_pclk_n;
 
@@ -109,6 +110,7 @@ module wce_top (
         .scan_clk(scan_clk),
         .scan_mode(scan_mode),
         .rst_eng_n(rst_eng_n),
+        .rst_eng_due_n(rst_eng_due_n),
         .clk_root(clk_root),
         .clk_half(clk_half),
         .clk_vec(clk_vec),
@@ -123,6 +125,7 @@ module wce_top (
         .rst_n(rst_n),
         .presetn(presetn),
         .rst_eng_n(rst_eng_n),
+        .rst_eng_due_n(rst_eng_due_n),
         .rst_apb_n(rst_apb_n),
         .rst_eng_pclk_n(rst_eng_pclk_n)
     );

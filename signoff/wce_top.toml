@@ -92,6 +92,13 @@ modes = ["func"]
 period_ns = 7.5
 uncertainty_ns = [0.05, 0.225]
 
+# the engine reset synchronizer's root stages, on a buffer of the clk_fast root
+[[timing.clock]]
+name = "clk_reset"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
 # clocks that the other mode uses, defined for their ports and deselected
 [[timing.clock]]
 name = "scan_clk"
@@ -124,7 +131,7 @@ scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_rstgen.u_eng_sync.*stage1"]
 modes = ["func"]
-reason = "engine reset, asserted and released through two clk_fast stages"
+reason = "engine reset, asserted and released through two clk_fast stages, the second on the falling edge, which also stops the dividers at the edge where a third stage puts the engine into reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -165,7 +172,7 @@ reason = "acknowledge toggle of the engine handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.reply_data", "u_apb.reply_error"]
-reason = "reply held from before the acknowledge toggles until the next request"
+reason = "reply held from before the acknowledge toggles until the engine takes the next request, and kept through the engine reset, which ends the APB side's taking of it only two pclk edges after rst_n falls"
 
 [[crossing]]
 scheme = "synchroniser"
