@@ -176,7 +176,7 @@ doc/layout.png: build/wce_top/$(TOP_FINAL).def flow/image.tcl
 # fails if any of them failed
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes both levels' figures to runs/signoff.csv
-signoff: all build/release-1.2.1/check.txt
+signoff: all build/release-2.0/built.txt
 	@failed=""; mkdir -p build; \
 	$(MAKE) congestion-maps > build/congestion-maps.log 2>&1 & congestion=$$!; \
 	$(MAKE) power-windows > build/power-windows.log 2>&1 & windows=$$!; \
@@ -191,6 +191,7 @@ signoff: all build/release-1.2.1/check.txt
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) clock-skew clock-reach clock-reach-selftest || failed="$$failed clocks"; \
 	$(MAKE) check-floorplan-pg check-floorplan-top || failed="$$failed floorplan"; \
+	$(MAKE) pg-unchanged pg-unchanged-selftest || failed="$$failed layouts"; \
 	$(MAKE) check-views check-views-selftest || failed="$$failed views"; \
 	$(MAKE) spare-access-levels spare-access-selftest spare-budget spare-budget-selftest \
 	  unloaded-cells unloaded-cells-selftest || failed="$$failed spares"; \

@@ -109,11 +109,11 @@ power-split-window:
 	@$(call power_split_window,$(POWER_LEVEL),$(POWER_WINDOW)) \
 	  || { echo "power-breakdown: FAIL ($(POWER_LEVEL), $(POWER_WINDOW) window)"; exit 1; }
 
-# both levels' breakdown against release 1.2.1's, read as the tables lie; the table
+# both levels' breakdown against release 2.0's, read as the tables lie; the table
 # RAMs' sustained figure is set against one read a cycle at the typical corner.
 # POWER_AFTER_LABEL names the run that made the new tables
-POWER_BEFORE := runs/r37_power
-POWER_BEFORE_LABEL := release 1.2.1, run r37
+POWER_BEFORE := runs/r43_power
+POWER_BEFORE_LABEL := release 2.0, run r43
 POWER_AFTER ?= $(POWER)
 POWER_AFTER_LABEL ?= this build
 # a read of the table RAM in the kit's typical Liberty (A_MEN and A_REN high, A_WEN low)
@@ -129,7 +129,7 @@ power-compare:
 	@mkdir -p $(POWER)
 	@$(call power_compare,$(POWER_AFTER),$(POWER)/compare.rst)
 
-# release 1.2.1's partition table with a row out of its columns
+# release 2.0's partition table with a row out of its columns
 POWER_COMPARE_CASE := tests/cases/power_compare_damaged
 ci: power-compare-selftest
 power-compare-selftest:

@@ -25,6 +25,45 @@ $(REL121)/check.txt: $(REL121)/src/Makefile
 	  [ $$(wc -l < $@.new) -eq 4 ] || { cat $@.new; echo "release-1.2.1: FAIL (a checksum comparison is missing)"; exit 1; }
 	@mv $@.new $@ && cat $@ && echo "release-1.2.1: PASS"
 
+# release 2.0 rebuilt from its own commit: the partition that later releases keep,
+# and the top that their [frozen] check starts from
+RELEASE_2_0 := d52eeec0ba248e366fbe91af21987d6e536bb162
+REL20 := build/release-2.0
+REL20_THREADS := 8
+
+.PHONY: release-2.0
+release-2.0: $(REL20)/built.txt
+
+$(REL20)/src/Makefile:
+	@git cat-file -e $(RELEASE_2_0)^{commit} 2>/dev/null || { echo "release-2.0: FAIL (commit $(RELEASE_2_0)" \
+	  "is not in this clone's history)"; exit 1; }
+	rm -rf $(REL20)/src && mkdir -p $(REL20)/src $(REL20)/build
+	git archive $(RELEASE_2_0) | tar -x -C $(REL20)/src
+	ln -sfn ../build $(REL20)/src/build
+
+$(REL20)/built.txt: $(REL20)/src/Makefile
+	$(MAKE) -C $(REL20)/src pg-gds pg-views top-gds THREADS=$(REL20_THREADS) CPUS=$(CPUS) > $(REL20)/build.log 2>&1 \
+	  || { tail -20 $(REL20)/build.log; echo "release-2.0: FAIL (the release commit did not build, $(REL20)/build.log)"; exit 1; }
+	@git rev-parse $(RELEASE_2_0) > $@
+
+# the partition of a later release is built by the same flow and must equal release
+# 2.0's: DEF, database, netlist, GDS (time stamps aside), abstract and timing views
+PG_SAME := 6_final.def 6_final.odb 6_final.v 6_final.gds wce_pgroup.lef wce_pgroup_slow.lib wce_pgroup_typ.lib \
+  wce_pgroup_fast.lib
+.PHONY: pg-unchanged pg-unchanged-selftest
+pg-unchanged: $(REL20)/built.txt build/wce_pgroup/6_final.gds $(PG_VIEWS)
+	@python3 scripts/same_layout.py --reference $(REL20)/build/wce_pgroup --candidate build/wce_pgroup $(PG_SAME)
+
+# the check must reject a GDS with one coordinate moved
+LAYOUT_CASE := tests/cases/layout_changed
+pg-unchanged-selftest: build/wce_pgroup/6_final.gds
+	@rm -rf build/ci/layout_changed && mkdir -p build/ci/layout_changed
+	@cp build/wce_pgroup/6_final.def build/ci/layout_changed/
+	@python3 $(LAYOUT_CASE)/shift_xy.py build/wce_pgroup/6_final.gds build/ci/layout_changed/6_final.gds \
+	  || { echo "$@: FAIL (no case GDS)"; exit 1; }
+	@$(call rejects,$@,python3 scripts/same_layout.py --reference build/wce_pgroup --candidate build/ci/layout_changed \
+	  6_final.gds 6_final.def > build/ci/layout_changed/report.txt,build/ci/layout_changed/report.txt,$(LAYOUT_CASE)/expected.txt)
+
 # markers of the top's DRC by rule, inside the kit's RAM layouts or not, from a run
 # whose folder DRC_DIR names; its bad case has one marker outside the RAMs
 DRC_DIR ?= build/signoff/wce_top/drc
