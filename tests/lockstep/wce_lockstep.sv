@@ -29,7 +29,8 @@ module wce_lockstep (
   input  [383:0] pe_drv_vern,
   input  [63:0]  pe_stb_fire,
   input  [383:0] pe_stb_vern,
-  input  [3:0]   pe_clk
+  input  [3:0]   pe_clk,
+  input          rst_eng_n
 );
 
   localparam int PORTS = 12;
@@ -53,6 +54,7 @@ module wce_lockstep (
 
   longint comparisons [PORTS];
   longint differences [PORTS];
+  longint held_low = 0;
 
   // release 1.2.1 on the same inputs
   r121_wce_top u_release (
@@ -91,6 +93,11 @@ module wce_lockstep (
     comparisons[port]++;
   endfunction
 
+  function automatic void agreed_seq_clk();
+    comparisons[0]++;
+    if (seq_clk !== release_seq_clk) held_low++;
+  endfunction
+
   function automatic void differed(int port, int width, logic [383:0] ours, logic [383:0] theirs);
     logic [383:0] bits = ours ^ theirs;
     int first = 0;
@@ -98,15 +105,18 @@ module wce_lockstep (
     differences[port]++;
     while (first < width && bits[first] === 1'b0) first++;
     if (differences.sum() <= REPORTED)
-      $error("lockstep: %s differs at %0.3f ns: 2.0 %0d'h%0h, 1.2.1 %0d'h%0h, first bit %0d", NAMES[port], $realtime,
+      $error("lockstep: %s differs at %0.3f ns: now %0d'h%0h, 1.2.1 %0d'h%0h, first bit %0d", NAMES[port], $realtime,
              width, ours, width, theirs, first);
   endfunction
 
   // Each port is compared when its value has settled in a time step. A deferred
   // assertion matures only on the last pass of its block in the step, so a value
   // seen in an earlier delta is never compared.
+  // seq_clk stays low while the engine is in reset, from the edge where it
+  // enters reset, at which 1.2.1 could still raise it once
   always @(seq_clk or release_seq_clk)
-    assert #0 (seq_clk === release_seq_clk) agreed(0); else differed(0, 1, seq_clk, release_seq_clk);
+    assert #0 (seq_clk === release_seq_clk || (seq_clk === 1'b0 && rst_eng_n !== 1'b1)) agreed_seq_clk();
+    else differed(0, 1, seq_clk, release_seq_clk);
   always @(seq_ready or release_seq_ready)
     assert #0 (seq_ready === release_seq_ready) agreed(1); else differed(1, 1, seq_ready, release_seq_ready);
   always @(apb_prdata or release_apb_prdata)
@@ -134,6 +144,7 @@ module wce_lockstep (
   final begin
     for (int port = 0; port < PORTS; port++)
       $display("lockstep port %s: %0d comparisons, %0d differences", NAMES[port], comparisons[port], differences[port]);
+    $display("lockstep: seq_clk held low in reset where 1.2.1 was not %0d times", held_low);
     if (differences.sum() == 0 && comparisons.sum() > 0)
       $display("lockstep: PASS (%0d comparisons, 0 differences)", comparisons.sum());
     else
