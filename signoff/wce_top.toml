@@ -125,6 +125,14 @@ uncertainty_ns = [0.05, 0.6]
 name = ["u_clkgen.half_q*", "u_clkgen.vec_q*"]
 reason = "divider registers at the clock root, ending their scan chain; the balanced trees start after them"
 
+# The engine reset synchronizer's first stage stands beside them on its own root
+# buffer, so that its falling-edge second stage reaches the dividers' clear in half
+# a cycle. In shift mode rst_n is timed against scan_clk, which makes it a port
+# register there.
+[[timing.offset]]
+name = ["u_rstgen.u_eng_sync.stage1*"]
+reason = "first stage of the engine reset synchronizer at the clock root beside the dividers, out of the scan chains; rst_n is asynchronous in functional use"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"
