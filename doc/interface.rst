@@ -5,8 +5,10 @@ Santiam-WCE turns test vectors from the pattern sequencer into timed drive
 and strobe events for 64 tester pins and judges the comparator bits that the
 pin electronics return. This page specifies what is seen at the block's
 ports and registers. The testbench and the reference model are written from
-it alone. This is revision 1.2, in which an engine access cut by
-``presetn`` is served once (see Revisions).
+it alone. This is revision 2.1, in which an engine access cut by
+``rst_n`` returns the reply from before the reset or ends with
+``apb_pslverr``, and the divided clocks stop at the edge where the engine
+enters reset (see Revisions).
 
 Cycles are ``clk_fast`` cycles (7.5 ns) unless a clock is named. ``TG`` is
 the number of timing generators per pin, 5 in this design. An entry is
@@ -30,9 +32,10 @@ scan_mode     in         1 selects ``scan_clk`` and bypasses the dividers
 ``clk_half`` and ``clk_vec`` divide ``clk_fast`` by 2 and by 4. Their rising
 edges coincide with rising edges of ``clk_fast``, and every rising edge of
 ``clk_vec`` is a rising edge of ``clk_half``. The dividers are held in reset
-with the engine, so both divided clocks are stopped low while the engine is
-in reset. The first ``clk_fast`` edge after the engine leaves reset is a
-rising edge of both divided clocks, so the three clocks leave reset together.
+with the engine, so neither divided clock rises from the edge where the
+engine enters reset until it leaves reset. The first ``clk_fast`` edge after
+the engine leaves reset is a rising edge of both divided clocks, so the
+three clocks leave reset together.
 
 The engine reset is taken from ``rst_n`` through a two-stage synchronizer on
 ``clk_fast``. Both its assertion and its release are synchronous, because
@@ -61,8 +64,8 @@ rst_n          Stops any run and closes the sequencer port. Clears the
                the compare delay (to 4), ``FAIL_LIMIT`` (to 0) and the
                engine side of the handshake. Drives the
                ``pe_*`` outputs to their reset values. The table contents
-               are kept. Engine-side APB accesses end with
-               ``apb_pslverr``.
+               are kept. Engine accesses under way end as stated
+               under APB port.
 presetn        Resets the APB slave and the registers ``TBL_ADDR``,
                ``TBL_DATA0`` and ``TBL_DATA1``. A running pattern, the
                engine's configuration, the counters and the log are
@@ -152,7 +155,11 @@ two runs.
 A stop command (``CTRL`` bit 2) is accepted while the engine is armed or
 running. It closes the sequencer port at once, as stated under Sequencer
 port. The engine enters draining at the first ``clk_vec`` edge after the
-stop edge and returns to stopped nine ``clk_vec`` edges later. A stop while
+stop edge and returns to stopped nine ``clk_vec`` edges later. The engine
+is still running at the stop edge itself, so a ``clk_vec`` stop edge takes
+a complete vector that waits there, or is an idle vector period if none
+waits, and a stop command accepted at the edge that takes the last vector
+ends without ``apb_pslverr``. A stop while
 the engine is stopped or draining ends with ``apb_pslverr`` and has no
 effect.
 
@@ -362,18 +369,21 @@ guarantees to follow, so ``apb_penable`` is not read.
 ``apb_paddr[1:0]`` are ignored. Registers on the APB side complete without wait states. Accesses
 that need the engine go through a request and acknowledge handshake and
 hold ``apb_pready`` low until the engine answers. A log read takes one wait
-state. An access to an unmapped address ends with ``apb_pslverr`` and has no
-effect.
+state. An access to an unmapped address, a write to a register marked R, and
+a ``TBL_CMD`` write of a value other than 1 or 2 end with ``apb_pslverr``
+without wait states and have no effect.
 
 While the APB side is in reset, ``apb_pready`` is low. A transfer begun then
 waits and ends after the reset (its engine access is issued as stated
 below).
 
-An engine access or a log read ends with ``apb_pslverr`` and has no effect
-from the second ``pclk`` edge after ``rst_n`` falls until two ``pclk`` edges
-after ``rst_n`` rises. From
-the sixth ``pclk`` edge after ``rst_n`` rises it is served. An access that
-starts in between may have either outcome.
+An engine access or a log read under way when ``rst_n`` falls is served if
+it ends by the third ``pclk`` edge after the fall, and an engine access then
+returns the reply that the engine gave before the reset. One that ends later,
+up to the second ``pclk`` edge after ``rst_n`` rises, ends with
+``apb_pslverr`` and has no effect, but a table write in it may have been
+done. From the sixth ``pclk`` edge after ``rst_n`` rises an access is served.
+An access that starts in between may have either outcome.
 
 After ``presetn`` alone, a handshake that was under way is finished by the
 engine. A new engine access waits for that.
@@ -423,7 +433,10 @@ When ``presetn`` falls in the ``pclk`` cycle that raises ``apb_psel``, the
 setup edge is the first to see it low, and the APB side enters reset one
 edge later, at the access edge. The transfer is decoded at the setup edge
 before the reset acts. An engine access is issued there, or at the access
-edge, if no earlier handshake is under way. With ``apb_psel`` held high
+edge, if no earlier handshake is under way. When the APB side enters reset
+at the setup edge itself, the transfer is still decoded there before the
+reset acts, and its engine access is issued there if no earlier handshake
+is under way. With ``apb_psel`` held high
 through the reset, the outcomes are those below. An engine access that
 still waits for an earlier handshake at the access edge ends instead with
 ``apb_pslverr`` and has no effect, as stated above.
@@ -456,7 +469,9 @@ read                        register reads
 Address     Name          Access  Function
 ==========  ============  ======  ===========================================
 0x0000      CTRL          W       bit 0 arm, bit 1 clear, bit 2 stop
-                                  (engine); reads 0
+                                  (engine); reads 0. Bits 31:3 are
+                                  ignored, and a write with none of
+                                  bits 2:0 set does nothing
 0x0004      STATUS        R       run state and flags, below
 0x0008      CMP_DELAY     RW      compare delay, 2 to 9 (engine)
 0x000C      VEC_COUNT     R       vectors taken in this run (engine)
@@ -476,16 +491,20 @@ Address     Name          Access  Function
                                   w and 63:32 for odd w
 ==========  ============  ======  ===========================================
 
+Bits that the map does not list read 0, and writes to them in ``TBL_ADDR``
+and ``TBL_DATA1`` are ignored.
+
 ``STATUS`` is read from synchronized copies without a handshake. A flag
-change is seen from the third ``pclk`` edge after the ``clk_half`` edge that
-follows it in the engine. The run state is carried in Gray code and the
-shown state follows the engine one step at a time, in the order stopped,
-armed, running, draining, one step per ``clk_half`` cycle. Each step is
-made at the ``clk_half`` edge after the engine's change, or after the step
-before it, so a state is seen one ``clk_half`` cycle later than a flag that
-changes with it, and a read can show a state that the engine passes through
-on its way (running between armed and draining), never another. The copies
-are cleared by ``rst_n``, not by ``presetn``.
+change is returned by a ``STATUS`` read whose setup edge is the third
+``pclk`` edge, or a later one, after the ``clk_half`` edge that follows the
+change in the engine (the fourth if the first ``pclk`` edge comes too close
+to that ``clk_half`` edge for the synchronizer). The run state is carried in
+Gray code, and the shown state follows the engine one step per ``clk_half``
+cycle, in the order stopped, armed, running, draining. A step of the shown
+run state is returned one ``clk_half`` cycle later than a flag, and a read
+can show a state that the engine passes through on its way (running between
+armed and draining), never another. The copies are cleared by ``rst_n``,
+not by ``presetn``.
 
 =====  ============================================================
 Bits   Content
@@ -522,9 +541,9 @@ Arm and clear in one write                       clear, then arm; both
                                                  idle
 Stop with arm or clear in one write              ``apb_pslverr``, no effect
 Stop while stopped or draining                   ``apb_pslverr``, no effect
-Engine access under way when ``rst_n`` falls     ``apb_pslverr``; a table
-                                                 write in it may or may not
-                                                 have been done
+Engine access under way when ``rst_n`` falls     see APB port; served with
+                                                 the reply from before the
+                                                 reset, or ``apb_pslverr``
 Second beat marked last with no first beat       discarded, framing flag;
                                                  ``seq_ready`` stays high
 ``CMP_DELAY`` write while not stopped            ``apb_pslverr``, unchanged
@@ -592,7 +611,8 @@ states. Engine accesses go through the handshake and are served with the
 same outcomes as in functional use, with a different number of wait
 states, and a table read returns the entry. A run is not specified in scan
 mode. After ``scan_mode`` returns to 0, both resets must be asserted before
-functional use.
+functional use. The tables are kept through scan mode while ``scan_en`` is
+low, and must be loaded again after scan shift.
 
 Partition ports
 ---------------
@@ -682,4 +702,10 @@ Revision  Change
 1.2       an engine access that ``presetn`` cuts is served once, and a
           transfer still selected when the reset ends takes its reply or
           ends with ``apb_pslverr``; erratum of 1.0 and 1.1
+2.1       an engine access that ``rst_n`` cuts ends with the reply from
+          before the reset or with ``apb_pslverr``, and neither divided
+          clock rises at the edge where the engine enters reset; erratum
+          of 1.0 to 2.0. The ``STATUS`` timing, the engine at its stop
+          edge, ``presetn`` at the setup edge, unlisted bits, accesses
+          refused at once and the tables across scan mode are stated.
 ========  ==================================================================
