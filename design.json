@@ -67,8 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=engine_reset",
-      "+test=engine_reset_reply",
-      "+test=engine_reset_clocks",
       "+test=apb_reset",
       "+test=table_access",
       "+test=underrun",

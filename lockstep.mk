@@ -17,9 +17,10 @@ lockstep-release:
 	@python3 scripts/lockstep_release.py --commit $(LOCKSTEP_COMMIT) --prefix $(LOCKSTEP_PREFIX) \
 	  --output $(LOCKSTEP)/release --models $(TOP_MODELS)
 
-# every bench run but the reads cut by rst_n, whose replies release 2.1 changed
-LOCKSTEP_RUNS := $(shell python3 -c 'import json; print(" ".join(repr(r) for r in \
-  json.load(open("design.json"))["bench"]["plusargs"] if r != "+test=engine_reset_reply"))')
+# every bench run, engine_reset without its reads cut by rst_n, whose replies release
+# 2.1 changed
+LOCKSTEP_RUNS := $(shell python3 -c 'import json; print(" ".join(repr(r + " +no_cut_reads" if r == "+test=engine_reset" \
+  else r) for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 lockstep: lockstep-release
 	@$(lockstep_runs) --out $(LOCKSTEP)/runs $(LOCKSTEP_RUNS)

@@ -29,6 +29,7 @@
     "files": [
       "rtl/wce_sync.v",
       "rtl/wce_clock_mux.v",
+      "rtl/wce_root_clock.v",
       "rtl/wce_log_ram.v",
       "rtl/wce_clkgen.v",
       "rtl/wce_rstgen.v",

@@ -4280,7 +4280,11 @@ module wce_tb;
     bench.start_bench();
     case (test_name)
       "workload": bench.test_workload();
-      "engine_reset": bench.test_engine_reset();
+      "engine_reset": begin
+        bench.test_engine_reset();
+        bench.test_engine_reset_clocks();
+        if (!$test$plusargs("no_cut_reads")) bench.test_engine_reset_reply();
+      end
       "engine_reset_reply": bench.test_engine_reset_reply();
       "engine_reset_clocks": bench.test_engine_reset_clocks();
       "apb_reset": begin
