@@ -269,6 +269,8 @@ def classify(layout, instance):
             return 'scan lockup latches', name
         return 'unclassified', 'latch that is no lockup latch'
     if re.match(r'sg13g2_s?df', name):
+        if instance.replace('\\', '').startswith('u_rstgen.u_eng_sync.stage'):
+            return 'registers without scan', 'engine reset synchronizer stages at the clock root'
         return 'unclassified', 'register without scan'
     if is_clock_gate(name):
         return 'clock tree', 'clock gates'
@@ -287,6 +289,8 @@ def classify(layout, instance):
         return 'clock tree', 'forwarded clock taps'
     if instance.startswith('balance_'):
         return 'clock tree', 'balance delay cells'
+    if instance.replace('\\', '').startswith('u_rstgen.u_eng_sync.u_clock.'):
+        return 'clock tree', 'root buffer and inverter of the engine reset synchronizer'
     if CLOCK_PLAN.match(instance):
         return 'clock tree', 'trunk and H tree of placed buffers'
     if CLOCK_TAP.match(instance):
