@@ -6,7 +6,7 @@ import sys
 import traceback
 
 FUNCTIONS = [
-    'logic', 'scan flops', 'scan lockup latches', 'clock tree', 'reset tree', 'scan-enable tree', 'hold',
+    'logic', 'scan flops', 'scan lockup latches', 'registers without scan', 'clock tree', 'reset tree', 'scan-enable tree', 'hold',
     'repair buffers', 'port buffers', 'ties', 'antenna cells', 'spares', 'no load', 'unclassified']
 APART = ['fill', 'decap', 'taps', 'macros']
 
@@ -461,6 +461,12 @@ def main():
         if function == 'no load':
             unloaded.append('%s %s' % (instance, components[instance][0]))
 
+    # every component lands in one row of the table or in one kind counted apart
+    stray = sorted(set(counts) - set(FUNCTIONS) - set(APART))
+    if stray or sum(counts.values()) != len(components):
+        print('placed cells %s: FAIL, classes outside the table: %s (%d of %d components counted)' % (
+            design, ', '.join(stray) or 'none', sum(counts[f] for f in FUNCTIONS + APART), len(components)))
+        return 1
     placed = sum(counts[function] for function in FUNCTIONS)
     placed_area = sum(areas[function] for function in FUNCTIONS)
     rows = [(function, number(counts[function]), number(areas[function], 2)) for function in FUNCTIONS]
