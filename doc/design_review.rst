@@ -20,7 +20,10 @@ M1 to M4 those of the review of release 1.2 as signed off, closed or left
 open in release 1.2.1. Rows N1 to N3 are the findings of the review of
 release 1.2.1 as signed off, and rows P1 to P7 those of the review of the
 plan's power recovery, made against the requirements, the interface
-specification and the plan only, before the RTL of release 2.0.
+specification and the plan only, before the RTL of release 2.0. Rows Q1 to
+Q3 are faults of release 2.0's top at ``rst_n``, found by working the
+interface's reset outcomes through its RTL, and closed or left open in
+release 2.1.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -887,3 +890,54 @@ Santiam-WCE release 1.0, Open items.
      - low
      - Both sentences are corrected.
      - ``test=apb_reset`` and ``mutant_gate_access``
+   * - Q1
+     - An engine read under way when ``rst_n`` falls, whose reply the APB
+       side takes at the second or third ``pclk`` edge after the fall,
+       ends without ``apb_pslverr`` and with 0 in ``apb_prdata``; a table
+       read loads zeros into ``TBL_DATA0`` and ``TBL_DATA1``. The engine
+       reset cleared the held reply two ``clk_fast`` edges after the fall,
+       while the APB side stopped taking replies only two ``pclk`` edges
+       after it, and the reply crossing's reason in sign-off was false
+       across the fall.
+     - high
+     - The held reply (``reply_data``, ``reply_error``) has no reset and
+       changes only at a new request, so a reply that the APB side takes
+       is the one from before the fall. Interface revision 2.1 states the
+       outcome once: an engine access is served if it ends by the third
+       ``pclk`` edge after the fall, with the reply from before the reset,
+       and ends with ``apb_pslverr`` from then on. The crossing's reason
+       says that the reply is held until the next request, which
+       ``rst_n`` does not disturb.
+     - ``test=engine_reset`` (its part ``engine_reset_reply``), which fails
+       on release 2.0's RTL with 20 errors; sign-off's ``crossings``
+   * - Q2
+     - At the ``clk_fast`` edge where the engine enters reset, both divided
+       clocks rose once more when ``rst_n`` fell after a rising edge of
+       ``clk_half``, so the sequencer could complete a handshake at a
+       ``seq_clk`` edge where the receiver was being reset. The dividers'
+       clear took the synchronizer's output, which changes only at that
+       edge.
+     - medium
+     - The engine reset synchronizer's first stage and a second stage on
+       the falling edge run on a clock buffer of their own at the clock
+       root (generated clock ``clk_reset``), ahead of the dividers. The
+       dividers' clear takes the second stage at the entry edge, and
+       through the reset the phase counter's reset value, so the first
+       edge after the reset is still a rising edge of both divided
+       clocks. Entry and release stay
+       two ``clk_fast`` cycles after ``rst_n``. Taking the first stage
+       into the clear, as first tried, failed sign-off's ``crossings``
+       (a first stage must feed one register only).
+     - ``test=engine_reset`` (its part ``engine_reset_clocks``), which
+       fails on release 2.0's RTL with 4 errors; ``make lockstep``
+   * - Q3
+     - The bench's older rule for engine accesses cut by ``rst_n``
+       (``apb_pslverr`` for any access that ends from the second ``pclk``
+       edge after the fall) is stricter than interface revision 2.1, which
+       serves an access that ends by the third with the reply from before
+       the reset. A random run that met that window would report a false
+       error.
+     - low
+     - Left as it is, since every existing check of the bench stays. The
+       new sweep checks the revision's rule.
+     - Open: listed in Santiam-WCE release 2.1, Open items

@@ -112,7 +112,9 @@ Unit                   Function
 
 Kit cells are reached only through wrappers: ``wce_table_ram``,
 ``wce_log_ram``, ``wce_clock_gate`` (``sg13g2_slgcp_1`` with its test enable
-on ``scan_en``), ``wce_clock_mux`` and ``wce_sync`` (two-stage synchronizer).
+on ``scan_en``), ``wce_clock_mux``, ``wce_sync`` (two-stage synchronizer)
+and ``wce_root_clock`` (a buffer and an inverter that clock the engine reset
+synchronizer's first two stages at the root, inside ``wce_reset_sync``).
 
 =====================================  =====  ==================  =========  ================================
 Macro                                  Count  Size (um)           Level      Clocks
@@ -148,8 +150,12 @@ Clock            Source                          Period    Clocks
 ``pclk`` is asynchronous to it.
 
 The clock muxes and the dividers sit at the clock entry on the west edge. The
-divider registers are the only registers clocked at the root. They are
-clock-generator cells and are left out of all skew figures. The divide-by-4
+divider registers and the engine reset synchronizer's first two stages are
+the only registers clocked at the root. The dividers are clock-generator
+cells and are left out of all skew figures. The two synchronizer stages hang
+on a buffer of their own (``u_rstgen.u_eng_sync.u_clock``), on which the
+``func`` SDC defines ``clk_reset``, a generated copy of ``clk_fast``, so that
+the mean ``clk_fast`` arrival stays that of the balanced registers. The divide-by-4
 register toggles at the ``clk_fast`` edges where the divide-by-2 register is
 low. Both registers reset to 0, so both divided clocks rise on the first
 ``clk_fast`` edge after the release, and every rising edge of ``clk_vec`` is
@@ -191,9 +197,10 @@ Resets
 =======================  ==================  =============  ===============  ========================================
 Reset                    Synchronizer        Assertion      Release          Resets
 =======================  ==================  =============  ===============  ========================================
-engine                   ``rst_n``, two      at a           at a             all ``clk_fast``, ``clk_half`` and
+engine                   ``rst_n``, three    at a           at a             all ``clk_fast``, ``clk_half`` and
                          stages on           ``clk_fast``   ``clk_fast``     ``clk_vec`` registers except the RAM
-                         ``clk_fast``        edge           edge             input registers, the dividers included
+                         ``clk_fast``        edge           edge             input registers and the held APB
+                                                                             reply, the dividers included
 engine copy in ``pclk``  ``rst_n``, two      at a ``pclk``  at a ``pclk``    ``pclk`` copy of the log count, request
                          stages on           edge           edge             registers of the engine handshake
                          ``pclk``
@@ -211,6 +218,28 @@ and removal checks time the reset net like any other path. The dividers are
 held in reset with the engine and take the reset at their data input. The
 divided clocks then stop low at a clock edge without a short pulse, and they
 restart together on the first ``clk_fast`` edge after the release.
+
+The engine reset synchronizer has three stages. The first takes ``rst_n`` at
+a rising edge of the root buffer, the second at its falling edge, and the
+third, on the balanced tap, drives the engine reset. The dividers stand at
+the root, about 3.3 ns ahead of the tap, so the output register changes too
+late for them: their clear takes the second stage, which holds the level
+that the third takes at the next edge. At the edge where the engine enters
+reset the dividers are therefore cleared too, and neither divided clock
+rises there. Through the reset the clear holds while the phase counter holds
+its reset value, and it ends with the third stage, so the first edge after
+the reset is a rising edge of both. Entry and release stay two ``clk_fast``
+edges after ``rst_n``. The first stage's output has half a cycle to settle
+before the second takes it, and the second a half cycle before the dividers
+and the third stage take it. Both root stages stay out of the scan chains,
+and sign-off reads the first as clocked apart from the balanced registers
+(a ``[[timing.offset]]`` entry, as for the dividers).
+
+The APB side takes the engine's reply (``reply_data``, ``reply_error``)
+across the handshake as held data. The reply has no reset and changes only
+at a new request, so a reply taken after ``rst_n`` falls, before the ``pclk``
+copy stops the APB side from taking replies, is the one from before the
+reset.
 
 The ``pclk`` copy of ``rst_n`` is synchronous in both directions too. It
 brings the APB side's log count to zero two ``pclk`` edges after ``rst_n``
@@ -801,7 +830,10 @@ early without it, which failed shift-mode hold and port skew (run r08).
 
 No chain ends on a synchronizer's first stage, and each first stage shifts
 only into its own second stage, which keeps its output off any route to a
-scan port or a lockup latch. ``scan_en`` reaches the scan flops and the test
+scan port or a lockup latch. The engine reset synchronizer's two stages at
+the root join no chain (the flow's ``scan_excluded`` setting), because a
+root register on a chain meets the balanced tap's registers and the scan
+ports about 3 ns apart. ``scan_en`` reaches the scan flops and the test
 enables of the clock gates through a separate buffer tree. Until stitching,
 the scan outputs are tied low in the RTL.
 

@@ -121,7 +121,14 @@ Run                        Checks
 ``test=engine_reset``      ``rst_n`` alone in a running pattern and between the
                            two beats of a vector, an engine access set up in the
                            first ``pclk`` cycle after ``rst_n`` rises, a table
-                           write cut by ``rst_n``, table contents kept.
+                           write cut by ``rst_n``, table contents kept. Then
+                           two parts of their own (below): the fall of
+                           ``rst_n`` swept across a ``CMP_DELAY`` read and a
+                           table read (``engine_reset_reply``), and aimed at
+                           the four ``clk_fast`` edges of a ``clk_vec``
+                           period, stopped and armed
+                           (``engine_reset_clocks``). ``+no_cut_reads``
+                           leaves out the first part.
 ``test=apb_reset``         ``presetn`` alone in a running pattern and in the
                            handshake of a compare-delay write, a table write and
                            a table read at three offsets, ``presetn`` falling in
@@ -674,8 +681,9 @@ Clock gates of release 2.0
 --------------------------
 
 The bench is locked from release 2.0 on: ``tb/`` equals the copy that
-sign-off's ``lock`` check holds, and every bench run of release 1.2.1 stays
-in design.json and passes on the gated RTL. The checks of the new logic
+sign-off's ``lock`` check holds (``tb/wce_tb.sv`` left the lock in release
+2.1, see Reset faults of release 2.1), and every bench run of release 1.2.1
+stays in design.json and passes on the gated RTL. The checks of the new logic
 stand outside ``tb/`` and are run by ``make signoff``:
 
 =====================================  =================================================
@@ -744,8 +752,63 @@ which no bench run does. With ``core_enable`` reset to 0 the RAM enables
 stay unknown until the first vector or access, which no port shows in a
 two-state bench. Both stand in the pending list.
 
+Reset faults of release 2.1
+---------------------------
+
+From release 2.1 on ``tb/wce_tb.sv`` is outside the lock, so that it can
+take the tests of the two reset faults of release 2.0's top (Santiam-WCE
+design review, rows Q1 and Q2). The other files of ``tb/`` stay locked, and
+every earlier run and check of the bench stays as it was. Sign-off allows
+at most twelve runs, so both tests run inside ``test=engine_reset``, after
+its earlier checks; each can also be run alone by its own test argument.
+
+=========================  ================================================  ==================
+Test                       Checks                                            On release 2.0's
+                                                                             RTL (d52eeec)
+=========================  ================================================  ==================
+``engine_reset_reply``     the fall of ``rst_n`` swept over 24 ``clk_fast``  20 errors
+                           edges from each of three ``pclk`` phases, across
+                           a ``CMP_DELAY`` read (value 7) and a table read
+                           (low word ``0xA5A51234``, ``TBL_DATA`` cleared
+                           first). A read without ``apb_pslverr`` must end
+                           by the third ``pclk`` edge after the fall with
+                           the value from before the reset; a refused one
+                           returns 0 and leaves ``TBL_DATA0`` and
+                           ``TBL_DATA1``. Each kind of read must be both
+                           served after the fall and refused in the sweep
+``engine_reset_clocks``    ``rst_n`` aimed at each of the four ``clk_fast``  4 errors
+                           edges of a ``clk_vec`` period, with the engine
+                           stopped and armed; no rising edge of
+                           ``seq_clk`` from the edge where the engine
+                           enters reset until the first edge after it,
+                           which must be a rising one, and ``seq_ready``
+                           low after the reset
+=========================  ================================================  ==================
+
+On release 2.0's RTL the first test finds reads of 0 without
+``apb_pslverr`` for falls 62 to 85 ns after the setup edge, and table reads
+that load zeros for falls 125 to 145 ns after it; the second finds
+``seq_clk`` rising at the entry edge. On release 2.1's RTL both pass: 24
+``CMP_DELAY`` and 24 table reads are served after the fall with the value
+from before it, and 24 and 48 are refused.
+
+``make lockstep`` compares release 2.1's top with release 1.2.1's RTL at
+every port. Release 1.2.1's ``seq_clk`` rises once more at the entry edge,
+so a difference on ``seq_clk`` is accepted only where release 2.1's is low
+and the engine is in reset (counted as ``held_low``), and the lockstep runs
+``test=engine_reset`` with ``+no_cut_reads``, since release 1.2.1 answers
+the cut reads as release 2.0 did.
+
 Open items
 ----------
+
+- The bench's rule for engine accesses cut by ``rst_n`` in the earlier
+  runs, ``apb_pslverr`` for any access that ends from the second ``pclk``
+  edge after the fall, is stricter than interface revision 2.1, which
+  serves an access that ends by the third with the reply from before the
+  reset. It is left as it is, since every earlier check stays, and a random
+  run that met that window would report a false error (design review, row
+  Q3).
 
 - ``FAIL_VECTORS`` stopping at 65535 is not tested: it takes 65,535
   failing vectors, over 262,000 cycles, far beyond the run time of the

@@ -64,6 +64,8 @@ r41   partition, second 2.0 run  sign-off     n/a        n/a       n/a        n/
 r42   top, third 2.0 run         layout       n/a        n/a       n/a        n/a       n/a    n/a
 r43   partition, release 2.0     sign-off     +0.945     0         +0.052     0         0      53.1%
 r43   top, release 2.0           sign-off     +0.495     0         +0.090     1646      0      n/a
+r44   partition, release 2.1     sign-off     +0.945     0         +0.052     0         0      53.1%
+r44   top, release 2.1           sign-off     +0.088     0         +0.092     1123      0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -108,7 +110,11 @@ r41's partition failed sign-off's ``port_buffers`` at ``scan_en``; r42
 was stopped when the same layouts in the build area showed a top clock
 leaf left without a load. r43 is the release run, and its record describes
 all four. r40's and r43's overflow is that of a new global route of every
-net of the top, as for r25.
+net of the top, as for r25. r44 is the release run of release 2.1: its
+partition is release 2.0's layout, rebuilt and shown equal to it, and its
+top a new layout; the top's overflow is again that of a new global route,
+and its WNS the engine reset's recovery. Its record gives the designs
+tried before it in a working build, which has no run number.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.
