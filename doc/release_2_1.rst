@@ -36,6 +36,14 @@ Level                      Sign-off verdict                       Run
 project scripts            every script passes                    r44
 =========================  =====================================  ===============================
 
+``signoff run --release``, which allows no open sign-off item and holds the
+figures to those recorded, then gave SIGNOFF PASS for both levels on the
+same layouts at commit 6d8a6ee, release 2.1: the partition with 30 checks
+passed, the top with 32 (13 minutes, run after the partition's). ``make
+handoff`` at that commit wrote the hand-off manifest of 34 files with the
+tree clean, and ``make check-views`` passed on them (largest difference
+0.047 ns, tolerance 0.1).
+
 What changed
 ------------
 

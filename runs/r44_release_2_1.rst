@@ -91,6 +91,21 @@ partition's bench without the root clock cells' RTL, the floorplan and
 cell checks on the two registers left out of the chains, and the root
 first stage taken as a shift port register.
 
+Release runs
+------------
+
+At commit 6d8a6ee, release 2.1, which adds this record and the documents,
+``signoff run --release`` ran on the same build: the partition gave SIGNOFF
+PASS with 30 checks passed (``lock`` among them; not applicable: frozen,
+rebuilt, levels, faults), and the top SIGNOFF PASS with 32 (not applicable:
+rebuilt, faults), with every recorded figure held. The top's first release
+run was started beside the partition's, read the partition's sign-off
+folder while that run was emptying it, and failed ``lvs`` on the partition
+macro (``nothing shows that this macro is clean``); it was stopped and run
+again after the partition's had passed. ``make handoff`` then wrote the
+manifest of 34 files at that commit with the tree clean, and ``make
+check-views`` passed with the figures above (largest difference 0.047 ns).
+
 Figures
 -------
 
