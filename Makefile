@@ -184,6 +184,7 @@ signoff: all build/release-2.0/built.txt
 	signoff run signoff/wce_top.toml -D top_final=$(TOP_FINAL) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/wce_top || failed="$$failed wce_top"; \
 	$(MAKE) verif VERIF_STAGE=final || failed="$$failed verif"; \
+	$(MAKE) rtl-unchanged rtl-unchanged-selftest || failed="$$failed rtl"; \
 	$(MAKE) assertions || failed="$$failed assertions"; \
 	$(MAKE) gate-checks gate-checks-selftest xcheck-gate-selftest scan-shift-gate-selftest VERIF_STAGE=final \
 	  gate-enables gate-enables-selftest || failed="$$failed gates"; \

@@ -5,6 +5,7 @@
     "rtl/wce_clock_mux.v",
     "rtl/wce_clock_gate.v",
     "rtl/wce_root_clock.v",
+    "rtl/wce_reset_sync.v",
     "rtl/wce_table_ram.v",
     "rtl/wce_log_ram.v",
     "rtl/wce_table.v",

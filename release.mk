@@ -77,3 +77,27 @@ drc-markers-selftest:
 	@mkdir -p build/ci
 	@$(call rejects,$@,$(call drc_markers,tests/cases/drc_marker_outside/markers.lyrdb) > build/ci/drc_markers.txt,\
 	  build/ci/drc_markers.txt,tests/cases/drc_marker_outside/expected.txt)
+
+# the RTL of release 2.1 against this release's synthesized top: the files were
+# reorganized (one module per file) and no logic changed, which the proof shows.
+# The self-test gives it release 2.0's RTL, whose top logic differs, and must see
+# the proof fail
+RELEASE_2_1 := 6d8a6ee
+RTL21 := $(VERIF)/rtl_2_1
+EQUIV_TOP_RTL = EQUIV_TOP=wce_top EQUIV_CLOCKS="clk_fast pclk scan_clk" EQUIV_BLACKBOXES=wce_pgroup \
+  EQUIV_LIBS="$(call slow_view,sg13g2_stdcell) $(foreach macro,$(MACROS_wce_top),$(call slow_view,$(macro)))"
+# commit, folder: that commit's rtl/ unpacked in the folder
+unpack_rtl = git cat-file -e $(1)^{commit} 2>/dev/null || { echo "commit $(1) is not in this clone's history"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl | tar -x -C $(2)
+.PHONY: rtl-unchanged rtl-unchanged-selftest
+rtl-unchanged: build/wce_top/1_synth.v
+	@$(call unpack_rtl,$(RELEASE_2_1),$(RTL21)/src) || { echo "$@: FAIL (no RTL of release 2.1)"; exit 1; }
+	@$(call verdict,$@,$(EQUIV_TOP_RTL) EQUIV_SOURCES="$$(readlink -f $(RTL21)/src/rtl/*.v)" \
+	  $(EQUIV) $(RTL21)/run build/wce_top/1_synth.v)
+
+rtl-unchanged-selftest: build/wce_top/1_synth.v
+	@$(call unpack_rtl,$(RELEASE_2_0),$(RTL21)/bad/src) || { echo "$@: FAIL (no RTL of release 2.0)"; exit 1; }
+	@$(EQUIV_TOP_RTL) EQUIV_SOURCES="$$(readlink -f $(RTL21)/bad/src/rtl/*.v)" $(EQUIV) $(RTL21)/bad/run \
+	  build/wce_top/1_synth.v; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$@: FAIL (exit $$status where release 2.0's RTL should differ)"; exit 1; fi; \
+	  echo "$@: PASS"

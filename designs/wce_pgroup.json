@@ -30,6 +30,7 @@
       "rtl/wce_sync.v",
       "rtl/wce_clock_mux.v",
       "rtl/wce_root_clock.v",
+      "rtl/wce_reset_sync.v",
       "rtl/wce_log_ram.v",
       "rtl/wce_clkgen.v",
       "rtl/wce_rstgen.v",
