@@ -248,8 +248,9 @@ rejects = $(2); status=$$?; \
   while read -r line; do grep -qF -- "$$line" $(3) || { echo "$(1): FAIL (not in $(3): $$line)"; exit 1; }; done < $(4); \
   echo "$(1): PASS"
 
-.PHONY: verif equiv-pg equiv-selftest scan-shift-pg scan-shift-top scan-shift-selftest xcheck xcheck-selftest
-verif: equiv-pg equiv-selftest scan-shift-pg scan-shift-top scan-shift-selftest xcheck xcheck-selftest
+.PHONY: verif equiv-pg equiv-selftest scan-shift-pg scan-shift-top scan-shift-selftest scan-lengths-selftest xcheck \
+  xcheck-selftest
+verif: equiv-pg equiv-selftest scan-shift-pg scan-shift-top scan-shift-selftest scan-lengths-selftest xcheck xcheck-selftest
 
 # equivalence of the partition's netlist with its RTL, in functional mode
 EQUIV_PG = EQUIV_TOP=wce_pgroup EQUIV_SOURCES="$(abspath $(RTL))" EQUIV_CLOCKS="$(CLOCKS_wce_pgroup)" \
@@ -288,6 +289,20 @@ scan-shift-top: build/wce_top/$(VERIF_TOP).odb build/wce_pgroup/$(VERIF_PG).odb
 	  $(VERIF)/scan_top/wce_top.v $(VERIF)/scan_top/wce_pgroup.v $(TOP_MODELS) +lengths=$(VERIF)/scan_top/lengths.txt)
 
 # the bench must reject a chain length off by one and a chain cut inside
+# the chain lengths in shift cycles: a falling-edge flop right after a rising-edge one
+# adds none (a known answer), and an order without the edge column, or with an edge
+# that is neither, is refused
+LENGTHS_CASE := tests/cases/scan_lengths_edges
+scan-lengths-selftest: scripts/scan_lengths.py
+	@mkdir -p $(VERIF)/scan_lengths
+	@python3 scripts/scan_lengths.py --order $(LENGTHS_CASE)/order.tsv > $(VERIF)/scan_lengths/lengths.txt \
+	  && cmp -s $(VERIF)/scan_lengths/lengths.txt $(LENGTHS_CASE)/lengths.txt \
+	  || { echo "$@: FAIL (lengths other than $(LENGTHS_CASE)/lengths.txt)"; exit 1; }
+	@$(call rejects,$@ no edge,python3 scripts/scan_lengths.py --order $(LENGTHS_CASE)/no_edge.tsv \
+	  > $(VERIF)/scan_lengths/no_edge.log 2>&1,$(VERIF)/scan_lengths/no_edge.log,$(LENGTHS_CASE)/expected_no_edge.txt)
+	@$(call rejects,$@ bad edge,python3 scripts/scan_lengths.py --order $(LENGTHS_CASE)/bad_edge.tsv \
+	  > $(VERIF)/scan_lengths/bad_edge.log 2>&1,$(VERIF)/scan_lengths/bad_edge.log,$(LENGTHS_CASE)/expected_bad_edge.txt)
+
 scan-shift-selftest: build/wce_pgroup/$(VERIF_PG).odb
 	@mkdir -p $(VERIF)/scan_bad
 	@python3 scripts/scan_lengths.py --order build/wce_pgroup/scan_chains.tsv \

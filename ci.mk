@@ -13,7 +13,7 @@ ci: ci-bench ci-flow ci-early ci-floorplan ci-assertions
 
 # the partition's flow through placement, its equivalence with the RTL, and
 # the project's own checks with their bad cases
-ci-flow: pg-place equiv-pg equiv-selftest scan-shift-pg scan-shift-selftest xcheck xcheck-selftest
+ci-flow: pg-place equiv-pg equiv-selftest scan-shift-pg scan-shift-selftest scan-lengths-selftest xcheck xcheck-selftest
 
 # bench, coverage and mutants on the RTL, at both levels
 ci-bench:

@@ -231,9 +231,9 @@ its reset value, and it ends with the third stage, so the first edge after
 the reset is a rising edge of both. Entry and release stay two ``clk_fast``
 edges after ``rst_n``. The first stage's output has half a cycle to settle
 before the second takes it, and the second a half cycle before the dividers
-and the third stage take it. Both root stages stay out of the scan chains,
-and sign-off reads the first as clocked apart from the balanced registers
-(a ``[[timing.offset]]`` entry, as for the dividers).
+and the third stage take it. The two root stages end the last scan chain
+(see Scan), and sign-off reads both as clocked apart from the balanced
+registers (a ``[[timing.offset]]`` entry, as for the dividers).
 
 The APB side takes the engine's reply (``reply_data``, ``reply_error``)
 across the handshake as held data. The reply has no reset and changes only
@@ -831,9 +831,14 @@ early without it, which failed shift-mode hold and port skew (run r08).
 No chain ends on a synchronizer's first stage, and each first stage shifts
 only into its own second stage, which keeps its output off any route to a
 scan port or a lockup latch. The engine reset synchronizer's two stages at
-the root join no chain (the flow's ``scan_excluded`` setting), because a
-root register on a chain meets the balanced tap's registers and the scan
-ports about 3 ns apart. ``scan_en`` reaches the scan flops and the test
+the root end the last chain after the dividers, the second last, and no
+lockup latch stands between registers at the root, which share its edge.
+The second stage takes the falling edge, so in shift it takes its first
+stage's bit half a cycle later: a load leaves both with the same bit, and
+the chain shifts one cycle fewer than its flops. Its data and scan inputs
+are the same net, the first stage's output, so its scan enable selects
+nothing and is tied low; on ``scan_en`` it would be a half-cycle path from
+the tester's 16 ns budget, which no layout meets. ``scan_en`` reaches the scan flops and the test
 enables of the clock gates through a separate buffer tree. Until stitching,
 the scan outputs are tied low in the RTL.
 

@@ -23,6 +23,33 @@ proc output_net {iterm} {
     return $net
 }
 
+# the edge on which a flop takes its data: its clock traced back through buffers and
+# inverters, up to the first cell of another kind. A falling-edge flop after a
+# rising-edge one takes the same bit half a cycle later and adds no shift cycle
+proc flop_edge {inst} {
+    set inverted 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$inverted ? "fall" : "rise"}]
+}
+
 proc is_sync_first_stage {inst} {
     foreach pattern $::sync_first_stage {
         if {[string match $pattern [$inst getName]]} {
@@ -54,17 +81,19 @@ if {![info exists chain_inner_clocks]} {
 set flops {}
 set inner {}
 set last {}
+set root_registers [dict create]
 foreach clock [lsort [dict keys $by_clock]] {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {
         set inst [lindex $entry 2]
-        set at_root 0
+        set at_root -1
         foreach pattern $chain_last {
-            if {[string match $pattern [$inst getName]]} {
-                set at_root 1
+            if {$at_root < 0 && [string match $pattern [$inst getName]]} {
+                set at_root [lsearch -exact $chain_last $pattern]
             }
         }
-        if {$at_root} {
-            lappend last [list $inst $clock]
+        if {$at_root >= 0} {
+            lappend last [list $inst $clock $at_root]
+            dict set root_registers [$inst getName] 1
         } elseif {$clock in $chain_inner_clocks} {
             lappend inner [list $inst $clock]
         } else {
@@ -75,7 +104,10 @@ foreach clock [lsort [dict keys $by_clock]] {
 
 # registers clocked at the root, ahead of the balanced tree, end the last chain, so
 # that no register of the tree shifts from them: their clock leads by the whole tree.
-# Registers of an inner clock stand just before them, where they meet no scan port
+# They share the root's edge, so none of them needs a lockup latch before another,
+# and they follow in the order of the patterns that name them. Registers of an inner
+# clock stand just before them, where they meet no scan port
+set last [lmap entry [lsort -integer -index 2 $last] {lrange $entry 0 1}]
 lappend flops {*}$inner {*}$last
 
 # a synchronizer's first stage shifts only into its own second stage, so that
@@ -118,9 +150,10 @@ if {[llength $flops] < $chain_count} {
 
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set tie_low_master [$db findMaster sg13g2_tielo]
 set report [open $build/reports/scan_chains.txt w]
 set order [open $build/scan_chains.tsv w]
-puts $order "chain\tposition\tinstance\tclock"
+puts $order "chain\tposition\tinstance\tclock\tedge"
 set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
 set latches 0
 
@@ -152,7 +185,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set position 0
     foreach member $members {
         lassign $member inst clock
-        if {$previous_inst ne "NULL" && $clock ne $previous_clock} {
+        if {$previous_inst ne "NULL" && $clock ne $previous_clock
+            && !([dict exists $root_registers [$previous_inst getName]] && [dict exists $root_registers [$inst getName]])} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$position"]
             set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${index}_$position"]
             set high [odb::dbNet_create $block "scan_lockup_high_${index}_$position"]
@@ -169,10 +203,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             puts $report "chain $index: lockup latch after [$previous_inst getName] ($previous_clock to $clock)"
         }
         [$inst findITerm SCD] connect $previous
+        set edge [flop_edge $inst]
+        # a falling-edge flop would take scan_en half a cycle after the rising edge
+        # from which the tester times it. Where its data and scan inputs are one
+        # net, the enable selects nothing and is tied low
+        if {$edge eq "fall" && [[$inst findITerm D] getNet] eq $previous} {
+            set tie [odb::dbInst_create $block $tie_low_master "scan_edge_tie_${index}_$position"]
+            set low [odb::dbNet_create $block "scan_edge_low_${index}_$position"]
+            [$tie findITerm L_LO] connect $low
+            [$inst findITerm SCE] disconnect
+            [$inst findITerm SCE] connect $low
+            place_beside $tie $inst
+            puts $report "chain $index: scan enable of [$inst getName] tied low, its data and scan inputs one net"
+        }
         set previous [output_net [$inst findITerm Q]]
         set previous_inst $inst
         set previous_clock $clock
-        puts $order "$index\t$position\t[$inst getName]\t$clock"
+        puts $order "$index\t$position\t[$inst getName]\t$clock\t$edge"
         incr position
     }
 

@@ -14,18 +14,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-proc excluded {inst} {
-    foreach pattern $::scan_excluded {
-        if {[string match $pattern [$inst getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set flops {}
 foreach inst [$block getInsts] {
-    if {[dict exists $twins [[$inst getMaster] getName]] && ![excluded $inst]} {
+    if {[dict exists $twins [[$inst getMaster] getName]]} {
         lappend flops $inst
     }
 }
@@ -54,18 +45,12 @@ foreach inst $flops {
     dict incr swapped [$twin getName]
 }
 
-# no plain flop may be left but those excluded
-set kept 0
+# no plain flop may be left
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[excluded $inst]} {
-        incr kept
-    } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dlh* $master] || [string match sg13g2_dll* $master]} {
+    if {[string match sg13g2_df* $master] || [string match sg13g2_dlh* $master] || [string match sg13g2_dll* $master]} {
         fail "[$inst getName] ($master) has no scan twin"
     }
-}
-if {$kept != [llength $scan_excluded]} {
-    fail "$kept flops left out of the chains, where the settings name [llength $scan_excluded]"
 }
 dict for {master count} $swapped {
     puts "scan flops: $count $master"

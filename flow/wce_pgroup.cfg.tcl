@@ -77,7 +77,6 @@ set chain_count 4
 set chain_ports {scan_in[%d] scan_out[%d]}
 set chain_first_index 0
 set sync_first_stage {*sync*.stage1*}
-set scan_excluded {}
 set chain_last {}
 set chain_band 30.24
 

@@ -65,11 +65,10 @@ set chain_count 4
 set chain_ports {scan_in[%d] scan_out[%d]}
 set chain_first_index 16
 set sync_first_stage {*sync*.stage1*}
-# the engine reset synchronizer's two root stages stay plain flops: the second takes the
-# falling edge, and in a chain the first would have to shift into it or through a
-# lockup latch, which a synchronizer's first stage must not feed
-set scan_excluded {u_rstgen.u_eng_sync.stage1* u_rstgen.u_eng_sync.stage2*}
-set chain_last {u_clkgen.half_q* u_clkgen.vec_q*}
+# registers at the clock root: the dividers, and the engine reset synchronizer's first
+# two stages, whose first shifts only into its own falling-edge second, which ends the
+# last chain
+set chain_last {u_clkgen.half_q* u_clkgen.vec_q* u_rstgen.u_eng_sync.stage1* u_rstgen.u_eng_sync.stage2*}
 # the dividers at the root count in clk_fast's mean arrival and pull it about 1 ns ahead
 # of the balanced tap, so the tap's registers shift inside the last chain, clear of the
 # scan ports, whose budgets are counted from that mean

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -365,16 +364,7 @@ def main():
                       if classes.get(master) == 'BLOCK' and not master.startswith('RM_IHPSG13')}
     flops = {name for name, (master, location) in design['components'].items()
              if re.match(r'sg13g2_s?df', master)}
-    # registers that the settings leave out of the chains, each of which must exist
-    excluded = set()
-    for pattern in settings.get('scan_excluded', '').strip('{}').split():
-        found = {name for name in flops if fnmatch.fnmatchcase(name.replace('\\', ''), pattern)}
-        if not found:
-            fault('no register matches scan_excluded %s' % pattern)
-        excluded |= found
-    if excluded:
-        notes.append('%d registers left out of the chains by the settings' % len(excluded))
-    plain = {name for name in flops - excluded if not design['components'][name][0].startswith('sg13g2_sdf')}
+    plain = {name for name in flops if not design['components'][name][0].startswith('sg13g2_sdf')}
     if plain:
         fault('%d registers are not scan flops (e.g. %s)' % (len(plain), sorted(plain)[0]))
     stitched = set()
@@ -391,7 +381,7 @@ def main():
     spares = {name for name in flops - stitched if name.startswith('spare_')}
     if spares:
         notes.append('%d spare flip-flops on no chain' % len(spares))
-    missing = flops - stitched - spares - excluded
+    missing = flops - stitched - spares
     if missing:
         fault('%d scan flops on no chain (e.g. %s)' % (len(missing), sorted(missing)[0]))
 

@@ -6,7 +6,7 @@ import sys
 import traceback
 
 FUNCTIONS = [
-    'logic', 'scan flops', 'scan lockup latches', 'registers without scan', 'clock tree', 'reset tree', 'scan-enable tree', 'hold',
+    'logic', 'scan flops', 'scan lockup latches', 'clock tree', 'reset tree', 'scan-enable tree', 'hold',
     'repair buffers', 'port buffers', 'ties', 'antenna cells', 'spares', 'no load', 'unclassified']
 APART = ['fill', 'decap', 'taps', 'macros']
 
@@ -254,6 +254,8 @@ def classify(layout, instance):
             return 'ties', 'split from buffered tie nets'
         if instance.startswith('scan_lockup_tie_'):
             return 'ties', 'reset ties of lockup latches'
+        if instance.startswith('scan_edge_tie_'):
+            return 'ties', 'scan enables of falling-edge flops whose data and scan inputs are one net'
         if instance.startswith('eco_tie_'):
             return 'ties', 'ties of the 1.1 ECO'
         if SYNTHESIS.search(instance):
@@ -269,8 +271,6 @@ def classify(layout, instance):
             return 'scan lockup latches', name
         return 'unclassified', 'latch that is no lockup latch'
     if re.match(r'sg13g2_s?df', name):
-        if instance.replace('\\', '').startswith('u_rstgen.u_eng_sync.stage'):
-            return 'registers without scan', 'engine reset synchronizer stages at the clock root'
         return 'unclassified', 'register without scan'
     if is_clock_gate(name):
         return 'clock tree', 'clock gates'

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chain lengths of a level, one "chain length" pair a line, from the stitched chain order."""
+"""Scan chain lengths of a level in shift cycles, one "chain length" pair a line, from the stitched
+chain order."""
 
 import argparse
 import collections
@@ -7,29 +8,42 @@ import sys
 
 
 def read_order(path):
-    positions = collections.defaultdict(set)
+    """Shift cycles of each chain: one for each flop, but none for a falling-edge flop
+    right after a rising-edge one, which takes the same bit half a cycle later."""
+    rows = collections.defaultdict(dict)
     try:
         handle = open(path)
     except OSError as error:
         sys.exit(f"scan lengths: {error}")
     with handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header[:3] != ["chain", "position", "instance"]:
-            sys.exit(f"scan lengths: {path} does not begin with the chain, position and instance columns")
+        if header[:3] != ["chain", "position", "instance"] or "edge" not in header:
+            sys.exit(f"scan lengths: {path} does not begin with the chain, position and instance columns"
+                     " or has no edge column")
+        edge_column = header.index("edge")
         for number, row in enumerate(handle, start=2):
             fields = row.rstrip("\n").split("\t")
             try:
                 chain, position = int(fields[0]), int(fields[1])
+                edge = fields[edge_column]
             except (ValueError, IndexError):
                 sys.exit(f"scan lengths: {path}:{number}: cannot read '{row.rstrip()}'")
-            if position in positions[chain]:
+            if edge not in ("rise", "fall"):
+                sys.exit(f"scan lengths: {path}:{number}: edge '{edge}' is neither rise nor fall")
+            if position in rows[chain]:
                 sys.exit(f"scan lengths: {path}:{number}: chain {chain} position {position} twice")
-            positions[chain].add(position)
+            rows[chain][position] = edge
     lengths = {}
-    for chain, seen in positions.items():
-        if seen != set(range(len(seen))):
+    for chain, edges in rows.items():
+        if set(edges) != set(range(len(edges))):
             sys.exit(f"scan lengths: {path}: chain {chain} has gaps in its positions")
-        lengths[chain] = len(seen)
+        cycles = 0
+        previous = None
+        for position in range(len(edges)):
+            if not (edges[position] == "fall" and previous == "rise"):
+                cycles += 1
+            previous = edges[position]
+        lengths[chain] = cycles
     if not lengths:
         sys.exit(f"scan lengths: {path} lists no chain")
     return lengths

@@ -125,13 +125,14 @@ uncertainty_ns = [0.05, 0.6]
 name = ["u_clkgen.half_q*", "u_clkgen.vec_q*"]
 reason = "divider registers at the clock root, ending their scan chain; the balanced trees start after them"
 
-# The engine reset synchronizer's first stage stands beside them on its own root
-# buffer, so that its falling-edge second stage reaches the dividers' clear in half
-# a cycle. In shift mode rst_n is timed against scan_clk, which makes it a port
-# register there.
+# The engine reset synchronizer's first two stages stand beside them on their own
+# root buffer, so that the falling-edge second stage reaches the dividers' clear in
+# half a cycle, and they end the same scan chain after them. In shift mode rst_n is
+# timed against scan_clk, which makes the first a port register there; the second
+# drives scan_out[19] in both modes.
 [[timing.offset]]
-name = ["u_rstgen.u_eng_sync.stage1*"]
-reason = "first stage of the engine reset synchronizer at the clock root beside the dividers, out of the scan chains; rst_n is asynchronous in functional use"
+name = ["u_rstgen.u_eng_sync.stage1*", "u_rstgen.u_eng_sync.stage2*"]
+reason = "first two stages of the engine reset synchronizer at the clock root beside the dividers, ending the last scan chain after them; rst_n is asynchronous in functional use"
 
 # resets
 [[crossing]]
