@@ -5,10 +5,9 @@ Santiam-WCE turns test vectors from the pattern sequencer into timed drive
 and strobe events for 64 tester pins and judges the comparator bits that the
 pin electronics return. This page specifies what is seen at the block's
 ports and registers. The testbench and the reference model are written from
-it alone. This is revision 2.1, in which an engine access cut by
-``rst_n`` returns the reply from before the reset or ends with
-``apb_pslverr``, and the divided clocks stop at the edge where the engine
-enters reset (see Revisions).
+it alone. This is revision 2.2, which states the outcome of an engine
+access or a log read by the ``pclk`` edge at which it ends after ``rst_n``
+falls (see Revisions).
 
 Cycles are ``clk_fast`` cycles (7.5 ns) unless a clock is named. ``TG`` is
 the number of timing generators per pin, 5 in this design. An entry is
@@ -37,7 +36,7 @@ engine enters reset until it leaves reset. The first ``clk_fast`` edge after
 the engine leaves reset is a rising edge of both divided clocks, so the
 three clocks leave reset together.
 
-The engine reset is taken from ``rst_n`` through a two-stage synchronizer on
+The engine reset is taken from ``rst_n`` through a synchronizer on
 ``clk_fast``. Both its assertion and its release are synchronous, because
 the table RAM inputs must never change between clock edges. The engine
 enters reset two cycles after ``rst_n`` falls and leaves it two cycles after
@@ -64,8 +63,8 @@ rst_n          Stops any run and closes the sequencer port. Clears the
                the compare delay (to 4), ``FAIL_LIMIT`` (to 0) and the
                engine side of the handshake. Drives the
                ``pe_*`` outputs to their reset values. The table contents
-               are kept. Engine accesses under way end as stated
-               under APB port.
+               are kept. Engine accesses and log reads end as
+               stated under APB port.
 presetn        Resets the APB slave and the registers ``TBL_ADDR``,
                ``TBL_DATA0`` and ``TBL_DATA1``. A running pattern, the
                engine's configuration, the counters and the log are
@@ -377,13 +376,13 @@ While the APB side is in reset, ``apb_pready`` is low. A transfer begun then
 waits and ends after the reset (its engine access is issued as stated
 below).
 
-An engine access or a log read under way when ``rst_n`` falls is served if
-it ends by the third ``pclk`` edge after the fall, and an engine access then
-returns the reply that the engine gave before the reset. One that ends later,
-up to the second ``pclk`` edge after ``rst_n`` rises, ends with
-``apb_pslverr`` and has no effect, but a table write in it may have been
-done. From the sixth ``pclk`` edge after ``rst_n`` rises an access is served.
-An access that starts in between may have either outcome.
+An engine access or a log read that ends by the third ``pclk`` edge after
+``rst_n`` falls is served, an engine access with the reply that the engine
+gave before the reset. One that ends later, up to the second ``pclk`` edge
+after ``rst_n`` rises, ends with ``apb_pslverr`` and has no effect, but a
+table write under way at the fall may have been done. From the sixth
+``pclk`` edge after ``rst_n`` rises an access is served. An access that
+starts in between may have either outcome.
 
 After ``presetn`` alone, a handshake that was under way is finished by the
 engine. A new engine access waits for that.
@@ -541,8 +540,9 @@ Arm and clear in one write                       clear, then arm; both
                                                  idle
 Stop with arm or clear in one write              ``apb_pslverr``, no effect
 Stop while stopped or draining                   ``apb_pslverr``, no effect
-Engine access under way when ``rst_n`` falls     see APB port; served with
-                                                 the reply from before the
+Engine access or log read that ends after        see APB port; served, an
+``rst_n`` falls                                  engine access with the
+                                                 reply from before the
                                                  reset, or ``apb_pslverr``
 Second beat marked last with no first beat       discarded, framing flag;
                                                  ``seq_ready`` stays high
@@ -708,4 +708,8 @@ Revision  Change
           of 1.0 to 2.0. The ``STATUS`` timing, the engine at its stop
           edge, ``presetn`` at the setup edge, unlisted bits, accesses
           refused at once and the tables across scan mode are stated.
+2.2       the outcome of an engine access or a log read after ``rst_n``
+          falls is stated by the ``pclk`` edge at which it ends, for one
+          begun after the fall too; erratum of 2.1, which called the
+          engine reset synchronizer two-stage
 ========  ==================================================================
