@@ -15,13 +15,13 @@ synth = "build/wce_top/1_synth.v"
 def = "build/wce_top/$top_final.def"
 gds = "build/wce_top/$top_final.gds"
 
-# release 2.1 is a new layout of the top that drops into the chip in place of
-# release 2.0: the outline, the ports, their pins and their order stay as 2.0's
-# top, which make release-2.0 rebuilds from its commit
+# release 2.2 is a new layout of the top that drops into the chip in place of
+# releases 2.0 and 2.1: the outline, the ports, their pins and their order stay
+# as 2.0's top, which 2.1 kept and make release-2.0 rebuilds from its commit
 [frozen]
 start = "build/release-2.0/build/wce_top/6_final.def"
 keep = ["outline", "ports", "pins", "pin_order"]
-reason = "release 2.1 replaces release 2.0 in the chip without a change to its pins"
+reason = "release 2.2 replaces releases 2.0 and 2.1 in the chip without a change to their pins"
 
 # the power recovery: 10% off release 1.2.1's 287.6 mW at full throughput (run r37)
 [[goal]]
