@@ -82,6 +82,7 @@ RULES = [
     ('tie cells of spare islands', SPARES, r'^spare_\d+_tie_\d+$', TIE_CELL),
     ('ties split from buffered tie nets', SPARES, r'^tie_split_\d+$', TIE_CELL),
     ('lockup latch ties', SPARES, r'^scan_lockup_tie_\d+_\d+$', TIE_CELL),
+    ('scan-enable ties of falling-edge flops', SPARES, r'^scan_edge_tie_\d+_\d+$', TIE_CELL),
     ('synthesis ties', SPARES, r'^_\d+_$', TIE_CELL),
     ('antenna diodes', SPARES, r'^(ANTENNA|block_diode)_\d+$', r'^sg13g2_antenna'),
     ('fill and decap', SPARES, r'^(FILLER|DECAP|TAP)_\w+$', r'^sg13g2_(fill|decap)'),
