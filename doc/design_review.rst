@@ -23,7 +23,9 @@ plan's power recovery, made against the requirements, the interface
 specification and the plan only, before the RTL of release 2.0. Rows Q1 to
 Q3 are faults of release 2.0's top at ``rst_n``, found by working the
 interface's reset outcomes through its RTL, and closed or left open in
-release 2.1.
+release 2.1. Rows T1 to T3 are findings on release 2.1 as signed off
+against the requirements and the interface specification, closed in
+release 2.2.
 
 Bench runs are named by their test argument. They run in sign-off's bench
 check, and their results stand in its report of run
@@ -933,11 +935,47 @@ Santiam-WCE release 1.0, Open items.
    * - Q3
      - The bench's older rule for engine accesses cut by ``rst_n``
        (``apb_pslverr`` for any access that ends from the second ``pclk``
-       edge after the fall) is stricter than interface revision 2.1, which
+       edge after the fall) is stricter than the interface (revision 2.1 on), which
        serves an access that ends by the third with the reply from before
        the reset. A random run that met that window would report a false
        error.
      - low
      - Left as it is, since every existing check of the bench stays. The
        new sweep checks the revision's rule.
-     - Open: listed in Santiam-WCE release 2.1, Open items
+     - Open: listed in Santiam-WCE release 2.2, Open items
+   * - T1
+     - The requirements ask for full scan, but release 2.1 left the engine
+       reset synchronizer's two root stages out of the chains (a
+       ``scan_excluded`` setting), and the project's chain checks had been
+       changed to accept registers left out. The plan's Scan section said
+       both that all registers are scan flops and that the two join no
+       chain.
+     - medium
+     - The setting is gone. Both stages are scan flops at the end of chain
+       19, after the dividers at the root, the first shifting only into
+       its falling-edge second. That second stage's data and scan inputs
+       are the same net, so its scan enable is tied low: on ``scan_en`` it
+       was a half-cycle path that no layout meets. The floorplan check and
+       the placed-cell tables reject any register outside the chains again
+       (the floorplan check fails on run r44's top), and the chain lengths
+       count shift cycles by clock edge.
+     - ``make check-floorplan-top`` and ``make scan-shift-top`` (all 20
+       chains), run r45
+   * - T2
+     - The requirements ask for one module per file, and
+       ``rtl/wce_sync.v`` held ``wce_sync`` and ``wce_reset_sync``.
+     - low
+     - ``wce_reset_sync`` has its own file, which the design descriptions
+       list; no logic changed.
+     - ``make rtl-unchanged``: the synthesized top proved equal to release
+       2.1's RTL, run r45
+   * - T3
+     - Interface revision 2.1 called the engine reset synchronizer
+       two-stage, where it has three registers, and stated the ``rst_n``
+       outcome only for accesses under way at the fall, which left an
+       engine access or log read begun while ``rst_n`` is low without a
+       stated outcome.
+     - low
+     - Revision 2.2 states the outcome by the ``pclk`` edge at which the
+       access ends, whenever it began, and says a synchronizer.
+     - document only; the RTL is unchanged

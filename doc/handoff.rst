@@ -166,16 +166,16 @@ Window                Workload run   Block       Partition   Drop,       Run
                       (ns)                                   partition,
                                                              top
 ====================  =============  ==========  ==========  ==========  =====
-sustained             331,475 to     250.4 mW    59.6 mW     1.25%,      r44
+sustained             331,475 to     250.1 mW    59.6 mW     1.25%,      r45
                       353,975                                0.52%
-table load            0 to 328,184   32.2 mW     6.1 mW      not judged  r44
-whole run             0 to 567,349   43.4 mW     8.8 mW      not judged  r44
+table load            0 to 328,184   32.1 mW     6.1 mW      not judged  r45
+whole run             0 to 567,349   43.2 mW     8.8 mW      not judged  r45
 ====================  =============  ==========  ==========  ==========  =====
 
 The chip's supply and thermal budget take the sustained figure; the
 table-load figure is the block with the engine stopped, each partition's
 core clock off. ``shift_power.txt`` estimates scan shift at 25 MHz
-(80.0 mW for the block) and states the toggle rate and the other
+(79.8 mW for the block) and states the toggle rate and the other
 assumptions it rests on.
 
 Manifest
@@ -227,15 +227,15 @@ fast     fast        fast        minimum (x0.88)
 
 A figure may differ from the flat one by at most 0.10 ns. That covers what
 the abstraction itself costs, tables read at ideal slews and interpolated
-between their points, which stayed within 0.044 ns in the run below, and it
+between their points, which stayed within 0.056 ns in the run below, and it
 is less than half the 0.225 ns setup uncertainty of ``clk_fast``. The same
 bound serves in shift mode, because the abstraction costs the same there
-(0.047 ns at most below) and the bound is less than a tenth of the 1.2 ns
+(0.059 ns at most below) and the bound is less than a tenth of the 1.2 ns
 setup uncertainty of ``scan_clk``. A port that only a ``set_max_delay`` bounds (``rst_n`` and
 ``presetn`` in ``func``) is listed and not compared. An arc that only one
 side has is a failure, and so is a table or view that the check cannot read.
 
-On the layouts of run r44 (release 2.1), ``make check-views`` gave these
+On the layouts of run r45 (release 2.2), ``make check-views`` gave these
 figures at the release commit. ``clk_fast``, ``pclk``, ``scan_clk``,
 ``scan_mode``, ``apb_penable`` and ``apb_paddr[0]`` have no figure on either
 side in either mode, nor has ``scan_en`` in ``func``.
@@ -243,19 +243,20 @@ side in either mode, nor has ``scan_en`` in ``func``.
 =====  ======  ===================  ======================================  =======
 Mode   Corner  Largest difference   Port and figure                         Verdict
 =====  ======  ===================  ======================================  =======
-func   slow    +0.044 ns            ``apb_paddr[15]``, setup                PASS
-func   typ     +0.024 ns            ``apb_paddr[15]``, setup                PASS
+func   slow    +0.056 ns            ``apb_paddr[15]``, setup                PASS
+func   typ     +0.031 ns            ``apb_paddr[15]``, setup                PASS
 func   fast    +0.014 ns            ``apb_paddr[15]``, setup                PASS
-shift  slow    +0.047 ns            ``rst_n``, setup                        PASS
-shift  typ     +0.029 ns            ``rst_n``, setup                        PASS
-shift  fast    +0.019 ns            ``rst_n``, setup                        PASS
+shift  slow    +0.059 ns            ``rst_n``, setup                        PASS
+shift  typ     +0.030 ns            ``rst_n``, setup                        PASS
+shift  fast    +0.016 ns            ``rst_n``, setup                        PASS
 =====  ======  ===================  ======================================  =======
 
 In shift mode the largest difference is at ``rst_n``, whose worst setup
-endpoint in flat timing is a partition register's reset pin. Release 2.0's
-largest difference was 0.046 ns at ``apb_paddr[15]`` (hold, shift mode at
-the slow corner), and release 1.2.1's 0.095 ns at ``apb_pwrite``. ``make check-views-selftest`` rejected
-its four cases in run r44.
+endpoint in flat timing is a partition register's reset pin. Release 2.1's
+largest difference was 0.047 ns at ``rst_n``, release 2.0's 0.046 ns at
+``apb_paddr[15]`` (hold, shift mode at the slow corner), and release
+1.2.1's 0.095 ns at ``apb_pwrite``. ``make check-views-selftest`` rejected
+its four cases in run r45.
 
 ``make check-views-selftest`` shows that the check rejects bad views. Each
 case in ``tests/cases/views_bad`` must make the check exit with 1 and print

@@ -878,12 +878,13 @@ functional outputs, so the change needs shift-mode hold and functional
 timing checked again, and a hold repair may need delay that the spare
 islands do not hold. It is not made in release 1.1.
 
-Release 2.0 stitches both levels afresh. The partitions' chains are 884 and
-885 flops, and the top's 711 to 713, which spreads the 42 registers of
-releases 1.1 and 1.2 over all four. The plan's 702 counted release 1.0's
-top, and the four scan ports are the interface's, so the top's chains stay
-above it; a load of all 20 chains still takes 886 cycles, set by the
-partitions. The islands' spare flip-flops join no chain.
+Since release 2.0 both levels are stitched afresh with each layout. The
+partitions' chains are 884 and 885 flops, and the top's 712, 712, 712 and
+710 (709 shift cycles on the last), which spreads the registers added
+since release 1.0 over all four. The plan's 702 counted release 1.0's top,
+and the four scan ports are the interface's, so the top's chains stay above
+it; a load of all 20 chains still takes 886 cycles, set by the partitions.
+The islands' spare flip-flops join no chain.
 
 Layout closing
 --------------

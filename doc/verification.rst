@@ -799,13 +799,38 @@ and the engine is in reset (counted as ``held_low``), and the lockstep runs
 ``test=engine_reset`` with ``+no_cut_reads``, since release 1.2.1 answers
 the cut reads as release 2.0 did.
 
+Scan and files of release 2.2
+-----------------------------
+
+Release 2.2 changes no logic: it puts the engine reset synchronizer's two
+root stages on chain 19 and moves ``wce_reset_sync`` into a file of its own
+(Santiam-WCE design review, rows T1 and T2). These checks show it; ``make
+signoff`` runs each.
+
+=================================  ======================================================
+Check                              What it shows
+=================================  ======================================================
+``make rtl-unchanged``             the synthesized top proved equal to release 2.1's RTL,
+                                   taken from its commit; its self-test gives release
+                                   2.0's RTL and must see the proof fail
+``make check-floorplan-pg``,       every register a scan flop on a chain, spares aside;
+``make check-floorplan-top``       on run r44's top (release 2.1) the check fails with
+                                   2 registers that are not scan flops and 2 on no chain
+``make scan-shift-top``            a pattern through all 20 chains of the routed
+                                   netlists, chain 19 at 709 shift cycles for its 710
+                                   flops, since its last flop takes the falling edge
+``make scan-lengths-selftest``     the shift cycles of a known order, and orders without
+                                   an edge or with another edge refused (also in CI)
+``make placed-cells``              a register without scan is unclassified and fails
+=================================  ======================================================
+
 Open items
 ----------
 
 - The bench's rule for engine accesses cut by ``rst_n`` in the earlier
   runs, ``apb_pslverr`` for any access that ends from the second ``pclk``
-  edge after the fall, is stricter than interface revision 2.1, which
-  serves an access that ends by the third with the reply from before the
+  edge after the fall, is stricter than the interface, which serves an
+  access that ends by the third with the reply from before the
   reset. It is left as it is, since every earlier check stays, and a random
   run that met that window would report a false error (design review, row
   Q3).

@@ -66,6 +66,8 @@ r43   partition, release 2.0     sign-off     +0.945     0         +0.052     0 
 r43   top, release 2.0           sign-off     +0.495     0         +0.090     1646      0      n/a
 r44   partition, release 2.1     sign-off     +0.945     0         +0.052     0         0      53.1%
 r44   top, release 2.1           sign-off     +0.088     0         +0.092     1123      0      n/a
+r45   partition, release 2.2     sign-off     +0.945     0         +0.052     0         0      53.1%
+r45   top, release 2.2           sign-off     +0.496     0         +0.090     1982      0      n/a
 ====  =========================  ===========  =========  ========  =========  ========  =====  ============
 
 The r02 partition WNS is its ``rst_n`` recovery group; its clk_fast WNS was
@@ -114,7 +116,12 @@ net of the top, as for r25. r44 is the release run of release 2.1: its
 partition is release 2.0's layout, rebuilt and shown equal to it, and its
 top a new layout; the top's overflow is again that of a new global route,
 and its WNS the engine reset's recovery. Its record gives the designs
-tried before it in a working build, which has no run number.
+tried before it in a working build, which has no run number. r45 is the release run of release 2.2:
+its partition is again release 2.0's layout, and its top a new layout with
+every register on a chain; the overflow is that of a new global route. A
+first invocation built the layouts and passed sign-off at both levels, but
+a project script stopped on the new tie cell; the record run is the second
+invocation on the same build, and its record describes both.
 
 ``clock_pairs.rst`` is the clock-pair report that ``make flat-timing``
 writes in ``build/timing``, copied here by ``make record-clock-pairs``.

@@ -25,16 +25,16 @@ wce_top,bench_sustained_start_ns,331475
 wce_top,bench_traffic_end_ns,389044
 wce_top,bench_traffic_start_ns,328184
 wce_top,bench_vector_latency_cycles,19
-wce_top,cell_area_um2,362969
+wce_top,cell_area_um2,355064
 wce_top,core_area_um2,7.80555e+06
 wce_top,die_area_um2,7.83821e+06
 wce_top,excepted_endpoints,548
 wce_top,exceptions,9
-wce_top,hold_slack_ns,0.091631
+wce_top,hold_slack_ns,0.089606
 wce_top,max_delays_ns,7.5
 wce_top,period_ns,7.5
-wce_top,power_mw,250.362
-wce_top,setup_slack_ns,0.087797
+wce_top,power_mw,250.123
+wce_top,setup_slack_ns,0.49623
 wce_top,synth_cells,9330
-wce_top,timed_endpoints,23695
-wce_top,wire_length_um,2.19947e+06
+wce_top,timed_endpoints,23700
+wce_top,wire_length_um,2.1434e+06
