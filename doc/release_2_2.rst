@@ -23,7 +23,9 @@ engine reset synchronizer two-stage. The RTL is release 2.1's, so nothing
 at the ports changed. The ports, their pins and order are release 2.0's.
 
 Release 2.2 is signed off. ``make signoff`` in a clean checkout gave SIGNOFF
-PASS for both levels and every project script passed (run r45).
+PASS for both levels and every project script passed (run r45; its layouts
+were built by a first invocation in the same checkout, which stopped on a
+project script, as the run record says).
 
 =========================  =====================================  ===============================
 Level                      Sign-off verdict                       Run
@@ -32,6 +34,14 @@ Level                      Sign-off verdict                       Run
 ``wce_top``                SIGNOFF PASS, 31 checks passed         r45
 project scripts            every script passes                    r45
 =========================  =====================================  ===============================
+
+``signoff run --release``, which allows no open sign-off item and holds the
+figures to those recorded, then gave SIGNOFF PASS for both levels on the
+same layouts at commit 618d14c, release 2.2: the partition with 30 checks
+passed, the top with 32 (5 and 6 minutes, one after the other). ``make
+handoff`` at that commit wrote the hand-off manifest of 34 files with the
+tree clean, and ``make check-views`` passed on them (largest difference
+0.059 ns, tolerance 0.1).
 
 What changed
 ------------

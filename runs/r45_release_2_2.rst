@@ -56,6 +56,18 @@ equal to run r44's, and ``make rtl-unchanged`` proves the synthesized top
 equal to release 2.1's RTL; its self-test sees the proof fail against
 release 2.0's RTL.
 
+Release runs
+------------
+
+At commit 618d14c, release 2.2, which adds this record and the documents,
+``signoff run --release`` ran on the same build, the partition first and
+the top after it: the partition gave SIGNOFF PASS with 30 checks passed
+(``lock`` among them; not applicable: frozen, rebuilt, levels, faults), and
+the top SIGNOFF PASS with 32 (not applicable: rebuilt, faults), with every
+recorded figure held. ``make handoff`` then wrote the manifest of 34 files
+at that commit with the tree clean, and ``make check-views`` passed
+(largest difference 0.059 ns).
+
 Designs tried before this run
 -----------------------------
 
