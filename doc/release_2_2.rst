@@ -151,6 +151,9 @@ bench rule for accesses cut by ``rst_n``           the earlier runs' rule (``apb
                                                    a false error (design review, row Q3)
 IR drop in scan shift                              not run; the shift estimate, 79.8 mW, is    r45
                                                    below the sustained power
+engine reset synchronizer's second stage in scan   takes its first stage's bit half a cycle    r45
+                                                   later, so a load cannot give the two
+                                                   different values; no ATPG has been run
 =================================================  ==========================================  =====
 
 The first four items stand in the sign-off pending list. The items of

@@ -827,6 +827,11 @@ Check                              What it shows
 Open items
 ----------
 
+- The engine reset synchronizer's second stage takes its first stage's bit
+  half a cycle later in shift, so a scan load gives both the same value and
+  no pattern can set them apart. The shift simulation counts chain 19 at
+  709 cycles for it; no ATPG has been run on the block, so what this costs
+  in fault coverage is not known.
 - The bench's rule for engine accesses cut by ``rst_n`` in the earlier
   runs, ``apb_pslverr`` for any access that ends from the second ``pclk``
   edge after the fall, is stricter than the interface, which serves an
